@@ -863,10 +863,12 @@ Beats and credits
 -----------------
 
 Every line crosses a lane as two beats in consecutive cycles, beat 0 first.
-Read misses and errors also send two beats. The spine starts with 2
-write-queue credits, 4 read-queue credits and 4 release-queue credits per bank
-after reset, and spends one per line or command. A bank starts with 2 return
-credits and spends one per read response. A writeback line needs no return
+Read misses and errors also send two beats. After reset the spine holds, per
+bank, ``WRITE_QUEUE_DEPTH`` write-queue credits (2, or up to 4 when the queue is
+made deeper), ``READ_QUEUE_DEPTH`` read-queue credits (4) and
+``RELEASE_QUEUE_DEPTH`` release-queue credits (4), and spends one per line or
+command. A bank starts with ``RETURN_CREDITS`` return credits (2) and spends
+one per read response. A writeback line needs no return
 credit. It is sent only after ``spine_writeback_grant``, which the spine gives
 when it holds a writeback port credit for the line. The bank frees its
 writeback buffer on ``spine_writeback_sent``. A read and a release can both be

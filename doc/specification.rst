@@ -105,8 +105,8 @@ Replacement uses a tree pseudo-LRU of three bits per set. Bit 0 selects the
 pair that holds the victim (0 ways 0 and 1, 1 ways 2 and 3), bit 1 the way in
 the first pair and bit 2 the way in the second pair. Touching a way sets the
 bits on its path to point away from it. The bits are touched by a read that
-hits in the SRAMs, by an allocation and by an in-place overwrite, and reset to
-0. An allocation takes the lowest-numbered invalid way and otherwise the
+hits in the SRAMs, by an allocation and by an in-place overwrite. All three
+bits are 0 after reset. An allocation takes the lowest-numbered invalid way and otherwise the
 victim.
 
 Errors
@@ -127,12 +127,13 @@ and a clean victim's data is not checked.
 Bank
 ====
 
-Each bank holds four ``fakeram_256x128`` data SRAMs (one 128-bit quarter of
-each line, quarter q in ``u_data_sramq``), one ``fakeram_256x64`` check SRAM
-(8 check bits per 64-bit word, ``u_check_sram``) and four ``fakeram7_64x28``
-tag SRAMs (one per way, ``u_tag_sramw``). A line's data sits at SRAM address
-{set, way}. Every SRAM is used behind a wrapper module whose macro instance is
-``u_macro``, as are clock gates and the reset synchronizer. The three macros
+Each bank holds four ``fakeram_256x128`` data SRAMs (``u_data_sram0`` to
+``u_data_sram3``, where ``u_data_sramq`` holds line bits [128q+127:128q]), one
+``fakeram_256x64`` check SRAM (``u_check_sram``, 8 check bits per 64-bit word)
+and four ``fakeram7_64x28`` tag SRAMs (``u_tag_sram0`` to ``u_tag_sram3``, one
+per way). A line's data sits at SRAM address {set, way}. Every SRAM is used
+behind a wrapper module, in which the macro instance is ``u_macro``. Clock
+gates and the reset synchronizer have wrappers too. The three macros
 have LEF and a typical-only Liberty view in the kit, so timing and power that
 rest on them are estimates. The project has its own simulation models with the
 kit's pins. Their read data is registered (a read returns the old contents one
@@ -327,8 +328,8 @@ Floorplan
 
 The outline is long east to west, with the receive packet pipeline to the
 south and the host-interface controller to the north. The two neighbours fix
-its height, which is 133 um. The widths below are derived under "Sizes and margins"
-and are estimates. The outline is fixed at RTL freeze from the scan-inserted
+its height, which is 133 um. The widths below are derived under "Sizes and
+margins" and are estimates. The outline is fixed at RTL freeze from the scan-inserted
 synthesized area, keeping the height, and it is not yet frozen.
 
 .. list-table::
@@ -432,7 +433,9 @@ Budgets
 
 The rates assume the sustained workload with lines spread evenly over the
 four banks, so each bank sees a quarter of one write, one read and one
-release a cycle.
+release a cycle. The rows with every write evicting also assume a quarter of
+an eviction a cycle per bank, which the writeback buffer does not allow (see
+"Credit loops"), so they are upper bounds.
 
 Read latency
 ------------

@@ -265,14 +265,14 @@ The block derives these fields from it.
    * - bank address (28 bits)
      - {tag, set}
    * - partial tag (4 bits)
-     - {tag[21], p[2:0]} with p[i] the XOR of tag[3k+i] over k = 0 to 6
+     - bit j is the XOR of every tag[i] with i mod 4 = j
 
 The offset is recovered from the bank address and the bank number as
 offset[7:2] = set ^ slot[7:2] ^ {generation, ring} and
 offset[1:0] = bank ^ slot[1:0] ^ ring[1:0]. Bank n of the address map is
-served by instance ``u_bankn``. The partial tag carries the generation as its
-top bit, so two lines that differ only in generation never have equal partial
-tags.
+served by instance ``u_bankn``. Two lines with equal partial tags in one set
+make a write of either one a possible duplicate, which is replayed as a lookup
+(see the specification, section "Pipeline").
 
 Ingress sideband and configuration packet
 -----------------------------------------

@@ -141,8 +141,7 @@ cycle later) and a write replaces the whole word, since the macros have no
 write mask.
 
 Line state is kept in flops. Each of the 256 lines has a valid bit, a dirty
-bit and a 4-bit partial tag, which holds the generation and a 3-bit fold of
-ring and slot. Each set has three pseudo-LRU bits and one lost-line flag.
+bit and a 4-bit partial tag, an XOR fold of its 22-bit tag. Each set has three pseudo-LRU bits and one lost-line flag.
 
 .. list-table::
    :header-rows: 1

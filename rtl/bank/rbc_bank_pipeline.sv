@@ -1,0 +1,614 @@
+module rbc_bank_pipeline
+  import rbc_pkg::*;
+  import rbc_bank_pkg::*;
+(
+  input  logic clk,
+  input  logic reset,
+  input  logic scan_enable,
+  input  logic error_clear,
+
+  // arriving release in the command input register
+  input  logic command_release_valid,
+  input  logic [BANK_ADDRESS_BITS-1:0] command_address,
+  input  logic release_line_queued,
+  output logic release_push,
+  output logic release_complete,
+
+  // write-queue head
+  input  logic write_valid,
+  input  logic [BANK_ADDRESS_BITS-1:0] write_address,
+  input  logic [PARTIAL_TAG_BITS-1:0] write_partial_tag,
+  input  logic write_clean,
+  input  logic write_blocked,
+  input  logic snapshot_valid,
+  input  logic [SET_BITS-1:0] snapshot_set,
+  output logic write_pop,
+
+  // read-queue head
+  input  logic read_valid,
+  input  logic [BANK_ADDRESS_BITS-1:0] read_address,
+  input  logic [REQUEST_TAG_BITS-1:0] read_tag,
+  output logic read_pop,
+
+  // release-queue head
+  input  logic release_valid,
+  input  logic [BANK_ADDRESS_BITS-1:0] release_address,
+  input  logic release_blocked,
+  output logic release_pop,
+
+  // write-queue search by the read in stage Q
+  output logic [BANK_ADDRESS_BITS-1:0] search_address,
+  input  logic search_match,
+  input  logic [1:0] search_index,
+
+  // tag SRAMs
+  output logic [WAYS-1:0] tag_enable,
+  output logic [WAYS-1:0] tag_write,
+  output logic [SET_BITS-1:0] tag_address,
+  input  logic [WAYS*(TAG_BITS+TAG_CHECK_BITS)-1:0] tag_read_data,
+
+  // data and check SRAMs
+  output logic data_enable,
+  output logic data_write,
+  output logic [7:0] data_address,
+
+  // corrector on the data SRAM outputs
+  input  logic line_corrected,
+  input  logic line_uncorrectable,
+
+  // writeback buffer
+  input  logic buffer_free,
+  input  logic buffer_line_valid,
+  input  logic [BANK_ADDRESS_BITS-1:0] buffer_address,
+  input  logic buffer_error,
+  output logic buffer_reserve,
+  output logic buffer_load,
+  output logic buffer_commit,
+  output logic buffer_cancel,
+  output logic [BANK_ADDRESS_BITS-1:0] buffer_commit_address,
+
+  // read response in stage D
+  output logic response_valid,
+  output logic [1:0] response_source,
+  output logic [1:0] response_status,
+  output logic [1:0] response_index,
+  output logic [REQUEST_TAG_BITS-1:0] response_tag,
+  output logic [BANK_ADDRESS_BITS-1:0] response_address,
+  input  logic response_done,
+
+  output logic [EVENTS-1:0] event_pulse
+);
+
+  localparam int TAG_WORD_BITS = TAG_BITS + TAG_CHECK_BITS;
+
+  // stage registers
+  logic [2:0] q_kind;
+  logic [BANK_ADDRESS_BITS-1:0] q_address;
+  logic [1:0] q_way;
+  logic [REQUEST_TAG_BITS-1:0] q_tag;
+  logic q_victim_dirty;
+  logic [PARTIAL_TAG_BITS-1:0] q_partial_tag;
+  logic q_clean;
+
+  logic [2:0] t_kind;
+  logic [BANK_ADDRESS_BITS-1:0] t_address;
+  logic [1:0] t_way;
+  logic [REQUEST_TAG_BITS-1:0] t_tag;
+  logic t_victim_dirty;
+  logic [PARTIAL_TAG_BITS-1:0] t_partial_tag;
+  logic t_clean;
+  logic t_queue_match;
+  logic [1:0] t_queue_index;
+
+  logic [2:0] k_kind;
+  logic [BANK_ADDRESS_BITS-1:0] k_address;
+  logic [1:0] k_way;
+  logic [REQUEST_TAG_BITS-1:0] k_tag;
+  logic k_victim_dirty;
+  logic [PARTIAL_TAG_BITS-1:0] k_partial_tag;
+  logic k_clean;
+  logic k_queue_match;
+  logic [1:0] k_queue_index;
+  logic [TAG_BITS-1:0] k_way_tag [WAYS];
+  logic [WAYS-1:0] k_tag_corrected;
+  logic [WAYS-1:0] k_tag_lost;
+
+  logic [2:0] s_kind;
+  logic [BANK_ADDRESS_BITS-1:0] s_address;
+  logic [1:0] s_way;
+  logic [REQUEST_TAG_BITS-1:0] s_tag;
+  logic s_victim_dirty;
+  logic [PARTIAL_TAG_BITS-1:0] s_partial_tag;
+  logic s_clean;
+  logic s_queue_match;
+  logic [1:0] s_queue_index;
+  logic [WAYS-1:0] s_equal;
+  logic [WAYS-1:0] s_tag_corrected;
+  logic [WAYS-1:0] s_tag_lost;
+  logic [TAG_BITS-1:0] s_victim_tag;
+
+  logic d_valid;
+  logic [1:0] d_source;
+  logic [1:0] d_status;
+  logic [1:0] d_index;
+  logic [REQUEST_TAG_BITS-1:0] d_tag;
+  logic [BANK_ADDRESS_BITS-1:0] d_address;
+
+  // issue control
+  logic head_busy;
+  logic head_force;
+  logic refill_pending;
+  logic [1:0] refill_way;
+  logic [2:0] reserved;
+  logic snapshot_ok;
+  logic [SET_STATE_BITS-1:0] snapshot;
+
+  // state access
+  logic [SET_STATE_BITS-1:0] update_state;
+  logic update_lost;
+  logic [SET_STATE_BITS-1:0] snapshot_read;
+  logic [SET_STATE_BITS-1:0] release_state;
+  logic state_write;
+  logic [SET_STATE_BITS-1:0] new_state;
+  logic new_lost;
+
+  // issue
+  logic [SET_BITS-1:0] write_set;
+  logic set_busy;
+  logic read_in_t;
+  logic read_in_k;
+  logic replay_in_k;
+  logic [WAYS-1:0] copy_valid;
+  logic [WAYS-1:0] copy_dirty;
+  logic [WAYS-1:0] copy_duplicate;
+  logic [1:0] free_way;
+  logic [1:0] victim_way;
+  logic duplicate;
+  logic any_free;
+  logic [2:0] write_kind;
+  logic [1:0] write_way;
+  logic victim_dirty;
+  logic write_ready;
+  logic write_go;
+  logic read_go;
+  logic release_go;
+
+  assign write_set = write_address[SET_BITS-1:0];
+  assign set_busy = ((q_kind != OP_NONE) & (q_address[SET_BITS-1:0] == write_set)) | ((t_kind != OP_NONE) & (t_address[SET_BITS-1:0] == write_set)) | ((k_kind != OP_NONE) & (k_address[SET_BITS-1:0] == write_set)) | ((s_kind != OP_NONE) & (s_address[SET_BITS-1:0] == write_set));
+  assign read_in_t = (t_kind == OP_READ);
+  assign read_in_k = (k_kind == OP_READ);
+  assign replay_in_k = (k_kind == OP_REPLAY);
+
+  // way choice from the copy of the head's set
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      copy_valid[w] = snapshot[w];
+      copy_dirty[w] = snapshot[WAYS + w];
+      copy_duplicate[w] = snapshot[w] & (snapshot[2*WAYS + PARTIAL_TAG_BITS*w +: PARTIAL_TAG_BITS] == write_partial_tag);
+    end
+  end
+
+  always_comb begin
+    free_way = 2'd0;
+    for (int w = WAYS - 1; w >= 0; w--) begin
+      if (~copy_valid[w]) begin
+        free_way = 2'(w);
+      end
+    end
+  end
+
+  rbc_plru_victim u_victim (
+    .tree (snapshot[SET_STATE_BITS-1 -: 3]),
+    .way  (victim_way)
+  );
+
+  assign duplicate = (|copy_duplicate) & ~head_force;
+  assign any_free = ~(&copy_valid);
+  assign victim_dirty = copy_dirty[victim_way];
+  assign write_kind = duplicate ? OP_REPLAY : (any_free ? OP_ALLOCATE : OP_EVICT);
+  assign write_way = any_free ? free_way : victim_way;
+
+  assign write_ready = write_valid & ~head_busy & snapshot_ok & ~refill_pending & ~set_busy & ~write_blocked & ~replay_in_k;
+  always_comb begin
+    case (write_kind)
+      OP_REPLAY: write_go = write_ready;
+      OP_ALLOCATE: write_go = write_ready & ~read_in_k;
+      default: write_go = write_ready & ~read_in_k & ~read_in_t & (~victim_dirty | buffer_free);
+    endcase
+  end
+
+  assign read_go = ~refill_pending & ~write_go & read_valid & (reserved != 3'd4) & ~replay_in_k;
+  assign release_go = ~refill_pending & ~write_go & ~read_go & release_valid & ~release_blocked & ~replay_in_k;
+  assign read_pop = read_go;
+  assign release_pop = release_go;
+  assign buffer_reserve = write_go & (write_kind == OP_EVICT) & victim_dirty;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      q_kind <= OP_NONE;
+    end else if (refill_pending) begin
+      q_kind <= OP_ALLOCATE;
+    end else if (write_go) begin
+      q_kind <= write_kind;
+    end else if (read_go) begin
+      q_kind <= OP_READ;
+    end else if (release_go) begin
+      q_kind <= OP_RELEASE;
+    end else begin
+      q_kind <= OP_NONE;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (refill_pending | write_go) begin
+      q_address <= write_address;
+    end else if (read_go) begin
+      q_address <= read_address;
+    end else begin
+      q_address <= release_address;
+    end
+    q_way <= refill_pending ? refill_way : write_way;
+    q_tag <= read_tag;
+    q_victim_dirty <= victim_dirty;
+    q_partial_tag <= write_partial_tag;
+    q_clean <= write_clean;
+  end
+
+  // head write control
+  logic replay_hit;
+  logic replay_miss;
+
+  assign write_pop = (q_kind == OP_ALLOCATE) | replay_hit;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_busy <= 1'b0;
+      head_force <= 1'b0;
+      refill_pending <= 1'b0;
+      refill_way <= 2'd0;
+      snapshot_ok <= 1'b0;
+    end else begin
+      if (write_pop) begin
+        head_busy <= 1'b0;
+      end else if (replay_miss) begin
+        head_busy <= 1'b0;
+      end else if (write_go) begin
+        head_busy <= 1'b1;
+      end
+      if (write_pop) begin
+        head_force <= 1'b0;
+      end else if (replay_miss) begin
+        head_force <= 1'b1;
+      end
+      refill_pending <= write_go & (write_kind == OP_EVICT);
+      refill_way <= victim_way;
+      snapshot_ok <= snapshot_valid & ~write_pop;
+    end
+  end
+
+  // copy of the head's set, including the update that stage S makes now
+  always_ff @(posedge clk) begin
+    if (state_write & (s_address[SET_BITS-1:0] == snapshot_set)) begin
+      snapshot <= new_state;
+    end else begin
+      snapshot <= snapshot_read;
+    end
+  end
+
+  // responses reserved by reads from issue until their last beat leaves
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reserved <= 3'd0;
+    end else begin
+      reserved <= reserved + 3'(read_go) - 3'(response_done);
+    end
+  end
+
+  // arriving releases: one that cannot find its line completes at once
+  logic [PARTIAL_TAG_BITS-1:0] command_partial_tag;
+  logic [SET_BITS-1:0] command_set;
+  logic [WAYS-1:0] release_way_match;
+  logic release_write_in_flight;
+
+  rbc_bank_partial_tag u_command_partial_tag (
+    .tag         (command_address[BANK_ADDRESS_BITS-1 -: TAG_BITS]),
+    .partial_tag (command_partial_tag)
+  );
+
+  assign command_set = command_address[SET_BITS-1:0];
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      release_way_match[w] = release_state[w] & (release_state[2*WAYS + PARTIAL_TAG_BITS*w +: PARTIAL_TAG_BITS] == command_partial_tag);
+    end
+  end
+
+  assign release_write_in_flight = (((q_kind == OP_ALLOCATE) | (q_kind == OP_REPLAY)) & (q_address[SET_BITS-1:0] == command_set)) | (((t_kind == OP_ALLOCATE) | (t_kind == OP_REPLAY)) & (t_address[SET_BITS-1:0] == command_set)) | (((k_kind == OP_ALLOCATE) | (k_kind == OP_REPLAY)) & (k_address[SET_BITS-1:0] == command_set)) | (((s_kind == OP_ALLOCATE) | (s_kind == OP_REPLAY)) & (s_address[SET_BITS-1:0] == command_set));
+  assign release_push = command_release_valid & ((|release_way_match) | release_write_in_flight | release_line_queued);
+  assign release_complete = command_release_valid & ~release_push;
+
+  // stage Q: tag lookup or line write, write-queue search
+  logic q_lookup;
+  logic q_allocate;
+  logic q_evict;
+
+  assign q_lookup = (q_kind == OP_READ) | (q_kind == OP_RELEASE) | (q_kind == OP_REPLAY) | (q_kind == OP_EVICT);
+  assign q_allocate = (q_kind == OP_ALLOCATE);
+  assign q_evict = (q_kind == OP_EVICT);
+  assign search_address = q_address;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      t_kind <= OP_NONE;
+    end else begin
+      t_kind <= q_kind;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    t_address <= q_address;
+    t_way <= q_way;
+    t_tag <= q_tag;
+    t_victim_dirty <= q_victim_dirty;
+    t_partial_tag <= q_partial_tag;
+    t_clean <= q_clean;
+    t_queue_match <= search_match & (q_kind == OP_READ);
+    t_queue_index <= search_index;
+  end
+
+  // stage T: tag correction
+  logic [TAG_BITS-1:0] corrected_tag [WAYS];
+  logic [WAYS-1:0] tag_corrected;
+  logic [WAYS-1:0] tag_uncorrectable;
+
+  for (genvar w = 0; w < WAYS; w++) begin : gen_tag_decode
+    rbc_secded_tag_decode u_decode (
+      .word          (tag_read_data[TAG_WORD_BITS*w +: TAG_WORD_BITS]),
+      .corrected_tag (corrected_tag[w]),
+      .corrected     (tag_corrected[w]),
+      .uncorrectable (tag_uncorrectable[w])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      k_kind <= OP_NONE;
+    end else begin
+      k_kind <= t_kind;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    k_address <= t_address;
+    k_way <= t_way;
+    k_tag <= t_tag;
+    k_victim_dirty <= t_victim_dirty;
+    k_partial_tag <= t_partial_tag;
+    k_clean <= t_clean;
+    k_queue_match <= t_queue_match;
+    k_queue_index <= t_queue_index;
+    for (int w = 0; w < WAYS; w++) begin
+      k_way_tag[w] <= corrected_tag[w];
+    end
+    k_tag_corrected <= tag_corrected;
+    k_tag_lost <= tag_uncorrectable;
+  end
+
+  // eviction data arrives from the data SRAMs in stage T
+  assign buffer_load = (t_kind == OP_EVICT) & t_victim_dirty;
+
+  // stage K: tag compare
+  logic [WAYS-1:0] equal;
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      equal[w] = (k_way_tag[w] == k_address[BANK_ADDRESS_BITS-1 -: TAG_BITS]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      s_kind <= OP_NONE;
+    end else begin
+      s_kind <= k_kind;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s_address <= k_address;
+    s_way <= k_way;
+    s_tag <= k_tag;
+    s_victim_dirty <= k_victim_dirty;
+    s_partial_tag <= k_partial_tag;
+    s_clean <= k_clean;
+    s_queue_match <= k_queue_match;
+    s_queue_index <= k_queue_index;
+    s_equal <= equal;
+    s_tag_corrected <= k_tag_corrected;
+    s_tag_lost <= k_tag_lost;
+    s_victim_tag <= k_way_tag[k_way];
+  end
+
+  // stage S: hit and the set's state read-modify-write
+  logic [SET_BITS-1:0] s_set;
+  logic [WAYS-1:0] line_valid;
+  logic [WAYS-1:0] line_dirty;
+  logic [2:0] tree;
+  logic s_lookup;
+  logic s_compare;
+  logic [WAYS-1:0] lost_way;
+  logic [WAYS-1:0] hit_vector;
+  logic hit;
+  logic [1:0] hit_way;
+  logic read_hit;
+  logic release_hit;
+  logic allocate;
+  logic touch;
+  logic [1:0] touch_way;
+  logic [2:0] touched_tree;
+  logic lost_dirty;
+  logic victim_lost;
+  logic buffer_match;
+
+  assign s_set = s_address[SET_BITS-1:0];
+  assign line_valid = update_state[WAYS-1:0];
+  assign line_dirty = update_state[2*WAYS-1:WAYS];
+  assign tree = update_state[SET_STATE_BITS-1 -: 3];
+  assign s_lookup = (s_kind == OP_READ) | (s_kind == OP_RELEASE) | (s_kind == OP_REPLAY) | (s_kind == OP_EVICT);
+  assign s_compare = (s_kind == OP_READ) | (s_kind == OP_RELEASE) | (s_kind == OP_REPLAY);
+  assign lost_way = s_lookup ? (line_valid & s_tag_lost) : '0;
+  assign hit_vector = s_compare ? (line_valid & ~s_tag_lost & s_equal) : '0;
+  assign hit = |hit_vector;
+
+  always_comb begin
+    hit_way = 2'd0;
+    for (int w = WAYS - 1; w >= 0; w--) begin
+      if (hit_vector[w]) begin
+        hit_way = 2'(w);
+      end
+    end
+  end
+
+  assign read_hit = (s_kind == OP_READ) & hit & ~s_queue_match;
+  assign replay_hit = (s_kind == OP_REPLAY) & hit;
+  assign replay_miss = (s_kind == OP_REPLAY) & ~hit;
+  assign release_hit = (s_kind == OP_RELEASE) & hit;
+  assign allocate = (s_kind == OP_ALLOCATE);
+  assign touch = read_hit | replay_hit | allocate;
+  assign touch_way = allocate ? s_way : hit_way;
+  assign lost_dirty = |(lost_way & line_dirty);
+  assign victim_lost = s_tag_lost[s_way];
+
+  rbc_plru_touch u_touch (
+    .tree    (tree),
+    .way     (touch_way),
+    .touched (touched_tree)
+  );
+
+  always_comb begin
+    new_state = update_state;
+    for (int w = 0; w < WAYS; w++) begin
+      if (lost_way[w]) begin
+        new_state[w] = 1'b0;
+        new_state[WAYS + w] = 1'b0;
+      end
+      if (release_hit & (hit_way == 2'(w))) begin
+        new_state[w] = 1'b0;
+        new_state[WAYS + w] = 1'b0;
+      end
+      if (replay_hit & (hit_way == 2'(w))) begin
+        new_state[WAYS + w] = ~s_clean;
+      end
+      if (allocate & (s_way == 2'(w))) begin
+        new_state[w] = 1'b1;
+        new_state[WAYS + w] = ~s_clean;
+        new_state[2*WAYS + PARTIAL_TAG_BITS*w +: PARTIAL_TAG_BITS] = s_partial_tag;
+      end
+    end
+    if (touch) begin
+      new_state[SET_STATE_BITS-1 -: 3] = touched_tree;
+    end
+  end
+
+  assign state_write = (s_kind != OP_NONE);
+  assign new_lost = lost_dirty;
+
+  rbc_bank_state u_state (
+    .clk            (clk),
+    .reset          (reset),
+    .scan_enable    (scan_enable),
+    .write_enable   (state_write),
+    .write_set      (s_set),
+    .write_state    (new_state),
+    .write_lost     (new_lost),
+    .error_clear    (error_clear),
+    .update_set     (s_set),
+    .update_state   (update_state),
+    .update_lost    (update_lost),
+    .snapshot_set   (snapshot_set),
+    .snapshot_state (snapshot_read),
+    .release_set    (command_set),
+    .release_state  (release_state)
+  );
+
+  // evicted line: written back when dirty and its address is known
+  assign buffer_commit = (s_kind == OP_EVICT) & s_victim_dirty & ~victim_lost;
+  assign buffer_cancel = (s_kind == OP_EVICT) & s_victim_dirty & victim_lost;
+  assign buffer_commit_address = {s_victim_tag, s_set};
+
+  // a read that misses takes the line from the writeback buffer
+  assign buffer_match = buffer_line_valid & (buffer_address == s_address);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      d_valid <= 1'b0;
+    end else begin
+      d_valid <= (s_kind == OP_READ);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    d_index <= s_queue_index;
+    d_tag <= s_tag;
+    d_address <= s_address;
+    if (s_queue_match) begin
+      d_source <= SOURCE_QUEUE;
+      d_status <= STATUS_HIT;
+    end else if (hit) begin
+      d_source <= SOURCE_ARRAY;
+      d_status <= STATUS_HIT;
+    end else if (buffer_match) begin
+      d_source <= SOURCE_BUFFER;
+      d_status <= buffer_error ? STATUS_ERROR : STATUS_HIT;
+    end else begin
+      d_source <= SOURCE_NONE;
+      d_status <= (update_lost | lost_dirty) ? STATUS_ERROR : STATUS_MISS;
+    end
+  end
+
+  // SRAM ports; issue keeps stage Q and stage S off the same port in one cycle
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      tag_enable[w] = q_lookup | (q_allocate & (q_way == 2'(w))) | (replay_hit & (hit_way == 2'(w)));
+      tag_write[w] = (q_allocate & (q_way == 2'(w))) | (replay_hit & (hit_way == 2'(w)));
+    end
+  end
+
+  assign tag_address = replay_hit ? s_set : q_address[SET_BITS-1:0];
+  assign data_enable = q_allocate | q_evict | read_hit | replay_hit;
+  assign data_write = q_allocate | replay_hit;
+  assign data_address = (read_hit | replay_hit) ? {s_set, hit_way} : {q_address[SET_BITS-1:0], q_way};
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!((q_allocate | q_evict) & (read_hit | replay_hit)));
+      assert (!(q_lookup & replay_hit));
+    end
+  end
+
+  // stage D
+  assign response_valid = d_valid;
+  assign response_source = d_source;
+  assign response_status = ((d_source == SOURCE_ARRAY) & line_uncorrectable) ? STATUS_ERROR : d_status;
+  assign response_index = d_index;
+  assign response_tag = d_tag;
+  assign response_address = d_address;
+
+  // events
+  logic evict_checked;
+
+  assign evict_checked = (t_kind == OP_EVICT) & t_victim_dirty;
+
+  always_comb begin
+    event_pulse = '0;
+    event_pulse[EVENT_READ_HIT] = d_valid & (d_source != SOURCE_NONE);
+    event_pulse[EVENT_READ_MISS] = d_valid & (d_source == SOURCE_NONE);
+    event_pulse[EVENT_WRITEBACK] = buffer_commit;
+    event_pulse[EVENT_CLEAN_DROP] = (s_kind == OP_EVICT) & ~s_victim_dirty & ~victim_lost;
+    event_pulse[EVENT_RELEASE_MATCH] = release_hit;
+    event_pulse[EVENT_CORRECTED] = (|(s_tag_corrected & line_valid) & s_lookup) | (d_valid & (d_source == SOURCE_ARRAY) & line_corrected) | (evict_checked & line_corrected);
+    event_pulse[EVENT_UNCORRECTABLE] = (d_valid & (d_source == SOURCE_ARRAY) & line_uncorrectable) | (evict_checked & line_uncorrectable);
+    event_pulse[EVENT_TAG_LOST] = |lost_way;
+  end
+
+endmodule

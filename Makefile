@@ -1,0 +1,13 @@
+RBC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD := $(RBC_ROOT)/build
+THREADS := 6
+
+.DEFAULT_GOAL := ci-flow
+.DELETE_ON_ERROR:
+
+include $(RBC_ROOT)/flow/common/stamps.mk
+include $(RBC_ROOT)/flow/common/asap7.mk
+include $(RBC_ROOT)/tools/tools.mk
+include $(RBC_ROOT)/flow/rbc_bank/rules.mk
+-include $(RBC_ROOT)/flow/crieff_rbc/rules.mk
+-include $(RBC_ROOT)/murphi/rules.mk

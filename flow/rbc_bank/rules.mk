@@ -1,0 +1,160 @@
+RBC_BANK := $(BUILD)/rbc_bank
+RBC_BANK_FLOW := $(RBC_ROOT)/flow/rbc_bank
+RBC_BANK_STAMPS := $(RBC_BANK)/stamps
+RBC_BANK_RESULTS := $(RBC_BANK)/orfs/results/asap7/rbc_bank/base
+RBC_BANK_LOGS := $(RBC_BANK)/orfs/logs/asap7/rbc_bank/base
+RBC_BANK_REPORTS := $(RBC_BANK)/orfs/reports/asap7/rbc_bank/base
+
+# the partition's RTL, packages first
+RBC_BANK_SOURCES := $(sort $(wildcard $(RBC_ROOT)/rtl/common/*.sv $(RBC_ROOT)/rtl/bank/*.sv))
+RBC_BANK_RTL ?= $(RBC_ROOT)/rtl/common/rbc_pkg.sv \
+	$(filter-out %/rbc_pkg.sv,$(filter %_pkg.sv,$(RBC_BANK_SOURCES))) \
+	$(filter-out %_pkg.sv,$(RBC_BANK_SOURCES))
+RBC_BANK_FUNC_SDC := $(RBC_ROOT)/constraints/rbc_bank_func.sdc
+RBC_BANK_SHIFT_SDC := $(RBC_ROOT)/constraints/rbc_bank_shift.sdc
+
+export RBC_ROOT
+export RBC_SRAMS := fakeram_256x128 fakeram_256x64 fakeram7_64x28
+export RBC_FLOORPLAN := $(RBC_BANK)/floorplan
+
+ORFS_RBC_BANK = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(RBC_BANK_FLOW)/config.mk WORK_HOME=$(RBC_BANK)/orfs \
+	NUM_CORES=$(THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(ORFS_TOOL_VARS)
+
+RBC_BANK_NETLIST := $(RBC_BANK)/synth/rbc_bank.v
+RBC_BANK_FLOORPLAN_ODB := $(RBC_BANK_RESULTS)/2_floorplan.odb
+RBC_BANK_GLOBAL_ODB := $(RBC_BANK_RESULTS)/3_3_place_gp.odb
+RBC_BANK_PLACE_ODB := $(RBC_BANK_RESULTS)/3_place.odb
+RBC_BANK_CTS_ODB := $(RBC_BANK_RESULTS)/4_cts.odb
+RBC_BANK_ROUTE_ODB := $(RBC_BANK_RESULTS)/5_route.odb
+RBC_BANK_GLOBAL_NETLIST := $(RBC_BANK)/global_place/rbc_bank.v
+RBC_BANK_VIEWS := $(RBC_BANK)/views
+
+.PHONY: rbc_bank-synth rbc_bank-floorplan rbc_bank-global-place rbc_bank-place rbc_bank-cts rbc_bank-route \
+	rbc_bank-views rbc_bank-equivalence rbc_bank-flow-checks rbc_bank-images ci-flow check-floorplan
+
+rbc_bank-synth: $(RBC_BANK_NETLIST)
+rbc_bank-floorplan: $(RBC_BANK_FLOORPLAN_ODB)
+rbc_bank-global-place: $(RBC_BANK_GLOBAL_ODB)
+rbc_bank-place: $(RBC_BANK_PLACE_ODB)
+rbc_bank-cts: $(RBC_BANK_CTS_ODB)
+rbc_bank-route: $(RBC_BANK_ROUTE_ODB)
+
+# synthesis
+$(RBC_BANK_STAMPS)/synth: FORCE
+	@$(call stamp,$(RBC_BANK_RTL) $(RBC_BANK_FUNC_SDC) $(TOOLS_DIR)/synth_rbc_bank.tcl,$(SLOW_CELL_LIBS) $(SRAM_LIBS) $(SYNTH_DONT_USE) $(THREADS))
+
+$(RBC_BANK_NETLIST): $(RBC_BANK_STAMPS)/synth
+	$(call synthesize,rbc_bank,$(RBC_BANK_RTL),$(RBC_BANK_FUNC_SDC),$(RBC_BANK)/synth)
+	python3 $(RBC_ROOT)/scripts/cell_counts.py $(RBC_BANK)/synth/reports/cells.txt | tee $(RBC_BANK)/synth/counts.txt
+
+# floorplan: outline, pins, SRAMs, taps, grid, then the scan flops
+RBC_BANK_FLOORPLAN_FILES := $(RBC_BANK_FLOW)/config.mk $(RBC_BANK_FLOW)/floorplan.py $(RBC_BANK_FLOW)/tapcell.tcl \
+	$(RBC_BANK_FLOW)/pdn.tcl $(RBC_BANK_FLOW)/scan_swap.tcl $(RBC_BANK_FUNC_SDC)
+
+$(RBC_BANK_STAMPS)/floorplan: $(RBC_BANK_NETLIST) FORCE
+	@$(call stamp,$< $(RBC_BANK_FLOORPLAN_FILES),$(FLOW_DONT_USE) $(THREADS))
+
+$(RBC_BANK_FLOORPLAN_ODB): $(RBC_BANK_STAMPS)/floorplan
+	rm -rf $(RBC_BANK)/orfs $(RBC_FLOORPLAN)
+	mkdir -p $(RBC_BANK_RESULTS)
+	python3 $(RBC_BANK_FLOW)/floorplan.py --netlist $(RBC_BANK_NETLIST) --out $(RBC_FLOORPLAN) \
+		--config $(RBC_BANK_FLOW)/config.mk
+	cp $(RBC_BANK_NETLIST) $(RBC_BANK_RESULTS)/1_2_yosys.v
+	cp $(RBC_BANK_FUNC_SDC) $(RBC_BANK_RESULTS)/1_2_yosys.sdc
+	$(ORFS_RBC_BANK) do-1_synth do-floorplan
+	$(call rbc_bank_def,$@)
+
+# global placement, with the scan chains stitched after a first untimed pass
+$(RBC_BANK_STAMPS)/global-place: $(RBC_BANK_FLOORPLAN_ODB) FORCE
+	@$(call stamp,$< $(RBC_BANK_FLOW)/scan_stitch.tcl $(RBC_BANK_FLOW)/config.mk,$(FLOW_DONT_USE) $(THREADS))
+
+$(RBC_BANK_GLOBAL_ODB): $(RBC_BANK_STAMPS)/global-place
+	$(ORFS_RBC_BANK) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call rbc_bank_def,$@)
+
+$(RBC_BANK_GLOBAL_NETLIST): $(RBC_BANK_GLOBAL_ODB)
+	mkdir -p $(@D)
+	RBC_ODB=$< RBC_NETLIST=$@ $(call pnr_script,$(RBC_BANK_FLOW)/write_netlist.tcl,$(@D)/write_netlist.log)
+
+# detailed placement
+$(RBC_BANK_STAMPS)/place: $(RBC_BANK_GLOBAL_ODB) FORCE
+	@$(call stamp,$< $(RBC_BANK_FLOW)/config.mk,$(FLOW_DONT_USE) $(THREADS))
+
+$(RBC_BANK_PLACE_ODB): $(RBC_BANK_STAMPS)/place
+	$(ORFS_RBC_BANK) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call rbc_bank_def,$@)
+	$(call rbc_bank_timing,$@,$(RBC_BANK)/reports/place)
+
+# clock tree and routing, from the stock stages with the partition's hooks
+$(RBC_BANK_STAMPS)/cts: $(RBC_BANK_PLACE_ODB) FORCE
+	@$(call stamp,$< $(RBC_BANK_FLOW)/config.mk $(RBC_BANK_FLOW)/post_cts.tcl,$(FLOW_DONT_USE) $(THREADS))
+
+$(RBC_BANK_CTS_ODB): $(RBC_BANK_STAMPS)/cts
+	$(ORFS_RBC_BANK) do-cts
+	$(call rbc_bank_def,$@)
+
+$(RBC_BANK_STAMPS)/route: $(RBC_BANK_CTS_ODB) FORCE
+	@$(call stamp,$< $(RBC_BANK_FLOW)/config.mk,$(FLOW_DONT_USE) $(THREADS))
+
+$(RBC_BANK_ROUTE_ODB): $(RBC_BANK_STAMPS)/route
+	$(ORFS_RBC_BANK) do-route
+	$(call rbc_bank_def,$@)
+
+# abstract views for the top, one corner a session, from the latest layout
+RBC_BANK_VIEW_SOURCE ?= $(RBC_BANK_PLACE_ODB)
+
+$(RBC_BANK_STAMPS)/views: $(RBC_BANK_VIEW_SOURCE) FORCE
+	@$(call stamp,$< $(RBC_BANK_FUNC_SDC) $(RBC_BANK_FLOW)/views.tcl,$(SLOW_CELL_LIBS) $(FAST_CELL_LIBS))
+
+rbc_bank-views: $(RBC_BANK_VIEWS)/rbc_bank.lef
+
+$(RBC_BANK_VIEWS)/rbc_bank.lef: $(RBC_BANK_STAMPS)/views
+	rm -rf $(RBC_BANK_VIEWS) && mkdir -p $(RBC_BANK_VIEWS)
+	grep -v '^set_driving_cell' $(RBC_BANK_FUNC_SDC) > $(RBC_BANK_VIEWS)/rbc_bank_views.sdc
+	RBC_ODB=$(RBC_BANK_VIEW_SOURCE) RBC_SDC=$(RBC_BANK_VIEWS)/rbc_bank_views.sdc RBC_CORNER=fast \
+		RBC_LIBS="$(FAST_CELL_LIBS) $(SRAM_LIBS)" RBC_VIEWS=$(RBC_BANK_VIEWS) RBC_PLATFORM=$(PLATFORM_DIR) \
+		$(call pnr_script,$(RBC_BANK_FLOW)/views.tcl,$(RBC_BANK_VIEWS)/fast.log)
+	RBC_ODB=$(RBC_BANK_VIEW_SOURCE) RBC_SDC=$(RBC_BANK_VIEWS)/rbc_bank_views.sdc RBC_CORNER=slow \
+		RBC_LIBS="$(SLOW_CELL_LIBS) $(SRAM_LIBS)" RBC_VIEWS=$(RBC_BANK_VIEWS) RBC_PLATFORM=$(PLATFORM_DIR) \
+		$(call pnr_script,$(RBC_BANK_FLOW)/views.tcl,$(RBC_BANK_VIEWS)/slow.log)
+	ls -l $(RBC_BANK_VIEWS)
+
+# checks of the flow through global placement
+rbc_bank-flow-checks: $(RBC_BANK_GLOBAL_ODB)
+	mkdir -p $(RBC_BANK)/checks
+	RBC_ODB=$< RBC_SDC=$(RBC_BANK_FUNC_SDC) RBC_LIBS="$(SLOW_CELL_LIBS) $(SRAM_LIBS)" RBC_PLATFORM=$(PLATFORM_DIR) \
+		$(call pnr_script,$(RBC_BANK_FLOW)/check_flow.tcl,$(RBC_BANK)/checks/flow.log) || \
+		{ grep '^check:' $(RBC_BANK)/checks/flow.log; tail -3 $(RBC_BANK)/checks/flow.log; exit 1; }
+	grep '^check:' $(RBC_BANK)/checks/flow.log
+	! grep -E 'STA-[0-9]+.*(not found|matches nothing|does nothing)' $(RBC_BANK_LOGS)/1_synth.log \
+		$(RBC_BANK_LOGS)/2_1_floorplan.log $(RBC_BANK)/checks/flow.log
+	! grep -E 'SDC-002' $(RBC_BANK)/synth/synth.log
+
+rbc_bank-equivalence: $(RBC_BANK_GLOBAL_NETLIST)
+	$(call prove_equal,rbc_bank,$(RBC_BANK_RTL),$<,$(RBC_BANK)/synth/stages,$(RBC_BANK)/equivalence)
+
+# the floorplan and scan targets, on the legalized placement
+check-floorplan: $(RBC_BANK_PLACE_ODB)
+	python3 $(RBC_ROOT)/scripts/check_floorplan.py --def $(RBC_BANK_PLACE_ODB:.odb=.def) \
+		--plan $(RBC_FLOORPLAN)/floorplan.json --config $(RBC_BANK_FLOW)/config.mk \
+		--platform $(PLATFORM_DIR)
+
+ci-flow:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory rbc_bank-flow-checks && \
+	$(MAKE) --no-print-directory rbc_bank-equivalence && \
+	$(MAKE) --no-print-directory check-floorplan; \
+	status=$$?; echo "ci-flow: exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status
+
+rbc_bank-images: $(RBC_BANK_PLACE_ODB)
+	$(call layout_image,$(RBC_BANK_PLACE_ODB:.odb=.def),$(RBC_BANK)/images/place.png)
+
+# $(call rbc_bank_def,ODB): a DEF beside each saved stage, for the sign-off's early checks and pictures
+rbc_bank_def = RBC_ODB=$(1) RBC_DEF=$(1:.odb=.def) \
+	$(call pnr_script,$(RBC_BANK_FLOW)/write_def.tcl,$(1:.odb=.def.log))
+
+# $(call rbc_bank_timing,ODB,FOLDER)
+rbc_bank_timing = mkdir -p $(2) && RBC_ODB=$(1) RBC_SDC=$(RBC_BANK_FUNC_SDC) RBC_REPORTS=$(2) \
+	RBC_LIBS="$(SLOW_CELL_LIBS) $(SRAM_LIBS)" RBC_PLATFORM=$(PLATFORM_DIR) \
+	$(call pnr_script,$(RBC_BANK_FLOW)/timing.tcl,$(2)/timing.log) && grep -E '^(wns|tns|cells|area)' $(2)/summary.txt

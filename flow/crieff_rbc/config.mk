@@ -1,0 +1,35 @@
+export PLATFORM = asap7
+export DESIGN_NAME = crieff_rbc
+export DESIGN_NICKNAME = crieff_rbc
+
+# the flow starts from the synthesized netlist
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export SDC_FILE = $(TOP_ROOT)/constraints/crieff_rbc_func.sdc
+export TOP_SDC = $(SDC_FILE)
+export ADDITIONAL_LEFS = $(TOP_BANK_LEF)
+export ADDITIONAL_LIBS = $(TOP_BANK_SLOW_LIB)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_BANK_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_BANK_FAST_LIB)
+
+# floorplan: die, partitions, spine rows, pins and grid come from the floorplan scripts
+include $(TOP_FLOORPLAN)/floorplan.mk
+export FOOTPRINT_TCL = $(TOP_FLOORPLAN)/pins.tcl
+export POST_FLOORPLAN_TCL = $(TOP_ROOT)/flow/crieff_rbc/post_floorplan.tcl
+export PDN_TCL = $(TOP_FLOORPLAN)/pdn.tcl
+export REMOVE_ABC_BUFFERS = 0
+export SCAN_CHAINS = 8
+export TOP_SCAN_EXCLUDE = *reset_sync*
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_ROOT)/flow/crieff_rbc/post_global_place_skip_io.tcl
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
+
+# top-level signals up to M7, M8 and M9 for supplies
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7

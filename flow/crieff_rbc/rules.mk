@@ -1,0 +1,128 @@
+TOP_BUILD := $(BUILD)/crieff_rbc
+TOP_FLOW := $(RBC_ROOT)/flow/crieff_rbc
+TOP_STAMPS := $(TOP_BUILD)/stamps
+TOP_RESULTS := $(TOP_BUILD)/orfs/results/asap7/crieff_rbc/base
+TOP_LOGS := $(TOP_BUILD)/orfs/logs/asap7/crieff_rbc/base
+TOP_THREADS := 4
+TOP_SPINE_WIDTH ?=
+
+# the spine's RTL, packages first; rbc_bank enters by its view
+TOP_SOURCES := $(sort $(wildcard $(RBC_ROOT)/rtl/common/*.sv $(RBC_ROOT)/rtl/spine/*.sv))
+TOP_RTL ?= $(RBC_ROOT)/rtl/common/rbc_pkg.sv \
+	$(filter-out %/rbc_pkg.sv,$(filter %_pkg.sv,$(TOP_SOURCES))) \
+	$(filter-out %_pkg.sv,$(TOP_SOURCES)) $(RBC_ROOT)/rtl/crieff_rbc.sv
+TOP_FUNC_SDC := $(RBC_ROOT)/constraints/crieff_rbc_func.sdc
+TOP_SHIFT_SDC := $(RBC_ROOT)/constraints/crieff_rbc_shift.sdc
+
+# The partition's own views once it has written them, else a stand-in of its
+# outline and ports.
+TOP_STANDIN := $(TOP_BUILD)/standin
+ifneq ($(wildcard $(RBC_BANK_VIEWS)/rbc_bank.lef),)
+TOP_BANK_LEF := $(RBC_BANK_VIEWS)/rbc_bank.lef
+TOP_BANK_SLOW_LIB := $(firstword $(wildcard $(RBC_BANK_VIEWS)/rbc_bank_slow.lib $(RBC_BANK_VIEWS)/*slow*.lib))
+TOP_BANK_FAST_LIB := $(firstword $(wildcard $(RBC_BANK_VIEWS)/rbc_bank_fast.lib $(RBC_BANK_VIEWS)/*fast*.lib))
+else
+TOP_BANK_LEF := $(TOP_STANDIN)/rbc_bank.lef
+TOP_BANK_SLOW_LIB := $(TOP_STANDIN)/rbc_bank_slow.lib
+TOP_BANK_FAST_LIB := $(TOP_STANDIN)/rbc_bank_fast.lib
+endif
+
+TOP_NETLIST := $(TOP_BUILD)/synth/crieff_rbc.v
+TOP_FLOORPLAN := $(TOP_BUILD)/floorplan
+TOP_FLOORPLAN_ODB := $(TOP_RESULTS)/2_floorplan.odb
+TOP_GLOBAL_ODB := $(TOP_RESULTS)/3_3_place_gp.odb
+TOP_PLACE_ODB := $(TOP_RESULTS)/3_place.odb
+TOP_CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TOP_BANK_LEF)
+
+export TOP_ROOT := $(RBC_ROOT)
+export TOP_FLOORPLAN TOP_BANK_LEF TOP_BANK_SLOW_LIB TOP_BANK_FAST_LIB TOP_CELL_LEFS
+export TOP_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_BUILD)/orfs \
+	NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(ORFS_TOOL_VARS)
+
+TOP_TARGETS := top-standin top-synth top-floorplan top-global-place top-place top-images top-early \
+	ci-early-crieff_rbc
+.PHONY: $(TOP_TARGETS)
+
+# every run of the top keeps to four threads
+$(TOP_TARGETS) $(TOP_NETLIST) $(TOP_FLOORPLAN_ODB) $(TOP_GLOBAL_ODB) $(TOP_PLACE_ODB): THREADS := $(TOP_THREADS)
+
+top-standin: $(TOP_STANDIN)/rbc_bank.lef
+top-synth: $(TOP_NETLIST)
+top-floorplan: $(TOP_FLOORPLAN_ODB)
+top-global-place: $(TOP_GLOBAL_ODB)
+top-place: $(TOP_PLACE_ODB)
+
+$(TOP_STANDIN)/rbc_bank.lef $(TOP_STANDIN)/rbc_bank_slow.lib $(TOP_STANDIN)/rbc_bank_fast.lib: \
+		$(TOP_FLOW)/standin.py $(TOP_FLOW)/ports.py $(RBC_ROOT)/rtl/bank/rbc_bank.sv
+	python3 $(TOP_FLOW)/standin.py --out $(TOP_STANDIN)
+
+# synthesis
+$(TOP_STAMPS)/synth: $(TOP_BANK_SLOW_LIB) FORCE
+	@$(call stamp,$(TOP_RTL) $(TOP_FUNC_SDC) $(TOOLS_DIR)/synth_crieff_rbc.tcl $(TOP_BANK_SLOW_LIB),$(SLOW_CELL_LIBS) $(SYNTH_DONT_USE) $(TOP_THREADS))
+
+$(TOP_NETLIST): $(TOP_STAMPS)/synth
+	$(call synthesize,crieff_rbc,$(TOP_RTL),$(TOP_FUNC_SDC),$(TOP_BUILD)/synth)
+	python3 $(RBC_ROOT)/scripts/cell_counts.py $(TOP_BUILD)/synth/reports/cells.txt | tee $(TOP_BUILD)/synth/counts.txt
+
+# floorplan: partitions, spine rows, channels, pins and grid, then the scan flops
+TOP_FLOORPLAN_FILES := $(TOP_FLOW)/config.mk $(TOP_FLOW)/floorplan.py $(TOP_FLOW)/ports.py \
+	$(TOP_FLOW)/post_floorplan.tcl $(RBC_BANK_FLOW)/scan_swap.tcl $(TOP_FUNC_SDC) $(TOP_BANK_LEF) \
+	$(TOP_BANK_SLOW_LIB) $(TOP_BANK_FAST_LIB)
+
+$(TOP_STAMPS)/floorplan: $(TOP_NETLIST) FORCE
+	@$(call stamp,$< $(TOP_FLOORPLAN_FILES),$(FLOW_DONT_USE) $(TOP_SPINE_WIDTH) $(TOP_THREADS))
+
+$(TOP_FLOORPLAN_ODB): $(TOP_STAMPS)/floorplan
+	rm -rf $(TOP_BUILD)/orfs $(TOP_FLOORPLAN)
+	mkdir -p $(TOP_RESULTS)
+	python3 $(TOP_FLOW)/floorplan.py --lef $(TOP_BANK_LEF) --netlist $(TOP_NETLIST) \
+		--cell-lefs $(filter-out $(TOP_BANK_LEF),$(TOP_CELL_LEFS)) --out $(TOP_FLOORPLAN) \
+		$(if $(TOP_SPINE_WIDTH),--spine-width $(TOP_SPINE_WIDTH))
+	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_FUNC_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_ORFS) do-1_synth do-floorplan
+	$(call top_def,$@)
+
+# global placement, with the scan chains stitched after a first untimed pass
+$(TOP_STAMPS)/global-place: $(TOP_FLOORPLAN_ODB) FORCE
+	@$(call stamp,$< $(TOP_FLOW)/post_global_place_skip_io.tcl $(RBC_BANK_FLOW)/scan_stitch.tcl $(TOP_FLOW)/config.mk,$(FLOW_DONT_USE) $(TOP_THREADS))
+
+$(TOP_GLOBAL_ODB): $(TOP_STAMPS)/global-place
+	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call top_def,$@)
+
+# detailed placement
+$(TOP_STAMPS)/place: $(TOP_GLOBAL_ODB) FORCE
+	@$(call stamp,$< $(TOP_FLOW)/config.mk,$(FLOW_DONT_USE) $(TOP_THREADS))
+
+$(TOP_PLACE_ODB): $(TOP_STAMPS)/place
+	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call top_def,$@)
+	$(call top_timing,$@,$(TOP_BUILD)/reports/place)
+
+# sign-off's early checks on the placed layout, and pictures
+top-early: $(TOP_PLACE_ODB)
+	signoff run signoff/crieff_rbc.toml --early $(TOP_PLACE_ODB:.odb=.def)
+
+ci-early-crieff_rbc: $(TOP_NETLIST)
+	signoff run signoff/crieff_rbc.toml --early $(TOP_NETLIST)
+
+top-images: $(TOP_PLACE_ODB)
+	$(call top_image,$(TOP_FLOORPLAN_ODB:.odb=.def),$(TOP_BUILD)/images/floorplan.png)
+	$(call top_image,$(TOP_PLACE_ODB:.odb=.def),$(TOP_BUILD)/images/place.png)
+
+# $(call top_def,ODB): a DEF beside each saved stage
+top_def = TOP_ODB=$(1) TOP_DEF=$(1:.odb=.def) $(call pnr_script,$(TOP_FLOW)/write_def.tcl,$(1:.odb=.def.log))
+
+# $(call top_timing,ODB,FOLDER)
+top_timing = mkdir -p $(2) && TOP_ODB=$(1) TOP_REPORTS=$(2) TOP_LIBS="$(SLOW_CELL_LIBS) $(TOP_BANK_SLOW_LIB)" \
+	TOP_SDC=$(TOP_FUNC_SDC) TOP_PLATFORM=$(PLATFORM_DIR) \
+	$(call pnr_script,$(TOP_FLOW)/timing.tcl,$(2)/timing.log) && cat $(2)/summary.txt
+
+# $(call top_image,DEF,PNG)
+top_image = mkdir -p $(dir $(2)) && TOP_DEF=$(1) TOP_IMAGE=$(2) TOP_LEFS="$(TOP_TECH_LEF) $(TOP_CELL_LEFS)" \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(TOP_THREADS) -exit $(TOP_FLOW)/image.tcl \
+	> $(2:.png=.log) 2>&1

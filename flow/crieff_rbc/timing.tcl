@@ -1,0 +1,38 @@
+foreach lib $::env(TOP_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(TOP_ODB)
+read_sdc $::env(TOP_SDC)
+source $::env(TOP_PLATFORM)/setRC.tcl
+estimate_parasitics -placement
+
+set reports $::env(TOP_REPORTS)
+report_checks -path_delay max -group_path_count 40 -fields {slew cap fanout} -digits 1 > $reports/setup.txt
+report_checks -path_delay max -group_path_count 400 -format end -digits 1 > $reports/setup_ends.txt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
+
+# link paths to and from the partitions
+foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
+  report_checks -path_delay max -through [get_pins $bank/*] -group_path_count 3 -digits 1 > $reports/link_$bank.txt
+}
+
+set block [ord::get_db_block]
+set cells 0
+set area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+    continue
+  }
+  incr cells
+  set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+}
+set units [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+set summary [open $reports/summary.txt w]
+puts $summary "wns [format %.1f [sta::worst_slack_cmd max]]"
+puts $summary "tns [format %.1f [sta::total_negative_slack_cmd max]]"
+puts $summary "hold [format %.1f [sta::worst_slack_cmd min]]"
+puts $summary "cells $cells"
+puts $summary "area [format %.1f [expr {$area / $units / $units}]]"
+close $summary

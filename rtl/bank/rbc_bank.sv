@@ -137,7 +137,7 @@ module rbc_bank
   logic release_head_blocked;
   logic [3:0] write_live;
   logic [3:0] write_leaving;
-  logic [1:0] response_index;
+  logic [1:0] capture_index;
   logic [LINE_BITS-1:0] queued_line;
 
   // release queue
@@ -189,7 +189,7 @@ module rbc_bank
     .release_head_blocked      (release_head_blocked),
     .live                      (write_live),
     .leaving                   (write_leaving),
-    .line_index                (response_index),
+    .line_index                (capture_index),
     .line_data                 (queued_line)
   );
 
@@ -381,6 +381,8 @@ module rbc_bank
   );
 
   // pipeline
+  logic capture_enable;
+  logic capture_from_queue;
   logic response_valid;
   logic [1:0] response_source;
   logic [1:0] response_status;
@@ -436,10 +438,12 @@ module rbc_bank
     .buffer_commit         (buffer_commit),
     .buffer_cancel         (buffer_cancel),
     .buffer_commit_address (buffer_commit_address),
+    .capture_enable        (capture_enable),
+    .capture_from_queue    (capture_from_queue),
+    .capture_index         (capture_index),
     .response_valid        (response_valid),
     .response_source       (response_source),
     .response_status       (response_status),
-    .response_index        (response_index),
     .response_tag          (response_tag),
     .response_address      (response_address),
     .response_done         (response_done),
@@ -447,18 +451,28 @@ module rbc_bank
   );
 
   // response line; the corrected array data comes last
-  logic [LINE_BITS-1:0] other_line;
+  logic capture_clock;
+  logic [LINE_BITS-1:0] captured_line;
   logic [LINE_BITS-1:0] response_line;
+
+  rbc_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (capture_enable),
+    .test_enable (scan_enable),
+    .gated_clock (capture_clock)
+  );
+
+  always_ff @(posedge capture_clock) begin
+    captured_line <= capture_from_queue ? queued_line : buffer_data;
+  end
 
   always_comb begin
     case (response_source)
-      SOURCE_QUEUE: other_line = queued_line;
-      SOURCE_BUFFER: other_line = buffer_data;
-      default: other_line = '0;
+      SOURCE_ARRAY: response_line = corrected_line;
+      SOURCE_NONE: response_line = '0;
+      default: response_line = captured_line;
     endcase
   end
-
-  assign response_line = (response_source == SOURCE_ARRAY) ? corrected_line : other_line;
 
   // return lane
   rbc_bank_return u_return (

@@ -67,11 +67,15 @@ module rbc_bank_pipeline
   output logic buffer_cancel,
   output logic [BANK_ADDRESS_BITS-1:0] buffer_commit_address,
 
+  // line of a read answered from the write queue or the writeback buffer, taken in stage S
+  output logic capture_enable,
+  output logic capture_from_queue,
+  output logic [1:0] capture_index,
+
   // read response in stage D
   output logic response_valid,
   output logic [1:0] response_source,
   output logic [1:0] response_status,
-  output logic [1:0] response_index,
   output logic [REQUEST_TAG_BITS-1:0] response_tag,
   output logic [BANK_ADDRESS_BITS-1:0] response_address,
   input  logic response_done,
@@ -130,7 +134,6 @@ module rbc_bank_pipeline
   logic d_valid;
   logic [1:0] d_source;
   logic [1:0] d_status;
-  logic [1:0] d_index;
   logic [REQUEST_TAG_BITS-1:0] d_tag;
   logic [BANK_ADDRESS_BITS-1:0] d_address;
 
@@ -157,7 +160,6 @@ module rbc_bank_pipeline
   logic set_busy;
   logic read_in_t;
   logic read_in_k;
-  logic replay_in_k;
   logic [WAYS-1:0] copy_valid;
   logic [WAYS-1:0] copy_dirty;
   logic [WAYS-1:0] copy_duplicate;
@@ -177,7 +179,6 @@ module rbc_bank_pipeline
   assign set_busy = ((q_kind != OP_NONE) & (q_address[SET_BITS-1:0] == write_set)) | ((t_kind != OP_NONE) & (t_address[SET_BITS-1:0] == write_set)) | ((k_kind != OP_NONE) & (k_address[SET_BITS-1:0] == write_set)) | ((s_kind != OP_NONE) & (s_address[SET_BITS-1:0] == write_set));
   assign read_in_t = (t_kind == OP_READ);
   assign read_in_k = (k_kind == OP_READ);
-  assign replay_in_k = (k_kind == OP_REPLAY);
 
   // way choice from the copy of the head's set
   always_comb begin
@@ -208,7 +209,7 @@ module rbc_bank_pipeline
   assign write_kind = duplicate ? OP_REPLAY : (any_free ? OP_ALLOCATE : OP_EVICT);
   assign write_way = any_free ? free_way : victim_way;
 
-  assign write_ready = write_valid & ~head_busy & snapshot_ok & ~refill_pending & ~set_busy & ~write_blocked & ~replay_in_k;
+  assign write_ready = write_valid & ~head_busy & snapshot_ok & ~refill_pending & ~set_busy & ~write_blocked;
   always_comb begin
     case (write_kind)
       OP_REPLAY: write_go = write_ready;
@@ -217,8 +218,8 @@ module rbc_bank_pipeline
     endcase
   end
 
-  assign read_go = ~refill_pending & ~write_go & read_valid & (reserved != 3'd4) & ~replay_in_k;
-  assign release_go = ~refill_pending & ~write_go & ~read_go & release_valid & ~release_blocked & ~replay_in_k;
+  assign read_go = ~refill_pending & ~write_go & read_valid & (reserved != 3'd4);
+  assign release_go = ~refill_pending & ~write_go & ~read_go & release_valid & ~release_blocked;
   assign read_pop = read_go;
   assign release_pop = release_go;
   assign buffer_reserve = write_go & (write_kind == OP_EVICT) & victim_dirty;
@@ -539,6 +540,11 @@ module rbc_bank_pipeline
   // a read that misses takes the line from the writeback buffer
   assign buffer_match = buffer_line_valid & (buffer_address == s_address);
 
+  // the write-queue entry can be refilled a few cycles after it frees, so its line is copied here
+  assign capture_enable = (s_kind == OP_READ) & (s_queue_match | (~hit & buffer_match));
+  assign capture_from_queue = s_queue_match;
+  assign capture_index = s_queue_index;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       d_valid <= 1'b0;
@@ -548,7 +554,6 @@ module rbc_bank_pipeline
   end
 
   always_ff @(posedge clk) begin
-    d_index <= s_queue_index;
     d_tag <= s_tag;
     d_address <= s_address;
     if (s_queue_match) begin
@@ -569,12 +574,12 @@ module rbc_bank_pipeline
   // SRAM ports; issue keeps stage Q and stage S off the same port in one cycle
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      tag_enable[w] = q_lookup | (q_allocate & (q_way == 2'(w))) | (replay_hit & (hit_way == 2'(w)));
-      tag_write[w] = (q_allocate & (q_way == 2'(w))) | (replay_hit & (hit_way == 2'(w)));
+      tag_enable[w] = q_lookup | (q_allocate & (q_way == 2'(w)));
+      tag_write[w] = q_allocate & (q_way == 2'(w));
     end
   end
 
-  assign tag_address = replay_hit ? s_set : q_address[SET_BITS-1:0];
+  assign tag_address = q_address[SET_BITS-1:0];
   assign data_enable = q_allocate | q_evict | read_hit | replay_hit;
   assign data_write = q_allocate | replay_hit;
   assign data_address = (read_hit | replay_hit) ? {s_set, hit_way} : {q_address[SET_BITS-1:0], q_way};
@@ -582,7 +587,6 @@ module rbc_bank_pipeline
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (!((q_allocate | q_evict) & (read_hit | replay_hit)));
-      assert (!(q_lookup & replay_hit));
     end
   end
 
@@ -590,7 +594,6 @@ module rbc_bank_pipeline
   assign response_valid = d_valid;
   assign response_source = d_source;
   assign response_status = ((d_source == SOURCE_ARRAY) & line_uncorrectable) ? STATUS_ERROR : d_status;
-  assign response_index = d_index;
   assign response_tag = d_tag;
   assign response_address = d_address;
 

@@ -1,0 +1,38 @@
+include = "signoff/rbc_bank.limits.toml"
+design = "designs/rbc_bank.json"
+
+[files]
+synth = "build/rbc_bank/synth/rbc_bank.v"
+def = "build/rbc_bank/final/rbc_bank.def"
+gds = "build/rbc_bank/final/rbc_bank.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rbc_bank_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rbc_bank_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["models/fakeram7_64x28.v"]
+
+[[inserted]]
+hold = { scan_enable = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chained after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's own reset is a scanned register, so test mode needs no bypass inside it"

@@ -1,0 +1,1766 @@
+module crieff_rbc_tb;
+  import rbc_tb_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam longint RUN_LIMIT = 200000;
+  localparam int SETTLE_CYCLES = 32;
+  localparam int LATENCY_LIMIT = 13;
+
+  string test_name;
+  int seed;
+  real period_ns;
+
+  logic clk;
+  logic rst_n;
+
+  logic ingress_valid;
+  logic ingress_ready;
+  logic [511:0] ingress_data;
+  logic [63:0] ingress_sideband;
+  logic config_response_valid;
+  logic config_response_ready;
+  logic [63:0] config_response_data;
+  logic read_request_valid;
+  logic read_request_ready;
+  logic [47:0] read_request_data;
+  logic read_response_valid;
+  logic read_response_ready;
+  logic [511:0] read_response_data;
+  logic [17:0] read_response_tag;
+  logic [1:0] read_response_status;
+  logic consumer_update_valid;
+  logic consumer_update_ready;
+  logic [31:0] consumer_update_data;
+  logic writeback_valid;
+  logic [511:0] writeback_data;
+  logic [39:0] writeback_address;
+  logic writeback_error;
+  logic writeback_restart;
+  logic writeback_credit;
+  logic scan_enable;
+  logic test_mode;
+  logic [7:0] scan_in;
+  logic [7:0] scan_out;
+
+  crieff_rbc dut (
+    .clk                    (clk),
+    .rst_n                  (rst_n),
+    .ingress_valid          (ingress_valid),
+    .ingress_ready          (ingress_ready),
+    .ingress_data           (ingress_data),
+    .ingress_sideband       (ingress_sideband),
+    .config_response_valid  (config_response_valid),
+    .config_response_ready  (config_response_ready),
+    .config_response_data   (config_response_data),
+    .read_request_valid     (read_request_valid),
+    .read_request_ready     (read_request_ready),
+    .read_request_data      (read_request_data),
+    .read_response_valid    (read_response_valid),
+    .read_response_ready    (read_response_ready),
+    .read_response_data     (read_response_data),
+    .read_response_tag      (read_response_tag),
+    .read_response_status   (read_response_status),
+    .consumer_update_valid  (consumer_update_valid),
+    .consumer_update_ready  (consumer_update_ready),
+    .consumer_update_data   (consumer_update_data),
+    .writeback_valid        (writeback_valid),
+    .writeback_data         (writeback_data),
+    .writeback_address      (writeback_address),
+    .writeback_error        (writeback_error),
+    .writeback_restart      (writeback_restart),
+    .writeback_credit       (writeback_credit),
+    .scan_enable            (scan_enable),
+    .test_mode              (test_mode),
+    .scan_in                (scan_in),
+    .scan_out               (scan_out)
+  );
+
+  // writeback receiver
+  logic receiver_reset;
+  int drain_period;
+  int receiver_occupied;
+  int receiver_pending;
+  logic receiver_overflow;
+
+  rbc_writeback_receiver receiver (
+    .clk               (clk),
+    .reset             (receiver_reset),
+    .writeback_valid   (writeback_valid),
+    .writeback_restart (writeback_restart),
+    .drain_period      (drain_period),
+    .writeback_credit  (writeback_credit),
+    .occupied          (receiver_occupied),
+    .pending_grants    (receiver_pending),
+    .overflow          (receiver_overflow)
+  );
+
+  rbc_model model;
+  rbc_random random;
+
+  longint cycle;
+
+  // driver queues and the item each port offers
+  rbc_ingress_item ingress_queue[$];
+  rbc_ingress_item ingress_offer;
+  rbc_read_item read_queue[$];
+  rbc_read_item read_offer;
+  rbc_update_item update_queue[$];
+  rbc_update_item update_offer;
+  rbc_read_item reads_by_tag[bit [17:0]];
+  rbc_ingress_item config_waiting[$];
+  bit [17:0] next_tag;
+  int line_ids;
+
+  // driver patterns
+  int ingress_percent;
+  int read_percent;
+  int update_percent;
+  int read_ready_percent;
+  int config_ready_percent;
+
+  // input values for the next cycle, applied at the falling edge
+  logic next_ingress_valid;
+  logic [511:0] next_ingress_data;
+  logic [63:0] next_ingress_sideband;
+  logic next_read_valid;
+  logic [47:0] next_read_data;
+  logic next_update_valid;
+  logic [31:0] next_update_data;
+  logic next_read_ready;
+  logic next_config_ready;
+
+  // reset edges as the ports see them (A and B of the interface's reset table)
+  longint reset_low_edge;
+  longint reset_high_edge;
+  bit rst_n_before;
+  bit judging;
+
+  // previous cycle's outputs
+  bit held_config_valid;
+  bit [63:0] held_config_data;
+  bit held_read_valid;
+  bit [511:0] held_read_data;
+  bit [17:0] held_read_tag;
+  bit [1:0] held_read_status;
+
+  // activity
+  longint last_activity;
+  longint lines_accepted;
+  longint reads_accepted;
+  longint responses_taken;
+  longint updates_accepted;
+  longint writebacks_seen;
+  longint configs_accepted;
+  longint update_stalls;
+  longint read_request_stalls;
+  longint first_ingress_after_reset;
+  longint first_read_after_reset;
+  longint first_update_after_reset;
+
+  // measurement window
+  bit window_active;
+  longint window_start;
+  longint window_lines;
+  longint window_reads;
+  longint window_update_stalls;
+  longint window_writebacks;
+
+  // read-hit latency by bank
+  int latency_worst[4];
+
+  // packet traffic: one line written and one read each cycle, releases after the reads
+  bit traffic_on;
+  bit traffic_reading;
+  bit traffic_read_started;
+  int traffic_lag;
+  int ring_slots;
+  int produced[32];
+  bit slot_busy[int];
+  int packets;
+  int packet_length[int];
+  int packet_reads[int];
+  bit [4:0] packet_ring[int];
+  bit [15:0] packet_slot[int];
+  bit packet_generation[int];
+  line_address_t readable[$];
+  int readable_packet[$];
+
+  // random mix
+  bit mix_on;
+  line_address_t hot[$];
+  line_address_t written[$];
+  bit written_seen[line_address_t];
+
+  // clock
+  initial begin
+    real high;
+    clk = 0;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.8889;
+    high = period_ns / 2.0;
+    forever begin
+      #(high) clk = 1;
+      #(period_ns - high) clk = 0;
+    end
+  end
+
+  // inputs change at the falling edge only
+  always @(negedge clk) begin
+    ingress_valid = next_ingress_valid;
+    ingress_data = next_ingress_data;
+    ingress_sideband = next_ingress_sideband;
+    read_request_valid = next_read_valid;
+    read_request_data = next_read_data;
+    consumer_update_valid = next_update_valid;
+    consumer_update_data = next_update_data;
+    read_response_ready = next_read_ready;
+    config_response_ready = next_config_ready;
+  end
+
+  always @(negedge clk)
+    if (receiver_overflow)
+      model.report($sformatf("writeback receiver overflow: a line arrived with all %0d entries full", 16));
+
+  always @(posedge clk)
+    step();
+
+  // per-cycle work: sample, check, update the model, then choose the next inputs
+  function void step();
+    bit in_reset;
+    bit first_after_reset;
+    bit any_transfer;
+
+    cycle++;
+    model.tick(cycle);
+
+    if (!rst_n && rst_n_before) begin
+      reset_low_edge = cycle;
+      reset_high_edge = -1;
+    end
+    if (rst_n && !rst_n_before)
+      reset_high_edge = cycle;
+    rst_n_before = rst_n;
+    in_reset = reset_low_edge >= 0 && cycle >= reset_low_edge + 2 && (reset_high_edge < 0 ||
+               cycle <= reset_high_edge + 1);
+    first_after_reset = reset_high_edge >= 0 && cycle == reset_high_edge + 2;
+    if (first_after_reset && !judging) begin
+      judging = 1;
+      held_config_valid = 0;
+      held_read_valid = 0;
+    end
+
+    if (judging)
+      check_outputs(in_reset, first_after_reset);
+
+    any_transfer = 0;
+    if (judging && !in_reset) begin
+      if (ingress_valid && ingress_ready) begin
+        ingress_transfer();
+        any_transfer = 1;
+      end
+      if (consumer_update_valid && consumer_update_ready) begin
+        update_transfer();
+        any_transfer = 1;
+      end
+      if (read_request_valid && read_request_ready) begin
+        read_transfer();
+        any_transfer = 1;
+      end
+      if (read_response_valid)
+        response_seen();
+      if (config_response_valid) begin
+        model.config_first_valid(config_response_data);
+        if (config_response_ready)
+          config_transfer();
+      end
+      if (writeback_valid) begin
+        model.writeback(writeback_address, writeback_data, writeback_error);
+        writebacks_seen++;
+        if (window_active)
+          window_writebacks++;
+        any_transfer = 1;
+      end
+      if (writeback_credit && !writeback_restart)
+        model.credit_counted();
+      if (consumer_update_valid && !consumer_update_ready) begin
+        update_stalls++;
+        if (window_active)
+          window_update_stalls++;
+      end
+      if (read_request_valid && !read_request_ready)
+        read_request_stalls++;
+    end
+    if (any_transfer)
+      last_activity = cycle;
+
+    held_config_valid = config_response_valid && !config_response_ready;
+    held_config_data = config_response_data;
+    held_read_valid = read_response_valid && !read_response_ready;
+    held_read_data = read_response_data;
+    held_read_tag = read_response_tag;
+    held_read_status = read_response_status;
+
+    // transfers at edges A and A + 1 are lost with everything else
+    if (judging && reset_low_edge >= 0 && cycle == reset_low_edge + 1)
+      discard_state();
+
+    if (traffic_on || traffic_reading)
+      traffic_step();
+    if (mix_on)
+      mix_step();
+    drive();
+
+    if (cycle > RUN_LIMIT) begin
+      model.report($sformatf("watchdog: run passed %0d cycles", RUN_LIMIT));
+      finish_run();
+    end
+  endfunction
+
+  function void check_outputs(bit in_reset, bit first_after_reset);
+    if (in_reset) begin
+      if (ingress_ready || read_request_ready || consumer_update_ready)
+        model.report($sformatf("ready output high in reset (ingress %0b, read %0b, update %0b)", ingress_ready,
+                               read_request_ready, consumer_update_ready));
+      if (config_response_valid || read_response_valid || writeback_valid)
+        model.report($sformatf("valid output high in reset (config %0b, read %0b, writeback %0b)",
+                               config_response_valid, read_response_valid, writeback_valid));
+      if (!writeback_restart)
+        model.report("writeback_restart low in reset");
+      return;
+    end
+    if (first_after_reset) begin
+      if (config_response_valid || read_response_valid || writeback_valid)
+        model.report("valid output high in the first cycle after reset");
+      if (!writeback_restart)
+        model.report("writeback_restart low in the first cycle after reset");
+      return;
+    end
+    if (writeback_restart)
+      model.report("writeback_restart high outside reset");
+
+    // a valid output holds with its data until taken
+    if (held_config_valid && !(config_response_valid && config_response_data == held_config_data))
+      model.report($sformatf("configuration response changed before it was taken (valid %0b, data %016h, was %016h)",
+                             config_response_valid, config_response_data, held_config_data));
+    if (held_read_valid && !(read_response_valid && read_response_data == held_read_data && read_response_tag ==
+                             held_read_tag && read_response_status == held_read_status))
+      model.report($sformatf("read response %05h changed before it was taken (valid %0b, tag %05h)", held_read_tag,
+                             read_response_valid, read_response_tag));
+    if (read_response_valid && read_response_status == 2'd3)
+      model.report("read response with status 3");
+  endfunction
+
+  function void ingress_transfer();
+    rbc_ingress_item item;
+    item = ingress_offer;
+    ingress_offer = null;
+    item.accepted = cycle;
+    if (item.is_config) begin
+      model.config_accepted(item.index, item.write, item.value, settled());
+      config_waiting.push_back(item);
+      configs_accepted++;
+      return;
+    end
+    model.line_accepted(item.id, item.address, item.data);
+    lines_accepted++;
+    last_activity = cycle;
+    if (window_active)
+      window_lines++;
+    if (first_ingress_after_reset < 0)
+      first_ingress_after_reset = cycle;
+    if (item.packet >= 0) begin
+      readable.push_back(item.address);
+      readable_packet.push_back(item.packet);
+    end
+    if (!written_seen.exists(item.address)) begin
+      written_seen[item.address] = 1;
+      written.push_back(item.address);
+    end
+  endfunction
+
+  function void update_transfer();
+    rbc_update_item item;
+    item = update_offer;
+    update_offer = null;
+    item.accepted = cycle;
+    model.update_accepted(item.slot, item.ring, item.generation, item.count);
+    updates_accepted++;
+    if (first_update_after_reset < 0)
+      first_update_after_reset = cycle;
+    if (item.packet >= 0)
+      slot_busy.delete(slot_key(item.ring, item.slot));
+  endfunction
+
+  function void read_transfer();
+    rbc_read_item item;
+    rbc_read read;
+    item = read_offer;
+    read_offer = null;
+    item.accepted = cycle;
+    read = model.read_accepted(item.tag, item.address);
+    read.expect_status = item.expect_status;
+    read.expect_data = item.expect_data;
+    read.expect_data_given = item.expect_data_given;
+    read.packet = item.packet;
+    reads_by_tag[item.tag] = item;
+    reads_accepted++;
+    if (first_read_after_reset < 0)
+      first_read_after_reset = cycle;
+  endfunction
+
+  function void response_seen();
+    rbc_read read;
+    rbc_read_item item;
+    read = model.response_valid(read_response_tag);
+    if (read != null && reads_by_tag.exists(read_response_tag) && reads_by_tag[read_response_tag].first_valid < 0)
+      reads_by_tag[read_response_tag].first_valid = cycle;
+    if (!read_response_ready)
+      return;
+    read = model.response_taken(read_response_tag, read_response_status, read_response_data);
+    responses_taken++;
+    last_activity = cycle;
+    if (window_active)
+      window_reads++;
+    if (read == null || !reads_by_tag.exists(read_response_tag))
+      return;
+    item = reads_by_tag[read_response_tag];
+    reads_by_tag.delete(read_response_tag);
+    item.answered = 1;
+    item.status = read_response_status;
+    item.data = read_response_data;
+    if (item.packet >= 0 && packet_length.exists(item.packet)) begin
+      packet_reads[item.packet]++;
+      if (packet_reads[item.packet] == packet_length[item.packet])
+        push_release(item.packet);
+    end
+  endfunction
+
+  function void config_transfer();
+    rbc_ingress_item item;
+    model.config_taken(config_response_data);
+    if (config_waiting.size() > 0) begin
+      item = config_waiting.pop_front();
+      item.answered = 1;
+      item.response = config_response_data;
+    end
+  endfunction
+
+  // counters are exact after 32 quiet cycles with credits at hand
+  function bit settled();
+    return cycle - last_activity > SETTLE_CYCLES && model.credits > 0;
+  endfunction
+
+  function void discard_state();
+    model.reset_state(cycle);
+    reads_by_tag.delete();
+    config_waiting.delete();
+    traffic_forget();
+    last_activity = cycle - SETTLE_CYCLES - 1;
+    first_ingress_after_reset = -1;
+    first_read_after_reset = -1;
+    first_update_after_reset = -1;
+  endfunction
+
+  // drivers: an offered item stays valid with its data until taken
+  function bit offerable(rbc_item item);
+    if (item.not_before > cycle + 1)
+      return 0;
+    if (item.after != null && (item.after.accepted < 0 || item.after.accepted + item.delay > cycle + 1))
+      return 0;
+    return 1;
+  endfunction
+
+  function void drive();
+    if (ingress_offer == null && ingress_queue.size() > 0 && offerable(ingress_queue[0]) &&
+        random.chance(ingress_percent))
+      ingress_offer = ingress_queue.pop_front();
+    if (ingress_offer != null) begin
+      next_ingress_valid = 1;
+      if (ingress_offer.is_config) begin
+        next_ingress_data = {random.next64(), random.next64(), random.next64(), random.next64(), random.next64(),
+                             random.next64(), random.next64(), random.next64()};
+        next_ingress_data[76:0] = {ingress_offer.write, ingress_offer.index, ingress_offer.value};
+        next_ingress_sideband = {random.next(), random.next()};
+        next_ingress_sideband[30] = 1;
+      end else begin
+        next_ingress_data = ingress_offer.data;
+        next_ingress_sideband = {random.next(), random.next()};
+        next_ingress_sideband[30:0] = {1'b0, ingress_offer.address};
+      end
+    end else begin
+      next_ingress_valid = 0;
+      next_ingress_sideband = {random.next(), random.next()};
+      next_ingress_data[63:0] = random.next64();
+    end
+
+    if (read_offer == null && read_queue.size() > 0 && offerable(read_queue[0]) && random.chance(read_percent)) begin
+      read_offer = read_queue.pop_front();
+      do
+        next_tag++;
+      while (reads_by_tag.exists(next_tag) || model.outstanding.exists(next_tag));
+      read_offer.tag = next_tag;
+    end
+    if (read_offer != null) begin
+      next_read_valid = 1;
+      next_read_data = {read_offer.tag, read_offer.address};
+    end else begin
+      next_read_valid = 0;
+      next_read_data = {random.next(), random.next()};
+    end
+
+    if (update_offer == null && update_queue.size() > 0 && offerable(update_queue[0]) &&
+        random.chance(update_percent))
+      update_offer = update_queue.pop_front();
+    if (update_offer != null) begin
+      bit [8:0] count;
+      count = update_offer.count[8:0];
+      next_update_valid = 1;
+      next_update_data = {random.next() % 2 == 1, count, update_offer.generation, update_offer.ring,
+                          update_offer.slot};
+    end else begin
+      next_update_valid = 0;
+      next_update_data = random.next();
+    end
+
+    next_read_ready = random.chance(read_ready_percent);
+    next_config_ready = random.chance(config_ready_percent);
+  endfunction
+
+  // items for the drivers
+  function line_t make_data(int id, line_address_t address);
+    line_t data;
+    for (int word = 0; word < 16; word++)
+      data[32*word +: 32] = random.next();
+    data[31:0] = id;
+    data[61:32] = address;
+    return data;
+  endfunction
+
+  function rbc_ingress_item push_line(line_address_t address, longint not_before = 0, rbc_item after = null,
+                                      int delay = 0);
+    rbc_ingress_item item;
+    item = new;
+    line_ids++;
+    item.id = line_ids;
+    item.address = address;
+    item.data = make_data(item.id, address);
+    item.not_before = not_before;
+    item.after = after;
+    item.delay = delay;
+    ingress_queue.push_back(item);
+    return item;
+  endfunction
+
+  function rbc_ingress_item push_config(bit [11:0] index, bit write, bit [63:0] value);
+    rbc_ingress_item item;
+    item = new;
+    item.is_config = 1;
+    item.index = index;
+    item.write = write;
+    item.value = value;
+    ingress_queue.push_back(item);
+    return item;
+  endfunction
+
+  function rbc_read_item push_read(line_address_t address, int expect_status = -1, longint not_before = 0,
+                                   rbc_item after = null, int delay = 0);
+    rbc_read_item item;
+    item = new;
+    item.address = address;
+    item.expect_status = expect_status;
+    item.not_before = not_before;
+    item.after = after;
+    item.delay = delay;
+    read_queue.push_back(item);
+    return item;
+  endfunction
+
+  function rbc_read_item push_read_of(rbc_ingress_item line, longint not_before = 0, rbc_item after = null,
+                                      int delay = 0);
+    rbc_read_item item;
+    item = push_read(line.address, STATUS_HIT, not_before, after, delay);
+    item.expect_data = line.data;
+    item.expect_data_given = 1;
+    return item;
+  endfunction
+
+  function rbc_update_item push_update(bit generation, bit [4:0] ring, bit [15:0] slot, int count,
+                                       longint not_before = 0, rbc_item after = null, int delay = 0);
+    rbc_update_item item;
+    item = new;
+    item.generation = generation;
+    item.ring = ring;
+    item.slot = slot;
+    item.count = count;
+    item.not_before = not_before;
+    item.after = after;
+    item.delay = delay;
+    update_queue.push_back(item);
+    return item;
+  endfunction
+
+  // packet traffic
+  function int slot_key(bit [4:0] ring, bit [15:0] slot);
+    return int'(ring) * 65536 + int'(slot);
+  endfunction
+
+  function void traffic_forget();
+    slot_busy.delete();
+    packet_length.delete();
+    packet_reads.delete();
+    packet_ring.delete();
+    packet_slot.delete();
+    packet_generation.delete();
+    readable.delete();
+    readable_packet.delete();
+    foreach (produced[r])
+      produced[r] = 0;
+    traffic_read_started = 0;
+  endfunction
+
+  function int packet_size();
+    int draw;
+    draw = random.below(12);
+    if (draw < 7)
+      return 1;
+    if (draw < 11)
+      return 9;
+    return 24;
+  endfunction
+
+  function void traffic_step();
+    if (traffic_on && ingress_queue.size() < 4) begin
+      for (int attempt = 0; attempt < 32; attempt++) begin
+        bit [4:0] ring;
+        bit [15:0] slot;
+        bit generation;
+        int length;
+        ring = random.below(32);
+        slot = produced[ring] % ring_slots;
+        generation = (produced[ring] / ring_slots) % 2;
+        if (slot_busy.exists(slot_key(ring, slot)))
+          continue;
+        produced[ring]++;
+        length = packet_size();
+        packets++;
+        slot_busy[slot_key(ring, slot)] = 1;
+        packet_length[packets] = length;
+        packet_reads[packets] = 0;
+        packet_ring[packets] = ring;
+        packet_slot[packets] = slot;
+        packet_generation[packets] = generation;
+        for (int offset = 0; offset < length; offset++) begin
+          rbc_ingress_item item;
+          item = push_line(make_address(generation, ring, slot, offset[7:0]));
+          item.packet = packets;
+        end
+        break;
+      end
+    end
+
+    if (traffic_reading && read_queue.size() == 0 && readable.size() > 0 &&
+        (traffic_read_started || readable.size() >= traffic_lag)) begin
+      rbc_read_item item;
+      traffic_read_started = 1;
+      item = push_read(readable.pop_front());
+      item.packet = readable_packet.pop_front();
+    end
+  endfunction
+
+  function void push_release(int packet);
+    rbc_update_item item;
+    item = push_update(packet_generation[packet], packet_ring[packet], packet_slot[packet], packet_length[packet]);
+    item.packet = packet;
+  endfunction
+
+  // random mix over a small set of lines, so that requests meet
+  function void mix_step();
+    if (ingress_queue.size() < 2) begin
+      int draw;
+      draw = random.below(100);
+      if (draw < 6)
+        void'(push_config(12'(random.chance(50) ? 0 : 32) + 12'(random.below(4)), 1, random.next64()));
+      else if (draw < 9)
+        void'(push_config(12'h080 + 12'(random.below(12)), 0, 0));
+      else if (draw < 85)
+        void'(push_line(hot[random.below(hot.size())]));
+      else
+        void'(push_line(make_address(random.below(2), 5'(random.below(32)), 16'(random.below(64)),
+                                     8'(random.below(256)))));
+    end
+    if (read_queue.size() < 2 && random.chance(70)) begin
+      if (written.size() > 0 && random.chance(60))
+        void'(push_read(written[random.below(written.size())]));
+      else
+        void'(push_read(hot[random.below(hot.size())]));
+    end
+    if (update_queue.size() < 2 && random.chance(8)) begin
+      line_address_t address;
+      int count;
+      address = hot[random.below(hot.size())];
+      count = random.chance(20) ? random.range(257, 511) : random.range(0, 256);
+      void'(push_update(address[29], address[28:24], address[23:8], count));
+    end
+  endfunction
+
+  // test helpers, called at the falling edge
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  function int items_waiting();
+    return ingress_queue.size() + read_queue.size() + update_queue.size() + (ingress_offer != null) +
+           (read_offer != null) + (update_offer != null);
+  endfunction
+
+  task automatic wait_idle(int quiet = 40, int limit = 40000);
+    longint start;
+    start = cycle;
+    forever begin
+      @(negedge clk);
+      if (items_waiting() == 0 && model.pending_reads() == 0 && model.pending_configs() == 0 &&
+          cycle - last_activity >= quiet)
+        break;
+      if (cycle - start > limit) begin
+        model.report($sformatf("block not idle after %0d cycles: %0d items waiting, %0d reads and %0d configuration responses outstanding, credits %0d, receiver holds %0d",
+                               limit, items_waiting(), model.pending_reads(), model.pending_configs(), model.credits,
+                               receiver_occupied));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_answered(rbc_read_item item, int limit = 5000);
+    longint start;
+    start = cycle;
+    while (!item.answered) begin
+      @(negedge clk);
+      if (cycle - start > limit) begin
+        model.report($sformatf("read of %s not answered after %0d cycles", address_text(item.address), limit));
+        break;
+      end
+    end
+  endtask
+
+  task automatic config_write(bit [11:0] index, bit [63:0] value);
+    void'(push_config(index, 1, value));
+  endtask
+
+  task automatic config_read(bit [11:0] index);
+    void'(push_config(index, 0, 0));
+  endtask
+
+  // counters, read once the block has settled
+  task automatic check_counters();
+    wait_idle(SETTLE_CYCLES + 8);
+    for (int number = 0; number < COUNTERS; number++)
+      config_read(12'h080 + number);
+    wait_idle(4);
+  endtask
+
+  task automatic set_ring(bit [4:0] ring, bit [39:0] base, bit [3:0] size, bit through);
+    config_write(RING_BASE_INDEX + ring, {24'd0, base});
+    config_write(RING_CONTROL_INDEX + ring, {59'd0, through, size});
+  endtask
+
+  task automatic apply_reset(int low_cycles, bit receiver_too = 0, int receiver_offset = 0);
+    @(negedge clk);
+    rst_n = 0;
+    if (receiver_too)
+      receiver_reset = 1;
+    for (int count = 0; count < low_cycles; count++) begin
+      if (receiver_too && receiver_offset < 0 && count == low_cycles + receiver_offset)
+        receiver_reset = 0;
+      @(negedge clk);
+    end
+    rst_n = 1;
+    if (receiver_too && receiver_offset == 0)
+      receiver_reset = 0;
+    if (receiver_too && receiver_offset > 0) begin
+      repeat (receiver_offset) @(negedge clk);
+      receiver_reset = 0;
+    end
+  endtask
+
+  // lines that share one bank and set
+  function line_address_t line_in(bit [1:0] bank, bit [5:0] set, bit [4:0] ring, bit [15:0] slot,
+                                  bit generation = 0);
+    return address_in(bank, set, generation, ring, slot);
+  endfunction
+
+  // read every line written so far; the model judges each answer
+  task automatic sweep_reads();
+    foreach (written[i])
+      void'(push_read(written[i]));
+    wait_idle();
+  endtask
+
+  task automatic final_checks();
+    rbc_line line;
+    drain_period = 1;
+    read_ready_percent = 100;
+    config_ready_percent = 100;
+    traffic_on = 0;
+    traffic_reading = 0;
+    mix_on = 0;
+    wait_idle();
+    if (model.unsent_through_lines() > 0) begin
+      line = model.first_unsent_through();
+      model.report($sformatf("%0d write-through lines never sent on the writeback port, first write %0d (%s)",
+                             model.unsent_through_lines(), line.id, address_text(line.address)));
+    end
+  endtask
+
+  function void finish_run();
+    if (model.errors == 0) begin
+      $display("run %s seed %0d: %0d cycles, %0d lines, %0d reads (%0d hits, %0d misses, %0d errors), %0d updates, %0d writebacks, %0d configuration packets",
+               test_name, seed, cycle, lines_accepted, reads_accepted, model.hits, model.misses,
+               model.error_responses, updates_accepted, writebacks_seen, configs_accepted);
+      $display("BENCH PASS");
+    end else
+      $display("BENCH FAIL %s", model.first_error);
+    $finish;
+  endfunction
+
+  // sustained workload and its figures
+  task automatic run_workload();
+    int worst;
+    longint window_cycles;
+    ring_slots = 16;
+    traffic_lag = 64;
+    traffic_on = 1;
+    traffic_reading = 1;
+    while (!traffic_read_started)
+      @(negedge clk);
+    wait_cycles(1000);
+
+    window_lines = 0;
+    window_reads = 0;
+    window_update_stalls = 0;
+    window_writebacks = 0;
+    window_start = cycle;
+    window_active = 1;
+    wait_cycles(4000);
+    window_active = 0;
+    window_cycles = cycle - window_start;
+
+    traffic_on = 0;
+    wait_idle();
+    traffic_reading = 0;
+    $display("workload: %0d lines written, %0d read, %0d writebacks, %0d update stalls in a window of %0d cycles",
+             window_lines, window_reads, window_writebacks, window_update_stalls, window_cycles);
+    measure_latency(0, worst);
+    check_counters();
+    final_checks();
+    $display("FIGURE write_lines_per_kilocycle %0d", window_lines * 1000 / window_cycles);
+    $display("FIGURE read_lines_per_kilocycle %0d", window_reads * 1000 / window_cycles);
+    $display("FIGURE consumer_update_stall_cycles %0d", window_update_stalls);
+    $display("FIGURE read_hit_latency_cycles %0d", worst);
+  endtask
+
+  // latency of lone reads that hit in the data SRAMs, worst over the banks
+  function automatic int measure_latency_worst();
+    int worst;
+    worst = 0;
+    foreach (latency_worst[b])
+      if (latency_worst[b] > worst)
+        worst = latency_worst[b];
+    return worst;
+  endfunction
+
+  task automatic measure_latency(input int lines_per_bank, output int worst);
+    rbc_ingress_item lines[$];
+    foreach (latency_worst[b])
+      latency_worst[b] = 0;
+    for (int bank = 0; bank < 4; bank++)
+      for (int k = 0; k <= lines_per_bank; k++)
+        lines.push_back(push_line(line_in(bank, 6'(3 + 17 * k), 5'(27 + k), 16'(900 + 3 * bank + k))));
+    wait_idle();
+    foreach (lines[i]) begin
+      rbc_read_item read;
+      int latency;
+      read = push_read_of(lines[i]);
+      wait_answered(read);
+      wait_idle(8);
+      latency = int'(read.first_valid - read.accepted);
+      $display("read-hit latency at bank %0d: %0d cycles (%s)", bank_of(lines[i].address), latency,
+               address_text(lines[i].address));
+      if (latency > latency_worst[bank_of(lines[i].address)])
+        latency_worst[bank_of(lines[i].address)] = latency;
+    end
+    worst = measure_latency_worst();
+  endtask
+
+  task automatic run_latency();
+    int worst;
+    set_ring(5'd28, 40'h00_1000_0000, 4'd8, 1'b1);
+    wait_idle();
+    measure_latency(2, worst);
+    for (int bank = 0; bank < 4; bank++) begin
+      rbc_read_item read;
+      read = push_read(line_in(bank, 6'(50 + bank), 5'd9, 16'd4000), STATUS_MISS);
+      wait_answered(read);
+      wait_idle(8);
+      $display("read-miss latency at bank %0d: %0d cycles", bank, read.first_valid - read.accepted);
+    end
+    $display("FIGURE read_hit_latency_cycles %0d", worst);
+    if (worst > LATENCY_LIMIT)
+      model.report($sformatf("read-hit latency %0d cycles, above the specification's %0d", worst, LATENCY_LIMIT));
+    check_counters();
+    final_checks();
+  endtask
+
+  // fill a set with fresh dirty lines
+  task automatic fill_set(bit [1:0] bank, bit [5:0] set, bit [4:0] ring, int first_slot, int count,
+                          ref rbc_ingress_item lines[$]);
+    for (int k = 0; k < count; k++)
+      lines.push_back(push_line(line_in(bank, set, ring, 16'(first_slot + k))));
+  endtask
+
+  task automatic run_ordering();
+    rbc_ingress_item lines[$];
+    rbc_ingress_item line;
+    rbc_ingress_item older;
+    rbc_read_item read;
+    rbc_update_item update;
+    line_address_t address;
+
+    // a read must not pass its line waiting for a write credit of a busy bank
+    address = line_in(2'd3, 6'd7, 5'd9, 16'd40);
+    older = push_line(address);
+    wait_idle();
+    for (int k = 0; k < 20; k++)
+      void'(push_line(line_in(2'd3, 6'(20 + k), 5'd10, 16'(k))));
+    line = push_line(address);
+    void'(push_read_of(line, 0, line, 1));
+    void'(push_read_of(line, 0, line, 2));
+    void'(push_read_of(line, 0, line, 3));
+    wait_idle();
+
+    // the same with bank 3 held up by an eviction that has no writeback credit
+    drain_period = 0;
+    wait_cycles(40);
+    lines.delete();
+    for (int bank = 0; bank < 3; bank++)
+      for (int group = 0; group < 2; group++)
+        fill_set(bank, 6'(30 + group), 5'd11, 100 * bank + 10 * group, 7, lines);
+    wait_cycles(300);
+    lines.delete();
+    fill_set(2'd3, 6'd30, 5'd11, 400, 6, lines);
+    line = push_line(address);
+    void'(push_read_of(line, 0, line, 1));
+    foreach (lines[i])
+      void'(push_read(lines[i].address, -1, 0, line, 2 + i));
+    wait_cycles(300);
+    if (model.credits != 0)
+      $display("note: %0d writeback credits left while the receiver is stopped", model.credits);
+    drain_period = 1;
+    wait_idle();
+
+    // release against a refill after wraparound (ring 12 treated as 4 slots)
+    lines.delete();
+    for (int offset = 0; offset < 24; offset++)
+      lines.push_back(push_line(make_address(1'b0, 5'd12, 16'd2, offset[7:0])));
+    wait_idle();
+    foreach (lines[i])
+      void'(push_read_of(lines[i]));
+    wait_idle();
+    update = push_update(1'b0, 5'd12, 16'd2, 24, cycle + 4);
+    // same edge: the update is the older, so the line survives
+    line = push_line(make_address(1'b0, 5'd12, 16'd2, 8'd5), cycle + 4);
+    void'(push_read(line.address, -1, 0, line, 1));
+    lines.delete();
+    for (int offset = 0; offset < 24; offset++)
+      lines.push_back(push_line(make_address(1'b1, 5'd12, 16'd2, offset[7:0]), 0, update, 1));
+    foreach (lines[i])
+      void'(push_read_of(lines[i], 0, lines[i], 1));
+    wait_idle();
+    $display("ordering: release at %0d, same-slot line at %0d", update.accepted, line.accepted);
+
+    // a late release of generation 0 leaves the refill alone
+    update = push_update(1'b0, 5'd12, 16'd2, 256);
+    foreach (lines[i])
+      void'(push_read_of(lines[i], 0, update, i % 3));
+    wait_idle();
+
+    // release of generation 1, then the next wrap refills generation 0 right behind it
+    update = push_update(1'b1, 5'd12, 16'd2, 256);
+    lines.delete();
+    for (int offset = 0; offset < 24; offset++)
+      lines.push_back(push_line(make_address(1'b0, 5'd12, 16'd2, offset[7:0]), 0, update, offset == 0 ? 0 : 1));
+    line = push_line(make_address(1'b0, 5'd12, 16'd2, 8'd255), 0, update, 0);
+    lines.push_back(line);
+    foreach (lines[i])
+      void'(push_read_of(lines[i], 0, lines[i], 1));
+    wait_idle();
+    update = push_update(1'b1, 5'd12, 16'd2, 256);
+    line = push_line(make_address(1'b1, 5'd12, 16'd2, 8'd255), 0, update, 1);
+    void'(push_read_of(line, 0, line, 1));
+    wait_idle();
+
+    // partial-tag collisions: the write is replayed as a lookup, the read comes right behind it
+    for (int trial = 0; trial < 8; trial++) begin
+      bit [1:0] bank;
+      bit [5:0] set;
+      bit [15:0] slot;
+      bit [15:0] twins[5];
+      rbc_ingress_item first;
+      bank = trial % 4;
+      set = 6'(40 + trial);
+      slot = 16'(7 * trial + 1);
+      twins = '{slot, slot ^ 16'h1100, slot ^ 16'h2200, slot ^ 16'h4400, slot ^ 16'h8800};
+      foreach (twins[k])
+        if (partial_tag_of(line_in(bank, set, 5'd14, twins[k])) != partial_tag_of(line_in(bank, set, 5'd14, slot)))
+          model.report("testbench: partial-tag twins differ");
+      first = push_line(line_in(bank, set, 5'd14, twins[0]));
+      wait_idle();
+      line = push_line(line_in(bank, set, 5'd14, twins[1]), cycle + 4);
+      void'(push_read_of(line, cycle + 4));
+      void'(push_read_of(line, 0, line, 1));
+      void'(push_read_of(first, 0, line, 2));
+      void'(push_read_of(line, 0, line, 3));
+      wait_idle();
+      // overwrites in place, back to back
+      older = push_line(line_in(bank, set, 5'd14, twins[1]));
+      line = push_line(line_in(bank, set, 5'd14, twins[1]));
+      void'(push_read(older.address, -1, 0, older, 1));
+      void'(push_read_of(line, 0, line, 1));
+      wait_idle();
+      // four ways with one partial tag, then a fifth that must evict
+      lines.delete();
+      for (int k = 2; k < 5; k++) begin
+        lines.push_back(push_line(line_in(bank, set, 5'd14, twins[k])));
+        void'(push_read_of(lines[lines.size() - 1], 0, lines[lines.size() - 1], 1));
+      end
+      line = push_line(line_in(bank, set, 5'd14, twins[0]));
+      void'(push_read_of(line, 0, line, 1));
+      wait_idle();
+    end
+
+    // two reads of one line around a new write: the younger never sees older data
+    address = line_in(2'd1, 6'd60, 5'd15, 16'd77);
+    older = push_line(address);
+    wait_idle();
+    read = push_read(address);
+    line = push_line(address, 0, read, 0);
+    void'(push_read(address, -1, 0, read, 1));
+    void'(push_read(address, -1, 0, line, 0));
+    void'(push_read(address, -1, 0, line, 1));
+    wait_idle();
+
+    sweep_reads();
+    check_counters();
+    final_checks();
+  endtask
+
+  task automatic run_evictions();
+    rbc_ingress_item lines[$];
+    rbc_ingress_item line;
+    int clean_evictions;
+    int releases;
+
+    // 32 rings from slot 0, one-line packets: 512 lines fit without an eviction
+    for (int slot = 0; slot < 16; slot++)
+      for (int ring = 0; ring < 32; ring++)
+        lines.push_back(push_line(make_address(1'b0, ring[4:0], slot[15:0], 8'd0)));
+    wait_idle();
+    model.set_counter(COUNT_CLEAN_EVICTION, 0);
+    model.set_counter(COUNT_RELEASE, 0);
+    check_counters();
+    if (writebacks_seen != 0)
+      model.report($sformatf("%0d writebacks while 32 rings fill slots 0 to 15", writebacks_seen));
+    foreach (lines[i])
+      void'(push_read_of(lines[i]));
+    wait_idle();
+    for (int slot = 0; slot < 16; slot++)
+      for (int ring = 0; ring < 32; ring++)
+        void'(push_update(1'b0, ring[4:0], slot[15:0], 1));
+    wait_idle();
+    model.set_counter(COUNT_CLEAN_EVICTION, 0);
+    model.set_counter(COUNT_RELEASE, 512);
+    check_counters();
+    releases = 512;
+
+    // dirty and clean victims
+    lines.delete();
+    fill_set(2'd1, 6'd40, 5'd3, 0, 8, lines);
+    set_ring(5'd4, 40'h12_3456_7000, 4'd6, 1'b1);
+    wait_idle();
+    fill_set(2'd2, 6'd41, 5'd4, 0, 8, lines);
+    clean_evictions = 4;
+    wait_idle();
+    model.set_counter(COUNT_CLEAN_EVICTION, clean_evictions);
+    model.set_counter(COUNT_RELEASE, releases);
+    check_counters();
+
+    // an eviction waits for a writeback credit, and reads of its line hit in the meantime
+    drain_period = 0;
+    wait_cycles(20);
+    lines.delete();
+    for (int bank = 0; bank < 4; bank++)
+      fill_set(bank, 6'(50 + bank), 5'd5, 10 * bank, 10, lines);
+    wait_cycles(200);
+    $display("evictions: %0d writebacks sent, %0d credits left, receiver holds %0d", writebacks_seen, model.credits,
+             receiver_occupied);
+    if (model.credits != 0)
+      model.report($sformatf("%0d credits unused while evictions wait", model.credits));
+    foreach (lines[i])
+      void'(push_read(lines[i].address));
+    set_ring(5'd6, 40'h00_0000_8000, 4'd8, 1'b1);
+    line = push_line(line_in(2'd0, 6'd20, 5'd6, 16'd3));
+    void'(push_read_of(line, 0, line, 1));
+    wait_cycles(300);
+    foreach (lines[i])
+      void'(push_read(lines[i].address));
+    drain_period = 3;
+    wait_idle();
+    drain_period = 1;
+
+    // an eviction races an older read of the set: the read returns its line
+    for (int trial = 0; trial < 12; trial++) begin
+      bit [1:0] bank;
+      bit [5:0] set;
+      rbc_read_item read;
+      bank = trial % 4;
+      set = 6'(16 + trial);
+      lines.delete();
+      fill_set(bank, set, 5'd7, 20 * trial, 4, lines);
+      wait_idle();
+      read = push_read_of(lines[trial % 4]);
+      void'(push_read(lines[(trial + 2) % 4].address, -1, 0, read, 1));
+      for (int k = 0; k < 3; k++)
+        void'(push_line(line_in(bank, set, 5'd8, 16'(20 * trial + k)), 0, read, 1 + trial / 4 + k));
+      void'(push_read(lines[(trial + 1) % 4].address, -1, 0, read, 1 + trial / 4));
+      wait_idle();
+    end
+
+    sweep_reads();
+    model.forget_counter(COUNT_CLEAN_EVICTION);
+    check_counters();
+    final_checks();
+  endtask
+
+  // error injection, one case per bank and set
+  int expect_corrected;
+  int expect_uncorrectable;
+  int expect_lost;
+  int expect_clean;
+
+  function automatic bit [63:0] inject_value(bit [1:0] bank, bit [1:0] target, int first, int second,
+                                             bit double_bit);
+    bit [63:0] value;
+    value = 0;
+    value[0] = 1;
+    value[2:1] = bank;
+    value[4:3] = target;
+    value[13:5] = first[8:0];
+    value[22:14] = second[8:0];
+    value[23] = double_bit;
+    return value;
+  endfunction
+
+  task automatic arm_injection(bit [1:0] bank, bit [1:0] target, int first, int second, bit double_bit);
+    wait_idle(SETTLE_CYCLES + 8);
+    config_write(INJECT_INDEX, inject_value(bank, target, first, second, double_bit));
+    wait_idle(SETTLE_CYCLES + 8);
+  endtask
+
+  task automatic injected_line(line_address_t address, bit [1:0] target, int first, int second, bit double_bit,
+                               output rbc_ingress_item line);
+    arm_injection(bank_of(address), target, first, second, double_bit);
+    line = push_line(address);
+    wait_idle(SETTLE_CYCLES + 8);
+    model.inject[0] = 0;
+    config_read(INJECT_INDEX);
+    wait_idle(4);
+  endtask
+
+  task automatic expect_read(line_address_t address, int status, line_t data, bit data_given = 1);
+    rbc_read_item read;
+    read = push_read(address, status);
+    read.expect_data = data;
+    read.expect_data_given = data_given;
+    wait_answered(read);
+    wait_idle(8);
+  endtask
+
+  function automatic line_t bit_mask(int first, int second = -1);
+    line_t mask;
+    mask = 0;
+    mask[first] = 1;
+    if (second >= 0)
+      mask[second] = 1;
+    return mask;
+  endfunction
+
+  task automatic run_errors();
+    rbc_ingress_item line;
+    rbc_ingress_item line2;
+    rbc_ingress_item lines[$];
+    rbc_read_item read;
+    line_address_t address;
+    line_address_t empty;
+
+    set_ring(5'd2, 40'h05_0000_0000, 4'd8, 1'b1);
+    wait_idle();
+    expect_corrected = 0;
+    expect_uncorrectable = 0;
+    expect_lost = 0;
+    expect_clean = 0;
+
+    // one data bit: corrected at every read
+    injected_line(line_in(2'd0, 6'd9, 5'd1, 16'd1), TARGET_DATA, 64 * 3 + 17, 0, 0, line);
+    expect_read(line.address, STATUS_HIT, line.data);
+    expect_read(line.address, STATUS_HIT, line.data);
+    expect_corrected += 2;
+
+    // two data bits in one word: detected, data as stored
+    injected_line(line_in(2'd1, 6'd10, 5'd1, 16'd2), TARGET_DATA, 64 * 5 + 3, 64 * 5 + 40, 1, line);
+    model.mark_uncorrectable(line.id, bit_mask(64 * 5 + 3, 64 * 5 + 40));
+    expect_read(line.address, STATUS_ERROR, line.data ^ bit_mask(64 * 5 + 3, 64 * 5 + 40));
+    expect_uncorrectable += 1;
+    // its eviction sends it with writeback_error, then a read misses
+    lines.delete();
+    fill_set(2'd1, 6'd10, 5'd1, 100, 7, lines);
+    wait_idle();
+    expect_uncorrectable += 1;
+    if (model.by_id[line.id].written_back < 0)
+      model.report("line with an uncorrectable error not sent after four allocations in its set");
+    expect_read(line.address, STATUS_MISS, 0);
+
+    // two data bits in different words: both corrected
+    injected_line(line_in(2'd2, 6'd11, 5'd1, 16'd3), TARGET_DATA, 64 * 1 + 5, 64 * 6 + 9, 1, line);
+    expect_read(line.address, STATUS_HIT, line.data);
+    expect_corrected += 1;
+
+    // check bits: one, two in one word, two in different words
+    injected_line(line_in(2'd3, 6'd12, 5'd1, 16'd4), TARGET_CHECK, 8 * 2 + 3, 0, 0, line);
+    expect_read(line.address, STATUS_HIT, line.data);
+    expect_corrected += 1;
+    injected_line(line_in(2'd0, 6'd13, 5'd1, 16'd5), TARGET_CHECK, 8 * 4 + 1, 8 * 4 + 6, 1, line);
+    model.mark_uncorrectable(line.id, 0);
+    expect_read(line.address, STATUS_ERROR, line.data);
+    expect_uncorrectable += 1;
+    injected_line(line_in(2'd1, 6'd14, 5'd1, 16'd6), TARGET_CHECK, 8 * 1 + 2, 8 * 7 + 5, 1, line);
+    expect_read(line.address, STATUS_HIT, line.data);
+    expect_corrected += 1;
+
+    // one tag bit: corrected at every lookup of the set
+    injected_line(line_in(2'd2, 6'd15, 5'd1, 16'd7), TARGET_TAG, 13, 0, 0, line);
+    expect_read(line.address, STATUS_HIT, line.data);
+    expect_read(line.address, STATUS_HIT, line.data);
+    expect_corrected += 2;
+
+    // two tag bits of a dirty line: the line is lost and its set flagged until ERROR_CLEAR
+    address = line_in(2'd3, 6'd16, 5'd1, 16'd8);
+    empty = line_in(2'd3, 6'd16, 5'd1, 16'd9);
+    injected_line(address, TARGET_TAG, 3, 17, 1, line);
+    model.mark_lost(line.id, cycle + 1);
+    model.flag_lost(address, cycle + 1);
+    expect_read(address, STATUS_ERROR, 0);
+    expect_lost += 1;
+    expect_read(empty, STATUS_ERROR, 0);
+    line2 = push_line(line_in(2'd3, 6'd16, 5'd1, 16'd10));
+    wait_idle();
+    expect_read(line2.address, STATUS_HIT, line2.data);
+    expect_read(empty, STATUS_ERROR, 0);
+    config_write(ERROR_CLEAR_INDEX, 64'd1);
+    wait_idle();
+    expect_read(empty, STATUS_MISS, 0);
+    expect_read(address, STATUS_MISS, 0);
+
+    // two tag bits of a clean line: lost without a flag
+    injected_line(line_in(2'd0, 6'd17, 5'd2, 16'd11), TARGET_TAG, 0, 21, 1, line);
+    model.mark_lost(line.id, cycle + 1);
+    expect_read(line.address, STATUS_MISS, 0);
+    expect_lost += 1;
+    expect_read(line_in(2'd0, 6'd17, 5'd2, 16'd12), STATUS_MISS, 0);
+
+    // target none, and a bit number beyond the tag word
+    injected_line(line_in(2'd1, 6'd18, 5'd1, 16'd13), TARGET_NONE, 5, 6, 1, line);
+    expect_read(line.address, STATUS_HIT, line.data);
+    injected_line(line_in(2'd2, 6'd19, 5'd1, 16'd14), TARGET_TAG, 40, 0, 0, line);
+    expect_read(line.address, STATUS_HIT, line.data);
+
+    // injections carried by an overwrite in place: data takes it, the tag does not
+    address = line_in(2'd3, 6'd20, 5'd1, 16'd15);
+    void'(push_line(address));
+    wait_idle();
+    injected_line(address, TARGET_DATA, 64 * 2 + 2, 0, 0, line);
+    expect_read(address, STATUS_HIT, line.data);
+    expect_corrected += 1;
+    address = line_in(2'd0, 6'd21, 5'd1, 16'd16);
+    void'(push_line(address));
+    wait_idle();
+    injected_line(address, TARGET_TAG, 4, 9, 1, line);
+    expect_read(address, STATUS_HIT, line.data);
+
+    // eviction of a line with one data error sends corrected data
+    injected_line(line_in(2'd1, 6'd22, 5'd1, 16'd17), TARGET_DATA, 64 * 7 + 1, 0, 0, line);
+    lines.delete();
+    fill_set(2'd1, 6'd22, 5'd1, 200, 7, lines);
+    wait_idle();
+    expect_corrected += 1;
+    if (model.by_id[line.id].written_back < 0)
+      model.report("line with a corrected error not sent after four allocations in its set");
+
+    // eviction of a dirty line with two tag errors: lost, flagged, not sent
+    address = line_in(2'd2, 6'd23, 5'd1, 16'd18);
+    injected_line(address, TARGET_TAG, 1, 2, 1, line);
+    model.mark_lost(line.id, cycle + 1);
+    model.flag_lost(address, cycle + 1);
+    lines.delete();
+    fill_set(2'd2, 6'd23, 5'd1, 300, 7, lines);
+    wait_idle();
+    expect_lost += 1;
+    expect_read(line_in(2'd2, 6'd23, 5'd1, 16'd19), STATUS_ERROR, 0);
+    expect_read(address, STATUS_ERROR, 0);
+    config_write(ERROR_CLEAR_INDEX, 64'd1);
+    wait_idle();
+    expect_read(address, STATUS_MISS, 0);
+
+    // a write-through line with two data errors: read as error, dropped clean when evicted
+    injected_line(line_in(2'd3, 6'd24, 5'd2, 16'd20), TARGET_DATA, 64 * 4 + 7, 64 * 4 + 8, 1, line);
+    model.mark_uncorrectable(line.id, bit_mask(64 * 4 + 7, 64 * 4 + 8));
+    expect_read(line.address, STATUS_ERROR, line.data ^ bit_mask(64 * 4 + 7, 64 * 4 + 8));
+    expect_uncorrectable += 1;
+    lines.delete();
+    fill_set(2'd3, 6'd24, 5'd1, 400, 7, lines);
+    wait_idle();
+    expect_clean += 1;
+
+    model.set_counter(COUNT_CORRECTED, expect_corrected);
+    model.set_counter(COUNT_UNCORRECTABLE, expect_uncorrectable);
+    model.set_counter(COUNT_TAG_LOST, expect_lost);
+    model.set_counter(COUNT_CLEAN_EVICTION, expect_clean);
+    model.set_counter(COUNT_RELEASE, 0);
+    check_counters();
+    final_checks();
+  endtask
+
+  task automatic run_config();
+    bit [11:0] unmapped[$];
+    bit [63:0] value;
+    rbc_ingress_item line;
+
+    // reset values of every register, and unmapped indexes
+    for (int index = 0; index < 12'h08C; index++)
+      if (index < 12'h042 || index >= 12'h080)
+        config_read(index[11:0]);
+    unmapped = '{12'h042, 12'h043, 12'h07F, 12'h08C, 12'h08F, 12'h0FF, 12'h100, 12'h7FF, 12'h800, 12'hFFF};
+    for (int k = 0; k < 8; k++)
+      unmapped.push_back(12'(12'h100 + random.below(12'hF00)));
+    foreach (unmapped[i])
+      config_read(unmapped[i]);
+    wait_idle(SETTLE_CYCLES + 8);
+
+    // every register written and read back
+    for (int index = 0; index < 12'h08C; index++)
+      if (index < 12'h042 || index >= 12'h080) begin
+        value = random.next64();
+        if (index == INJECT_INDEX)
+          value[0] = 0;
+        config_write(index[11:0], value);
+        config_read(index[11:0]);
+      end
+    foreach (unmapped[i]) begin
+      config_write(unmapped[i], random.next64());
+      config_read(unmapped[i]);
+    end
+    wait_idle(SETTLE_CYCLES + 8);
+
+    // counters wrap
+    config_write(INGRESS_LINES_INDEX, 64'hFFFF_FFFF);
+    config_write(COUNTER_INDEX + COUNT_READ_MISS, 64'h1_FFFF_FFFF);
+    wait_idle(SETTLE_CYCLES + 8);
+    void'(push_line(line_in(2'd0, 6'd1, 5'd0, 16'd1)));
+    void'(push_read(line_in(2'd0, 6'd2, 5'd0, 16'd1), STATUS_MISS));
+    check_counters();
+
+    // writeback addresses from RING_BASE and size, and write-through
+    for (int ring = 0; ring < 12; ring++) begin
+      bit [3:0] sizes[12];
+      sizes = '{4'd0, 4'd1, 4'd4, 4'd7, 4'd8, 4'd9, 4'd15, 4'd3, 4'd8, 4'd2, 4'd12, 4'd5};
+      set_ring(ring[4:0], ring < 2 ? 40'hFF_FFFF_FF00 + 40'(ring) : {random.next(), random.next()}, sizes[ring],
+               ring >= 8);
+    end
+    wait_idle();
+    for (int ring = 0; ring < 12; ring++) begin
+      rbc_ingress_item lines[$];
+      for (int k = 0; k < 6; k++)
+        lines.push_back(push_line(make_address(random.below(2), ring[4:0], 16'(random.below(65536)),
+                                               8'(random.below(256)))));
+      fill_set(2'(ring % 4), 6'(ring + 30), ring[4:0], 600 + 40 * ring, 8, lines);
+    end
+    wait_idle();
+
+    // INJECT armed with target none clears at the next line of its bank only
+    config_write(INJECT_INDEX, inject_value(2'd2, TARGET_NONE, 0, 0, 0));
+    wait_idle(SETTLE_CYCLES + 8);
+    config_read(INJECT_INDEX);
+    void'(push_line(line_in(2'd1, 6'd5, 5'd20, 16'd1)));
+    wait_idle(SETTLE_CYCLES + 8);
+    config_read(INJECT_INDEX);
+    void'(push_line(line_in(2'd2, 6'd5, 5'd20, 16'd1)));
+    wait_idle(SETTLE_CYCLES + 8);
+    model.inject[0] = 0;
+    config_read(INJECT_INDEX);
+    wait_idle();
+
+    // configuration during traffic
+    ring_slots = 16;
+    traffic_lag = 32;
+    traffic_on = 1;
+    traffic_reading = 1;
+    for (int k = 0; k < 80; k++) begin
+      int draw;
+      wait_cycles(random.range(5, 30));
+      draw = random.below(6);
+      case (draw)
+        0: config_write(RING_BASE_INDEX + random.below(32), random.next64());
+        1: config_write(RING_CONTROL_INDEX + random.below(32), {random.next(), random.next()});
+        2: config_read(INGRESS_LINES_INDEX + random.below(4));
+        3: config_read(RING_BASE_INDEX + random.below(64));
+        4: config_read(COUNTER_INDEX + random.below(8));
+        default: config_write(12'h090 + random.below(16), random.next64());
+      endcase
+    end
+
+    // responses held back
+    config_ready_percent = 0;
+    for (int k = 0; k < 40; k++)
+      config_read(RING_BASE_INDEX + random.below(32));
+    wait_cycles(300);
+    config_ready_percent = 15;
+    for (int k = 0; k < 60; k++)
+      config_read(12'(random.below(12'h090)));
+    wait_cycles(600);
+    config_ready_percent = 100;
+    traffic_on = 0;
+    wait_idle();
+    traffic_reading = 0;
+    check_counters();
+    final_checks();
+  endtask
+
+  task automatic run_reset();
+    rbc_ingress_item line;
+    rbc_ingress_item lines[$];
+    rbc_read_item read;
+    longint start;
+
+    // reset in mid-traffic, with every port offering in the first cycle after it
+    ring_slots = 16;
+    traffic_lag = 32;
+    traffic_on = 1;
+    traffic_reading = 1;
+    set_ring(5'd3, 40'h00_0300_0000, 4'd8, 1'b1);
+    wait_cycles(600);
+    config_write(RING_BASE_INDEX + 5, 64'h12_3456_7800);
+    wait_cycles(20);
+    traffic_on = 0;
+    traffic_reading = 0;
+    ingress_queue.delete();
+    read_queue.delete();
+    update_queue.delete();
+    line = push_line(line_in(2'd1, 6'd33, 5'd3, 16'd500));
+    config_read(RING_BASE_INDEX + 5);
+    config_read(RING_CONTROL_INDEX + 3);
+    void'(push_read(line.address));
+    void'(push_read(readable.size() > 0 ? readable[0] : line_in(2'd0, 6'd1, 5'd0, 16'd0)));
+    void'(push_update(1'b0, 5'd3, 16'd1, 256));
+    apply_reset(12);
+    start = reset_high_edge;
+    wait_cycles(40);
+    $display("reset: first transfers after edge B: ingress +%0d, read +%0d, update +%0d",
+             first_ingress_after_reset - start, first_read_after_reset - start, first_update_after_reset - start);
+    wait_idle();
+    check_counters();
+
+    traffic_on = 1;
+    traffic_reading = 1;
+    wait_cycles(500);
+    traffic_on = 0;
+    wait_idle();
+    traffic_reading = 0;
+
+    // reset of this block alone while the receiver holds 16 lines and evictions wait
+    drain_period = 0;
+    wait_cycles(20);
+    lines.delete();
+    for (int bank = 0; bank < 4; bank++)
+      fill_set(bank, 6'(40 + bank), 5'd6, 20 * bank, 10, lines);
+    wait_cycles(200);
+    $display("reset: receiver holds %0d lines, block has %0d credits before the reset", receiver_occupied,
+             model.credits);
+    ingress_queue.delete();
+    apply_reset(10);
+    wait_cycles(10);
+    lines.delete();
+    for (int bank = 0; bank < 4; bank++)
+      fill_set(bank, 6'(44 + bank), 5'd7, 20 * bank, 8, lines);
+    wait_cycles(150);
+    drain_period = 6;
+    wait_idle(40, 40000);
+    drain_period = 1;
+    wait_idle();
+
+    // the same with the receiver half full
+    drain_period = 0;
+    wait_cycles(10);
+    lines.delete();
+    fill_set(2'd0, 6'd50, 5'd8, 0, 4, lines);
+    fill_set(2'd0, 6'd50, 5'd8, 4, 9, lines);
+    wait_cycles(150);
+    ingress_queue.delete();
+    apply_reset(9);
+    lines.delete();
+    for (int bank = 0; bank < 4; bank++)
+      fill_set(bank, 6'(52 + bank), 5'd9, 20 * bank, 8, lines);
+    wait_cycles(100);
+    drain_period = 4;
+    wait_idle();
+    drain_period = 1;
+
+    // receiver and block reset together, the receiver leaving reset first
+    apply_reset(14, 1, -6);
+    drain_period = 7;
+    lines.delete();
+    for (int bank = 0; bank < 4; bank++)
+      fill_set(bank, 6'(56 + bank), 5'd10, 20 * bank, 10, lines);
+    wait_idle();
+
+    // and the receiver leaving reset after the block
+    apply_reset(10, 1, 30);
+    lines.delete();
+    for (int bank = 0; bank < 4; bank++)
+      fill_set(bank, 6'(60 + bank), 5'd11, 20 * bank, 9, lines);
+    wait_idle();
+    drain_period = 1;
+
+    sweep_reads();
+    check_counters();
+    final_checks();
+  endtask
+
+  task automatic run_backpressure();
+    rbc_ingress_item lines[$];
+    longint lines_before;
+    longint updates_before;
+    longint reads_before;
+    bit request_ready_fell;
+
+    // reads gathered on bank 1 with a slow host
+    for (int set = 0; set < 64; set++)
+      lines.push_back(push_line(line_in(2'd1, set[5:0], 5'd2, 16'(set))));
+    wait_idle();
+    read_ready_percent = 30;
+    for (int k = 0; k < 300; k++) begin
+      int pick;
+      pick = random.below(64);
+      void'(push_read(lines[pick].address));
+      if (k % 10 == 0)
+        lines[pick] = push_line(lines[pick].address);
+    end
+    wait_idle();
+
+    // responses held: ingress, releases and writebacks go on
+    read_ready_percent = 0;
+    for (int k = 0; k < 60; k++)
+      void'(push_read(lines[random.below(64)].address));
+    wait_cycles(20);
+    lines_before = lines_accepted;
+    updates_before = updates_accepted;
+    reads_before = reads_accepted;
+    for (int k = 0; k < 200; k++)
+      void'(push_line(line_in(2'(k % 4), 6'(k % 64), 5'd3, 16'(k / 64 + 10))));
+    for (int k = 0; k < 8; k++)
+      void'(push_update(1'b0, 5'd4, 16'(k), 4));
+    request_ready_fell = 0;
+    for (int k = 0; k < 250; k++) begin
+      @(negedge clk);
+      if (read_request_valid && !read_request_ready)
+        request_ready_fell = 1;
+    end
+    $display("backpressure: with responses held for 250 cycles, %0d lines, %0d updates and %0d reads accepted",
+             lines_accepted - lines_before, updates_accepted - updates_before, reads_accepted - reads_before);
+    if (lines_accepted - lines_before < 100)
+      model.report($sformatf("ingress stalled while read responses were held: %0d of 200 lines in 250 cycles",
+                             lines_accepted - lines_before));
+    if (updates_accepted - updates_before < 8)
+      model.report("consumer updates stalled while read responses were held");
+    if (!request_ready_fell)
+      model.report("read_request_ready never fell while every read response was held");
+    read_ready_percent = 100;
+    wait_idle();
+
+    // bursts of reads to one bank between spread reads
+    read_request_stalls = 0;
+    for (int round = 0; round < 40; round++) begin
+      for (int k = 0; k < 6; k++)
+        void'(push_read(lines[random.below(64)].address));
+      for (int k = 0; k < 6; k++)
+        void'(push_read(line_in(2'((k % 3 == 0) ? 0 : (k % 3 == 1) ? 2 : 3), 6'(k + round), 5'd3, 16'd10)));
+    end
+    wait_idle();
+    $display("FIGURE read_burst_stall_cycles %0d", read_request_stalls);
+
+    // both response ports slow at once
+    read_ready_percent = 50;
+    config_ready_percent = 40;
+    for (int k = 0; k < 200; k++) begin
+      void'(push_read(lines[random.below(64)].address));
+      if (k % 5 == 0)
+        config_read(12'(random.below(12'h090)));
+    end
+    wait_idle();
+    read_ready_percent = 100;
+    config_ready_percent = 100;
+    check_counters();
+    final_checks();
+  endtask
+
+  task automatic run_evict_regime();
+    longint window_cycles;
+    ring_slots = 64;
+    traffic_lag = 1600;
+    traffic_on = 1;
+    traffic_reading = 1;
+    while (!traffic_read_started)
+      @(negedge clk);
+    wait_cycles(600);
+    window_lines = 0;
+    window_reads = 0;
+    window_update_stalls = 0;
+    window_writebacks = 0;
+    window_start = cycle;
+    window_active = 1;
+    wait_cycles(3000);
+    window_active = 0;
+    window_cycles = cycle - window_start;
+    traffic_on = 0;
+    traffic_reading = 0;
+    read_queue.delete();
+    wait_idle();
+    $display("eviction regime: %0d lines written, %0d read, %0d writebacks, %0d update stalls in %0d cycles",
+             window_lines, window_reads, window_writebacks, window_update_stalls, window_cycles);
+    check_counters();
+    final_checks();
+    $display("FIGURE evict_regime_write_lines_per_kilocycle %0d", window_lines * 1000 / window_cycles);
+    $display("FIGURE evict_regime_read_lines_per_kilocycle %0d", window_reads * 1000 / window_cycles);
+  endtask
+
+  task automatic run_random();
+    int resets;
+    // lines that meet: eight sets with twelve tags each, partial-tag twins among them
+    for (int group = 0; group < 8; group++) begin
+      bit [1:0] bank;
+      bit [5:0] set;
+      bank = random.below(4);
+      set = random.below(64);
+      for (int k = 0; k < 12; k++) begin
+        bit [4:0] ring;
+        bit [15:0] slot;
+        ring = random.below(4);
+        slot = random.below(8);
+        if (k % 4 == 3)
+          slot ^= 16'h1100;
+        hot.push_back(line_in(bank, set, ring, slot, random.below(2)));
+      end
+    end
+    mix_on = 1;
+    resets = 0;
+    for (int phase = 0; phase < 16; phase++) begin
+      ingress_percent = random.chance(50) ? 100 : random.range(20, 100);
+      read_percent = random.chance(50) ? 100 : random.range(20, 100);
+      update_percent = random.range(30, 100);
+      read_ready_percent = random.chance(40) ? 100 : random.range(0, 100);
+      config_ready_percent = random.chance(50) ? 100 : random.range(5, 100);
+      drain_period = random.chance(25) ? 0 : random.range(1, 6);
+      wait_cycles(random.range(150, 350));
+      if (random.chance(12)) begin
+        resets++;
+        apply_reset(random.range(8, 16), random.chance(50), random.range(-6, 6));
+      end
+    end
+    $display("random: %0d resets", resets);
+    mix_on = 0;
+    ingress_percent = 100;
+    read_percent = 100;
+    update_percent = 100;
+    final_checks();
+    sweep_reads();
+    check_counters();
+    final_checks();
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    model = new;
+    random = new(64'(seed) * 1000 + 64'(test_name.len()));
+    model.keep_going = $test$plusargs("keep_going");
+
+    cycle = 0;
+    reset_low_edge = -1;
+    reset_high_edge = -1;
+    rst_n_before = 1;
+    judging = 0;
+    last_activity = -100;
+    first_ingress_after_reset = -1;
+    first_read_after_reset = -1;
+    first_update_after_reset = -1;
+    ingress_percent = 100;
+    read_percent = 100;
+    update_percent = 100;
+    read_ready_percent = 100;
+    config_ready_percent = 100;
+    drain_period = 1;
+    ring_slots = 16;
+
+    rst_n = 0;
+    receiver_reset = 1;
+    scan_enable = 0;
+    test_mode = 0;
+    scan_in = 0;
+    next_ingress_valid = 0;
+    next_read_valid = 0;
+    next_update_valid = 0;
+    next_read_ready = 1;
+    next_config_ready = 1;
+    next_ingress_data = 0;
+    next_ingress_sideband = 0;
+    next_read_data = 0;
+    next_update_data = 0;
+    ingress_valid = 0;
+    read_request_valid = 0;
+    consumer_update_valid = 0;
+    read_response_ready = 1;
+    config_response_ready = 1;
+
+    repeat (12) @(negedge clk);
+    rst_n = 1;
+    receiver_reset = 0;
+    wait_cycles(8);
+
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "ordering": run_ordering();
+      "evict": run_evictions();
+      "errors": run_errors();
+      "config": run_config();
+      "reset": run_reset();
+      "backpressure": run_backpressure();
+      "evict_regime": run_evict_regime();
+      "random": run_random();
+      default: model.report($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

@@ -2,8 +2,9 @@ RBC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BUILD := $(RBC_ROOT)/build
 THREADS := 6
 
-.DEFAULT_GOAL := ci-flow
+.DEFAULT_GOAL := ci
 .DELETE_ON_ERROR:
+.PHONY: ci
 
 include $(RBC_ROOT)/flow/common/stamps.mk
 include $(RBC_ROOT)/flow/common/asap7.mk
@@ -11,3 +12,6 @@ include $(RBC_ROOT)/tools/tools.mk
 include $(RBC_ROOT)/flow/rbc_bank/rules.mk
 -include $(RBC_ROOT)/flow/crieff_rbc/rules.mk
 -include $(RBC_ROOT)/murphi/rules.mk
+
+ci:
+	python3 $(RBC_ROOT)/scripts/ci.py

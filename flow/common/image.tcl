@@ -6,4 +6,11 @@ foreach lef $::env(RBC_LEFS) {
   read_lef $lef
 }
 read_def $::env(RBC_DEF)
-save_image -resolution 0.1 $::env(RBC_IMAGE)
+
+# cells and SRAMs over a quiet background: no rows, supply wires or physical cells
+save_image -resolution 0.1 \
+  -display_option {{Rows/*} false} \
+  -display_option {{Nets/Power} false} \
+  -display_option {{Nets/Ground} false} \
+  -display_option {{Instances/Physical/*} false} \
+  $::env(RBC_IMAGE)

@@ -9,9 +9,9 @@ export SDC_FILE = $(RBC_ROOT)/constraints/rbc_bank_func.sdc
 export ADDITIONAL_LEFS = $(foreach sram,$(RBC_SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
 export ADDITIONAL_LIBS = $(foreach sram,$(RBC_SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
 
-# floorplan: 492 rows of 0.27 um by 2704 sites of 0.054 um
-export DIE_AREA = 0 0 146.016 132.84
-export CORE_AREA = 0 0 146.016 132.84
+# floorplan: 492 rows of 0.27 um by 2908 sites of 0.054 um
+export DIE_AREA = 0 0 157.032 132.84
+export CORE_AREA = 0 0 157.032 132.84
 export FOOTPRINT_TCL = $(RBC_FLOORPLAN)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(RBC_FLOORPLAN)/macros.tcl
 export MACRO_ROWS_HALO_X = 1.08

@@ -31,7 +31,8 @@ RBC_BANK_GLOBAL_NETLIST := $(RBC_BANK)/global_place/rbc_bank.v
 RBC_BANK_VIEWS := $(RBC_BANK)/views
 
 .PHONY: rbc_bank-synth rbc_bank-floorplan rbc_bank-global-place rbc_bank-place rbc_bank-cts rbc_bank-route \
-	rbc_bank-views rbc_bank-equivalence rbc_bank-flow-checks rbc_bank-images ci-flow check-floorplan
+	rbc_bank-views rbc_bank-equivalence rbc_bank-flow-checks rbc_bank-images ci-flow check-floorplan \
+	ci-early-rbc_bank
 
 rbc_bank-synth: $(RBC_BANK_NETLIST)
 rbc_bank-floorplan: $(RBC_BANK_FLOORPLAN_ODB)
@@ -147,7 +148,12 @@ ci-flow:
 	$(MAKE) --no-print-directory check-floorplan; \
 	status=$$?; echo "ci-flow: exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status
 
+# the sign-off's early checks on what the flow placed
+ci-early-rbc_bank: $(RBC_BANK_GLOBAL_ODB)
+	signoff run signoff/rbc_bank.toml --early $(RBC_BANK_GLOBAL_ODB:.odb=.def)
+
 rbc_bank-images: $(RBC_BANK_PLACE_ODB)
+	$(call layout_image,$(RBC_BANK_FLOORPLAN_ODB:.odb=.def),$(RBC_BANK)/images/floorplan.png)
 	$(call layout_image,$(RBC_BANK_PLACE_ODB:.odb=.def),$(RBC_BANK)/images/place.png)
 
 # $(call rbc_bank_def,ODB): a DEF beside each saved stage, for the sign-off's early checks and pictures

@@ -9,39 +9,39 @@ module crieff_rbc_tb;
   localparam int LATENCY_LIMIT = 13;
 
   string test_name;
-  int seed;
+  int seed = 0;
   real period_ns;
 
-  logic clk;
-  logic rst_n;
+  logic clk = 0;
+  logic rst_n = 0;
 
-  logic ingress_valid;
+  logic ingress_valid = 0;
   logic ingress_ready;
-  logic [511:0] ingress_data;
-  logic [63:0] ingress_sideband;
+  logic [511:0] ingress_data = 0;
+  logic [63:0] ingress_sideband = 0;
   logic config_response_valid;
-  logic config_response_ready;
+  logic config_response_ready = 0;
   logic [63:0] config_response_data;
-  logic read_request_valid;
+  logic read_request_valid = 0;
   logic read_request_ready;
-  logic [47:0] read_request_data;
+  logic [47:0] read_request_data = 0;
   logic read_response_valid;
-  logic read_response_ready;
+  logic read_response_ready = 0;
   logic [511:0] read_response_data;
   logic [17:0] read_response_tag;
   logic [1:0] read_response_status;
-  logic consumer_update_valid;
+  logic consumer_update_valid = 0;
   logic consumer_update_ready;
-  logic [31:0] consumer_update_data;
+  logic [31:0] consumer_update_data = 0;
   logic writeback_valid;
   logic [511:0] writeback_data;
   logic [39:0] writeback_address;
   logic writeback_error;
   logic writeback_restart;
   logic writeback_credit;
-  logic scan_enable;
-  logic test_mode;
-  logic [7:0] scan_in;
+  logic scan_enable = 0;
+  logic test_mode = 0;
+  logic [7:0] scan_in = 0;
   logic [7:0] scan_out;
 
   crieff_rbc dut (
@@ -78,8 +78,8 @@ module crieff_rbc_tb;
   );
 
   // writeback receiver
-  logic receiver_reset;
-  int drain_period;
+  logic receiver_reset = 0;
+  int drain_period = 0;
   int receiver_occupied;
   int receiver_pending;
   logic receiver_overflow;
@@ -99,7 +99,7 @@ module crieff_rbc_tb;
   rbc_model model;
   rbc_random random;
 
-  longint cycle;
+  longint cycle = 0;
 
   // driver queues and the item each port offers
   rbc_ingress_item ingress_queue[$];
@@ -110,75 +110,76 @@ module crieff_rbc_tb;
   rbc_update_item update_offer;
   rbc_read_item reads_by_tag[bit [17:0]];
   rbc_ingress_item config_waiting[$];
-  bit [17:0] next_tag;
-  int line_ids;
+  bit [17:0] next_tag = 0;
+  int line_ids = 0;
 
   // driver patterns
-  int ingress_percent;
-  int read_percent;
-  int update_percent;
-  int read_ready_percent;
-  int config_ready_percent;
+  int ingress_percent = 100;
+  int read_percent = 100;
+  int update_percent = 100;
+  int read_ready_percent = 100;
+  int config_ready_percent = 100;
 
   // input values for the next cycle, applied at the falling edge
-  logic next_ingress_valid;
-  logic [511:0] next_ingress_data;
-  logic [63:0] next_ingress_sideband;
-  logic next_read_valid;
-  logic [47:0] next_read_data;
-  logic next_update_valid;
-  logic [31:0] next_update_data;
-  logic next_read_ready;
-  logic next_config_ready;
+  logic next_ingress_valid = 0;
+  logic [511:0] next_ingress_data = 0;
+  logic [63:0] next_ingress_sideband = 0;
+  logic next_read_valid = 0;
+  logic [47:0] next_read_data = 0;
+  logic next_update_valid = 0;
+  logic [31:0] next_update_data = 0;
+  logic next_read_ready = 0;
+  logic next_config_ready = 0;
 
   // reset edges as the ports see them (A and B of the interface's reset table)
-  longint reset_low_edge;
-  longint reset_high_edge;
-  bit rst_n_before;
-  bit judging;
+  longint reset_low_edge = -1;
+  longint reset_high_edge = -1;
+  bit rst_n_before = 1;
+  bit judging = 0;
 
   // previous cycle's outputs
-  bit held_config_valid;
-  bit [63:0] held_config_data;
-  bit held_read_valid;
-  bit [511:0] held_read_data;
-  bit [17:0] held_read_tag;
-  bit [1:0] held_read_status;
+  bit held_config_valid = 0;
+  bit [63:0] held_config_data = 0;
+  bit held_read_valid = 0;
+  bit [511:0] held_read_data = 0;
+  bit [17:0] held_read_tag = 0;
+  bit [1:0] held_read_status = 0;
 
   // activity
-  longint last_activity;
-  longint lines_accepted;
-  longint reads_accepted;
-  longint responses_taken;
-  longint updates_accepted;
-  longint writebacks_seen;
-  longint configs_accepted;
-  longint update_stalls;
-  longint read_request_stalls;
-  longint first_ingress_after_reset;
-  longint first_read_after_reset;
-  longint first_update_after_reset;
+  longint last_activity = -100;
+  longint lines_accepted = 0;
+  longint reads_accepted = 0;
+  longint responses_taken = 0;
+  longint updates_accepted = 0;
+  longint writebacks_seen = 0;
+  longint configs_accepted = 0;
+  longint update_stalls = 0;
+  longint read_request_stalls = 0;
+  longint first_ingress_after_reset = -1;
+  longint first_read_after_reset = -1;
+  longint first_update_after_reset = -1;
 
   // measurement window
-  bit window_active;
-  longint window_start;
-  longint window_lines;
-  longint window_reads;
-  longint window_update_stalls;
-  longint window_writebacks;
+  bit window_active = 0;
+  longint window_start = 0;
+  longint window_lines = 0;
+  longint window_reads = 0;
+  longint window_update_stalls = 0;
+  longint window_writebacks = 0;
 
   // read-hit latency by bank
-  int latency_worst[4];
+  int latency_worst[4] = '{default: 0};
 
   // packet traffic: one line written and one read each cycle, releases after the reads
-  bit traffic_on;
-  bit traffic_reading;
-  bit traffic_read_started;
-  int traffic_lag;
-  int ring_slots;
-  int produced[32];
+  bit traffic_on = 0;
+  bit traffic_reading = 0;
+  bit traffic_read_started = 0;
+  bit traffic_paced = 0;
+  int traffic_lag = 0;
+  int ring_slots = 16;
+  int produced[32] = '{default: 0};
   bit slot_busy[int];
-  int packets;
+  int packets = 0;
   int packet_length[int];
   int packet_reads[int];
   bit [4:0] packet_ring[int];
@@ -188,7 +189,7 @@ module crieff_rbc_tb;
   int readable_packet[$];
 
   // random mix
-  bit mix_on;
+  bit mix_on = 0;
   line_address_t hot[$];
   line_address_t written[$];
   bit written_seen[line_address_t];
@@ -661,7 +662,7 @@ module crieff_rbc_tb;
     end
 
     if (traffic_reading && read_queue.size() == 0 && readable.size() > 0 &&
-        (traffic_read_started || readable.size() >= traffic_lag)) begin
+        (traffic_read_started && !traffic_paced || readable.size() >= traffic_lag)) begin
       rbc_read_item item;
       traffic_read_started = 1;
       item = push_read(readable.pop_front());
@@ -1143,10 +1144,10 @@ module crieff_rbc_tb;
   endtask
 
   // error injection, one case per bank and set
-  int expect_corrected;
-  int expect_uncorrectable;
-  int expect_lost;
-  int expect_clean;
+  int expect_corrected = 0;
+  int expect_uncorrectable = 0;
+  int expect_lost = 0;
+  int expect_clean = 0;
 
   function automatic bit [63:0] inject_value(bit [1:0] bank, bit [1:0] target, int first, int second,
                                              bit double_bit);
@@ -1624,8 +1625,10 @@ module crieff_rbc_tb;
 
   task automatic run_evict_regime();
     longint window_cycles;
+    // the host stays 1600 lines behind the writes, so that the cache is full of unreleased lines
     ring_slots = 64;
     traffic_lag = 1600;
+    traffic_paced = 1;
     traffic_on = 1;
     traffic_reading = 1;
     while (!traffic_read_started)

@@ -91,7 +91,7 @@ package rbc_tb_pkg;
 
   // xorshift generator, so that a run repeats in any simulator
   class rbc_random;
-    bit [63:0] state;
+    bit [63:0] state = 0;
 
     function new(bit [63:0] seed);
       state = seed * 64'h9E3779B97F4A7C15 + 64'h2545F4914F6CDD1D;
@@ -128,18 +128,18 @@ package rbc_tb_pkg;
 
   // one write of a line, as accepted at the ingress port
   class rbc_line;
-    int id;
-    line_address_t address;
-    line_t data;
-    longint accepted;
-    int order;
-    bit through;
+    int id = 0;
+    line_address_t address = 0;
+    line_t data = 0;
+    longint accepted = 0;
+    int order = 0;
+    bit through = 0;
     longint released = -1;
     longint written_back = -1;
     longint lost = -1;
-    bit dead;
-    bit uncorrectable;
-    line_t flip;
+    bit dead = 0;
+    bit uncorrectable = 0;
+    line_t flip = 0;
   endclass
 
   class rbc_history;
@@ -149,39 +149,39 @@ package rbc_tb_pkg;
   endclass
 
   class rbc_read;
-    bit [17:0] tag;
-    line_address_t address;
-    bit [1:0] bank;
-    longint accepted;
+    bit [17:0] tag = 0;
+    line_address_t address = 0;
+    bit [1:0] bank = 0;
+    longint accepted = 0;
     longint first_valid = -1;
     int expect_status = -1;
-    line_t expect_data;
-    bit expect_data_given;
+    line_t expect_data = 0;
+    bit expect_data_given = 0;
     int packet = -1;
-    bit [1:0] status;
-    line_t data;
+    bit [1:0] status = 0;
+    line_t data = 0;
   endclass
 
   class rbc_config_request;
-    int number;
-    bit [11:0] index;
-    bit write;
-    bit [63:0] data;
-    longint accepted;
+    int number = 0;
+    bit [11:0] index = 0;
+    bit write = 0;
+    bit [63:0] data = 0;
+    longint accepted = 0;
     longint first_valid = -1;
-    bit settled;
-    bit counter;
-    int counter_number;
-    bit [63:0] expected;
-    bit [63:0] care;
-    longint lower;
-    longint upper;
+    bit settled = 0;
+    bit counter = 0;
+    int counter_number = 0;
+    bit [63:0] expected = 0;
+    bit [63:0] care = 0;
+    longint lower = 0;
+    longint upper = 0;
   endclass
 
   // a register that the writeback path reads when a line is sent: a value written stays
   // uncertain from the packet's transfer until its response is first valid
   class rbc_sent_register;
-    bit [63:0] settled;
+    bit [63:0] settled = 0;
     bit [63:0] pending_value[$];
     int pending_request[$];
 
@@ -215,25 +215,25 @@ package rbc_tb_pkg;
   // reference model of the ports: lines and their versions, reads, releases, writebacks,
   // configuration registers, counters and reset
   class rbc_model;
-    bit keep_going;
-    int errors;
-    string first_error;
-    longint now;
+    bit keep_going = 0;
+    int errors = 0;
+    string first_error = "";
+    longint now = 0;
 
     rbc_history history[line_address_t];
     rbc_line by_id[int];
     rbc_read outstanding[bit [17:0]];
     int bank_order[4][$];
     rbc_config_request configs[$];
-    int config_requests;
+    int config_requests = 0;
 
     // registers
     bit [39:0] ring_base[32];
     bit [4:0] ring_control[32];
     rbc_sent_register sent_base[32];
     rbc_sent_register sent_control[32];
-    bit [23:0] inject;
-    bit inject_uncertain;
+    bit [23:0] inject = 0;
+    bit inject_uncertain = 0;
 
     // counters
     longint events[COUNTERS];
@@ -245,15 +245,15 @@ package rbc_tb_pkg;
     longint flag_cleared[4][64];
 
     // writeback credit state, from the testbench's view of the port
-    int credits;
-    longint last_zero_credit;
+    int credits = 0;
+    longint last_zero_credit = 0;
 
     // results
-    int hits;
-    int misses;
-    int error_responses;
-    int through_sent;
-    int dirty_sent;
+    int hits = 0;
+    int misses = 0;
+    int error_responses = 0;
+    int through_sent = 0;
+    int dirty_sent = 0;
 
     function new();
       foreach (sent_base[r]) begin
@@ -810,43 +810,43 @@ package rbc_tb_pkg;
 
   // items offered by the port drivers; an item can wait for another one's transfer
   class rbc_item;
-    longint not_before;
+    longint not_before = 0;
     rbc_item after;
-    int delay;
+    int delay = 0;
     longint accepted = -1;
   endclass
 
   class rbc_ingress_item extends rbc_item;
-    int id;
-    bit is_config;
-    line_address_t address;
-    line_t data;
-    bit [11:0] index;
-    bit write;
-    bit [63:0] value;
+    int id = 0;
+    bit is_config = 0;
+    line_address_t address = 0;
+    line_t data = 0;
+    bit [11:0] index = 0;
+    bit write = 0;
+    bit [63:0] value = 0;
     int packet = -1;
-    bit answered;
-    bit [63:0] response;
+    bit answered = 0;
+    bit [63:0] response = 0;
   endclass
 
   class rbc_read_item extends rbc_item;
-    line_address_t address;
+    line_address_t address = 0;
     int expect_status = -1;
-    line_t expect_data;
-    bit expect_data_given;
+    line_t expect_data = 0;
+    bit expect_data_given = 0;
     int packet = -1;
-    bit [17:0] tag;
+    bit [17:0] tag = 0;
     longint first_valid = -1;
-    bit answered;
-    bit [1:0] status;
-    line_t data;
+    bit answered = 0;
+    bit [1:0] status = 0;
+    line_t data = 0;
   endclass
 
   class rbc_update_item extends rbc_item;
-    bit generation;
-    bit [4:0] ring;
-    bit [15:0] slot;
-    int count;
+    bit generation = 0;
+    bit [4:0] ring = 0;
+    bit [15:0] slot = 0;
+    int count = 0;
     int packet = -1;
   endclass
 

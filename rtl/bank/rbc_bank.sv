@@ -196,6 +196,7 @@ module rbc_bank
   rbc_bank_release_queue u_release_queue (
     .clk                       (clk),
     .reset                     (reset_q),
+    .arrive                    (command_valid_q & command_release_q),
     .push                      (release_push),
     .push_address              (command_address_q),
     .push_older_writes         (write_live),
@@ -348,6 +349,7 @@ module rbc_bank
   logic buffer_commit;
   logic buffer_cancel;
   logic [BANK_ADDRESS_BITS-1:0] buffer_commit_address;
+  logic buffer_forget;
   logic buffer_sent_on_lane;
   logic buffer_free;
   logic buffer_pending_next;
@@ -368,6 +370,7 @@ module rbc_bank
     .commit         (buffer_commit),
     .cancel         (buffer_cancel),
     .commit_address (buffer_commit_address),
+    .forget         (buffer_forget),
     .grant          (writeback_grant_q),
     .sent_on_lane   (buffer_sent_on_lane),
     .sent           (writeback_sent_q),
@@ -438,6 +441,7 @@ module rbc_bank
     .buffer_commit         (buffer_commit),
     .buffer_cancel         (buffer_cancel),
     .buffer_commit_address (buffer_commit_address),
+    .buffer_forget         (buffer_forget),
     .capture_enable        (capture_enable),
     .capture_from_queue    (capture_from_queue),
     .capture_index         (capture_index),
@@ -500,11 +504,13 @@ module rbc_bank
     .return_address      (bank_return_address)
   );
 
-  // credits; two releases can leave in one cycle, so their pulses queue
+  // credits; two releases can leave in one cycle, so their pulses are counted a cycle later
+  logic release_pop_q;
+  logic release_complete_q;
   logic [2:0] release_credits;
   logic [2:0] release_credits_total;
 
-  assign release_credits_total = release_credits + 3'(release_pop) + 3'(release_complete);
+  assign release_credits_total = release_credits + 3'(release_pop_q) + 3'(release_complete_q);
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
@@ -512,6 +518,8 @@ module rbc_bank
       bank_read_credit <= 1'b0;
       bank_release_credit <= 1'b0;
       release_credits <= 3'd0;
+      release_pop_q <= 1'b0;
+      release_complete_q <= 1'b0;
       bank_writeback_pending <= 1'b0;
       bank_event <= '0;
     end else begin
@@ -519,6 +527,8 @@ module rbc_bank
       bank_read_credit <= read_pop;
       bank_release_credit <= (release_credits_total != 3'd0);
       release_credits <= release_credits_total - 3'(release_credits_total != 3'd0);
+      release_pop_q <= release_pop;
+      release_complete_q <= release_complete;
       bank_writeback_pending <= buffer_pending_next;
       bank_event <= event_pulse;
     end

@@ -66,6 +66,7 @@ module rbc_bank_pipeline
   output logic buffer_commit,
   output logic buffer_cancel,
   output logic [BANK_ADDRESS_BITS-1:0] buffer_commit_address,
+  output logic buffer_forget,
 
   // line of a read answered from the write queue or the writeback buffer, taken in stage S
   output logic capture_enable,
@@ -537,11 +538,15 @@ module rbc_bank_pipeline
   assign buffer_cancel = (s_kind == OP_EVICT) & s_victim_dirty & victim_lost;
   assign buffer_commit_address = {s_victim_tag, s_set};
 
-  // a read that misses takes the line from the writeback buffer
-  assign buffer_match = buffer_line_valid & (buffer_address == s_address);
+  // a read that misses takes the line from the writeback buffer, unless a younger write of the line has been stored since
+  logic buffer_same_line;
+
+  assign buffer_same_line = (buffer_address == s_address);
+  assign buffer_match = buffer_line_valid & buffer_same_line;
+  assign buffer_forget = buffer_same_line & (allocate | replay_hit);
 
   // the write-queue entry can be refilled a few cycles after it frees, so its line is copied here
-  assign capture_enable = (s_kind == OP_READ) & (s_queue_match | (~hit & buffer_match));
+  assign capture_enable = (s_kind == OP_READ) & (s_queue_match | buffer_match);
   assign capture_from_queue = s_queue_match;
   assign capture_index = s_queue_index;
 

@@ -4,7 +4,8 @@ module rbc_bank_release_queue
   input  logic clk,
   input  logic reset,
 
-  // releases that may find their line
+  // releases that may find their line; every arriving release is written to the free tail entry
+  input  logic arrive,
   input  logic push,
   input  logic [BANK_ADDRESS_BITS-1:0] push_address,
   input  logic [3:0] push_older_writes,
@@ -42,7 +43,7 @@ module rbc_bank_release_queue
     assign load = push & (tail == 2'(i));
 
     always_ff @(posedge clk) begin
-      if (load) begin
+      if (arrive & (tail == 2'(i))) begin
         entry_address <= push_address;
       end
     end

@@ -67,6 +67,12 @@ module rbc_bank_write_queue
   logic [1:0] tail;
   logic [1:0] head_next;
   logic [1:0] tail_next;
+  logic [1:0] head_after;
+  logic head_loaded;
+  logic head_valid_q;
+  logic [BANK_ADDRESS_BITS-1:0] head_address_q;
+  logic [PARTIAL_TAG_BITS-1:0] head_partial_tag_q;
+  logic head_clean_q;
   logic beat_first;
   logic beat_last;
 
@@ -240,11 +246,34 @@ module rbc_bank_write_queue
     end
   end
 
-  // head
-  assign head_valid = valid[head];
-  assign head_address = address[head];
-  assign head_partial_tag = partial_tag[head];
-  assign head_clean = clean[head];
+  // copy of the next cycle's head entry, so that issue starts from registers
+  assign head_after = pop ? head_next : head;
+  assign head_loaded = beat_first & (tail == head_after);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_valid_q <= 1'b0;
+    end else begin
+      head_valid_q <= valid[head_after] | head_loaded;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_loaded) begin
+      head_address_q <= lane_address;
+      head_partial_tag_q <= lane_partial_tag;
+      head_clean_q <= lane_clean;
+    end else begin
+      head_address_q <= address[head_after];
+      head_partial_tag_q <= partial_tag[head_after];
+      head_clean_q <= clean[head_after];
+    end
+  end
+
+  assign head_valid = head_valid_q;
+  assign head_address = head_address_q;
+  assign head_partial_tag = head_partial_tag_q;
+  assign head_clean = head_clean_q;
   assign head_older_releases = older_releases[head];
 
   // stored words with the injected flips
@@ -269,8 +298,8 @@ module rbc_bank_write_queue
   end
 
   // state copy follows the head, or the first beat of a line that becomes the head
-  assign snapshot_set = valid[head] ? address[head][SET_BITS-1:0] : lane_address[SET_BITS-1:0];
-  assign snapshot_valid = valid[head] | (beat_first & (tail == head));
+  assign snapshot_set = head_valid_q ? head_address_q[SET_BITS-1:0] : lane_address[SET_BITS-1:0];
+  assign snapshot_valid = head_valid_q | (beat_first & (tail == head));
 
   // host read search, newest matching line wins
   always_comb begin

@@ -15,6 +15,9 @@ module rbc_bank_writeback_buffer
   input  logic cancel,
   input  logic [BANK_ADDRESS_BITS-1:0] commit_address,
 
+  // a younger write of the line has been stored, so reads no longer take this copy
+  input  logic forget,
+
   // spine handshake and return lane
   input  logic grant,
   input  logic sent_on_lane,
@@ -32,6 +35,7 @@ module rbc_bank_writeback_buffer
   logic [2:0] state;
   logic [2:0] state_next;
   logic data_clock;
+  logic readable;
 
   always_comb begin
     state_next = state;
@@ -72,8 +76,14 @@ module rbc_bank_writeback_buffer
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= BUFFER_FREE;
+      readable <= 1'b0;
     end else begin
       state <= state_next;
+      if (commit) begin
+        readable <= 1'b1;
+      end else if (forget) begin
+        readable <= 1'b0;
+      end
     end
   end
 
@@ -101,6 +111,6 @@ module rbc_bank_writeback_buffer
   assign free = (state == BUFFER_FREE) | ((state == BUFFER_SENT) & sent);
   assign pending_next = (state_next == BUFFER_FULL);
   assign granted = (state == BUFFER_GRANTED);
-  assign line_valid = (state == BUFFER_FULL) | (state == BUFFER_GRANTED) | (state == BUFFER_SENT);
+  assign line_valid = readable & ((state == BUFFER_FULL) | (state == BUFFER_GRANTED) | (state == BUFFER_SENT));
 
 endmodule

@@ -10,8 +10,7 @@ module rbc_secded_data_decode
 
   logic [7:0] syndrome;
   logic [63:0] flip;
-  logic check_bit_error;
-  logic nonzero;
+  logic odd;
 
   always_comb begin
     for (int r = 0; r < 8; r++) begin
@@ -30,18 +29,10 @@ module rbc_secded_data_decode
     end
   end
 
-  always_comb begin
-    check_bit_error = 1'b0;
-    for (int r = 0; r < 8; r++) begin
-      if (syndrome == 8'(1 << r)) begin
-        check_bit_error = 1'b1;
-      end
-    end
-  end
-
-  assign nonzero = |syndrome;
+  // an odd syndrome is taken as one flipped bit, an even nonzero one as two
+  assign odd = ^syndrome;
   assign corrected_data = data ^ flip;
-  assign corrected = check_bit_error | (|flip);
-  assign uncorrectable = nonzero & ~corrected;
+  assign corrected = odd;
+  assign uncorrectable = ~odd & (|syndrome);
 
 endmodule

@@ -11,7 +11,7 @@ module rbc_secded_tag_decode
   logic [5:0] check;
   logic [5:0] syndrome;
   logic [21:0] flip;
-  logic check_bit_error;
+  logic odd;
 
   assign tag = word[21:0];
   assign check = word[27:22];
@@ -33,17 +33,10 @@ module rbc_secded_tag_decode
     end
   end
 
-  always_comb begin
-    check_bit_error = 1'b0;
-    for (int r = 0; r < 6; r++) begin
-      if (syndrome == 6'(1 << r)) begin
-        check_bit_error = 1'b1;
-      end
-    end
-  end
-
+  // an odd syndrome is taken as one flipped bit, an even nonzero one as two
+  assign odd = ^syndrome;
   assign corrected_tag = tag ^ flip;
-  assign corrected = check_bit_error | (|flip);
-  assign uncorrectable = (|syndrome) & ~corrected;
+  assign corrected = odd;
+  assign uncorrectable = ~odd & (|syndrome);
 
 endmodule

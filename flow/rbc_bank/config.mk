@@ -12,6 +12,7 @@ export ADDITIONAL_LIBS = $(foreach sram,$(RBC_SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(
 # floorplan: 492 rows of 0.27 um by 2908 sites of 0.054 um
 export DIE_AREA = 0 0 157.032 132.84
 export CORE_AREA = 0 0 157.032 132.84
+export PRE_FLOORPLAN_TCL = $(RBC_ROOT)/flow/rbc_bank/dont_use.tcl
 export FOOTPRINT_TCL = $(RBC_FLOORPLAN)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(RBC_FLOORPLAN)/macros.tcl
 export MACRO_ROWS_HALO_X = 1.08
@@ -29,6 +30,7 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(RBC_ROOT)/flow/rbc_bank/dont_use.tcl
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -51,7 +51,7 @@ $(RBC_BANK_NETLIST): $(RBC_BANK_STAMPS)/synth
 
 # floorplan: outline, pins, SRAMs, taps, grid, then the scan flops
 RBC_BANK_FLOORPLAN_FILES := $(RBC_BANK_FLOW)/config.mk $(RBC_BANK_FLOW)/floorplan.py $(RBC_BANK_FLOW)/tapcell.tcl \
-	$(RBC_BANK_FLOW)/pdn.tcl $(RBC_BANK_FLOW)/scan_swap.tcl $(RBC_BANK_FUNC_SDC)
+	$(RBC_BANK_FLOW)/pdn.tcl $(RBC_BANK_FLOW)/scan_swap.tcl $(RBC_BANK_FLOW)/dont_use.tcl $(RBC_BANK_FUNC_SDC)
 
 $(RBC_BANK_STAMPS)/floorplan: $(RBC_BANK_NETLIST) FORCE
 	@$(call stamp,$< $(RBC_BANK_FLOORPLAN_FILES),$(FLOW_DONT_USE) $(THREADS))
@@ -78,13 +78,15 @@ $(RBC_BANK_GLOBAL_NETLIST): $(RBC_BANK_GLOBAL_ODB)
 	mkdir -p $(@D)
 	RBC_ODB=$< RBC_NETLIST=$@ $(call pnr_script,$(RBC_BANK_FLOW)/write_netlist.tcl,$(@D)/write_netlist.log)
 
-# detailed placement
 $(RBC_BANK_STAMPS)/place: $(RBC_BANK_GLOBAL_ODB) FORCE
-	@$(call stamp,$< $(RBC_BANK_FLOW)/config.mk,$(FLOW_DONT_USE) $(THREADS))
+	@$(call stamp,$< $(RBC_BANK_FLOW)/config.mk $(RBC_BANK_FLOW)/dont_use.tcl,$(FLOW_DONT_USE) $(THREADS))
 
+# detailed placement, then setup repair on the legal placement, which the later stages start from
 $(RBC_BANK_PLACE_ODB): $(RBC_BANK_STAMPS)/place
-	$(ORFS_RBC_BANK) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(ORFS_RBC_BANK) do-3_4_place_resized do-3_5_place_dp do-3_place.sdc do-3_6_place_repair_timing
+	cp $(RBC_BANK_RESULTS)/3_6_place_repair_timing.odb $@
 	$(call rbc_bank_def,$@)
+	$(call rbc_bank_timing,$(RBC_BANK_RESULTS)/3_5_place_dp.odb,$(RBC_BANK)/reports/place_before_repair)
 	$(call rbc_bank_timing,$@,$(RBC_BANK)/reports/place)
 
 # clock tree and routing, from the stock stages with the partition's hooks
@@ -163,4 +165,4 @@ rbc_bank_def = RBC_ODB=$(1) RBC_DEF=$(1:.odb=.def) \
 # $(call rbc_bank_timing,ODB,FOLDER)
 rbc_bank_timing = mkdir -p $(2) && RBC_ODB=$(1) RBC_SDC=$(RBC_BANK_FUNC_SDC) RBC_REPORTS=$(2) \
 	RBC_LIBS="$(SLOW_CELL_LIBS) $(SRAM_LIBS)" RBC_PLATFORM=$(PLATFORM_DIR) \
-	$(call pnr_script,$(RBC_BANK_FLOW)/timing.tcl,$(2)/timing.log) && grep -E '^(wns|tns|cells|area)' $(2)/summary.txt
+	$(call pnr_script,$(RBC_BANK_FLOW)/timing.tcl,$(2)/timing.log) && cat $(2)/summary.txt

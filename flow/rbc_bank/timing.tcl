@@ -14,12 +14,20 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 set block [ord::get_db_block]
 set cells 0
 set area 0
+set slvt 0
+set barred 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
     continue
   }
   incr cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
+  if {[string match *xp*_ASAP7* [$master getName]]} {
+    incr barred
+  }
   set area [expr {$area + [$master getWidth] * [$master getHeight]}]
 }
 set units [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
@@ -29,4 +37,6 @@ puts $summary "tns [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd
 puts $summary "hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
 puts $summary "cells $cells"
 puts $summary "area [format %.1f [expr {$area / $units / $units}]]"
+puts $summary "slvt [format %.1f [expr {100.0 * $slvt / $cells}]]%"
+puts $summary "barred $barred"
 close $summary

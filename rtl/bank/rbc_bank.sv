@@ -84,25 +84,14 @@ module rbc_bank
   logic inject_double_q;
   logic error_clear_q;
 
+  // no reset here, so that a launch in the first cycle after reset falls is taken
   always_ff @(posedge clk) begin
-    if (reset_q) begin
-      write_valid_q <= 1'b0;
-      command_valid_q <= 1'b0;
-      return_credit_q <= 1'b0;
-      writeback_grant_q <= 1'b0;
-      writeback_sent_q <= 1'b0;
-      error_clear_q <= 1'b0;
-    end else begin
-      write_valid_q <= spine_write_valid;
-      command_valid_q <= spine_command_valid;
-      return_credit_q <= spine_return_credit;
-      writeback_grant_q <= spine_writeback_grant;
-      writeback_sent_q <= spine_writeback_sent;
-      error_clear_q <= spine_error_clear;
-    end
-  end
-
-  always_ff @(posedge clk) begin
+    write_valid_q <= spine_write_valid;
+    command_valid_q <= spine_command_valid;
+    return_credit_q <= spine_return_credit;
+    writeback_grant_q <= spine_writeback_grant;
+    writeback_sent_q <= spine_writeback_sent;
+    error_clear_q <= spine_error_clear;
     write_last_q <= spine_write_last;
     write_data_q <= spine_write_data;
     write_address_q <= spine_write_address;

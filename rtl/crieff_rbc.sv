@@ -48,7 +48,6 @@ module crieff_rbc
 );
 
   localparam int POOL_LINES = 8;
-  localparam int INDEX_BITS = $clog2(POOL_LINES);
   localparam int CONFIG_SLOTS = 3;
   localparam int UPDATE_ENTRIES = 4;
   localparam int READ_WAIT_DEPTH = 2;
@@ -154,7 +153,6 @@ module crieff_rbc
   logic [POOL_LINES-1:0][1:0] pool_bank;
   logic [POOL_LINES-1:0][BANK_ADDRESS_BITS-1:0] pool_address;
   logic [POOL_LINES-1:0] pool_freeing;
-  logic [POOL_LINES-1:0][LINE_BITS-1:0] pool_data;
   logic arrival_valid;
   logic [1:0] arrival_bank;
   logic [BANK_ADDRESS_BITS-1:0] arrival_address;
@@ -162,10 +160,8 @@ module crieff_rbc
   logic [UPDATE_ENTRIES-1:0] update_pending;
   logic [UPDATE_ENTRIES-1:0][TAG_BITS-1:0] update_tag;
   logic [UPDATE_ENTRIES-1:0] update_freeing;
-  logic through_valid;
-  logic [INDEX_BITS-1:0] through_index;
-  logic through_take;
-  logic [POOL_LINES-1:0] through_sent;
+  logic [BANKS-1:0] through_request;
+  logic [BANKS-1:0] through_grant;
   logic inject_armed;
   logic [1:0] inject_bank;
   logic [1:0] inject_target;
@@ -209,11 +205,8 @@ module crieff_rbc
     .update_pending        (update_pending),
     .update_tag            (update_tag),
     .update_freeing        (update_freeing),
-    .through_valid         (through_valid),
-    .through_index         (through_index),
-    .through_take          (through_take),
-    .through_sent          (through_sent),
-    .pool_data             (pool_data),
+    .through_request       (through_request),
+    .through_grant         (through_grant),
     .inject_armed          (inject_armed),
     .inject_bank           (inject_bank),
     .inject_target         (inject_target),
@@ -302,12 +295,12 @@ module crieff_rbc
   logic [BANKS-1:0][REQUEST_TAG_BITS-1:0] response_tag;
   logic [BANKS-1:0][1:0] response_status;
   logic [BANKS-1:0] response_take;
-  logic [BANKS-1:0] evicted_ready;
-  logic [BANKS-1:0][LINE_BITS-1:0] evicted_data;
+  logic [BANKS-1:0] evicted_pending;
+  logic [BANKS-1:0] evicted_first;
+  logic [BANKS-1:0] evicted_second;
+  logic [BANKS-1:0][BEAT_BITS-1:0] evicted_data;
   logic [BANKS-1:0][BANK_ADDRESS_BITS-1:0] evicted_address;
   logic [BANKS-1:0] evicted_error;
-  logic [BANKS-1:0] evicted_take;
-  logic [BANKS-1:0] evicted_done;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_return
     rbc_return_buffer u_return (
@@ -336,15 +329,13 @@ module crieff_rbc
       .response_tag           (response_tag[b]),
       .response_status        (response_status[b]),
       .response_take          (response_take[b]),
-      .writeback_ready        (evicted_ready[b]),
-      .writeback_data         (evicted_data[b]),
-      .writeback_address      (evicted_address[b]),
-      .writeback_error        (evicted_error[b]),
-      .writeback_take         (evicted_take[b]),
-      .writeback_done         (evicted_done[b]),
-      .spine_return_credit    (spine_return_credit[b]),
-      .spine_writeback_grant  (spine_writeback_grant[b]),
-      .spine_writeback_sent   (spine_writeback_sent[b])
+      .writeback_pending      (evicted_pending[b]),
+      .writeback_first        (evicted_first[b]),
+      .writeback_second       (evicted_second[b]),
+      .beat_data              (evicted_data[b]),
+      .beat_address           (evicted_address[b]),
+      .beat_error             (evicted_error[b]),
+      .spine_return_credit    (spine_return_credit[b])
     );
   end
 
@@ -367,34 +358,31 @@ module crieff_rbc
   // writeback port
   logic line_sent;
 
-  rbc_writeback #(
-    .POOL_LINES (POOL_LINES)
-  ) u_writeback (
-    .clk               (clk),
-    .reset             (spine_reset),
-    .scan_enable       (scan_enable),
-    .evicted_ready     (evicted_ready),
-    .evicted_data      (evicted_data),
-    .evicted_address   (evicted_address),
-    .evicted_error     (evicted_error),
-    .evicted_take      (evicted_take),
-    .evicted_done      (evicted_done),
-    .through_valid     (through_valid),
-    .through_index     (through_index),
-    .through_take      (through_take),
-    .through_sent      (through_sent),
-    .pool_data         (pool_data),
-    .pool_bank         (pool_bank),
-    .pool_address      (pool_address),
-    .ring_base         (ring_base),
-    .ring_size         (ring_size),
-    .writeback_valid   (writeback_valid_register),
-    .writeback_data    (writeback_data),
-    .writeback_address (writeback_address),
-    .writeback_error   (writeback_error),
-    .writeback_restart (writeback_restart_register),
-    .writeback_credit  (writeback_credit),
-    .line_sent         (line_sent)
+  rbc_writeback u_writeback (
+    .clk                   (clk),
+    .reset                 (spine_reset),
+    .scan_enable           (scan_enable),
+    .evicted_pending       (evicted_pending),
+    .evicted_first         (evicted_first),
+    .evicted_second        (evicted_second),
+    .evicted_data          (evicted_data),
+    .evicted_address       (evicted_address),
+    .evicted_error         (evicted_error),
+    .through_request       (through_request),
+    .through_grant         (through_grant),
+    .lane_data             (spine_write_data),
+    .lane_address          (spine_write_address),
+    .ring_base             (ring_base),
+    .ring_size             (ring_size),
+    .spine_writeback_grant (spine_writeback_grant),
+    .spine_writeback_sent  (spine_writeback_sent),
+    .writeback_valid       (writeback_valid_register),
+    .writeback_data        (writeback_data),
+    .writeback_address     (writeback_address),
+    .writeback_error       (writeback_error),
+    .writeback_restart     (writeback_restart_register),
+    .writeback_credit      (writeback_credit),
+    .line_sent             (line_sent)
   );
 
   // configuration registers

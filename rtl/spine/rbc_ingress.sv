@@ -40,12 +40,9 @@ module rbc_ingress
   input  logic [UPDATE_ENTRIES-1:0][TAG_BITS-1:0] update_tag,
   input  logic [UPDATE_ENTRIES-1:0] update_freeing,
 
-  // write-through copies for the writeback arbiter
-  output logic through_valid,
-  output logic [$clog2(POOL_LINES)-1:0] through_index,
-  input  logic through_take,
-  input  logic [POOL_LINES-1:0] through_sent,
-  output logic [POOL_LINES-1:0][LINE_BITS-1:0] pool_data,
+  // write-through lines wait for the writeback port
+  output logic [BANKS-1:0] through_request,
+  input  logic [BANKS-1:0] through_grant,
 
   // error injection
   input  logic inject_armed,
@@ -170,9 +167,9 @@ module rbc_ingress
   end
 
   // pool entries
-  logic [POOL_LINES-1:0] pool_clean;
-  logic [POOL_LINES-1:0] through_pending;
+  logic [POOL_LINES-1:0] pool_through;
   logic [POOL_LINES-1:0][UPDATE_ENTRIES-1:0] update_wait;
+  logic [POOL_LINES-1:0][BEAT_BITS-1:0] entry_beat;
   logic [POOL_LINES-1:0] entry_ready;
   logic [POOL_LINES-1:0] pool_write;
   logic [POOL_LINES-1:0] pool_clock;
@@ -183,15 +180,12 @@ module rbc_ingress
     for (int p = 0; p < POOL_LINES; p++) begin
       if (reset) begin
         pool_valid[p] <= 1'b0;
-        through_pending[p] <= 1'b0;
         update_wait[p] <= '0;
       end else if (pool_write[p]) begin
         pool_valid[p] <= 1'b1;
-        through_pending[p] <= incoming_through;
         update_wait[p] <= arrival_wait;
       end else begin
         pool_valid[p] <= pool_valid[p] && !pool_freeing[p];
-        through_pending[p] <= through_pending[p] && !through_sent[p];
         update_wait[p] <= update_wait[p] & ~update_freeing;
       end
     end
@@ -202,7 +196,7 @@ module rbc_ingress
       if (pool_write[p]) begin
         pool_bank[p] <= incoming_bank;
         pool_address[p] <= {incoming_tag, incoming_set};
-        pool_clean[p] <= incoming_through;
+        pool_through[p] <= incoming_through;
       end
     end
   end
@@ -221,38 +215,9 @@ module rbc_ingress
       line <= incoming_data;
     end
 
-    assign pool_data[p] = line;
-
-    assign entry_ready[p] = !through_pending[p] && update_wait[p] == '0;
-  end
-
-  // write-through copies in arrival order
-  logic [POOL_LINES-1:0][INDEX_BITS-1:0] through_order;
-  logic [COUNT_BITS-1:0] through_count;
-  logic through_push;
-  logic [COUNT_BITS-1:0] through_position;
-
-  assign through_push = incoming_line && incoming_through;
-  assign through_valid = through_count != '0;
-  assign through_index = through_order[0];
-  assign through_position = through_take ? through_count - COUNT_BITS'(1) : through_count;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      through_count <= '0;
-    end else begin
-      through_count <= through_count + COUNT_BITS'(through_push) - COUNT_BITS'(through_take);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < POOL_LINES; i++) begin
-      if (through_push && COUNT_BITS'(i) == through_position) begin
-        through_order[i] <= allocate_index;
-      end else if (through_take && i < POOL_LINES - 1) begin
-        through_order[i] <= through_order[i + 1];
-      end
-    end
+    // an entry is read by one lane at a time, so its beat is chosen here
+    assign entry_beat[p] = pool_freeing[p] ? line[LINE_BITS-1:BEAT_BITS] : line[BEAT_BITS-1:0];
+    assign entry_ready[p] = update_wait[p] == '0;
   end
 
   // write lanes
@@ -272,11 +237,13 @@ module rbc_ingress
       .push                (incoming_line && incoming_bank == 2'(b)),
       .push_index          (allocate_index),
       .entry_ready         (entry_ready),
-      .pool_data           (pool_data),
+      .entry_beat          (entry_beat),
       .pool_address        (pool_address),
-      .pool_clean          (pool_clean),
+      .pool_through        (pool_through),
       .free                (lane_free[b]),
       .free_index          (lane_free_index[b]),
+      .through_request     (through_request[b]),
+      .through_grant       (through_grant[b]),
       .write_credit        (write_credit[b]),
       .inject_armed        (inject_armed && inject_bank == 2'(b)),
       .inject_target       (inject_target),

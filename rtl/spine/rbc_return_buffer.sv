@@ -33,18 +33,16 @@ module rbc_return_buffer
   output logic [1:0] response_status,
   input  logic response_take,
 
-  // evicted line for the writeback arbiter
-  output logic writeback_ready,
-  output logic [LINE_BITS-1:0] writeback_data,
-  output logic [BANK_ADDRESS_BITS-1:0] writeback_address,
-  output logic writeback_error,
-  input  logic writeback_take,
-  input  logic writeback_done,
+  // evicted line beats for the writeback port
+  output logic writeback_pending,
+  output logic writeback_first,
+  output logic writeback_second,
+  output logic [BEAT_BITS-1:0] beat_data,
+  output logic [BANK_ADDRESS_BITS-1:0] beat_address,
+  output logic beat_error,
 
   // link
-  output logic spine_return_credit,
-  output logic spine_writeback_grant,
-  output logic spine_writeback_sent
+  output logic spine_return_credit
 );
 
   localparam int SLOT_INDEX_BITS = $clog2(RETURN_CREDITS);
@@ -193,84 +191,12 @@ module rbc_return_buffer
   assign response_data[BEAT_BITS-1:0] = slot_low[read_slot];
   assign response_data[LINE_BITS-1:BEAT_BITS] = slot_full[read_slot] ? slot_high[read_slot] : capture_data;
 
-  // writeback slot: idle, granted, full, sending
-  typedef enum logic [1:0] {
-    WRITEBACK_IDLE,
-    WRITEBACK_GRANTED,
-    WRITEBACK_FULL,
-    WRITEBACK_SENDING
-  } writeback_state_t;
-
-  writeback_state_t writeback_state;
-  logic writeback_grant;
-  logic writeback_first;
-  logic writeback_second;
-  logic writeback_low_clock;
-  logic writeback_high_clock;
-  logic [BEAT_BITS-1:0] writeback_low;
-  logic [BEAT_BITS-1:0] writeback_high;
-
-  assign writeback_grant = writeback_state == WRITEBACK_IDLE && capture_pending && link_active;
+  // writeback lines pass straight to the writeback port's assembly
+  assign writeback_pending = capture_pending && link_active;
   assign writeback_first = beat_first && capture_writeback;
   assign writeback_second = beat_second && line_writeback;
-  assign writeback_ready = writeback_state == WRITEBACK_FULL;
-  assign writeback_data = {writeback_high, writeback_low};
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      writeback_state <= WRITEBACK_IDLE;
-      spine_writeback_grant <= 1'b0;
-      spine_writeback_sent <= 1'b0;
-    end else begin
-      spine_writeback_grant <= writeback_grant;
-      spine_writeback_sent <= writeback_done;
-      case (writeback_state)
-        WRITEBACK_IDLE: begin
-          if (writeback_grant) begin
-            writeback_state <= WRITEBACK_GRANTED;
-          end
-        end
-        WRITEBACK_GRANTED: begin
-          if (writeback_second) begin
-            writeback_state <= WRITEBACK_FULL;
-          end
-        end
-        WRITEBACK_FULL: begin
-          if (writeback_take) begin
-            writeback_state <= WRITEBACK_SENDING;
-          end
-        end
-        default: begin
-          if (writeback_done) begin
-            writeback_state <= WRITEBACK_IDLE;
-          end
-        end
-      endcase
-    end
-  end
-
-  rbc_clock_gate u_writeback_low_gate (
-    .clk         (clk),
-    .enable      (writeback_first),
-    .test_enable (scan_enable),
-    .gated_clock (writeback_low_clock)
-  );
-
-  rbc_clock_gate u_writeback_high_gate (
-    .clk         (clk),
-    .enable      (writeback_second),
-    .test_enable (scan_enable),
-    .gated_clock (writeback_high_clock)
-  );
-
-  always_ff @(posedge writeback_low_clock) begin
-    writeback_low <= capture_data;
-    writeback_address <= capture_address;
-    writeback_error <= capture_status == STATUS_ERROR;
-  end
-
-  always_ff @(posedge writeback_high_clock) begin
-    writeback_high <= capture_data;
-  end
+  assign beat_data = capture_data;
+  assign beat_address = capture_address;
+  assign beat_error = capture_status == STATUS_ERROR;
 
 endmodule

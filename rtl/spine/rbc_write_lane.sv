@@ -13,11 +13,15 @@ module rbc_write_lane
   input  logic push,
   input  logic [INDEX_BITS-1:0] push_index,
   input  logic [POOL_LINES-1:0] entry_ready,
-  input  logic [POOL_LINES-1:0][LINE_BITS-1:0] pool_data,
+  input  logic [POOL_LINES-1:0][BEAT_BITS-1:0] entry_beat,
   input  logic [POOL_LINES-1:0][BANK_ADDRESS_BITS-1:0] pool_address,
-  input  logic [POOL_LINES-1:0] pool_clean,
+  input  logic [POOL_LINES-1:0] pool_through,
   output logic free,
   output logic [INDEX_BITS-1:0] free_index,
+
+  // a write-through line launches only with the writeback port's grant
+  output logic through_request,
+  input  logic through_grant,
 
   // write credit pulse from the bank
   input  logic write_credit,
@@ -64,7 +68,11 @@ module rbc_write_lane
   assign credit_available = (credits != '0) || write_credit;
 
   // beat 0 needs the head line released, a credit and a live link; beat 1 always follows
-  assign launch_first = !second_beat && head_valid && entry_ready[head] && credit_available && link_active;
+  logic head_ready;
+
+  assign head_ready = !second_beat && head_valid && entry_ready[head] && credit_available && link_active;
+  assign through_request = head_ready && pool_through[head];
+  assign launch_first = head_ready && (!pool_through[head] || through_grant);
   assign launch = launch_first || second_beat;
   assign pop = second_beat;
 
@@ -118,7 +126,7 @@ module rbc_write_lane
       spine_write_inject <= inject_taken;
       if (launch_first) begin
         spine_write_address <= pool_address[head];
-        spine_write_clean <= pool_clean[head];
+        spine_write_clean <= pool_through[head];
       end
     end
   end
@@ -131,11 +139,7 @@ module rbc_write_lane
   );
 
   always_ff @(posedge data_clock) begin
-    if (second_beat) begin
-      spine_write_data <= pool_data[head][LINE_BITS-1:BEAT_BITS];
-    end else begin
-      spine_write_data <= pool_data[head][BEAT_BITS-1:0];
-    end
+    spine_write_data <= entry_beat[head];
   end
 
   // injection fields stay with the bank until its next marked write

@@ -1,32 +1,31 @@
 module rbc_writeback
   import rbc_pkg::*;
-#(
-  parameter int POOL_LINES = 8
-) (
+(
   input  logic clk,
   input  logic reset,
   input  logic scan_enable,
 
-  // evicted lines
-  input  logic [BANKS-1:0] evicted_ready,
-  input  logic [BANKS-1:0][LINE_BITS-1:0] evicted_data,
+  // evicted lines on the return lanes
+  input  logic [BANKS-1:0] evicted_pending,
+  input  logic [BANKS-1:0] evicted_first,
+  input  logic [BANKS-1:0] evicted_second,
+  input  logic [BANKS-1:0][BEAT_BITS-1:0] evicted_data,
   input  logic [BANKS-1:0][BANK_ADDRESS_BITS-1:0] evicted_address,
   input  logic [BANKS-1:0] evicted_error,
-  output logic [BANKS-1:0] evicted_take,
-  output logic [BANKS-1:0] evicted_done,
 
-  // write-through copies in the pool
-  input  logic through_valid,
-  input  logic [$clog2(POOL_LINES)-1:0] through_index,
-  output logic through_take,
-  output logic [POOL_LINES-1:0] through_sent,
-  input  logic [POOL_LINES-1:0][LINE_BITS-1:0] pool_data,
-  input  logic [POOL_LINES-1:0][1:0] pool_bank,
-  input  logic [POOL_LINES-1:0][BANK_ADDRESS_BITS-1:0] pool_address,
+  // write-through lines on the write lanes
+  input  logic [BANKS-1:0] through_request,
+  output logic [BANKS-1:0] through_grant,
+  input  logic [BANKS-1:0][BEAT_BITS-1:0] lane_data,
+  input  logic [BANKS-1:0][BANK_ADDRESS_BITS-1:0] lane_address,
 
   // ring registers
   input  logic [RINGS-1:0][DEVICE_ADDRESS_BITS-1:0] ring_base,
   input  logic [RINGS-1:0][3:0] ring_size,
+
+  // link
+  output logic [BANKS-1:0] spine_writeback_grant,
+  output logic [BANKS-1:0] spine_writeback_sent,
 
   // north port
   output logic writeback_valid,
@@ -38,14 +37,13 @@ module rbc_writeback
   output logic line_sent
 );
 
-  localparam int INDEX_BITS = $clog2(POOL_LINES);
-  localparam int SOURCES = BANKS + 1;
+  localparam int SOURCES = 2 * BANKS;
 
   // restart and port credits
   logic credit_received;
   logic [4:0] credits;
   logic credit_available;
-  logic select;
+  logic grant_any;
 
   // a credit that arrives while restart is high is void
   always_ff @(posedge clk) begin
@@ -63,14 +61,29 @@ module rbc_writeback
   always_ff @(posedge clk) begin
     if (reset) begin
       credits <= '0;
-    end else if (credit_received && !select && credits != '1) begin
+    end else if (credit_received && !grant_any && credits != '1) begin
       credits <= credits + 5'd1;
-    end else if (select && !credit_received) begin
+    end else if (grant_any && !credit_received) begin
       credits <= credits - 5'd1;
     end
   end
 
-  // round robin over the banks and the write-through path
+  // The output register assembles one line at a time. A bank line's beats come
+  // at least four cycles after its grant, so the next bank may be granted once
+  // the current line's first beat is in. A write-through line's beats follow its
+  // grant at once, so it waits until no beat is expected.
+  logic [BANKS-1:0] granted;
+  logic [BANKS-1:0] second_expected;
+  logic through_first;
+  logic through_second;
+  logic [BANKS-1:0] through_lane;
+  logic bank_allowed;
+  logic through_allowed;
+
+  assign bank_allowed = granted == '0;
+  assign through_allowed = granted == '0 && second_expected == '0 && !through_first && !through_second;
+
+  // round robin over the banks' evictions and the write-through lanes
   logic [SOURCES-1:0] request;
   logic [SOURCES-1:0] last_served;
   logic [SOURCES-1:0] priority_mask;
@@ -78,7 +91,8 @@ module rbc_writeback
   logic [2*SOURCES-1:0] doubled_grant;
   logic [SOURCES-1:0] grant;
 
-  assign request = {through_valid, evicted_ready};
+  assign request[BANKS-1:0] = bank_allowed ? evicted_pending & ~second_expected : '0;
+  assign request[SOURCES-1:BANKS] = through_allowed ? through_request : '0;
 
   always_comb begin
     priority_mask = '0;
@@ -94,79 +108,144 @@ module rbc_writeback
   assign doubled = {request, request & priority_mask};
   assign doubled_grant = doubled & (~doubled + (2 * SOURCES)'(1));
   assign grant = credit_available ? doubled_grant[2*SOURCES-1:SOURCES] | doubled_grant[SOURCES-1:0] : '0;
-  assign select = |grant;
-  assign evicted_take = grant[BANKS-1:0];
-  assign through_take = grant[BANKS];
+  assign grant_any = |grant;
+  assign through_grant = grant[SOURCES-1:BANKS];
 
-  // select stage: source and line address
-  logic chosen_valid;
-  logic [SOURCES-1:0] chosen_source;
-  logic [INDEX_BITS-1:0] chosen_index;
-  logic [1:0] chosen_bank;
-  logic [BANK_ADDRESS_BITS-1:0] chosen_address;
-  logic chosen_error;
-  logic [1:0] select_bank;
-  logic [BANK_ADDRESS_BITS-1:0] select_address;
-  logic select_error;
+  // beats arriving this cycle
+  logic [BANKS-1:0] bank_first;
+  logic [BANKS-1:0] bank_second;
+  logic load_first;
+  logic load_second;
+  logic [SOURCES-1:0] load_source;
 
-  always_comb begin
-    select_bank = pool_bank[through_index];
-    select_address = pool_address[through_index];
-    select_error = 1'b0;
-    for (int b = 0; b < BANKS; b++) begin
-      if (grant[b]) begin
-        select_bank = 2'(b);
-        select_address = evicted_address[b];
-        select_error = evicted_error[b];
-      end
-    end
-  end
+  assign bank_first = granted & evicted_first;
+  assign bank_second = second_expected & evicted_second;
+  assign load_first = (|bank_first) || through_first;
+  assign load_second = (|bank_second) || through_second;
+  assign load_source[BANKS-1:0] = bank_first | bank_second;
+  assign load_source[SOURCES-1:BANKS] = (through_first || through_second) ? through_lane : '0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      chosen_valid <= 1'b0;
+      granted <= '0;
+      second_expected <= '0;
+      through_first <= 1'b0;
+      through_second <= 1'b0;
+      through_lane <= '0;
       last_served <= SOURCES'(1);
+      spine_writeback_grant <= '0;
     end else begin
-      chosen_valid <= select;
-      if (select) begin
+      granted <= (granted & ~evicted_first) | grant[BANKS-1:0];
+      second_expected <= (second_expected & ~evicted_second) | bank_first;
+      through_first <= |through_grant;
+      through_second <= through_first;
+      if (|through_grant) begin
+        through_lane <= through_grant;
+      end
+      if (grant_any) begin
         last_served <= grant;
+      end
+      spine_writeback_grant <= grant[BANKS-1:0];
+    end
+  end
+
+  // one beat multiplexer feeds both halves
+  logic [BEAT_BITS-1:0] beat;
+  logic low_clock;
+  logic high_clock;
+
+  always_comb begin
+    beat = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (load_source[b]) begin
+        beat = beat | evicted_data[b];
+      end
+      if (load_source[BANKS + b]) begin
+        beat = beat | lane_data[b];
+      end
+    end
+  end
+
+  rbc_clock_gate u_low_gate (
+    .clk         (clk),
+    .enable      (load_first),
+    .test_enable (scan_enable),
+    .gated_clock (low_clock)
+  );
+
+  rbc_clock_gate u_high_gate (
+    .clk         (clk),
+    .enable      (load_second),
+    .test_enable (scan_enable),
+    .gated_clock (high_clock)
+  );
+
+  logic [BEAT_BITS-1:0] data_low;
+  logic [BEAT_BITS-1:0] data_high;
+
+  always_ff @(posedge low_clock) begin
+    data_low <= beat;
+  end
+
+  always_ff @(posedge high_clock) begin
+    data_high <= beat;
+  end
+
+  assign writeback_data = {data_high, data_low};
+
+  // line address, taken with the first beat
+  logic [1:0] line_bank;
+  logic [BANK_ADDRESS_BITS-1:0] line_address;
+  logic line_error;
+  logic [1:0] first_bank;
+  logic [BANK_ADDRESS_BITS-1:0] first_address;
+  logic first_error;
+
+  always_comb begin
+    first_bank = '0;
+    first_address = '0;
+    first_error = 1'b0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (load_source[b]) begin
+        first_bank = first_bank | 2'(b);
+        first_address = first_address | evicted_address[b];
+        first_error = first_error | evicted_error[b];
+      end
+      if (load_source[BANKS + b]) begin
+        first_bank = first_bank | 2'(b);
+        first_address = first_address | lane_address[b];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (select) begin
-      chosen_source <= grant;
-      chosen_index <= through_index;
-      chosen_bank <= select_bank;
-      chosen_address <= select_address;
-      chosen_error <= select_error;
+    if (load_first) begin
+      line_bank <= first_bank;
+      line_address <= first_address;
+      line_error <= first_error;
     end
   end
 
-  // address stage: ring registers are read here
-  logic chosen_generation;
-  logic [RING_BITS-1:0] chosen_ring;
-  logic [SLOT_BITS-1:0] chosen_slot;
-  logic [SET_BITS-1:0] chosen_set;
-  logic [OFFSET_BITS-1:0] chosen_offset;
-  logic [3:0] chosen_size;
+  // ring registers are read with the second beat
+  logic line_generation;
+  logic [RING_BITS-1:0] line_ring;
+  logic [SLOT_BITS-1:0] line_slot;
+  logic [SET_BITS-1:0] line_set;
+  logic [OFFSET_BITS-1:0] line_offset;
+  logic [3:0] line_size;
   logic [3:0] shift;
-  logic [23:0] shifted_slot;
 
-  assign chosen_generation = chosen_address[27];
-  assign chosen_ring = chosen_address[26:22];
-  assign chosen_slot = chosen_address[21:6];
-  assign chosen_set = chosen_address[5:0];
-  assign chosen_offset[7:2] = chosen_set ^ chosen_slot[7:2] ^ {chosen_generation, chosen_ring};
-  assign chosen_offset[1:0] = chosen_bank ^ chosen_slot[1:0] ^ chosen_ring[1:0];
-  assign chosen_size = ring_size[chosen_ring];
-  assign shift = chosen_size > 4'd8 ? 4'd8 : chosen_size;
-  assign shifted_slot = {8'b0, chosen_slot} << shift;
+  assign line_generation = line_address[27];
+  assign line_ring = line_address[26:22];
+  assign line_slot = line_address[21:6];
+  assign line_set = line_address[5:0];
+  assign line_offset[7:2] = line_set ^ line_slot[7:2] ^ {line_generation, line_ring};
+  assign line_offset[1:0] = line_bank ^ line_slot[1:0] ^ line_ring[1:0];
+  assign line_size = ring_size[line_ring];
+  assign shift = line_size > 4'd8 ? 4'd8 : line_size;
 
-  logic sending_valid;
-  logic [SOURCES-1:0] sending_source;
-  logic [INDEX_BITS-1:0] sending_index;
+  logic sending;
+  logic [BANKS-1:0] sending_bank;
   logic [DEVICE_ADDRESS_BITS-1:0] sending_base;
   logic [23:0] sending_slot;
   logic [OFFSET_BITS-1:0] sending_offset;
@@ -174,66 +253,42 @@ module rbc_writeback
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      sending_valid <= 1'b0;
+      sending <= 1'b0;
+      sending_bank <= '0;
     end else begin
-      sending_valid <= chosen_valid;
+      sending <= load_second;
+      sending_bank <= bank_second;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (chosen_valid) begin
-      sending_source <= chosen_source;
-      sending_index <= chosen_index;
-      sending_base <= ring_base[chosen_ring];
-      sending_slot <= shifted_slot;
-      sending_offset <= chosen_offset;
-      sending_error <= chosen_error;
+    if (load_second) begin
+      sending_base <= ring_base[line_ring];
+      sending_slot <= {8'b0, line_slot} << shift;
+      sending_offset <= line_offset;
+      sending_error <= line_error;
     end
   end
 
-  // output registers
-  logic [LINE_BITS-1:0] sending_data;
-  logic output_clock;
-
-  always_comb begin
-    sending_data = pool_data[sending_index];
-    for (int b = 0; b < BANKS; b++) begin
-      if (sending_source[b]) begin
-        sending_data = evicted_data[b];
-      end
-    end
-  end
-
+  // port registers
   always_ff @(posedge clk) begin
     if (reset) begin
       writeback_valid <= 1'b0;
       writeback_error <= 1'b0;
+      spine_writeback_sent <= '0;
     end else begin
-      writeback_valid <= sending_valid;
-      writeback_error <= sending_valid && sending_error;
+      writeback_valid <= sending;
+      writeback_error <= sending && sending_error;
+      spine_writeback_sent <= sending_bank;
     end
   end
 
-  rbc_clock_gate u_output_gate (
-    .clk         (clk),
-    .enable      (sending_valid),
-    .test_enable (scan_enable),
-    .gated_clock (output_clock)
-  );
-
-  always_ff @(posedge output_clock) begin
-    writeback_data <= sending_data;
-    writeback_address <= sending_base + DEVICE_ADDRESS_BITS'(sending_slot) + DEVICE_ADDRESS_BITS'(sending_offset);
-  end
-
-  assign evicted_done = sending_valid ? sending_source[BANKS-1:0] : '0;
-  assign line_sent = sending_valid;
-
-  always_comb begin
-    through_sent = '0;
-    if (sending_valid && sending_source[BANKS]) begin
-      through_sent[sending_index] = 1'b1;
+  always_ff @(posedge clk) begin
+    if (sending) begin
+      writeback_address <= sending_base + DEVICE_ADDRESS_BITS'(sending_slot) + DEVICE_ADDRESS_BITS'(sending_offset);
     end
   end
+
+  assign line_sent = sending;
 
 endmodule

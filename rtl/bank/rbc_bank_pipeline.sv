@@ -176,8 +176,31 @@ module rbc_bank_pipeline
   logic read_go;
   logic release_go;
 
+  // operations in stages Q to S
+  logic [2:0] flight_kind [4];
+  logic [SET_BITS-1:0] flight_set [4];
+
+  assign flight_kind[0] = q_kind;
+  assign flight_kind[1] = t_kind;
+  assign flight_kind[2] = k_kind;
+  assign flight_kind[3] = s_kind;
+  assign flight_set[0] = q_address[SET_BITS-1:0];
+  assign flight_set[1] = t_address[SET_BITS-1:0];
+  assign flight_set[2] = k_address[SET_BITS-1:0];
+  assign flight_set[3] = s_address[SET_BITS-1:0];
+
+  // the copy of the head's set is final once no operation on the set is in flight
   assign write_set = write_address[SET_BITS-1:0];
-  assign set_busy = ((q_kind != OP_NONE) & (q_address[SET_BITS-1:0] == write_set)) | ((t_kind != OP_NONE) & (t_address[SET_BITS-1:0] == write_set)) | ((k_kind != OP_NONE) & (k_address[SET_BITS-1:0] == write_set)) | ((s_kind != OP_NONE) & (s_address[SET_BITS-1:0] == write_set));
+
+  always_comb begin
+    set_busy = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      if ((flight_kind[i] != OP_NONE) & (flight_set[i] == write_set)) begin
+        set_busy = 1'b1;
+      end
+    end
+  end
+
   assign read_in_t = (t_kind == OP_READ);
   assign read_in_k = (k_kind == OP_READ);
 
@@ -325,16 +348,24 @@ module rbc_bank_pipeline
     end
   end
 
-  assign release_write_in_flight = (((q_kind == OP_ALLOCATE) | (q_kind == OP_REPLAY)) & (q_address[SET_BITS-1:0] == command_set)) | (((t_kind == OP_ALLOCATE) | (t_kind == OP_REPLAY)) & (t_address[SET_BITS-1:0] == command_set)) | (((k_kind == OP_ALLOCATE) | (k_kind == OP_REPLAY)) & (k_address[SET_BITS-1:0] == command_set)) | (((s_kind == OP_ALLOCATE) | (s_kind == OP_REPLAY)) & (s_address[SET_BITS-1:0] == command_set));
+  always_comb begin
+    release_write_in_flight = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      if (((flight_kind[i] == OP_ALLOCATE) | (flight_kind[i] == OP_REPLAY)) & (flight_set[i] == command_set)) begin
+        release_write_in_flight = 1'b1;
+      end
+    end
+  end
+
   assign release_push = command_release_valid & ((|release_way_match) | release_write_in_flight | release_line_queued);
   assign release_complete = command_release_valid & ~release_push;
 
-  // stage Q: tag lookup or line write, write-queue search
+  // stage Q: tag lookup or line write at the edge ending Q, write-queue search
   logic q_lookup;
   logic q_allocate;
   logic q_evict;
 
-  assign q_lookup = (q_kind == OP_READ) | (q_kind == OP_RELEASE) | (q_kind == OP_REPLAY) | (q_kind == OP_EVICT);
+  assign q_lookup = (q_kind == OP_READ) | (q_kind == OP_RELEASE) | (q_kind == OP_REPLAY);
   assign q_allocate = (q_kind == OP_ALLOCATE);
   assign q_evict = (q_kind == OP_EVICT);
   assign search_address = q_address;
@@ -358,7 +389,7 @@ module rbc_bank_pipeline
     t_queue_index <= search_index;
   end
 
-  // stage T: tag correction
+  // tag correction, held in K
   logic [TAG_BITS-1:0] corrected_tag [WAYS];
   logic [WAYS-1:0] tag_corrected;
   logic [WAYS-1:0] tag_uncorrectable;
@@ -399,7 +430,7 @@ module rbc_bank_pipeline
   // eviction data arrives from the data SRAMs in stage T
   assign buffer_load = (t_kind == OP_EVICT) & t_victim_dirty;
 
-  // stage K: tag compare
+  // tag compare, held in S
   logic [WAYS-1:0] equal;
 
   always_comb begin
@@ -436,8 +467,8 @@ module rbc_bank_pipeline
   logic [WAYS-1:0] line_valid;
   logic [WAYS-1:0] line_dirty;
   logic [2:0] tree;
-  logic s_lookup;
   logic s_compare;
+  logic [WAYS-1:0] s_checked;
   logic [WAYS-1:0] lost_way;
   logic [WAYS-1:0] hit_vector;
   logic hit;
@@ -456,9 +487,10 @@ module rbc_bank_pipeline
   assign line_valid = update_state[WAYS-1:0];
   assign line_dirty = update_state[2*WAYS-1:WAYS];
   assign tree = update_state[SET_STATE_BITS-1 -: 3];
-  assign s_lookup = (s_kind == OP_READ) | (s_kind == OP_RELEASE) | (s_kind == OP_REPLAY) | (s_kind == OP_EVICT);
+  // an eviction reads and checks its victim's tag alone
   assign s_compare = (s_kind == OP_READ) | (s_kind == OP_RELEASE) | (s_kind == OP_REPLAY);
-  assign lost_way = s_lookup ? (line_valid & s_tag_lost) : '0;
+  assign s_checked = s_compare ? 4'b1111 : ((s_kind == OP_EVICT) ? (4'b0001 << s_way) : 4'b0000);
+  assign lost_way = line_valid & s_tag_lost & s_checked;
   assign hit_vector = s_compare ? (line_valid & ~s_tag_lost & s_equal) : '0;
   assign hit = |hit_vector;
 
@@ -579,7 +611,7 @@ module rbc_bank_pipeline
   // SRAM ports; issue keeps stage Q and stage S off the same port in one cycle
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      tag_enable[w] = q_lookup | (q_allocate & (q_way == 2'(w)));
+      tag_enable[w] = q_lookup | ((q_allocate | q_evict) & (q_way == 2'(w)));
       tag_write[w] = q_allocate & (q_way == 2'(w));
     end
   end
@@ -604,8 +636,10 @@ module rbc_bank_pipeline
 
   // events
   logic evict_checked;
+  logic array_read;
 
   assign evict_checked = (t_kind == OP_EVICT) & t_victim_dirty;
+  assign array_read = d_valid & (d_source == SOURCE_ARRAY);
 
   always_comb begin
     event_pulse = '0;
@@ -614,8 +648,8 @@ module rbc_bank_pipeline
     event_pulse[EVENT_WRITEBACK] = buffer_commit;
     event_pulse[EVENT_CLEAN_DROP] = (s_kind == OP_EVICT) & ~s_victim_dirty & ~victim_lost;
     event_pulse[EVENT_RELEASE_MATCH] = release_hit;
-    event_pulse[EVENT_CORRECTED] = (|(s_tag_corrected & line_valid) & s_lookup) | (d_valid & (d_source == SOURCE_ARRAY) & line_corrected) | (evict_checked & line_corrected);
-    event_pulse[EVENT_UNCORRECTABLE] = (d_valid & (d_source == SOURCE_ARRAY) & line_uncorrectable) | (evict_checked & line_uncorrectable);
+    event_pulse[EVENT_CORRECTED] = (|(s_tag_corrected & line_valid & s_checked)) | (array_read & line_corrected) | (evict_checked & line_corrected);
+    event_pulse[EVENT_UNCORRECTABLE] = (array_read & line_uncorrectable) | (evict_checked & line_uncorrectable);
     event_pulse[EVENT_TAG_LOST] = |lost_way;
   end
 

@@ -443,7 +443,7 @@ module rbc_bank
     .event_pulse           (event_pulse)
   );
 
-  // response line; the corrected array data comes last
+  // response line, with the corrected array data last
   logic capture_clock;
   logic [LINE_BITS-1:0] captured_line;
   logic [LINE_BITS-1:0] response_line;
@@ -493,7 +493,8 @@ module rbc_bank
     .return_address      (bank_return_address)
   );
 
-  // credits; two releases can leave in one cycle, so their pulses are counted a cycle later
+  // credits
+  // Two releases can leave in one cycle, so their pulses are counted a cycle later.
   logic release_pop_q;
   logic release_complete_q;
   logic [2:0] release_credits;

@@ -329,7 +329,7 @@ module rbc_bank_pipeline
     end
   end
 
-  // arriving releases: one that cannot find its line completes at once
+  // an arriving release that cannot find its line completes at once
   logic [PARTIAL_TAG_BITS-1:0] command_partial_tag;
   logic [SET_BITS-1:0] command_set;
   logic [WAYS-1:0] release_way_match;
@@ -360,7 +360,7 @@ module rbc_bank_pipeline
   assign release_push = command_release_valid & ((|release_way_match) | release_write_in_flight | release_line_queued);
   assign release_complete = command_release_valid & ~release_push;
 
-  // stage Q: tag lookup or line write at the edge ending Q, write-queue search
+  // stage Q, with the tag lookup or line write at the edge ending Q
   logic q_lookup;
   logic q_allocate;
   logic q_evict;
@@ -565,19 +565,21 @@ module rbc_bank_pipeline
     .release_state  (release_state)
   );
 
-  // evicted line: written back when dirty and its address is known
+  // a dirty victim is written back when its tag is good
   assign buffer_commit = (s_kind == OP_EVICT) & s_victim_dirty & ~victim_lost;
   assign buffer_cancel = (s_kind == OP_EVICT) & s_victim_dirty & victim_lost;
   assign buffer_commit_address = {s_victim_tag, s_set};
 
-  // a read that misses takes the line from the writeback buffer, unless a younger write of the line has been stored since
+  // A read that misses takes the line from the writeback buffer, unless a younger
+  // write of the line has been stored since.
   logic buffer_same_line;
 
   assign buffer_same_line = (buffer_address == s_address);
   assign buffer_match = buffer_line_valid & buffer_same_line;
   assign buffer_forget = buffer_same_line & (allocate | replay_hit);
 
-  // the write-queue entry can be refilled a few cycles after it frees, so its line is copied here
+  // A write-queue entry can be refilled a few cycles after it frees, so a read
+  // copies its line here rather than in stage D.
   assign capture_enable = (s_kind == OP_READ) & (s_queue_match | buffer_match);
   assign capture_from_queue = s_queue_match;
   assign capture_index = s_queue_index;
@@ -608,7 +610,7 @@ module rbc_bank_pipeline
     end
   end
 
-  // SRAM ports; issue keeps stage Q and stage S off the same port in one cycle
+  // SRAM ports, which issue keeps stages Q and S from sharing in one cycle
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
       tag_enable[w] = q_lookup | ((q_allocate | q_evict) & (q_way == 2'(w)));

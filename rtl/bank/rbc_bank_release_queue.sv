@@ -4,7 +4,8 @@ module rbc_bank_release_queue
   input  logic clk,
   input  logic reset,
 
-  // releases that may find their line; every arriving release is written to the free tail entry
+  // releases that may find their line
+  // Every arriving release is written to the free tail entry, and only a push makes it valid.
   input  logic arrive,
   input  logic push,
   input  logic [BANK_ADDRESS_BITS-1:0] push_address,

@@ -84,7 +84,7 @@ module rbc_bank_return
     assign slot_address[i] = address;
   end
 
-  // line choice; a granted writeback goes ahead of read responses
+  // a granted writeback goes ahead of read responses
   assign start_buffer = ~second_beat & buffer_granted;
   assign start_queued = ~second_beat & ~buffer_granted & (credits != 3'd0) & (queued != 3'd0);
   assign start_bypass = ~second_beat & ~buffer_granted & (credits != 3'd0) & (queued == 3'd0) & response_valid;

@@ -59,7 +59,7 @@ module rbc_bank_write_queue
 
   localparam int TAG_WORD_BITS = TAG_BITS + TAG_CHECK_BITS;
 
-  // index space of four; entries past the depth read as empty
+  // entries past the depth read as empty
   localparam int SLOTS = 4;
 
   logic [SLOTS-1:0] valid;

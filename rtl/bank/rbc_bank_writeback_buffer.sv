@@ -6,7 +6,7 @@ module rbc_bank_writeback_buffer
   input  logic reset,
   input  logic scan_enable,
 
-  // dirty eviction: reserved at issue, data at stage T, address at stage S
+  // dirty eviction, reserved at issue, data in stage T, address in stage S
   input  logic reserve,
   input  logic load,
   input  logic [LINE_BITS-1:0] load_data,

@@ -1,6 +1,6 @@
 package rbc_secded_pkg;
 
-  // (72,64) hsiao code: row r lists the data bits covered by check bit r
+  // (72,64) data code, row r lists the data bits that check bit r covers
   localparam logic [7:0][63:0] DATA_ROWS = {
     64'h1fed348d221a4420,
     64'h8fdaaa4a91152210,

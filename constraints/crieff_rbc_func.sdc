@@ -90,5 +90,6 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 # two-flop synchronizer. Bound its wire to one period so that reset reaches
 # that flop in the cycle it is sampled, and drop the hold check, which a
 # signal without a clock cannot meet.
-set_max_delay 888 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+set reset_capture [get_pins {u_reset_sync.stage1*/D}]
+set_max_delay 888 -ignore_clock_latency -from [get_ports rst_n] -to $reset_capture
+set_false_path -hold -from [get_ports rst_n] -to $reset_capture

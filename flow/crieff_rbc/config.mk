@@ -28,6 +28,7 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
+export POST_DETAIL_PLACE_TCL = $(TOP_ROOT)/flow/crieff_rbc/post_detail_place.tcl
 
 # top-level signals up to M7, M8 and M9 for supplies
 export MIN_ROUTING_LAYER = M2

@@ -9,11 +9,12 @@ from ports import ROOT, module_ports, port_bits
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
 
-# vertical pin layers of the long edges: (track offset, track pitch, tracks per pin, pin width)
+# vertical pin layers of the long edges: (track offset, track pitch, pin width)
 PIN_LAYERS = {
-    "M5": (0.012, 0.048, 3, 0.024),
-    "M7": (0.016, 0.064, 3, 0.032),
+    "M5": (0.012, 0.048, 0.024),
+    "M7": (0.016, 0.064, 0.032),
 }
+MAX_PIN_STEP = 8
 PIN_LENGTH = 0.3
 
 # The pins on M5 cut the spine's M5 straps near the long edges, so the spine's
@@ -89,28 +90,41 @@ class Floorplan:
         return spans
 
     def slots(self, count, reserved=()):
-        """Pin slots on one long edge, nearest the spine axis first, then sorted west to east.
+        """Pin slots on one long edge, west to east.
 
-        M5 and M7 serve above the spine and its channels, M7 alone over the inner partitions.
+        M5 and M7 serve above the spine and its channels, M7 alone over the
+        inner partitions. The pins are spread as far apart as the spine allows,
+        and reach over the inner partitions only when it is full at every third
+        track.
         """
+        for step in range(MAX_PIN_STEP, 2, -1):
+            central = self.candidates(step, reserved, over_partitions=False)
+            if len(central) >= count:
+                break
+        else:
+            central = self.candidates(3, reserved, over_partitions=True)
+            if len(central) < count:
+                raise SystemExit(f"{count} pins need more than the {len(central)} slots of the middle third")
+        chosen = sorted(central)[:count]
+        return sorted((x, layer) for _, x, layer in chosen)
+
+    def candidates(self, step, reserved, over_partitions):
         inner_x0 = self.spine_x0 - self.channel
         inner_x1 = self.spine_x1 + self.channel
         third0, third1 = self.width / 3, 2 * self.width / 3
-        candidates = []
-        for layer, (offset, pitch, step, _) in PIN_LAYERS.items():
-            x0, x1 = (inner_x0, inner_x1) if layer == "M5" else (third0 + 1.0, third1 - 1.0)
+        found = []
+        for layer, (offset, pitch, _) in PIN_LAYERS.items():
+            x0, x1 = inner_x0, inner_x1
+            if layer == "M7" and over_partitions:
+                x0, x1 = third0 + 1.0, third1 - 1.0
             first = math.ceil((x0 + 0.5 - offset) / pitch)
             last = math.floor((x1 - 0.5 - offset) / pitch)
             for track in range(first, last + 1, step):
                 x = round(offset + track * pitch, 4)
                 if any(abs(x - taken) < 0.2 for taken in reserved):
                     continue
-                candidates.append((abs(x - self.axis), x, layer))
-        candidates.sort()
-        if len(candidates) < count:
-            raise SystemExit(f"{count} pins need more than the {len(candidates)} slots of the middle third")
-        chosen = candidates[:count]
-        return sorted((x, layer) for _, x, layer in chosen)
+                found.append((abs(x - self.axis), x, layer))
+        return found
 
 
 def tcl_list(items):
@@ -166,10 +180,12 @@ def pin_groups():
         ("writeback", take("writeback_data")),
     ]
     south = [
+        ("scan inputs, nearest u_bank0, which they feed", take("scan_in")),
         ("ingress", take("ingress_data")),
         ("ingress", take("ingress_sideband", "ingress_valid", "ingress_ready")),
-        ("reset and test", take("rst_n", "scan_enable", "test_mode", "scan_in", "scan_out")),
+        ("reset and test", take("rst_n", "scan_enable", "test_mode")),
         ("configuration responses", take("config_response_.*")),
+        ("scan outputs", take("scan_out")),
     ]
     placed = {bit for _, group in north + south for bit in group} | {"clk"}
     missing = sorted(set(bits) - placed)

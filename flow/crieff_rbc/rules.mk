@@ -15,17 +15,23 @@ TOP_FUNC_SDC := $(RBC_ROOT)/constraints/crieff_rbc_func.sdc
 TOP_SHIFT_SDC := $(RBC_ROOT)/constraints/crieff_rbc_shift.sdc
 
 # The partition's own views once it has written them, else a stand-in of its
-# outline and ports.
+# outline and ports. The top works on a copy, so that a rebuild of the
+# partition neither changes the views under a run nor, while its views are
+# briefly gone, sends the top back to the stand-in.
 TOP_STANDIN := $(TOP_BUILD)/standin
+TOP_BANK_COPY := $(wildcard $(TOP_BUILD)/bank_views/rbc_bank.lef $(TOP_BUILD)/bank_views/rbc_bank_slow.lib \
+	$(TOP_BUILD)/bank_views/rbc_bank_fast.lib)
 ifneq ($(wildcard $(RBC_BANK_VIEWS)/rbc_bank.lef),)
-TOP_BANK_LEF := $(RBC_BANK_VIEWS)/rbc_bank.lef
-TOP_BANK_SLOW_LIB := $(firstword $(wildcard $(RBC_BANK_VIEWS)/rbc_bank_slow.lib $(RBC_BANK_VIEWS)/*slow*.lib))
-TOP_BANK_FAST_LIB := $(firstword $(wildcard $(RBC_BANK_VIEWS)/rbc_bank_fast.lib $(RBC_BANK_VIEWS)/*fast*.lib))
+TOP_BANK_SOURCES := $(RBC_BANK_VIEWS)/rbc_bank.lef $(RBC_BANK_VIEWS)/rbc_bank_slow.lib $(RBC_BANK_VIEWS)/rbc_bank_fast.lib
+else ifneq ($(words $(TOP_BANK_COPY)),3)
+TOP_BANK_SOURCES := $(TOP_STANDIN)/rbc_bank.lef $(TOP_STANDIN)/rbc_bank_slow.lib $(TOP_STANDIN)/rbc_bank_fast.lib
 else
-TOP_BANK_LEF := $(TOP_STANDIN)/rbc_bank.lef
-TOP_BANK_SLOW_LIB := $(TOP_STANDIN)/rbc_bank_slow.lib
-TOP_BANK_FAST_LIB := $(TOP_STANDIN)/rbc_bank_fast.lib
+TOP_BANK_SOURCES := $(TOP_BANK_COPY)
 endif
+TOP_BANK_VIEWS := $(TOP_BUILD)/bank_views
+TOP_BANK_LEF := $(TOP_BANK_VIEWS)/rbc_bank.lef
+TOP_BANK_SLOW_LIB := $(TOP_BANK_VIEWS)/rbc_bank_slow.lib
+TOP_BANK_FAST_LIB := $(TOP_BANK_VIEWS)/rbc_bank_fast.lib
 
 TOP_NETLIST := $(TOP_BUILD)/synth/crieff_rbc.v
 TOP_FLOORPLAN := $(TOP_BUILD)/floorplan
@@ -55,9 +61,16 @@ top-floorplan: $(TOP_FLOORPLAN_ODB)
 top-global-place: $(TOP_GLOBAL_ODB)
 top-place: $(TOP_PLACE_ODB)
 
-$(TOP_STANDIN)/rbc_bank.lef $(TOP_STANDIN)/rbc_bank_slow.lib $(TOP_STANDIN)/rbc_bank_fast.lib: \
+$(TOP_STANDIN)/rbc_bank.lef $(TOP_STANDIN)/rbc_bank_slow.lib $(TOP_STANDIN)/rbc_bank_fast.lib &: \
 		$(TOP_FLOW)/standin.py $(TOP_FLOW)/ports.py $(RBC_ROOT)/rtl/bank/rbc_bank.sv
 	python3 $(TOP_FLOW)/standin.py --out $(TOP_STANDIN)
+
+$(TOP_STAMPS)/bank-views: $(filter $(TOP_STANDIN)/%,$(TOP_BANK_SOURCES)) FORCE
+	@$(call stamp,$(TOP_BANK_SOURCES),)
+
+$(TOP_BANK_LEF) $(TOP_BANK_SLOW_LIB) $(TOP_BANK_FAST_LIB) &: $(TOP_STAMPS)/bank-views
+	mkdir -p $(TOP_BANK_VIEWS)
+	$(if $(filter $(TOP_BANK_VIEWS)/%,$(TOP_BANK_SOURCES)),touch $(TOP_BANK_SOURCES),cp $(TOP_BANK_SOURCES) $(TOP_BANK_VIEWS)/)
 
 # synthesis
 $(TOP_STAMPS)/synth: $(TOP_BANK_SLOW_LIB) FORCE
@@ -96,21 +109,22 @@ $(TOP_GLOBAL_ODB): $(TOP_STAMPS)/global-place
 
 # detailed placement
 $(TOP_STAMPS)/place: $(TOP_GLOBAL_ODB) FORCE
-	@$(call stamp,$< $(TOP_FLOW)/config.mk,$(FLOW_DONT_USE) $(TOP_THREADS))
+	@$(call stamp,$< $(TOP_FLOW)/config.mk $(TOP_FLOW)/post_detail_place.tcl,$(FLOW_DONT_USE) $(TOP_THREADS))
 
 $(TOP_PLACE_ODB): $(TOP_STAMPS)/place
 	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(call top_def,$@)
 	$(call top_timing,$@,$(TOP_BUILD)/reports/place)
 
-# sign-off's early checks on the placed layout, and pictures
-top-early: $(TOP_PLACE_ODB)
+# sign-off's early checks and pictures of what the flow has saved, without
+# running it again
+top-early:
 	signoff run signoff/crieff_rbc.toml --early $(TOP_PLACE_ODB:.odb=.def)
 
 ci-early-crieff_rbc: $(TOP_NETLIST)
 	signoff run signoff/crieff_rbc.toml --early $(TOP_NETLIST)
 
-top-images: $(TOP_PLACE_ODB)
+top-images:
 	$(call top_image,$(TOP_FLOORPLAN_ODB:.odb=.def),$(TOP_BUILD)/images/floorplan.png)
 	$(call top_image,$(TOP_PLACE_ODB:.odb=.def),$(TOP_BUILD)/images/place.png)
 

@@ -17,7 +17,7 @@ set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
 # scan shift mode
-# the top holds test_mode high through scan; scan_enable is timed below
+# the top holds test_mode high through scan, and scan_enable is timed below
 set_case_analysis 1 [get_ports test_mode]
 
 # port drivers and loads

@@ -181,13 +181,18 @@ alone. These figures rest on typical-only SRAM views and an assumed activity, an
 Clocking
 --------
 
-``clk`` enters at the middle of the east edge. The tree is to be built from that pin over the
-whole partition, with the 79 clock gates as branch points. The SRAMs' clock pins hang on the
-register tree rather than on a tree of their own, so that the SRAMs are clocked with the registers
-that feed and read them: their clock pins are taken off the net before the tree is built and joined
-to nearby leaf nets after it. After the tree the constraints are read again with
-``clock_tree_built`` set, so that port budgets count from the tree's mean arrival, and setup is
-repaired once more. The tree has not been built yet (see Runs).
+``clk`` enters at the middle of the east edge. The tree is built from that pin over the whole
+partition, with the 79 clock gates as branch points. The SRAMs' clock pins hang on the register
+tree, so that the SRAMs are clocked with the registers that feed and read them. The tree builder
+took the nine SRAMs as sinks of the one tree with the 7,882 flops, so no step of the flow has to
+move them there. After the tree the constraints are read again with ``clock_tree_built`` set, so
+that port budgets count from the tree's mean arrival, and timing is repaired once more
+(``flow/rbc_bank/post_cts.tcl``).
+
+The first tree has 515 buffers in 9 levels, a latency of 311 to 345 ps and 35 ps of skew at the
+registers. The SRAMs' clock pins are reached at 358 to 387 ps with the late derate, some 40 ps after
+the registers around them. That lateness costs the E-stage paths, which start at the SRAMs, and is
+to be trimmed when the tree is tuned.
 
 Scan
 ----
@@ -241,8 +246,8 @@ from ``scan_enable`` through buffers.
 Runs
 ----
 
-The runs are recorded in ``runs/``. At the latest run the placed partition meets setup at 888 ps
-with 35.8 ps to spare, and ``ci-flow`` takes 81 s.
+The runs are recorded in ``runs/``. At the latest runs the placed partition meets setup at 888 ps
+with 35.8 ps to spare, the partition after the clock tree with 32.0 ps, and ``ci-flow`` takes 81 s.
 
 =========================== =============== ==========================================
 Item                        Figure          Note
@@ -253,11 +258,13 @@ SLVT share, placed          14.0%           at most 32% in the specification
 WNS before setup repair     -134.6 ps       detailed placement
 WNS, TNS after repair       +35.8 ps, 0     placement, ideal clock, estimated wires
 Hold, ideal clock           +38.6 ps
+WNS, TNS after the tree     +32.0 ps, 0     propagated clock, estimated wires, SS
+Hold after the tree         +10.1 ps        SS only
 Static drop, VDD and VSS    0.45%           estimate, see Power grid
 Equivalence                 proven          global placement netlist against the RTL,
                                             ``scan_enable`` held at 0
 =========================== =============== ==========================================
 
-Not run yet: clock tree synthesis, routing, extraction, the shift mode's timing in the flow, timing
-at the fast corner, and the views from a routed database. The views in ``build/rbc_bank/views``
-come from the placement with an ideal clock, so their clock-to-output arcs lack the insertion delay.
+Not run yet: routing, extraction, the shift mode's timing in the flow, timing and hold at the fast
+corner, and the views from a routed database. The views in ``build/rbc_bank/views`` come from the
+placement with an ideal clock, so their clock-to-output arcs lack the insertion delay.

@@ -17,7 +17,7 @@ TAG_SRAM = (14.63, 6.0)
 # datapath channel between the pins of a facing pair: write registers, read capture, SEC-DED slice
 CHANNEL = 9.72
 
-# pin plan, north to south; clk sits at the middle of the east edge
+# pin plan, north to south, with clk at the middle of the east edge
 NORTH = [
     ["bank_return_valid", "bank_return_last", "bank_return_writeback", "bank_return_status"],
     ["bank_return_tag", "bank_return_address"],
@@ -90,7 +90,7 @@ def pin_plan(ports, width, height):
     placed = {"clk": clock_y}
 
     def lay(groups, direction, room):
-        # walk away from the clock; the north side is walked against the north-to-south order
+        # walk away from the clock, against the north-to-south order on the north side
         walk = [[bit for port in group for bit in ports[port][1]] for group in groups]
         if direction > 0:
             walk = [list(reversed(bits)) for bits in reversed(walk)]

@@ -96,6 +96,7 @@ $(RBC_BANK_STAMPS)/cts: $(RBC_BANK_PLACE_ODB) FORCE
 $(RBC_BANK_CTS_ODB): $(RBC_BANK_STAMPS)/cts
 	$(ORFS_RBC_BANK) do-cts
 	$(call rbc_bank_def,$@)
+	RBC_TREE=1 $(call rbc_bank_timing,$@,$(RBC_BANK)/reports/cts)
 
 $(RBC_BANK_STAMPS)/route: $(RBC_BANK_CTS_ODB) FORCE
 	@$(call stamp,$< $(RBC_BANK_FLOW)/config.mk,$(FLOW_DONT_USE) $(THREADS))
@@ -103,6 +104,7 @@ $(RBC_BANK_STAMPS)/route: $(RBC_BANK_CTS_ODB) FORCE
 $(RBC_BANK_ROUTE_ODB): $(RBC_BANK_STAMPS)/route
 	$(ORFS_RBC_BANK) do-route
 	$(call rbc_bank_def,$@)
+	RBC_TREE=1 $(call rbc_bank_timing,$@,$(RBC_BANK)/reports/route)
 
 # abstract views for the top, one corner a session, from the latest layout
 RBC_BANK_VIEW_SOURCE ?= $(RBC_BANK_PLACE_ODB)

@@ -1,4 +1,4 @@
-# rows end a halo short of every SRAM; each row segment gets end caps, and taps at most 25 um apart
+# rows end a halo short of every SRAM, and each row segment gets end caps and taps at most 25 um apart
 tapcell \
   -distance 25 \
   -tapcell_master $::env(TAP_CELL_NAME) \

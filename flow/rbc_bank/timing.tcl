@@ -2,7 +2,15 @@ foreach lib $::env(RBC_LIBS) {
   read_liberty $lib
 }
 read_db $::env(RBC_ODB)
+
+# after the tree, port budgets count from its mean arrival
+if {[info exists ::env(RBC_TREE)]} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(RBC_SDC)
+if {[info exists ::env(RBC_TREE)]} {
+  set_propagated_clock [all_clocks]
+}
 source $::env(RBC_PLATFORM)/setRC.tcl
 estimate_parasitics -placement
 

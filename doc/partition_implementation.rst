@@ -76,6 +76,12 @@ Every SRAM keeps a halo of 1.08 um in which no row is cut, so no cell sits again
 its pins can be reached. Rows end at the halos and each row segment gets an end cap at both ends,
 so the short rows in the datapath channels keep their taps.
 
+The datapath channels carry the wires of 534 SRAM pins each to the bands at their ends. The placer
+did not use the west channel for logic, and the logic that it put into the east channel overflowed
+that channel's ends in global routing (2,479 congested edges on M3 and 2,389 on M5). Both channels
+are therefore covered by soft placement blockages, which keep logic out and leave room for
+buffers. The decode of each pair then sits at the channel's ends in the bands, next to the pins.
+
 Pin plan
 --------
 
@@ -265,6 +271,10 @@ Equivalence                 proven          global placement netlist against the
                                             ``scan_enable`` held at 0
 =========================== =============== ==========================================
 
-Not run yet: routing, extraction, the shift mode's timing in the flow, timing and hold at the fast
+Global routing of the latest tree leaves 1,349 congested edges on M4 and 702 on M2, all horizontal
+and all in the bands above and below ``u_data_sram3`` and the check column, where the wires of both
+pairs pass on their way east. Detailed routing has not been tried on it.
+
+Not run yet: detailed routing, extraction, the shift mode's timing in the flow, timing and hold at the fast
 corner, and the views from a routed database. The views in ``build/rbc_bank/views`` come from the
 placement with an ideal clock, so their clock-to-output arcs lack the insertion delay.

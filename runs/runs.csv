@@ -4,3 +4,4 @@ rbc_bank-02,rbc_bank,detailed placement,-68.1,-221.3,,,,4946.4,cb21cb5,157.032 u
 rbc_bank-03,rbc_bank,detailed placement,-134.6,-7901.6,38.2,0.0993,,4940.8,a451f41,RTL 4b12ced; before setup repair; no barred cells
 rbc_bank-03,rbc_bank,placement repair,35.8,0.0,38.6,0.0993,,4949.2,a451f41,RTL 4b12ced; after setup repair; SLVT 14.0%; static drop 0.45%
 rbc_bank-04,rbc_bank,clock tree,32.0,0.0,10.1,,,5079.1,488d2db,bank RTL 525da70; stock tree from the east-edge clk pin; SRAMs on the register tree
+rbc_bank-05,rbc_bank,clock tree,49.6,0.0,45.6,,,5111.6,988c6b1,bank RTL 9368e5f; soft blockages over both datapath channels; global route 2106 congested edges against 6594

@@ -129,12 +129,13 @@ def main():
         else:
             notes.append(f"datapath channel of u_data_sram{first} and {second}: {right - left:.2f} um between pin edges")
 
-    # keep-outs: no row and no cell inside an SRAM's halo
+    # keep-outs: no row and no cell inside an SRAM's halo, and no cell in a datapath channel
     keepouts = [(name, (b[0] - halo_x, b[1] - halo_y, b[2] + halo_x, b[3] + halo_y)) for name, b in boxes]
+    keepouts += [(f"datapath channel {n}", tuple(box)) for n, box in enumerate(plan.get("channels", []))]
     row_height = 0.27
     for rx0, ry, rx1 in design["rows"]:
         row = (rx0 / units, ry / units, rx1 / units, ry / units + row_height)
-        for name, keep in keepouts:
+        for name, keep in keepouts[: len(boxes)]:
             if row[0] < keep[2] - 1e-6 and keep[0] < row[2] - 1e-6 and row[1] < keep[3] - 1e-6 and keep[1] < row[3] - 1e-6:
                 fail(f"a row at y {row[1]:.3f} enters the keep-out of {name}")
                 break
@@ -166,12 +167,14 @@ def main():
         if not legal:
             middle = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
             box = (middle[0], middle[1], middle[0], middle[1])
-        for macro, keep in keepouts:
+        # end caps and taps stay in the channels' rows
+        zones = keepouts[: len(boxes)] if master.startswith("TAPCELL") else keepouts
+        for macro, keep in zones:
             if box[0] < keep[2] - 1e-6 and keep[0] < box[2] - 1e-6 and box[1] < keep[3] - 1e-6 and keep[1] < box[3] - 1e-6:
                 intruders += 1
                 break
     if intruders:
-        fail(f"{intruders} cells lie inside SRAM keep-outs")
+        fail(f"{intruders} cells lie inside SRAM keep-outs or channels")
 
     # utilization: cells, taps and SRAMs over the core
     utilization = (cell_area + macro_area) / (width * height)

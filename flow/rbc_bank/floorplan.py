@@ -64,13 +64,16 @@ def read_ports(netlist):
 def macro_plan(width, height):
     data_y = snap((height - DATA_SRAM[1]) / 2, ROW)
     macros = []
+    channels = []
     x = 0.0
 
     # two facing pairs: MY then R0, so both pin edges face the channel between them
     for pair in (0, 1):
         left, right = 2 * pair, 2 * pair + 1
         macros.append((f"u_data_sram{left}", "fakeram_256x128", x, data_y, "MY"))
+        channel_x = x + DATA_SRAM[0]
         x = snap_up(x + DATA_SRAM[0] + CHANNEL, SITE)
+        channels.append((channel_x, data_y, x, data_y + DATA_SRAM[1]))
         macros.append((f"u_data_sram{right}", "fakeram_256x128", x, data_y, "R0"))
         x = snap_up(x + DATA_SRAM[0], SITE)
 
@@ -82,7 +85,7 @@ def macro_plan(width, height):
         macros.append((f"u_tag_sram{way}", "fakeram7_64x28", x, y, "MY"))
         y = round(y + TAG_SRAM[1], 4)
     macros.append(("u_check_sram", "fakeram_256x64", x, y, "MY"))
-    return macros
+    return macros, channels
 
 
 def pin_plan(ports, width, height):
@@ -116,7 +119,7 @@ def pin_plan(ports, width, height):
     return placed, north_pitch, south_pitch
 
 
-def write_macros(path, macros):
+def write_macros(path, macros, channels):
     lines = [
         "proc sram_instance {name} {",
         "  set found {}",
@@ -136,6 +139,16 @@ def write_macros(path, macros):
         lines.append(
             f"place_macro -macro_name [sram_instance {name}] -location {{{x:.3f} {y:.3f}}} -orientation {orient}"
         )
+    # The wires of 534 SRAM pins leave each channel through its ends, and logic placed inside overflows
+    # them, so the channels are kept free of cells. The blockages are soft because the rows' end caps
+    # stay inside them.
+    lines += ["", "set block [ord::get_db_block]", "set units [$block getDbUnitsPerMicron]"]
+    for x0, y0, x1, y1 in channels:
+        lines.append(
+            f"odb::dbBlockage_create $block [expr {{round({x0:.3f} * $units)}}] [expr {{round({y0:.3f} * $units)}}]"
+            f" [expr {{round({x1:.3f} * $units)}}] [expr {{round({y1:.3f} * $units)}}]"
+        )
+        lines.append("[lindex [$block getBlockages] end] setSoft")
     path.write_text("\n".join(lines) + "\n")
 
 
@@ -161,9 +174,9 @@ def main():
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     ports = read_ports(args.netlist)
-    macros = macro_plan(width, height)
+    macros, channels = macro_plan(width, height)
     placed, north_pitch, south_pitch = pin_plan(ports, width, height)
-    write_macros(out / "macros.tcl", macros)
+    write_macros(out / "macros.tcl", macros, channels)
     write_pins(out / "pins.tcl", placed, width)
 
     sizes = {"fakeram_256x128": DATA_SRAM, "fakeram_256x64": CHECK_SRAM, "fakeram7_64x28": TAG_SRAM}
@@ -174,6 +187,7 @@ def main():
              "height": sizes[master][1], "orientation": orient}
             for name, master, x, y, orient in macros
         ],
+        "channels": [list(channel) for channel in channels],
         "pins": {"edge": "east", "layer": "M4", "order": [bit for bit, _ in sorted(placed.items(), key=lambda i: -i[1])],
                  "clock": "clk", "north_pitch": north_pitch, "south_pitch": south_pitch},
     }

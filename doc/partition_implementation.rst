@@ -244,7 +244,7 @@ The flow checks fail on an endpoint or port that the constraints leave untimed, 
 that matches nothing, on an SRAM that is not fixed, upright, inside the die, on the grid and apart
 from the others, and on a supply pin that is not on its net or a grid that is not connected.
 ``check_floorplan.py`` holds the legal placement to the plan: outline, SRAM places and orientations,
-facing pin edges, no row or cell inside a halo, utilization between 45% and 60%, every signal pin on
+facing pin edges, no row or cell inside a halo, at most 5% of a datapath channel under cells, utilization between 45% and 60%, every signal pin on
 the east edge on M4 in the plan's order with ``clk`` in the middle, supply pins on M5, nothing above
 M5, no plain flop left, eight balanced chains through every scan flop and every scan enable driven
 from ``scan_enable`` through buffers.

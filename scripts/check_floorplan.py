@@ -7,6 +7,7 @@ import sys
 from pathlib import Path
 
 UTILIZATION = (0.45, 0.60)
+CHANNEL_SHARE = 0.05
 ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX"}
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
@@ -129,13 +130,14 @@ def main():
         else:
             notes.append(f"datapath channel of u_data_sram{first} and {second}: {right - left:.2f} um between pin edges")
 
-    # keep-outs: no row and no cell inside an SRAM's halo, and no cell in a datapath channel
+    # keep-outs: no row and no cell inside an SRAM's halo
     keepouts = [(name, (b[0] - halo_x, b[1] - halo_y, b[2] + halo_x, b[3] + halo_y)) for name, b in boxes]
-    keepouts += [(f"datapath channel {n}", tuple(box)) for n, box in enumerate(plan.get("channels", []))]
+    channels = [tuple(box) for box in plan.get("channels", [])]
+    channel_area = [0.0] * len(channels)
     row_height = 0.27
     for rx0, ry, rx1 in design["rows"]:
         row = (rx0 / units, ry / units, rx1 / units, ry / units + row_height)
-        for name, keep in keepouts[: len(boxes)]:
+        for name, keep in keepouts:
             if row[0] < keep[2] - 1e-6 and keep[0] < row[2] - 1e-6 and row[1] < keep[3] - 1e-6 and keep[1] < row[3] - 1e-6:
                 fail(f"a row at y {row[1]:.3f} enters the keep-out of {name}")
                 break
@@ -167,14 +169,23 @@ def main():
         if not legal:
             middle = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
             box = (middle[0], middle[1], middle[0], middle[1])
-        # end caps and taps stay in the channels' rows
-        zones = keepouts[: len(boxes)] if master.startswith("TAPCELL") else keepouts
-        for macro, keep in zones:
+        if legal and not master.startswith("TAPCELL"):
+            for n, channel in enumerate(channels):
+                if channel[0] <= box[0] < channel[2] and channel[1] <= box[1] < channel[3]:
+                    channel_area[n] += size[0] * size[1]
+        for macro, keep in keepouts:
             if box[0] < keep[2] - 1e-6 and keep[0] < box[2] - 1e-6 and box[1] < keep[3] - 1e-6 and keep[1] < box[3] - 1e-6:
                 intruders += 1
                 break
     if intruders:
-        fail(f"{intruders} cells lie inside SRAM keep-outs or channels")
+        fail(f"{intruders} cells lie inside SRAM keep-outs")
+
+    # The channels' soft blockages admit buffers and a few gates, which may take 5% of a channel.
+    for n, channel in enumerate(channels):
+        share = channel_area[n] / ((channel[2] - channel[0]) * (channel[3] - channel[1]))
+        notes.append(f"datapath channel {n} holds {100 * share:.1f}% cells")
+        if share > CHANNEL_SHARE:
+            fail(f"datapath channel {n} holds {100 * share:.1f}% cells, more than {100 * CHANNEL_SHARE:.0f}%")
 
     # utilization: cells, taps and SRAMs over the core
     utilization = (cell_area + macro_area) / (width * height)

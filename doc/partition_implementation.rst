@@ -3,9 +3,10 @@ Partition implementation: rbc_bank
 
 ``rbc_bank`` is one bank of Crieff-RBC with its nine SRAMs. It is hardened once and placed four
 times around the spine: ``u_bank0`` and ``u_bank1`` at R0 west of the spine, ``u_bank2`` and
-``u_bank3`` mirrored (MY) east of it. Its only data interface is the bank link to the spine, so every
-signal pin lies on the spine-facing edge, which is the east edge of the R0 master. The partition is
-built in ASAP7 for 888 ps at SS, 0.63 V, 100 C, and routes on M1 to M5 with its supply pins on M5.
+``u_bank3`` mirrored (MY) east of it. Its only data interface is the bank link to the spine, so
+every signal pin lies on the spine-facing edge, which is the east edge of the R0 master. The
+partition is built in ASAP7 for 888 ps at SS, 0.63 V, 100 C, and routes on M1 to M5 with its supply
+pins on M5.
 
 Outline
 -------
@@ -17,7 +18,7 @@ copies with their origins on its own row and site grid.
 The width follows from the utilization target of the specification (Budgets): cells, taps and
 SRAMs fill 54% of the core, counted on the scan-inserted synthesized netlist at the floorplan. The
 outline was set from the netlist of the first complete RTL (7,335 flops). The RTL has grown since,
-and at the latest run the same count gives 54.9% (table below). The outline is fixed again at RTL
+and the netlist of the latest run gives 55.1% (table below). The outline is fixed again at RTL
 freeze from the netlist of that day.
 
 ================ ======= ============ ==========================================
@@ -25,12 +26,12 @@ Cell type        Count   Area (um2)   Note
 ================ ======= ============ ==========================================
 Scan flops       7,882   2,873        SDFHx1 at 0.3645 um2 after the swap
 Clock gates      79      22           ICGx2 behind ``rbc_clock_gate``
-Logic gates      12,116  1,666
-Inverters        2,837   127
+Logic gates      12,360  1,700
+Inverters        2,873   129
 Ties             8       0.3
 Taps             3,115   91           end caps and taps at most 25 um apart
 SRAMs            9       6,671        four 256x128, one 256x64, four 64x28
-Total                    11,460       54.9% of 20,860 um2
+Total                    11,485       55.1% of 20,860 um2
 ================ ======= ============ ==========================================
 
 Placement then adds port buffers, repair buffers and resized cells, and the placed design fills
@@ -45,13 +46,13 @@ SRAM has its pins on one long edge, on M4, and no signal can cross an SRAM on M1
 the SRAMs to the pipeline therefore run through the north and south bands (24.3 um each) above and
 below the data SRAMs.
 
-The four data SRAMs form two facing pairs. In each pair the west SRAM is mirrored and the east one is
-not, so both pin edges face a shared datapath channel of 9.74 um between the pin edges. The pair of
-``u_data_sram0`` and ``u_data_sram1`` holds line bits 255:0, which is beat 0 of the bank link, and
-the pair of ``u_data_sram2`` and ``u_data_sram3`` holds beat 1. The two pairs stand back to back. The
-check SRAM stands above the four tag SRAMs in one column, back to back with the second pair and with
-its pins facing the pipeline logic. The column is centered on the middle of the outline, where the
-clock pin and the pipeline's stages T, K and S meet the SRAMs.
+The four data SRAMs form two facing pairs. In each pair the west SRAM is mirrored and the east one
+is not, so both pin edges face a shared datapath channel of 9.74 um between the pin edges. The pair
+of ``u_data_sram0`` and ``u_data_sram1`` holds line bits 255:0, which is beat 0 of the bank link,
+and the pair of ``u_data_sram2`` and ``u_data_sram3`` holds beat 1. The two pairs stand back to
+back. The check SRAM stands above the four tag SRAMs in one column, back to back with the second
+pair and with its pins facing the pipeline logic. The column is centered on the middle of the
+outline, where the clock pin and the pipeline's stages T, K and S meet the SRAMs.
 
 ================ ================= ======= ======= ===========
 Instance         Master            x (um)  y (um)  Orientation
@@ -126,16 +127,16 @@ arrival at the partition's registers (``at_mean_arrival clk``). The cycle less t
 leaves 861 ps for launch, wire and setup.
 
 The longest link is that of an outer partition. Its pins face the inner partition's west edge across
-a 10 um channel, so its wires run over the inner partition (157 um), through two channels (20 um) and
-into the spine to its registers (about 15 um), about 190 um in all. The inner partitions' wires run
-about 25 um. Mirroring leaves every length as it is, so the east pair sees the same lengths as the
-west pair.
+a 10 um channel, so its wires run over the inner partition (157 um), through two channels (20 um)
+and into the spine to its registers (about 15 um), about 190 um in all. The inner partitions' wires
+run about 25 um. Mirroring leaves every length as it is, so the east pair sees the same lengths as
+the west pair.
 
 The top's share is estimated with the platform's wire values (M6, 11.9 ohm and 0.176 fF per um)
 and a buffer in the spine: 80 ps from clock to output of the spine's register, 80 ps for 190 um of
 M6 driven from the spine's edge with its load, 20 ps for the wire inside the spine, all with the 5%
 derate. No repeater can stand over the inner partition, since it owns every row there. The
-partition's share was measured on the placed design.
+partition's share was measured on the placed design of rbc_bank-03.
 
 ==================== ======== ======================= ========================= ==============
 Direction            Budget   Top, outer (estimate)   Top, inner (estimate)     Partition
@@ -209,14 +210,13 @@ flop by ``SDFH`` of the same size and threshold under the same instance name, an
 enable to ``scan_enable``. Both flops store the true value and drive only ``QN``, so the stored
 polarity is unchanged, and each stage of a chain inverts.
 
-After a first untimed global placement, ``flow/rbc_bank/scan_stitch.tcl`` orders the flops by
-place into eight chains of 985 or 986 flops. Each chain takes a band of rows, north to south, and
-runs through it in an even number of strips, east to west and back, so that it starts and ends near
-the scan ports in the middle of the east edge. Chain ``n`` runs from ``scan_in[n]`` to
-``scan_out[n]``, where the last flop's ``QN`` replaces the RTL's tie cell. The timed global placement
-then places the stitched netlist, and placement builds a buffer tree on ``scan_enable`` (428
-buffered nets at the latest run). The clock gates take ``scan_enable`` on their test enable in the
-RTL.
+After a first untimed global placement, ``flow/rbc_bank/scan_stitch.tcl`` orders the flops by place
+into eight chains of 985 or 986 flops. Each chain takes a band of rows, north to south, and runs
+through it in an even number of strips, east to west and back, so that it starts and ends near the
+scan ports in the middle of the east edge. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``,
+where the last flop's ``QN`` replaces the RTL's tie cell. The timed global placement then places the
+stitched netlist, and placement builds a buffer tree on ``scan_enable`` (428 buffered nets at the
+latest run). The clock gates take ``scan_enable`` on their test enable in the RTL.
 
 Flow
 ----
@@ -240,41 +240,44 @@ check-floorplan          ``scripts/check_floorplan.py`` on the legal placement
 ci-early-rbc_bank        the sign-off's early run on the global placement's DEF
 ======================== ======================================================================
 
-The flow checks fail on an endpoint or port that the constraints leave untimed, on a constraint
-that matches nothing, on an SRAM that is not fixed, upright, inside the die, on the grid and apart
-from the others, and on a supply pin that is not on its net or a grid that is not connected.
+The flow checks fail on an endpoint or port that the constraints leave untimed, on a constraint that
+matches nothing, on an SRAM that is not fixed, upright, inside the die, on the grid and apart from
+the others, and on a supply pin that is not on its net or a grid that is not connected.
 ``check_floorplan.py`` holds the legal placement to the plan: outline, SRAM places and orientations,
-facing pin edges, no row or cell inside a halo, at most 5% of a datapath channel under cells, utilization between 45% and 60%, every signal pin on
-the east edge on M4 in the plan's order with ``clk`` in the middle, supply pins on M5, nothing above
-M5, no plain flop left, eight balanced chains through every scan flop and every scan enable driven
-from ``scan_enable`` through buffers.
+facing pin edges, no row or cell inside a halo, at most 5% of a datapath channel under cells,
+utilization between 45% and 60%, every signal pin on the east edge on M4 in the plan's order with
+``clk`` in the middle, supply pins on M5, nothing above M5, no plain flop left, eight balanced
+chains through every scan flop and every scan enable driven from ``scan_enable`` through buffers.
 
 Runs
 ----
 
-The runs are recorded in ``runs/``. At the latest runs the placed partition meets setup at 888 ps
-with 35.8 ps to spare, the partition after the clock tree with 32.0 ps, and ``ci-flow`` takes 81 s.
+The runs are recorded in ``runs/``. The latest run is on the bank RTL of 9368e5f.
 
 =========================== =============== ==========================================
 Item                        Figure          Note
 =========================== =============== ==========================================
-Cells at synthesis          22,922          22,914 without buffers and ties
+Cells at synthesis          23,202          23,194 without buffers and ties
 Flops, clock gates          7,882, 79
-SLVT share, placed          14.0%           at most 32% in the specification
-WNS before setup repair     -134.6 ps       detailed placement
-WNS, TNS after repair       +35.8 ps, 0     placement, ideal clock, estimated wires
-Hold, ideal clock           +38.6 ps
-WNS, TNS after the tree     +32.0 ps, 0     propagated clock, estimated wires, SS
-Hold after the tree         +10.1 ps        SS only
-Static drop, VDD and VSS    0.45%           estimate, see Power grid
+SLVT share, placed          6.9%            at most 32% in the specification
+WNS before setup repair     +68.7 ps        detailed placement, ideal clock
+WNS, TNS after repair       +46.3 ps, 0     placement, ideal clock, estimated wires
+Hold, ideal clock           +41.0 ps
+WNS, TNS after the tree     +49.6 ps, 0     propagated clock, estimated wires, SS
+Hold after the tree         +45.6 ps        SS only
+Static drop, VDD and VSS    0.45%           estimate on rbc_bank-03, see Power grid
 Equivalence                 proven          global placement netlist against the RTL,
                                             ``scan_enable`` held at 0
+ci-flow from an empty build 96 s            6 threads
 =========================== =============== ==========================================
+
+Setup repair after placement resizes cells down where slack allows, which is why the WNS after it
+is lower than before it on this RTL.
 
 Global routing of the latest tree leaves 1,349 congested edges on M4 and 702 on M2, all horizontal
 and all in the bands above and below ``u_data_sram3`` and the check column, where the wires of both
 pairs pass on their way east. Detailed routing has not been tried on it.
 
-Not run yet: detailed routing, extraction, the shift mode's timing in the flow, timing and hold at the fast
-corner, and the views from a routed database. The views in ``build/rbc_bank/views`` come from the
-placement with an ideal clock, so their clock-to-output arcs lack the insertion delay.
+Not run yet: detailed routing, extraction, the shift mode's timing in the flow, timing and hold at
+the fast corner, and the views from a routed database. The views in ``build/rbc_bank/views`` come
+from the placement with an ideal clock, so their clock-to-output arcs lack the insertion delay.

@@ -26,3 +26,7 @@ foreach inst [$block getInsts] {
   }
   puts "scan: $name left out of scan"
 }
+
+# The synchronizer's flops are new objects now, so the constraints are read
+# again to bind the rst_n exceptions to them.
+read_sdc $::env(TOP_SDC)

@@ -89,7 +89,7 @@ $(TOP_STAMPS)/floorplan: $(TOP_NETLIST) FORCE
 	@$(call stamp,$< $(TOP_FLOORPLAN_FILES),$(FLOW_DONT_USE) $(TOP_SPINE_WIDTH) $(TOP_THREADS))
 
 $(TOP_FLOORPLAN_ODB): $(TOP_STAMPS)/floorplan
-	rm -rf $(TOP_BUILD)/orfs $(TOP_FLOORPLAN)
+	rm -rf $(TOP_BUILD)/orfs $(TOP_FLOORPLAN) $(TOP_STAMPS)/global-place $(TOP_STAMPS)/place
 	mkdir -p $(TOP_RESULTS)
 	python3 $(TOP_FLOW)/floorplan.py --lef $(TOP_BANK_LEF) --netlist $(TOP_NETLIST) \
 		--cell-lefs $(filter-out $(TOP_BANK_LEF),$(TOP_CELL_LEFS)) --out $(TOP_FLOORPLAN) \
@@ -101,7 +101,7 @@ $(TOP_FLOORPLAN_ODB): $(TOP_STAMPS)/floorplan
 
 # global placement, with the scan chains stitched after a first untimed pass
 $(TOP_STAMPS)/global-place: $(TOP_FLOORPLAN_ODB) FORCE
-	@$(call stamp,$< $(TOP_FLOW)/post_global_place_skip_io.tcl $(RBC_BANK_FLOW)/scan_stitch.tcl $(TOP_FLOW)/config.mk,$(FLOW_DONT_USE) $(TOP_THREADS))
+	@$(call stamp,$< $(<:.odb=.sdc) $(TOP_FLOW)/post_global_place_skip_io.tcl $(RBC_BANK_FLOW)/scan_stitch.tcl $(TOP_FLOW)/config.mk,$(FLOW_DONT_USE) $(TOP_THREADS))
 
 $(TOP_GLOBAL_ODB): $(TOP_STAMPS)/global-place
 	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp

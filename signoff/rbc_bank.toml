@@ -36,3 +36,27 @@ reason = "scan flops are swapped in after the floorplan and chained after global
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition's own reset is a scanned register, so test mode needs no bypass inside it"
+
+# port budgets: one set for all four placements, derived in the partition's implementation notes
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = ["spine_*", "bank_*", "reset"]
+modes = ["func"]
+input_ns = [0.0, 0.440]
+output_ns = [0.0, 0.440]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0

@@ -118,8 +118,10 @@ $(TOP_PLACE_ODB): $(TOP_STAMPS)/place
 
 # sign-off's early checks and pictures of what the flow has saved, without
 # running it again
+TOP_EARLY_STAGE ?= 3_place
+
 top-early:
-	signoff run signoff/crieff_rbc.toml --early $(TOP_PLACE_ODB:.odb=.def)
+	signoff run signoff/crieff_rbc.toml --early $(TOP_RESULTS)/$(TOP_EARLY_STAGE).def
 
 ci-early-crieff_rbc: $(TOP_NETLIST)
 	signoff run signoff/crieff_rbc.toml --early $(TOP_NETLIST)

@@ -316,7 +316,8 @@ Results
 
 Figures are at the slow corner (SS, 0.63 V, 100 C) with ideal clocks and
 placement parasitics, against the partitions' views written from their
-placed layout. Since those views rest on the typical-only SRAM models, every
+placed layout. The spine RTL was that of 9368e5f with edits then in progress,
+so the figures show the state of the design rather than a frozen build. Since those views rest on the typical-only SRAM models, every
 timing figure here is an estimate.
 
 .. list-table::

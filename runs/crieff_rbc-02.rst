@@ -2,7 +2,9 @@ crieff_rbc-02: barred cells from the setup repair at placement
 ==============================================================
 
 On the spine RTL of 18a4852 and the partition's views then current, the
-placed top met setup with +27.0 ps. Its DEF held 13,338 cells that the
+placed top met setup with +27.0 ps. The working tree then held spine edits
+that were not yet committed, and the run after the change read some of them,
+so neither run can be rebuilt exactly from a commit. Its DEF held 13,338 cells that the
 platform bars, all from the setup repair after detailed placement::
 
   5104  INVxp33_ASAP7_75t_R

@@ -12,8 +12,11 @@ its hold exception::
 
 The floorplan hook now reads the constraints again after the swap, and the
 flow's constraints hold both exceptions. This run also took up a new netlist,
-synthesized against the partition's rebuilt views (RTL of 9368e5f), so the
-before and after figures differ by more than this change.
+synthesized against the partition's rebuilt views from the working tree at
+9368e5f, which held uncommitted edits of ``rtl/crieff_rbc.sv``,
+``rbc_ingress.sv`` and ``rbc_read_issue.sv``. The before and after figures
+therefore differ by more than this change, and the run cannot be rebuilt
+exactly from a commit.
 
 =================== ========== ==========
 Figure              Before     After

@@ -8,5 +8,5 @@ rbc_bank-05,rbc_bank,clock tree,49.6,0.0,45.6,,,5111.6,988c6b1,bank RTL 9368e5f;
 crieff_rbc-01,crieff_rbc,detailed placement,-111.3,-767.9,33.5,,,11351.0,70db80a,spine RTL 13a47ce; partition views of a 157.032 um outline; die 812.106 um; no setup repair; 1062 slew violations
 crieff_rbc-01,crieff_rbc,placement repair,53.7,0.0,28.6,,,11043.0,1456de2,same inputs; setup repair after detailed placement (with barred cells); scan inputs moved west; 1023 slew violations
 crieff_rbc-02,crieff_rbc,placement repair,27.0,0.0,27.5,,,9669.3,1456de2,spine RTL 18a4852; 13338 barred cells from the repair; 1050 slew violations
-crieff_rbc-02,crieff_rbc,placement repair,33.1,0.0,31.7,,,9845.7,7354de1,bars set before the repair; no barred cells; SLVT 3.9%; 1059 slew violations
-crieff_rbc-03,crieff_rbc,placement repair,71.3,0.0,38.2,,,9837.2,71d2aa4,RTL 9368e5f; die 794.772 um; rst_n exceptions kept; 1042 slew violations on outer partitions' outputs; trial global route 23 overfull edges
+crieff_rbc-02,crieff_rbc,placement repair,33.1,0.0,31.7,,,9845.7,7354de1,bars set before the repair; no barred cells; SLVT 3.9%; 1059 slew violations; uncommitted spine edits in the tree
+crieff_rbc-03,crieff_rbc,placement repair,71.3,0.0,38.2,,,9837.2,71d2aa4,RTL 9368e5f with uncommitted spine edits; die 794.772 um; rst_n exceptions kept; 1042 slew violations on outer partitions' outputs; trial global route 23 overfull edges

@@ -178,7 +178,7 @@ between the two partitions.
      - 188.7
 
 Lengths are half-perimeters of the placed nets from the partition's pin to
-the spine cell that the pin drives or is driven by. Nets shared by several
+the spine cell that the pin drives or is driven by. Nets that reach several
 partitions (``scan_enable``, ``test_mode``) are left out. By the platform's
 M6 figures (11.9 ohm and 0.176 fF per um), a 191 um wire is 2.3 kohm and
 34 fF, which delays a signal by about 38 ps (R x C / 2), about 4% of the

@@ -17,7 +17,7 @@ TOP_SHIFT_SDC := $(RBC_ROOT)/constraints/crieff_rbc_shift.sdc
 # The partition's own views once it has written them, else a stand-in of its
 # outline and ports. The top works on a copy, so that a rebuild of the
 # partition neither changes the views under a run nor, while its views are
-# briefly gone, sends the top back to the stand-in.
+# gone for a while, sends the top back to the stand-in.
 TOP_STANDIN := $(TOP_BUILD)/standin
 TOP_BANK_COPY := $(wildcard $(TOP_BUILD)/bank_views/rbc_bank.lef $(TOP_BUILD)/bank_views/rbc_bank_slow.lib \
 	$(TOP_BUILD)/bank_views/rbc_bank_fast.lib)

@@ -40,7 +40,7 @@ puts $summary "area [format %.1f [expr {$area / $units / $units}]]"
 close $summary
 
 # link wire lengths by partition, as half-perimeters of the placed
-# point-to-point nets; shared nets such as scan_enable are left out
+# point-to-point nets; nets to several partitions, such as scan_enable, are left out
 set links [open $reports/links.txt w]
 puts $links "partition nets mean_um max_um"
 foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {

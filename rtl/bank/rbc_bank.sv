@@ -108,6 +108,7 @@ module rbc_bank
 
   // write queue
   logic write_pop;
+  logic write_credit;
   logic write_head_valid;
   logic [BANK_ADDRESS_BITS-1:0] write_head_address;
   logic [PARTIAL_TAG_BITS-1:0] write_head_partial_tag;
@@ -119,6 +120,7 @@ module rbc_bank
   logic [TAG_WORD_BITS-1:0] store_tag_word;
   logic [SET_BITS-1:0] snapshot_set;
   logic snapshot_valid;
+  logic snapshot_advance;
   logic [BANK_ADDRESS_BITS-1:0] search_address;
   logic search_match;
   logic [1:0] search_index;
@@ -166,6 +168,7 @@ module rbc_bank
     .store_data                (store_data),
     .store_check               (store_check),
     .store_tag_word            (store_tag_word),
+    .snapshot_advance          (snapshot_advance),
     .snapshot_set              (snapshot_set),
     .snapshot_valid            (snapshot_valid),
     .read_address              (search_address),
@@ -400,7 +403,9 @@ module rbc_bank
     .write_blocked         (write_head_blocked),
     .snapshot_valid        (snapshot_valid),
     .snapshot_set          (snapshot_set),
+    .snapshot_advance      (snapshot_advance),
     .write_pop             (write_pop),
+    .write_credit          (write_credit),
     .read_valid            (read_head_valid),
     .read_address          (read_head_address),
     .read_tag              (read_head_tag),
@@ -494,13 +499,22 @@ module rbc_bank
   );
 
   // credits
-  // Two releases can leave in one cycle, so their pulses are counted a cycle later.
-  logic release_pop_q;
-  logic release_complete_q;
+  // Two releases can leave in one cycle, so the second pulse waits in a count.
   logic [2:0] release_credits;
-  logic [2:0] release_credits_total;
+  logic [2:0] release_credits_less;
+  logic [2:0] release_credits_next;
+  logic release_both;
 
-  assign release_credits_total = release_credits + 3'(release_pop_q) + 3'(release_complete_q);
+  assign release_both = release_pop & release_complete;
+  assign release_credits_less = release_credits - 3'd1;
+
+  always_comb begin
+    if (release_credits == 3'd0) begin
+      release_credits_next = 3'(release_both);
+    end else begin
+      release_credits_next = release_credits_less + 3'(release_pop) + 3'(release_complete);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
@@ -508,17 +522,13 @@ module rbc_bank
       bank_read_credit <= 1'b0;
       bank_release_credit <= 1'b0;
       release_credits <= 3'd0;
-      release_pop_q <= 1'b0;
-      release_complete_q <= 1'b0;
       bank_writeback_pending <= 1'b0;
       bank_event <= '0;
     end else begin
-      bank_write_credit <= write_pop;
+      bank_write_credit <= write_credit;
       bank_read_credit <= read_pop;
-      bank_release_credit <= (release_credits_total != 3'd0);
-      release_credits <= release_credits_total - 3'(release_credits_total != 3'd0);
-      release_pop_q <= release_pop;
-      release_complete_q <= release_complete;
+      bank_release_credit <= release_pop | release_complete | (release_credits != 3'd0);
+      release_credits <= release_credits_next;
       bank_writeback_pending <= buffer_pending_next;
       bank_event <= event_pulse;
     end

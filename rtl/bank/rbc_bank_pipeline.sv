@@ -22,7 +22,9 @@ module rbc_bank_pipeline
   input  logic write_blocked,
   input  logic snapshot_valid,
   input  logic [SET_BITS-1:0] snapshot_set,
+  output logic snapshot_advance,
   output logic write_pop,
+  output logic write_credit,
 
   // read-queue head
   input  logic read_valid,
@@ -284,6 +286,11 @@ module rbc_bank_pipeline
   logic replay_miss;
 
   assign write_pop = (q_kind == OP_ALLOCATE) | replay_hit;
+  assign snapshot_advance = (q_kind == OP_ALLOCATE);
+
+  // An allocation reads its entry only in Q, and a new line needs at least four cycles
+  // to reach the entry after the credit, so the credit leaves when the allocation issues.
+  assign write_credit = refill_pending | (write_go & (write_kind == OP_ALLOCATE)) | replay_hit;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -307,7 +314,7 @@ module rbc_bank_pipeline
       end
       refill_pending <= write_go & (write_kind == OP_EVICT);
       refill_way <= victim_way;
-      snapshot_ok <= snapshot_valid & ~write_pop;
+      snapshot_ok <= snapshot_valid & ~replay_hit;
     end
   end
 

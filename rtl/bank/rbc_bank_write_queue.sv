@@ -34,7 +34,8 @@ module rbc_bank_write_queue
   output logic [63:0] store_check,
   output logic [TAG_BITS+TAG_CHECK_BITS-1:0] store_tag_word,
 
-  // set whose state the pipeline keeps a copy of
+  // set whose state the pipeline keeps a copy of, that of the next entry while an allocation pops the head
+  input  logic snapshot_advance,
   output logic [SET_BITS-1:0] snapshot_set,
   output logic snapshot_valid,
 
@@ -73,6 +74,9 @@ module rbc_bank_write_queue
   logic [BANK_ADDRESS_BITS-1:0] head_address_q;
   logic [PARTIAL_TAG_BITS-1:0] head_partial_tag_q;
   logic head_clean_q;
+  logic [1:0] follower;
+  logic follower_valid_q;
+  logic [SET_BITS-1:0] follower_set_q;
   logic beat_first;
   logic beat_last;
 
@@ -270,6 +274,25 @@ module rbc_bank_write_queue
     end
   end
 
+  // the entry behind the next cycle's head
+  assign follower = (head_after == 2'(DEPTH - 1)) ? 2'd0 : head_after + 2'd1;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      follower_valid_q <= 1'b0;
+    end else begin
+      follower_valid_q <= (valid[follower] & ~(pop & (head == follower))) | (beat_first & (tail == follower));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_first & (tail == follower)) begin
+      follower_set_q <= lane_address[SET_BITS-1:0];
+    end else begin
+      follower_set_q <= address[follower][SET_BITS-1:0];
+    end
+  end
+
   assign head_valid = head_valid_q;
   assign head_address = head_address_q;
   assign head_partial_tag = head_partial_tag_q;
@@ -298,8 +321,15 @@ module rbc_bank_write_queue
   end
 
   // state copy follows the head, or the first beat of a line that becomes the head
-  assign snapshot_set = head_valid_q ? head_address_q[SET_BITS-1:0] : lane_address[SET_BITS-1:0];
-  assign snapshot_valid = head_valid_q | (beat_first & (tail == head));
+  always_comb begin
+    if (snapshot_advance) begin
+      snapshot_set = follower_valid_q ? follower_set_q : lane_address[SET_BITS-1:0];
+      snapshot_valid = follower_valid_q | (beat_first & (tail == head_next));
+    end else begin
+      snapshot_set = head_valid_q ? head_address_q[SET_BITS-1:0] : lane_address[SET_BITS-1:0];
+      snapshot_valid = head_valid_q | (beat_first & (tail == head));
+    end
+  end
 
   // host read search, newest matching line wins
   always_comb begin

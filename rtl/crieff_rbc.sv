@@ -80,7 +80,9 @@ module crieff_rbc
 
   assign link_active = !link_hold[3];
 
-  // ports are closed from the first cycle of reset, before the registers behind them are reset
+  // Ports close in the first cycle of reset, one edge before the registers
+  // behind them are reset. Ready registers reset to 1, so a transfer in the
+  // first cycle after reset is taken.
   logic ingress_ready_register;
   logic read_request_ready_register;
   logic consumer_update_ready_register;

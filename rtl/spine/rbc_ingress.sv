@@ -297,7 +297,7 @@ module rbc_ingress
     if (reset) begin
       committed <= '0;
       config_owed <= '0;
-      ingress_ready <= 1'b0;
+      ingress_ready <= 1'b1;
     end else begin
       committed <= committed_next;
       config_owed <= config_owed_next;

@@ -186,7 +186,7 @@ module rbc_read_issue
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      read_request_ready <= 1'b0;
+      read_request_ready <= 1'b1;
     end else begin
       read_request_ready <= &room;
     end

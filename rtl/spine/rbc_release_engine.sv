@@ -70,22 +70,20 @@ module rbc_release_engine
   // offsets of bank b in a slot: offset[1:0] = b ^ slot[1:0] ^ ring[1:0]
   logic [UPDATE_ENTRIES-1:0][BANKS-1:0][1:0] lane_offset;
   logic [UPDATE_ENTRIES-1:0][BANKS-1:0] first_pending;
-  logic [UPDATE_ENTRIES-1:0][BANKS-1:0] live_pending;
 
   always_comb begin
     for (int e = 0; e < UPDATE_ENTRIES; e++) begin
       for (int b = 0; b < BANKS; b++) begin
         lane_offset[e][b] = 2'(b) ^ entry_slot[e][1:0] ^ entry_ring[e][1:0];
         first_pending[e][b] = entry_count[e] > {7'b0, lane_offset[e][b]};
-        live_pending[e][b] = entry_new[e] ? first_pending[e][b] : pending[e][b];
       end
     end
   end
 
-  // older lines of the slot, taken in an entry's first cycle; the line in the
-  // south input register came at the same edge or later, so it is younger
+  // Older lines of the slot are taken in an entry's first cycle, in which it
+  // launches nothing. The line in the south input register then came at the
+  // same edge or later, so it is younger.
   logic [UPDATE_ENTRIES-1:0][POOL_LINES-1:0] snapshot_lines;
-  logic [UPDATE_ENTRIES-1:0][POOL_LINES-1:0] live_lines;
   logic [UPDATE_ENTRIES-1:0][BANKS-1:0] line_block;
 
   always_comb begin
@@ -93,11 +91,10 @@ module rbc_release_engine
       for (int p = 0; p < POOL_LINES; p++) begin
         snapshot_lines[e][p] = pool_valid[p] && pool_address[p][BANK_ADDRESS_BITS-1:SET_BITS] == update_tag[e];
       end
-      live_lines[e] = entry_new[e] ? snapshot_lines[e] : older_lines[e];
       for (int b = 0; b < BANKS; b++) begin
         line_block[e][b] = 1'b0;
         for (int p = 0; p < POOL_LINES; p++) begin
-          if (live_lines[e][p] && pool_bank[p] == 2'(b)) begin
+          if (older_lines[e][p] && pool_bank[p] == 2'(b)) begin
             line_block[e][b] = 1'b1;
           end
         end
@@ -115,7 +112,7 @@ module rbc_release_engine
   always_comb begin
     for (int e = 0; e < UPDATE_ENTRIES; e++) begin
       for (int b = 0; b < BANKS; b++) begin
-        eligible[e][b] = entry_valid[e] && live_pending[e][b] && !line_block[e][b];
+        eligible[e][b] = entry_valid[e] && !entry_new[e] && pending[e][b] && !line_block[e][b];
       end
     end
     for (int b = 0; b < BANKS; b++) begin
@@ -166,10 +163,12 @@ module rbc_release_engine
         issued[e][b] = pick[b][e] && release_launch[b];
         next_cursor[e][b] = {1'b0, cursor[e][b]} + 7'd1;
         // counts above 256 stop at offset 255
-        if (issued[e][b]) begin
+        if (entry_new[e]) begin
+          pending_next[e][b] = first_pending[e][b];
+        end else if (issued[e][b]) begin
           pending_next[e][b] = !next_cursor[e][b][6] && {1'b0, next_cursor[e][b][5:0], lane_offset[e][b]} < entry_count[e];
         end else begin
-          pending_next[e][b] = live_pending[e][b];
+          pending_next[e][b] = pending[e][b];
         end
       end
       update_freeing[e] = entry_valid[e] && pending_next[e] == '0;
@@ -213,7 +212,11 @@ module rbc_release_engine
   always_ff @(posedge clk) begin
     for (int e = 0; e < UPDATE_ENTRIES; e++) begin
       pending[e] <= pending_next[e];
-      older_lines[e] <= live_lines[e] & ~pool_freeing;
+      if (entry_new[e]) begin
+        older_lines[e] <= snapshot_lines[e] & ~pool_freeing;
+      end else begin
+        older_lines[e] <= older_lines[e] & ~pool_freeing;
+      end
     end
   end
 
@@ -232,7 +235,8 @@ module rbc_release_engine
     end
   end
 
-  // ready from the entries held; this cycle's frees count one cycle later
+  // ready from the entries held; an entry that frees now makes room even when
+  // the queue is full, which is the only case in which the count alone says no
   logic [COUNT_BITS-1:0] freed_entries;
 
   always_comb begin
@@ -245,11 +249,11 @@ module rbc_release_engine
   always_ff @(posedge clk) begin
     if (reset) begin
       valid_count <= '0;
-      consumer_update_ready <= 1'b0;
+      consumer_update_ready <= 1'b1;
       update_accepted <= 1'b0;
     end else begin
       valid_count <= valid_count + COUNT_BITS'(accept) - freed_entries;
-      consumer_update_ready <= valid_count + COUNT_BITS'(accept) < COUNT_BITS'(UPDATE_ENTRIES);
+      consumer_update_ready <= valid_count + COUNT_BITS'(accept) < COUNT_BITS'(UPDATE_ENTRIES) || (|update_freeing);
       update_accepted <= accept;
     end
   end

@@ -4,7 +4,7 @@ module crieff_rbc_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam longint RUN_LIMIT = 200000;
+  localparam longint RUN_LIMIT = 30000;
   localparam int SETTLE_CYCLES = 32;
   localparam int LATENCY_LIMIT = 13;
 
@@ -716,7 +716,7 @@ module crieff_rbc_tb;
            (read_offer != null) + (update_offer != null);
   endfunction
 
-  task automatic wait_idle(int quiet = 40, int limit = 40000);
+  task automatic wait_idle(int quiet = 40, int limit = 10000);
     longint start;
     start = cycle;
     forever begin
@@ -1040,6 +1040,65 @@ module crieff_rbc_tb;
       wait_idle();
     end
 
+    // a write and a release of one line meet in a bank kept busy with writes
+    for (int trial = 0; trial < 4; trial++) begin
+      bit [1:0] bank;
+      line_address_t survivor;
+      line_address_t victim;
+      rbc_ingress_item victim_line;
+      bank = trial;
+      survivor = line_in(bank, 6'(50 + trial), 5'd16, 16'(200 + trial));
+      victim = line_in(bank, 6'(54 + trial), 5'd18, 16'(400 + trial));
+      void'(push_line(survivor));
+      wait_idle();
+      for (int k = 0; k < 12; k++)
+        void'(push_line(line_in(bank, 6'(k), 5'd17, 16'(300 + 16 * trial + k))));
+      // update older than the write: the write survives
+      update = push_update(survivor[29], survivor[28:24], survivor[23:8], 256);
+      line = push_line(survivor, 0, update, 1);
+      void'(push_read_of(line, 0, line, 1));
+      // write older than the update: the line is released or written back
+      victim_line = push_line(victim);
+      void'(push_update(victim[29], victim[28:24], victim[23:8], 256, 0, victim_line, 1));
+      void'(push_read(victim, -1, 0, victim_line, 3));
+      wait_idle();
+      void'(push_read_of(line));
+      wait_idle();
+    end
+
+    // a line and then its update at every spacing, and the other way round
+    for (int trial = 0; trial < 16; trial++) begin
+      address = line_in(2'(trial % 4), 6'(58 + trial / 4), 5'd19, 16'(500 + trial));
+      line = push_line(address);
+      update = push_update(address[29], address[28:24], address[23:8], int'(address[7:0]) + 1, 0, line,
+                           1 + trial / 2);
+      void'(push_read(address, -1, 0, update, 1 + trial % 3));
+    end
+    wait_idle();
+    for (int trial = 0; trial < 8; trial++) begin
+      address = line_in(2'(trial % 4), 6'(58 + trial / 4), 5'd21, 16'(520 + trial));
+      update = push_update(address[29], address[28:24], address[23:8], 256, cycle + 3);
+      line = push_line(address, trial == 0 ? cycle + 3 : 0, trial == 0 ? null : update, trial);
+      void'(push_read_of(line, 0, line, 1));
+    end
+    wait_idle();
+
+    // back-to-back writes of one line, then an update and a refill
+    for (int trial = 0; trial < 4; trial++) begin
+      address = line_in(2'(trial), 6'(62 + trial / 2), 5'd22, 16'(540 + trial));
+      for (int k = 0; k < 4; k++)
+        line = push_line(address);
+      void'(push_read_of(line, 0, line, 1));
+      wait_idle();
+      void'(push_read_of(line));
+      wait_idle();
+      update = push_update(address[29], address[28:24], address[23:8], 256);
+      void'(push_read(address, -1, 0, update, 1));
+      line = push_line(address, 0, update, 2);
+      void'(push_read_of(line, 0, line, 1));
+      wait_idle();
+    end
+
     // two reads of one line around a new write: the younger never sees older data
     address = line_in(2'd1, 6'd60, 5'd15, 16'd77);
     older = push_line(address);
@@ -1332,6 +1391,27 @@ module crieff_rbc_tb;
     wait_idle();
     expect_clean += 1;
 
+    // a tag check bit, equal bit numbers, and a bit number beyond the check word
+    injected_line(line_in(2'd3, 6'd25, 5'd1, 16'd21), TARGET_TAG, 24, 0, 0, line);
+    expect_read(line.address, STATUS_HIT, line.data);
+    expect_corrected += 1;
+    injected_line(line_in(2'd1, 6'd27, 5'd1, 16'd23), TARGET_DATA, 64 * 2 + 9, 64 * 2 + 9, 1, line);
+    expect_read(line.address, STATUS_HIT, line.data);
+    expect_corrected += 1;
+    injected_line(line_in(2'd2, 6'd28, 5'd1, 16'd24), TARGET_CHECK, 100, 0, 0, line);
+    expect_read(line.address, STATUS_HIT, line.data);
+
+    // a tag bit and a tag check bit of a dirty line: lost like two tag bits
+    address = line_in(2'd0, 6'd26, 5'd1, 16'd22);
+    injected_line(address, TARGET_TAG, 5, 26, 1, line);
+    model.mark_lost(line.id, cycle + 1);
+    model.flag_lost(address, cycle + 1);
+    expect_read(address, STATUS_ERROR, 0);
+    expect_lost += 1;
+    config_write(ERROR_CLEAR_INDEX, 64'd1);
+    wait_idle();
+    expect_read(address, STATUS_MISS, 0);
+
     model.set_counter(COUNT_CORRECTED, expect_corrected);
     model.set_counter(COUNT_UNCORRECTABLE, expect_uncorrectable);
     model.set_counter(COUNT_TAG_LOST, expect_lost);
@@ -1504,7 +1584,7 @@ module crieff_rbc_tb;
       fill_set(bank, 6'(44 + bank), 5'd7, 20 * bank, 8, lines);
     wait_cycles(150);
     drain_period = 6;
-    wait_idle(40, 40000);
+    wait_idle(40, 20000);
     drain_period = 1;
     wait_idle();
 

@@ -135,6 +135,7 @@ package rbc_tb_pkg;
     int order = 0;
     bit through = 0;
     longint released = -1;
+    bit release_counted = 0;
     longint written_back = -1;
     longint lost = -1;
     bit dead = 0;
@@ -240,6 +241,9 @@ package rbc_tb_pkg;
     longint counter_offset[COUNTERS];
     bit counter_known[COUNTERS];
 
+    // clean victims and releases of clean lines do not show at the ports
+    bit evictions_unseen = 0;
+
     // lost-line flags as the test knows them
     longint flag_set[4][64];
     longint flag_cleared[4][64];
@@ -293,8 +297,9 @@ package rbc_tb_pkg;
       foreach (events[e]) begin
         events[e] = 0;
         counter_offset[e] = 0;
-        counter_known[e] = (e != COUNT_CLEAN_EVICTION && e != COUNT_RELEASE);
+        counter_known[e] = 1;
       end
+      evictions_unseen = 0;
       foreach (flag_set[b, s]) begin
         flag_set[b][s] = -1;
         flag_cleared[b][s] = -1;
@@ -337,6 +342,8 @@ package rbc_tb_pkg;
       line.accepted = now;
       line.order = entry.versions.size();
       line.through = ring_control[ring_of(address)][4];
+      if (line.through)
+        lose_clean_counts();
       entry.versions.push_back(line);
       by_id[id] = line;
       events[COUNT_INGRESS]++;
@@ -391,7 +398,8 @@ package rbc_tb_pkg;
         // events between a write's transfer and its response may fall on either side
         if (write) begin
           counter_offset[number] = longint'(data[31:0]) - events[number];
-          counter_known[number] = settled && number != COUNT_CLEAN_EVICTION && number != COUNT_RELEASE;
+          counter_known[number] = settled && !(evictions_unseen && (number == COUNT_CLEAN_EVICTION ||
+                                                                     number == COUNT_RELEASE));
         end
         request.lower = counter_value(number);
         request.upper = request.lower;
@@ -412,6 +420,12 @@ package rbc_tb_pkg;
 
     function void forget_counter(int number);
       counter_known[number] = 0;
+    endfunction
+
+    function void lose_clean_counts();
+      evictions_unseen = 1;
+      counter_known[COUNT_CLEAN_EVICTION] = 0;
+      counter_known[COUNT_RELEASE] = 0;
     endfunction
 
     function void config_first_valid(bit [63:0] data);
@@ -654,6 +668,14 @@ package rbc_tb_pkg;
         if (!history.exists(address))
           continue;
         entry = history[address];
+        begin
+          rbc_line held;
+          held = version_at(address, now - 1);
+          if (held != null && held.released < 0 && held.written_back < 0 && held.lost < 0) begin
+            events[COUNT_RELEASE]++;
+            held.release_counted = 1;
+          end
+        end
         // an update at the same edge as a line is the older of the two
         foreach (entry.versions[i])
           if (entry.versions[i].released < 0 && entry.versions[i].accepted < now)
@@ -695,6 +717,11 @@ package rbc_tb_pkg;
         return;
       end
       line.written_back = now;
+      // a line evicted before its release reached it was not counted by that release
+      if (line.release_counted) begin
+        events[COUNT_RELEASE]--;
+        line.release_counted = 0;
+      end
       if (line.through)
         through_sent++;
       else begin
@@ -776,6 +803,7 @@ package rbc_tb_pkg;
 
     function void mark_lost(int id, longint when);
       by_id[id].lost = when;
+      lose_clean_counts();
     endfunction
 
     // every write-through copy leaves before its line is stored

@@ -500,21 +500,23 @@ module rbc_bank
 
   // credits
   // Two releases can leave in one cycle, so the second pulse waits in a count.
+  // the late completion only picks one of two precomputed counts
   logic [2:0] release_credits;
-  logic [2:0] release_credits_less;
+  logic [2:0] release_credits_kept;
+  logic [2:0] release_credits_spent;
   logic [2:0] release_credits_next;
-  logic release_both;
-
-  assign release_both = release_pop & release_complete;
-  assign release_credits_less = release_credits - 3'd1;
 
   always_comb begin
     if (release_credits == 3'd0) begin
-      release_credits_next = 3'(release_both);
+      release_credits_kept = 3'(release_pop);
+      release_credits_spent = 3'd0;
     end else begin
-      release_credits_next = release_credits_less + 3'(release_pop) + 3'(release_complete);
+      release_credits_kept = release_credits + 3'(release_pop);
+      release_credits_spent = release_credits - 3'd1 + 3'(release_pop);
     end
   end
+
+  assign release_credits_next = release_complete ? release_credits_kept : release_credits_spent;
 
   always_ff @(posedge clk) begin
     if (reset_q) begin

@@ -45,7 +45,6 @@ module rbc_release_engine
   logic [UPDATE_ENTRIES-1:0][BANKS-1:0] pending;
   logic [UPDATE_ENTRIES-1:0][POOL_LINES-1:0] older_lines;
   logic [UPDATE_ENTRIES-1:0][UPDATE_ENTRIES-1:0] older;
-  logic [COUNT_BITS-1:0] valid_count;
   logic accept;
   logic [UPDATE_ENTRIES-1:0] allocate;
   logic [UPDATE_ENTRIES-1:0] free_entries;
@@ -237,22 +236,20 @@ module rbc_release_engine
 
   // ready from the entries held; an entry that frees now makes room even when
   // the queue is full, which is the only case in which the count alone says no
-  logic [COUNT_BITS-1:0] freed_entries;
+  logic [COUNT_BITS-1:0] valid_count;
 
   always_comb begin
-    freed_entries = '0;
+    valid_count = '0;
     for (int e = 0; e < UPDATE_ENTRIES; e++) begin
-      freed_entries = freed_entries + COUNT_BITS'(update_freeing[e]);
+      valid_count = valid_count + COUNT_BITS'(entry_valid[e]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      valid_count <= '0;
       consumer_update_ready <= 1'b1;
       update_accepted <= 1'b0;
     end else begin
-      valid_count <= valid_count + COUNT_BITS'(accept) - freed_entries;
       consumer_update_ready <= valid_count + COUNT_BITS'(accept) < COUNT_BITS'(UPDATE_ENTRIES) || (|update_freeing);
       update_accepted <= accept;
     end

@@ -17,6 +17,13 @@ TAG_SRAM = (14.63, 6.0)
 # datapath channel between the pins of a facing pair: write registers, read capture, SEC-DED slice
 CHANNEL = 9.72
 
+# highest cell density, in percent, in the bands above and below the second pair and the check column
+BAND_DENSITY = 30
+
+# The south band carries the write data from the south half of the pin edge to both pairs and overflowed
+# first, so the data SRAMs stand 8 rows north of the middle.
+SOUTH_BAND_EXTRA = 2.16
+
 # pin plan, north to south, with clk at the middle of the east edge
 NORTH = [
     ["bank_return_valid", "bank_return_last", "bank_return_writeback", "bank_return_status"],
@@ -62,7 +69,7 @@ def read_ports(netlist):
 
 
 def macro_plan(width, height):
-    data_y = snap((height - DATA_SRAM[1]) / 2, ROW)
+    data_y = snap((height - DATA_SRAM[1]) / 2 + SOUTH_BAND_EXTRA, ROW)
     macros = []
     channels = []
     x = 0.0
@@ -85,7 +92,12 @@ def macro_plan(width, height):
         macros.append((f"u_tag_sram{way}", "fakeram7_64x28", x, y, "MY"))
         y = round(y + TAG_SRAM[1], 4)
     macros.append(("u_check_sram", "fakeram_256x64", x, y, "MY"))
-    return macros, channels
+
+    # the wires of both pairs pass east through the bands from the second pair to the column's east edge
+    corridor = (macros[2][2], round(x + CHECK_SRAM[0], 4))
+    bands = [(corridor[0], 0.0, corridor[1], data_y),
+             (corridor[0], data_y + DATA_SRAM[1], corridor[1], height)]
+    return macros, channels, bands
 
 
 def pin_plan(ports, width, height):
@@ -119,7 +131,7 @@ def pin_plan(ports, width, height):
     return placed, north_pitch, south_pitch
 
 
-def write_macros(path, macros, channels):
+def write_macros(path, macros, channels, bands):
     lines = [
         "proc sram_instance {name} {",
         "  set found {}",
@@ -149,6 +161,16 @@ def write_macros(path, macros, channels):
             f" [expr {{round({x1:.3f} * $units)}}] [expr {{round({y1:.3f} * $units)}}]"
         )
         lines.append("[lindex [$block getBlockages] end] setSoft")
+
+    # The placer filled these bands with datapath logic, whose own wires left too few tracks for the wires
+    # that pass through, so their density is capped and the logic moves east.
+    for x0, y0, x1, y1 in bands:
+        lines.append(
+            f"odb::dbBlockage_create $block [expr {{round({x0:.3f} * $units)}}] [expr {{round({y0:.3f} * $units)}}]"
+            f" [expr {{round({x1:.3f} * $units)}}] [expr {{round({y1:.3f} * $units)}}]"
+        )
+        lines.append(f"[lindex [$block getBlockages] end] setMaxDensity {BAND_DENSITY}")
+        lines.append("[lindex [$block getBlockages] end] setSoft")
     path.write_text("\n".join(lines) + "\n")
 
 
@@ -174,9 +196,9 @@ def main():
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     ports = read_ports(args.netlist)
-    macros, channels = macro_plan(width, height)
+    macros, channels, bands = macro_plan(width, height)
     placed, north_pitch, south_pitch = pin_plan(ports, width, height)
-    write_macros(out / "macros.tcl", macros, channels)
+    write_macros(out / "macros.tcl", macros, channels, bands)
     write_pins(out / "pins.tcl", placed, width)
 
     sizes = {"fakeram_256x128": DATA_SRAM, "fakeram_256x64": CHECK_SRAM, "fakeram7_64x28": TAG_SRAM}
@@ -188,6 +210,8 @@ def main():
             for name, master, x, y, orient in macros
         ],
         "channels": [list(channel) for channel in channels],
+        "bands": [list(band) for band in bands],
+        "band_density": BAND_DENSITY,
         "pins": {"edge": "east", "layer": "M4", "order": [bit for bit, _ in sorted(placed.items(), key=lambda i: -i[1])],
                  "clock": "clk", "north_pitch": north_pitch, "south_pitch": south_pitch},
     }

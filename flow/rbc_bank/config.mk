@@ -5,7 +5,7 @@ export DESIGN_NICKNAME = rbc_bank
 # synthesis
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
-export SDC_FILE = $(RBC_ROOT)/constraints/rbc_bank_func.sdc
+export SDC_FILE = $(RBC_FLOW_SDC)
 export ADDITIONAL_LEFS = $(foreach sram,$(RBC_SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
 export ADDITIONAL_LIBS = $(foreach sram,$(RBC_SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
 
@@ -23,6 +23,11 @@ export PDN_TCL = $(RBC_ROOT)/flow/rbc_bank/pdn.tcl
 export POST_FLOORPLAN_TCL = $(RBC_ROOT)/flow/rbc_bank/scan_swap.tcl
 export REMOVE_ABC_BUFFERS = 0
 
+# every step after synthesis times and repairs both corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RBC_ROOT)/flow/rbc_bank/scan_stitch.tcl
 export SCAN_CHAINS = 8
@@ -33,6 +38,12 @@ export TNS_END_PERCENT = 100
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(RBC_ROOT)/flow/rbc_bank/dont_use.tcl
 
 # clock tree
+# Each SRAM input needs about 50 ps of hold at every corner, and sign-off extracts its own wires, so hold
+# is repaired with a margin.
+export HOLD_SLACK_MARGIN = 5
+# SLVT buffers cut the insertion delay from about 390 to 280 ps at the slow corner, and with it the
+# derates' share of skew on setup and hold paths.
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx2_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(RBC_ROOT)/flow/rbc_bank/post_cts.tcl
 export RBC_SDC = $(SDC_FILE)
@@ -41,3 +52,6 @@ export RBC_SDC = $(SDC_FILE)
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M5
+
+# final: the SRAMs have no layout in the kit, so they stay empty cells in the GDS
+export GDS_ALLOW_EMPTY = fakeram.*

@@ -17,21 +17,30 @@ export RBC_ROOT
 export RBC_SRAMS := fakeram_256x128 fakeram_256x64 fakeram7_64x28
 export RBC_FLOORPLAN := $(RBC_BANK)/floorplan
 
+# The layout times functional mode with scan_enable free, so that hold is repaired on the shift paths too.
+# Setup from scan_enable counts only in shift mode, at ten times the period, so the layout leaves it out.
+export RBC_FLOW_SDC := $(RBC_BANK)/flow.sdc
+
+# fill cells of every threshold, and no decaps, since those placed after routing can break spacing to wires
+RBC_BANK_FILL_CELLS := $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+
 ORFS_RBC_BANK = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(RBC_BANK_FLOW)/config.mk WORK_HOME=$(RBC_BANK)/orfs \
-	NUM_CORES=$(THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(ORFS_TOOL_VARS)
+	NUM_CORES=$(THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" FILL_CELLS="$(RBC_BANK_FILL_CELLS)" $(ORFS_TOOL_VARS)
 
 RBC_BANK_NETLIST := $(RBC_BANK)/synth/rbc_bank.v
 RBC_BANK_FLOORPLAN_ODB := $(RBC_BANK_RESULTS)/2_floorplan.odb
 RBC_BANK_GLOBAL_ODB := $(RBC_BANK_RESULTS)/3_3_place_gp.odb
 RBC_BANK_PLACE_ODB := $(RBC_BANK_RESULTS)/3_place.odb
 RBC_BANK_CTS_ODB := $(RBC_BANK_RESULTS)/4_cts.odb
+RBC_BANK_ROUTED_ODB := $(RBC_BANK_RESULTS)/5_3_fillcell.odb
 RBC_BANK_ROUTE_ODB := $(RBC_BANK_RESULTS)/5_route.odb
+RBC_BANK_FINAL ?= $(RBC_BANK)/final
 RBC_BANK_GLOBAL_NETLIST := $(RBC_BANK)/global_place/rbc_bank.v
-RBC_BANK_VIEWS := $(RBC_BANK)/views
+RBC_BANK_VIEWS ?= $(RBC_BANK)/views
 
 .PHONY: rbc_bank-synth rbc_bank-floorplan rbc_bank-global-place rbc_bank-place rbc_bank-cts rbc_bank-route \
-	rbc_bank-views rbc_bank-equivalence rbc_bank-flow-checks rbc_bank-images ci-flow check-floorplan \
+	rbc_bank-eco rbc_bank-final rbc_bank-views rbc_bank-equivalence rbc_bank-flow-checks rbc_bank-images ci-flow check-floorplan \
 	ci-early-rbc_bank
 
 rbc_bank-synth: $(RBC_BANK_NETLIST)
@@ -39,7 +48,9 @@ rbc_bank-floorplan: $(RBC_BANK_FLOORPLAN_ODB)
 rbc_bank-global-place: $(RBC_BANK_GLOBAL_ODB)
 rbc_bank-place: $(RBC_BANK_PLACE_ODB)
 rbc_bank-cts: $(RBC_BANK_CTS_ODB)
-rbc_bank-route: $(RBC_BANK_ROUTE_ODB)
+rbc_bank-route: $(RBC_BANK_ROUTED_ODB)
+rbc_bank-eco: $(RBC_BANK_ROUTE_ODB)
+rbc_bank-final: $(RBC_BANK_FINAL)/rbc_bank.def
 
 # synthesis
 $(RBC_BANK_STAMPS)/synth: FORCE
@@ -62,7 +73,9 @@ $(RBC_BANK_FLOORPLAN_ODB): $(RBC_BANK_STAMPS)/floorplan
 	python3 $(RBC_BANK_FLOW)/floorplan.py --netlist $(RBC_BANK_NETLIST) --out $(RBC_FLOORPLAN) \
 		--config $(RBC_BANK_FLOW)/config.mk
 	cp $(RBC_BANK_NETLIST) $(RBC_BANK_RESULTS)/1_2_yosys.v
-	cp $(RBC_BANK_FUNC_SDC) $(RBC_BANK_RESULTS)/1_2_yosys.sdc
+	grep -v '^set_case_analysis 0 \[get_ports scan_enable\]' $(RBC_BANK_FUNC_SDC) > $(RBC_FLOW_SDC)
+	echo 'set_false_path -setup -from [get_ports scan_enable]' >> $(RBC_FLOW_SDC)
+	cp $(RBC_FLOW_SDC) $(RBC_BANK_RESULTS)/1_2_yosys.sdc
 	$(ORFS_RBC_BANK) do-1_synth do-floorplan
 	$(call rbc_bank_def,$@)
 
@@ -89,40 +102,72 @@ $(RBC_BANK_PLACE_ODB): $(RBC_BANK_STAMPS)/place
 	$(call rbc_bank_timing,$(RBC_BANK_RESULTS)/3_5_place_dp.odb,$(RBC_BANK)/reports/place_before_repair)
 	$(call rbc_bank_timing,$@,$(RBC_BANK)/reports/place)
 
-# clock tree and routing, from the stock stages with the partition's hooks
+# clock tree, from the stock stage with the partition's hook
 $(RBC_BANK_STAMPS)/cts: $(RBC_BANK_PLACE_ODB) FORCE
-	@$(call stamp,$< $(RBC_BANK_FLOW)/config.mk $(RBC_BANK_FLOW)/post_cts.tcl,$(FLOW_DONT_USE) $(THREADS))
+	@$(call stamp,$< $(RBC_BANK_FLOW)/config.mk $(RBC_BANK_FLOW)/post_cts.tcl $(RBC_BANK_FLOW)/scan_order.tcl,$(FLOW_DONT_USE) $(THREADS))
 
 $(RBC_BANK_CTS_ODB): $(RBC_BANK_STAMPS)/cts
 	$(ORFS_RBC_BANK) do-cts
 	$(call rbc_bank_def,$@)
-	RBC_TREE=1 $(call rbc_bank_timing,$@,$(RBC_BANK)/reports/cts)
+	$(call rbc_bank_timing,$@,$(RBC_BANK)/reports/cts,RBC_TREE=1)
 
+# global and detailed routing, then the fill cells
 $(RBC_BANK_STAMPS)/route: $(RBC_BANK_CTS_ODB) FORCE
 	@$(call stamp,$< $(RBC_BANK_FLOW)/config.mk,$(FLOW_DONT_USE) $(THREADS))
 
-$(RBC_BANK_ROUTE_ODB): $(RBC_BANK_STAMPS)/route
-	$(ORFS_RBC_BANK) do-route
+$(RBC_BANK_ROUTED_ODB): $(RBC_BANK_STAMPS)/route
+	$(ORFS_RBC_BANK) do-5_1_grt do-5_2_route do-5_3_fillcell
 	$(call rbc_bank_def,$@)
-	RBC_TREE=1 $(call rbc_bank_timing,$@,$(RBC_BANK)/reports/route)
+	$(call rbc_bank_timing,$@,$(RBC_BANK)/reports/route,RBC_TREE=1 RBC_SPEF=$(RBC_BANK)/reports/route/routed.spef)
 
-# abstract views for the top, one corner a session, from the latest layout
-RBC_BANK_VIEW_SOURCE ?= $(RBC_BANK_PLACE_ODB)
+# timing repair on the routed database, with the wires of the touched nets routed again
+$(RBC_BANK_STAMPS)/eco: $(RBC_BANK_ROUTED_ODB) FORCE
+	@$(call stamp,$< $(RBC_BANK_FLOW)/eco.tcl $(RBC_BANK_FLOW)/config.mk,$(FLOW_DONT_USE) $(THREADS))
 
-$(RBC_BANK_STAMPS)/views: $(RBC_BANK_VIEW_SOURCE) FORCE
-	@$(call stamp,$< $(RBC_BANK_FUNC_SDC) $(RBC_BANK_FLOW)/views.tcl,$(SLOW_CELL_LIBS) $(FAST_CELL_LIBS))
+$(RBC_BANK_ROUTE_ODB): $(RBC_BANK_STAMPS)/eco
+	mkdir -p $(RBC_BANK)/eco
+	RBC_ODB=$(RBC_BANK_ROUTED_ODB) RBC_OUT=$(RBC_BANK_RESULTS)/5_4_eco.odb RBC_SDC=$(RBC_FLOW_SDC) \
+		RBC_SPEF=$(RBC_BANK)/reports/route/routed.spef RBC_REPORTS=$(RBC_BANK)/eco \
+		RBC_SLOW_LIBS="$(SLOW_CELL_LIBS) $(SRAM_LIBS)" RBC_FAST_LIBS="$(FAST_CELL_LIBS) $(SRAM_LIBS)" \
+		RBC_DONT_USE="$(FLOW_DONT_USE)" RBC_FILL_CELLS="$(RBC_BANK_FILL_CELLS)" RBC_PLATFORM=$(PLATFORM_DIR) \
+		$(call pnr_script,$(RBC_BANK_FLOW)/eco.tcl,$(RBC_BANK)/eco/eco.log)
+	grep '^eco:' $(RBC_BANK)/eco/eco.log
+	cp $(RBC_BANK_RESULTS)/5_4_eco.odb $@
+	cp $(RBC_BANK_RESULTS)/5_1_grt.sdc $(@:.odb=.sdc)
+	$(call rbc_bank_def,$@)
+	$(call rbc_bank_timing,$@,$(RBC_BANK)/reports/eco,RBC_TREE=1 RBC_SPEF=$(RBC_BANK)/reports/eco/routed.spef)
+
+# final database, DEF, netlist and GDS, where the sign-off configuration finds them
+$(RBC_BANK_STAMPS)/final: $(RBC_BANK_ROUTE_ODB) FORCE
+	@$(call stamp,$< $(RBC_BANK_FLOW)/config.mk,$(FLOW_DONT_USE) $(THREADS))
+
+$(RBC_BANK_FINAL)/rbc_bank.def: $(RBC_BANK_STAMPS)/final
+	$(ORFS_RBC_BANK) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	rm -rf $(RBC_BANK_FINAL) && mkdir -p $(RBC_BANK_FINAL)
+	cp $(RBC_BANK_RESULTS)/6_final.odb $(RBC_BANK_FINAL)/rbc_bank.odb
+	cp $(RBC_BANK_RESULTS)/6_final.gds $(RBC_BANK_FINAL)/rbc_bank.gds
+	cp $(RBC_BANK_RESULTS)/6_final.v $(RBC_BANK_FINAL)/rbc_bank.v
+	RBC_ODB=$(RBC_BANK_FINAL)/rbc_bank.odb RBC_DEF=$@ \
+		$(call pnr_script,$(RBC_BANK_FLOW)/write_def.tcl,$(RBC_BANK_FINAL)/write_def.log)
+
+# abstract views for the top, one corner a session, from the final database
+RBC_BANK_VIEW_SOURCE ?= $(RBC_BANK_FINAL)/rbc_bank.odb
+
+$(RBC_BANK_STAMPS)/views: $(RBC_BANK_FINAL)/rbc_bank.def FORCE
+	@$(call stamp,$(RBC_BANK_VIEW_SOURCE) $(RBC_BANK_FUNC_SDC) $(RBC_BANK_FLOW)/views.tcl,$(SLOW_CELL_LIBS) $(FAST_CELL_LIBS))
 
 rbc_bank-views: $(RBC_BANK_VIEWS)/rbc_bank.lef
 
 $(RBC_BANK_VIEWS)/rbc_bank.lef: $(RBC_BANK_STAMPS)/views
-	rm -rf $(RBC_BANK_VIEWS) && mkdir -p $(RBC_BANK_VIEWS)
-	grep -v '^set_driving_cell' $(RBC_BANK_FUNC_SDC) > $(RBC_BANK_VIEWS)/rbc_bank_views.sdc
-	RBC_ODB=$(RBC_BANK_VIEW_SOURCE) RBC_SDC=$(RBC_BANK_VIEWS)/rbc_bank_views.sdc RBC_CORNER=fast \
-		RBC_LIBS="$(FAST_CELL_LIBS) $(SRAM_LIBS)" RBC_VIEWS=$(RBC_BANK_VIEWS) RBC_PLATFORM=$(PLATFORM_DIR) \
-		$(call pnr_script,$(RBC_BANK_FLOW)/views.tcl,$(RBC_BANK_VIEWS)/fast.log)
-	RBC_ODB=$(RBC_BANK_VIEW_SOURCE) RBC_SDC=$(RBC_BANK_VIEWS)/rbc_bank_views.sdc RBC_CORNER=slow \
-		RBC_LIBS="$(SLOW_CELL_LIBS) $(SRAM_LIBS)" RBC_VIEWS=$(RBC_BANK_VIEWS) RBC_PLATFORM=$(PLATFORM_DIR) \
-		$(call pnr_script,$(RBC_BANK_FLOW)/views.tcl,$(RBC_BANK_VIEWS)/slow.log)
+	rm -rf $(RBC_BANK_VIEWS).new && mkdir -p $(RBC_BANK_VIEWS).new
+	grep -v '^set_driving_cell' $(RBC_BANK_FUNC_SDC) > $(RBC_BANK_VIEWS).new/rbc_bank_views.sdc
+	RBC_ODB=$(RBC_BANK_VIEW_SOURCE) RBC_SDC=$(RBC_BANK_VIEWS).new/rbc_bank_views.sdc RBC_CORNER=fast \
+		RBC_LIBS="$(FAST_CELL_LIBS) $(SRAM_LIBS)" RBC_VIEWS=$(RBC_BANK_VIEWS).new RBC_PLATFORM=$(PLATFORM_DIR) \
+		$(call pnr_script,$(RBC_BANK_FLOW)/views.tcl,$(RBC_BANK_VIEWS).new/fast.log)
+	RBC_ODB=$(RBC_BANK_VIEW_SOURCE) RBC_SDC=$(RBC_BANK_VIEWS).new/rbc_bank_views.sdc RBC_CORNER=slow \
+		RBC_LIBS="$(SLOW_CELL_LIBS) $(SRAM_LIBS)" RBC_VIEWS=$(RBC_BANK_VIEWS).new RBC_PLATFORM=$(PLATFORM_DIR) \
+		$(call pnr_script,$(RBC_BANK_FLOW)/views.tcl,$(RBC_BANK_VIEWS).new/slow.log)
+	rm -rf $(RBC_BANK_VIEWS) && mv $(RBC_BANK_VIEWS).new $(RBC_BANK_VIEWS)
 	ls -l $(RBC_BANK_VIEWS)
 
 # checks of the flow through global placement
@@ -156,15 +201,18 @@ ci-flow:
 ci-early-rbc_bank: $(RBC_BANK_GLOBAL_ODB)
 	signoff run signoff/rbc_bank.toml --early $(RBC_BANK_GLOBAL_ODB:.odb=.def)
 
-rbc_bank-images: $(RBC_BANK_PLACE_ODB)
+rbc_bank-images: $(RBC_BANK_FINAL)/rbc_bank.def
 	$(call layout_image,$(RBC_BANK_FLOORPLAN_ODB:.odb=.def),$(RBC_BANK)/images/floorplan.png)
 	$(call layout_image,$(RBC_BANK_PLACE_ODB:.odb=.def),$(RBC_BANK)/images/place.png)
+	$(call layout_image,$(RBC_BANK_FINAL)/rbc_bank.def,$(RBC_BANK)/images/final.png)
 
 # $(call rbc_bank_def,ODB): a DEF beside each saved stage, for the sign-off's early checks and pictures
 rbc_bank_def = RBC_ODB=$(1) RBC_DEF=$(1:.odb=.def) \
 	$(call pnr_script,$(RBC_BANK_FLOW)/write_def.tcl,$(1:.odb=.def.log))
 
-# $(call rbc_bank_timing,ODB,FOLDER)
-rbc_bank_timing = mkdir -p $(2) && RBC_ODB=$(1) RBC_SDC=$(RBC_BANK_FUNC_SDC) RBC_REPORTS=$(2) \
-	RBC_LIBS="$(SLOW_CELL_LIBS) $(SRAM_LIBS)" RBC_PLATFORM=$(PLATFORM_DIR) \
-	$(call pnr_script,$(RBC_BANK_FLOW)/timing.tcl,$(2)/timing.log) && cat $(2)/summary.txt
+# $(call rbc_bank_timing,ODB,FOLDER,SETTINGS): functional mode at both corners; RBC_TREE=1 propagates the
+# clock, and RBC_SPEF=FILE extracts the routed wires into FILE
+rbc_bank_timing = mkdir -p $(2) && $(3) RBC_ODB=$(1) RBC_SDC=$(RBC_BANK_FUNC_SDC) RBC_REPORTS=$(2) \
+	RBC_SLOW_LIBS="$(SLOW_CELL_LIBS) $(SRAM_LIBS)" RBC_FAST_LIBS="$(FAST_CELL_LIBS) $(SRAM_LIBS)" \
+	RBC_PLATFORM=$(PLATFORM_DIR) $(call pnr_script,$(RBC_BANK_FLOW)/timing.tcl,$(2)/timing.log) && \
+	cat $(2)/summary.txt

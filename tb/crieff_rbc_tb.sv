@@ -101,7 +101,7 @@ module crieff_rbc_tb;
 
   longint cycle = 0;
 
-  // driver queues and the item each port offers
+  // driver queues and offered items
   rbc_ingress_item ingress_queue[$];
   rbc_ingress_item ingress_offer;
   rbc_read_item read_queue[$];
@@ -120,7 +120,7 @@ module crieff_rbc_tb;
   int read_ready_percent = 100;
   int config_ready_percent = 100;
 
-  // input values for the next cycle, applied at the falling edge
+  // inputs for the next cycle
   logic next_ingress_valid = 0;
   logic [511:0] next_ingress_data = 0;
   logic [63:0] next_ingress_sideband = 0;
@@ -131,7 +131,7 @@ module crieff_rbc_tb;
   logic next_read_ready = 0;
   logic next_config_ready = 0;
 
-  // reset edges as the ports see them (A and B of the interface's reset table)
+  // reset edges A and B
   longint reset_low_edge = -1;
   longint reset_high_edge = -1;
   bit rst_n_before = 1;
@@ -166,11 +166,14 @@ module crieff_rbc_tb;
   longint window_reads = 0;
   longint window_update_stalls = 0;
   longint window_writebacks = 0;
+  longint window_ingress_stalls = 0;
+  longint window_read_stalls = 0;
+  longint window_read_idle = 0;
 
   // read-hit latency by bank
   int latency_worst[4] = '{default: 0};
 
-  // packet traffic: one line written and one read each cycle, releases after the reads
+  // packet traffic
   bit traffic_on = 0;
   bit traffic_reading = 0;
   bit traffic_read_started = 0;
@@ -190,6 +193,7 @@ module crieff_rbc_tb;
 
   // random mix
   bit mix_on = 0;
+  bit mix_through = 0;
   line_address_t hot[$];
   line_address_t written[$];
   bit written_seen[line_address_t];
@@ -207,17 +211,25 @@ module crieff_rbc_tb;
     end
   end
 
-  // inputs change at the falling edge only
+  // inputs change at the falling edge, the valid inputs a picosecond after the others so that
+  // a ready output that follows them combinationally shows
   always @(negedge clk) begin
-    ingress_valid = next_ingress_valid;
+    logic [2:0] ready_before;
     ingress_data = next_ingress_data;
     ingress_sideband = next_ingress_sideband;
-    read_request_valid = next_read_valid;
     read_request_data = next_read_data;
-    consumer_update_valid = next_update_valid;
     consumer_update_data = next_update_data;
     read_response_ready = next_read_ready;
     config_response_ready = next_config_ready;
+    #0.001;
+    ready_before = {ingress_ready, read_request_ready, consumer_update_ready};
+    ingress_valid = next_ingress_valid;
+    read_request_valid = next_read_valid;
+    consumer_update_valid = next_update_valid;
+    #0.001;
+    if (judging && {ingress_ready, read_request_ready, consumer_update_ready} !== ready_before)
+      model.report($sformatf("ready outputs changed from %03b to %03b with the valid inputs, inside the cycle",
+                             ready_before, {ingress_ready, read_request_ready, consumer_update_ready}));
   end
 
   always @(negedge clk)
@@ -227,7 +239,7 @@ module crieff_rbc_tb;
   always @(posedge clk)
     step();
 
-  // per-cycle work: sample, check, update the model, then choose the next inputs
+  // checks, model and drivers, once a cycle
   function void step();
     bit in_reset;
     bit first_after_reset;
@@ -292,6 +304,14 @@ module crieff_rbc_tb;
       end
       if (read_request_valid && !read_request_ready)
         read_request_stalls++;
+      if (window_active) begin
+        if (ingress_valid && !ingress_ready)
+          window_ingress_stalls++;
+        if (read_request_valid && !read_request_ready)
+          window_read_stalls++;
+        if (!read_request_valid)
+          window_read_idle++;
+      end
     end
     if (any_transfer)
       last_activity = cycle;
@@ -303,7 +323,7 @@ module crieff_rbc_tb;
     held_read_tag = read_response_tag;
     held_read_status = read_response_status;
 
-    // transfers at edges A and A + 1 are lost with everything else
+    // transfers at edges A and A + 1 are lost with the rest of the state
     if (judging && reset_low_edge >= 0 && cycle == reset_low_edge + 1)
       discard_state();
 
@@ -320,6 +340,13 @@ module crieff_rbc_tb;
   endfunction
 
   function void check_outputs(bit in_reset, bit first_after_reset);
+    if ($isunknown({ingress_ready, config_response_valid, read_request_ready, read_response_valid,
+                    consumer_update_ready, writeback_valid, writeback_restart}))
+      model.report("a control output is unknown");
+    if (read_response_valid && $isunknown({read_response_tag, read_response_status}))
+      model.report("read response tag or status unknown");
+    if (writeback_valid && $isunknown({writeback_address, writeback_error}))
+      model.report("writeback address or error unknown");
     if (in_reset) begin
       if (ingress_ready || read_request_ready || consumer_update_ready)
         model.report($sformatf("ready output high in reset (ingress %0b, read %0b, update %0b)", ingress_ready,
@@ -464,7 +491,7 @@ module crieff_rbc_tb;
     first_update_after_reset = -1;
   endfunction
 
-  // drivers: an offered item stays valid with its data until taken
+  // drivers hold an offered item until it is taken
   function bit offerable(rbc_item item);
     if (item.not_before > cycle + 1)
       return 0;
@@ -681,8 +708,13 @@ module crieff_rbc_tb;
     if (ingress_queue.size() < 2) begin
       int draw;
       draw = random.below(100);
-      if (draw < 6)
-        void'(push_config(12'(random.chance(50) ? 0 : 32) + 12'(random.below(4)), 1, random.next64()));
+      if (draw < 6) begin
+        bit [63:0] value;
+        value = random.next64();
+        if (!mix_through)
+          value[4] = 0;
+        void'(push_config(12'(random.chance(50) ? 0 : 32) + 12'(random.below(4)), 1, value));
+      end
       else if (draw < 9)
         void'(push_config(12'h080 + 12'(random.below(12)), 0, 0));
       else if (draw < 85)
@@ -753,7 +785,7 @@ module crieff_rbc_tb;
     void'(push_config(index, 0, 0));
   endtask
 
-  // counters, read once the block has settled
+  // counters of a settled block
   task automatic check_counters();
     wait_idle(SETTLE_CYCLES + 8);
     for (int number = 0; number < COUNTERS; number++)
@@ -791,7 +823,18 @@ module crieff_rbc_tb;
     return address_in(bank, set, generation, ring, slot);
   endfunction
 
-  // read every line written so far; the model judges each answer
+  // a line at offset 0 to 3 of its slot, so that its update launches at most four invalidates
+  function line_address_t low_line(bit [1:0] bank, bit [4:0] ring, bit [15:0] slot, bit generation = 0);
+    return make_address(generation, ring, slot, {6'd0, bank ^ slot[1:0] ^ ring[1:0]});
+  endfunction
+
+  function line_address_t low_line_in(bit [1:0] bank, bit [5:0] set, bit [4:0] ring, bit [7:0] slot_high);
+    bit [15:0] slot;
+    slot = {slot_high, set ^ {1'b0, ring}, 2'b00};
+    return low_line(bank, ring, slot);
+  endfunction
+
+  // read back every line written
   task automatic sweep_reads();
     foreach (written[i])
       void'(push_read(written[i]));
@@ -825,6 +868,18 @@ module crieff_rbc_tb;
     $finish;
   endfunction
 
+  function void clear_window();
+    window_lines = 0;
+    window_reads = 0;
+    window_update_stalls = 0;
+    window_writebacks = 0;
+    window_ingress_stalls = 0;
+    window_read_stalls = 0;
+    window_read_idle = 0;
+    window_start = cycle;
+    window_active = 1;
+  endfunction
+
   // sustained workload and its figures
   task automatic run_workload();
     int worst;
@@ -837,12 +892,7 @@ module crieff_rbc_tb;
       @(negedge clk);
     wait_cycles(1000);
 
-    window_lines = 0;
-    window_reads = 0;
-    window_update_stalls = 0;
-    window_writebacks = 0;
-    window_start = cycle;
-    window_active = 1;
+    clear_window();
     wait_cycles(4000);
     window_active = 0;
     window_cycles = cycle - window_start;
@@ -852,6 +902,8 @@ module crieff_rbc_tb;
     traffic_reading = 0;
     $display("workload: %0d lines written, %0d read, %0d writebacks, %0d update stalls in a window of %0d cycles",
              window_lines, window_reads, window_writebacks, window_update_stalls, window_cycles);
+    $display("workload: ingress ready low for %0d offered cycles, read request ready low for %0d, no read offered in %0d",
+             window_ingress_stalls, window_read_stalls, window_read_idle);
     measure_latency(0, worst);
     check_counters();
     final_checks();
@@ -861,7 +913,7 @@ module crieff_rbc_tb;
     $display("FIGURE read_hit_latency_cycles %0d", worst);
   endtask
 
-  // latency of lone reads that hit in the data SRAMs, worst over the banks
+  // lone read hits, worst bank
   function automatic int measure_latency_worst();
     int worst;
     worst = 0;
@@ -940,6 +992,8 @@ module crieff_rbc_tb;
     void'(push_read_of(line, 0, line, 3));
     wait_idle();
 
+    check_counters();
+
     // the same with bank 3 held up by an eviction that has no writeback credit
     drain_period = 0;
     wait_cycles(40);
@@ -969,7 +1023,7 @@ module crieff_rbc_tb;
       void'(push_read_of(lines[i]));
     wait_idle();
     update = push_update(1'b0, 5'd12, 16'd2, 24, cycle + 4);
-    // same edge: the update is the older, so the line survives
+    // at one edge the update is the older, so the line survives
     line = push_line(make_address(1'b0, 5'd12, 16'd2, 8'd5), cycle + 4);
     void'(push_read(line.address, -1, 0, line, 1));
     lines.delete();
@@ -980,11 +1034,15 @@ module crieff_rbc_tb;
     wait_idle();
     $display("ordering: release at %0d, same-slot line at %0d", update.accepted, line.accepted);
 
+    check_counters();
+
     // a late release of generation 0 leaves the refill alone
     update = push_update(1'b0, 5'd12, 16'd2, 256);
     foreach (lines[i])
       void'(push_read_of(lines[i], 0, update, i % 3));
     wait_idle();
+
+    check_counters();
 
     // release of generation 1, then the next wrap refills generation 0 right behind it
     update = push_update(1'b1, 5'd12, 16'd2, 256);
@@ -1001,7 +1059,9 @@ module crieff_rbc_tb;
     void'(push_read_of(line, 0, line, 1));
     wait_idle();
 
-    // partial-tag collisions: the write is replayed as a lookup, the read comes right behind it
+    check_counters();
+
+    // partial-tag twins, read right behind the replayed write
     for (int trial = 0; trial < 8; trial++) begin
       bit [1:0] bank;
       bit [5:0] set;
@@ -1040,6 +1100,8 @@ module crieff_rbc_tb;
       wait_idle();
     end
 
+    check_counters();
+
     // a write and a release of one line meet in a bank kept busy with writes
     for (int trial = 0; trial < 4; trial++) begin
       bit [1:0] bank;
@@ -1047,34 +1109,42 @@ module crieff_rbc_tb;
       line_address_t victim;
       rbc_ingress_item victim_line;
       bank = trial;
-      survivor = line_in(bank, 6'(50 + trial), 5'd16, 16'(200 + trial));
-      victim = line_in(bank, 6'(54 + trial), 5'd18, 16'(400 + trial));
+      survivor = low_line(bank, 5'd16, 16'(200 + trial));
+      victim = low_line(bank, 5'd18, 16'(400 + trial));
       void'(push_line(survivor));
       wait_idle();
       for (int k = 0; k < 12; k++)
         void'(push_line(line_in(bank, 6'(k), 5'd17, 16'(300 + 16 * trial + k))));
-      // update older than the write: the write survives
-      update = push_update(survivor[29], survivor[28:24], survivor[23:8], 256);
+      // update older than the write
+      update = push_update(survivor[29], survivor[28:24], survivor[23:8], int'(survivor[7:0]) + 1);
       line = push_line(survivor, 0, update, 1);
       void'(push_read_of(line, 0, line, 1));
-      // write older than the update: the line is released or written back
+      // write older than the update
       victim_line = push_line(victim);
-      void'(push_update(victim[29], victim[28:24], victim[23:8], 256, 0, victim_line, 1));
+      void'(push_update(victim[29], victim[28:24], victim[23:8], int'(victim[7:0]) + 1, 0, victim_line, 1));
       void'(push_read(victim, -1, 0, victim_line, 3));
       wait_idle();
       void'(push_read_of(line));
       wait_idle();
     end
 
+    check_counters();
+
     // a line and then its update at every spacing, and the other way round
-    for (int trial = 0; trial < 16; trial++) begin
-      address = line_in(2'(trial % 4), 6'(58 + trial / 4), 5'd19, 16'(500 + trial));
+    // each line has a set to itself, so that a line the release missed stays and shows in COUNTER[4]
+    for (int trial = 0; trial < 32; trial++) begin
+      bit [1:0] bank;
+      bank = trial % 4;
+      if (trial >= 16)
+        for (int k = 0; k < 6; k++)
+          void'(push_line(line_in(bank, 6'(k + 8 * (trial % 2)), 5'd23, 16'(700 + 8 * trial + k))));
+      address = low_line_in(bank, 6'(48 + (trial / 4) % 8), 5'd19, 8'(trial));
       line = push_line(address);
       update = push_update(address[29], address[28:24], address[23:8], int'(address[7:0]) + 1, 0, line,
-                           1 + trial / 2);
+                           1 + (trial % 16) / 2);
       void'(push_read(address, -1, 0, update, 1 + trial % 3));
+      wait_idle();
     end
-    wait_idle();
     for (int trial = 0; trial < 8; trial++) begin
       address = line_in(2'(trial % 4), 6'(58 + trial / 4), 5'd21, 16'(520 + trial));
       update = push_update(address[29], address[28:24], address[23:8], 256, cycle + 3);
@@ -1082,6 +1152,8 @@ module crieff_rbc_tb;
       void'(push_read_of(line, 0, line, 1));
     end
     wait_idle();
+
+    check_counters();
 
     // back-to-back writes of one line, then an update and a refill
     for (int trial = 0; trial < 4; trial++) begin
@@ -1099,7 +1171,9 @@ module crieff_rbc_tb;
       wait_idle();
     end
 
-    // two reads of one line around a new write: the younger never sees older data
+    check_counters();
+
+    // two reads of one line around a new write
     address = line_in(2'd1, 6'd60, 5'd15, 16'd77);
     older = push_line(address);
     wait_idle();
@@ -1121,7 +1195,7 @@ module crieff_rbc_tb;
     int clean_evictions;
     int releases;
 
-    // 32 rings from slot 0, one-line packets: 512 lines fit without an eviction
+    // 32 rings from slot 0 with one-line packets, 512 lines and no eviction
     for (int slot = 0; slot < 16; slot++)
       for (int ring = 0; ring < 32; ring++)
         lines.push_back(push_line(make_address(1'b0, ring[4:0], slot[15:0], 8'd0)));
@@ -1177,8 +1251,9 @@ module crieff_rbc_tb;
     drain_period = 3;
     wait_idle();
     drain_period = 1;
+    check_counters();
 
-    // an eviction races an older read of the set: the read returns its line
+    // an eviction racing an older read of its victim
     for (int trial = 0; trial < 12; trial++) begin
       bit [1:0] bank;
       bit [5:0] set;
@@ -1270,13 +1345,13 @@ module crieff_rbc_tb;
     expect_lost = 0;
     expect_clean = 0;
 
-    // one data bit: corrected at every read
+    // one data bit
     injected_line(line_in(2'd0, 6'd9, 5'd1, 16'd1), TARGET_DATA, 64 * 3 + 17, 0, 0, line);
     expect_read(line.address, STATUS_HIT, line.data);
     expect_read(line.address, STATUS_HIT, line.data);
     expect_corrected += 2;
 
-    // two data bits in one word: detected, data as stored
+    // two data bits in one word
     injected_line(line_in(2'd1, 6'd10, 5'd1, 16'd2), TARGET_DATA, 64 * 5 + 3, 64 * 5 + 40, 1, line);
     model.mark_uncorrectable(line.id, bit_mask(64 * 5 + 3, 64 * 5 + 40));
     expect_read(line.address, STATUS_ERROR, line.data ^ bit_mask(64 * 5 + 3, 64 * 5 + 40));
@@ -1290,12 +1365,12 @@ module crieff_rbc_tb;
       model.report("line with an uncorrectable error not sent after four allocations in its set");
     expect_read(line.address, STATUS_MISS, 0);
 
-    // two data bits in different words: both corrected
+    // two data bits in different words
     injected_line(line_in(2'd2, 6'd11, 5'd1, 16'd3), TARGET_DATA, 64 * 1 + 5, 64 * 6 + 9, 1, line);
     expect_read(line.address, STATUS_HIT, line.data);
     expect_corrected += 1;
 
-    // check bits: one, two in one word, two in different words
+    // one and two check bits
     injected_line(line_in(2'd3, 6'd12, 5'd1, 16'd4), TARGET_CHECK, 8 * 2 + 3, 0, 0, line);
     expect_read(line.address, STATUS_HIT, line.data);
     expect_corrected += 1;
@@ -1307,13 +1382,13 @@ module crieff_rbc_tb;
     expect_read(line.address, STATUS_HIT, line.data);
     expect_corrected += 1;
 
-    // one tag bit: corrected at every lookup of the set
+    // one tag bit, corrected at every lookup
     injected_line(line_in(2'd2, 6'd15, 5'd1, 16'd7), TARGET_TAG, 13, 0, 0, line);
     expect_read(line.address, STATUS_HIT, line.data);
     expect_read(line.address, STATUS_HIT, line.data);
     expect_corrected += 2;
 
-    // two tag bits of a dirty line: the line is lost and its set flagged until ERROR_CLEAR
+    // two tag bits of a dirty line
     address = line_in(2'd3, 6'd16, 5'd1, 16'd8);
     empty = line_in(2'd3, 6'd16, 5'd1, 16'd9);
     injected_line(address, TARGET_TAG, 3, 17, 1, line);
@@ -1331,7 +1406,7 @@ module crieff_rbc_tb;
     expect_read(empty, STATUS_MISS, 0);
     expect_read(address, STATUS_MISS, 0);
 
-    // two tag bits of a clean line: lost without a flag
+    // two tag bits of a clean line
     injected_line(line_in(2'd0, 6'd17, 5'd2, 16'd11), TARGET_TAG, 0, 21, 1, line);
     model.mark_lost(line.id, cycle + 1);
     expect_read(line.address, STATUS_MISS, 0);
@@ -1344,7 +1419,7 @@ module crieff_rbc_tb;
     injected_line(line_in(2'd2, 6'd19, 5'd1, 16'd14), TARGET_TAG, 40, 0, 0, line);
     expect_read(line.address, STATUS_HIT, line.data);
 
-    // injections carried by an overwrite in place: data takes it, the tag does not
+    // injections carried by an overwrite in place
     address = line_in(2'd3, 6'd20, 5'd1, 16'd15);
     void'(push_line(address));
     wait_idle();
@@ -1366,7 +1441,7 @@ module crieff_rbc_tb;
     if (model.by_id[line.id].written_back < 0)
       model.report("line with a corrected error not sent after four allocations in its set");
 
-    // eviction of a dirty line with two tag errors: lost, flagged, not sent
+    // eviction of a dirty line with two tag errors
     address = line_in(2'd2, 6'd23, 5'd1, 16'd18);
     injected_line(address, TARGET_TAG, 1, 2, 1, line);
     model.mark_lost(line.id, cycle + 1);
@@ -1381,7 +1456,7 @@ module crieff_rbc_tb;
     wait_idle();
     expect_read(address, STATUS_MISS, 0);
 
-    // a write-through line with two data errors: read as error, dropped clean when evicted
+    // a write-through line with two data errors
     injected_line(line_in(2'd3, 6'd24, 5'd2, 16'd20), TARGET_DATA, 64 * 4 + 7, 64 * 4 + 8, 1, line);
     model.mark_uncorrectable(line.id, bit_mask(64 * 4 + 7, 64 * 4 + 8));
     expect_read(line.address, STATUS_ERROR, line.data ^ bit_mask(64 * 4 + 7, 64 * 4 + 8));
@@ -1401,7 +1476,7 @@ module crieff_rbc_tb;
     injected_line(line_in(2'd2, 6'd28, 5'd1, 16'd24), TARGET_CHECK, 100, 0, 0, line);
     expect_read(line.address, STATUS_HIT, line.data);
 
-    // a tag bit and a tag check bit of a dirty line: lost like two tag bits
+    // a tag bit and a tag check bit of a dirty line
     address = line_in(2'd0, 6'd26, 5'd1, 16'd22);
     injected_line(address, TARGET_TAG, 5, 26, 1, line);
     model.mark_lost(line.id, cycle + 1);
@@ -1588,6 +1663,8 @@ module crieff_rbc_tb;
     drain_period = 1;
     wait_idle();
 
+    check_counters();
+
     // the same with the receiver half full
     drain_period = 0;
     wait_cycles(10);
@@ -1605,6 +1682,8 @@ module crieff_rbc_tb;
     wait_idle();
     drain_period = 1;
 
+    check_counters();
+
     // receiver and block reset together, the receiver leaving reset first
     apply_reset(14, 1, -6);
     drain_period = 7;
@@ -1612,6 +1691,8 @@ module crieff_rbc_tb;
     for (int bank = 0; bank < 4; bank++)
       fill_set(bank, 6'(56 + bank), 5'd10, 20 * bank, 10, lines);
     wait_idle();
+
+    check_counters();
 
     // and the receiver leaving reset after the block
     apply_reset(10, 1, 30);
@@ -1647,7 +1728,9 @@ module crieff_rbc_tb;
     end
     wait_idle();
 
-    // responses held: ingress, releases and writebacks go on
+    check_counters();
+
+    // responses held while ingress and releases go on
     read_ready_percent = 0;
     for (int k = 0; k < 60; k++)
       void'(push_read(lines[random.below(64)].address));
@@ -1677,6 +1760,8 @@ module crieff_rbc_tb;
     read_ready_percent = 100;
     wait_idle();
 
+    check_counters();
+
     // bursts of reads to one bank between spread reads
     read_request_stalls = 0;
     for (int round = 0; round < 40; round++) begin
@@ -1687,6 +1772,8 @@ module crieff_rbc_tb;
     end
     wait_idle();
     $display("FIGURE read_burst_stall_cycles %0d", read_request_stalls);
+
+    check_counters();
 
     // both response ports slow at once
     read_ready_percent = 50;
@@ -1714,12 +1801,7 @@ module crieff_rbc_tb;
     while (!traffic_read_started)
       @(negedge clk);
     wait_cycles(600);
-    window_lines = 0;
-    window_reads = 0;
-    window_update_stalls = 0;
-    window_writebacks = 0;
-    window_start = cycle;
-    window_active = 1;
+    clear_window();
     wait_cycles(3000);
     window_active = 0;
     window_cycles = cycle - window_start;
@@ -1737,7 +1819,7 @@ module crieff_rbc_tb;
 
   task automatic run_random();
     int resets;
-    // lines that meet: eight sets with twelve tags each, partial-tag twins among them
+    // eight sets of twelve tags, with partial-tag twins
     for (int group = 0; group < 8; group++) begin
       bit [1:0] bank;
       bit [5:0] set;
@@ -1753,6 +1835,8 @@ module crieff_rbc_tb;
         hot.push_back(line_in(bank, set, ring, slot, random.below(2)));
       end
     end
+    // one seed keeps write-through off, so that the clean and release counts stay exact
+    mix_through = seed % 2 == 0;
     mix_on = 1;
     resets = 0;
     for (int phase = 0; phase < 16; phase++) begin
@@ -1767,6 +1851,14 @@ module crieff_rbc_tb;
         resets++;
         apply_reset(random.range(8, 16), random.chance(50), random.range(-6, 6));
       end
+
+      // settle and read the counters between phases
+      mix_on = 0;
+      drain_period = 1;
+      read_ready_percent = 100;
+      config_ready_percent = 100;
+      check_counters();
+      mix_on = 1;
     end
     $display("random: %0d resets", resets);
     mix_on = 0;

@@ -14,7 +14,7 @@ package rbc_tb_pkg;
   localparam bit [11:0] READ_REQUESTS_INDEX = 12'h08A;
   localparam bit [11:0] CONSUMER_UPDATES_INDEX = 12'h08B;
 
-  // counters as the model numbers them: bank events 0 to 7, then the port counters
+  // counters, bank events first
   localparam int COUNTERS = 12;
   localparam int COUNT_READ_HIT = 0;
   localparam int COUNT_READ_MISS = 1;
@@ -38,8 +38,8 @@ package rbc_tb_pkg;
   localparam bit [1:0] TARGET_TAG = 2'd2;
   localparam bit [1:0] TARGET_NONE = 2'd3;
 
-  // a line evicted before its release must still be sent; with credits at hand that takes far
-  // fewer cycles than this, so a later writeback of a released line means the release missed it
+  // a line evicted before its release is sent well within this many cycles while credits are
+  // at hand, so a later writeback means that the release missed its line
   localparam int RELEASE_WRITEBACK_WINDOW = 256;
 
   // line address fields
@@ -126,7 +126,7 @@ package rbc_tb_pkg;
     endfunction
   endclass
 
-  // one write of a line, as accepted at the ingress port
+  // one accepted write of a line
   class rbc_line;
     int id = 0;
     line_address_t address = 0;
@@ -179,8 +179,8 @@ package rbc_tb_pkg;
     longint upper = 0;
   endclass
 
-  // a register that the writeback path reads when a line is sent: a value written stays
-  // uncertain from the packet's transfer until its response is first valid
+  // a register read when a line is sent, uncertain from the packet's transfer until its
+  // response is valid
   class rbc_sent_register;
     bit [63:0] settled = 0;
     bit [63:0] pending_value[$];
@@ -213,8 +213,7 @@ package rbc_tb_pkg;
     endfunction
   endclass
 
-  // reference model of the ports: lines and their versions, reads, releases, writebacks,
-  // configuration registers, counters and reset
+  // reference model of the ports
   class rbc_model;
     bit keep_going = 0;
     int errors = 0;
@@ -248,7 +247,7 @@ package rbc_tb_pkg;
     longint flag_set[4][64];
     longint flag_cleared[4][64];
 
-    // writeback credit state, from the testbench's view of the port
+    // writeback credits as counted at the port
     int credits = 0;
     longint last_zero_credit = 0;
 
@@ -629,7 +628,7 @@ package rbc_tb_pkg;
         endcase
       end
 
-      // two reads of one line: the younger never returns older data
+      // the younger of two reads never returns older data
       if (status == STATUS_HIT && hit_order >= 0 && entry != null) begin
         if (hit_order < entry.hit_order)
           report($sformatf("read %05h of %s returned write %0d after an older read returned a newer one", tag,
@@ -836,7 +835,7 @@ package rbc_tb_pkg;
     endfunction
   endclass
 
-  // items offered by the port drivers; an item can wait for another one's transfer
+  // items for the port drivers, each able to wait for another's transfer
   class rbc_item;
     longint not_before = 0;
     rbc_item after;

@@ -59,7 +59,7 @@ module rbc_writeback_receiver (
       end else
         drain_count = 0;
 
-      // grants: free entries after our own reset and after the block's restart, then one per line drained
+      // grants of free entries after either reset, then one per line drained
       if (reset_seen) begin
         pending_grants = ENTRIES - occupied;
         reset_seen = 0;

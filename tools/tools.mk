@@ -32,3 +32,9 @@ prove_equal = rm -rf $(5) && mkdir -p $(5)/in && \
 
 space := $(empty) $(empty)
 comma := ,
+
+# The layout tool's own option and hooks, which the flows reach through these variables: the tree
+# builder's bound on skew, a net's routing layers and the repair rounds on extracted wires.
+export PNR_CTS_SKEW_OPTION := -max_skew
+export PNR_NET_LAYERS_TCL := $(TOOLS_DIR)/net_layers.tcl
+export PNR_ROUTED_REPAIR_TCL := $(TOOLS_DIR)/routed_repair.tcl

@@ -34,3 +34,26 @@ export POST_DETAIL_PLACE_TCL = $(TOP_ROOT)/flow/crieff_rbc/post_detail_place.tcl
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+
+# clock tree: the builder balances the spine's registers against the
+# partitions' insertion delay from their views, and bounds skew, which it
+# would otherwise spend on timing
+export TOP_CLOCK_SKEW = 30
+export CTS_ARGS = $(PNR_CTS_SKEW_OPTION) $(TOP_CLOCK_SKEW)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_ROOT)/flow/crieff_rbc/post_cts.tcl
+export TOP_OUTER_BANKS = u_bank0 u_bank3
+export HOLD_SLACK_MARGIN = 3
+
+# routing: the tree, setup and hold are repaired once more on extracted wires
+export POST_DETAIL_ROUTE_TCL = $(PNR_ROUTED_REPAIR_TCL)
+export ROUTED_CLOCK_SKEW = $(TOP_CLOCK_SKEW)
+export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+export ROUTED_RCX_RULES = $(RCX_RULES)
+
+# final: the partitions' own layout goes into the GDS; the supply drop is
+# left to sign-off, since the platform gives M8 and M9 no resistance
+export ADDITIONAL_GDS = $(TOP_BANK_GDS)
+export GDS_ALLOW_EMPTY = $(TOP_GDS_ALLOW_EMPTY)
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

@@ -38,28 +38,53 @@ TOP_FLOORPLAN := $(TOP_BUILD)/floorplan
 TOP_FLOORPLAN_ODB := $(TOP_RESULTS)/2_floorplan.odb
 TOP_GLOBAL_ODB := $(TOP_RESULTS)/3_3_place_gp.odb
 TOP_PLACE_ODB := $(TOP_RESULTS)/3_place.odb
+TOP_CTS_ODB := $(TOP_RESULTS)/4_cts.odb
+TOP_GRT_ODB := $(TOP_RESULTS)/5_1_grt.odb
+TOP_ROUTE_ODB := $(TOP_RESULTS)/5_route.odb
+TOP_FINAL := $(TOP_BUILD)/final
+TOP_FINAL_FILES := $(addprefix $(TOP_FINAL)/crieff_rbc.,def gds v)
 TOP_CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TOP_BANK_LEF)
+
+# The layout times functional mode with scan_enable free from the clock tree
+# on, so that hold is repaired on the shift paths too.
+export TOP_FLOW_SDC := $(TOP_BUILD)/flow.sdc
+
+# The partition's GDS is merged once it exists. Until then the partition is an
+# empty cell of the top's GDS.
+TOP_BANK_GDS := $(wildcard $(RBC_BANK)/final/rbc_bank.gds)
+export TOP_BANK_GDS
+export TOP_GDS_ALLOW_EMPTY := $(if $(TOP_BANK_GDS),fakeram.*,rbc_bank|fakeram.*)
 
 export TOP_ROOT := $(RBC_ROOT)
 export TOP_FLOORPLAN TOP_BANK_LEF TOP_BANK_SLOW_LIB TOP_BANK_FAST_LIB TOP_CELL_LEFS
 export TOP_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
+# Fill cells of every threshold alone, since decaps placed after routing can
+# break spacing to wires. Like the bars, they go on make's command line,
+# because the platform adds its decaps to any list that the design gives.
+TOP_FILL_CELLS := $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_BUILD)/orfs \
-	NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(ORFS_TOOL_VARS)
+	NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" FILL_CELLS="$(TOP_FILL_CELLS)" $(ORFS_TOOL_VARS)
 
-TOP_TARGETS := top-standin top-synth top-floorplan top-global-place top-place top-images top-early \
-	ci-early-crieff_rbc
+TOP_TARGETS := top-standin top-synth top-floorplan top-global-place top-place top-cts top-global-route \
+	top-route top-final top-signoff top-picture top-images top-early ci-early-crieff_rbc
 .PHONY: $(TOP_TARGETS)
 
 # every run of the top keeps to four threads
-$(TOP_TARGETS) $(TOP_NETLIST) $(TOP_FLOORPLAN_ODB) $(TOP_GLOBAL_ODB) $(TOP_PLACE_ODB): THREADS := $(TOP_THREADS)
+$(TOP_TARGETS) $(TOP_NETLIST) $(TOP_FLOORPLAN_ODB) $(TOP_GLOBAL_ODB) $(TOP_PLACE_ODB) $(TOP_CTS_ODB) \
+	$(TOP_GRT_ODB) $(TOP_ROUTE_ODB) $(TOP_FINAL_FILES): THREADS := $(TOP_THREADS)
 
 top-standin: $(TOP_STANDIN)/rbc_bank.lef
 top-synth: $(TOP_NETLIST)
 top-floorplan: $(TOP_FLOORPLAN_ODB)
 top-global-place: $(TOP_GLOBAL_ODB)
 top-place: $(TOP_PLACE_ODB)
+top-cts: $(TOP_CTS_ODB)
+top-global-route: $(TOP_GRT_ODB)
+top-route: $(TOP_ROUTE_ODB)
+top-final: $(TOP_FINAL_FILES)
 
 $(TOP_STANDIN)/rbc_bank.lef $(TOP_STANDIN)/rbc_bank_slow.lib $(TOP_STANDIN)/rbc_bank_fast.lib &: \
 		$(TOP_FLOW)/standin.py $(TOP_FLOW)/ports.py $(RBC_ROOT)/rtl/bank/rbc_bank.sv
@@ -116,6 +141,53 @@ $(TOP_PLACE_ODB): $(TOP_STAMPS)/place
 	$(call top_def,$@)
 	$(call top_timing,$@,$(TOP_BUILD)/reports/place)
 
+# clock tree, then setup and hold repair on both corners
+$(TOP_STAMPS)/cts: $(TOP_PLACE_ODB) FORCE
+	@$(call stamp,$< $(TOP_FLOW)/config.mk $(TOP_FLOW)/post_cts.tcl $(TOP_FLOW)/scan_order.tcl $(PNR_NET_LAYERS_TCL) $(TOP_FUNC_SDC),$(FLOW_DONT_USE) $(TOP_THREADS))
+
+$(TOP_CTS_ODB): $(TOP_STAMPS)/cts
+	grep -v '^set_case_analysis 0 \[get_ports scan_enable\]' $(TOP_FUNC_SDC) > $(TOP_FLOW_SDC)
+	$(TOP_ORFS) do-cts
+	$(call top_def,$@)
+	$(call top_timing,$@,$(TOP_BUILD)/reports/cts,placement)
+
+# global routing with repair on its wires; judged here before detailed routing
+$(TOP_STAMPS)/global-route: $(TOP_CTS_ODB) FORCE
+	@$(call stamp,$< $(TOP_FLOW)/config.mk,$(FLOW_DONT_USE) $(TOP_THREADS))
+
+$(TOP_GRT_ODB): $(TOP_STAMPS)/global-route
+	$(TOP_ORFS) do-5_1_grt
+	$(call top_timing,$@,$(TOP_BUILD)/reports/global_route,global)
+	grep -h 'GRT-9038\|GRT-9010\|GRT-0018' $(TOP_LOGS)/5_1_grt.log | tail -4
+
+# detailed routing and fill cells
+$(TOP_STAMPS)/route: $(TOP_GRT_ODB) FORCE
+	@$(call stamp,$< $(TOP_FLOW)/config.mk $(PNR_ROUTED_REPAIR_TCL),$(FLOW_DONT_USE) $(TOP_FILL_CELLS) $(TOP_THREADS))
+
+$(TOP_ROUTE_ODB): $(TOP_STAMPS)/route
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call top_timing,$@,$(TOP_BUILD)/reports/route,extracted)
+
+# final database, DEF, netlist and the GDS with the partitions' layout merged
+$(TOP_STAMPS)/final: $(TOP_ROUTE_ODB) FORCE
+	@$(call stamp,$< $(TOP_FLOW)/config.mk $(TOP_BANK_GDS),$(TOP_THREADS))
+
+$(TOP_FINAL_FILES) &: $(TOP_STAMPS)/final
+	rm -f $(TOP_RESULTS)/6_*
+	$(TOP_ORFS) do-finish do-gds
+	mkdir -p $(TOP_FINAL)
+	cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/crieff_rbc.def
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL)/crieff_rbc.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL)/crieff_rbc.v
+
+# whole sign-off, once the partition has had its own
+top-signoff: $(TOP_FINAL_FILES)
+	signoff run signoff/crieff_rbc.toml -j $(TOP_THREADS) --out $(TOP_BUILD)/signoff
+
+# the routed top with its partitions, for the README
+top-picture: $(TOP_FINAL_FILES)
+	$(call top_picture,$(TOP_FINAL)/crieff_rbc.gds,$(RBC_ROOT)/doc/images/crieff_rbc.png)
+
 # sign-off's early checks and pictures of what the flow has saved, without
 # running it again
 TOP_EARLY_STAGE ?= 3_place
@@ -133,12 +205,18 @@ top-images:
 # $(call top_def,ODB): a DEF beside each saved stage
 top_def = TOP_ODB=$(1) TOP_DEF=$(1:.odb=.def) $(call pnr_script,$(TOP_FLOW)/write_def.tcl,$(1:.odb=.def.log))
 
-# $(call top_timing,ODB,FOLDER)
+# $(call top_timing,ODB,FOLDER[,PARASITICS]): with parasitics given, the clock tree is built and both
+# corners are timed
 top_timing = mkdir -p $(2) && TOP_ODB=$(1) TOP_REPORTS=$(2) TOP_LIBS="$(SLOW_CELL_LIBS) $(TOP_BANK_SLOW_LIB)" \
 	TOP_SDC=$(TOP_FUNC_SDC) TOP_PLATFORM=$(PLATFORM_DIR) \
-	$(call pnr_script,$(TOP_FLOW)/timing.tcl,$(2)/timing.log) && cat $(2)/summary.txt
+	$(if $(3),TOP_TREE=1 TOP_PARASITICS=$(3) TOP_FAST_LIBS="$(FAST_CELL_LIBS) $(TOP_BANK_FAST_LIB)") \
+	$(call pnr_script,$(TOP_FLOW)/timing.tcl,$(2)/timing.log) && cat $(2)/summary.txt $(if $(3),$(2)/clock.txt)
 
 # $(call top_image,DEF,PNG)
 top_image = mkdir -p $(dir $(2)) && TOP_DEF=$(1) TOP_IMAGE=$(2) TOP_LEFS="$(TOP_TECH_LEF) $(TOP_CELL_LEFS)" \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(TOP_THREADS) -exit $(TOP_FLOW)/image.tcl \
 	> $(2:.png=.log) 2>&1
+
+# $(call top_picture,GDS,PNG)
+top_picture = mkdir -p $(dir $(2)) && klayout -zz -rd gds=$(1) -rd image=$(2) -rd width=1600 \
+	-rd layers=$(PLATFORM_DIR)/KLayout/asap7.lyp -r $(TOP_FLOW)/picture.py > $(TOP_BUILD)/picture.log 2>&1 && ls -l $(2)

@@ -12,6 +12,7 @@ include $(RBC_ROOT)/tools/tools.mk
 include $(RBC_ROOT)/flow/rbc_bank/rules.mk
 -include $(RBC_ROOT)/flow/crieff_rbc/rules.mk
 -include $(RBC_ROOT)/murphi/rules.mk
+include $(RBC_ROOT)/flow/common/signoff.mk
 
 ci:
 	python3 $(RBC_ROOT)/scripts/ci.py

@@ -16,10 +16,13 @@ set_dont_use $::env(RBC_DONT_USE)
 # router's patches from the database that this session writes.
 read_spef $::env(RBC_SPEF)
 
+# margins in ps, 0 unless given
+set setup_margin [expr {[info exists ::env(RBC_SETUP_MARGIN)] ? $::env(RBC_SETUP_MARGIN) : 0}]
+set hold_margin [expr {[info exists ::env(RBC_HOLD_MARGIN)] ? $::env(RBC_HOLD_MARGIN) : 0}]
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 puts "eco: before repair, setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"
-if {$setup >= 0 && $hold >= 0} {
+if {$setup >= $setup_margin && $hold >= $hold_margin} {
   puts "eco: timing met, nothing to repair"
   write_db $::env(RBC_OUT)
   exit
@@ -36,7 +39,7 @@ remove_fillers
 set_routing_layers -signal M2-M5 -clock M4-M5
 set_global_routing_layer_adjustment M2-M5 0.25
 global_route -start_incremental
-repair_timing -setup_margin 0 -hold_margin 0 -repair_tns 100
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
 
 # only new and resized cells are legalized, so that the wires of the others stay valid
 foreach inst [$block getInsts] {
@@ -79,4 +82,5 @@ detailed_route -output_drc $::env(RBC_REPORTS)/eco_route_drc.rpt -verbose 1
 filler_placement $::env(RBC_FILL_CELLS)
 global_connect
 check_placement
+puts "eco: after repair, setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps, with estimated wires on the new nets"
 write_db $::env(RBC_OUT)

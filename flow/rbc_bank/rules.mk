@@ -40,7 +40,7 @@ RBC_BANK_GLOBAL_NETLIST := $(RBC_BANK)/global_place/rbc_bank.v
 RBC_BANK_VIEWS ?= $(RBC_BANK)/views
 
 .PHONY: rbc_bank-synth rbc_bank-floorplan rbc_bank-global-place rbc_bank-place rbc_bank-cts rbc_bank-route \
-	rbc_bank-eco rbc_bank-final rbc_bank-views rbc_bank-equivalence rbc_bank-flow-checks rbc_bank-images ci-flow check-floorplan \
+	rbc_bank-eco rbc_bank-final rbc_bank-views rbc_bank-picture rbc_bank-equivalence rbc_bank-flow-checks rbc_bank-images ci-flow check-floorplan \
 	ci-early-rbc_bank
 
 rbc_bank-synth: $(RBC_BANK_NETLIST)
@@ -205,6 +205,13 @@ rbc_bank-images: $(RBC_BANK_FINAL)/rbc_bank.def
 	$(call layout_image,$(RBC_BANK_FLOORPLAN_ODB:.odb=.def),$(RBC_BANK)/images/floorplan.png)
 	$(call layout_image,$(RBC_BANK_PLACE_ODB:.odb=.def),$(RBC_BANK)/images/place.png)
 	$(call layout_image,$(RBC_BANK_FINAL)/rbc_bank.def,$(RBC_BANK)/images/final.png)
+
+# the routed partition for the documents, small enough for the README
+rbc_bank-picture: $(RBC_BANK_FINAL)/rbc_bank.def
+	mkdir -p $(RBC_ROOT)/doc/images
+	RBC_DEF=$< RBC_IMAGE=$(RBC_ROOT)/doc/images/rbc_bank.png RBC_PLATFORM=$(PLATFORM_DIR) \
+		RBC_LEFS="$(foreach sram,$(RBC_SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)" QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -threads $(THREADS) -exit $(RBC_BANK_FLOW)/picture.tcl > $(RBC_BANK)/picture.log 2>&1
 
 # $(call rbc_bank_def,ODB): a DEF beside each saved stage, for the sign-off's early checks and pictures
 rbc_bank_def = RBC_ODB=$(1) RBC_DEF=$(1:.odb=.def) \

@@ -28,9 +28,13 @@ endif
 CHECK_BANK_SIGNOFF ?= $(BUILD)/rbc_bank/signoff
 CHECK_TOP_SIGNOFF ?= $(BUILD)/crieff_rbc/signoff
 CHECK_LATENCY_LOGS ?= $(CHECK_TOP_SIGNOFF)/bench/run.test=latency.log
+CHECK_BANK_NETLIST ?= $(CHECK_BANK_SIGNOFF)/layout/final.v
+CHECK_TOP_NETLIST ?= $(CHECK_TOP_SIGNOFF)/layout/final.v
+CHECK_BANK_SPEF ?= $(CHECK_BANK_SIGNOFF)/parasitics/CORNER.spef
+CHECK_TOP_SPEF ?= $(CHECK_TOP_SIGNOFF)/parasitics/CORNER.spef
 
 CHECK_NAMES := utilization channels slvt ir latency cells
-CHECK_RULES := $(addprefix check-,$(CHECK_NAMES)) check-targets check-placed-levels check-flat check-flat-placed \
+CHECK_RULES := $(addprefix check-,$(CHECK_NAMES)) check-targets check-latency-bench check-placed-levels check-flat check-flat-placed \
 	check-scan check-scan-placed check-xprop
 .PHONY: $(CHECK_RULES)
 
@@ -58,6 +62,18 @@ check_cells = python3 $(CHECK_TARGETS)/cells.py --partition-def $(CHECK_BANK_DEF
 
 $(foreach name,$(CHECK_NAMES),$(eval check-$(name): ; @$$(check_$(name))))
 
+# the top testbench's latency run on the RTL, for the latency check while no sign-off run has one
+CHECK_BENCH := $(CHECKS)/latency
+
+check-latency-bench:
+	@mkdir -p $(CHECK_BENCH); \
+	python3 -c "import json; design = json.load(open('$(RBC_ROOT)/design.json')); \
+		print('\n'.join('$(RBC_ROOT)/' + f for f in design['files'] + design['bench']['files']))" > $(CHECK_BENCH)/files.f; \
+	printf '%s\n' $(CHECK_SRAM_MODELS) $(RBC_ROOT)/models/ICGx2_ASAP7_75t_R.v >> $(CHECK_BENCH)/files.f; \
+	cd $(CHECK_BENCH) && $(call four_state_sim,files.f,crieff_rbc_tb,latency.log,+test=latency) || \
+		{ echo "FAIL latency: the testbench's latency run failed, see $(CHECK_BENCH)/latency.log"; exit 1; }; \
+	python3 $(CHECK_TARGETS)/latency.py $(CHECK_BENCH)/latency.log --limit $(CHECK_LATENCY_CYCLES)
+
 # every target script runs, and the group fails if any of them fails
 check-targets:
 	@status=0; $(foreach name,$(CHECK_NAMES),( $(check_$(name)) ) || status=1;) exit $$status
@@ -77,7 +93,8 @@ check-placed-levels:
 	ls -l $(CHECK_PLACED)
 
 # Flat timing of the top with every partition read from its own netlist and parasitics, one session for
-# each mode and corner. Sign-off reads the sign-off command's final netlists and extracted parasitics.
+# each mode and corner. Sign-off reads the sign-off command's final netlists and extracted parasitics,
+# which the CHECK_*_NETLIST and CHECK_*_SPEF settings can replace by other routed and extracted ones.
 CHECK_FLAT_MODES := func shift
 
 # $(call flat_timing,FOLDER,TOP_NETLIST,BANK_NETLIST,TOP_SPEF,BANK_SPEF,PARASITICS,CLOCKS,SIGNOFF), where a
@@ -94,7 +111,7 @@ flat_timing = status=0; for mode in $(CHECK_FLAT_MODES); do for corner in SS FF;
 	done; done; exit $$status
 
 check-flat:
-	@$(call flat_timing,$(CHECKS)/flat,$(CHECK_TOP_SIGNOFF)/layout/final.v,$(CHECK_BANK_SIGNOFF)/layout/final.v,$(CHECK_TOP_SIGNOFF)/parasitics/CORNER.spef,$(CHECK_BANK_SIGNOFF)/parasitics/CORNER.spef,extracted,propagated,1)
+	@$(call flat_timing,$(CHECKS)/flat,$(CHECK_TOP_NETLIST),$(CHECK_BANK_NETLIST),$(CHECK_TOP_SPEF),$(CHECK_BANK_SPEF),extracted,propagated,1)
 
 # the placed levels with estimated wires and ideal clocks, an estimate that sign-off does not accept
 check-flat-placed:
@@ -128,9 +145,8 @@ scan_shift = rm -rf $(1) && mkdir -p $(1) && \
 
 check-scan: $(CHECK_CELLS)
 	@status=0; \
-	$(call scan_shift,$(CHECKS)/scan/rbc_bank,$(CHECK_BANK_SIGNOFF)/layout/final.v,) || status=1; \
-	$(call scan_shift,$(CHECKS)/scan/crieff_rbc,$(CHECK_BANK_SIGNOFF)/layout/final.v,$(CHECK_TOP_SIGNOFF)/layout/final.v) \
-		|| status=1; \
+	$(call scan_shift,$(CHECKS)/scan/rbc_bank,$(CHECK_BANK_NETLIST),) || status=1; \
+	$(call scan_shift,$(CHECKS)/scan/crieff_rbc,$(CHECK_BANK_NETLIST),$(CHECK_TOP_NETLIST)) || status=1; \
 	exit $$status
 
 check-scan-placed: $(CHECK_CELLS)

@@ -133,7 +133,7 @@ $(CHECK_CELLS): $(RBC_ROOT)/flow/common/asap7.mk
 scan_shift = rm -rf $(1) && mkdir -p $(1) && \
 	python3 $(RBC_ROOT)/scripts/scan_shift/chains.py --partition $(2) $(if $(3),--top $(3)) --cells $(CHECK_CELLS) \
 		--out $(1) $(if $(CHECK_SCAN_CUT),--cut $(CHECK_SCAN_CUT)) && \
-	{ verilator --binary --timing -j $(THREADS) --top-module scan_shift_tb $(if $(3),-DTOP_LEVEL) \
+	{ env -u MAKEFLAGS -u MFLAGS verilator --binary --timing -j $(THREADS) --top-module scan_shift_tb $(if $(3),-DTOP_LEVEL) \
 		-Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --x-assign unique --x-initial unique -I$(1) -Mdir $(1)/obj -o shift \
 		$(CHECK_CELLS) $(1)/extra_cells.v $(CHECK_SRAM_MODELS) $$(cat $(1)/netlists.f) \
 		$(RBC_ROOT)/scripts/scan_shift/shift_tb.sv > $(1)/build.log 2>&1 || \

@@ -169,6 +169,9 @@ module crieff_rbc_tb;
   longint window_ingress_stalls = 0;
   longint window_read_stalls = 0;
   longint window_read_idle = 0;
+  longint window_ingress_stalls_by_bank[4] = '{default: 0};
+  longint window_longest_update_stall = 0;
+  longint update_stall_run = 0;
 
   // read-hit latency by bank
   int latency_worst[4] = '{default: 0};
@@ -305,8 +308,14 @@ module crieff_rbc_tb;
       if (read_request_valid && !read_request_ready)
         read_request_stalls++;
       if (window_active) begin
-        if (ingress_valid && !ingress_ready)
+        if (ingress_valid && !ingress_ready) begin
           window_ingress_stalls++;
+          if (ingress_offer != null && !ingress_offer.is_config)
+            window_ingress_stalls_by_bank[bank_of(ingress_offer.address)]++;
+        end
+        update_stall_run = (consumer_update_valid && !consumer_update_ready) ? update_stall_run + 1 : 0;
+        if (update_stall_run > window_longest_update_stall)
+          window_longest_update_stall = update_stall_run;
         if (read_request_valid && !read_request_ready)
           window_read_stalls++;
         if (!read_request_valid)
@@ -876,6 +885,9 @@ module crieff_rbc_tb;
     window_ingress_stalls = 0;
     window_read_stalls = 0;
     window_read_idle = 0;
+    window_ingress_stalls_by_bank = '{default: 0};
+    window_longest_update_stall = 0;
+    update_stall_run = 0;
     window_start = cycle;
     window_active = 1;
   endfunction
@@ -904,6 +916,9 @@ module crieff_rbc_tb;
              window_lines, window_reads, window_writebacks, window_update_stalls, window_cycles);
     $display("workload: ingress ready low for %0d offered cycles, read request ready low for %0d, no read offered in %0d",
              window_ingress_stalls, window_read_stalls, window_read_idle);
+    $display("workload: ingress stalls by bank of the offered line %0d %0d %0d %0d, longest update stall %0d cycles",
+             window_ingress_stalls_by_bank[0], window_ingress_stalls_by_bank[1], window_ingress_stalls_by_bank[2],
+             window_ingress_stalls_by_bank[3], window_longest_update_stall);
     measure_latency(0, worst);
     check_counters();
     final_checks();
@@ -1601,8 +1616,15 @@ module crieff_rbc_tb;
     final_checks();
   endtask
 
+  // a reset loses every line, so reads of the lines held before it must miss
+  task automatic read_back_lost(rbc_ingress_item lines[$]);
+    foreach (lines[i])
+      void'(push_read(lines[i].address));
+  endtask
+
   task automatic run_reset();
     rbc_ingress_item line;
+    rbc_ingress_item packet;
     rbc_ingress_item lines[$];
     rbc_read_item read;
     longint start;
@@ -1621,17 +1643,25 @@ module crieff_rbc_tb;
     ingress_queue.delete();
     read_queue.delete();
     update_queue.delete();
-    line = push_line(line_in(2'd1, 6'd33, 5'd3, 16'd500));
-    config_read(RING_BASE_INDEX + 5);
+    // rst_n falls at the second falling edge from here, so edge A is cycle + 2, and items first
+    // offered for edge A + 2 wait through the reset for the first cycle after it
+    line = push_line(line_in(2'd1, 6'd33, 5'd3, 16'd500), cycle + 4);
+    packet = push_config(RING_BASE_INDEX + 5, 0, 0);
+    packet.not_before = cycle + 4;
     config_read(RING_CONTROL_INDEX + 3);
-    void'(push_read(line.address));
-    void'(push_read(readable.size() > 0 ? readable[0] : line_in(2'd0, 6'd1, 5'd0, 16'd0)));
-    void'(push_update(1'b0, 5'd3, 16'd1, 256));
+    void'(push_read(line.address, -1, cycle + 4));
+    void'(push_read(readable.size() > 0 ? readable[0] : line_in(2'd0, 6'd1, 5'd0, 16'd0), -1, cycle + 4));
+    void'(push_update(1'b0, 5'd3, 16'd1, 256, cycle + 4));
+    for (int i = written.size() - 64; i < written.size(); i++)
+      if (i >= 0)
+        void'(push_read(written[i], -1, cycle + 4));
     apply_reset(12);
-    start = reset_high_edge;
     wait_cycles(40);
+    start = reset_high_edge;
     $display("reset: first transfers after edge B: ingress +%0d, read +%0d, update +%0d",
              first_ingress_after_reset - start, first_read_after_reset - start, first_update_after_reset - start);
+    if (first_ingress_after_reset < 0 || first_read_after_reset < 0 || first_update_after_reset < 0)
+      model.report("testbench: the accesses meant for the first cycle after reset were not taken after it");
     wait_idle();
     check_counters();
 
@@ -1653,6 +1683,7 @@ module crieff_rbc_tb;
              model.credits);
     ingress_queue.delete();
     apply_reset(10);
+    read_back_lost(lines);
     wait_cycles(10);
     lines.delete();
     for (int bank = 0; bank < 4; bank++)
@@ -1674,6 +1705,7 @@ module crieff_rbc_tb;
     wait_cycles(150);
     ingress_queue.delete();
     apply_reset(9);
+    read_back_lost(lines);
     lines.delete();
     for (int bank = 0; bank < 4; bank++)
       fill_set(bank, 6'(52 + bank), 5'd9, 20 * bank, 8, lines);
@@ -1686,6 +1718,7 @@ module crieff_rbc_tb;
 
     // receiver and block reset together, the receiver leaving reset first
     apply_reset(14, 1, -6);
+    read_back_lost(lines);
     drain_period = 7;
     lines.delete();
     for (int bank = 0; bank < 4; bank++)
@@ -1696,6 +1729,7 @@ module crieff_rbc_tb;
 
     // and the receiver leaving reset after the block
     apply_reset(10, 1, 30);
+    read_back_lost(lines);
     lines.delete();
     for (int bank = 0; bank < 4; bank++)
       fill_set(bank, 6'(60 + bank), 5'd11, 20 * bank, 9, lines);

@@ -17,6 +17,10 @@ TAG_SRAM = (14.63, 6.0)
 # datapath channel between the pins of a facing pair: write registers, read capture, SEC-DED slice
 CHANNEL = 9.72
 
+# SRAMs that stand back to back or one above the other keep this gap, since their M4 obstructions must
+# keep the metal spacing and the pins next to a seam need room for their access
+SRAM_GAP = 0.54
+
 # highest cell density, in percent, in the bands above and below the second pair and the check column
 BAND_DENSITY = 30
 
@@ -82,15 +86,15 @@ def macro_plan(width, height):
         x = snap_up(x + DATA_SRAM[0] + CHANNEL, SITE)
         channels.append((channel_x, data_y, x, data_y + DATA_SRAM[1]))
         macros.append((f"u_data_sram{right}", "fakeram_256x128", x, data_y, "R0"))
-        x = snap_up(x + DATA_SRAM[0], SITE)
+        x = snap_up(x + DATA_SRAM[0] + SRAM_GAP, SITE)
 
     # check SRAM over the four tag SRAMs, back to back with the last pair, pins towards the pipeline
-    column_height = CHECK_SRAM[1] + 4 * TAG_SRAM[1]
+    column_height = CHECK_SRAM[1] + 4 * TAG_SRAM[1] + 4 * SRAM_GAP
     column_y = snap((height - column_height) / 2, ROW)
     y = column_y
     for way in (3, 2, 1, 0):
         macros.append((f"u_tag_sram{way}", "fakeram7_64x28", x, y, "MY"))
-        y = round(y + TAG_SRAM[1], 4)
+        y = snap_up(y + TAG_SRAM[1] + SRAM_GAP, ROW)
     macros.append(("u_check_sram", "fakeram_256x64", x, y, "MY"))
 
     # the wires of both pairs pass east through the bands from the second pair to the column's east edge

@@ -43,8 +43,10 @@ SRAM placement
 The SRAMs stand upright (R0 or MY), so that their M4 supply bars cross the M5 straps. They fill the
 west part of the outline, away from the spine, and leave the east part to the pipeline logic. Every
 SRAM has its pins on one long edge, on M4, and no signal can cross an SRAM on M1 to M4. Wires from
-the SRAMs to the pipeline therefore run through the north and south bands (24.3 um each) above and
-below the data SRAMs.
+the SRAMs to the pipeline therefore run through the north and south bands above and below the data
+SRAMs. The south band is 26.46 um and the north band 22.14 um high. The south band carries the write
+data from the south half of the pin edge to both pairs, which is more than the read data that the
+north band carries, so the data SRAMs stand 2.16 um (8 rows) north of the middle.
 
 The four data SRAMs form two facing pairs. In each pair the west SRAM is mirrored and the east one
 is not, so both pin edges face a shared datapath channel of 9.74 um between the pin edges. The pair
@@ -57,21 +59,25 @@ outline, where the clock pin and the pipeline's stages T, K and S meet the SRAMs
 ================ ================= ======= ======= ===========
 Instance         Master            x (um)  y (um)  Orientation
 ================ ================= ======= ======= ===========
-u_data_sram0     fakeram_256x128   0.000   24.3    MY
-u_data_sram1     fakeram_256x128   26.460  24.3    R0
-u_data_sram2     fakeram_256x128   43.200  24.3    MY
-u_data_sram3     fakeram_256x128   69.660  24.3    R0
-u_tag_sram3      fakeram7_64x28    86.400  33.48   MY
-u_tag_sram2      fakeram7_64x28    86.400  39.48   MY
-u_tag_sram1      fakeram7_64x28    86.400  45.48   MY
-u_tag_sram0      fakeram7_64x28    86.400  51.48   MY
-u_check_sram     fakeram_256x64    86.400  57.48   MY
+u_data_sram0     fakeram_256x128   0.000   26.46   MY
+u_data_sram1     fakeram_256x128   26.460  26.46   R0
+u_data_sram2     fakeram_256x128   43.740  26.46   MY
+u_data_sram3     fakeram_256x128   70.200  26.46   R0
+u_tag_sram3      fakeram7_64x28    87.480  32.40   MY
+u_tag_sram2      fakeram7_64x28    87.480  39.15   MY
+u_tag_sram1      fakeram7_64x28    87.480  45.90   MY
+u_tag_sram0      fakeram7_64x28    87.480  52.65   MY
+u_check_sram     fakeram_256x64    87.480  59.40   MY
 ================ ================= ======= ======= ===========
 
 The placer puts the macros on the M4 track grid, which moves them up to 0.036 um from these
 figures. ``flow/rbc_bank/floorplan.py`` computes the places from the SRAM sizes, the channel width
 and the outline, and writes them as ``place_macro`` commands that find each SRAM by its instance
 name.
+
+SRAMs that stand back to back or one above the other keep a gap of at least 0.54 um. The SRAMs'
+LEFs cover M1 to M4 with obstructions, and two SRAMs 0.02 um apart broke the M4 spacing rule in
+detailed routing, as did the access to tag SRAM pins next to the seam between two tag SRAMs.
 
 Every SRAM keeps a halo of 1.08 um in which no row is cut, so no cell sits against an SRAM edge and
 its pins can be reached. Rows end at the halos and each row segment gets an end cap at both ends,
@@ -82,6 +88,24 @@ did not use the west channel for logic, and the logic that it put into the east 
 that channel's ends in global routing (2,479 congested edges on M3 and 2,389 on M5). Both channels
 are therefore covered by soft placement blockages, which keep logic out and leave room for
 buffers. The decode of each pair then sits at the channel's ends in the bands, next to the pins.
+
+East of the first pair, every wire of both pairs passes through the bands on its way to the
+pipeline. The placer filled the bands above and below the second pair and the check column with
+datapath logic at about 60%, whose own wires left too few M2 and M4 tracks for the wires passing
+through. Partial placement blockages cap the cell density there at 30%, and the logic moves east
+into the pipeline region. The bands above and below the first pair keep their logic: a cap there
+moved it east as well and raised the overflow over the second pair from 235 to 1,172 edges
+(run ``rbc_bank-06``). The caps steer global placement only, and the DEFs leave them out,
+since DEF has no blockage that is both soft and partial.
+
+=========================== ============ =========================================
+Band                        Cell density Reason
+=========================== ============ =========================================
+First pair (x 0 to 43.7)    free         a cap there raised the overflow
+Second pair and column      at most 30%  wires of both pairs pass east
+(x 43.7 to 104.2)
+Datapath channels           soft block   wires of 534 pins leave at the ends
+=========================== ============ =========================================
 
 Pin plan
 --------
@@ -178,12 +202,14 @@ M1 and M2 carry the cell rails at 0.54 um pitch. M5 carries straps of 0.12 um, V
 the straps through via stacks at every crossing, and each SRAM's M4 supply bars are joined to every
 strap that crosses them. Nothing lies above M5, since M6 and M7 belong to the top's signals.
 
-The specification gives the partition 1% of static drop per rail. At placement, with every input
-toggling 0.2 times a cycle and the SRAMs at their views' full access power, the partition draws an
-estimated 52 mW (SRAMs 29 mW), and the grid fed over its M5 straps drops at worst 2.83 mV (0.45%) on
-VDD and 2.81 mV on VSS, on average 0.11 mV. The first grid had straps at 5.4 um and dropped 1.47%
-in a cluster of repair buffers between two straps, where the M1 and M2 rails carry the current
-alone. These figures rest on typical-only SRAM views and an assumed activity, and are estimates.
+The specification gives the partition 1% of static drop per rail. On the routed partition of
+``rbc_bank-07``, at the power of the top-level testbench's workload (60 mW, SRAMs 49.6 mW at the
+specification's per-macro figures), the sign-off's static analysis found a worst drop of 2.48 mV
+(0.35%), with each net fed over all of its M5 pin shapes. The top feeds the straps only where its M8
+straps cross them (0.8 um wide at a pitch of 10.8 um), so the drop in place is higher than this
+figure. The first grid had straps at 5.4 um and dropped 1.47% at placement in a cluster of repair
+buffers between two straps, where the M1 and M2 rails carry the current alone. These figures rest on
+typical-only SRAM views and are estimates.
 
 Clocking
 --------
@@ -196,10 +222,13 @@ move them there. After the tree the constraints are read again with ``clock_tree
 that port budgets count from the tree's mean arrival, and timing is repaired once more
 (``flow/rbc_bank/post_cts.tcl``).
 
-The first tree has 515 buffers in 9 levels, a latency of 311 to 345 ps and 35 ps of skew at the
-registers. The SRAMs' clock pins are reached at 358 to 387 ps with the late derate, some 40 ps after
-the registers around them. That lateness costs the E-stage paths, which start at the SRAMs, and is
-to be trimmed when the tree is tuned.
+The tree is built of SLVT buffers (``BUFx12f``, ``BUFx8``, ``BUFx4f`` and ``BUFx2``). The
+builder's own RVT buffers gave a latency of 369 to 391 ps at the slow corner before routing, and the
+5% derates on the part of the tree that two registers do not share took about 40 ps from the worst
+setup path. The SLVT tree of ``rbc_bank-07`` has 739 buffers in 11 levels. On the routed and
+extracted partition its latency is 280 ps at the slow corner, 211 ps at the typical and 174 ps at the
+fast one, with 35 ps of skew and a slew of 30 ps at the registers (typical). The SRAMs' clock pins
+lie within the registers' range.
 
 Scan
 ----
@@ -215,30 +244,55 @@ into eight chains of 985 or 986 flops. Each chain takes a band of rows, north to
 through it in an even number of strips, east to west and back, so that it starts and ends near the
 scan ports in the middle of the east edge. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``,
 where the last flop's ``QN`` replaces the RTL's tie cell. The timed global placement then places the
-stitched netlist, and placement builds a buffer tree on ``scan_enable`` (428 buffered nets at the
-latest run). The clock gates take ``scan_enable`` on their test enable in the RTL.
+stitched netlist, and placement builds a buffer tree on ``scan_enable``. The clock gates take
+``scan_enable`` on their test enable in the RTL.
+
+After the clock tree, ``flow/rbc_bank/scan_order.tcl`` orders each chain again, leaf by leaf of the
+tree. A chain keeps its flops, its first and its last flop, and takes the leaves nearest first, and
+the flops of a leaf nearest first. Two neighbours on one leaf buffer share their whole clock path, so
+their shift path meets hold at the fast corner without a hold buffer. On an earlier RTL, in the
+order by place, about 2,400 shift paths fell short of the 5 ps hold margin at the fast corner
+(1,400 below zero), and repair stopped at its limit of 5,994 hold buffers. In the order by leaf,
+about 110 fell short (50 below zero), and the chains are about 31 mm long against 18.7 mm by place.
 
 Flow
 ----
 
 The root ``Makefile`` builds the partition under ``build/rbc_bank`` in stages. Each stage is redone
 when the content of its inputs changes, through a hash stamp, whatever their dates. Every tool runs
-on 6 threads.
+on 6 threads. ``RBC_BANK`` moves the stages to another folder and ``RBC_BANK_RTL`` names other RTL
+files, while ``RBC_BANK_FINAL`` and ``RBC_BANK_VIEWS`` keep the final files and views where the
+sign-off configuration and the top's flow read them.
+
+Every step after synthesis times and repairs both the slow and the fast corner. The layout reads
+functional mode with ``scan_enable`` free (``build/rbc_bank/flow.sdc``), so that hold is repaired on
+the shift paths too. Setup from ``scan_enable`` counts only in shift mode, at ten times the period,
+so the layout leaves it out with a false path. Hold is repaired 5 ps beyond zero.
 
 ======================== ======================================================================
 Target                   Work
 ======================== ======================================================================
 rbc_bank-synth           synthesis, slow corner, registers kept by name and polarity
-rbc_bank-floorplan       outline, pins, SRAMs, rows and taps, grid, scan swap
+rbc_bank-floorplan       outline, pins, SRAMs, band caps, rows and taps, grid, scan swap
 rbc_bank-global-place    first placement, chain stitching, timed global placement
 rbc_bank-place           legalization, repair of slew and load, detailed placement, setup repair
-rbc_bank-cts             clock tree with the post-tree constraints and repair
-rbc_bank-route           global and detailed routing
-rbc_bank-views           LEF of the placed partition and Liberty per corner, one session each
+rbc_bank-cts             clock tree, chains by leaf, post-tree constraints and repair
+rbc_bank-route           global routing with repair, detailed routing, fill cells, extraction
+rbc_bank-eco             setup and hold repair on the routed, extracted database where it misses,
+                         with the touched nets routed again
+rbc_bank-final           final database, DEF, netlist and GDS in ``build/rbc_bank/final``
+rbc_bank-views           LEF, SPEF and Liberty per corner of the final database, one session each
+rbc_bank-picture         ``doc/images/rbc_bank.png`` of the routed partition
 ci-flow                  flow checks through global placement, equivalence, floorplan check
 check-floorplan          ``scripts/check_floorplan.py`` on the legal placement
 ci-early-rbc_bank        the sign-off's early run on the global placement's DEF
 ======================== ======================================================================
+
+Each stage from the placement on writes ``summary.txt`` and timing reports under
+``build/rbc_bank/reports``: functional mode at both corners, with the propagated clock after the
+tree, and with extracted wires after routing. The routed stages also write the SPEF that the ECO
+reads. The ECO reads that SPEF rather than extracting, since an extraction in the session that writes
+the database would drop the router's patches from it.
 
 The flow checks fail on an endpoint or port that the constraints leave untimed, on a constraint that
 matches nothing, on an SRAM that is not fixed, upright, inside the die, on the grid and apart from
@@ -252,32 +306,37 @@ chains through every scan flop and every scan enable driven from ``scan_enable``
 Runs
 ----
 
-The runs are recorded in ``runs/``. The latest run is on the bank RTL of 9368e5f.
+The runs are recorded in ``runs/``. The latest run, ``rbc_bank-07``, is on the bank RTL of e358460.
+Its slacks, drop and clock figures are the sign-off's, on its own extraction of the routed
+partition.
 
 =========================== =============== ==========================================
 Item                        Figure          Note
 =========================== =============== ==========================================
-Cells at synthesis          23,202          23,194 without buffers and ties
-Flops, clock gates          7,882, 79
-SLVT share, placed          6.9%            at most 32% in the specification
-WNS before setup repair     +68.7 ps        detailed placement, ideal clock
-WNS, TNS after repair       +46.3 ps, 0     placement, ideal clock, estimated wires
-Hold, ideal clock           +41.0 ps
-WNS, TNS after the tree     +49.6 ps, 0     propagated clock, estimated wires, SS
-Hold after the tree         +45.6 ps        SS only
-Static drop, VDD and VSS    0.45%           estimate on rbc_bank-03, see Power grid
-Equivalence                 proven          global placement netlist against the RTL,
+Cells at synthesis          23,226          23,218 without buffers and ties
+Flops, clock gates          7,887, 79
+Cells after routing         29,917          taps and fill cells aside
+Cell area, utilization      5,342 um2, 58%  cells, taps and SRAMs over the core
+SLVT share, routed          17.4%           at most 32% in the specification
+WNS before setup repair     -127.2 ps       detailed placement, ideal clock
+WNS after setup repair      +23.6 ps        placement, ideal clock, estimated wires
+WNS after the tree          +8.3 ps         propagated clock, estimated wires, SS
+Global route overflow       60 edges        one track each over the adjusted capacity,
+                                            162 after the repairs at global route
+Router violations           0
+Setup slack, SS             +46.0 ps        functional; TT +163.6 ps, FF +194.6 ps
+Hold slack, FF              +8.6 ps         both modes; TT +18.8 ps, SS +30.0 ps
+Port skew                   21.9 ps
+Static drop                 0.35%           estimate, see Power grid
+DRC, LVS                    clean           the flow's deck; SRAMs are black boxes
+Equivalence                 proven          final netlist against the synthesized one,
                                             ``scan_enable`` held at 0
-ci-flow from an empty build 96 s            6 threads
 =========================== =============== ==========================================
 
-Setup repair after placement resizes cells down where slack allows, which is why the WNS after it
-is lower than before it on this RTL.
+Before ``rbc_bank-07`` the timing reports after the tree used an ideal clock, so the figures of ``rbc_bank-04`` and
+``rbc_bank-05`` after the tree are those of an ideal clock.
 
-Global routing of the latest tree leaves 1,349 congested edges on M4 and 702 on M2, all horizontal
-and all in the bands above and below ``u_data_sram3`` and the check column, where the wires of both
-pairs pass on their way east. Detailed routing has not been tried on it.
-
-Not run yet: detailed routing, extraction, the shift mode's timing in the flow, timing and hold at
-the fast corner, and the views from a routed database. The views in ``build/rbc_bank/views`` come
-from the placement with an ideal clock, so their clock-to-output arcs lack the insertion delay.
+The partition is not signed off. The mutants check stays open, since the partition's bench is the
+top's, and the scan shift through every chain and the flat timing across both levels are checked
+outside this flow. The drop was computed with the supplies fed over every pin shape, and the
+SRAMs' timing and power rest on typical-only views.

@@ -10,3 +10,7 @@ crieff_rbc-01,crieff_rbc,placement repair,53.7,0.0,28.6,,,11043.0,1456de2,same i
 crieff_rbc-02,crieff_rbc,placement repair,27.0,0.0,27.5,,,9669.3,1456de2,spine RTL 18a4852; 13338 barred cells from the repair; 1050 slew violations
 crieff_rbc-02,crieff_rbc,placement repair,33.1,0.0,31.7,,,9845.7,7354de1,bars set before the repair; no barred cells; SLVT 3.9%; 1059 slew violations; uncommitted spine edits in the tree
 crieff_rbc-03,crieff_rbc,placement repair,71.3,0.0,38.2,,,9837.2,71d2aa4,RTL 9368e5f with uncommitted spine edits; die 794.772 um; rst_n exceptions kept; 1042 slew violations on outer partitions' outputs; trial global route 23 overfull edges
+rbc_bank-06,rbc_bank,global route,,,,1590,,,28465cd,handed-over placement (bank RTL 9368e5f); overflow edges against the adjusted capacity; 34 with the bands capped at 30%
+rbc_bank-06,rbc_bank,global route,29.1,0.0,7.3,85,,5186.6,28465cd,bank RTL e358460 after the tree; bands capped at 30% and data SRAMs 2.16 um north (235 without the move); hold at the fast corner
+rbc_bank-07,rbc_bank,clock tree,8.3,0.0,6.8,,,5185.9,c12fda6,bank RTL e358460; SLVT tree 254-274 ps; chains by leaf; propagated clock and estimated wires at both corners; hold at the fast corner
+rbc_bank-07,rbc_bank,detailed route,37.1,0.0,3.5,162,0,5341.7,c12fda6,bank RTL e358460; SRAMs 0.54 um apart; own extraction at both corners; 60 overflow edges at the first global route and 162 after its repairs; no router violation; ECO found nothing to repair

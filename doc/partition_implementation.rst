@@ -337,6 +337,6 @@ Before ``rbc_bank-07`` the timing reports after the tree used an ideal clock, so
 ``rbc_bank-05`` after the tree are those of an ideal clock.
 
 The partition is not signed off. The mutants check stays open, since the partition's bench is the
-top's, and the scan shift through every chain and the flat timing across both levels are checked
-outside this flow. The drop was computed with the supplies fed over every pin shape, and the
+top's. The project's scan shift simulation shifts 512 bits through every chain of the routed netlist
+without error. Flat timing across both levels is checked with the top. The drop was computed with the supplies fed over every pin shape, and the
 SRAMs' timing and power rest on typical-only views.

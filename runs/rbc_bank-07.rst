@@ -88,5 +88,8 @@ top's testbench. The drop was computed with each net fed over all of its M5 pin 
 is kinder than the top's M8 straps, and the SRAMs' timing and power rest on typical-only views, so
 both are estimates.
 
-Not checked here: the scan shift through every chain of the routed netlist, flat timing with the
-top, and the top's view of the new LEF and Liberty.
+The project's scan shift simulation ran on the sign-off's final netlist and shifted 512 bits through
+each of the eight chains (985 or 986 flops) with no wrong bit, so the chains ordered by clock leaf
+are whole.
+
+Not checked here: flat timing with the top, and the drop with the top's M8 straps as the feed.

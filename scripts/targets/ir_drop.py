@@ -19,20 +19,22 @@ def rail_drops(path):
     check = report.get("checks", {}).get("ir")
     if check is None or "ir" in report.get("not_run", []):
         return None, f"{path} has no ir check (not run)"
-    figures = dict(report.get("figures", {}))
-    figures.update(check.get("figures", {}))
 
-    # per net where the report gives it, else the worst net's figure stands for every rail
+    # per rail from the check's items (drop/VDD), else the worst net's figure for every rail
     drops = {}
-    for name, value in figures.items():
-        match = re.fullmatch(r"ir_drop_(\w+?)_pct", name)
-        if match and isinstance(value, (int, float)):
-            drops[match.group(1)] = float(value)
+    for item in check.get("items", []):
+        match = re.fullmatch(r"drop/(\w+)", item.get("name", ""))
+        value = re.match(r"\s*([\d.]+)\s*%", item.get("text", ""))
+        if match and value:
+            drops[match.group(1)] = float(value.group(1))
     if drops:
         return drops, None
-    if isinstance(figures.get("ir_drop_pct"), (int, float)):
-        return {"*": float(figures["ir_drop_pct"])}, None
-    return None, f"{path} gives no ir_drop_pct figure (ir check {check.get('status', 'without status')})"
+    figure = check.get("figures", {}).get("ir_drop_pct", report.get("figures", {}).get("ir_drop_pct"))
+    if isinstance(figure, dict):
+        figure = figure.get("value")
+    if isinstance(figure, (int, float)):
+        return {"*": float(figure)}, None
+    return None, f"{path} gives no ir drop per rail and no ir_drop_pct (ir check {check.get('status', 'without status')})"
 
 
 def main():

@@ -8,10 +8,12 @@ of the specification. Rules are numbered as in the specification, section
 "Pipeline".
 
 Covering tests are runs of the top-level testbench, named by their plusargs
-(``+test=workload``, ``+test=ordering`` and so on), the pipeline model and
-the message model run by ``make model``, and the records of synthesis and of
-RTL freeze. None of them exists or has been run yet, so every entry below is
-planned and none is covered.
+(``+test=workload``, ``+test=ordering`` and so on), runs of the pipeline and
+message models by ``make model``, named as in Protocol models, section
+Running the models, and the records of synthesis and of RTL freeze. The
+eleven testbench runs exist and pass on the current RTL, and so do the model
+runs that check the design. Three of the workload run's four figures do not yet meet their
+goals (specification, section Verification). RTL freeze has not happened.
 
 First review
 ============
@@ -34,57 +36,57 @@ the budgets.
      - A write whose partial tag matched another line was replayed as a lookup after its queue entry had been freed. A read of that line in the next cycle found neither entry nor tag and missed, and a new line could take the entry.
      - serious
      - An entry frees only on the write's last pass, replays issue from the entry and reads match it until then (rules 4 and 5).
-     - test=ordering (forced partial-tag collision, read in the next cycle) and the pipeline model, planned
+     - test=ordering (partial-tag twins, reads right behind the replayed write) passes. Model run ``pipeline`` passes and ``pipeline_entry_freed_on_issue`` shows the fault.
    * - R2
      - With the writeback credits used up, an evicted dirty line waited in the writeback buffer while a read of it missed, and the host then read device memory that did not hold the line yet. A write-through copy waiting for a credit had the same fault.
      - serious
      - A line stays in the writeback buffer until the spine reports it sent, reads that miss return it from evictions in flight or the buffer (rules 9 and 10), and a write-through copy is sent before its line goes to the bank.
-     - test=evict (credits withheld, line evicted and read), planned
+     - test=evict (an eviction waits for a writeback credit while reads of its line hit) passes. Model runs ``messages`` and ``pipeline`` pass, and ``messages_buffer_freed_on_grant`` and ``pipeline_buffer_freed_on_grant`` show the fault.
    * - R3
      - A line waiting in the ingress pool for a write credit was overtaken by a later read of it on the command lane, which missed in the bank.
      - serious
      - Reads and invalidates go to a bank only after every older ingress line of the same address has launched, and the bank keeps that order (rule 6, spine read issue).
-     - test=ordering (one bank starved of write credits, waiting line read), planned
+     - test=ordering (a read of a line that waits for a write credit of a busy bank) passes. Model run ``messages`` passes.
    * - R4
      - The set fold left out the ring, so one-line packets of rings that differ only in ring[4:2] at one slot shared a set, and 32 rings at slot 0 thrashed four ways.
      - serious
      - The set also folds in {generation, ring}.
-     - test=evict (32 rings at slot 0 with one-line packets from reset, eviction counter checked), planned
+     - test=evict (32 rings at slot 0 with one-line packets, 512 lines and no eviction) passes.
    * - R5
      - With every write evicting, a bank needed 1.04 pipeline slots a cycle, and each write waited two more cycles behind its eviction.
      - serious
      - The eviction issues as soon as its write arrives and the write follows it into T, unmatched releases complete in Q, writes store their data in T, and the sustained rate is specified without evictions with a second run for the evicting case (rules 2, 3, 7 and 8, section "Budgets").
-     - test=workload figures and test=evict_regime, planned
+     - test=workload and test=evict_regime run and pass their checks. Figures not yet met (990 lines written per 1000 cycles against 1000). The evicting regime reaches 0.167 line a cycle.
    * - R6
      - Two write credits over a loop of about 7 cycles gave 0.29 line a cycle per bank, and any wait in Q took it below 0.25.
      - serious
-     - Writes go first in Q and free their entry in T, so the loop is at most 6 cycles (0.33), and the ingress pool holds about 8 lines at depth 2.
-     - test=workload at write-queue depths 2 and 4, with the stall figures, planned
+     - Writes go first in Q and return their credit when the allocation issues, so the loop is 5 cycles (0.4), and the ingress pool holds 8 lines at depth 2.
+     - test=workload at depth 2 runs and passes its checks. Figures not yet met (990 written and 997 read per 1000 cycles). No result at depth 4 is recorded.
    * - R7
      - Five reads in a row to one bank used its four response credits, and the fifth held the north input register for about 9 cycles.
      - serious
      - A bank issues a read only when its response queue has room for it and every read in flight, so the spine needs only read-queue credits. Reads and releases have separate queues and reads win the command lane.
-     - test=backpressure (reads on one bank, read stalls), planned
+     - test=backpressure passes.
    * - R8
      - A reset of the block alone with 16 writebacks outstanding restored 16 credits, and the returning credits then overfilled the receiver.
      - serious
      - Credits start at 0 after reset and the receiver grants its entries after its own reset. S2 below replaces this rule.
-     - test=reset, planned
+     - test=reset passes.
    * - R9
      - The area estimate used 0.12 um\ :sup:`2` per cell, and the spine's flops alone filled 53% of a 32 um spine.
      - serious at the top, minor in a partition
-     - Sizes are estimated by cell type, and the outline is fixed at RTL freeze from the scan-inserted netlist. The itemized count in the specification, section "Sizes and margins", now gives a spine of about 89 um.
-     - first synthesis cell and area count and the freeze record, planned
+     - Sizes are estimated by cell type, and the outline is fixed at RTL freeze from the scan-inserted netlist. The synthesized count gives a spine of 126.684 um (specification, section "Sizes and margins").
+     - First synthesis counted 16,297 spine flops and 44,896 cells, so the spine is 126.684 um and the specification's sizes are corrected. No freeze record yet.
    * - R10
      - Release-queue entries held until completion, about 10 cycles, gave 0.4 updates a cycle from 4 entries, so updates stalled with one-line slots.
      - serious
      - An entry frees when its last invalidate has launched, and the bank keeps write and release order for the same line (spine release engine, rule 6).
-     - test=workload with one-line packets (consumer_update_stall_cycles 0) and the message model, planned
+     - test=workload runs and passes its checks. Figure not yet met (34 update stall cycles against 0). Model run ``messages`` passes.
    * - R11
      - The plan said that the kit had no SRAM model, although its LEF and Liberty exist.
      - minor (wording)
      - The kit's Verilog for the 64x28 is an empty stub and its 256-deep models merge writes into old data, so the project writes its own models. The wording says so.
-     - the macros check of sign-off, planned
+     - The project's models are used by every testbench run. The macros check of sign-off has no recorded result yet.
 
 Not upheld: a second trigger for R1, two writes to a set with one free way
 both choosing it, is already stopped by rule 2.
@@ -114,19 +116,62 @@ the plan, and nothing was run.
      - An eviction did not wait for an older read of its victim. With the read in K and the eviction in T, the refill entered T a cycle later and overwrote the way before the read's data access, so the host got the refill's data under the read's tag.
      - serious
      - An eviction obeys the wait of rule 2, so it chooses its victim only after every older operation on the set has passed S.
-     - test=evict and the pipeline model, planned
+     - test=ordering (an eviction racing an older read of its victim) and test=evict pass. Model run ``pipeline`` passes and ``pipeline_eviction_ignores_rule_2`` shows the fault.
    * - S2
      - When this block was reset alone, or left reset after the receiver, its credit count restarted at 0 while the receiver, which had not been reset or had already granted, never granted again, so the writeback port hung.
      - serious
      - The ``writeback_restart`` output and the receiver's regrant rule (interface, section "Writeback credits").
-     - test=reset, planned
+     - test=reset (this block reset alone, and with the receiver leaving reset before and after it) passes. Model run ``messages_restart`` passes.
    * - S3
      - An uncorrectable tag error on a dirty line made it a plain miss, so the host read stale device memory.
      - serious
      - A sticky lost-line flag per set makes reads that miss in the set return status 2 until ERROR_CLEAR (rule 11).
-     - test=errors, planned
+     - test=errors passes.
    * - S4
      - The reset synchronizer's flops had an asynchronous reset, so the assertion of ``rst_n`` reached thousands of spine flops at any point of the cycle.
      - serious
      - Two plain flops synchronize both edges of ``rst_n``, and every reset is synchronous.
-     - the crossings check of sign-off (reset synchronizer) and test=reset, planned
+     - test=reset passes. The crossings check of sign-off has no recorded result yet.
+
+Changes after the reviews
+=========================
+
+The changes below were made to the architecture during implementation. Each
+answers a failing case found by the protocol models, the testbench or the
+layout. They have not had an independent review of the plan, although the
+requirements ask for one whenever later work changes the architecture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Change
+     - Failing case
+     - Covered by
+   * - A write or eviction decides its way at issue from a registered copy of its set's state and waits while an older operation on the set is in Q, T, K or S (rule 2)
+     - A write picked while the previous write to its set was in S judged a way free that S was filling, issued no eviction and had no way in T (Protocol models, counterexample "Q misses the way filled in S").
+     - test=ordering (lines of one set written back to back until they evict), model run ``pipeline``. ``pipeline_queue_misses_fill_in_s`` shows the fault.
+   * - Allocations and evictions use the data SRAMs at the end of Q, read hits and replays at the end of S (rule 8)
+     - A read picked after a write that turned into a lookup used the data SRAMs in the cycle of the duplicate's overwrite (counterexample "A read meets a replayed overwrite").
+     - test=ordering (reads right behind a replayed write), model run ``pipeline``. ``pipeline_read_meets_overwrite`` shows the fault.
+   * - No write is issued while a replay is in flight, hit or miss (rule 4)
+     - Two writes of a line whose partial tag matched a resident line both replayed, both missed and both allocated (counterexample "A replay that misses does not count under rule 8").
+     - test=ordering (back-to-back overwrites of partial-tag twins), model run ``pipeline_bursts_of_three``. ``pipeline_replay_counts_on_hit`` shows the fault.
+   * - An ingress line waits only for updates accepted before it or at the same edge
+     - A line waited for a younger update that waited for the line, and the spine deadlocked (counterexample "An ingress line waits for any matching update").
+     - test=ordering (a line and its update at every spacing, both orders), model run ``messages``. ``messages_line_waits_for_any_update`` shows the fault.
+   * - Minimum ``rst_n`` low time of L + 1 cycles for a receiver credit latency L (interface, section "Writeback credits")
+     - A credit sent before the reset arrived after ``writeback_restart`` fell and was counted on top of the regrant (counterexample "``writeback_restart`` shorter than the credit loop").
+     - Model run ``messages_restart``. ``messages_restart_too_short`` shows the fault. The testbench's receiver has a credit latency of 0, and no testbench case with a longer latency exists yet.
+   * - Write credit returned when the allocation issues, loop of 5 cycles
+     - With the credit after the SRAM write the loop was 6 cycles, too slow for bursts to one bank (R6).
+     - test=workload, figures not yet met.
+   * - 512-bit copy register, loaded in S, for reads served from the write queue or the writeback buffer
+     - With the credit returned at issue, a write-queue entry can be refilled a few cycles after it frees, and a read that matched it in Q took the new line in D.
+     - test=ordering, test=random seeds 1 and 2.
+   * - Reset synchronizer of two plain flops for both edges of ``rst_n``
+     - The assertion of ``rst_n`` reached thousands of spine flops at any point of the cycle (S4).
+     - test=reset. The crossings check of sign-off has no recorded result yet.
+   * - ``writeback_restart`` output and the receiver's regrant rule
+     - The block reset alone restarted its credits at 0 while the receiver never granted again (S2).
+     - test=reset, model run ``messages_restart``.

@@ -446,6 +446,15 @@ after the access. Responses leave in packet order.
 Every counter is 32 bits and wraps to 0. A size field stores the value
 written, so 9 to 15 read back as written.
 
+A packet transferred at edge t reads or writes its register at edge t + 1.
+Packets are executed in ingress order, and every packet is executed in the
+cycle after its transfer. Its response joins the response queue two cycles
+after the access, so ``config_response_valid`` rises at edge t + 3 at the
+earliest. A counter written at the edge at which events are counted holds
+the written value, and those events are lost. A write of INJECT at the edge
+at which a marked line is launched wins over the clearing of armed by that
+launch.
+
 Bank events
 -----------
 
@@ -550,6 +559,21 @@ dirty bit then follows the new write. An ingress transfer with sideband[30] =
 1 is a configuration packet. It reads or writes the register named by its
 index and is answered on the configuration response port.
 
+Ready outputs are registered and depend only on what the block holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Output
+     - High while
+   * - ``ingress_ready``
+     - fewer than 8 lines are held in the ingress pool (the input register included) and fewer than 3 configuration responses are owed (packets accepted whose response has not been taken)
+   * - ``read_request_ready``
+     - every bank's read wait queue in the spine (2 entries) has room for one more read
+   * - ``consumer_update_ready``
+     - the update queue (4 entries) has a free entry, or an entry frees in the current cycle
+
 Host read
 ---------
 
@@ -585,14 +609,17 @@ Writeback
 A dirty victim is sent on the writeback port with its device address.
 ``writeback_error`` is 1 when the line held an uncorrectable data error when
 it was evicted, and the data is then as read. A clean victim is dropped. One
-line is sent per ``writeback_valid`` pulse, and pulses can come in consecutive
-cycles. The writeback port has no ready. A line is sent only while the credit
-count is above 0, and each line uses one credit.
+line is sent per ``writeback_valid`` pulse. The writeback port has no ready.
+Lines are granted round robin over eight requesters, the four banks'
+evictions and the four banks' write-through lanes, and only while the credit
+count is above 0. Each grant uses one credit. One line at a time is assembled
+in the output register, so lines leave in grant order.
 
 Writeback credits
 -----------------
 
-The block counts credits from 0 after reset, up to 16. A credit is counted at
+The block counts credits from 0 after reset. The count saturates at 31, and
+a credit beyond that is lost. A credit is counted at
 an edge at which ``writeback_credit`` is high and ``writeback_restart`` was
 low during the cycle before that edge. Credits that arrive while
 ``writeback_restart`` is high are ignored. ``writeback_restart`` is high while
@@ -618,14 +645,28 @@ credits that the block holds are not voided by it. ``rst_n`` must therefore be
 asserted whenever the receiver is reset. A credit count above 16 is a fault of
 the receiver, and the block's behaviour then is not specified.
 
+Credits that the receiver sent before it saw ``writeback_restart`` high must
+arrive while ``writeback_restart`` is still high, so that they are ignored.
+Otherwise the block counts them on top of the receiver's regrant and can
+overfill the receiver. Let L be the receiver's credit latency, the number of
+cycles from the first edge at which ``writeback_restart`` is high at the port
+(edge A + 2 in `Reset`_) to the last edge at which such a credit pulse can be
+sampled at ``writeback_credit``. A receiver that stops granting at the edge
+at which it samples ``writeback_restart`` high, and drives its credit from a
+register, has L = 0. Credits sampled up to edge B + 2 are ignored, so every
+such pulse is ignored when B - A is at least L, which sets the minimum low
+time of ``rst_n`` given under `Reset`_.
+
 Reset
 =====
 
 There is one clock domain, so a reset of the block is a reset of all of it.
-``rst_n`` may be asserted at any time, in mid-traffic included, and must stay
-low for at least 8 cycles. Let edge A be the first rising edge at which it is
-sampled low and edge B the first at which it is sampled high again. (An input
-that changes close to an edge can shift A or B by one edge.)
+``rst_n`` may be asserted at any time, in mid-traffic included. Let edge A be
+the first rising edge at which it is sampled low and edge B the first at which
+it is sampled high again. (An input that changes close to an edge can shift A
+or B by one edge.) ``rst_n`` must stay low for at least 8 cycles and for at
+least L + 1 cycles, where L is the receiver's credit latency defined under
+`Writeback credits`_. The extra cycle covers the shift of A or B.
 
 .. list-table::
    :header-rows: 1
@@ -638,7 +679,7 @@ that changes close to an edge can shift A or B by one edge.)
    * - from edge A + 1 to edge B + 1
      - in reset, every ready and valid output low, ``writeback_restart`` high
    * - from edge B + 1 to edge B + 2
-     - first cycle after reset, ready outputs may be high, ``writeback_restart`` high
+     - first cycle after reset, ready outputs high, valid outputs low, ``writeback_restart`` high
    * - from edge B + 2
      - normal operation, ``writeback_restart`` low
 
@@ -646,11 +687,11 @@ A reset loses the cache contents, queued lines, outstanding reads and updates,
 unsent configuration responses, counters, lost-line flags and registers, and
 every register returns to its reset value. Reads that were accepted before the
 reset get no response. A transfer in the first cycle after reset (at edge
-B + 2) is handled normally. The partitions leave reset two cycles after the
-spine, and the spine holds its requests to them until then, so a read in the
-first cycles after reset takes longer than 12 cycles and returns status 1
-unless a write of its line was accepted at or before its edge. The credit
-count is 0 and stays 0 until the receiver grants again.
+B + 2) is handled normally. The spine launches nothing to the partitions
+before edge B + 6, so a read in the first cycles after reset takes longer
+than 12 cycles. It returns status 1 unless a write of its line was accepted
+at or before its edge. The credit count is 0 and stays 0 until the receiver
+grants again.
 
 With ``test_mode`` at 1 the synchronizer is bypassed and ``rst_n`` resets the
 block directly. This is used only for scan.
@@ -659,8 +700,10 @@ Ordering
 ========
 
 A request is older than another when it was transferred at an earlier edge.
-For requests transferred at the same edge on different ports, an ingress line
-is older than a read, and a consumer update is older than an ingress line.
+For requests transferred at the same edge on different ports, a consumer
+update is older than an ingress line, and an ingress line is older than a
+read. A line therefore survives an update of its slot transferred at the same
+edge, and a read sees a line transferred at the same edge.
 The rules below give, for every case in which requests meet on one line or one
 resource, the outcome or that the order is free. Lines of different addresses
 affect each other only through eviction and through the lost-line flag of
@@ -697,17 +740,17 @@ is one of these:
    * - Release and a refill of the slot after wraparound (other generation)
      - The refill is never affected, in either order.
    * - Read and release of one line, read older
-     - Order is free, and the read may return status 1. A released line is not written back, so the host must send an update only after the responses to its reads of that slot.
+     - Order is free, and the read may return status 1. A release may pass an older read that still waits in the block. A released line is not written back, so the host must send an update only after the responses to its reads of that slot.
    * - Read and release of one line, update older
      - Order is free (status 0 or 1).
    * - Eviction of a line and an older read of it
-     - The read returns the victim line. The eviction does not enter the pipeline while an older operation on the set is in its tag check or compare stage.
+     - The read returns the victim line. The eviction is not issued while an older operation on the set is in the bank's pipeline up to and including its compare stage.
    * - Eviction of a line and a younger read of it
      - The read returns the line from the eviction in flight or the writeback buffer with status 0, or status 1 once the line has been sent on the writeback port.
    * - Two writes of one line (duplicate)
      - The younger write's data wins and the line is held once. Reads follow the read checker rule. When the older copy is evicted before the younger arrives, both copies are sent on the writeback port in write order.
    * - Writeback lines of different addresses
-     - Order is free (round robin over the banks and the write-through path).
+     - Order is free (round robin over the banks' evictions and write-through lanes).
    * - Write of a line after its ring's write-through bit changed, older copy still held
      - A write-through copy of the younger write can be sent before a writeback of the older dirty copy, so device memory may end with the older data. Change the bit only for a ring with no line held in the block.
    * - RING_CONTROL write-through bit written during traffic
@@ -735,7 +778,7 @@ is one of these:
    * - ``read_response_ready`` held low
      - Responses are held. Reads stop being issued in the banks when their response room is taken, and ``read_request_ready`` falls when the read queues are full. Ingress, releases and writebacks go on. Nothing is lost or reordered.
    * - ``config_response_ready`` held low
-     - Responses are held in order. ``ingress_ready`` may be held low from the time one response is waiting, because the port carries both lines and packets. Nothing is lost or reordered.
+     - Responses are held in order. ``ingress_ready`` falls when 3 responses are owed, because the port carries both lines and packets. Nothing is lost or reordered.
 
 Bank link
 =========
@@ -798,7 +841,7 @@ Spine to bank
      - pulse, that line has been sent on the writeback port, free the buffer
    * - ``spine_inject_target``
      - 2
-     - INJECT target, held while a marked line can be in flight
+     - INJECT target, held from a marked line's launch until the bank's next marked line
    * - ``spine_inject_first``
      - 9
      - INJECT first bit
@@ -845,13 +888,13 @@ Bank to spine
      - line bits [255:0] in beat 0, [511:256] in beat 1
    * - ``bank_return_tag``
      - 18
-     - request tag of a read response, valid in beat 0
+     - request tag of a read response, 0 for a writeback line, valid in beat 0
    * - ``bank_return_status``
      - 2
-     - status of a read response (for a writeback line, 2 marks an uncorrectable data error), valid in beat 0
+     - status code (table below), valid in beat 0
    * - ``bank_return_address``
      - 28
-     - bank address of the line, valid in beat 0
+     - bank address of the read or of the written-back line, valid in beat 0
    * - ``bank_writeback_pending``
      - 1
      - level, the writeback buffer holds a line not yet granted
@@ -870,11 +913,44 @@ made deeper), ``READ_QUEUE_DEPTH`` read-queue credits (4) and
 command. A bank starts with ``RETURN_CREDITS`` return credits (2) and spends
 one per read response. A writeback line needs no return
 credit. It is sent only after ``spine_writeback_grant``, which the spine gives
-when it holds a writeback port credit for the line. The bank frees its
-writeback buffer on ``spine_writeback_sent``. A read and a release can both be
-waiting for the command lane, and the read then goes first.
+when it holds a writeback port credit for the line. A grant that arrives
+while no line waits is ignored. A granted line is sent at the next line
+boundary of the return lane, ahead of queued read responses. The bank frees
+its writeback buffer on ``spine_writeback_sent``. A read and a release can both
+be waiting for the command lane, and the read then goes first.
 
-The partitions' ``reset`` is the spine's reset registered twice more, so they
-enter and leave reset two cycles after the spine. The spine launches nothing
-on a link until its partition has left reset, and it ignores link inputs while
-it is in reset.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Status
+     - Read response
+     - Writeback line
+   * - 0
+     - hit, data valid
+     - data valid
+   * - 1
+     - miss, data 0
+     - not used
+   * - 2
+     - uncorrectable data error (data as read), or a miss in a set with its lost-line flag set (data 0)
+     - uncorrectable data error when evicted, sent with ``writeback_error`` 1
+   * - 3
+     - not used
+     - not used
+
+A write-queue entry is taken, and searched by reads, from the write's beat 0.
+A command that arrives in the same cycle as a write's beat 0 is younger than
+that write. The write credit pulse leaves the bank at the edge at which the
+allocation issues or the replay hits. The next line can then be launched 5
+cycles after the beat 0 of the line whose credit it uses, at the earliest. A release that
+cannot find its line completes in the command input register and takes no
+release-queue entry. Its release credit pulse leaves the bank two cycles after
+the release arrived. When two release credits are freed in one cycle, the
+second pulse follows in a later cycle.
+
+The spine registers its reset once for each partition's ``reset`` pin, and
+the partition registers it again. A partition's outputs follow its ``reset``
+pin two cycles late. The partition's link input registers are not reset. The
+spine launches nothing on a link, and ignores link inputs, from its own reset
+until four cycles after it leaves reset.

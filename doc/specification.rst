@@ -124,6 +124,11 @@ sticky lost-line flag is set, so that a read of the lost line does not miss
 and make the host read stale device memory. Only valid ways' tags are checked,
 and a clean victim's data is not checked.
 
+The decoders treat a syndrome of odd weight as one bit in error, which they
+correct, and a non-zero syndrome of even weight as uncorrectable. Three or
+more flipped bits in one word are not reliably flagged and may be miscorrected.
+A lookup checks the tags of the valid ways of its set, and an eviction reads
+and checks only its victim's tag.
 Bank
 ====
 
@@ -165,14 +170,21 @@ bit and a 4-bit partial tag, an XOR fold of its 22-bit tag. Each set has three p
    * - Writeback buffer
      - 1 line
      - an evicted dirty line until the spine reports it sent
+   * - Copy register
+     - 1 line
+     - the line of a read served from the write queue or the writeback buffer, taken in S
 
 Pipeline
 --------
 
-The bank runs one operation a cycle through an in-order pipeline. Q, T, K, S,
-D and E name the cycles in which an operation is held in each stage. An SRAM
-"access in T" is clocked at the edge that ends Q, with its result available in
-T.
+The bank runs one operation a cycle through an in-order pipeline. An
+operation is issued at the edge that loads its Q register, and Q, T, K, S, D
+and E name the cycles in which it is held in each stage. The SRAMs are clocked
+at two edges. At the edge that ends Q, a lookup reads the four tags, an
+allocation writes its tag, data and check bits, and an eviction reads its
+victim's tag, data and check bits. At the edge that ends S, a host read that
+hits reads its line's data and check bits, and a replay that hits overwrites
+its line in place.
 
 .. list-table::
    :header-rows: 1
@@ -180,16 +192,18 @@ T.
 
    * - Stage
      - Work
+   * - Issue
+     - Pick the next operation. Writes and the evictions that they need go first, then reads, then releases. A write decides here whether it allocates, evicts first or is replayed as a lookup, and which way it takes.
    * - Q
-     - Pick the next operation. Writes and the evictions that they need go first, then reads, then releases. Host reads search the write queue, the evictions in flight and the writeback buffer here.
+     - SRAM access at the end of Q. A host read searches the write queue.
    * - T
-     - Tag SRAM access. Lookups (reads, releases and replayed writes) read all four ways. An allocation chooses its way from the state flops and writes its tag, data and check bits. An eviction chooses its victim from the state flops and reads the victim's tag, data and check bits.
+     - SRAM outputs.
    * - K
      - Tag SEC-DED check and correction.
    * - S
-     - Tag compare, then the set's state read-modify-write in this one cycle, set select included.
+     - Tag compare, then the set's state read-modify-write in this one cycle, set select included. A read served from the write queue or the writeback buffer copies its line into the copy register. Data SRAM access at the end of S for read hits and replay hits.
    * - D
-     - Data and check SRAM read for host-read hits, clocked at the end of S with the hit way's address. In-place write of a replayed duplicate.
+     - Raw data and check bits of a read hit.
    * - E
      - SEC-DED correction of the read line and launch of its two beats toward the spine.
 
@@ -197,42 +211,79 @@ These rules keep the pipeline correct.
 
 1. Every state change happens in stage S, in one cycle. A release and a
    refill of the same set in consecutive cycles therefore see each other.
-2. An allocation chooses its way in T from the state flops, so it enters T
-   only when no older operation on the same set is in K or S. An eviction
-   obeys the same wait, and so chooses its victim only after every older
-   operation on the set has passed S. The one exception is the write that
-   follows its own eviction into T in the next cycle and takes the victim's
-   way. Without the wait for evictions, an eviction in T behind a read of the
-   victim in K would let the refill overwrite the way before the read's data
-   access, and the host would get the refill's data under the read's tag.
-3. An eviction is issued as soon as the write that needs it has arrived, so
-   the write's wait in the queue does not grow. It is issued only while the
-   writeback buffer is empty. If the set has an invalid way when the eviction
-   reaches T, the eviction does nothing and the write takes that way.
-4. An ingress write whose partial tag matches a valid way in its set may be a
-   duplicate. It is replayed as a lookup and, on a hit, overwrites that way in
-   place in D. On a miss it is issued again as an allocation.
-5. A write-queue entry frees only on its write's last pass (the allocation in
-   T or the overwrite in D). Until then host reads match it, the youngest
-   matching entry first. Later reads see the line in the SRAMs because the
-   pipeline is in order.
+2. A write or an eviction decides its way at issue, from a registered copy of
+   its set's state (valid and dirty bits, partial tags and pseudo-LRU bits)
+   that includes the update made in S in the same cycle. It is issued only
+   while no older operation on its set is in Q, T, K or S, so that the copy is
+   final. The one exception is the allocation that follows its own eviction
+   into Q in the next cycle and takes the victim's way. The wait for
+   evictions keeps a victim from being chosen while an older read of it is in
+   flight, which would otherwise return the refill's data under the read's
+   tag.
+3. An eviction is issued as soon as its write is at the head of the write
+   queue and the set has no invalid way. A dirty victim needs the writeback
+   buffer free. A clean victim does not wait for it and is dropped.
+4. A write whose partial tag matches a valid way in the copy of its set may be
+   a duplicate, so it is issued as a lookup (a replay). A replay that hits
+   overwrites that way in place at the edge ending S. A replay that misses is
+   issued again as an allocation and keeps its place in write order. No other
+   write is issued while a replay is in flight, whether it hits or misses.
+5. A write-queue entry is allocated, and matched by host reads, from its
+   write's beat 0. It frees when its write issues as an allocation or its
+   replay hits, and its write credit leaves the bank at that edge. Until then
+   host reads match it, the youngest matching entry first, and a read copies
+   the matched line into the copy register in S. The entry cannot be refilled
+   before that copy, because a new line needs at least four cycles after its
+   credit to reach the entry.
 6. No write passes an older release of the same line, and no read or release
-   passes an older write of the same line. A release is older than a write
-   when it arrived at the bank before the write's beat 0.
-7. A release whose partial tag matches no valid way in its set, and no older
-   write to that set in T, K or S, completes in Q without a pipeline slot.
-8. Q issues no write or eviction whose data SRAM access would fall in the
-   cycle in which an older read or replayed duplicate uses the data SRAMs.
-9. A host read is issued only when the response queue has room for it and
-   for every read already in flight. A read that misses is compared with
-   evictions in flight and with the writeback buffer, and returns the line
-   from there on a match.
+   passes an older write of the same line. A command that arrives in the same
+   cycle as a write's beat 0 is younger than that write.
+7. A release is checked in the bank's command input register against the
+   state flops of its set, the allocations and replays of that set in Q to S
+   and the lines waiting in the write queue. When its partial tag matches no
+   valid way and none of those holds its line, it completes there and takes no
+   release-queue entry. Its release credit pulse leaves two cycles after it
+   arrived. When two release credits are freed in one cycle, the second pulse
+   follows in a later cycle.
+8. Allocations and evictions use the data SRAMs at the edge ending Q, and
+   read hits and replay hits at the edge ending S. An allocation is therefore
+   not issued while a read is in K, and an eviction, with the allocation that
+   follows it, not while a read is in T or K. A read and a replay cannot meet
+   on the port, because both use it in S.
+9. A host read is issued only while fewer than four reads hold a place in the
+   response queue. A read holds its place from issue until its last beat
+   leaves the bank. A read that misses in the SRAMs takes the line from the
+   writeback buffer in S, unless a younger write of that line has been stored
+   since.
 10. A line leaves the writeback buffer only when the spine reports it sent on
-    the writeback port.
+    the writeback port. A granted writeback line goes on the return lane at the
+    next line boundary, ahead of queued read responses.
 11. An uncorrectable tag error on a valid dirty way, found by a lookup or by
     an eviction, sets the set's lost-line flag in S. A read that misses in a
     flagged set is answered with status 2 and data 0, the detecting read
     included. ``spine_error_clear`` clears every flag of the bank.
+
+Rules 2, 4 and 8 are stricter than the first plan, which chose the way in T
+and held a write back only for an older operation in K or S. The protocol
+models found that reading of the rules faulty, and the rules above contain
+their fixes (Protocol models, section Counterexamples).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Counterexample
+     - Rule that fixes it
+   * - Q misses the way filled in S
+     - rule 2, the decision from a copy that includes S and the wait over Q to S
+   * - A read meets a replayed overwrite
+     - rule 8, a replay overwrites in S where a read uses the port
+   * - A replay that misses does not count under rule 8
+     - rule 4, no write is issued while a replay is in flight
+   * - An ingress line waits for any matching update
+     - spine rule on lines and updates (section Spine, Ingress distribution)
+   * - ``writeback_restart`` shorter than the credit loop
+     - the minimum ``rst_n`` low time (interface, section Reset)
 
 Spine
 =====
@@ -240,53 +291,69 @@ Spine
 The spine holds everything between the top ports and the four bank links.
 
 Ingress distribution
-   A pool of 8 lines behind the south input register takes lines from the
-   ingress port. Each line goes to its bank's write lane when that bank has a
-   write-queue credit and its lane is free, oldest first per bank, so a busy
-   bank does not block the others. A write-through line is first sent on the
-   writeback port and then launched to its bank as a clean line. The
-   write-through bit is sampled in ingress order, so a line sees every
-   configuration packet that came before it. ``ingress_ready`` is high while
-   the pool has a free entry and the configuration response queue has room.
+   A pool of 8 lines, the south input register included, takes lines from
+   the ingress port. Each line goes to its bank's write lane when that bank
+   has a write-queue credit, oldest first per bank, so a busy bank does not
+   block the others. ``ingress_ready`` is low while 8 lines are held or 3
+   configuration responses are owed. A line waits while an update entry with
+   its tag (ring, slot and generation) still has invalidates to launch,
+   including an update accepted at the same edge as the line, which counts as
+   older. A line waits only for updates accepted before it or with it, since
+   waiting for a younger update deadlocks. A waiting line at the head of its
+   bank blocks only that bank. The write-through bit is sampled in ingress
+   order, so a line sees every configuration packet that came before it. A
+   write-through line is launched to its bank only with a writeback grant,
+   and its copy for the writeback port is taken from the lane's launch
+   register. A line counts as launched when its beat 1 has left.
 
 Host read issue
-   A read waits in the north input register until its bank has a read-queue
-   credit, the command lane is free and no older ingress line with the same
-   line address is still in the south input register, the pool or the write
-   lane. Reads win the command lane over releases.
+   A read is held in the north input register and then in its bank's wait
+   queue of 2 entries. Reads of one bank launch in request order.
+   ``read_request_ready`` is high while every bank's wait queue has room. A
+   read launches with a read-queue credit, at the earliest one cycle after the
+   beat-1 launch of every older ingress line with the same address. The
+   search covers the pool and the south input register. Reads win the command
+   lane over releases.
 
 Read-return merge
    Each bank has a return buffer of 2 lines (``RETURN_CREDITS``) in the spine.
    Lines are assembled from their two beats and sent on the response port, one
-   per cycle. Responses from different banks may leave in any order, and each
-   carries its request tag.
+   per cycle, round robin over the banks.
 
 Release engine
-   A 4-entry update queue. It launches up to four invalidates a cycle, one per
-   bank, each after any older ingress line of the same address has launched,
-   and each with a release credit. An update's entry frees when its last
-   invalidate has launched. An ingress line whose ring, slot and generation
-   match an update with invalidates still to launch waits until they have
-   launched. With rule 6 in the bank, a release therefore always reaches its
-   line before any later refill of the same address.
+   The update queue has 4 entries. A new entry records the older pool lines of
+   its slot in its first cycle and launches invalidates from its second. It
+   launches up to four invalidates a cycle, one per bank, each with a release
+   credit and only in a cycle in which that bank launches no read. A bank's
+   invalidates wait for the older lines of the same slot and generation bound
+   for that bank, at any offset. This is more than the rule needs and costs
+   little. The oldest entry goes first on each bank. An entry frees when its
+   last invalidate has launched, and an entry with a count of 0 frees after
+   one cycle. Counts above 256 stop at offset 255. A release may pass an older
+   read that still waits in the spine.
 
 Writeback arbiter
-   Round robin over the four banks' writeback buffers and the write-through
-   path, granting only while it holds a port credit. It computes the device
-   address when the line is sent, and tells the bank when the line has left.
-   The credit count and its restart are specified in the interface, section
-   "Writeback credits".
+   Round robin over eight requesters, the four banks' writeback buffers and
+   the four banks' write-through lanes, granting only while it holds a port
+   credit. A credit is spent at the grant. One line at a time is assembled in
+   the writeback output register. A bank's line arrives at least four cycles
+   after its grant, so the next bank is granted once the current line's beat 0
+   is in. A write-through line is granted only while no beat is expected. The
+   device address is computed when the line is sent, and the bank is told
+   when its line has left.
 
 Configuration decoder
-   Decodes configuration packets from the south input register in ingress
+   Runs each configuration packet in the cycle after its transfer, in ingress
    order, reads or writes the register file and the counters, and queues the
-   responses. It sums the four banks' event pulses into the event counters
-   and drives the injection fields and the error clear to the banks. It marks
-   the first line launched to the chosen bank while INJECT is armed, and
-   clears armed at that launch.
+   response, which reaches the port two cycles after the access. It sums the
+   four banks' event pulses into the event counters and drives the injection
+   fields and the error clear to the banks. It marks the first line launched
+   to the chosen bank while INJECT is armed, and clears armed at that launch.
+   A bank keeps the injection fields of its last marked line until its next
+   marked line.
 
 Reset
-   The reset synchronizer ``rbc_reset_sync`` and one reset register pair per
+   The reset synchronizer ``rbc_reset_sync`` and one reset register per
    partition.
 
 Clock, reset and test
@@ -295,7 +362,8 @@ Clock, reset and test
 There is one clock. The top's tree is rooted in the spine and drives the
 spine's registers and each partition's ``clk`` pin, which sits at the middle
 of the partition's spine-facing edge. The outer partitions' clock wires run
-over the inner partitions on M7 and M6 with double width and spacing. The top
+over the inner partitions on M7 and M6 with twice the spacing and a width of
+0.160 um, the kit's next legal width above double on those layers. The top
 balances its registers to the partitions' own insertion delay, taken from
 their timing views. SRAM clock pins hang on the register tree.
 
@@ -304,10 +372,15 @@ without asynchronous reset. Both the assertion and the release of ``rst_n``
 therefore reach the design only on a clock edge, and every reset in the design
 is synchronous. This matters because the spine's reset fans out to thousands
 of flops, and an asynchronous assertion could reach them at any point of the
-cycle. The synchronized reset is registered twice more for each partition's
-``reset`` pin. ``test_mode`` bypasses the synchronizer, so that scan controls
-the reset directly. The spine gates its ready and valid outputs with its reset
-so that no port takes a transfer while the logic behind it is in reset. The
+cycle. The synchronized reset is registered once in the spine for each
+partition's ``reset`` pin, and the partition's own reset input register is
+the second stage. A partition's outputs follow its ``reset`` pin two cycles
+late, through that register and its output registers. The spine launches and
+captures nothing on a link until four cycles after it has left reset.
+``test_mode`` bypasses the synchronizer, so that scan controls the reset
+directly. The spine gates its ready and valid outputs with its reset and
+forces ``writeback_restart`` high with it, so that no port takes a transfer
+while the logic behind it is in reset. Its ready registers reset to 1. The
 port-level timing of a reset is specified in the interface, section "Reset".
 
 Scan is full except the two synchronizer flops. The kit's scan flop has no
@@ -327,27 +400,35 @@ Floorplan
 
 The outline is long east to west, with the receive packet pipeline to the
 south and the host-interface controller to the north. The two neighbours fix
-its height, which is 133 um. The widths below are derived under "Sizes and
-margins" and are estimates. The outline is fixed at RTL freeze from the scan-inserted
-synthesized area, keeping the height, and it is not yet frozen.
+its height, which is 132.84 um (492 rows). The widths below are derived under
+"Sizes and margins" from the synthesized netlists of the current RTL. The
+outline is fixed at RTL freeze from the scan-inserted synthesized area,
+keeping the height. The RTL is not yet frozen.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
    * - West to east
-     - Width (estimate)
+     - Width
    * - ``u_bank0`` (R0), channel, ``u_bank1`` (R0), channel
-     - 150 + 10 + 150 + 10 um
+     - 157.032 + 9.990 + 157.032 + 9.990 um
    * - Spine
-     - 89 um
+     - 126.684 um
    * - Channel, ``u_bank2`` (MY), channel, ``u_bank3`` (MY)
-     - 10 + 150 + 10 + 150 um
+     - 9.990 + 157.032 + 9.990 + 157.032 um
    * - Die
-     - about 729 x 133 um (5.5 to 1)
+     - 794.772 x 132.84 um (6.0 to 1)
 
-Partitions span the full height. Channels are at most 10 um wide and hold only
-top-level wires and power, so no cell is placed in them.
+The requirements ask for an outline of about 5 to 1. The die is 6.0 to 1,
+which is a deviation. It follows from the spine's real register count
+(16,297 flops against 15,600 planned) and its logic at 54% utilization, with
+the height fixed by the neighbours. A 5 to 1 outline would need a die of
+664 um, 131 um less than the cells need.
+
+Partitions span the full height. Channels are 9.990 um wide, the widest on the
+site grid within 10 um, and hold only top-level wires and power, so no cell is
+placed in them.
 
 Layers
    Partitions use M1 to M5 for signals and power, with power pins on M5. The
@@ -372,7 +453,9 @@ Inside a partition
    The SRAMs stand upright (R0 or MY, so that their M4 power bars cross the M5
    straps) in the part away from the spine, about 60% of its width. The data
    SRAMs form two facing pairs, each pair sharing a datapath channel that
-   holds its write registers, read capture and SEC-DED slice. The check and
+   carries the wires of its pins. The channels are kept free of logic, and
+   each pair's write registers, read capture and SEC-DED slice sit at the
+   channel's ends in the bands. The check and
    tag SRAMs stand next to the pipeline logic, which runs along the
    spine-facing edge. The north and south bands above and below the SRAM row
    carry the data lanes between the pairs and the pipeline logic.
@@ -410,7 +493,7 @@ Budgets
      - 0.5
    * - Write credit loop
      - 0.25 line a cycle per bank, with bursts
-     - 2 credits over at most 6 cycles, 0.33
+     - 2 credits over 5 cycles, 0.4
    * - Read-queue credit loop
      - 0.25 a cycle per bank
      - 4 credits over about 5 cycles, 0.8
@@ -428,13 +511,13 @@ Budgets
      - cells, taps and macros over the core in a partition, top-level cells over the spine region at the top
    * - Cells
      - 25,000 per partition, 16,000 top (requirement estimates)
-     - about 25,000 per partition and 25,000 at the top (below)
+     - about 23,200 per partition and 45,000 at the top (below)
 
 The rates assume the sustained workload with lines spread evenly over the
 four banks, so each bank sees a quarter of one write, one read and one
 release a cycle. The rows with every write evicting also assume a quarter of
-an eviction a cycle per bank, which the writeback buffer does not allow (see
-"Credit loops"), so they are upper bounds.
+an eviction a cycle per bank, which the single writeback assembly does not
+allow (see "Credit loops"), so they are upper bounds.
 
 Read latency
 ------------
@@ -478,11 +561,11 @@ Credit loops
 ------------
 
 Write credit. The spine launches beat 0 in cycle c and beat 1 in c + 1. The
-bank picks the write in c + 2 from its queue entry and the input register,
-holds it in Q in c + 3 and writes it into the SRAMs at the edge ending c + 3,
-which frees the entry. The credit pulse is in the bank's output register in
-c + 4 and in the spine's input register in c + 5, and the next line using it
-is launched in c + 6.
+bank holds beat 0 in its input register in c + 1 and beat 1 in c + 2, and the
+allocation can be issued at the end of c + 2. The credit pulse leaves at that
+edge and is in the bank's output register in c + 3 and in the spine's input
+register in c + 4. The next line using it is launched in c + 5. The loop is 5
+cycles, so two credits carry 0.4 line a cycle per bank.
 
 Return credit. A read's beat 0 leaves the bank in cycle 9 and its line moves
 to the response output register at the end of cycle 11. The freed slot's
@@ -490,19 +573,22 @@ credit is launched in cycle 12 or 13 (the latter when the slot frees only as
 the host takes the response), reaches the bank's input register a cycle later,
 and the next line can leave in cycle 14 or 15.
 
-The eviction rate is further bounded by the one-line writeback buffer, which
-stays occupied from the eviction until the spine reports the line sent. Its
-turnaround (pending, grant, two beats, send, sent report, each crossing a
-registered link) is about 14 cycles, so an evicting workload writes about 0.07
-line a cycle per bank, 0.29 for the block. The eviction-regime run records the
-rate actually reached.
+Evictions. The spine assembles one writeback line at a time. A bank's line
+arrives at least four cycles after its grant, and the next grant waits for the
+current line's beat 0, so a grant is given about once in six cycles whatever
+the bank. The one-line writeback buffer per bank cannot hide this, because a
+bank holds only one line that waits for a grant. With every write evicting,
+the eviction-regime run measures 0.167 line a cycle for the block (167 lines
+written and 167 read per 1000 cycles). A write-through line needs three
+cycles of the writeback output register, so write-through traffic is at most
+one line every 3 cycles for the block.
 
 Sizes and margins
 =================
 
-Sizes are estimated by cell type. A scan flop (``SDFHx1_ASAP7_75t_R``) is
-0.3645 um\ :sup:`2`, taken as 0.36, and other cells average about 0.08
-um\ :sup:`2`. The SRAM areas come from the kit's LEF.
+Sizes are counted on the synthesized netlists of the current RTL, with every
+flop taken as the kit's scan flop (``SDFHx1_ASAP7_75t_R``, 0.3645
+um\ :sup:`2`). The SRAM areas come from the kit's LEF.
 
 .. list-table::
    :header-rows: 1
@@ -524,6 +610,32 @@ um\ :sup:`2`. The SRAM areas come from the kit's LEF.
      -
      - 6,671 um\ :sup:`2`
 
+The requirements estimate about 25,000 cells a partition and 16,000 at the
+top. The design differs from that estimate at the planned write-queue depth
+of 2, so the planned sizes are corrected to the counts below, which are
+neither padded nor cut.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Level
+     - Flops
+     - Cells
+     - First plan
+   * - Partition
+     - about 7,900
+     - about 23,200
+     - 7,400 flops, 25,000 cells
+   * - Spine
+     - about 16,300
+     - about 45,000
+     - 15,600 flops, 25,000 cells
+   * - Block
+     - about 47,800
+     - about 138,000
+     - 125,000 cells
+
 Partition area
 --------------
 
@@ -533,35 +645,33 @@ Partition area
 
    * - Partition flops
      - Count
-   * - Line state, 256 x (valid, dirty, 4-bit partial tag)
-     - 1,536
-   * - Pseudo-LRU bits (64 x 3) and lost-line flags (64)
-     - 256
-   * - Write queue, 2 x (512 data, 28 address, flags)
-     - 1,090
+   * - Line state (256 x valid, dirty, 4-bit partial tag), pseudo-LRU bits and lost-line flags
+     - 1,792
+   * - Write queue, 2 lines with address, flags and age vectors
+     - 1,330
    * - Read queue (4 x 47) and release queue (4 x 29)
      - 304
-   * - Link input registers
-     - 361
-   * - Link output registers
-     - 319
-   * - Pipeline registers Q to E with corrected tags
-     - 500
-   * - Beat 1 hold in E
-     - 256
    * - Response queue, 4 x (512 data, tag, status, address)
-     - 2,240
+     - 2,250
    * - Writeback buffer
-     - 542
-   * - Credit counters and control
-     - 40
+     - 545
+   * - Copy register for reads served from the write queue or the writeback buffer
+     - 512
+   * - Return lane output registers
+     - 307
+   * - Link input registers
+     - 363
+   * - Pipeline registers, credits and control
+     - 450
    * - Total
-     - about 7,400
+     - about 7,900
 
-With 25,000 cells in all, the partition's cells take 7,400 x 0.36 + 17,600 x
-0.08 = 4,070 um\ :sup:`2`. With the SRAMs that makes 10,740 um\ :sup:`2`,
-which needs about 19,900 um\ :sup:`2` at 54%, or 150 um of width at the
-full height of 133 um.
+The synthesized partition has 7,887 flops and 23,226 cells. The copy register
+is new since the first plan, and the write queue holds check bits and age
+vectors that the plan left out. The cells, taps and SRAMs come to 11,485
+um\ :sup:`2`, 55.1% of the partition's 157.032 x 132.84 um outline. The outline
+was set at 54% from the first complete RTL and is kept until RTL freeze
+(Partition implementation, section Outline).
 
 Spine area
 ----------
@@ -572,47 +682,46 @@ Spine area
 
    * - Spine flops
      - Count
-   * - South input register (valid, 512 data, 31 sideband bits)
-     - 544
-   * - Ingress pool, 8 x (512 data, 30 address, write-through, valid)
-     - 4,352
-   * - Link launch registers, 4 x (write lane 288, command lane 48, pulses and injection fields 25)
-     - 1,444
-   * - Link input registers, 4 x 319
-     - 1,276
-   * - Return buffers, 8 x (512 data, tag, status)
-     - 4,256
+   * - South input register
+     - 545
+   * - Ingress pool, 8 x (512 data, 28 address, bank, flags) and the update waits
+     - 4,380
+   * - Write lane launch registers, 4 x 340
+     - 1,360
+   * - Return buffers with their link capture registers, 4 x 1,389
+     - 5,556
    * - Response output register
-     - 533
+     - 535
    * - Writeback line assembly and output register
-     - 840
-   * - North input registers
-     - 83
-   * - Update queue, 4 x 40
-     - 160
-   * - RING_BASE (32 x 40), RING_CONTROL (32 x 5), INJECT, counters (12 x 32)
-     - 1,848
-   * - Configuration packet and responses
-     - 207
+     - 660
+   * - North input register, read wait queues and command launch registers
+     - 690
+   * - Update queue, 4 entries with cursors and pool snapshots
+     - 310
+   * - RING_BASE (32 x 40), RING_CONTROL (32 x 5), INJECT, counters (12 x 32), response delay and queue
+     - 2,200
    * - Credits, arbiter and reset registers
-     - 100
+     - 60
    * - Total
-     - about 15,600
+     - about 16,300
 
-The spine's logic besides its flops (pool and return multiplexers, the
-register read multiplexer, address compares, the writeback address adder and
-the counters) comes to about 9,500 cells, so the top has about 25,000 cells.
-They take 15,600 x 0.36 + 9,500 x 0.08 = 6,380 um\ :sup:`2`, which needs
-about 11,800 um\ :sup:`2` at 54%, or 89 um of width. The top's cell count is
-above the requirements' estimate of 16,000 and below the ceiling of 32,000 in
-the specification's limits. Keeping registers through synthesis adds about 5%.
+Besides its 16,297 flops the synthesized spine has about 20,400 logic gates
+and 8,100 inverters. About 7,700 of the inverters serve flops, because the
+kit's flops have only an inverted output (QN). The spine has 44,896 cells. The top's
+cell count is above the requirements' estimate of 16,000 and above the ceiling
+of 32,000 in the specification's limits, so the top's cell check fails at
+present. With scan flops the spine's cells take 8,978 um\ :sup:`2`, which needs
+16,626 um\ :sup:`2` at 54%, or 126.684 um of width over the spine's 131.22 um
+of rows (Top-level implementation, section Floorplan).
 
 Outline
 -------
 
-Four partitions of 150 um, four channels of 10 um and a spine of 89 um give a
-die of about 729 x 133 um, an aspect of 5.5 to 1. The block has about 125,000
-cells and 36 SRAMs.
+Four partitions of 157.032 um, four channels of 9.990 um and a spine of
+126.684 um give a die of 794.772 x 132.84 um, an aspect of 6.0 to 1. The
+block has about 138,000 cells and 36 SRAMs. The first plan's 89 um spine and
+729 um die rested on 15,600 spine flops and 9,500 other spine cells, and the
+real spine has about 45,000 cells in all.
 
 Bank links
 ----------
@@ -640,14 +749,15 @@ Tracks
 
 An outer link has 361 wires toward the partition and 319 back, 680 in all.
 Over an inner partition they share M6 (64 nm pitch, about 2,080 tracks over
-133 um) with the top-level port wires from the part of the pin band above that
-partition, up to about 580. Together that is about 61% of M6 there (estimate).
+133 um). No port wire runs over an inner partition, because every pin lies
+above the spine and its channels, so the links take about a third of M6 there
+(estimate).
 The partition's own pins, about 700 with clock, reset and scan, use a quarter
 of the about 2,770 M4 tracks of its spine-facing edge.
 
-The north edge has 1,174 signal ports and the south edge 664. The pin band,
-the middle third of a 729 um edge, is 243 um long, so the north edge needs one
-pin every 207 nm, about every third M7 track.
+The north edge has 1,174 signal ports and the south edge 664. They fit in the
+part of the pin band above the spine and its channels, at every fourth track
+on the north edge (Top-level implementation, section Pins).
 
 Power
 -----
@@ -668,40 +778,84 @@ rings, one packet per slot. The host sends a slot's update after the
 responses to its reads of that slot. The sustained rate is specified for this
 host, whose lines between write and release fit the cache, so there are no
 evictions. A second run (the eviction regime) holds the host back until every
-write evicts and records the rate that the return lane and the writeback
-buffer then allow.
+write evicts and records the rate that the writeback path then allows.
 
 The workload run prints these lines over the steady part of the run, after
 the cache has warmed up.
 
 .. list-table::
    :header-rows: 1
-   :widths: 45 40 15
+   :widths: 40 36 12 12
 
    * - Line
      - Meaning
      - Goal
+     - Result
    * - ``FIGURE write_lines_per_kilocycle N``
      - ingress transfers accepted per 1000 cycles
      - at least 1000
+     - 990, not met
    * - ``FIGURE read_lines_per_kilocycle N``
      - read responses delivered per 1000 cycles
      - at least 1000
+     - 997, not met
    * - ``FIGURE consumer_update_stall_cycles N``
      - cycles with an update offered and not accepted
      - 0
+     - 34, not met
    * - ``FIGURE read_hit_latency_cycles N``
      - worst read-hit latency of the four banks, without contention
      - at most 13
+     - 12
+
+The testbench runs are named by their plusargs. All eleven pass on the
+current RTL at a write-queue depth of 2. The workload run passes its checks
+but misses three of its goals, as the table above shows. The update stalls
+are cycles in which all 4 entries of the update queue are taken. No run at a write-queue depth of 3 or 4 is part of the
+results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Result on the current RTL
+   * - ``+test=workload``
+     - passes, figures above
+   * - ``+test=latency``
+     - passes, read-hit latency 12 cycles at every bank
+   * - ``+test=ordering``
+     - passes
+   * - ``+test=evict``
+     - passes
+   * - ``+test=errors``
+     - passes
+   * - ``+test=config``
+     - passes
+   * - ``+test=reset``
+     - passes, with a receiver whose credit pulses arrive one cycle after its decision
+   * - ``+test=backpressure``
+     - passes
+   * - ``+test=evict_regime``
+     - passes, 167 lines written and 167 read per 1000 cycles
+   * - ``+test=random`` seeds 1 and 2
+     - pass
 
 Protocol models
 ---------------
 
 Two Murphi models, run by ``make model``, check the ordering rules at the
 smallest size at which requests collide. The message model covers the
-messages between the spine, a bank and the writeback receiver, and treats a
-message that a state does not expect as an error. The pipeline model follows
-stages Q to E cycle by cycle with the stalls and bypasses of rules 1 to 11 and
-no others. They check data, order, credits and deadlock. At the time of
-writing neither has been run. Their counterexamples, the decisions taken in
-writing them and what they leave out are to be recorded in this section.
+messages between the spine, a bank and the writeback receiver. The pipeline
+model follows stages Q to E cycle by cycle. Both have been run, and the runs
+that check the design (``messages``, ``messages_write_through``,
+``messages_restart``, ``pipeline`` and ``pipeline_bursts_of_three``) find no
+error. Their sizes, decisions, counterexamples and what they leave out are
+recorded in Protocol models. The rules of this specification and of the
+interface state the decisions taken there. The counterexamples' fixes are
+listed under "Pipeline". The RTL differs from the models' choices in three
+points, which have not been modelled. It chooses a write's way at issue,
+where the pipeline model chooses it in T. A clean victim does not wait for the
+writeback buffer, where the models let every eviction wait for it.
+Write-through copies leave in arrival order per bank, where the models send
+them in pool order.

@@ -100,10 +100,11 @@ SLVT share and cells
 Static IR drop
    The specification shares its 3% per rail between the levels, 1% in the
    partition and 2% at the top, and each level's sign-off configuration holds
-   its own share. Since the drops add, the script sums each rail's figures of
-   the two sign-off reports. It takes a figure ``ir_drop_NET_pct`` per rail
-   where the report gives one, and otherwise the worst net's ``ir_drop_pct``
-   for every rail, which it notes. A report without the ``ir`` check fails.
+   its own share. Since the drops add, the script sums each rail's drops of
+   the two sign-off reports. It reads them from the ``ir`` check's items
+   (``drop/VDD``, ``drop/VSS``), and where a report has none it takes the
+   worst net's ``ir_drop_pct`` for every rail and notes it. A report without
+   the ``ir`` check fails.
 
 Read-hit latency
    The top testbench's ``latency`` run reads lone lines that hit in each bank
@@ -295,17 +296,23 @@ and top B:
      - at most 232,000
      - PASS
    * - Static IR drop
-     - no sign-off report with an ``ir`` check at either level
+     - partition 0.354% on VDD and on VSS, no report of the top yet
      - at most 3% per rail
      - FAIL
    * - Read-hit latency, sign-off bench output
-     - no sign-off run of the top yet
+     - 12 cycles at each bank (3 reads each)
      - at most 13 cycles
-     - FAIL
+     - PASS
    * - Read-hit latency, ``make check-latency-bench``
      - 12 cycles at each bank (3 reads each)
      - at most 13 cycles
      - PASS
+
+The partition's drop comes from its sign-off run on ``rbc_bank-07``, which
+ended OPEN and passed its own ``ir`` check (at most 1%). The top's sign-off run
+had not reached its ``ir`` check, so the sum fails for want of the top's
+share. The bench output is that of the top's sign-off run on the testbench
+and RTL of the working tree.
 
 The partition's outline was sized for 54% on an earlier netlist, and the
 netlist has grown since. The top's own cells at the floorplan fill 54.5% of
@@ -372,7 +379,9 @@ at the top's ports in ``func``.
 Scan shift
 ----------
 
-``make check-scan`` on the routed netlists of ``rbc_bank-07`` and top A: every
+``make check-scan`` on the sign-off command's final netlists of
+``rbc_bank-07`` and top B, and before that on the flows' routed netlists of
+``rbc_bank-07`` and top A: every
 chain of the partition (985 or 986 flops) and every chain of the top (5,976
 or 5,981 flops, through the four partitions and 2,036 or 2,037 of the spine's
 own) shifts 512 random bits through with its traced length and polarity.
@@ -439,7 +448,7 @@ inputs are in ``tests/cases/targets``.
      - ``FAIL ir: .../report_without_ir.json has no ir check (not run)``
    * - ``ir_drop.py``
      - ``partition_ir.json`` and ``top_ir.json``
-     - ``FAIL ir VDD 3.20% (partition 1.20% + top 2.00%, at most 3%)``
+     - ``FAIL ir VDD 3.20% (partition 1.20% + top 2.00%, at most 3%)``, VSS passes at 2.80%
    * - ``latency.py``
      - ``latency_slow_bank.log``
      - ``FAIL latency bank 2 14 cycles ...`` and ``FAIL latency bank 3: no read-hit latency line``
@@ -462,13 +471,10 @@ inputs are in ``tests/cases/targets``.
 Not run yet
 -----------
 
-- ``check-ir``: neither level has a sign-off report with its ``ir`` figures,
-  so the sum of the two levels' drops is not known. The names of the per-rail
-  figures in that report have not been seen either. Until they are, the script
-  takes the worst net's figure for every rail.
-- ``check-latency`` on the sign-off command's bench output, and
-  ``check-flat`` and ``check-scan`` on the sign-off command's own final
-  netlists and extraction of the top: the top has had no sign-off run. The
-  routed files used above are the flows' own.
-- The top's scan shift on top B and a scan shift with a cut chain at the top.
+- ``check-ir``: the top's sign-off run had not reached its ``ir`` check, so
+  the sum of the two levels' drops is not known.
+- ``check-flat`` on the sign-off command's extraction of the top, which that
+  run had not written yet. The flat results above use the flows' own
+  extraction of the top.
+- The top's scan shift with a cut chain. The cut was shown at the partition.
 - The four-state run on the final netlists.

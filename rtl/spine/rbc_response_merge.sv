@@ -72,13 +72,31 @@ module rbc_response_merge
   always_ff @(posedge load_clock) begin
     read_response_data <= '0;
     read_response_tag <= '0;
-    read_response_status <= '0;
     for (int b = 0; b < BANKS; b++) begin
       if (grant[b]) begin
         read_response_data <= candidate_data[b];
         read_response_tag <= candidate_tag[b];
-        read_response_status <= candidate_status[b];
       end
+    end
+  end
+
+  // the status is reset, so that it is known before the first response
+  logic [1:0] granted_status;
+
+  always_comb begin
+    granted_status = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (grant[b]) begin
+        granted_status = candidate_status[b];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_response_status <= STATUS_HIT;
+    end else if (load) begin
+      read_response_status <= granted_status;
     end
   end
 

@@ -16,3 +16,12 @@ include $(RBC_ROOT)/flow/common/signoff.mk
 
 ci:
 	python3 $(RBC_ROOT)/scripts/ci.py
+
+# every level from its RTL to GDS, its whole sign-off run, then the project's own checks
+.PHONY: signoff signoff-rbc_bank
+signoff-rbc_bank: rbc_bank-final rbc_bank-views
+	signoff run signoff/rbc_bank.toml -j 8 --out $(BUILD)/rbc_bank/signoff
+
+signoff: signoff-rbc_bank
+	$(MAKE) top-signoff
+	$(MAKE) -k check-targets check-flat check-scan check-xprop

@@ -147,6 +147,7 @@ module crieff_rbc_tb;
 
   // activity
   longint last_activity = -100;
+  longint releases_busy_until = -100;
   longint lines_accepted = 0;
   longint reads_accepted = 0;
   longint responses_taken = 0;
@@ -272,9 +273,11 @@ module crieff_rbc_tb;
 
     any_transfer = 0;
     if (judging && !in_reset) begin
+      // configuration packets leave the counters alone, so they do not count as traffic
       if (ingress_valid && ingress_ready) begin
+        if (!ingress_offer.is_config)
+          any_transfer = 1;
         ingress_transfer();
-        any_transfer = 1;
       end
       if (consumer_update_valid && consumer_update_ready) begin
         update_transfer();
@@ -424,6 +427,10 @@ module crieff_rbc_tb;
     item.accepted = cycle;
     model.update_accepted(item.slot, item.ring, item.generation, item.count);
     updates_accepted++;
+    // invalidates launch at most one per bank and cycle, oldest update first, while the ports
+    // may be quiet, and lines of the slot wait for them
+    releases_busy_until = (releases_busy_until > cycle ? releases_busy_until : cycle) +
+                          5 * ((item.count > 256 ? 256 : item.count) + 3) / 16;
     if (first_update_after_reset < 0)
       first_update_after_reset = cycle;
     if (item.packet >= 0)
@@ -484,9 +491,11 @@ module crieff_rbc_tb;
     end
   endfunction
 
-  // counters are exact after 32 quiet cycles with credits at hand
+  // counters are exact after 32 quiet cycles with credits at hand throughout, since a line that
+  // waits for a credit has been counted as evicted but not yet sent
   function bit settled();
-    return cycle - last_activity > SETTLE_CYCLES && model.credits > 0;
+    return cycle - last_activity > SETTLE_CYCLES && cycle - model.last_zero_credit > SETTLE_CYCLES &&
+           cycle - releases_busy_until > SETTLE_CYCLES + 16;
   endfunction
 
   function void discard_state();
@@ -495,6 +504,7 @@ module crieff_rbc_tb;
     config_waiting.delete();
     traffic_forget();
     last_activity = cycle - SETTLE_CYCLES - 1;
+    releases_busy_until = cycle - SETTLE_CYCLES - 1;
     first_ingress_after_reset = -1;
     first_read_after_reset = -1;
     first_update_after_reset = -1;
@@ -763,7 +773,8 @@ module crieff_rbc_tb;
     forever begin
       @(negedge clk);
       if (items_waiting() == 0 && model.pending_reads() == 0 && model.pending_configs() == 0 &&
-          cycle - last_activity >= quiet)
+          cycle - last_activity >= quiet && cycle - model.last_zero_credit >= quiet &&
+          cycle - releases_busy_until >= quiet + 16)
         break;
       if (cycle - start > limit) begin
         model.report($sformatf("block not idle after %0d cycles: %0d items waiting, %0d reads and %0d configuration responses outstanding, credits %0d, receiver holds %0d",
@@ -1170,6 +1181,29 @@ module crieff_rbc_tb;
 
     check_counters();
 
+    // a line waits behind an update of its slot, and a second update of the slot must release it
+    for (int trial = 0; trial < 6; trial++) begin
+      rbc_update_item first;
+      bit [1:0] bank;
+      bit [5:0] set;
+      bit [15:0] slot;
+      bank = 2'(trial);
+      set = 6'(24 + trial);
+      slot = 16'(800 + trial);
+      first = push_update(1'b0, 5'd20, slot, trial < 3 ? 256 : 64);
+      address = make_address(1'b0, 5'd20, slot, offset_for(bank, set, 1'b0, 5'd20, slot));
+      line = push_line(address, 0, first, 1 + trial % 3);
+      void'(push_update(1'b0, 5'd20, slot, 256, 0, line, 1 + trial % 2));
+      wait_idle();
+      check_counters();
+      // eight new lines displace every line of the set, so a line that the update missed is sent
+      // long after its release
+      wait_cycles(RELEASE_WRITEBACK_WINDOW);
+      lines.delete();
+      fill_set(bank, set, 5'd21, 900 + 8 * trial, 8, lines);
+      wait_idle();
+    end
+
     // back-to-back writes of one line, then an update and a refill
     for (int trial = 0; trial < 4; trial++) begin
       address = line_in(2'(trial), 6'(62 + trial / 2), 5'd22, 16'(540 + trial));
@@ -1266,6 +1300,29 @@ module crieff_rbc_tb;
     drain_period = 3;
     wait_idle();
     drain_period = 1;
+    check_counters();
+
+    // a line waits in its bank for an eviction while its update arrives, and the release must
+    // wait for the line rather than find its set without it
+    drain_period = 0;
+    wait_cycles(20);
+    lines.delete();
+    for (int bank = 0; bank < 3; bank++)
+      fill_set(bank, 6'(60 + bank), 5'd24, 30 * bank, 10, lines);
+    wait_cycles(200);
+    fill_set(2'd3, 6'd60, 5'd24, 200, 4, lines);
+    fill_set(2'd3, 6'd61, 5'd24, 210, 4, lines);
+    wait_cycles(60);
+    void'(push_line(line_in(2'd3, 6'd60, 5'd25, 16'd300)));
+    wait_cycles(30);
+    line = push_line(low_line_in(2'd3, 6'd61, 5'd25, 8'd31));
+    wait_cycles(30);
+    void'(push_update(line.address[29], line.address[28:24], line.address[23:8], int'(line.address[7:0]) + 1));
+    wait_cycles(60);
+    drain_period = 1;
+    wait_cycles(300);
+    fill_set(2'd3, 6'd61, 5'd26, 400, 4, lines);
+    wait_idle();
     check_counters();
 
     // an eviction racing an older read of its victim

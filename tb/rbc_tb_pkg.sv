@@ -460,11 +460,13 @@ package rbc_tb_pkg;
             report($sformatf("counter %03h write of %08h answered %08h", request.index, request.data[31:0],
                              value));
         end else if (request.settled && counter_known[request.counter_number]) begin
+          // exact at the packet's edge, and events after it may or may not be in
           longint expected;
           expected = counter_value(request.counter_number);
-          if (value != expected)
+          if (value < request.lower || value > expected)
             report($sformatf("counter %03h (%s) reads %0d, expected %0d", request.index,
-                             counter_name(request.counter_number), value, expected));
+                             counter_name(request.counter_number), value,
+                             request.lower == expected ? expected : request.lower));
         end else if (!request.settled && request.counter_number >= COUNT_INGRESS &&
                      counter_known[request.counter_number] && counter_value(request.counter_number) >=
                      request.lower) begin

@@ -135,6 +135,7 @@ module crieff_rbc_tb;
   longint reset_low_edge = -1;
   longint reset_high_edge = -1;
   bit rst_n_before = 1;
+  bit reset_in_test_mode = 0;
   bit judging = 0;
 
   // previous cycle's outputs
@@ -247,6 +248,7 @@ module crieff_rbc_tb;
   function void step();
     bit in_reset;
     bit first_after_reset;
+    bit unchecked;
     bit any_transfer;
 
     cycle++;
@@ -255,6 +257,7 @@ module crieff_rbc_tb;
     if (!rst_n && rst_n_before) begin
       reset_low_edge = cycle;
       reset_high_edge = -1;
+      reset_in_test_mode = test_mode;
     end
     if (rst_n && !rst_n_before)
       reset_high_edge = cycle;
@@ -262,13 +265,23 @@ module crieff_rbc_tb;
     in_reset = reset_low_edge >= 0 && cycle >= reset_low_edge + 2 && (reset_high_edge < 0 ||
                cycle <= reset_high_edge + 1);
     first_after_reset = reset_high_edge >= 0 && cycle == reset_high_edge + 2;
+    unchecked = 0;
+    // with test_mode high, rst_n acts without the synchronizer, and the interface gives no
+    // timing for it, so only the cycles well inside the reset and after it are judged
+    if (reset_in_test_mode) begin
+      in_reset = reset_low_edge >= 0 && cycle >= reset_low_edge + 1 && (reset_high_edge < 0 ||
+                 cycle <= reset_high_edge - 1);
+      first_after_reset = 0;
+      unchecked = cycle == reset_low_edge || (reset_high_edge >= 0 && cycle <= reset_high_edge + 1 &&
+                                              cycle >= reset_high_edge);
+    end
     if (first_after_reset && !judging) begin
       judging = 1;
       held_config_valid = 0;
       held_read_valid = 0;
     end
 
-    if (judging)
+    if (judging && !unchecked)
       check_outputs(in_reset, first_after_reset);
 
     any_transfer = 0;
@@ -313,8 +326,9 @@ module crieff_rbc_tb;
       if (window_active) begin
         if (ingress_valid && !ingress_ready) begin
           window_ingress_stalls++;
-          if (ingress_offer != null && !ingress_offer.is_config)
-            window_ingress_stalls_by_bank[bank_of(ingress_offer.address)]++;
+          if (ingress_offer != null)
+            if (!ingress_offer.is_config)
+              window_ingress_stalls_by_bank[bank_of(ingress_offer.address)]++;
         end
         update_stall_run = (consumer_update_valid && !consumer_update_ready) ? update_stall_run + 1 : 0;
         if (update_stall_run > window_longest_update_stall)
@@ -458,8 +472,9 @@ module crieff_rbc_tb;
     rbc_read read;
     rbc_read_item item;
     read = model.response_valid(read_response_tag);
-    if (read != null && reads_by_tag.exists(read_response_tag) && reads_by_tag[read_response_tag].first_valid < 0)
-      reads_by_tag[read_response_tag].first_valid = cycle;
+    if (read != null && reads_by_tag.exists(read_response_tag))
+      if (reads_by_tag[read_response_tag].first_valid < 0)
+        reads_by_tag[read_response_tag].first_valid = cycle;
     if (!read_response_ready)
       return;
     read = model.response_taken(read_response_tag, read_response_status, read_response_data);
@@ -514,8 +529,9 @@ module crieff_rbc_tb;
   function bit offerable(rbc_item item);
     if (item.not_before > cycle + 1)
       return 0;
-    if (item.after != null && (item.after.accepted < 0 || item.after.accepted + item.delay > cycle + 1))
-      return 0;
+    if (item.after != null)
+      if (item.after.accepted < 0 || item.after.accepted + item.delay > cycle + 1)
+        return 0;
     return 1;
   endfunction
 
@@ -1238,6 +1254,93 @@ module crieff_rbc_tb;
     final_checks();
   endtask
 
+  // bit 0 picks the pair, bits 1 and 2 the way in the first and second pair; a touch points
+  // the bits on the way's path away from it
+  function automatic bit [2:0] plru_touch(bit [2:0] tree, int way);
+    tree[0] = way < 2;
+    if (way < 2)
+      tree[1] = way == 0;
+    else
+      tree[2] = way == 2;
+    return tree;
+  endfunction
+
+  function automatic int plru_victim(bit [2:0] tree);
+    return tree[0] ? 2 + int'(tree[2]) : int'(tree[1]);
+  endfunction
+
+  function automatic bit sent(rbc_ingress_item line);
+    if (!model.by_id.exists(line.id)) begin
+      model.report($sformatf("testbench: write %0d of %s was never taken", line.id, address_text(line.address)));
+      return 0;
+    end
+    return model.by_id[line.id].written_back >= 0;
+  endfunction
+
+  // a set that no request has touched since reset, driven one settled step at a time
+  task automatic check_replacement(bit [1:0] bank, bit [5:0] set, bit [4:0] ring, int first_slot, int steps);
+    rbc_ingress_item way_line[4];
+    bit was_sent[4];
+    bit [2:0] tree;
+    int next_slot;
+    tree = 0;
+    next_slot = first_slot;
+    foreach (way_line[w])
+      way_line[w] = null;
+    for (int step = 0; step < steps; step++) begin
+      int draw;
+      int held[$];
+      int way;
+      held.delete();
+      foreach (way_line[w])
+        if (way_line[w] != null)
+          held.push_back(w);
+      draw = random.below(10);
+      if (held.size() == 0 || draw < 4) begin
+        rbc_ingress_item victim;
+        rbc_ingress_item line;
+        way = -1;
+        for (int w = 3; w >= 0; w--)
+          if (way_line[w] == null)
+            way = w;
+        if (way < 0)
+          way = plru_victim(tree);
+        victim = way_line[way];
+        foreach (way_line[w])
+          was_sent[w] = way_line[w] == null ? 1'b1 : sent(way_line[w]);
+        line = push_line(line_in(bank, set, ring, 16'(next_slot)));
+        next_slot++;
+        wait_idle();
+        if (victim != null)
+          if (!sent(victim))
+            model.report($sformatf("allocation of %s should have evicted way %0d (%s) by the pseudo-LRU bits %03b",
+                                   address_text(line.address), way, address_text(victim.address), tree));
+        foreach (way_line[w])
+          if (w != way && !was_sent[w])
+            if (sent(way_line[w]))
+              model.report($sformatf("allocation of %s evicted %s, not the pseudo-LRU victim in way %0d",
+                                     address_text(line.address), address_text(way_line[w].address), way));
+        way_line[way] = line;
+        tree = plru_touch(tree, way);
+      end else begin
+        way = held[random.below(held.size())];
+        if (draw < 7) begin
+          void'(push_read_of(way_line[way]));
+          tree = plru_touch(tree, way);
+        end else if (draw < 9) begin
+          way_line[way] = push_line(way_line[way].address);
+          tree = plru_touch(tree, way);
+        end else begin
+          line_address_t address;
+          address = way_line[way].address;
+          void'(push_update(address[29], address[28:24], address[23:8], int'(address[7:0]) + 1));
+          way_line[way] = null;
+        end
+        wait_idle(12);
+      end
+    end
+  endtask
+
   task automatic run_evictions();
     rbc_ingress_item lines[$];
     rbc_ingress_item line;
@@ -1264,9 +1367,14 @@ module crieff_rbc_tb;
     model.set_counter(COUNT_CLEAN_EVICTION, 0);
     model.set_counter(COUNT_RELEASE, 512);
     check_counters();
-    releases = 512;
+
+    // replacement order of the tree pseudo-LRU, seen through the line that each eviction sends
+    check_replacement(2'd0, 6'd34, 5'd9, 3000, 40);
+    check_replacement(2'd3, 6'd35, 5'd10, 3100, 40);
+    check_counters();
 
     // dirty and clean victims
+    releases = int'(model.counter_value(COUNT_RELEASE));
     lines.delete();
     fill_set(2'd1, 6'd40, 5'd3, 0, 8, lines);
     set_ring(5'd4, 40'h12_3456_7000, 4'd6, 1'b1);
@@ -1401,6 +1509,76 @@ module crieff_rbc_tb;
       mask[second] = 1;
     return mask;
   endfunction
+
+  // an injection without settling, for the bit sweeps
+  task automatic quick_injection(line_address_t address, bit [1:0] target, int first, int second,
+                                 output rbc_ingress_item line);
+    rbc_ingress_item arm;
+    arm = push_config(INJECT_INDEX, 1, inject_value(bank_of(address), target, first, second, 1'b1));
+    while (!arm.answered)
+      @(negedge clk);
+    line = push_line(address);
+    while (line.accepted < 0)
+      @(negedge clk);
+    wait_cycles(16);
+  endtask
+
+  // sets that the single cases leave alone, at most four sweep lines each
+  function automatic line_address_t sweep_line(int number);
+    int sets[$];
+    for (int set = 0; set < 9; set++)
+      sets.push_back(set);
+    for (int set = 29; set < 64; set++)
+      sets.push_back(set);
+    return line_in(2'(number % 4), 6'(sets[(number / 4) % sets.size()]), 5'd1, 16'(2000 + number));
+  endfunction
+
+  task automatic sweep_injections();
+    rbc_ingress_item line;
+    rbc_read_item read;
+    line_t mask;
+    int number;
+
+    // tag word: two bits make the dirty line lost, so a dropped flip leaves it readable
+    for (int bit_number = 0; bit_number < 28; bit_number++) begin
+      quick_injection(sweep_line(bit_number), TARGET_TAG, bit_number, (bit_number + 1) % 28, line);
+      model.mark_lost(line.id, cycle + 1);
+      model.flag_lost(line.address, cycle + 1);
+      read = push_read(line.address, STATUS_ERROR);
+      read.expect_data = 0;
+      read.expect_data_given = 1;
+      expect_lost += 1;
+    end
+    wait_idle();
+    config_write(ERROR_CLEAR_INDEX, 64'd1);
+    wait_idle();
+
+    // data line and check word: two bits of one word are detected and read back as stored
+    number = 28;
+    for (int bit_number = 0; bit_number < 512 + 64; bit_number++) begin
+      bit check_target;
+      int first;
+      check_target = bit_number >= 512;
+      first = check_target ? bit_number - 512 : bit_number;
+      quick_injection(sweep_line(number), check_target ? TARGET_CHECK : TARGET_DATA, first, first ^ 1, line);
+      mask = check_target ? '0 : bit_mask(first, first ^ 1);
+      model.mark_uncorrectable(line.id, mask);
+      read = push_read(line.address, STATUS_ERROR);
+      read.expect_data = line.data ^ mask;
+      read.expect_data_given = 1;
+      expect_uncorrectable += 1;
+      number++;
+    end
+    wait_idle();
+
+    // bit numbers just beyond the tag and check words invert nothing
+    quick_injection(sweep_line(number), TARGET_TAG, 28, 27, line);
+    expect_read(line.address, STATUS_HIT, line.data);
+    expect_corrected += 1;
+    quick_injection(sweep_line(number + 1), TARGET_CHECK, 64, 63, line);
+    expect_read(line.address, STATUS_HIT, line.data);
+    expect_corrected += 1;
+  endtask
 
   task automatic run_errors();
     rbc_ingress_item line;
@@ -1558,6 +1736,9 @@ module crieff_rbc_tb;
     config_write(ERROR_CLEAR_INDEX, 64'd1);
     wait_idle();
     expect_read(address, STATUS_MISS, 0);
+
+    // every bit of the tag word, data line and check word, as first and as second bit
+    sweep_injections();
 
     model.set_counter(COUNT_CORRECTED, expect_corrected);
     model.set_counter(COUNT_UNCORRECTABLE, expect_uncorrectable);
@@ -1792,6 +1973,27 @@ module crieff_rbc_tb;
       fill_set(bank, 6'(60 + bank), 5'd11, 20 * bank, 9, lines);
     wait_idle();
     drain_period = 1;
+    check_counters();
+
+    // with test_mode high, rst_n resets the block directly
+    lines.delete();
+    for (int bank = 0; bank < 4; bank++)
+      fill_set(bank, 6'(8 + bank), 5'd12, 20 * bank, 6, lines);
+    config_write(RING_BASE_INDEX + 12, 64'h00_0012_3400);
+    wait_idle();
+    @(negedge clk);
+    test_mode = 1;
+    rst_n = 0;
+    repeat (8)
+      @(negedge clk);
+    rst_n = 1;
+    repeat (4)
+      @(negedge clk);
+    test_mode = 0;
+    read_back_lost(lines);
+    config_read(RING_BASE_INDEX + 12);
+    wait_idle();
+    check_counters();
 
     sweep_reads();
     check_counters();

@@ -578,8 +578,9 @@ package rbc_tb_pkg;
             error_ok = 1;
         end
         // a release younger than the held write and older than the response
-        if (held != null && held.released > held.accepted && held.released <= now)
-          miss_ok = 1;
+        if (held != null)
+          if (held.released > held.accepted && held.released <= now)
+            miss_ok = 1;
       end
       if (data == 0 && flag_possible(read.address, read.accepted))
         error_ok = 1;
@@ -672,10 +673,11 @@ package rbc_tb_pkg;
         begin
           rbc_line held;
           held = version_at(address, now - 1);
-          if (held != null && held.released < 0 && held.written_back < 0 && held.lost < 0) begin
-            events[COUNT_RELEASE]++;
-            held.release_counted = 1;
-          end
+          if (held != null)
+            if (held.released < 0 && held.written_back < 0 && held.lost < 0) begin
+              events[COUNT_RELEASE]++;
+              held.release_counted = 1;
+            end
         end
         // an update at the same edge as a line is the older of the two
         foreach (entry.versions[i])
@@ -766,14 +768,14 @@ package rbc_tb_pkg;
                          controls[controls.size() - 1][3:0]));
 
       // order of the copies of one line
-      entry = history[line.address];
-      if (entry != null && line.order < entry.sent_order) begin
+      entry = history_of(line.address);
+      if (line.order < entry.sent_order) begin
         rbc_line newer;
         newer = entry.versions[entry.sent_order];
         if (!(newer.through && !line.through))
           report($sformatf("write %0d (%s) sent on the writeback port after the newer write %0d", id,
                            address_text(line.address), newer.id));
-      end else if (entry != null)
+      end else
         entry.sent_order = line.order;
 
       // a released line is not written back unless it was evicted before the release reached it

@@ -1,23 +1,39 @@
 # The tree is balanced on placement estimates, which price the outer
 # partitions' wide clock nets as plain wires, about 50 ps too slow at the slow
-# corner. Global routes price them nearly as extraction does. On these, the
-# outer partitions' clk pins are brought to the inner pins' arrival with
-# buffers ahead of their drivers.
+# corner, and global routes misjudge them by up to 70 ps either way. Once
+# routed and extracted, the outer partitions' clk pins are brought to the
+# inner pins' arrival with buffers ahead of their drivers, each kept only
+# while it takes the pin nearer to the target.
 proc clock_pin_arrival {bank} {
   with_output_to_variable text {report_arrival -scene slow -digits 1 [get_pins $bank/clk]}
   regexp {\(clk \^\) r [-\d.]+:([-\d.]+)} $text -> late
   return $late
 }
 
-proc clock_routes {} {
-  global_route -allow_congestion
-  estimate_parasitics -global_routing
+proc extract_clock {} {
+  extract_parasitics -ext_model_file $::env(TOP_RCX_RULES)
+  write_spef $::env(TOP_CLOCK_SPEF)
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(TOP_CLOCK_SPEF)
+  }
 }
 
-set_global_routing_layer_adjustment $::env(TOP_SIGNAL_LAYERS) 0.25
-set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
+proc delay_clock_pin {bank} {
+  set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $bank/clk]] -filter "direction == output"]]
+  set input [get_pins -of_objects $driver -filter "direction == input"]
+  set place [[[ord::get_db_block] findInst [get_full_name $driver]] getLocation]
+  global_route -start_incremental
+  set delay [insert_buffer -buffer_cell $::env(TOP_CLOCK_DELAY_CELL) -load_pins $input \
+    -location [lmap value $place {ord::dbu_to_microns $value}] -buffer_name ${bank}_clock_delay -net_name ${bank}_clock_delay]
+  set_dont_touch $delay
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -verbose 0
+}
+
+define_process_corner -ext_model_index 0 X
 set_propagated_clock [all_clocks]
-clock_routes
+extract_clock
 
 set inner {}
 foreach bank $::env(TOP_INNER_BANKS) {
@@ -26,24 +42,14 @@ foreach bank $::env(TOP_INNER_BANKS) {
 set target [expr {[tcl::mathop::+ {*}$inner] / [llength $inner]}]
 puts "clock: inner partitions' clk pins at [format %.1f $target] ps"
 
-# Each buffer is kept if it takes the pin nearer to the target. The first
-# step is a guess, later ones are measured.
 foreach bank $::env(TOP_OUTER_BANKS) {
   set arrival [clock_pin_arrival $bank]
+  puts "clock: $bank/clk at [format %.1f $arrival] ps"
   set step 20.0
   set added 0
   while {$target - $arrival > $step / 2 && $added < 8} {
-    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $bank/clk]] -filter "direction == output"]]
-    set input [get_pins -of_objects $driver -filter "direction == input"]
-    set place [[[ord::get_db_block] findInst [get_full_name $driver]] getLocation]
-    set location [lmap value $place {ord::dbu_to_microns $value}]
-    global_route -start_incremental
-    set delay [insert_buffer -buffer_cell $::env(TOP_CLOCK_DELAY_CELL) -load_pins $input -location $location \
-      -buffer_name ${bank}_clock_delay -net_name ${bank}_clock_delay]
-    set_dont_touch $delay
-    detailed_placement
-    global_route -end_incremental
-    estimate_parasitics -global_routing
+    delay_clock_pin $bank
+    extract_clock
     set later [clock_pin_arrival $bank]
     set step [expr {max(5.0, $later - $arrival)}]
     set arrival $later

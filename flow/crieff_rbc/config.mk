@@ -43,14 +43,15 @@ export CTS_ARGS = $(PNR_CTS_SKEW_OPTION) $(TOP_CLOCK_SKEW)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_ROOT)/flow/crieff_rbc/post_cts.tcl
 export TOP_OUTER_BANKS = u_bank0 u_bank3
-export TOP_INNER_BANKS = u_bank1 u_bank2
-export TOP_CLOCK_DELAY_CELL = BUFx4f_ASAP7_75t_R
-export TOP_SIGNAL_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
-export TOP_CLOCK_LAYERS = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 export HOLD_SLACK_MARGIN = 3
 
-# routing: the tree, setup and hold are repaired once more on extracted wires
-export POST_DETAIL_ROUTE_TCL = $(PNR_ROUTED_REPAIR_TCL)
+# routing: the outer partitions' clk pins are balanced, then the tree, setup
+# and hold are repaired once more, on extracted wires
+export POST_DETAIL_ROUTE_TCL = $(TOP_ROOT)/flow/crieff_rbc/post_route.tcl
+export TOP_INNER_BANKS = u_bank1 u_bank2
+export TOP_CLOCK_DELAY_CELL = BUFx4f_ASAP7_75t_R
+export TOP_RCX_RULES = $(RCX_RULES)
+export TOP_CLOCK_SPEF = $(WORK_HOME)/clock.spef
 export ROUTED_CLOCK_SKEW = $(TOP_CLOCK_SKEW)
 export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export ROUTED_RCX_RULES = $(RCX_RULES)

@@ -261,13 +261,15 @@ def write_pdn(plan, out):
         "add_pdn_connect -grid top -layers {M2 M5}",
         "",
         "# Vias above M6 get a wider cut pitch, since the stock arrays break the",
-        "# kit's V6 and V8 spacing rules.",
-        "add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078",
+        "# kit's V6 and V8 spacing rules. The stacks from M5 to M8 keep to seven",
+        "# rows, because ten under a whole M8 strap leave M6 pads 0.756 um tall,",
+        "# over the kit's limit of 0.640 um (M6.W.2).",
+        "add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 7",
         "add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114",
         "",
         "# partitions, joined from their M5 straps to M8 by via stacks",
         "define_pdn_grid -name banks -macro -cells rbc_bank -voltage_domains CORE -halo 0",
-        "add_pdn_connect -grid banks -layers {M5 M8} -cut_pitch 0.078",
+        "add_pdn_connect -grid banks -layers {M5 M8} -cut_pitch 0.078 -max_rows 7",
         "",
     ]
     (out / "pdn.tcl").write_text("\n".join(lines))

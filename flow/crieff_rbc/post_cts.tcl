@@ -11,7 +11,6 @@ foreach bank $::env(TOP_OUTER_BANKS) {
   assign_ndr -ndr clock_wide -net [get_full_name $net]
   keep_net_layers $net M6-M7
 }
-source $::env(TOP_ROOT)/flow/crieff_rbc/clock_balance.tcl
 
 source $::env(TOP_ROOT)/flow/crieff_rbc/scan_order.tcl
 

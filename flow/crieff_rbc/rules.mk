@@ -143,7 +143,7 @@ $(TOP_PLACE_ODB): $(TOP_STAMPS)/place
 
 # clock tree, then setup and hold repair on both corners
 $(TOP_STAMPS)/cts: $(TOP_PLACE_ODB) FORCE
-	@$(call stamp,$< $(TOP_FLOW)/config.mk $(TOP_FLOW)/post_cts.tcl $(TOP_FLOW)/clock_balance.tcl $(TOP_FLOW)/scan_order.tcl $(PNR_NET_LAYERS_TCL) $(TOP_FUNC_SDC),$(FLOW_DONT_USE) $(TOP_THREADS))
+	@$(call stamp,$< $(TOP_FLOW)/config.mk $(TOP_FLOW)/post_cts.tcl $(TOP_FLOW)/scan_order.tcl $(PNR_NET_LAYERS_TCL) $(TOP_FUNC_SDC),$(FLOW_DONT_USE) $(TOP_THREADS))
 
 $(TOP_CTS_ODB): $(TOP_STAMPS)/cts
 	grep -v '^set_case_analysis 0 \[get_ports scan_enable\]' $(TOP_FUNC_SDC) > $(TOP_FLOW_SDC)
@@ -162,7 +162,7 @@ $(TOP_GRT_ODB): $(TOP_STAMPS)/global-route
 
 # detailed routing and fill cells
 $(TOP_STAMPS)/route: $(TOP_GRT_ODB) FORCE
-	@$(call stamp,$< $(TOP_FLOW)/config.mk $(PNR_ROUTED_REPAIR_TCL),$(FLOW_DONT_USE) $(TOP_FILL_CELLS) $(TOP_THREADS))
+	@$(call stamp,$< $(TOP_FLOW)/config.mk $(TOP_FLOW)/post_route.tcl $(TOP_FLOW)/clock_balance.tcl $(PNR_ROUTED_REPAIR_TCL),$(FLOW_DONT_USE) $(TOP_FILL_CELLS) $(TOP_THREADS))
 
 $(TOP_ROUTE_ODB): $(TOP_STAMPS)/route
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

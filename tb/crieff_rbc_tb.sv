@@ -387,12 +387,19 @@ module crieff_rbc_tb;
     if (first_after_reset) begin
       if (config_response_valid || read_response_valid || writeback_valid)
         model.report("valid output high in the first cycle after reset");
+      if (!(ingress_ready && read_request_ready && consumer_update_ready))
+        model.report($sformatf("ready outputs %03b in the first cycle after reset, all must be high",
+                               {ingress_ready, read_request_ready, consumer_update_ready}));
       if (!writeback_restart)
         model.report("writeback_restart low in the first cycle after reset");
       return;
     end
     if (writeback_restart)
       model.report("writeback_restart high outside reset");
+
+    // the port carries lines and packets, so it closes while three responses are owed
+    if (ingress_ready && config_waiting.size() >= 3)
+      model.report($sformatf("ingress_ready high with %0d configuration responses owed", config_waiting.size()));
 
     // a valid output holds with its data until taken
     if (held_config_valid && !(config_response_valid && config_response_data == held_config_data))

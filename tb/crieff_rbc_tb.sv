@@ -1261,8 +1261,8 @@ module crieff_rbc_tb;
     final_checks();
   endtask
 
-  // bit 0 picks the pair, bits 1 and 2 the way in the first and second pair; a touch points
-  // the bits on the way's path away from it
+  // bit 0 picks the pair and bits 1 and 2 the way in the first and second pair, and a touch
+  // points the bits on the way's path away from it
   function automatic bit [2:0] plru_touch(bit [2:0] tree, int way);
     tree[0] = way < 2;
     if (way < 2)
@@ -1546,7 +1546,7 @@ module crieff_rbc_tb;
     line_t mask;
     int number;
 
-    // tag word: two bits make the dirty line lost, so a dropped flip leaves it readable
+    // two bits of the tag word make the dirty line lost, so a dropped flip leaves it readable
     for (int bit_number = 0; bit_number < 28; bit_number++) begin
       quick_injection(sweep_line(bit_number), TARGET_TAG, bit_number, (bit_number + 1) % 28, line);
       model.mark_lost(line.id, cycle + 1);
@@ -1560,7 +1560,7 @@ module crieff_rbc_tb;
     config_write(ERROR_CLEAR_INDEX, 64'd1);
     wait_idle();
 
-    // data line and check word: two bits of one word are detected and read back as stored
+    // two bits of one data or check word are detected and read back as stored
     number = 28;
     for (int bit_number = 0; bit_number < 512 + 64; bit_number++) begin
       bit check_target;

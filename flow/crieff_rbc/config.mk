@@ -53,7 +53,9 @@ export TOP_CLOCK_DELAY_CELL = BUFx4f_ASAP7_75t_R
 export TOP_RCX_RULES = $(RCX_RULES)
 export TOP_CLOCK_SPEF = $(WORK_HOME)/clock.spef
 export ROUTED_CLOCK_SKEW = $(TOP_CLOCK_SKEW)
-export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+# Sign-off reads the hold of the scan enable's paths up to 8 ps worse than
+# the router does, so the last repair keeps 10 ps in hand.
+export ROUTED_HOLD_MARGIN = 10
 export ROUTED_RCX_RULES = $(RCX_RULES)
 
 # final: the partitions' own layout goes into the GDS; the supply drop is

@@ -45,8 +45,9 @@ TOP_FINAL := $(TOP_BUILD)/final
 TOP_FINAL_FILES := $(addprefix $(TOP_FINAL)/crieff_rbc.,def gds v)
 TOP_CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TOP_BANK_LEF)
 
-# The layout times functional mode with scan_enable free from the clock tree
-# on, so that hold is repaired on the shift paths too.
+# From the clock tree on, the layout times functional mode with scan_enable
+# free and rst_n timed for hold as in shift mode, so that hold is repaired on
+# the shift paths too.
 export TOP_FLOW_SDC := $(TOP_BUILD)/flow.sdc
 
 # The partition's GDS is merged once it exists. Until then the partition is an
@@ -142,11 +143,15 @@ $(TOP_PLACE_ODB): $(TOP_STAMPS)/place
 	$(call top_timing,$@,$(TOP_BUILD)/reports/place)
 
 # clock tree, then setup and hold repair on both corners
-$(TOP_STAMPS)/cts: $(TOP_PLACE_ODB) FORCE
-	@$(call stamp,$< $(TOP_FLOW)/config.mk $(TOP_FLOW)/post_cts.tcl $(TOP_FLOW)/scan_order.tcl $(PNR_NET_LAYERS_TCL) $(TOP_FUNC_SDC),$(FLOW_DONT_USE) $(TOP_THREADS))
+$(TOP_FLOW_SDC): $(TOP_FUNC_SDC)
+	grep -v -e '^set_case_analysis 0 \[get_ports scan_enable\]' -e '^set_false_path -hold -from \[get_ports rst_n\]' \
+		$< > $@
+	echo 'set_input_delay {*}$$outside -min 0 [get_ports rst_n]' >> $@
+
+$(TOP_STAMPS)/cts: $(TOP_PLACE_ODB) $(TOP_FLOW_SDC) FORCE
+	@$(call stamp,$< $(TOP_FLOW_SDC) $(TOP_FLOW)/config.mk $(TOP_FLOW)/post_cts.tcl $(TOP_FLOW)/scan_order.tcl $(PNR_NET_LAYERS_TCL),$(FLOW_DONT_USE) $(TOP_THREADS))
 
 $(TOP_CTS_ODB): $(TOP_STAMPS)/cts
-	grep -v '^set_case_analysis 0 \[get_ports scan_enable\]' $(TOP_FUNC_SDC) > $(TOP_FLOW_SDC)
 	$(TOP_ORFS) do-cts
 	$(call top_def,$@)
 	$(call top_timing,$@,$(TOP_BUILD)/reports/cts,placement)

@@ -37,6 +37,22 @@ name = "rbc_bank"
 lef = "build/rbc_bank/views/rbc_bank.lef"
 gds = "build/rbc_bank/final/rbc_bank.gds"
 lib = { slow = "build/rbc_bank/views/rbc_bank_slow.lib", fast = "build/rbc_bank/views/rbc_bank_fast.lib", typical = "build/rbc_bank/views/rbc_bank_typical.lib" }
+# the partition's own whole run
+report = "build/rbc_bank/signoff/report.json"
+
+# reserved fields of the host interface, which the block ignores
+[[allow]]
+what = "unread_input"
+names = [
+    "consumer_update_data[31]", "ingress_sideband[31]", "ingress_sideband[32]", "ingress_sideband[33]", "ingress_sideband[34]",
+    "ingress_sideband[35]", "ingress_sideband[36]", "ingress_sideband[37]", "ingress_sideband[38]", "ingress_sideband[39]",
+    "ingress_sideband[40]", "ingress_sideband[41]", "ingress_sideband[42]", "ingress_sideband[43]", "ingress_sideband[44]",
+    "ingress_sideband[45]", "ingress_sideband[46]", "ingress_sideband[47]", "ingress_sideband[48]", "ingress_sideband[49]",
+    "ingress_sideband[50]", "ingress_sideband[51]", "ingress_sideband[52]", "ingress_sideband[53]", "ingress_sideband[54]",
+    "ingress_sideband[55]", "ingress_sideband[56]", "ingress_sideband[57]", "ingress_sideband[58]", "ingress_sideband[59]",
+    "ingress_sideband[60]", "ingress_sideband[61]", "ingress_sideband[62]", "ingress_sideband[63]",
+]
+reason = "bits 63 to 31 of the ingress sideband and bit 31 of a consumer update are reserved and ignored by the interface"
 
 # the reset synchronizer is two plain flops; test mode bypasses it for scan
 [[crossing]]

@@ -226,8 +226,10 @@ Vias join M1 to M2, M2 to M5 and M5 to M8 in the spine, and M8 to M9
 everywhere. Over each partition a via stack from M8 down to M5 stands at
 every crossing of an M8 strap with a partition strap of the same net. The
 vias above M6 get a cut pitch of 0.078 um (M5 to M8) and 0.114 um (M8 to
-M9), since the stock via arrays break the kit's V6 and V8 spacing. The M8
-straps take 15% of M8 and block 15% of the M6 tracks over a partition with
+M9), since the stock via arrays break the kit's V6 and V8 spacing. The
+stacks from M5 to M8 keep to seven rows of cuts. Ten rows under a whole M8
+strap leave M6 pads 0.756 um tall, and the kit allows 0.640 um at most
+(M6.W.2). The M8 straps take 15% of M8 and block 15% of the M6 tracks over a partition with
 their via stacks. The outer links need about a third of the M6 tracks there,
 so about half stays free.
 
@@ -247,14 +249,72 @@ placement and the supply bumps are not yet given as sources.
 Clock
 =====
 
-``clk`` enters on the south edge at the spine axis. The tree is rooted at the
-center of the spine and drives the spine's registers, its 64 clock gates and
-the four partitions' ``clk`` pins. The inner partitions' clock pins are one
-channel from the spine. The outer partitions' clock branches run about 177 um
-over the inner partitions on M6 and M7 and are routed with a non-default rule
-of double width and spacing. The tree balances the spine's registers to the
-partitions' insertion delay, which their timing views include in their
-clock-to-output and setup arcs. The tree has not been built yet.
+``clk`` enters on the south edge at the spine axis on M7. The tree builder
+roots the tree in the spine above the pin and drives 16,297 spine registers,
+the 64 clock gates and the four partitions' ``clk`` pins, with 1,354 clock
+buffers in the spine's rows. Each partition pin has a driver of its own at
+the spine's edge that faces it. The builder balances each partition pin
+against the partition's insertion delay, which it reads from the
+``max_clock_tree_path`` arcs of the partition's slow view (271 to 291 ps at
+the slow corner for the routed partition). A partition's registers therefore
+see the edge at about the time the spine's registers do. Skew among the
+spine's registers is bounded to 30 ps, since the builder otherwise spends
+skew on timing.
+
+The outer partitions' clock nets run about 178 um over the inner partitions.
+They are kept to M6 and M7 and carry a non-default rule with twice the
+spacing. The specification asks for double width, which the kit does not
+allow on M6 and M7. Its DRC deck forbids even multiples of the least width
+there (M6.W.3 and M7.W.3), and the technology LEF's width table admits only
+0.032, 0.160, 0.288 um and wider. The rule therefore uses 0.160 um, the next
+legal width above double.
+
+The builder prices these wide nets as plain wires and takes them to be about
+50 ps slower than they are. Left alone, the outer partitions' pins received
+the edge 50 ps before the inner ones once routed. Global routes price the
+wide nets better on average, but missed one of them by 70 ps in one run.
+Once the top is routed and extracted, buffers (``BUFx4f``, about 20 ps each
+at the slow corner) are therefore added ahead of each outer driver, with its
+nets rerouted and extracted again, while each brings the pin nearer to the
+inner pins' mean arrival. They are marked ``dont_touch``. The routed tree is
+then evened out again and setup and hold repaired, in rounds of repair,
+rerouting and extraction.
+
+.. list-table:: Clock arrival on extracted wires (ps, latest edge)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Sinks
+     - Slow, min to max
+     - Slow, mean
+     - Fast, min to max
+   * - Spine registers (16,297)
+     - 517.0 to 532.7
+     - 523.8
+     - 263.6 to 280.9
+   * - ``u_bank0/clk``
+     - 219.5
+     -
+     - 115.3
+   * - ``u_bank1/clk``
+     - 227.7
+     -
+     - 115.3
+   * - ``u_bank2/clk``
+     - 224.3
+     -
+     - 114.3
+   * - ``u_bank3/clk``
+     - 221.9
+     -
+     - 116.9
+
+The skew among the spine's registers is 15.7 ps at the slow corner and
+17.3 ps at the fast one. The partitions' pins lie within 8.2 ps of each
+other. Two delay buffers went in ahead of each outer driver. With the
+partition's insertion delay added (271 to 291 ps at the slow corner), its
+registers see the edge at about 491 to 519 ps, against 517 to 533 ps in the
+spine.
 
 Scan
 ====
@@ -268,7 +328,40 @@ into eight chains by place. The top's own hook then moves each chain's head
 from the ``scan_in`` port to ``u_bank3``'s ``scan_out``. Each chain therefore
 runs from ``scan_in`` through ``u_bank0``, ``u_bank1``, ``u_bank2`` and
 ``u_bank3`` and then through the spine's flops to ``scan_out``. The chains
-hold 2,037 or 2,038 of the spine's flops each.
+hold 2,036 or 2,037 of the spine's flops each.
+
+After the clock tree each chain is ordered again, leaf by leaf of the tree.
+A chain keeps its flops and its first and last flop, and the flops between
+are grouped by the clock buffer that drives them, the groups in the order of
+their mean place in the chain. Neighbours on one leaf share their whole clock
+path, so the shift path between them needs no hold buffer. The chains cross
+178 to 289 leaves each, and 13,238 scan inputs are moved. On the same
+placement the tree's hold repair then needs 829 buffers in place of 1,534.
+
+Routing
+=======
+
+Top-level signals use M2 to M7 and clock nets M4 to M7. M8 and M9 carry only
+the supply grid. Global routing reserves a quarter of each layer's tracks for
+detailed routing. Slew, load, setup and hold are repaired on the global
+routes, and then once more, in rounds of repair, rerouting and extraction,
+after detailed routing. Hold is repaired at the fast corner against the
+partitions' fast view, with 3 ps to spare at the tree and on global routes
+and 10 ps after detailed routing, because the sign-off command read the hold
+of the scan enable's paths up to 8 ps worse than the router. From the clock
+tree on the layout times functional mode with ``scan_enable`` free and with a
+minimum input delay on ``rst_n`` in place of its hold exception, so that the
+shift mode's hold paths are repaired too.
+
+The global routes fill 30% of the M2 to M7 tracks (M4 64%, M2 43%, M6 35%).
+3,021 gcell edges exceed the adjusted capacity, none the real one, and the
+tightest spot (392 um, 78 um) is 106% of what detailed routing can fill. The
+detailed router ends with no violation, on 1.19 mm of wire.
+
+Fill cells of the three thresholds fill the spine's rows after routing.
+Decaps are left out, because decaps placed after routing can break spacing to
+wires. The GDS is streamed by KLayout from the final DEF with the cells' and
+the partition's GDS merged in (``build/rbc_bank/final/rbc_bank.gds``).
 
 Constraints
 ===========
@@ -300,6 +393,18 @@ Flow
      - first placement, scan stitch, timing-driven global placement with port buffers, ``3_3_place_gp.odb`` and ``.def``
    * - ``top-place``
      - repair of slew and load, detailed placement, setup repair and a second legalization, ``3_place.odb`` and ``.def``, timing and link reports in ``build/crieff_rbc/reports/place``
+   * - ``top-cts``
+     - clock tree, wide rule and layers for the outer partitions' clock nets, scan order by leaf, setup and hold repair, ``4_cts.odb`` and ``.def``, reports in ``build/crieff_rbc/reports/cts``
+   * - ``top-global-route``
+     - global routing with repair of slew, load, setup and hold on its wires, ``5_1_grt.odb``, reports in ``build/crieff_rbc/reports/global_route``
+   * - ``top-route``
+     - detailed routing, the outer partitions' clock pins balanced and the tree and timing repaired on extracted wires, fill cells, ``5_route.odb``, reports in ``build/crieff_rbc/reports/route``
+   * - ``top-final``
+     - final database and report, ``build/crieff_rbc/final/crieff_rbc.def``, ``.v`` and ``.gds`` with the partition's GDS merged
+   * - ``top-signoff``
+     - the sign-off command on ``signoff/crieff_rbc.toml``, output in ``build/crieff_rbc/signoff``
+   * - ``top-picture``
+     - ``doc/images/crieff_rbc.png`` from the final GDS
    * - ``top-early``
      - the sign-off's early checks on the placed DEF
    * - ``top-images``
@@ -314,62 +419,88 @@ estimated arcs, so figures from it are estimates.
 Results
 =======
 
-Figures are at the slow corner (SS, 0.63 V, 100 C) with ideal clocks and
-placement parasitics, against the partitions' views written from their
-placed layout. The spine RTL was that of 9368e5f with edits then in progress,
-so the figures show the state of the design rather than a frozen build. Since those views rest on the typical-only SRAM models, every
-timing figure here is an estimate.
+Figures are at the slow corner (SS, 0.63 V, 100 C) for setup and the fast
+corner (FF, 0.77 V, 0 C) for hold, with propagated clocks after the tree,
+against the views that the partition wrote from its routed layout. The routed
+figures use the top's own extraction. The spine RTL is that of c7b969b. Since
+the partition's views rest on the typical-only SRAM models, every timing
+figure here is an estimate.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 40 20 20 20
 
    * - Figure
-     - Value
-   * - Synthesized cells
-     - 46,634 (16,300 flops, 64 clock gates)
-   * - Synthesized area
-     - 7,789 um\ :sup:`2`
-   * - Placed cells, taps aside
-     - 55,192
-   * - Placed area
-     - 9,837 um\ :sup:`2`, 59.2% of the spine's rows
+     - Placement (ideal clock)
+     - Clock tree
+     - Routed
+   * - Cells, taps and fill aside
+     - 53,110
+     - 56,083
+     - 58,053
+   * - Cell area
+     - 9,721 um\ :sup:`2`
+     - 10,177 um\ :sup:`2`
+     - 10,422 um\ :sup:`2`, 63.5% of the spine's rows
    * - SLVT cells
-     - 3.0%
+     - 3.3%
+     - 2.3%
+     - 3.9%
    * - Worst setup slack
-     - +71.3 ps
+     - +65.2 ps
+     - +39.6 ps
+     - +48.3 ps
    * - Total negative setup slack
      - 0
-   * - Worst hold slack (ideal clocks)
-     - +38.2 ps
+     - 0
+     - 0
+   * - Worst hold slack
+     - +28.1 ps
+     - +8.4 ps
+     - +12.4 ps
    * - Slew violations
-     - 1,042
-   * - Setup slack in ``shift``
-     - +1,523.0 ps
+     - 970
+     - 971
+     - 477
+   * - Router violations
+     -
+     -
+     - 0
 
-The worst setup path runs from ``read_request_data[0]``, with its 400 ps of
-input delay, through the bank select to ``u_read_issue.read_request_ready``.
-The next paths run from the release engine's entries
-(``u_release_engine.entry_slot[46]``) through the read-issue ordering compare
-to the command lane's launch registers
-(``u_read_issue.spine_command_address``), with about 15 levels of logic. A
-trial global routing of this placement (not part of the flow) used 26% of the
-M2 to M7 resources, 54% on M4, and left 23 overfull gcell edges.
+The synthesized netlist has 44,843 cells (16,297 flops, 64 clock gates) and
+7,676 um\ :sup:`2`. Between placement and routing the tree added 1,354 clock
+buffers, the balance of the outer clock pins four delay buffers, hold repair
+3,359 buffers and the repairs on global and extracted wires the rest. The
+worst setup path after routing ends at the release engine's entry counts
+(``u_release_engine.entry_count``). All 477 slew violations are on nets that a
+partition's link outputs drive (see "Known problems").
+
+The whole flow from synthesis to the final GDS takes about 10 minutes on four
+threads: 1 minute for synthesis, 2 for placement, 1.5 for the tree, 1 for
+global routing, 2 for detailed routing with the clock balance and the repair
+rounds, and 2.5 for the final report and the GDS merge.
 
 Known problems
 ==============
 
-- The top has 46,634 cells after synthesis, against 16,000 in the
+- The top has 44,674 cells after synthesis, against 16,000 in the
   requirements' estimate and the ceiling of 32,000 in the specification's
   limits.
-- Every slew violation is on a net driven by an outer partition's output
-  (``bank_return_*`` of ``u_bank0`` and ``u_bank3``). The partition's output
-  driver sees the whole link wire, about 40 fF, and gives up to 552 ps of
-  slew against a limit of 320 ps. A stronger driver on the partition's link
-  outputs cures this in all four placements. The alternative is a column of
-  top-level repeaters in the channel next to each outer partition.
+- Every slew violation is on a net driven by a partition's output. After
+  routing, 495 pins are on the link nets of ``u_bank0`` and ``u_bank3``, which
+  cross the inner partition, with up to 861 ps of slew against a limit of
+  320 ps. 20 more are on five ``bank_return_data`` nets of each inner
+  partition (bits 86, 87, 95, 106 and 122), whose spine loads lie up to
+  169 um from the pins. The channels hold wires only, so the cure is a
+  stronger driver on the partition's link outputs, which serves all four
+  placements.
+- The outer partitions' clock nets use 0.160 um on M6 and M7, not the double
+  width of the specification, which the kit forbids there.
 - The sign-off configuration names a typical view of the partition, which
-  the partition's flow does not write, so the sign-off's early checks stop
-  at their first timing corner.
-- The clock tree, routing, hold repair, the ``shift`` mode's timing after
-  placement and the IR analysis have not been run.
+  the partition's flow does not write. Without it the sign-off command stops
+  every check that reads the timing views, the logic checks included.
+- The hold repair pads ends that meet hold narrowly, so that the routed top
+  holds about 3,300 hold buffers, most of them on scan paths between clock
+  leaves.
+- The IR analysis of the top's grid has not been run by the flow, since the
+  platform gives M8 and M9 no resistance. The sign-off command runs it.

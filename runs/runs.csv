@@ -14,3 +14,12 @@ rbc_bank-06,rbc_bank,global route,,,,1590,,,28465cd,handed-over placement (bank 
 rbc_bank-06,rbc_bank,global route,29.1,0.0,7.3,85,,5186.6,28465cd,bank RTL e358460 after the tree; bands capped at 30% and data SRAMs 2.16 um north (235 without the move); hold at the fast corner
 rbc_bank-07,rbc_bank,clock tree,8.3,0.0,6.8,,,5185.9,c12fda6,bank RTL e358460; SLVT tree 254-274 ps; chains by leaf; propagated clock and estimated wires at both corners; hold at the fast corner
 rbc_bank-07,rbc_bank,detailed route,37.1,0.0,3.5,162,0,5341.7,c12fda6,bank RTL e358460; SRAMs 0.54 um apart; own extraction at both corners; 60 overflow edges at the first global route and 162 after its repairs; no router violation; ECO found nothing to repair
+crieff_rbc-04,crieff_rbc,clock tree,9.1,0.0,9.1,,,10202.7,e9ea45a,partition's routed views (rbc_bank-07); tree balanced to their insertion delay; chains by leaf; 1571 hold buffers; placement estimates at both corners
+crieff_rbc-05,crieff_rbc,detailed route,32.1,0.0,10.0,,0,10432.4,e9ea45a,outer clk pins 154-178 ps against inner 206-234 ps (slow extracted); 520 slew violations on partition outputs
+crieff_rbc-05,crieff_rbc,clock tree,19.6,0.0,9.1,,,10193.3,ad6df04,outer clk pins balanced on global routes (2 and 3 buffers); placement estimates
+crieff_rbc-05,crieff_rbc,global route,35.4,0.0,9.7,3021,,10378.8,ad6df04,edges over the adjusted capacity (75% of tracks) and none over the real one
+crieff_rbc-05,crieff_rbc,detailed route,47.0,0.0,10.2,,0,10380.4,ad6df04,outer clk pins 193-245 ps and inner 202-232 ps; 515 slew violations on partition outputs
+crieff_rbc-06,crieff_rbc,placement repair,65.2,0.0,28.1,,,9721.0,c7de259,spine RTL c7b969b; M5-M8 stacks of seven rows; ideal clocks
+crieff_rbc-06,crieff_rbc,clock tree,39.6,0.0,8.4,,,10177.2,c7de259,placement estimates at both corners; rst_n timed for hold in the layout
+crieff_rbc-06,crieff_rbc,global route,30.6,0.0,10.9,2121,,10403.1,c7de259,edges over the adjusted capacity and none over the real one
+crieff_rbc-06,crieff_rbc,detailed route,48.3,0.0,12.4,,0,10422.3,c7de259,outer clk pins balanced on extracted wires (2 and 2 buffers); all four within 8.2 ps; 477 slew violations on partition outputs; own extraction

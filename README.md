@@ -22,7 +22,7 @@ rest on the typical-only SRAM views, so they are estimates.
 |---|---|---|---|---|
 | Setup, partition alone, extracted, SS | >= 0 | +46.0 ps (TT +163.6, FF +194.6) | partition sign-off, rbc_bank-07 (c12fda6) | met |
 | Hold, partition alone, extracted, FF | >= 0 | +8.6 ps, both modes | partition sign-off, rbc_bank-07 | met |
-| Setup and hold, top, flow extraction | >= 0 | +47.0 ps setup, +10.2 ps hold | crieff_rbc-05 (ad6df04) | met in the flow, sign-off pending |
+| Setup and hold, top, flow extraction | >= 0 | +48.3 ps setup, +12.4 ps hold | crieff_rbc-06 (c7de259) | met in the flow, sign-off pending |
 | Setup and hold flat across both levels | >= 0 | func SS +45.8 / +26.6 ps, shift SS hold -56.2 ps (flows' own extraction) | own flat check, doc/signoff_checks.rst | open |
 | Read-hit latency, every bank | <= 13 cycles | 12 at each bank | bench `test=latency` and `test=workload` | met |
 | Write lines per 1000 cycles | >= 1000 | 990 | bench `test=workload` (e358460) | open |
@@ -30,6 +30,7 @@ rest on the typical-only SRAM views, so they are estimates.
 | Consumer-update stall cycles | 0 | 34 | bench `test=workload` (e358460) | open |
 | Utilization | 54% | partition 55.1% at floorplan (58.0% routed), spine 54.5% | own check, rbc_bank-07, crieff_rbc-05 | partition open |
 | Channels between partitions | <= 10 um | 9.990 um | own check, crieff_rbc-05 | met |
+| Mutants caught, top / partition | 85% of 30, 70% of 20 in control | 28 and 18 / 25 and 18 | CI run at 2907913 | top met, partition open |
 | SLVT share | <= 32% | partition 17.4%, block 13.0% | own check, rbc_bank-07, crieff_rbc-05 | met |
 | Static IR drop per rail, both levels | <= 3% | partition 0.35%, top not yet measured | partition sign-off | open |
 | Cells, partition / top | 50,000 / 32,000 ceilings | 29,917 / 58,482 routed | own check | top open |
@@ -49,11 +50,11 @@ Closed:
 - Scan shift through every chain of both routed levels; utilization, channels, SLVT and latency scripts.
 
 Open, each listed in `signoff/pending` with its figure:
-- Mutant scores of both levels (the bench needs sharper checks on SEC-DED, pseudo-LRU and the test-mode
-  reset bypass).
+- The partition's mutant score (25 of 30; the bench needs sharper checks on one set's lost-line flag,
+  one data and one tag corrector and the injection target of a write-queue entry).
 - The three workload throughput goals.
 - The top's whole sign-off run, flat timing on the sign-off extraction and the IR sum of both levels.
-- About 515 slew violations on the nets that the outer partitions' link outputs drive across the inner
+- About 477 slew violations on the nets that the outer partitions' link outputs drive across the inner
   partitions; the cure is a stronger driver at each partition output.
 - Partition utilization, the top's cell ceiling, coverage in CI, RTL freeze.
 
@@ -66,7 +67,7 @@ ends with a line `N passed, N failed`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks, about 25 minutes |
+| `make ci` | the landing checks, 16 minutes on 15 cores (run at 2907913) |
 | `make signoff` | every level from RTL to GDS, its whole sign-off run and the project's own checks (hours) |
 | `make rbc_bank-final rbc_bank-views` | the partition to GDS and its timing views |
 | `make top-final` | the top to GDS with the partitions merged |

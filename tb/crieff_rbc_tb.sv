@@ -100,6 +100,7 @@ module crieff_rbc_tb;
   rbc_random random;
 
   longint cycle = 0;
+  longint run_limit = RUN_LIMIT;
 
   // driver queues and offered items
   rbc_ingress_item ingress_queue[$];
@@ -359,8 +360,8 @@ module crieff_rbc_tb;
       mix_step();
     drive();
 
-    if (cycle > RUN_LIMIT) begin
-      model.report($sformatf("watchdog: run passed %0d cycles", RUN_LIMIT));
+    if (cycle > run_limit) begin
+      model.report($sformatf("watchdog: run passed %0d cycles", run_limit));
       finish_run();
     end
   endfunction
@@ -1587,6 +1588,75 @@ module crieff_rbc_tb;
     expect_corrected += 1;
   endtask
 
+  // bank and set pairs that the reset sweeps below leave to the single-bit sweep
+  function automatic line_address_t single_line(int number);
+    int pair;
+    int set;
+    pair = number % 164;
+    if (pair < 128) begin
+      set = pair / 2;
+      return line_in(2'((set + 2 + pair % 2) % 4), 6'(set), 5'd1, 16'(5000 + number));
+    end
+    set = pair - 100;
+    return line_in(2'((set + 1) % 4), 6'(set), 5'd1, 16'(5000 + number));
+  endfunction
+
+  task automatic reset_sweeps();
+    rbc_ingress_item line;
+    rbc_read_item read;
+    line_t data;
+
+    // a lost dirty line in every set
+    for (int set = 0; set < 64; set++) begin
+      quick_injection(line_in(2'(set % 4), 6'(set), 5'd1, 16'(3000 + set)), TARGET_TAG, set % 28, (set + 1) % 28,
+                      line);
+      model.mark_lost(line.id, cycle + 1);
+      model.flag_lost(line.address, cycle + 1);
+      read = push_read(line.address, STATUS_ERROR);
+      read.expect_data = 0;
+      read.expect_data_given = 1;
+      read = push_read(line_in(2'(set % 4), 6'(set), 5'd1, 16'(3100 + set)), STATUS_ERROR);
+      read.expect_data = 0;
+      read.expect_data_given = 1;
+      expect_lost += 1;
+    end
+    wait_idle();
+    config_write(ERROR_CLEAR_INDEX, 64'd1);
+    wait_idle();
+
+    // one tag bit in each of the four ways, counted by the four reads
+    for (int bit_number = 0; bit_number < 28; bit_number++) begin
+      rbc_ingress_item lines[4];
+      for (int way = 0; way < 4; way++)
+        quick_injection(line_in(2'((bit_number + 1) % 4), 6'(bit_number), 5'd1, 16'(4000 + 4 * bit_number + way)),
+                        TARGET_TAG, bit_number, bit_number, lines[way]);
+      for (int way = 0; way < 4; way++) begin
+        read = push_read(lines[way].address, STATUS_HIT);
+        read.expect_data = lines[way].data;
+        read.expect_data_given = 1;
+      end
+      expect_corrected += 4;
+    end
+    wait_idle();
+
+    // one data or check bit, stored from both write-queue entries
+    for (int bit_number = 0; bit_number < 512 + 64; bit_number++) begin
+      bit check_target;
+      int first;
+      check_target = bit_number >= 512;
+      first = check_target ? bit_number - 512 : bit_number;
+      for (int pass = 0; pass < 2; pass++) begin
+        quick_injection(single_line(bit_number), check_target ? TARGET_CHECK : TARGET_DATA, first, first, line);
+        read = push_read(line.address, STATUS_HIT);
+        read.expect_data = line.data;
+        read.expect_data_given = 1;
+        wait_answered(read);
+        expect_corrected += 1;
+      end
+    end
+    wait_idle();
+  endtask
+
   task automatic run_errors();
     rbc_ingress_item line;
     rbc_ingress_item line2;
@@ -1752,6 +1822,19 @@ module crieff_rbc_tb;
     model.set_counter(COUNT_TAG_LOST, expect_lost);
     model.set_counter(COUNT_CLEAN_EVICTION, expect_clean);
     model.set_counter(COUNT_RELEASE, 0);
+    check_counters();
+
+    // single-bit errors and lost-line flags from a clean block
+    run_limit = 4 * RUN_LIMIT;
+    apply_reset(12);
+    wait_idle();
+    expect_corrected = 0;
+    expect_lost = 0;
+    reset_sweeps();
+    model.set_counter(COUNT_CORRECTED, expect_corrected);
+    model.set_counter(COUNT_UNCORRECTABLE, 0);
+    model.set_counter(COUNT_TAG_LOST, expect_lost);
+    model.set_counter(COUNT_CLEAN_EVICTION, 0);
     check_counters();
     final_checks();
   endtask

@@ -10,8 +10,10 @@ and tags. It is built in ASAP7 for one clock of 1.125 GHz (888 ps) at SS, 0.63 V
 
 ![Routed top level: the four partitions and the spine](doc/images/crieff_rbc.png)
 
-The design is **not signed off**. Both levels have been routed to GDS; the partition's whole sign-off run
-is open only on its mutant score, and the top's is still being worked through.
+The design is **not signed off**. Both levels have been routed to GDS. The partition's last whole sign-off
+run (rbc_bank-07, bank RTL e358460) was open only on its mutant score, which now passes; the top's whole
+run has not finished. Figures below come from the commits that each row names; the README itself was last
+updated at the commit that follows 081389b.
 
 ## Targets
 
@@ -30,7 +32,7 @@ rest on the typical-only SRAM views, so they are estimates.
 | Consumer-update stall cycles | 0 | 34 | bench `test=workload` (e358460) | open |
 | Utilization | 54% | partition 55.1% at floorplan (58.0% routed), spine 54.5% | own check, rbc_bank-07, crieff_rbc-05 | partition open |
 | Channels between partitions | <= 10 um | 9.990 um | own check, crieff_rbc-05 | met |
-| Mutants caught, top / partition | 85% of 30, 70% of 20 in control | 28 and 18 / 25 and 18 | CI run at 2907913 | top met, partition open |
+| Mutants caught, top / partition | 85% of 30, 70% of 20 in control | 28 and 18 (2907913) / 28 and 18 (f075cbe) | sign-off mutant runs | met |
 | SLVT share | <= 32% | partition 17.4%, block 13.0% | own check, rbc_bank-07, crieff_rbc-05 | met |
 | Static IR drop per rail, both levels | <= 3% | partition 0.35%, top not yet measured | partition sign-off | open |
 | Cells, partition / top | 50,000 / 32,000 ceilings | 29,917 / 58,482 routed | own check | top open |
@@ -45,13 +47,13 @@ Closed:
 - Specification, interface, review record and protocol models (`doc/`, `murphi/`); the models pass
   `make model`.
 - RTL of both levels; the self-checking testbench passes all eleven runs in the sign-off command.
-- `rbc_bank` to GDS with a whole sign-off run: every check passes but mutants (SIGNOFF OPEN).
+- `rbc_bank` to GDS with a whole sign-off run (rbc_bank-07): every check passed but mutants, which
+  have since reached 28 of 30 with a sharper errors run.
+- Mutant scores of both levels.
 - `crieff_rbc` to GDS with the partitions merged; no router violation.
 - Scan shift through every chain of both routed levels; utilization, channels, SLVT and latency scripts.
 
 Open, each listed in `signoff/pending` with its figure:
-- The partition's mutant score (25 of 30; the bench needs sharper checks on one set's lost-line flag,
-  one data and one tag corrector and the injection target of a write-queue entry).
 - The three workload throughput goals.
 - The top's whole sign-off run, flat timing on the sign-off extraction and the IR sum of both levels.
 - About 477 slew violations on the nets that the outer partitions' link outputs drive across the inner

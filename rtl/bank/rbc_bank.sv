@@ -126,6 +126,7 @@ module rbc_bank
   logic [1:0] search_index;
   logic release_line_queued;
   logic release_head_blocked;
+  logic release_head_held;
   logic [3:0] write_live;
   logic [3:0] write_leaving;
   logic [1:0] capture_index;
@@ -140,6 +141,14 @@ module rbc_bank
   logic [3:0] release_head_older_writes;
   logic [RELEASE_QUEUE_DEPTH-1:0] release_live;
   logic [RELEASE_QUEUE_DEPTH-1:0] release_leaving;
+
+  // read queue
+  logic read_pop;
+  logic read_head_valid;
+  logic [BANK_ADDRESS_BITS-1:0] read_head_address;
+  logic [REQUEST_TAG_BITS-1:0] read_head_tag;
+  logic [3:0] read_head_older_writes;
+  logic read_head_held;
 
   rbc_bank_write_queue #(
     .DEPTH (WRITE_QUEUE_DEPTH)
@@ -179,6 +188,10 @@ module rbc_bank
     .release_head_address      (release_head_address),
     .release_head_older_writes (release_head_older_writes),
     .release_head_blocked      (release_head_blocked),
+    .release_head_held         (release_head_held),
+    .read_head_set             (read_head_address[SET_BITS-1:0]),
+    .read_head_older_writes    (read_head_older_writes),
+    .read_head_held            (read_head_held),
     .live                      (write_live),
     .leaving                   (write_leaving),
     .line_index                (capture_index),
@@ -204,23 +217,20 @@ module rbc_bank
     .write_head_blocked        (write_head_blocked)
   );
 
-  // read queue
-  logic read_pop;
-  logic read_head_valid;
-  logic [BANK_ADDRESS_BITS-1:0] read_head_address;
-  logic [REQUEST_TAG_BITS-1:0] read_head_tag;
-
   rbc_bank_read_queue u_read_queue (
-    .clk          (clk),
-    .reset        (reset_q),
-    .scan_enable  (scan_enable),
-    .push         (command_valid_q & ~command_release_q),
-    .push_address (command_address_q),
-    .push_tag     (command_tag_q),
-    .pop          (read_pop),
-    .head_valid   (read_head_valid),
-    .head_address (read_head_address),
-    .head_tag     (read_head_tag)
+    .clk               (clk),
+    .reset             (reset_q),
+    .scan_enable       (scan_enable),
+    .push              (command_valid_q & ~command_release_q),
+    .push_address      (command_address_q),
+    .push_tag          (command_tag_q),
+    .push_older_writes (write_live),
+    .write_leaving     (write_leaving),
+    .pop               (read_pop),
+    .head_valid        (read_head_valid),
+    .head_address      (read_head_address),
+    .head_tag          (read_head_tag),
+    .head_older_writes (read_head_older_writes)
   );
 
   // SRAMs
@@ -409,10 +419,12 @@ module rbc_bank
     .read_valid            (read_head_valid),
     .read_address          (read_head_address),
     .read_tag              (read_head_tag),
+    .read_held             (read_head_held),
     .read_pop              (read_pop),
     .release_valid         (release_head_valid),
     .release_address       (release_head_address),
     .release_blocked       (release_head_blocked),
+    .release_held          (release_head_held),
     .release_pop           (release_pop),
     .search_address        (search_address),
     .search_match          (search_match),

@@ -30,12 +30,14 @@ module rbc_bank_pipeline
   input  logic read_valid,
   input  logic [BANK_ADDRESS_BITS-1:0] read_address,
   input  logic [REQUEST_TAG_BITS-1:0] read_tag,
+  input  logic read_held,
   output logic read_pop,
 
   // release-queue head
   input  logic release_valid,
   input  logic [BANK_ADDRESS_BITS-1:0] release_address,
   input  logic release_blocked,
+  input  logic release_held,
   output logic release_pop,
 
   // write-queue search by the read in stage Q
@@ -175,6 +177,8 @@ module rbc_bank_pipeline
   logic victim_dirty;
   logic write_ready;
   logic write_go;
+  logic head_parked;
+  logic head_evicts;
   logic read_go;
   logic release_go;
 
@@ -244,8 +248,23 @@ module rbc_bank_pipeline
     endcase
   end
 
-  assign read_go = ~refill_pending & ~write_go & read_valid & (reserved != 3'd4);
-  assign release_go = ~refill_pending & ~write_go & ~read_go & release_valid & ~release_blocked;
+  // A read or release waits for an older write of its set that is next to
+  // issue, which would otherwise wait for it in Q to S. A read goes on while
+  // that write waits for the writeback buffer, and a release while it evicts,
+  // since the release can free a way. Both flags lag by a cycle, which only
+  // delays the choice.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_parked <= 1'b0;
+      head_evicts <= 1'b0;
+    end else begin
+      head_parked <= (write_kind == OP_EVICT) & victim_dirty & ~buffer_free;
+      head_evicts <= (write_kind == OP_EVICT);
+    end
+  end
+
+  assign read_go = ~refill_pending & ~write_go & read_valid & ~(read_held & ~head_parked) & (reserved != 3'd4);
+  assign release_go = ~refill_pending & ~write_go & ~read_go & release_valid & ~release_blocked & ~(release_held & ~head_evicts);
   assign read_pop = read_go;
   assign release_pop = release_go;
   assign buffer_reserve = write_go & (write_kind == OP_EVICT) & victim_dirty;

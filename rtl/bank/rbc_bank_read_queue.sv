@@ -10,11 +10,16 @@ module rbc_bank_read_queue
   input  logic [BANK_ADDRESS_BITS-1:0] push_address,
   input  logic [REQUEST_TAG_BITS-1:0] push_tag,
 
+  // write-queue entries older than the read
+  input  logic [3:0] push_older_writes,
+  input  logic [3:0] write_leaving,
+
   // oldest read, straight from the input register when the queue is empty
   input  logic pop,
   output logic head_valid,
   output logic [BANK_ADDRESS_BITS-1:0] head_address,
-  output logic [REQUEST_TAG_BITS-1:0] head_tag
+  output logic [REQUEST_TAG_BITS-1:0] head_tag,
+  output logic [3:0] head_older_writes
 );
 
   localparam int DEPTH = READ_QUEUE_DEPTH;
@@ -28,6 +33,7 @@ module rbc_bank_read_queue
   logic store;
   logic leave;
   logic [ENTRY_BITS-1:0] entry [DEPTH];
+  logic [3:0] older_writes [DEPTH];
 
   assign empty = (count == 3'd0);
   assign bypass = empty & push & pop;
@@ -50,6 +56,20 @@ module rbc_bank_read_queue
     end
 
     assign entry[i] = entry_value;
+
+    logic [3:0] entry_older_writes;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        entry_older_writes <= '0;
+      end else if (store & (tail == 2'(i))) begin
+        entry_older_writes <= push_older_writes;
+      end else begin
+        entry_older_writes <= entry_older_writes & ~write_leaving;
+      end
+    end
+
+    assign older_writes[i] = entry_older_writes;
   end
 
   always_ff @(posedge clk) begin
@@ -70,5 +90,6 @@ module rbc_bank_read_queue
 
   assign head_valid = ~empty | push;
   assign {head_address, head_tag} = empty ? {push_address, push_tag} : entry[head];
+  assign head_older_writes = empty ? push_older_writes : older_writes[head];
 
 endmodule

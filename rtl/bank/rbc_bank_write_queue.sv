@@ -48,6 +48,10 @@ module rbc_bank_write_queue
   input  logic [BANK_ADDRESS_BITS-1:0] release_head_address,
   input  logic [3:0] release_head_older_writes,
   output logic release_head_blocked,
+  output logic release_head_held,
+  input  logic [SET_BITS-1:0] read_head_set,
+  input  logic [3:0] read_head_older_writes,
+  output logic read_head_held,
 
   // entries present for a release pushed this cycle
   output logic [3:0] live,
@@ -358,6 +362,19 @@ module rbc_bank_write_queue
       end
     end
   end
+
+  // the next write to issue: the head, or the entry behind a head allocation in Q
+  logic [1:0] next_write;
+  logic [SET_BITS-1:0] next_write_set;
+  logic next_write_read_older;
+  logic next_write_release_older;
+
+  assign next_write = snapshot_advance ? head_next : head;
+  assign next_write_set = address[next_write][SET_BITS-1:0];
+  assign next_write_read_older = valid[next_write] & read_head_older_writes[next_write];
+  assign next_write_release_older = valid[next_write] & release_head_older_writes[next_write];
+  assign read_head_held = next_write_read_older & (next_write_set == read_head_set);
+  assign release_head_held = next_write_release_older & (next_write_set == release_head_address[SET_BITS-1:0]);
 
   // age vectors for the release queue
   always_comb begin

@@ -44,6 +44,7 @@ module rbc_bank_return
   logic [1:0] write_pointer;
   logic [2:0] queued;
   logic [2:0] credits;
+  logic credit_available;
   logic second_beat;
   logic from_buffer;
 
@@ -86,8 +87,10 @@ module rbc_bank_return
 
   // a granted writeback goes ahead of read responses
   assign start_buffer = ~second_beat & buffer_granted;
-  assign start_queued = ~second_beat & ~buffer_granted & (credits != 3'd0) & (queued != 3'd0);
-  assign start_bypass = ~second_beat & ~buffer_granted & (credits != 3'd0) & (queued == 3'd0) & response_valid;
+  // a credit arriving now is spent at once
+  assign credit_available = (credits != 3'd0) | return_credit;
+  assign start_queued = ~second_beat & ~buffer_granted & credit_available & (queued != 3'd0);
+  assign start_bypass = ~second_beat & ~buffer_granted & credit_available & (queued == 3'd0) & response_valid;
   assign queue_response = response_valid & ~start_bypass;
   assign sending = second_beat | start_buffer | start_queued | start_bypass;
 

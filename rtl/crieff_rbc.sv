@@ -49,7 +49,7 @@ module crieff_rbc
 
   localparam int POOL_LINES = 8;
   localparam int CONFIG_SLOTS = 3;
-  localparam int UPDATE_ENTRIES = 4;
+  localparam int UPDATE_ENTRIES = 8;
   localparam int READ_WAIT_DEPTH = 2;
 
   // reset

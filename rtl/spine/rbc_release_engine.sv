@@ -52,8 +52,19 @@ module rbc_release_engine
 
   assign accept = consumer_update_valid && consumer_update_ready;
   assign free_entries = ~entry_valid;
-  assign allocate = accept ? free_entries & (~free_entries + UPDATE_ENTRIES'(1)) : '0;
   assign unused_reserved = consumer_update_data[31];
+
+  // lowest free entry
+  always_comb begin
+    for (int e = 0; e < UPDATE_ENTRIES; e++) begin
+      allocate[e] = accept && free_entries[e];
+      for (int l = 0; l < e; l++) begin
+        if (free_entries[l]) begin
+          allocate[e] = 1'b0;
+        end
+      end
+    end
+  end
 
   // slot fields of each entry
   logic [UPDATE_ENTRIES-1:0] entry_generation;
@@ -69,12 +80,14 @@ module rbc_release_engine
   // offsets of bank b in a slot: offset[1:0] = b ^ slot[1:0] ^ ring[1:0]
   logic [UPDATE_ENTRIES-1:0][BANKS-1:0][1:0] lane_offset;
   logic [UPDATE_ENTRIES-1:0][BANKS-1:0] first_pending;
+  logic [UPDATE_ENTRIES-1:0][BANKS-1:0][6:0] next_cursor;
 
   always_comb begin
     for (int e = 0; e < UPDATE_ENTRIES; e++) begin
       for (int b = 0; b < BANKS; b++) begin
         lane_offset[e][b] = 2'(b) ^ entry_slot[e][1:0] ^ entry_ring[e][1:0];
         first_pending[e][b] = entry_count[e] > {7'b0, lane_offset[e][b]};
+        next_cursor[e][b] = {1'b0, cursor[e][b]} + 7'd1;
       end
     end
   end
@@ -101,8 +114,19 @@ module rbc_release_engine
     end
   end
 
-  // oldest eligible entry per bank
+  // Per bank, the oldest eligible entry that frees with this invalidate goes
+  // first, then the oldest eligible entry. Short updates then leave at once
+  // instead of waiting behind a long one in every bank. While both kinds wait
+  // on a bank, the two rules take turns, so that a stream of short updates
+  // cannot hold a long one back.
   logic [UPDATE_ENTRIES-1:0][BANKS-1:0] eligible;
+  logic [UPDATE_ENTRIES-1:0][BANKS-1:0] more_here;
+  logic [UPDATE_ENTRIES-1:0][BANKS-1:0] finishing;
+  logic [BANKS-1:0] any_finishing;
+  logic [BANKS-1:0] any_staying;
+  logic [BANKS-1:0] passed;
+  logic [BANKS-1:0] passing;
+  logic [BANKS-1:0][UPDATE_ENTRIES-1:0] contender;
   logic [BANKS-1:0][UPDATE_ENTRIES-1:0] pick;
   logic [BANKS-1:0] candidate;
   logic [BANKS-1:0][CREDIT_BITS-1:0] credits;
@@ -112,18 +136,34 @@ module rbc_release_engine
     for (int e = 0; e < UPDATE_ENTRIES; e++) begin
       for (int b = 0; b < BANKS; b++) begin
         eligible[e][b] = entry_valid[e] && !entry_new[e] && pending[e][b] && !line_block[e][b];
+        more_here[e][b] = !next_cursor[e][b][6] && {1'b0, next_cursor[e][b][5:0], lane_offset[e][b]} < entry_count[e];
+        finishing[e][b] = !more_here[e][b] && (pending[e] & ~(BANKS'(1) << b)) == '0;
       end
     end
     for (int b = 0; b < BANKS; b++) begin
+      any_finishing[b] = 1'b0;
+      any_staying[b] = 1'b0;
       for (int e = 0; e < UPDATE_ENTRIES; e++) begin
-        pick[b][e] = eligible[e][b];
+        if (eligible[e][b] && finishing[e][b]) begin
+          any_finishing[b] = 1'b1;
+        end
+        if (eligible[e][b] && !finishing[e][b]) begin
+          any_staying[b] = 1'b1;
+        end
+      end
+      for (int e = 0; e < UPDATE_ENTRIES; e++) begin
+        contender[b][e] = eligible[e][b] && (finishing[e][b] || !any_finishing[b] || passed[b]);
+      end
+      for (int e = 0; e < UPDATE_ENTRIES; e++) begin
+        pick[b][e] = contender[b][e];
         for (int o = 0; o < UPDATE_ENTRIES; o++) begin
-          if (eligible[o][b] && older[o][e]) begin
+          if (contender[b][o] && older[o][e]) begin
             pick[b][e] = 1'b0;
           end
         end
       end
       candidate[b] = |pick[b];
+      passing[b] = any_finishing[b] && any_staying[b] && !passed[b];
       credit_available[b] = (credits[b] != '0) || release_credit[b];
       release_launch[b] = candidate[b] && credit_available[b] && link_active && !read_launch[b];
     end
@@ -144,6 +184,16 @@ module rbc_release_engine
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
       if (reset) begin
+        passed[b] <= 1'b0;
+      end else if (release_launch[b]) begin
+        passed[b] <= passing[b];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (reset) begin
         credits[b] <= CREDIT_BITS'(RELEASE_QUEUE_DEPTH);
       end else begin
         credits[b] <= credits[b] + CREDIT_BITS'(release_credit[b]) - CREDIT_BITS'(release_launch[b]);
@@ -153,19 +203,17 @@ module rbc_release_engine
 
   // cursor advance and entry release
   logic [UPDATE_ENTRIES-1:0][BANKS-1:0] issued;
-  logic [UPDATE_ENTRIES-1:0][BANKS-1:0][6:0] next_cursor;
   logic [UPDATE_ENTRIES-1:0][BANKS-1:0] pending_next;
 
   always_comb begin
     for (int e = 0; e < UPDATE_ENTRIES; e++) begin
       for (int b = 0; b < BANKS; b++) begin
         issued[e][b] = pick[b][e] && release_launch[b];
-        next_cursor[e][b] = {1'b0, cursor[e][b]} + 7'd1;
         // counts above 256 stop at offset 255
         if (entry_new[e]) begin
           pending_next[e][b] = first_pending[e][b];
         end else if (issued[e][b]) begin
-          pending_next[e][b] = !next_cursor[e][b][6] && {1'b0, next_cursor[e][b][5:0], lane_offset[e][b]} < entry_count[e];
+          pending_next[e][b] = more_here[e][b];
         end else begin
           pending_next[e][b] = pending[e][b];
         end
@@ -245,12 +293,31 @@ module rbc_release_engine
     end
   end
 
+  // At most 3 entries hold updates of more than 32 lines, so that no bank has
+  // more invalidates queued than four entries of 256 lines would give it.
+  localparam int LONG_LINES = 32;
+  localparam int LONG_ENTRIES = 3;
+
+  logic [COUNT_BITS-1:0] long_count;
+  logic incoming_long;
+  logic long_room;
+
+  always_comb begin
+    long_count = '0;
+    for (int e = 0; e < UPDATE_ENTRIES; e++) begin
+      long_count = long_count + COUNT_BITS'(entry_valid[e] && entry_count[e] > 9'(LONG_LINES));
+    end
+  end
+
+  assign incoming_long = consumer_update_data[30:22] > 9'(LONG_LINES);
+  assign long_room = long_count + COUNT_BITS'(accept && incoming_long) < COUNT_BITS'(LONG_ENTRIES);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       consumer_update_ready <= 1'b1;
       update_accepted <= 1'b0;
     end else begin
-      consumer_update_ready <= valid_count + COUNT_BITS'(accept) < COUNT_BITS'(UPDATE_ENTRIES) || (|update_freeing);
+      consumer_update_ready <= (valid_count + COUNT_BITS'(accept) < COUNT_BITS'(UPDATE_ENTRIES) || (|update_freeing)) && long_room;
       update_accepted <= accept;
     end
   end

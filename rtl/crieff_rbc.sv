@@ -350,6 +350,7 @@ module crieff_rbc
     .candidate_tag        (response_tag),
     .candidate_status     (response_status),
     .candidate_take       (response_take),
+    .read_launched        (spine_command_valid & ~spine_command_release),
     .read_response_valid  (read_response_valid_register),
     .read_response_ready  (read_response_ready),
     .read_response_data   (read_response_data),

@@ -12,6 +12,9 @@ module rbc_response_merge
   input  logic [BANKS-1:0][1:0] candidate_status,
   output logic [BANKS-1:0] candidate_take,
 
+  // reads in the command launch registers
+  input  logic [BANKS-1:0] read_launched,
+
   // north port
   output logic read_response_valid,
   input  logic read_response_ready,
@@ -40,8 +43,77 @@ module rbc_response_merge
     end
   end
 
-  // banks after the last served come first, then the rest
-  assign doubled = {candidate_valid, candidate_valid & priority_mask};
+  // Reads still owed by each bank, counted from the command launch register
+  // to the take. A bank owes at most 10 (its read-queue credits, response
+  // places and return credits). The bank that owes the most goes first, so that
+  // one bank's backlog does not build up while the others run dry.
+  logic [BANKS-1:0][4:0] owed;
+  logic [BANKS-1:0][4:0] owed_plus_one;
+  logic [BANKS-1:0][4:0] owed_plus_two;
+  logic [BANKS-1:0][BANKS-1:0] owes_more;
+  logic [BANKS-1:0][BANKS-1:0] owes_more_next;
+  logic [BANKS-1:0] step_up;
+  logic [BANKS-1:0] step_down;
+  logic [BANKS-1:0] eligible;
+
+  // the counts and their offsets by one and two; the take, which follows the
+  // port's ready, only selects between two sums made without it
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (reset) begin
+        owed[b] <= 5'd0;
+        owed_plus_one[b] <= 5'd1;
+        owed_plus_two[b] <= 5'd2;
+      end else if (candidate_take[b]) begin
+        owed[b] <= owed[b] + 5'(read_launched[b]) - 5'd1;
+        owed_plus_one[b] <= owed_plus_one[b] + 5'(read_launched[b]) - 5'd1;
+        owed_plus_two[b] <= owed_plus_two[b] + 5'(read_launched[b]) - 5'd1;
+      end else begin
+        owed[b] <= owed[b] + 5'(read_launched[b]);
+        owed_plus_one[b] <= owed_plus_one[b] + 5'(read_launched[b]);
+        owed_plus_two[b] <= owed_plus_two[b] + 5'(read_launched[b]);
+      end
+    end
+  end
+
+  // The next order assumes that the granted response is taken, which keeps the
+  // port's ready out of it. When the host holds the port, it is off for a cycle.
+  assign step_up = read_launched & ~grant;
+  assign step_down = grant & ~read_launched;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      for (int c = 0; c < BANKS; c++) begin
+        case ({step_up[b], step_down[b], step_up[c], step_down[c]})
+          4'b1001: owes_more_next[b][c] = owed_plus_two[b] >= owed[c];
+          4'b1000: owes_more_next[b][c] = owed_plus_one[b] >= owed[c];
+          4'b0001: owes_more_next[b][c] = owed_plus_one[b] >= owed[c];
+          4'b0110: owes_more_next[b][c] = owed[b] >= owed_plus_two[c];
+          4'b0100: owes_more_next[b][c] = owed[b] >= owed_plus_one[c];
+          4'b0010: owes_more_next[b][c] = owed[b] >= owed_plus_one[c];
+          default: owes_more_next[b][c] = owed[b] >= owed[c];
+        endcase
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    owes_more <= owes_more_next;
+  end
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      eligible[b] = candidate_valid[b];
+      for (int c = 0; c < BANKS; c++) begin
+        if (candidate_valid[c] && !owes_more[b][c]) begin
+          eligible[b] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // among those, banks after the last served come first
+  assign doubled = {eligible, eligible & priority_mask};
   assign doubled_grant = doubled & (~doubled + (2 * BANKS)'(1));
   assign grant = doubled_grant[2*BANKS-1:BANKS] | doubled_grant[BANKS-1:0];
 

@@ -237,7 +237,11 @@ These rules keep the pipeline correct.
    credit to reach the entry.
 6. No write passes an older release of the same line, and no read or release
    passes an older write of the same line. A command that arrives in the same
-   cycle as a write's beat 0 is younger than that write.
+   cycle as a write's beat 0 is younger than that write. A read or release
+   also waits while the oldest write of its set is next to issue, so that a
+   stream of reads cannot hold that write back under rule 2. A read still goes
+   while that write waits for the writeback buffer, and a release while the
+   write evicts.
 7. A release is checked in the bank's command input register against the
    state flops of its set, the allocations and replays of that set in Q to S
    and the lines waiting in the write queue. When its partial tag matches no
@@ -318,16 +322,24 @@ Host read issue
 Read-return merge
    Each bank has a return buffer of 2 lines (``RETURN_CREDITS``) in the spine.
    Lines are assembled from their two beats and sent on the response port, one
-   per cycle, round robin over the banks.
+   per cycle. The bank that owes the most reads goes first, round robin among
+   equals, so that a bank with a burst of reads does not fall behind while the
+   others drain. The bank spends a return credit in the cycle it arrives, so
+   the return loop is 5 cycles.
 
 Release engine
-   The update queue has 4 entries. A new entry records the older pool lines of
+   The update queue has 8 entries. With 4, one-line updates waited behind
+   longer ones and the workload stalled updates for 34 to 64 cycles in a
+   window. A new entry records the older pool lines of
    its slot in its first cycle and launches invalidates from its second. It
    launches up to four invalidates a cycle, one per bank, each with a release
    credit and only in a cycle in which that bank launches no read. A bank's
    invalidates wait for the older lines of the same slot and generation bound
    for that bank, at any offset. This is more than the rule needs and costs
-   little. The oldest entry goes first on each bank. An entry frees when its
+   little. On each bank an entry that frees with this invalidate goes first,
+   taking turns with the oldest entry so that none waits for ever. At most
+   three updates of more than 32 lines are held at once, which bounds the
+   time from an update's acceptance to its last invalidate. An entry frees when its
    last invalidate has launched, and an entry with a count of 0 frees after
    one cycle. Counts above 256 stop at offset 255. A release may pass an older
    read that still waits in the spine.
@@ -696,8 +708,8 @@ Spine area
      - 660
    * - North input register, read wait queues and command launch registers
      - 690
-   * - Update queue, 4 entries with cursors and pool snapshots
-     - 310
+   * - Update queue, 8 entries with cursors and pool snapshots
+     - 670
    * - RING_BASE (32 x 40), RING_CONTROL (32 x 5), INJECT, counters (12 x 32), response delay and queue
      - 2,200
    * - Credits, arbiter and reset registers
@@ -794,15 +806,15 @@ the cache has warmed up.
    * - ``FIGURE write_lines_per_kilocycle N``
      - ingress transfers accepted per 1000 cycles
      - at least 1000
-     - 990, not met
+     - 993, not met
    * - ``FIGURE read_lines_per_kilocycle N``
      - read responses delivered per 1000 cycles
      - at least 1000
-     - 997, not met
+     - 1000
    * - ``FIGURE consumer_update_stall_cycles N``
      - cycles with an update offered and not accepted
      - 0
-     - 34, not met
+     - 0
    * - ``FIGURE read_hit_latency_cycles N``
      - worst read-hit latency of the four banks, without contention
      - at most 13
@@ -810,9 +822,14 @@ the cache has warmed up.
 
 The testbench runs are named by their plusargs. All eleven pass on the
 current RTL at a write-queue depth of 2. The workload run passes its checks
-but misses three of its goals, as the table above shows. The update stalls
-are cycles in which all 4 entries of the update queue are taken. No run at a write-queue depth of 3 or 4 is part of the
-results.
+but misses its write goal, as the table above shows (seed 1; eight seeds gave
+990 to 998 writes and 998 to 1000 reads). The remaining ingress stalls follow
+clusters of replays: the partial-tag fold gives (ring r, slot s) and
+(ring r xor d, slot s xor d) the same set, bank and partial tag, rings move
+through their slots at about the same rate, and each replayed write holds
+the write-queue head for about 7 cycles. At a write-queue depth of 4, eight
+seeds gave 997 to 1000 writes, so the rate does not yet hold across the
+accepted depths.
 
 .. list-table::
    :header-rows: 1

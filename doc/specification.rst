@@ -724,7 +724,10 @@ cell count is above the requirements' estimate of 16,000 and above the ceiling
 of 32,000 in the specification's limits, so the top's cell check fails at
 present. With scan flops the spine's cells take 8,978 um\ :sup:`2`, which needs
 16,626 um\ :sup:`2` at 54%, or 126.684 um of width over the spine's 131.22 um
-of rows (Top-level implementation, section Floorplan).
+of rows (Top-level implementation, section Floorplan). These figures are of
+the RTL before the throughput changes of the 8-entry update queue and the
+merge order, which raise the spine to 16,733 flops and 49,271 cells in
+synthesis. The floorplan has not been redrawn for them.
 
 Outline
 -------

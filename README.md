@@ -27,9 +27,9 @@ rest on the typical-only SRAM views, so they are estimates.
 | Setup and hold, top, flow extraction | >= 0 | +48.3 ps setup, +12.4 ps hold | crieff_rbc-06 (c7de259) | met in the flow, sign-off pending |
 | Setup and hold flat across both levels | >= 0 | func SS +45.8 / +26.6 ps, shift SS hold -56.2 ps (flows' own extraction) | own flat check, doc/signoff_checks.rst | open |
 | Read-hit latency, every bank | <= 13 cycles | 12 at each bank | bench `test=latency` and `test=workload` | met |
-| Write lines per 1000 cycles | >= 1000 | 990 | bench `test=workload` (e358460) | open |
-| Read lines per 1000 cycles | >= 1000 | 997 | bench `test=workload` (e358460) | open |
-| Consumer-update stall cycles | 0 | 34 | bench `test=workload` (e358460) | open |
+| Write lines per 1000 cycles | >= 1000 | 993 (990 to 998 over eight seeds) | bench `test=workload` (a455636) | open |
+| Read lines per 1000 cycles | >= 1000 | 1000 (998 to 1000 over eight seeds) | bench `test=workload` (a455636) | met in the sign-off seed |
+| Consumer-update stall cycles | 0 | 0 on every seed | bench `test=workload` (a455636) | met |
 | Utilization | 54% | partition 55.1% at floorplan (58.0% routed), spine 54.5% | own check, rbc_bank-07, crieff_rbc-05 | partition open |
 | Channels between partitions | <= 10 um | 9.990 um | own check, crieff_rbc-05 | met |
 | Mutants caught, top / partition | 85% of 30, 70% of 20 in control | 28 and 18 (2907913) / 28 and 18 (f075cbe) | sign-off mutant runs | met |
@@ -54,7 +54,10 @@ Closed:
 - Scan shift through every chain of both routed levels; utilization, channels, SLVT and latency scripts.
 
 Open, each listed in `signoff/pending` with its figure:
-- The three workload throughput goals.
+- The write throughput goal (replay clusters from the partial-tag fold hold the write queue; specification,
+  section on results).
+- The layouts and the partition's whole sign-off run are of the RTL before the throughput commits
+  8d2180e to a455636; both levels must be rebuilt on the current RTL.
 - The top's whole sign-off run, flat timing on the sign-off extraction and the IR sum of both levels.
 - About 477 slew violations on the nets that the outer partitions' link outputs drive across the inner
   partitions; the cure is a stronger driver at each partition output.

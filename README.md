@@ -13,7 +13,7 @@ and tags. It is built in ASAP7 for one clock of 1.125 GHz (888 ps) at SS, 0.63 V
 The design is **not signed off**. Both levels have been routed to GDS. The partition's last whole sign-off
 run (rbc_bank-07, bank RTL e358460) was open only on its mutant score, which now passes; the top's whole
 run has not finished. Figures below come from the commits that each row names; the README itself was last
-updated at the commit that follows 081389b.
+updated after a455636, the last commit that changed RTL or the testbench.
 
 ## Targets
 
@@ -32,7 +32,7 @@ rest on the typical-only SRAM views, so they are estimates.
 | Consumer-update stall cycles | 0 | 0 on every seed | bench `test=workload` (a455636) | met |
 | Utilization | 54% | partition 55.1% at floorplan (58.0% routed), spine 54.5% | own check, rbc_bank-07, crieff_rbc-05 | partition open |
 | Channels between partitions | <= 10 um | 9.990 um | own check, crieff_rbc-05 | met |
-| Mutants caught, top / partition | 85% of 30, 70% of 20 in control | 28 and 18 (2907913) / 28 and 18 (f075cbe) | sign-off mutant runs | met |
+| Mutants caught, top / partition | 85% of 30, 70% of 20 in control | 27 and 17 / 26 and 16 | CI run at a455636 | met |
 | SLVT share | <= 32% | partition 17.4%, block 13.0% | own check, rbc_bank-07, crieff_rbc-05 | met |
 | Static IR drop per rail, both levels | <= 3% | partition 0.35%, top not yet measured | partition sign-off | open |
 | Cells, partition / top | 50,000 / 32,000 ceilings | 29,917 / 58,482 routed | own check | top open |
@@ -48,7 +48,7 @@ Closed:
   `make model`.
 - RTL of both levels; the self-checking testbench passes all eleven runs in the sign-off command.
 - `rbc_bank` to GDS with a whole sign-off run (rbc_bank-07): every check passed but mutants, which
-  have since reached 28 of 30 with a sharper errors run.
+  have since passed with a sharper errors run.
 - Mutant scores of both levels.
 - `crieff_rbc` to GDS with the partitions merged; no router violation.
 - Scan shift through every chain of both routed levels; utilization, channels, SLVT and latency scripts.
@@ -72,7 +72,7 @@ ends with a line `N passed, N failed`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks, 16 minutes on 15 cores (run at 2907913) |
+| `make ci` | the landing checks, 17.5 minutes on 15 cores (run at a455636) |
 | `make signoff` | every level from RTL to GDS, its whole sign-off run and the project's own checks (hours) |
 | `make rbc_bank-final rbc_bank-views` | the partition to GDS and its timing views |
 | `make top-final` | the top to GDS with the partitions merged |

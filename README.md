@@ -11,8 +11,10 @@ and tags. It is built in ASAP7 for one clock of 1.125 GHz (888 ps) at SS, 0.63 V
 ![Routed top level: the four partitions and the spine](doc/images/crieff_rbc.png)
 
 The design is **not signed off**. Both levels have been routed to GDS. The partition's last whole sign-off
-run (rbc_bank-07, bank RTL e358460) was open only on its mutant score, which now passes; the top's whole
-run has not finished. Figures below come from the commits that each row names; the README itself was last
+run (rbc_bank-07, bank RTL e358460) was open only on its mutant score, which now passes. The top's first
+whole run (layout of crieff_rbc-06) passed lock, design, bench, coverage, mutants, placement, grid,
+routing, DRC and LVS; every check that needs the typical corner stopped, because the partition's flow
+writes no typical-corner view yet. Figures below come from the commits that each row names; the README itself was last
 updated after a455636, the last commit that changed RTL or the testbench.
 
 ## Targets
@@ -58,7 +60,8 @@ Open, each listed in `signoff/pending` with its figure:
   section on results).
 - The layouts and the partition's whole sign-off run are of the RTL before the throughput commits
   8d2180e to a455636; both levels must be rebuilt on the current RTL.
-- The top's whole sign-off run, flat timing on the sign-off extraction and the IR sum of both levels.
+- The partition's typical-corner view, then the top's whole sign-off run again (timing, logic, power and
+  IR checks), flat timing on the sign-off extraction and the IR sum of both levels.
 - About 477 slew violations on the nets that the outer partitions' link outputs drive across the inner
   partitions; the cure is a stronger driver at each partition output.
 - Partition utilization, the top's cell ceiling, coverage in CI, RTL freeze.

@@ -480,6 +480,46 @@ threads: 1 minute for synthesis, 2 for placement, 1.5 for the tree, 1 for
 global routing, 2 for detailed routing with the clock balance and the repair
 rounds, and 2.5 for the final report and the GDS merge.
 
+Sign-off
+========
+
+``make top-signoff`` runs the sign-off command on ``signoff/crieff_rbc.toml``
+with four jobs. The whole run on the layout of c7de259 took two hours, most
+of it in the DRC deck, which checks 224 of the die's 1,120 windows. Its
+verdict is FAIL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Checks
+     - Result
+     - Cause
+   * - lock, design, bench, coverage, mutants, placement, grid, routing, lvs, drc
+     - pass
+     - no router or DRC violation beyond the rules that stock blocks break
+   * - size, crossings, structure, equiv, rtl, gatesim, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, power, ir
+     - error
+     - the configuration names the partition's typical view, which the partition's flow does not write
+   * - macros
+     - fail
+     - the same typical view, its only failing item
+   * - levels
+     - fail
+     - the partition's own run says OPEN, and the partition's RTL has changed since it
+   * - goals
+     - fail
+     - the bench's workload gives 990 written and 997 read lines per 1,000 cycles and 34 stalled updates
+   * - record
+     - error
+     - ``runs/signoff.csv`` has no row for the top yet
+
+A trial run with a typical view of the partition written in the top's build
+folder, and otherwise the same configuration, shows what the missing view
+hides (crieff_rbc-06). Setup holds at every corner of both modes and hold in
+``func``. Electrical fails on the slew of the partitions' link outputs (see
+"Known problems").
+
 Known problems
 ==============
 

@@ -265,14 +265,23 @@ The block derives these fields from it.
    * - bank address (28 bits)
      - {tag, set}
    * - partial tag (4 bits)
-     - bit j is the XOR of every tag[i] with i mod 4 = j
+     - bit 0: slot[1] ^ slot[4] ^ slot[8] ^ slot[12] ^ ring[0] ^ ring[3] ^ ring[4] ^ generation;
+       bit 1: slot[5] ^ slot[9] ^ slot[13] ^ ring[1] ^ ring[2] ^ ring[3];
+       bit 2: slot[0] ^ slot[1] ^ slot[2] ^ slot[3] ^ slot[6] ^ slot[10] ^ slot[14] ^ generation;
+       bit 3: slot[1] ^ slot[7] ^ slot[11] ^ slot[15] ^ ring[2] ^ ring[3] ^ generation
 
 The offset is recovered from the bank address and the bank number as
 offset[7:2] = set ^ slot[7:2] ^ {generation, ring} and
 offset[1:0] = bank ^ slot[1:0] ^ ring[1:0]. Bank n of the address map is
 served by instance ``u_bankn``. Two lines with equal partial tags in one set
 make a write of either one a possible duplicate, which is replayed as a lookup
-(see the specification, section "Pipeline").
+(see the specification, section "Pipeline"). Slot bits 15 to 4 fold by position; the low
+slot bits, the ring and the generation are spread so that lines which the
+set and bank fold put together, such as neighbouring offsets of two rings at
+one slot, seldom share a partial tag. A plain fold by position (bit j of
+every tag bit i with i mod 4 = j) gave such lines equal partial tags whenever
+their offsets differed by 4, and with it about four times as many replays in
+the workload.
 
 Ingress sideband and configuration packet
 -----------------------------------------

@@ -146,7 +146,7 @@ cycle later) and a write replaces the whole word, since the macros have no
 write mask.
 
 Line state is kept in flops. Each of the 256 lines has a valid bit, a dirty
-bit and a 4-bit partial tag, an XOR fold of its 22-bit tag. Each set has three pseudo-LRU bits and one lost-line flag.
+bit and a 4-bit partial tag, four parities of its 22-bit tag (the interface's address table). Each set has three pseudo-LRU bits and one lost-line flag.
 
 .. list-table::
    :header-rows: 1
@@ -590,8 +590,8 @@ arrives at least four cycles after its grant, and the next grant waits for the
 current line's beat 0, so a grant is given about once in six cycles whatever
 the bank. The one-line writeback buffer per bank cannot hide this, because a
 bank holds only one line that waits for a grant. With every write evicting,
-the eviction-regime run measures 0.167 line a cycle for the block (167 lines
-written and 167 read per 1000 cycles). A write-through line needs three
+the eviction-regime run measures 0.166 line a cycle for the block (166 lines
+written and 166 read per 1000 cycles). A write-through line needs three
 cycles of the writeback output register, so write-through traffic is at most
 one line every 3 cycles for the block.
 
@@ -809,7 +809,7 @@ the cache has warmed up.
    * - ``FIGURE write_lines_per_kilocycle N``
      - ingress transfers accepted per 1000 cycles
      - at least 1000
-     - 993, not met
+     - 999, not met
    * - ``FIGURE read_lines_per_kilocycle N``
      - read responses delivered per 1000 cycles
      - at least 1000
@@ -825,14 +825,39 @@ the cache has warmed up.
 
 The testbench runs are named by their plusargs. All eleven pass on the
 current RTL at a write-queue depth of 2. The workload run passes its checks
-but misses its write goal, as the table above shows (seed 1; eight seeds gave
-990 to 998 writes and 998 to 1000 reads). The remaining ingress stalls follow
-clusters of replays: the partial-tag fold gives (ring r, slot s) and
-(ring r xor d, slot s xor d) the same set, bank and partial tag, rings move
-through their slots at about the same rate, and each replayed write holds
-the write-queue head for about 7 cycles. At a write-queue depth of 4, eight
-seeds gave 997 to 1000 writes, so the rate does not yet hold across the
-accepted depths.
+but misses its write goal by one line in a thousand, as the table above
+shows (seed 1). ``make check-workload`` runs the workload at write-queue
+depths 2 and 4 with eight seeds each, and the eviction regime at both
+depths:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Depth
+     - Writes per 1000 cycles
+     - Reads per 1000 cycles
+     - Eviction regime, writes and reads
+   * - 2
+     - 990 to 1000 (1000 on one seed)
+     - 998 to 1000
+     - 166 and 166
+   * - 4
+     - 997 to 1000 (1000 on seven seeds)
+     - 999 to 1000
+     - 166 and 166
+
+The remaining ingress stalls follow replays: a replayed write holds the
+write-queue head for about 7 cycles, and at full load the lines behind it
+cannot catch up. The partial-tag table of the interface was chosen for this
+workload: with a plain fold by position, two rings at one slot gave equal
+partial tags to lines whose offsets differed by 4, and the workload lost 2 to
+10 lines in a thousand (990 to 998 at depth 2). The read shortfalls of one or
+two responses in a window are lost cycles of the saturated response port; a
+likely cause, not yet traced, is a writeback granted on a bank's return lane,
+which goes ahead of read responses for two beats. So the rate does not yet
+hold across the accepted depths, and the goals of 1000 are not met on every
+seed.
 
 .. list-table::
    :header-rows: 1
@@ -857,7 +882,7 @@ accepted depths.
    * - ``+test=backpressure``
      - passes
    * - ``+test=evict_regime``
-     - passes, 167 lines written and 167 read per 1000 cycles
+     - passes, 166 lines written and 166 read per 1000 cycles
    * - ``+test=random`` seeds 1 and 2
      - pass
 

@@ -60,14 +60,21 @@ package rbc_tb_pkg;
     return address[28:24];
   endfunction
 
+  // the interface's partial-tag table: the tag bits that feed each of the four parities
   function automatic bit [3:0] partial_tag_of(line_address_t address);
     bit [21:0] tag;
-    bit [3:0] fold;
+    bit [3:0] parity;
+    int feeds[4][$];
     tag = address[29:8];
-    fold = 4'b0000;
-    for (int i = 0; i < 22; i++)
-      fold[i % 4] ^= tag[i];
-    return fold;
+    feeds[0] = '{1, 4, 8, 12, 16, 19, 20, 21};
+    feeds[1] = '{5, 9, 13, 17, 18, 19};
+    feeds[2] = '{0, 1, 2, 3, 6, 10, 14, 21};
+    feeds[3] = '{1, 7, 11, 15, 18, 19, 21};
+    parity = 4'b0000;
+    for (int j = 0; j < 4; j++)
+      foreach (feeds[j][k])
+        parity[j] ^= tag[feeds[j][k]];
+    return parity;
   endfunction
 
   // offset that places {generation, ring, slot} in the given bank and set

@@ -35,7 +35,7 @@ CHECK_TOP_SPEF ?= $(CHECK_TOP_SIGNOFF)/parasitics/CORNER.spef
 
 CHECK_NAMES := utilization channels slvt ir latency cells
 CHECK_RULES := $(addprefix check-,$(CHECK_NAMES)) check-targets check-latency-bench check-placed-levels check-flat check-flat-placed \
-	check-scan check-scan-placed check-xprop
+	check-scan check-scan-placed check-xprop check-workload
 .PHONY: $(CHECK_RULES)
 
 $(CHECK_RULES): THREADS := $(CHECKS_THREADS)
@@ -185,3 +185,27 @@ check-xprop: $(CHECK_KIT_MODELS)
 	cd $(CHECK_XPROP)/netlist && { $(call four_state_gate_sim,files.f,xprop_tb,sim.log); status=$$?; \
 		$(call xprop_verdict,netlist,sim.log); } | tee verdict.txt; grep -q '^PASS' verdict.txt || result=1; \
 	exit $$result
+
+# the sustained workload at the smallest and largest accepted write-queue depths, eight seeds each, and the
+# eviction regime, on the RTL (review findings R5 and R6); the depth is the package's WRITE_QUEUE_DEPTH
+CHECK_WORKLOAD := $(CHECKS)/workload
+WORKLOAD_DEPTHS := 2 4
+WORKLOAD_SEEDS := 1 2 3 4 5 6 7 8
+
+check-workload:
+	@rm -rf $(CHECK_WORKLOAD); status=0; \
+	for depth in $(WORKLOAD_DEPTHS); do \
+		folder=$(CHECK_WORKLOAD)/depth$$depth; mkdir -p $$folder; \
+		sed 's/WRITE_QUEUE_DEPTH = [0-9]*;/WRITE_QUEUE_DEPTH = '$$depth';/' $(RBC_ROOT)/rtl/common/rbc_pkg.sv > $$folder/rbc_pkg.sv; \
+		grep -q "WRITE_QUEUE_DEPTH = $$depth;" $$folder/rbc_pkg.sv || { echo "FAIL workload: depth $$depth not set"; exit 1; }; \
+		python3 -c "import json; design = json.load(open('$(RBC_ROOT)/design.json')); \
+			print('\n'.join('$(RBC_ROOT)/' + f for f in design['files'] + design['bench']['files']))" | \
+			sed "s|^$(RBC_ROOT)/rtl/common/rbc_pkg.sv$$|$$folder/rbc_pkg.sv|" > $$folder/files.f; \
+		printf '%s\n' $(CHECK_SRAM_MODELS) $(RBC_ROOT)/models/ICGx2_ASAP7_75t_R.v >> $$folder/files.f; \
+		for seed in $(WORKLOAD_SEEDS); do \
+			( cd $$folder && $(call four_state_sim,files.f,crieff_rbc_tb,workload.seed$$seed.log,+test=workload +seed=$$seed) ) || status=1; \
+		done; \
+		( cd $$folder && $(call four_state_sim,files.f,crieff_rbc_tb,evict_regime.seed1.log,+test=evict_regime +seed=1) ) || status=1; \
+	done; \
+	python3 $(RBC_ROOT)/scripts/workload/summary.py $(CHECK_WORKLOAD) > $(CHECK_WORKLOAD)/summary.txt || status=1; \
+	cat $(CHECK_WORKLOAD)/summary.txt; exit $$status

@@ -1,0 +1,63 @@
+#!/usr/bin/env python3
+"""Table of the testbench's workload figures from the logs of the write-queue depth runs.
+
+Each log is named DEPTH/TEST.seedN.log. A log without a BENCH PASS line, or
+without one of the four FIGURE lines, fails the summary.
+"""
+import argparse
+import re
+import sys
+from pathlib import Path
+
+FIGURES = ["write_lines_per_kilocycle", "read_lines_per_kilocycle",
+           "consumer_update_stall_cycles", "read_hit_latency_cycles"]
+GOALS = {"write_lines_per_kilocycle": (">=", 1000), "read_lines_per_kilocycle": (">=", 1000),
+         "consumer_update_stall_cycles": ("<=", 0), "read_hit_latency_cycles": ("<=", 13)}
+
+
+def read_log(path):
+    text = path.read_text(errors="replace")
+    figures = dict((name, int(value)) for name, value in re.findall(r"^FIGURE (\S+) (-?\d+)$", text, re.M))
+    # the eviction regime reports its own rates, shown in the same columns
+    for name in ("write_lines_per_kilocycle", "read_lines_per_kilocycle"):
+        if "evict_regime_" + name in figures:
+            figures[name] = figures.pop("evict_regime_" + name)
+    passed = re.search(r"^BENCH PASS$", text, re.M) is not None
+    return passed, figures
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("folder", type=Path)
+    args = parser.parse_args()
+    logs = sorted(args.folder.glob("depth*/*.log"))
+    if not logs:
+        print(f"FAIL workload: no logs in {args.folder}")
+        return 1
+    status = 0
+    print(f"{'depth':6} {'run':22} {'bench':6} " + " ".join(f"{name[:14]:>14}" for name in FIGURES) + "  goals")
+    for log in logs:
+        passed, figures = read_log(log)
+        missing = [name for name in FIGURES if name not in figures]
+        if not passed or (missing and log.stem.startswith("workload")) or \
+                (log.stem.startswith("evict_regime") and "write_lines_per_kilocycle" not in figures):
+            status = 1
+        misses = []
+        for name, (op, limit) in GOALS.items():
+            if name in figures and log.stem.startswith("workload"):
+                value = figures[name]
+                if (op == ">=" and value < limit) or (op == "<=" and value > limit):
+                    misses.append(name)
+        cells = " ".join(f"{figures.get(name, '-'):>14}" for name in FIGURES)
+        verdict = "met" if not misses else "missed: " + ", ".join(misses)
+        if missing and log.stem.startswith("workload"):
+            verdict = "figures missing"
+        if not log.stem.startswith("workload"):
+            verdict = "no goal (every write evicts)"
+        print(f"{log.parent.name:6} {log.stem:22} {'pass' if passed else 'FAIL':6} {cells}  {verdict}")
+    print("workload: every run passed its checks" if status == 0 else "FAIL workload: a run failed or lacks its figures")
+    return status
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -11,6 +11,7 @@ asap7_libs = $(foreach vt,$(CELL_VTS),$(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)
 
 SLOW_CELL_LIBS := $(call asap7_libs,SS)
 FAST_CELL_LIBS := $(call asap7_libs,FF)
+TYPICAL_CELL_LIBS := $(call asap7_libs,TT)
 
 # the SRAM views are typical only and serve every corner
 SRAM_LIBS := $(foreach sram,fakeram_256x128 fakeram_256x64 fakeram7_64x28,$(ASAP7_LIB_DIR)/$(sram).lib)

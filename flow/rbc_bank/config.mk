@@ -36,6 +36,8 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(RBC_ROOT)/flow/rbc_bank/dont_use.tcl
+# strong drivers at the outputs, ahead of the first repair
+export PRE_RESIZE_TCL = $(RBC_ROOT)/flow/rbc_bank/port_drivers.tcl
 
 # clock tree
 # Each SRAM input needs about 50 ps of hold at every corner, and sign-off extracts its own wires, so hold

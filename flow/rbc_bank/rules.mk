@@ -92,7 +92,7 @@ $(RBC_BANK_GLOBAL_NETLIST): $(RBC_BANK_GLOBAL_ODB)
 	RBC_ODB=$< RBC_NETLIST=$@ $(call pnr_script,$(RBC_BANK_FLOW)/write_netlist.tcl,$(@D)/write_netlist.log)
 
 $(RBC_BANK_STAMPS)/place: $(RBC_BANK_GLOBAL_ODB) FORCE
-	@$(call stamp,$< $(RBC_BANK_FLOW)/config.mk $(RBC_BANK_FLOW)/dont_use.tcl,$(FLOW_DONT_USE) $(THREADS))
+	@$(call stamp,$< $(RBC_BANK_FLOW)/config.mk $(RBC_BANK_FLOW)/dont_use.tcl $(RBC_BANK_FLOW)/port_drivers.tcl,$(FLOW_DONT_USE) $(THREADS))
 
 # detailed placement, then setup repair on the legal placement, which the later stages start from
 $(RBC_BANK_PLACE_ODB): $(RBC_BANK_STAMPS)/place
@@ -150,11 +150,11 @@ $(RBC_BANK_FINAL)/rbc_bank.def: $(RBC_BANK_STAMPS)/final
 	RBC_ODB=$(RBC_BANK_FINAL)/rbc_bank.odb RBC_DEF=$@ \
 		$(call pnr_script,$(RBC_BANK_FLOW)/write_def.tcl,$(RBC_BANK_FINAL)/write_def.log)
 
-# abstract views for the top, one corner a session, from the final database
+# abstract views for the top, one corner a session (slow, fast and typical), from the final database
 RBC_BANK_VIEW_SOURCE ?= $(RBC_BANK_FINAL)/rbc_bank.odb
 
 $(RBC_BANK_STAMPS)/views: $(RBC_BANK_FINAL)/rbc_bank.def FORCE
-	@$(call stamp,$(RBC_BANK_VIEW_SOURCE) $(RBC_BANK_FUNC_SDC) $(RBC_BANK_FLOW)/views.tcl,$(SLOW_CELL_LIBS) $(FAST_CELL_LIBS))
+	@$(call stamp,$(RBC_BANK_VIEW_SOURCE) $(RBC_BANK_FUNC_SDC) $(RBC_BANK_FLOW)/views.tcl,$(SLOW_CELL_LIBS) $(FAST_CELL_LIBS) $(TYPICAL_CELL_LIBS))
 
 rbc_bank-views: $(RBC_BANK_VIEWS)/rbc_bank.lef
 
@@ -167,6 +167,9 @@ $(RBC_BANK_VIEWS)/rbc_bank.lef: $(RBC_BANK_STAMPS)/views
 	RBC_ODB=$(RBC_BANK_VIEW_SOURCE) RBC_SDC=$(RBC_BANK_VIEWS).new/rbc_bank_views.sdc RBC_CORNER=slow \
 		RBC_LIBS="$(SLOW_CELL_LIBS) $(SRAM_LIBS)" RBC_VIEWS=$(RBC_BANK_VIEWS).new RBC_PLATFORM=$(PLATFORM_DIR) \
 		$(call pnr_script,$(RBC_BANK_FLOW)/views.tcl,$(RBC_BANK_VIEWS).new/slow.log)
+	RBC_ODB=$(RBC_BANK_VIEW_SOURCE) RBC_SDC=$(RBC_BANK_VIEWS).new/rbc_bank_views.sdc RBC_CORNER=typical \
+		RBC_LIBS="$(TYPICAL_CELL_LIBS) $(SRAM_LIBS)" RBC_VIEWS=$(RBC_BANK_VIEWS).new RBC_PLATFORM=$(PLATFORM_DIR) \
+		$(call pnr_script,$(RBC_BANK_FLOW)/views.tcl,$(RBC_BANK_VIEWS).new/typical.log)
 	rm -rf $(RBC_BANK_VIEWS) && mv $(RBC_BANK_VIEWS).new $(RBC_BANK_VIEWS)
 	ls -l $(RBC_BANK_VIEWS)
 

@@ -42,3 +42,8 @@ set_input_delay {*}$outside -max 4000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 4000 $outputs
 set_output_delay {*}$outside -min 0 $outputs
+
+# In test mode the resets take rst_n past the synchronizer, whose first flop
+# still samples it. That flop's value is not used then, so its hold check is
+# dropped as in functional mode.
+set_false_path -hold -from [get_ports rst_n] -to [get_pins {u_reset_sync.stage1*/D}]

@@ -347,11 +347,11 @@ detailed routing. Slew, load, setup and hold are repaired on the global
 routes, and then once more, in rounds of repair, rerouting and extraction,
 after detailed routing. Hold is repaired at the fast corner against the
 partitions' fast view, with 3 ps to spare at the tree and on global routes
-and 10 ps after detailed routing, because the sign-off command read the hold
-of the scan enable's paths up to 8 ps worse than the router. From the clock
-tree on the layout times functional mode with ``scan_enable`` free and with a
-minimum input delay on ``rst_n`` in place of its hold exception, so that the
-shift mode's hold paths are repaired too.
+and 10 ps after detailed routing. From the clock tree on the layout times
+functional mode with ``scan_enable`` free, so that the shift mode's hold
+paths are repaired too, and gives ``rst_n`` a minimum input delay in place of
+its hold exception. Neither reached two hold misses that the sign-off
+command finds in shift mode (see "Known problems").
 
 The global routes fill 30% of the M2 to M7 tracks (M4 64%, M2 43%, M6 35%).
 3,021 gcell edges exceed the adjusted capacity, none the real one, and the
@@ -516,9 +516,13 @@ verdict is FAIL.
 
 A trial run with a typical view of the partition written in the top's build
 folder, and otherwise the same configuration, shows what the missing view
-hides (crieff_rbc-06). Setup holds at every corner of both modes and hold in
-``func``. Electrical fails on the slew of the partitions' link outputs (see
-"Known problems").
+hides (crieff_rbc-06). Setup holds at every corner of both modes (+48.2 ps in
+``func`` at the slow corner) and hold in ``func`` (+11.9 ps at the fast
+corner). Structure, crossings, macros, parasitics, corners and power pass.
+Electrical fails on the slew of the partitions' link outputs, slack on hold
+in ``shift`` and ir on the drop at the partitions' supply terminals (see
+"Known problems"). The checks clocks, sdc, constrained and exceptions had not
+finished after 30 minutes and were stopped, and the logic proofs were not run.
 
 Known problems
 ==============
@@ -542,5 +546,19 @@ Known problems
 - The hold repair pads ends that meet hold narrowly, so that the routed top
   holds about 3,300 hold buffers, most of them on scan paths between clock
   leaves.
-- The IR analysis of the top's grid has not been run by the flow, since the
-  platform gives M8 and M9 no resistance. The sign-off command runs it.
+- In ``shift`` the synchronizer's first flop misses hold on ``rst_n`` by
+  22.7 ps at the slow corner. Its value is unused in test mode, and the
+  shift constraints now leave that check out, as the functional ones do.
+- In ``shift`` seven scan-enable inputs of gated configuration registers
+  (``u_config.g_ring[*].base``, ``u_config.queue``) miss hold by up to 5.4 ps
+  at the fast corner. Their clock arrives through a clock gate 36 ps after
+  the mean arrival that the port delays count from, and the router's own
+  timing does not show the miss.
+- The sign-off command reads a static drop of 2.68% (18.8 mV) on VDD at the
+  partitions' supply terminals, against the top's share of 2%. The spine's
+  own cells see 0.84%. The command reports one terminal for each partition
+  (``u_bank3`` at 679.9, 65.5 um), and whether it draws the partition's whole
+  current there has not been checked. The supply bumps are not yet given as
+  sources, so every M9 strap feeds the grid.
+- The flow's own report runs no IR analysis, since the platform gives M8 and
+  M9 no resistance.

@@ -76,5 +76,23 @@ mutants                     not reached         pass (93.3%, 90%)
 timing and logic checks     error               error
 =========================== =================== ===================
 
+A second trial with the top's typical view, on the layout of c7de259, found
+the scan-enable misses unchanged (the 10 ps margin of the last repair did not
+reach them, since the router's own timing shows them met) and the miss on
+``rst_n`` as before::
+
+  fail hold/shift/SS: -0.022706 ns, rst_n to u_reset_sync.stage1$_DFF_P_/D
+  fail hold/shift/FF: -0.018642 ns, 8 of 50495 endpoints miss
+      -0.005410 u_config.g_ring[22].base[35]$_DFF_P_/SE  scan_enable
+  fail drop/VDD: 2.6846 % (at most 2), 18.8 mV at u_bank3 (679.926, 65.462)
+  PASS  structure, macros, parasitics, corners, power
+
+The first flop of the synchronizer is unused in test mode, so the shift
+constraints now drop its hold check from ``rst_n``, as the functional ones
+do. The scan-enable misses and the drop stay open. In this trial the spine's
+cells saw 0.84% of drop and the partitions' terminals 2.67 to 2.68%.
+
 Not run: the top's checks with the partition's own typical view, which does
-not exist, and the run with ``--record`` that the record check asks for.
+not exist, the trial's clocks, sdc, constrained and exceptions checks, which
+were stopped after 30 minutes, the logic proofs with a typical view, and the
+run with ``--record`` that the record check asks for.

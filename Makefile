@@ -24,4 +24,4 @@ signoff-rbc_bank: rbc_bank-final rbc_bank-views
 
 signoff: signoff-rbc_bank
 	$(MAKE) top-signoff
-	$(MAKE) -k check-targets check-flat check-scan check-xprop
+	$(MAKE) -k check-targets check-flat check-scan check-xprop check-workload

@@ -9,7 +9,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 LOGS = ROOT / "build" / "ci"
 
-# signoff's function checks at both levels, then the partition's flow
+# signoff's function checks at both levels (coverage included), then the partition's flow
 # through global placement with its equivalence proof, then the early
 # constraint checks on what the flow placed and the floorplan targets
 GROUPS = [
@@ -18,10 +18,10 @@ GROUPS = [
     ],
     [
         ("signoff-rbc_bank",
-         "signoff run signoff/rbc_bank.toml --only lock,design,bench,mutants"
+         "signoff run signoff/rbc_bank.toml --only lock,design,bench,coverage,mutants"
          " -j 4 --out build/ci/signoff-rbc_bank"),
         ("signoff-crieff_rbc",
-         "signoff run signoff/crieff_rbc.toml --only lock,design,bench,mutants"
+         "signoff run signoff/crieff_rbc.toml --only lock,design,bench,coverage,mutants"
          " -j 4 --out build/ci/signoff-crieff_rbc"),
         ("flow-rbc_bank", "make ci-flow"),
     ],

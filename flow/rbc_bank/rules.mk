@@ -120,13 +120,18 @@ $(RBC_BANK_ROUTED_ODB): $(RBC_BANK_STAMPS)/route
 	$(call rbc_bank_def,$@)
 	$(call rbc_bank_timing,$@,$(RBC_BANK)/reports/route,RBC_TREE=1 RBC_SPEF=$(RBC_BANK)/reports/route/routed.spef)
 
-# timing repair on the routed database, with the wires of the touched nets routed again
+# timing repair on the routed database, with the wires of the touched nets routed again. The margins
+# (ps) leave room for the rerouted wires of the repair and for the sign-off command's own extraction.
+RBC_BANK_ECO_SETUP_MARGIN := 20
+RBC_BANK_ECO_HOLD_MARGIN := 8
+
 $(RBC_BANK_STAMPS)/eco: $(RBC_BANK_ROUTED_ODB) FORCE
-	@$(call stamp,$< $(RBC_BANK_FLOW)/eco.tcl $(RBC_BANK_FLOW)/config.mk,$(FLOW_DONT_USE) $(THREADS))
+	@$(call stamp,$< $(RBC_BANK_FLOW)/eco.tcl $(RBC_BANK_FLOW)/config.mk,$(FLOW_DONT_USE) $(THREADS) $(RBC_BANK_ECO_SETUP_MARGIN) $(RBC_BANK_ECO_HOLD_MARGIN))
 
 $(RBC_BANK_ROUTE_ODB): $(RBC_BANK_STAMPS)/eco
 	mkdir -p $(RBC_BANK)/eco
 	RBC_ODB=$(RBC_BANK_ROUTED_ODB) RBC_OUT=$(RBC_BANK_RESULTS)/5_4_eco.odb RBC_SDC=$(RBC_FLOW_SDC) \
+		RBC_SETUP_MARGIN=$(RBC_BANK_ECO_SETUP_MARGIN) RBC_HOLD_MARGIN=$(RBC_BANK_ECO_HOLD_MARGIN) \
 		RBC_SPEF=$(RBC_BANK)/reports/route/routed.spef RBC_REPORTS=$(RBC_BANK)/eco \
 		RBC_SLOW_LIBS="$(SLOW_CELL_LIBS) $(SRAM_LIBS)" RBC_FAST_LIBS="$(FAST_CELL_LIBS) $(SRAM_LIBS)" \
 		RBC_DONT_USE="$(FLOW_DONT_USE)" RBC_FILL_CELLS="$(RBC_BANK_FILL_CELLS)" RBC_PLATFORM=$(PLATFORM_DIR) \

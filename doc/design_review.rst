@@ -12,8 +12,9 @@ Covering tests are runs of the top-level testbench, named by their plusargs
 message models by ``make model``, named as in Protocol models, section
 Running the models, and the records of synthesis and of RTL freeze. The
 eleven testbench runs exist and pass on the current RTL, and so do the model
-runs that check the design. Three of the workload run's four figures do not yet meet their
-goals (specification, section Verification). RTL freeze has not happened.
+runs that check the design. Two of the workload run's four figures do not yet meet their
+goals on every seed (specification, section Verification). The RTL is frozen
+at commit bd4ccae (specification, section "RTL freeze").
 
 First review
 ============
@@ -76,7 +77,7 @@ the budgets.
      - The area estimate used 0.12 um\ :sup:`2` per cell, and the spine's flops alone filled 53% of a 32 um spine.
      - serious at the top, minor in a partition
      - Sizes are estimated by cell type, and the outline is fixed at RTL freeze from the scan-inserted netlist. The synthesized count gives a spine of 126.684 um (specification, section "Sizes and margins").
-     - First synthesis counted 16,297 spine flops and 44,896 cells, so the spine is 126.684 um and the specification's sizes are corrected. No freeze record yet.
+     - First synthesis counted 16,297 spine flops and 44,896 cells, so the spine was 126.684 um and the specification's sizes are corrected. At RTL freeze (bd4ccae) the outlines were fixed from the scan-inserted netlists: partition 160.92 um wide (53.8%), spine 133.488 um (54.0%), die 817.128 x 132.84 um.
    * - R10
      - Release-queue entries held until completion, about 10 cycles, gave 0.4 updates a cycle from 4 entries, so updates stalled with one-line slots.
      - serious
@@ -181,3 +182,6 @@ requirements ask for one whenever later work changes the architecture.
    * - A read or release waits while the oldest write of its set is next to issue; the response merge serves the bank that owes the most reads first
      - A stream of reads to one set kept a waiting write behind rule 2 for hundreds of cycles, the ingress pool filled with that bank's lines and ingress stalled (R6).
      - test=workload (writes 990 to 998, not yet 1000), test=ordering.
+   * - Partial tag of four parities spread over the low slot bits, the ring and the generation (interface, address table)
+     - With a fold by position, lines of two rings at one slot whose offsets differed by 4 shared set, bank and partial tag, and their writes were replayed in clusters that held the write queue (R6).
+     - test=workload at depths 2 and 4 (``make check-workload``: at depth 2 writes 990 to 1000, at depth 4 1000 on seven of eight seeds), test=ordering (partial-tag twins built from the new table).

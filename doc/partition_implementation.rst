@@ -11,27 +11,27 @@ pins on M5.
 Outline
 -------
 
-The outline is 157.032 um by 132.84 um: 2908 sites of 0.054 um by 492 rows of 0.27 um, with the
+The outline is 160.92 um by 132.84 um: 2980 sites of 0.054 um by 492 rows of 0.27 um, with the
 core equal to the die. The height stays within the top's die height. The top places the four
 copies with their origins on its own row and site grid.
 
 The width follows from the utilization target of the specification (Budgets): cells, taps and
 SRAMs fill 54% of the core, counted on the scan-inserted synthesized netlist at the floorplan. The
-outline was set from the netlist of the first complete RTL (7,335 flops). The RTL has grown since,
-and the netlist of the latest run gives 55.1% (table below). The outline is fixed again at RTL
-freeze from the netlist of that day.
+outline was first set from the netlist of the first complete RTL (7,335 flops) at 157.032 um. At
+RTL freeze (commit bd4ccae) the netlist filled 55.1% of that outline, and the outline was widened to
+160.92 um, which the frozen netlist fills to 53.8% (table below, run rbc_bank-08).
 
 ================ ======= ============ ==========================================
 Cell type        Count   Area (um2)   Note
 ================ ======= ============ ==========================================
-Scan flops       7,882   2,873        SDFHx1 at 0.3645 um2 after the swap
+Scan flops       7,897   2,881        SDFHx1 at 0.3645 um2 after the swap
 Clock gates      79      22           ICGx2 behind ``rbc_clock_gate``
-Logic gates      12,360  1,700
-Inverters        2,873   129
+Logic gates      12,366  1,697
+Inverters        3,087   140
 Ties             8       0.3
 Taps             3,115   91           end caps and taps at most 25 um apart
 SRAMs            9       6,671        four 256x128, one 256x64, four 64x28
-Total                    11,485       55.1% of 20,860 um2
+Total                    11,502       53.8% of 21,377 um2
 ================ ======= ============ ==========================================
 
 Placement then adds port buffers, repair buffers and resized cells, and the placed design fills

@@ -414,8 +414,8 @@ The outline is long east to west, with the receive packet pipeline to the
 south and the host-interface controller to the north. The two neighbours fix
 its height, which is 132.84 um (492 rows). The widths below are derived under
 "Sizes and margins" from the synthesized netlists of the current RTL. The
-outline is fixed at RTL freeze from the scan-inserted synthesized area,
-keeping the height. The RTL is not yet frozen.
+outline was fixed at RTL freeze (commit bd4ccae, section "RTL freeze") from
+the scan-inserted synthesized area, keeping the height.
 
 .. list-table::
    :header-rows: 1
@@ -424,19 +424,19 @@ keeping the height. The RTL is not yet frozen.
    * - West to east
      - Width
    * - ``u_bank0`` (R0), channel, ``u_bank1`` (R0), channel
-     - 157.032 + 9.990 + 157.032 + 9.990 um
+     - 160.92 + 9.990 + 160.92 + 9.990 um
    * - Spine
-     - 126.684 um
+     - 133.488 um
    * - Channel, ``u_bank2`` (MY), channel, ``u_bank3`` (MY)
-     - 9.990 + 157.032 + 9.990 + 157.032 um
+     - 9.990 + 160.92 + 9.990 + 160.92 um
    * - Die
-     - 794.772 x 132.84 um (6.0 to 1)
+     - 817.128 x 132.84 um (6.15 to 1)
 
-The requirements ask for an outline of about 5 to 1. The die is 6.0 to 1,
+The requirements ask for an outline of about 5 to 1. The die is 6.15 to 1,
 which is a deviation. It follows from the spine's real register count
-(16,297 flops against 15,600 planned) and its logic at 54% utilization, with
+(16,733 flops against 15,600 planned) and its logic at 54% utilization, with
 the height fixed by the neighbours. A 5 to 1 outline would need a die of
-664 um, 131 um less than the cells need.
+664 um, 153 um less than the cells need.
 
 Partitions span the full height. Channels are 9.990 um wide, the widest on the
 site grid within 10 um, and hold only top-level wires and power, so no cell is
@@ -678,12 +678,11 @@ Partition area
    * - Total
      - about 7,900
 
-The synthesized partition has 7,887 flops and 23,226 cells. The copy register
-is new since the first plan, and the write queue holds check bits and age
-vectors that the plan left out. The cells, taps and SRAMs come to 11,485
-um\ :sup:`2`, 55.1% of the partition's 157.032 x 132.84 um outline. The outline
-was set at 54% from the first complete RTL and is kept until RTL freeze
-(Partition implementation, section Outline).
+At RTL freeze the synthesized partition has 7,897 flops and 23,380 cells. The
+copy register is new since the first plan, and the write queue holds check
+bits and age vectors that the plan left out. The cells, taps and SRAMs come to
+11,502 um\ :sup:`2`, 53.8% of the partition's 160.92 x 132.84 um outline, which
+was fixed at freeze for 54% (Partition implementation, section Outline).
 
 Spine area
 ----------
@@ -717,26 +716,24 @@ Spine area
    * - Total
      - about 16,300
 
-Besides its 16,297 flops the synthesized spine has about 20,400 logic gates
-and 8,100 inverters. About 7,700 of the inverters serve flops, because the
-kit's flops have only an inverted output (QN). The spine has 44,896 cells. The top's
-cell count is above the requirements' estimate of 16,000 and above the ceiling
-of 32,000 in the specification's limits, so the top's cell check fails at
-present. With scan flops the spine's cells take 8,978 um\ :sup:`2`, which needs
-16,626 um\ :sup:`2` at 54%, or 126.684 um of width over the spine's 131.22 um
-of rows (Top-level implementation, section Floorplan). These figures are of
-the RTL before the throughput changes of the 8-entry update queue and the
-merge order, which raise the spine to 16,733 flops and 49,271 cells in
-synthesis. The floorplan has not been redrawn for them.
+At RTL freeze (commit bd4ccae) the synthesized spine has 16,733 flops, 23,708
+logic gates and 8,632 inverters, 49,234 cells in all. Most of the inverters
+serve flops, because the kit's flops have only an inverted output (QN). The
+top's cell count is above the requirements' estimate of 16,000 and above the
+ceiling of 32,000 in the specification's limits, so the top's cell check
+fails. With scan flops the spine's cells take 9,458 um\ :sup:`2`, which needs
+17,516 um\ :sup:`2` at 54%, or 133.488 um of width over the spine's 131.22 um
+of rows (Top-level implementation, section Floorplan).
 
 Outline
 -------
 
-Four partitions of 157.032 um, four channels of 9.990 um and a spine of
-126.684 um give a die of 794.772 x 132.84 um, an aspect of 6.0 to 1. The
-block has about 138,000 cells and 36 SRAMs. The first plan's 89 um spine and
-729 um die rested on 15,600 spine flops and 9,500 other spine cells, and the
-real spine has about 45,000 cells in all.
+Four partitions of 160.92 um, four channels of 9.990 um and a spine of
+133.488 um give a die of 817.128 x 132.84 um, an aspect of 6.15 to 1, fixed
+at RTL freeze. The block has about 143,000 cells after synthesis and 36
+SRAMs. The first plan's 89 um spine and 729 um die rested on 15,600 spine
+flops and 9,500 other spine cells, and the real spine has about 49,000 cells
+in all.
 
 Bank links
 ----------
@@ -782,6 +779,31 @@ The SRAMs of one partition draw about 20.8 mW (4 mW per 256x128, 2 mW per
 assumed, since the kit's SRAM views are typical-only. The logic's share comes
 from the workload run's activity. The static IR drop is held to 1% of the rail
 in a partition and 2% at the top.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit bd4ccae, the last commit that changed a file under
+``rtl/`` (the partial-tag table). From the scan-inserted synthesized area of
+that RTL, 54% utilization gives these outlines, with the height of 132.84 um
+that the neighbours fix:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Level
+     - Outline
+     - Die area
+   * - ``rbc_bank``
+     - 160.92 x 132.84 um (53.8% utilized)
+     - 21,376.6 um\ :sup:`2`
+   * - ``crieff_rbc``
+     - 817.128 x 132.84 um (6.15 to 1; spine at 54.0%)
+     - 108,547.3 um\ :sup:`2`
+
+After freeze an RTL change needs a reason from a report, a review or a
+failing test, and the design review record lists it with that reason.
 
 Verification
 ============

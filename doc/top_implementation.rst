@@ -16,7 +16,7 @@ Derivation
 
 The height is the partition's, since the partitions span the die from the
 south edge to the north edge. The partition's outline is read from its LEF
-view (157.032 x 132.84 um at present). The channels are 9.990 um wide, which
+view (160.92 x 132.84 um). The channels are 9.990 um wide, which
 is 185 sites of 0.054 um and the widest channel on the site grid that stays
 within the 10 um of the specification. The spine is as wide as its
 scan-inserted cells need at 54% utilization. The floorplan script counts the
@@ -30,16 +30,16 @@ as its scan flop, and divides it by 54% and by the height of the spine's rows.
    * - Figure
      - Value
    * - Spine cells with scan flops
-     - 8,978 um\ :sup:`2`
+     - 9,458 um\ :sup:`2`
    * - Spine rows (486 rows of 0.27 um)
      - 131.22 um high
    * - Spine width at 54%
-     - 126.684 um (2,346 sites)
+     - 133.488 um (2,472 sites)
    * - Die
-     - 794.772 x 132.84 um, 5.98 to 1
+     - 817.128 x 132.84 um, 6.15 to 1
 
 The specification estimated a spine of 89 um and a die of 729 um (5.5 to 1).
-The synthesized spine has 16,300 flops against the 15,600 estimated, and its
+The synthesized spine has 16,733 flops against the 15,600 estimated, and its
 logic is larger than the estimate, so the spine and the die are wider.
 
 .. list-table::
@@ -53,39 +53,39 @@ logic is larger than the estimate, so the spine and the die are wider.
    * - ``u_bank0``
      - R0
      - 0
-     - 157.032
+     - 160.92
    * - Channel
      -
-     - 157.032
-     - 167.022
+     - 160.92
+     - 170.91
    * - ``u_bank1``
      - R0
-     - 167.022
-     - 324.054
+     - 170.91
+     - 331.83
    * - Channel
      -
-     - 324.054
-     - 334.044
+     - 331.83
+     - 341.82
    * - Spine
      -
-     - 334.044
-     - 460.728
+     - 341.82
+     - 475.308
    * - Channel
      -
-     - 460.728
-     - 470.718
+     - 475.308
+     - 485.298
    * - ``u_bank2``
      - MY
-     - 470.718
-     - 627.750
+     - 485.298
+     - 646.218
    * - Channel
      -
-     - 627.750
-     - 637.740
+     - 646.218
+     - 656.208
    * - ``u_bank3``
      - MY
-     - 637.740
-     - 794.772
+     - 656.208
+     - 817.128
 
 Rows and blockages
 ------------------

@@ -23,3 +23,11 @@ crieff_rbc-06,crieff_rbc,placement repair,65.2,0.0,28.1,,,9721.0,c7de259,spine R
 crieff_rbc-06,crieff_rbc,clock tree,39.6,0.0,8.4,,,10177.2,c7de259,placement estimates at both corners; rst_n timed for hold in the layout
 crieff_rbc-06,crieff_rbc,global route,30.6,0.0,10.9,2121,,10403.1,c7de259,edges over the adjusted capacity and none over the real one
 crieff_rbc-06,crieff_rbc,detailed route,48.3,0.0,12.4,,0,10422.3,c7de259,outer clk pins balanced on extracted wires (2 and 2 buffers); all four within 8.2 ps; 477 slew violations on partition outputs; own extraction
+rbc_bank-08,rbc_bank,placement repair,43.8,0.0,12.0,,,5061.3,3767b0d,frozen RTL bd4ccae; 160.92 um outline (53.8% at the floorplan); strong output drivers beside their pins
+rbc_bank-08,rbc_bank,clock tree,21.3,0.0,9.7,,,5277.8,3767b0d,propagated clock and estimated wires at both corners; hold at the fast corner
+rbc_bank-08,rbc_bank,detailed route,9.2,0.0,10.4,,0,5408.7,3767b0d,own extraction at both corners; no router violation
+rbc_bank-08,rbc_bank,routed repair,20.5,0.0,14.4,,0,5460.1,3767b0d,repair to 20 ps setup and 8 ps hold margins on estimated wires; 878 cells placed and 1713 nets routed again
+crieff_rbc-07,crieff_rbc,placement repair,-30.2,-587.3,32.0,,,10324.8,3767b0d,frozen RTL bd4ccae; die 817.128 um with 160.92 um partitions and a 133.488 um spine; partition views of rbc_bank-08; 0 slew violations
+crieff_rbc-07,crieff_rbc,clock tree,-79.2,-1814.0,8.9,,,10796.0,3767b0d,placement estimates at both corners before the tree's repair; 0 slew violations
+crieff_rbc-07,crieff_rbc,global route,-61.2,-61.2,10.7,,,11011.1,3767b0d,after the repairs on global routes
+crieff_rbc-07,crieff_rbc,detailed route,6.9,0.0,11.1,,0,11011.6,3767b0d,own extraction; 63636 cells; no router violation and no slew violation

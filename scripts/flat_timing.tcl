@@ -58,6 +58,12 @@ read_sdc $::env(FLAT_SDC)
 if {$clocks eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
+# The top's own ports are judged by the top's own sign-off run, whose port budgets count from the mean
+# clock arrival of the top's registers alone. Flat, the SDC's mean would take in the partitions' registers
+# too and move every top-level port budget, so the flat figures cover the paths between registers and
+# SRAMs, across the partitions' pins, and leave the top's ports out.
+set_false_path -from [all_inputs -no_clocks]
+set_false_path -to [all_outputs]
 read_spef $::env(FLAT_TOP_SPEF)
 foreach bank $banks {
   read_spef -path $bank $::env(FLAT_BANK_SPEF)

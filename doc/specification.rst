@@ -867,7 +867,7 @@ depths:
    * - 4
      - 997 to 1000 (1000 on seven seeds)
      - 999 to 1000
-     - 166 and 166
+     - 167 and 167
 
 The remaining ingress stalls follow replays: a replayed write holds the
 write-queue head for about 7 cycles, and at full load the lines behind it

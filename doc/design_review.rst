@@ -132,7 +132,7 @@ the plan, and nothing was run.
      - The reset synchronizer's flops had an asynchronous reset, so the assertion of ``rst_n`` reached thousands of spine flops at any point of the cycle.
      - serious
      - Two plain flops synchronize both edges of ``rst_n``, and every reset is synchronous.
-     - test=reset passes. The crossings check of sign-off has no recorded result yet.
+     - test=reset passes, and so does the sign-off command's crossings check at the top (run crieff_rbc-07).
 
 Changes after the reviews
 =========================
@@ -172,7 +172,7 @@ requirements ask for one whenever later work changes the architecture.
      - test=ordering, test=random seeds 1 and 2.
    * - Reset synchronizer of two plain flops for both edges of ``rst_n``
      - The assertion of ``rst_n`` reached thousands of spine flops at any point of the cycle (S4).
-     - test=reset. The crossings check of sign-off has no recorded result yet.
+     - test=reset, and the sign-off command's crossings check at the top (6 of 6 items, run crieff_rbc-07).
    * - ``writeback_restart`` output and the receiver's regrant rule
      - The block reset alone restarted its credits at 0 while the receiver never granted again (S2).
      - test=reset, model run ``messages_restart``.

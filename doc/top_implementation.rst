@@ -421,64 +421,68 @@ Results
 
 Figures are at the slow corner (SS, 0.63 V, 100 C) for setup and the fast
 corner (FF, 0.77 V, 0 C) for hold, with propagated clocks after the tree,
-against the views that the partition wrote from its routed layout. The routed
-figures use the top's own extraction. The spine RTL is that of c7b969b. Since
-the partition's views rest on the typical-only SRAM models, every timing
-figure here is an estimate.
+against the views that the partition wrote from its routed layout
+(rbc_bank-08). The routed figures use the top's own extraction. The run is
+crieff_rbc-07: the frozen RTL of bd4ccae, the flow of 3767b0d. Since the
+partition's views rest on the typical-only SRAM models, every timing figure
+here is an estimate.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 40 15 15 15 15
 
    * - Figure
-     - Placement (ideal clock)
+     - Placement
      - Clock tree
+     - Global route
      - Routed
    * - Cells, taps and fill aside
-     - 53,110
-     - 56,083
-     - 58,053
+     - 58,183
+     - 61,555
+     - 63,632
+     - 63,636
    * - Cell area
-     - 9,721 um\ :sup:`2`
-     - 10,177 um\ :sup:`2`
-     - 10,422 um\ :sup:`2`, 63.5% of the spine's rows
+     - 10,325 um\ :sup:`2`
+     - 10,796 um\ :sup:`2`
+     - 11,011 um\ :sup:`2`
+     - 11,012 um\ :sup:`2`
    * - SLVT cells
-     - 3.3%
-     - 2.3%
-     - 3.9%
+     - 3.5%
+     - 3.7%
+     - 6.7%
+     - 6.7%
    * - Worst setup slack
-     - +65.2 ps
-     - +39.6 ps
-     - +48.3 ps
-   * - Total negative setup slack
-     - 0
-     - 0
-     - 0
+     - -30.2 ps
+     - -79.2 ps
+     - -61.2 ps
+     - +6.9 ps
    * - Worst hold slack
-     - +28.1 ps
-     - +8.4 ps
-     - +12.4 ps
+     - +32.0 ps
+     - +8.9 ps
+     - +10.7 ps
+     - +11.1 ps
    * - Slew violations
-     - 970
-     - 971
-     - 477
+     - 0
+     - 0
+     - 0
+     - 0
    * - Router violations
      -
      -
+     -
      - 0
 
-The synthesized netlist has 44,843 cells (16,297 flops, 64 clock gates) and
-7,676 um\ :sup:`2`. Between placement and routing the tree added 1,354 clock
-buffers, the balance of the outer clock pins four delay buffers, hold repair
-3,359 buffers and the repairs on global and extracted wires the rest. The
-worst setup path after routing ends at the release engine's entry counts
-(``u_release_engine.entry_count``). All 477 slew violations are on nets that a
-partition's link outputs drive (see "Known problems").
+The placement and tree columns are the reports before the repairs of the
+next stage; the repairs on global routes and after detailed routing close
+setup. The synthesized netlist has 49,234 cells (16,733 flops, 64 clock
+gates) and 8,238 um\ :sup:`2`. The worst setup paths after routing run from
+the release engine's entries (``u_release_engine.entry_slot``) to the
+ingress's update waits. With the partitions' strong output drivers beside
+their pins (Partition implementation, rbc_bank-08), no slew violation is left
+on the links; crieff_rbc-06 had 477 on the outer partitions' links.
 
-The whole flow from synthesis to the final GDS takes about 10 minutes on four
-threads: 1 minute for synthesis, 2 for placement, 1.5 for the tree, 1 for
-global routing, 2 for detailed routing with the clock balance and the repair
-rounds, and 2.5 for the final report and the GDS merge.
+The whole flow from synthesis to the routed database took about 8 minutes on
+four threads, and the final report with the GDS merge a few more.
 
 Sign-off
 ========

@@ -177,10 +177,15 @@ and the clocks propagated.
    * - ``rbc_bank_budgets.sdc``
      - the partition's constraints as the timer read them
 
-Note that the top's port budgets count from ``at_mean_arrival clk``, which in a
-flat session averages over every register of the block, the partitions'
-included, while the top's own sign-off sees only the spine's registers. Flat
-port paths of the top are therefore measured from a different reference.
+The top's own ports are left out of the flat figures (a false path from every
+input but the clock and to every output). Their budgets count from
+``at_mean_arrival clk``, which in a flat session would average over every
+register of the block, the partitions' included, while the top's own sign-off
+run, which judges them, sees only the spine's registers. With the top's ports
+left in, the flat session read hold misses of up to 17.9 ps at FF on
+``writeback_data``, whose reference register sat in a partition 84 ps after
+the spine's clock. The flat figures therefore cover the paths between
+registers and SRAMs, across the partitions' pins, at both levels.
 
 Until both levels are routed and extracted, ``check-placed-levels`` writes the
 netlist and the placement's estimated parasitics of each level's
@@ -238,185 +243,95 @@ stricter of the two.
 Results
 =======
 
-These runs were made on the layouts in ``build/`` while both levels were
-still being closed, so they record the state of the design rather than a
-sign-off. The routed partition is that of run ``rbc_bank-07`` (bank RTL of
-e358460), with the sign-off command's own extraction at SS and FF. The top has
-no run record for its routed layouts yet. Two of them were read: the first one
-(called top A below) and the one that replaced it (top B), each with the
-extraction that its flow wrote after routing. Top A was built against older
-partition views, and top B against the views of ``rbc_bank-07``. The views
-set the clock arrivals that the top's tree balances to, while the netlists of
-all three have the same partition ports.
+These runs were made on the layouts of the frozen RTL (bd4ccae): the
+partition of run ``rbc_bank-08`` and the top of run ``crieff_rbc-07``, with
+the sign-off command's final netlists and extraction from their whole runs.
+Earlier results are in the run records of ``runs/``.
 
 Targets
 -------
 
-``make check-targets`` on the final layouts, the partition of ``rbc_bank-07``
-and top B:
-
 .. list-table::
    :header-rows: 1
-   :widths: 30 30 20 20
+   :widths: 26 44 16 14
 
-   * - Figure
-     - Measured
-     - Target
+   * - Check
+     - Figure
+     - Bar
      - Result
-   * - Utilization, ``rbc_bank`` floorplan
-     - 55.1%
-     - 54%
-     - FAIL
-   * - Utilization, ``crieff_rbc`` floorplan
-     - 54.5%
+   * - Utilization at the floorplan
+     - partition 53.8% (cells and taps 4,830.4 um\ :sup:`2`, SRAMs 6,671.3 um\ :sup:`2`, core 21,376.6 um\ :sup:`2`); spine 54.4%
      - 54%
      - PASS
    * - Channels
-     - 9.990 um each, no cell inside
+     - widest 9.990 um over 4 channels
      - at most 10 um
      - PASS
-   * - SLVT, partition
-     - 17.4% (5,217 of 29,917)
+   * - SLVT share
+     - partition 16.1%, top alone 6.7%, block 12.9%
      - at most 32%
      - PASS
-   * - SLVT, block
-     - 13.0% (23,177 of 178,150)
-     - at most 32%
-     - PASS
-   * - Cells, partition
-     - 29,917
-     - at most 50,000
-     - PASS
-   * - Cells, top
-     - 58,482
-     - at most 32,000
-     - FAIL
-   * - Cells, block
-     - 178,150
-     - at most 232,000
-     - PASS
-   * - Static IR drop
-     - partition 0.354% on VDD and on VSS, no report of the top yet
+   * - Cells
+     - partition 30,320, top 63,636, block 184,916 (routed)
+     - 50,000, 32,000, 232,000
+     - FAIL (top)
+   * - Static IR drop, sum of both levels
+     - VDD 2.99% (partition 0.35% + top 2.64%), VSS 1.86% (0.35% + 1.51%)
      - at most 3% per rail
-     - FAIL
-   * - Read-hit latency, sign-off bench output
+     - PASS
+   * - Read-hit latency, the top's sign-off bench
      - 12 cycles at each bank (3 reads each)
      - at most 13 cycles
      - PASS
-   * - Read-hit latency, ``make check-latency-bench``
-     - 12 cycles at each bank (3 reads each)
-     - at most 13 cycles
-     - PASS
-
-The partition's drop comes from its sign-off run on ``rbc_bank-07``, which
-ended OPEN and passed its own ``ir`` check (at most 1%). The top's sign-off run
-had not reached its ``ir`` check, so the sum fails for want of the top's
-share. The bench output is that of the top's sign-off run on the testbench
-and RTL of the working tree.
-
-The partition's outline was sized for 54% on an earlier netlist, and the
-netlist has grown since. The top's own cells at the floorplan fill 54.5% of
-the spine's rows, and the top's cell count is above the ceiling of its limits
-file. On the placed layouts of ``rbc_bank-05`` and ``crieff_rbc-03`` the same
-scripts gave 6.9% SLVT in the partition, 5.6% over the block, and 25,761 and
-55,192 cells. The latency bench ran on the RTL of e358460 with the
-testbench as it stood in the working tree, which held uncommitted edits.
 
 Flat timing
 -----------
 
-Worst slack in ps, and port paths outside the partition's budgets, with
-``make check-flat`` on the routed files and ``make check-flat-placed`` on the
-placements of ``rbc_bank-05`` and ``crieff_rbc-03``:
+``make check-flat``, worst slack in ps between registers and SRAMs at both
+levels, and partition port paths outside the written budgets:
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 20 20 20 20 20
 
-   * - Inputs
-     - ``func`` SS
-     - ``func`` FF
-     - ``shift`` SS
-     - ``shift`` FF
-   * - Placed, estimated wires, ideal clocks (estimate)
-     - setup 46.3, hold 38.2, 70 ports
-     - 232.2, 15.5, 8 ports
-     - 1,523.0, 38.2, 12 ports
-     - 1,732.9, 12.6, 12 ports
-   * - ``rbc_bank-07`` and top A, extracted, propagated
-     - setup -51.1, hold -82.7, 1,858 ports
-     - 198.1, -32.8, 540 ports
-     - 1,513.8, -159.6, 1,064 ports
-     - 1,728.1, -75.4, 544 ports
-   * - ``rbc_bank-07`` and top B, extracted, propagated
-     - setup 45.8, hold 26.6, 503 ports
-     - 211.6, 9.5, 10 ports
-     - 1,498.9, -56.2, 372 ports
-     - 1,740.7, -26.8, 12 ports
+   * - Mode
+     - SS setup / hold
+     - SS ports outside
+     - FF setup / hold
+     - FF ports outside
+   * - ``func``
+     - +14.7 / +28.6
+     - 515
+     - +228.7 / +10.8
+     - 0
+   * - ``shift``
+     - +9,126.7 / +28.6
+     - 507
+     - +9,340.7 / +10.8
+     - 0
 
-Every session therefore fails. With top B the mean clock arrival at the
-partitions' registers is 462 to 487 ps. Its port paths outside the budgets in
-``func`` at SS fall into four groups:
+Setup and hold are met everywhere; the SS sessions fail on the budgets. In
+``func`` at SS, 418 of the 515 are the hold-side budget (minimum 0) of
+``bank_return_data``, 47 of ``bank_return_address`` and 18 of
+``bank_return_tag``: the spine's capturing registers are clocked up to
+38.6 ps after the partition's mean arrival, so the partition's outputs may
+change earlier than the top needs, which the flat hold still meets. The rest
+are ``scan_in`` (10), ``bank_event`` (8) and single bits of other link
+signals. The mean clock arrival at the partitions' registers is 483 to
+500 ps.
 
-- Early outputs (207 of ``u_bank1``, 139 of ``u_bank2``, 13 of ``u_bank0``
-  and one of ``u_bank3``): the outputs reach the spine's registers up to 50 ps
-  earlier than the budget's minimum of 0 allows. Flat hold is met there, so
-  the top has padded these paths, but the budget does not hold.
-- Late link inputs (85 of ``u_bank0``, 27 of ``u_bank3``, 5 of the inner
-  pair): they arrive up to 77 ps after the budget of 440 ps.
-- Late scan inputs (8 of ``u_bank0``, 12 of the inner pair): ``scan_in``
-  arrives up to 189 ps after its budget of 355 ps, at ``u_bank0`` from the
-  top's port and at the others from the previous partition's ``scan_out``.
-- Late outputs (6 of ``u_bank3``): ``bank_return_data`` needs up to 108 ps
-  more than the budget of 440 ps on the outer link.
+Scan shift and four-state start
+-------------------------------
 
-The worst hold path of ``shift`` at SS runs from the ``scan_enable`` port to a
-spine register (``u_config.g_ring[14].base[37]``). The port's delay counts
-from the flat mean arrival of 455.9 ps, and that register's clock arrives at
-531.5 ps. The same shift of reference gave top A its setup and hold failures
-at the top's ports in ``func``.
+``make check-scan`` on both sign-off netlists: every chain of the partition
+(987 or 988 flops) and every chain of the top (6,039 to 6,044 flops, through
+the four partitions and 2,091 or 2,092 of the spine's own) shifts its random
+pattern through with the traced length and polarity. PASS at both levels.
 
-Scan shift
-----------
-
-``make check-scan`` on the sign-off command's final netlists of
-``rbc_bank-07`` and top B, and before that on the flows' routed netlists of
-``rbc_bank-07`` and top A: every
-chain of the partition (985 or 986 flops) and every chain of the top (5,976
-or 5,981 flops, through the four partitions and 2,036 or 2,037 of the spine's
-own) shifts 512 random bits through with its traced length and polarity.
-PASS at both levels. The build of the top's simulation takes about 15 minutes
-on three threads, and the partition's about 2 minutes. ``make
-check-scan-placed`` passed on the placements of ``rbc_bank-05`` and
-``crieff_rbc-03`` as well.
-
-Four-state start
-----------------
-
-``make check-xprop`` on the RTL of e358460 and on the synthesized netlists of
-both levels from the same RTL:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 50 30
-
-   * - Design
-     - Unknown control outputs
-     - Result
-   * - RTL
-     - none in 151 cycles
-     - PASS
-   * - Synthesized netlists
-     - ``read_response_status[1:0]`` from the reset to the first read response (61 cycles)
-     - FAIL
-
-``read_response_status`` is a register without reset behind the response
-clock gate in ``rbc_response_merge``. In the RTL, the first unknown edge of
-the gated clock loads the default of 0, because an ``if`` on an unknown grant
-takes the ``else`` branch. The netlist keeps the register unknown until the
-first response loads it, so the status is unknown while
-``read_response_valid`` is low. It becomes known with the first response
-(status 0, a hit).
+``make check-xprop`` on the RTL and on both synthesized netlists of the frozen
+RTL: no control output is unknown in 151 cycles after the reset has reached
+it. PASS on both. The status register of ``rbc_response_merge``, which an
+earlier netlist left unknown until the first response, is now reset.
 
 Bad inputs
 ----------
@@ -471,10 +386,6 @@ inputs are in ``tests/cases/targets``.
 Not run yet
 -----------
 
-- ``check-ir``: the top's sign-off run had not reached its ``ir`` check, so
-  the sum of the two levels' drops is not known.
-- ``check-flat`` on the sign-off command's extraction of the top, which that
-  run had not written yet. The flat results above use the flows' own
-  extraction of the top.
 - The top's scan shift with a cut chain. The cut was shown at the partition.
-- The four-state run on the final netlists.
+- The four-state run on the final (routed) netlists; it ran on the
+  synthesized ones.

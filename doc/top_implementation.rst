@@ -488,9 +488,10 @@ Sign-off
 ========
 
 ``make top-signoff`` runs the sign-off command on ``signoff/crieff_rbc.toml``
-with four jobs. The whole run on the layout of c7de259 took two hours, most
-of it in the DRC deck, which checks 224 of the die's 1,120 windows. Its
-verdict is FAIL.
+with four jobs. The whole run on crieff_rbc-07 (``--record``) took 2 hours
+52 minutes and ended SIGNOFF FAIL on size, ir and goals, which are now in
+``signoff/pending`` (see its run record). The DRC deck checks the die in 230
+windows and takes half of the time.
 
 .. list-table::
    :header-rows: 1
@@ -498,71 +499,40 @@ verdict is FAIL.
 
    * - Checks
      - Result
-     - Cause
-   * - lock, design, bench, coverage, mutants, placement, grid, routing, lvs, drc
+     - Figure or cause
+   * - lock, design, bench, coverage, structure, crossings, equiv, rtl, gatesim, placement, macros, grid, routing, lvs, power, parasitics, corners, slack, electrical, clocks, sdc, constrained, exceptions
      - pass
-     - no router or DRC violation beyond the rules that stock blocks break
-   * - size, crossings, structure, equiv, rtl, gatesim, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, power, ir
-     - error
-     - the configuration names the partition's typical view, which the partition's flow does not write
-   * - macros
+     - setup +5.1 ps (func SS, ``scan_in[0]`` into ``u_bank0``; +15.5 ps between registers), hold +10.8 ps (func FF) and +7.3 ps (shift FF); no slew, capacitance or router violation
+   * - size
      - fail
-     - the same typical view, its only failing item
-   * - levels
-     - fail
-     - the partition's own run says OPEN, and the partition's RTL has changed since it
+     - 49,302 synthesized cells, buffers and ties aside, against 48,000 (1.5 times the limits' 32,000)
+   * - ir
+     - fail on VDD
+     - 2.64% (18.5 mV) at the partitions' supply terminals against the top's 2%; VSS 1.51%
    * - goals
-     - fail
-     - the bench's workload gives 990 written and 997 read lines per 1,000 cycles and 34 stalled updates
-   * - record
-     - error
-     - ``runs/signoff.csv`` has no row for the top yet
-
-A trial run with a typical view of the partition written in the top's build
-folder, and otherwise the same configuration, shows what the missing view
-hides (crieff_rbc-06). Setup holds at every corner of both modes (+48.2 ps in
-``func`` at the slow corner) and hold in ``func`` (+11.9 ps at the fast
-corner). Structure, crossings, macros, parasitics, corners and power pass.
-Electrical fails on the slew of the partitions' link outputs, slack on hold
-in ``shift`` and ir on the drop at the partitions' supply terminals (see
-"Known problems"). The checks clocks, sdc, constrained and exceptions had not
-finished after 30 minutes and were stopped, and the logic proofs were not run.
+     - fail on writes
+     - 999 lines written per 1000 cycles against 1000
 
 Known problems
 ==============
 
-- The top has 44,674 cells after synthesis, against 16,000 in the
-  requirements' estimate and the ceiling of 32,000 in the specification's
-  limits.
-- Every slew violation is on a net driven by a partition's output. After
-  routing, 495 pins are on the link nets of ``u_bank0`` and ``u_bank3``, which
-  cross the inner partition, with up to 861 ps of slew against a limit of
-  320 ps. 20 more are on five ``bank_return_data`` nets of each inner
-  partition (bits 86, 87, 95, 106 and 122), whose spine loads lie up to
-  169 um from the pins. The channels hold wires only, so the cure is a
-  stronger driver on the partition's link outputs, which serves all four
-  placements.
+- The top has 49,234 cells after synthesis and 63,636 after routing, against
+  16,000 in the requirements' estimate and the ceiling of 32,000 in the
+  specification's limits (the sign-off command allows 48,000 synthesized).
+  The spine holds 16,733 flops; the specification itemizes them.
+- The static drop on VDD at the partitions' supply terminals is 2.64%, over
+  the top's share of 2%. The current of each partition (60.5 mW in its own
+  run) enters its M5 straps through the via stacks from the M8 straps, one
+  row every 10.8 um, and the split of the drop between M9, M8, the stacks and
+  the partition's straps has not been analysed. The supply bumps are not yet
+  given as sources, so every M9 strap feeds the grid.
 - The outer partitions' clock nets use 0.160 um on M6 and M7, not the double
   width of the specification, which the kit forbids there.
-- The sign-off configuration names a typical view of the partition, which
-  the partition's flow does not write. Without it the sign-off command stops
-  every check that reads the timing views, the logic checks included.
 - The hold repair pads ends that meet hold narrowly, so that the routed top
-  holds about 3,300 hold buffers, most of them on scan paths between clock
-  leaves.
-- In ``shift`` the synchronizer's first flop misses hold on ``rst_n`` by
-  22.7 ps at the slow corner. Its value is unused in test mode, and the
-  shift constraints now leave that check out, as the functional ones do.
-- In ``shift`` seven scan-enable inputs of gated configuration registers
-  (``u_config.g_ring[*].base``, ``u_config.queue``) miss hold by up to 5.4 ps
-  at the fast corner. Their clock arrives through a clock gate 36 ps after
-  the mean arrival that the port delays count from, and the router's own
-  timing does not show the miss.
-- The sign-off command reads a static drop of 2.68% (18.8 mV) on VDD at the
-  partitions' supply terminals, against the top's share of 2%. The spine's
-  own cells see 0.84%. The command reports one terminal for each partition
-  (``u_bank3`` at 679.9, 65.5 um), and whether it draws the partition's whole
-  current there has not been checked. The supply bumps are not yet given as
-  sources, so every M9 strap feeds the grid.
+  of crieff_rbc-07 holds 3,697 hold buffers; in crieff_rbc-06 most of them
+  stood on scan paths between clock leaves.
+- The worst functional setup path starts at the port ``scan_in[0]`` and ends
+  at ``u_bank0``'s ``scan_in[0]`` (+5.1 ps). In functional mode the path is
+  idle, since ``scan_enable`` is low.
 - The flow's own report runs no IR analysis, since the platform gives M8 and
   M9 no resistance.

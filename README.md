@@ -10,83 +10,91 @@ and tags. It is built in ASAP7 for one clock of 1.125 GHz (888 ps) at SS, 0.63 V
 
 ![Routed top level: the four partitions and the spine](doc/images/crieff_rbc.png)
 
-The design is **not signed off**. Both levels have been routed to GDS. The partition's last whole sign-off
-run (rbc_bank-07, bank RTL e358460) was open only on its mutant score, which now passes. The top's first
-whole run (layout of crieff_rbc-06) passed lock, design, bench, coverage, mutants, placement, grid,
-routing, DRC and LVS; every check that needs the typical corner stopped, because the partition's flow
-writes no typical-corner view yet. Figures below come from the commits that each row names; the README itself was last
-updated after a455636, the last commit that changed RTL or the testbench.
+The design is **not signed off**. The RTL is frozen at bd4ccae. The partition `rbc_bank` is signed off:
+its whole sign-off run on the frozen RTL (rbc_bank-08, layout of 3767b0d) ended SIGNOFF PASS. The top
+`crieff_rbc` (crieff_rbc-07, layout of 3767b0d) went through a whole sign-off run that ended SIGNOFF FAIL:
+26 checks passed, and size, ir and goals failed. Those three misses are listed in `signoff/pending`, which
+was written while the run went, so the run did not read them; no whole run has been made since. Figures
+below come from the runs that each row names, all on the frozen RTL; the README was last updated after
+that run, in the commit that adds its record (runs/crieff_rbc-07.rst).
 
 ## Targets
 
-Figures are from the commit named in the run column, with the run records in `runs/`. Timing and power
-rest on the typical-only SRAM views, so they are estimates.
+Timing and power rest on the typical-only SRAM views, so they are estimates.
 
 | Target (requirements item 11 and the locked goals) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup, partition alone, extracted, SS | >= 0 | +46.0 ps (TT +163.6, FF +194.6) | partition sign-off, rbc_bank-07 (c12fda6) | met |
-| Hold, partition alone, extracted, FF | >= 0 | +8.6 ps, both modes | partition sign-off, rbc_bank-07 | met |
-| Setup and hold, top, flow extraction | >= 0 | +48.3 ps setup, +12.4 ps hold | crieff_rbc-06 (c7de259) | met in the flow, sign-off pending |
-| Setup and hold flat across both levels | >= 0 | func SS +45.8 / +26.6 ps, shift SS hold -56.2 ps (flows' own extraction) | own flat check, doc/signoff_checks.rst | open |
-| Read-hit latency, every bank | <= 13 cycles | 12 at each bank | bench `test=latency` and `test=workload` | met |
-| Write lines per 1000 cycles | >= 1000 | 993 (990 to 998 over eight seeds) | bench `test=workload` (a455636) | open |
-| Read lines per 1000 cycles | >= 1000 | 1000 (998 to 1000 over eight seeds) | bench `test=workload` (a455636) | met in the sign-off seed |
-| Consumer-update stall cycles | 0 | 0 on every seed | bench `test=workload` (a455636) | met |
-| Utilization | 54% | partition 55.1% at floorplan (58.0% routed), spine 54.5% | own check, rbc_bank-07, crieff_rbc-05 | partition open |
-| Channels between partitions | <= 10 um | 9.990 um | own check, crieff_rbc-05 | met |
-| Mutants caught, top / partition | 85% of 30, 70% of 20 in control | 27 and 17 / 26 and 16 | CI run at a455636 | met |
-| SLVT share | <= 32% | partition 17.4%, block 13.0% | own check, rbc_bank-07, crieff_rbc-05 | met |
-| Static IR drop per rail, both levels | <= 3% | partition 0.35%, top not yet measured | partition sign-off | open |
-| Cells, partition / top | 50,000 / 32,000 ceilings | 29,917 / 58,482 routed | own check | top open |
+| Setup, partition, sign-off extraction | >= 0 | func +21.8 ps SS, +159.9 TT, +228.8 FF | rbc_bank-08 sign-off | met |
+| Hold, partition, func and shift | >= 0 | +33.8 ps SS, +22.9 TT, +14.3 FF | rbc_bank-08 sign-off | met |
+| Setup and hold, top, sign-off extraction | >= 0 | func setup +5.1 ps (SS), hold +10.8 ps (FF); shift hold +7.3 ps (FF) | crieff_rbc-07 sign-off | met |
+| Setup and hold flat across both levels, sign-off extraction | >= 0 | func SS +14.7 / +28.6 ps, FF +228.7 / +10.8 ps; shift hold +28.6 (SS) / +10.8 (FF) ps | own flat check on rbc_bank-08 and crieff_rbc-07 | met; 515 partition port paths lie outside the written budgets (open) |
+| Read-hit latency, every bank | <= 13 cycles | 12 at each bank | bench `test=latency` and `test=workload` (bd4ccae) | met |
+| Write lines per 1000 cycles | >= 1000 | 999 (990 to 1000 over eight seeds; 997 to 1000 at depth 4) | bench `test=workload`, `make check-workload` (bd4ccae) | open |
+| Read lines per 1000 cycles | >= 1000 | 1000 (998 to 1000 over eight seeds) | bench `test=workload` (bd4ccae) | met in the sign-off seed, not on every seed |
+| Consumer-update stall cycles | 0 | 0 on every seed at depths 2 and 4 | bench `test=workload` (bd4ccae) | met |
+| Utilization at the floorplan | 54% | partition 53.8%, spine 54.4% | own check, rbc_bank-08, crieff_rbc-07 | met |
+| Channels between partitions | <= 10 um | 9.990 um | own check, crieff_rbc-07 | met |
+| SLVT share | <= 32% | partition 16.1%, top alone 6.7%, block 12.9% | own check, rbc_bank-08, crieff_rbc-07 | met |
+| Static IR drop per rail, both levels | <= 3% (partition 1%, top 2%) | partition 0.35%; top VDD 2.64%, VSS 1.51%; sum VDD 2.99%, VSS 1.86% | sign-off ir and own sum | sum met; the top's VDD share (2%) open |
+| Mutants caught, top / partition | 85% of 30, 70% of 20 in control | 26 and 17 / 26 and 16 | crieff_rbc-07 and rbc_bank-08 sign-off | met |
+| Coverage, lines and branches | 90% at both levels | passed at both levels | sign-off runs and CI | met |
+| Cells, partition / top | 50,000 / 32,000 (sign-off allows 1.5 times the plan) | 23,380 / 49,302 synthesized (30,320 / 63,636 routed) | sign-off size, own check | top open |
+| Scan shift through every chain | all chains | 8 chains per level pass | own check on both sign-off netlists | met |
 
-The outline is 794.772 x 132.84 um, about 6:1 against the requirements' 5:1, because the spine holds about
-16,300 flops where the plan estimated 6,000 (specification, section on sizes). RTL freeze has not been
-declared.
+The partition's outline is 160.92 x 132.84 um (21,376.6 um2) and the die 817.128 x 132.84 um
+(108,547.3 um2), both fixed at RTL freeze for 54% utilization. The die is 6.15:1 against the
+requirements' 5:1, because the spine holds 16,733 flops where the plan estimated 6,000 for its own logic
+and the neighbours fix the height (specification, sections "Floorplan" and "RTL freeze").
 
 ## What is closed and what is open
 
 Closed:
 - Specification, interface, review record and protocol models (`doc/`, `murphi/`); the models pass
   `make model`.
-- RTL of both levels; the self-checking testbench passes all eleven runs in the sign-off command.
-- `rbc_bank` to GDS with a whole sign-off run (rbc_bank-07): every check passed but mutants, which
-  have since passed with a sharper errors run.
-- Mutant scores of both levels.
-- `crieff_rbc` to GDS with the partitions merged; no router violation.
-- Scan shift through every chain of both routed levels; utilization, channels, SLVT and latency scripts.
+- RTL of both levels, frozen at bd4ccae; the self-checking testbench passes all eleven runs in the
+  sign-off command, and coverage passes at both levels.
+- `rbc_bank` to GDS and views (slow, fast and typical, each written in a session of its own), with a
+  whole sign-off run that ended SIGNOFF PASS (rbc_bank-08).
+- `crieff_rbc` to GDS with the partitions merged, through a whole sign-off run (crieff_rbc-07) in which
+  timing, electrical, logic, crossings, power, routing, DRC, LVS, mutants and levels passed.
+- Flat timing across both levels on the sign-off extraction; scan shift through every chain of both
+  levels; utilization, channels, SLVT, cells, latency and the four-state check (`make signoff`).
+- The reset synchronizer's crossing check (sign-off `crossings` at the top).
 
 Open, each listed in `signoff/pending` with its figure:
-- The write throughput goal (replay clusters from the partial-tag fold hold the write queue; specification,
-  section on results).
-- The layouts and the partition's whole sign-off run are of the RTL before the throughput commits
-  8d2180e to a455636; both levels must be rebuilt on the current RTL.
-- The partition's typical-corner view, then the top's whole sign-off run again (timing, logic, power and
-  IR checks), flat timing on the sign-off extraction and the IR sum of both levels.
-- About 477 slew violations on the nets that the outer partitions' link outputs drive across the inner
-  partitions; the cure is a stronger driver at each partition output.
-- Partition utilization, the top's cell ceiling, coverage in CI, RTL freeze.
+- The top's cell count: 49,302 synthesized cells against the 48,000 that the sign-off command allows
+  over the limits' 32,000 (63,636 routed); the spine holds 16,733 flops (`crieff_rbc:size:cells`, `cells`).
+- The top's static drop on VDD: 2.64% at the partitions' supply terminals against its 2% share; the
+  sum with the partition's 0.35% is within the 3% per rail (`crieff_rbc:ir:drop/VDD`).
+- The write goal: 999 lines per 1000 cycles in the sign-off bench, 990 to 1000 over eight seeds
+  (`crieff_rbc:goals:bench_write_lines_per_kilocycle`); reads reach 1000 in the sign-off seed but 998
+  to 1000 over eight seeds, and depth 4 does not close either on every seed (runs/workload-01.rst).
+- 515 partition port paths outside the partition's written budgets in the flat check at SS, although
+  flat setup and hold are met (`flat_timing`).
+- A whole top sign-off run that reads the pending list (expected verdict OPEN), not made.
 
 ## Building and testing
 
-The test command is `make ci` (CI runs it through `.ci/run`). It runs the sign-off command's lock, design,
-bench and mutant checks at both levels, the partition's flow through global placement with an
-equivalence proof of its netlist, the early constraint checks of both levels and the floorplan check, and
-ends with a line `N passed, N failed`.
+The test command is `make ci` (CI runs it through `.ci/run`). It runs the sign-off command's lock,
+design, bench, coverage and mutant checks at both levels, the partition's flow through global placement
+with an equivalence proof of its netlist, the early constraint checks of both levels and the floorplan
+check, and ends with a line `N passed, N failed`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks, 17.5 minutes on 15 cores (run at a455636) |
-| `make signoff` | every level from RTL to GDS, its whole sign-off run and the project's own checks (hours) |
+| `make ci` | the landing checks, about 20 minutes on 15 cores (clean clone at 0442aaa: 7 passed, 0 failed) |
+| `make signoff` | every level from RTL to GDS, its whole sign-off run and the project's own checks (about three hours) |
 | `make rbc_bank-final rbc_bank-views` | the partition to GDS and its timing views |
 | `make top-final` | the top to GDS with the partitions merged |
-| `make check-targets check-flat check-scan check-xprop` | the project's own sign-off checks |
+| `make check-targets check-flat check-scan check-xprop check-workload` | the project's own sign-off checks |
 | `make model` | the message and pipeline models (about 9 minutes, outside CI) |
 | `signoff run signoff/NAME.toml` | the whole sign-off run of one level |
 
-The project needs the machine's `signoff` command, which is its sign-off, OpenROAD-flow-scripts in
-`$FLOW_HOME` with its asap7 platform, Verilator, rumur (for `make model`) and the synthesis, layout,
-simulation and equivalence tools that `tools/README.rst` names with their versions. `build/` may be a link
-to a folder on a large disk.
+Runs repeat exactly at a fixed thread count: the stages record `THREADS` (6 by default, 4 for the top)
+among their inputs. The project needs the machine's `signoff` command, which is its sign-off,
+OpenROAD-flow-scripts in `$FLOW_HOME` with its asap7 platform, Verilator, rumur (for `make model`) and
+the synthesis, layout, simulation and equivalence tools that `tools/README.rst` names with their
+versions. `build/` may be a link to a folder on a large disk.
 
 ## Layout of the repository
 
@@ -99,7 +107,7 @@ to a folder on a large disk.
 | `flow/` | floorplan, power grid, placement, scan, clock tree and routing scripts of each level |
 | `tools/` | the make include and scripts that name the tools, with their versions |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `scripts/` | CI runner, floorplan check and the target checks |
+| `scripts/` | CI runner, floorplan check, the target checks, flat timing, scan shift, workload table |
 | `murphi/` | protocol and pipeline models |
 | `doc/` | specification, interface, design review, implementation notes of each level, sign-off checks |
 | `runs/` | the run table, run records and the sign-off figures |

@@ -63,6 +63,10 @@ Checks
      - ``scripts/xprop/xprop_tb.sv``
      - the RTL, both synthesized netlists, the kit's cell models
      - no control output of ``crieff_rbc`` is unknown once the reset has reached it
+   * - ``check-workload``
+     - ``scripts/workload/summary.py``
+     - the testbench's workload runs (seeds 1 to 8) and eviction-regime run at write-queue depths 2 and 4
+     - every run passes its own checks and prints its figures; the table marks each goal met or missed, and the goals themselves are judged by the sign-off command
 
 ``check-targets`` runs the first six and fails if any of them fails. By default
 they read the final layouts in ``build/rbc_bank/final`` and
@@ -380,8 +384,11 @@ inputs are in ``tests/cases/targets``.
      - ``CHECK_SCAN_CUT=5`` on the partition of ``rbc_bank-07``
      - ``chain 5: 986 flops, 265 of 512 bits wrong at the output``, ``FAIL scan rbc_bank``
    * - ``xprop_tb.sv``
-     - the synthesized netlists
-     - the real failure above
+     - the synthesized netlists of e358460, before the response status register had a reset
+     - ``FAIL xprop netlist``: ``read_response_status[1:0]`` unknown from the reset to the first read response
+   * - ``summary.py`` (workload)
+     - a folder with one workload log that has a write figure but no ``BENCH PASS`` line and no other figures
+     - ``FAIL workload: a run failed or lacks its figures``
 
 Not run yet
 -----------

@@ -14,7 +14,8 @@ The design is **not signed off**. The RTL is frozen at bd4ccae. The partition `r
 its whole sign-off run on the frozen RTL (rbc_bank-08, layout of 3767b0d) ended SIGNOFF PASS. The top
 `crieff_rbc` (crieff_rbc-07, layout of 3767b0d) went through a whole sign-off run that ended SIGNOFF FAIL:
 26 checks passed, and size, ir and goals failed. Those three misses are listed in `signoff/pending`, which
-was written while the run went, so the run did not read them; no whole run has been made since. Figures
+was written while the run went, so the run did not read them; a later run of size and ir alone read both
+as open, and no whole run has been made since. Figures
 below come from the runs that each row names, all on the frozen RTL; the README was last updated after
 that run, in the commit that adds its record (runs/crieff_rbc-07.rst).
 

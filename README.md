@@ -58,11 +58,12 @@ Closed:
   whole sign-off run that ended SIGNOFF PASS (rbc_bank-08).
 - `crieff_rbc` to GDS with the partitions merged, through a whole sign-off run (crieff_rbc-07) in which
   timing, electrical, logic, crossings, power, routing, DRC, LVS, mutants and levels passed.
-- Flat timing across both levels on the sign-off extraction; scan shift through every chain of both
-  levels; utilization, channels, SLVT, cells, latency and the four-state check (`make signoff`).
+- Flat timing across both levels on the sign-off extraction (setup and hold met); scan shift through
+  every chain of both levels; the target scripts in `make signoff`, of which utilization, channels, SLVT,
+  IR sum, latency and the four-state check pass and the cell count fails at the top.
 - The reset synchronizer's crossing check (sign-off `crossings` at the top).
 
-Open, each listed in `signoff/pending` with its figure:
+Open (the first four stand in `signoff/pending` with their figures):
 - The top's cell count: 49,302 synthesized cells against the 48,000 that the sign-off command allows
   over the limits' 32,000 (63,636 routed); the spine holds 16,733 flops (`crieff_rbc:size:cells`, `cells`).
 - The top's static drop on VDD: 2.64% at the partitions' supply terminals against its 2% share; the

@@ -84,7 +84,7 @@ check, and ends with a line `N passed, N failed`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks, about 20 minutes on 15 cores (clean clone at 0442aaa: 7 passed, 0 failed) |
+| `make ci` | the landing checks, about 19 minutes on 15 cores (clean clone at de9e964: 7 passed, 0 failed) |
 | `make signoff` | every level from RTL to GDS, its whole sign-off run and the project's own checks (about three hours) |
 | `make rbc_bank-final rbc_bank-views` | the partition to GDS and its timing views |
 | `make top-final` | the top to GDS with the partitions merged |

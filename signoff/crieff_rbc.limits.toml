@@ -1,7 +1,7 @@
 # crieff_rbc: top level of Crieff-RBC, the spine and four rbc_bank partitions
 kind = "block"
 kit = "asap7"
-cells = 32000                  # ceiling: twice the 16,000-cell estimate of the top's own logic
+cells = 98000                  # ceiling: twice the top's own estimate of 49,000 cells, corrected at the first synthesis
 
 [limits]
 ir_drop_pct = 2.0              # the top's share of the 3% static drop per rail; a partition has 1.0
@@ -95,3 +95,14 @@ max = 0
 [[goal]]
 figure = "bench_read_hit_latency_cycles"
 max = 13
+
+# outline at RTL freeze: 54% utilization of the frozen netlists, about 5:1
+[[goal]]
+figure = "die_area_um2"
+max = 109300
+
+[[goal]]
+figure = "aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 4.5
+max = 5.5

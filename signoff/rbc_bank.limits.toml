@@ -24,3 +24,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0               # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.027]
+
+# outline at RTL freeze: 54% utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 21400

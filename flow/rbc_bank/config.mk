@@ -9,9 +9,12 @@ export SDC_FILE = $(RBC_FLOW_SDC)
 export ADDITIONAL_LEFS = $(foreach sram,$(RBC_SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
 export ADDITIONAL_LIBS = $(foreach sram,$(RBC_SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
 
-# floorplan: 492 rows of 0.27 um by 2980 sites of 0.054 um, 54% utilization of the scan-inserted netlist at RTL freeze
-export DIE_AREA = 0 0 160.92 132.84
-export CORE_AREA = 0 0 160.92 132.84
+# floorplan: 546 rows of 0.27 um by 2676 sites of 0.054 um, 54% utilization of the scan-inserted netlist at
+# RTL freeze, at the height that gives the die about 5:1 (flow/common/outline.py)
+export DIE_AREA = 0 0 144.504 147.42
+export CORE_AREA = 0 0 144.504 147.42
+# highest cell density, in percent, in the bands above and below the second pair and the check column
+export RBC_BAND_DENSITY = 30
 export PRE_FLOORPLAN_TCL = $(RBC_ROOT)/flow/rbc_bank/dont_use.tcl
 export FOOTPRINT_TCL = $(RBC_FLOORPLAN)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(RBC_FLOORPLAN)/macros.tcl

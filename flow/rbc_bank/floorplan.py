@@ -21,8 +21,6 @@ CHANNEL = 9.72
 # keep the metal spacing and the pins next to a seam need room for their access
 SRAM_GAP = 0.54
 
-# highest cell density, in percent, in the bands above and below the second pair and the check column
-BAND_DENSITY = 30
 
 # The south band carries the write data from the south half of the pin edge to both pairs and overflowed
 # first, so the data SRAMs stand 8 rows north of the middle.
@@ -135,7 +133,7 @@ def pin_plan(ports, width, height):
     return placed, north_pitch, south_pitch
 
 
-def write_macros(path, macros, channels, bands):
+def write_macros(path, macros, channels, bands, band_density):
     lines = [
         "proc sram_instance {name} {",
         "  set found {}",
@@ -173,7 +171,7 @@ def write_macros(path, macros, channels, bands):
             f"odb::dbBlockage_create $block [expr {{round({x0:.3f} * $units)}}] [expr {{round({y0:.3f} * $units)}}]"
             f" [expr {{round({x1:.3f} * $units)}}] [expr {{round({y1:.3f} * $units)}}]"
         )
-        lines.append(f"[lindex [$block getBlockages] end] setMaxDensity {BAND_DENSITY}")
+        lines.append(f"[lindex [$block getBlockages] end] setMaxDensity {band_density}")
         lines.append("[lindex [$block getBlockages] end] setSoft")
     path.write_text("\n".join(lines) + "\n")
 
@@ -197,12 +195,13 @@ def main():
 
     die = re.search(r"^export DIE_AREA\s*=\s*(.+)$", Path(args.config).read_text(), re.M).group(1)
     x0, y0, width, height = (float(word) for word in die.split())
+    band_density = int(re.search(r"^export RBC_BAND_DENSITY\s*=\s*(\d+)\s*$", Path(args.config).read_text(), re.M).group(1))
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     ports = read_ports(args.netlist)
     macros, channels, bands = macro_plan(width, height)
     placed, north_pitch, south_pitch = pin_plan(ports, width, height)
-    write_macros(out / "macros.tcl", macros, channels, bands)
+    write_macros(out / "macros.tcl", macros, channels, bands, band_density)
     write_pins(out / "pins.tcl", placed, width)
 
     sizes = {"fakeram_256x128": DATA_SRAM, "fakeram_256x64": CHECK_SRAM, "fakeram7_64x28": TAG_SRAM}
@@ -215,7 +214,7 @@ def main():
         ],
         "channels": [list(channel) for channel in channels],
         "bands": [list(band) for band in bands],
-        "band_density": BAND_DENSITY,
+        "band_density": band_density,
         "pins": {"edge": "east", "layer": "M4", "order": [bit for bit, _ in sorted(placed.items(), key=lambda i: -i[1])],
                  "clock": "clk", "north_pitch": north_pitch, "south_pitch": south_pitch},
     }

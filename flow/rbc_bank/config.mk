@@ -14,7 +14,7 @@ export ADDITIONAL_LIBS = $(foreach sram,$(RBC_SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(
 export DIE_AREA = 0 0 144.504 147.42
 export CORE_AREA = 0 0 144.504 147.42
 # highest cell density, in percent, in the bands above and below the second pair and the check column
-export RBC_BAND_DENSITY = 30
+export RBC_BAND_DENSITY = 45
 export PRE_FLOORPLAN_TCL = $(RBC_ROOT)/flow/rbc_bank/dont_use.tcl
 export FOOTPRINT_TCL = $(RBC_FLOORPLAN)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(RBC_FLOORPLAN)/macros.tcl

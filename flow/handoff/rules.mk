@@ -1,0 +1,128 @@
+HANDOFF := $(BUILD)/handoff
+HANDOFF_FLOW := $(RBC_ROOT)/flow/handoff
+HANDOFF_CHECKS := $(RBC_ROOT)/scripts/handoff
+HANDOFF_LOGS := $(HANDOFF)/logs
+HANDOFF_THREADS := 3
+
+HANDOFF_BANK_ODB := $(RBC_BANK_FINAL)/rbc_bank.odb
+HANDOFF_BANK_LEF := $(RBC_BANK_VIEWS)/rbc_bank.lef
+HANDOFF_TOP_DEF := $(TOP_FINAL)/crieff_rbc.def
+HANDOFF_INPUTS := $(HANDOFF_BANK_ODB) $(RBC_BANK_FINAL)/rbc_bank.gds $(RBC_BANK_FINAL)/rbc_bank.v \
+	$(HANDOFF_BANK_LEF) $(foreach corner,slow fast typical,$(RBC_BANK_VIEWS)/rbc_bank_$(corner).lib) \
+	$(HANDOFF_TOP_DEF) $(TOP_FINAL)/crieff_rbc.gds $(TOP_FINAL)/crieff_rbc.v
+
+# the top as routed: the kit's technology and cells, and the partition as a block
+HANDOFF_CELL_LEFS := $(TOP_TECH_LEF) $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+HANDOFF_TOP_LAYOUT := HANDOFF_LEFS="$(HANDOFF_CELL_LEFS) $(HANDOFF_BANK_LEF)" HANDOFF_DEF=$(HANDOFF_TOP_DEF)
+
+# $(call handoff_check,COMMAND,OUTPUT): a check's lines kept beside the views, and its exit status
+handoff_check = $(1) > $(2); result=$$?; cat $(2); [ $$result = 0 ]
+
+HANDOFF_TARGETS := handoff handoff-inputs handoff-gds handoff-spef handoff-lef handoff-liberty handoff-netlists \
+	handoff-sdc handoff-manifest integration-figures
+.PHONY: $(HANDOFF_TARGETS)
+$(HANDOFF_TARGETS): THREADS := $(HANDOFF_THREADS)
+
+handoff:
+	@start=$$(date +%s); rm -rf $(HANDOFF) && mkdir -p $(HANDOFF_LOGS) && \
+	$(MAKE) --no-print-directory -j1 handoff-inputs handoff-gds handoff-spef handoff-lef handoff-liberty \
+		handoff-netlists handoff-sdc handoff-manifest; \
+	status=$$?; echo "handoff: exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status
+
+# The final layouts of make signoff are read here, never rebuilt, so a missing one stops the target.
+handoff-inputs:
+	@missing=0; for file in $(HANDOFF_INPUTS); do \
+		[ -s $$file ] || { echo "FAIL handoff: $$file is missing; make signoff writes it"; missing=1; }; \
+	done; exit $$missing
+
+# GDS of the partition and of the top with the partitions merged, as the flow streamed them
+handoff-gds:
+	mkdir -p $(HANDOFF_LOGS)
+	cp $(RBC_BANK_FINAL)/rbc_bank.gds $(TOP_FINAL)/crieff_rbc.gds $(HANDOFF)/
+	@$(call handoff_check,python3 $(HANDOFF_CHECKS)/check_gds.py --top $(HANDOFF)/crieff_rbc.gds \
+		--partition $(HANDOFF)/rbc_bank.gds --def $(HANDOFF_TOP_DEF),$(HANDOFF_LOGS)/check_gds.txt)
+
+# Parasitics of each level at each corner. The sign-off command's own extraction is taken where a
+# sign-off run has left it, else each level is extracted here with the same rules.
+handoff_spef = if [ -s $(2)/parasitics/SS.spef ] && [ -s $(2)/parasitics/FF.spef ] && [ -s $(2)/parasitics/TT.spef ]; then \
+		for corner in SS FF TT; do cp $(2)/parasitics/$$corner.spef $(HANDOFF)/$(1)_$$corner.spef; done; \
+		echo "$(1): sign-off extraction from $(2)/parasitics" >> $(HANDOFF)/spef_source.txt; \
+	else \
+		$(3) HANDOFF_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules HANDOFF_SPEF=$(HANDOFF)/$(1)_SS.spef \
+			$(call pnr_script,$(HANDOFF_FLOW)/extract.tcl,$(HANDOFF_LOGS)/extract_$(1).log) && \
+		cp $(HANDOFF)/$(1)_SS.spef $(HANDOFF)/$(1)_FF.spef && cp $(HANDOFF)/$(1)_SS.spef $(HANDOFF)/$(1)_TT.spef && \
+		echo "$(1): extracted by flow/handoff/extract.tcl, no sign-off extraction in $(2)/parasitics" >> $(HANDOFF)/spef_source.txt; \
+	fi
+
+handoff-spef:
+	mkdir -p $(HANDOFF_LOGS) && rm -f $(HANDOFF)/spef_source.txt
+	$(call handoff_spef,rbc_bank,$(CHECK_BANK_SIGNOFF),HANDOFF_ODB=$(HANDOFF_BANK_ODB))
+	$(call handoff_spef,crieff_rbc,$(CHECK_TOP_SIGNOFF),$(HANDOFF_TOP_LAYOUT))
+	cat $(HANDOFF)/spef_source.txt
+
+# abstract of the top: outline, signal pins, obstructions on M1 to M7, supply pins on M8 and M9
+handoff-lef:
+	mkdir -p $(HANDOFF_LOGS)
+	$(HANDOFF_TOP_LAYOUT) HANDOFF_LEF=$(HANDOFF)/crieff_rbc.lef \
+		$(call pnr_script,$(HANDOFF_FLOW)/abstract.tcl,$(HANDOFF_LOGS)/abstract.log)
+	@$(call handoff_check,python3 $(HANDOFF_CHECKS)/check_lef.py --lef $(HANDOFF)/crieff_rbc.lef --def $(HANDOFF_TOP_DEF) \
+		--obstructions M1 M2 M3 M4 M5 M6 M7 --supply-layers M8 M9,$(HANDOFF_LOGS)/check_lef.txt)
+
+# Timing models of the top, one corner a session, from the functional constraints without the input
+# drivers, which the model would otherwise count into every arc. Each is checked against the routed top
+# timed at the same corner with the port delays and the uncertainty taken out.
+HANDOFF_VIEWS_SDC := $(HANDOFF_LOGS)/crieff_rbc_views.sdc
+HANDOFF_PORTS_SDC := $(HANDOFF_LOGS)/crieff_rbc_ports.sdc
+HANDOFF_CHECK_PORTS := ingress_valid ingress_data[0] ingress_sideband[0] config_response_ready read_request_valid \
+	read_request_data[47] read_response_ready consumer_update_data[0] writeback_credit \
+	ingress_ready config_response_data[63] read_request_ready read_response_valid read_response_data[511] \
+	consumer_update_ready writeback_valid writeback_data[0] writeback_restart
+HANDOFF_TOLERANCE_PS := 2
+
+handoff-liberty:
+	mkdir -p $(HANDOFF_LOGS)
+	grep -v '^set_driving_cell' $(TOP_FUNC_SDC) > $(HANDOFF_VIEWS_SDC)
+	grep -v -E '^(set_driving_cell|set_clock_uncertainty|set_input_delay|set_output_delay|set outside|source /opt/signoff)' \
+		$(TOP_FUNC_SDC) > $(HANDOFF_PORTS_SDC)
+	@status=0; for corner in slow fast typical; do \
+		case $$corner in slow) libs="$(SLOW_CELL_LIBS)"; spef=SS;; fast) libs="$(FAST_CELL_LIBS)"; spef=FF;; \
+			*) libs="$(TYPICAL_CELL_LIBS)"; spef=TT;; esac; \
+		libs="$$libs $(RBC_BANK_VIEWS)/rbc_bank_$$corner.lib"; \
+		echo "liberty $$corner"; \
+		$(HANDOFF_TOP_LAYOUT) HANDOFF_LIBS="$$libs" HANDOFF_SDC=$(HANDOFF_VIEWS_SDC) HANDOFF_CORNER=$$corner \
+			HANDOFF_SPEF=$(HANDOFF)/crieff_rbc_$$spef.spef HANDOFF_PLATFORM=$(PLATFORM_DIR) \
+			HANDOFF_LIB=$(HANDOFF)/crieff_rbc_$$corner.lib HANDOFF_CLOCK_REPORT=$(HANDOFF_LOGS)/clock_$$corner.txt \
+			$(call pnr_script,$(HANDOFF_FLOW)/liberty.tcl,$(HANDOFF_LOGS)/liberty_$$corner.log) || \
+			{ echo "FAIL liberty $$corner: see $(HANDOFF_LOGS)/liberty_$$corner.log"; status=1; continue; }; \
+		$(HANDOFF_TOP_LAYOUT) HANDOFF_LIBS="$$libs" HANDOFF_SDC=$(HANDOFF_PORTS_SDC) \
+			HANDOFF_SPEF=$(HANDOFF)/crieff_rbc_$$spef.spef HANDOFF_PLATFORM=$(PLATFORM_DIR) \
+			HANDOFF_CHECK_PORTS='$(HANDOFF_CHECK_PORTS)' HANDOFF_PORT_REPORT=$(HANDOFF_LOGS)/ports_$$corner.txt \
+			$(call pnr_script,$(HANDOFF_FLOW)/port_timing.tcl,$(HANDOFF_LOGS)/ports_$$corner.log) || \
+			{ echo "FAIL liberty $$corner: the routed top was not timed, see $(HANDOFF_LOGS)/ports_$$corner.log"; status=1; continue; }; \
+		{ $(call handoff_check,python3 $(HANDOFF_CHECKS)/check_liberty.py --lib $(HANDOFF)/crieff_rbc_$$corner.lib \
+			--report $(HANDOFF_LOGS)/ports_$$corner.txt --sdc $(HANDOFF_PORTS_SDC) --load 10 --tolerance $(HANDOFF_TOLERANCE_PS),$(HANDOFF_LOGS)/check_liberty_$$corner.txt); } || status=1; \
+	done; exit $$status
+
+# the top's netlist with the partition's, and the whole block flat
+handoff-netlists:
+	mkdir -p $(HANDOFF_LOGS)
+	cat $(RBC_BANK_FINAL)/rbc_bank.v $(TOP_FINAL)/crieff_rbc.v > $(HANDOFF)/crieff_rbc_hier.v
+	HANDOFF_LEFS="$(HANDOFF_CELL_LEFS) $(foreach sram,$(RBC_SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)" \
+		HANDOFF_HIER_NETLIST=$(HANDOFF)/crieff_rbc_hier.v HANDOFF_FLAT_NETLIST=$(HANDOFF)/crieff_rbc_flat.v \
+		$(call pnr_script,$(HANDOFF_FLOW)/flat_netlist.tcl,$(HANDOFF_LOGS)/flat_netlist.log)
+	@$(call handoff_check,python3 $(HANDOFF_CHECKS)/check_netlists.py --top $(TOP_FINAL)/crieff_rbc.v \
+		--partition $(RBC_BANK_FINAL)/rbc_bank.v --hier $(HANDOFF)/crieff_rbc_hier.v --flat $(HANDOFF)/crieff_rbc_flat.v,$(HANDOFF_LOGS)/check_netlists.txt)
+
+# the constraints of both modes as committed; their port delays are the top's budgets
+handoff-sdc:
+	cp $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(HANDOFF)/
+	cmp $(TOP_FUNC_SDC) $(HANDOFF)/crieff_rbc_func.sdc && cmp $(TOP_SHIFT_SDC) $(HANDOFF)/crieff_rbc_shift.sdc
+
+handoff-manifest:
+	cd $(HANDOFF) && find . -maxdepth 1 -type f ! -name manifest.txt -printf '%s %f\n' | sort -k2 > manifest.txt
+	cat $(HANDOFF)/manifest.txt
+
+# the integration notes' tables of the current layout, from the hand-off views and the floorplan script's
+# output; the tables are committed with the notes
+integration-figures:
+	python3 $(HANDOFF_CHECKS)/integration_figures.py --root $(RBC_ROOT) --build $(BUILD) --out $(RBC_ROOT)/doc/integration

@@ -278,8 +278,8 @@ rbc_bank-global-place    first placement, chain stitching, timed global placemen
 rbc_bank-place           legalization, repair of slew and load, detailed placement, setup repair
 rbc_bank-cts             clock tree, chains by leaf, post-tree constraints and repair
 rbc_bank-route           global routing with repair, detailed routing, fill cells, extraction
-rbc_bank-eco             setup and hold repair on the routed, extracted database where it misses,
-                         with the touched nets routed again
+rbc_bank-eco             scripted ECO: setup and hold repair on the routed, extracted database
+                         where it misses the margins, with the touched nets routed again
 rbc_bank-final           final database, DEF, netlist and GDS in ``build/rbc_bank/final``
 rbc_bank-views           LEF, SPEF and Liberty per corner of the final database, one session each
 rbc_bank-picture         ``doc/images/rbc_bank.png`` of the routed partition
@@ -302,6 +302,52 @@ facing pin edges, no row or cell inside a halo, at most 5% of a datapath channel
 utilization between 45% and 60%, every signal pin on the east edge on M4 in the plan's order with
 ``clk`` in the middle, supply pins on M5, nothing above M5, no plain flop left, eight balanced
 chains through every scan flop and every scan enable driven from ``scan_enable`` through buffers.
+
+Routed repair
+-------------
+
+``rbc_bank-eco`` is a scripted ECO stage on the routed database
+(``flow/rbc_bank/eco.tcl``). It reads the routed and filled database of
+``rbc_bank-route`` with the SPEF that stage extracted, and times it at the
+slow and fast corners with the propagated clock. When setup is at least
+``RBC_BANK_ECO_SETUP_MARGIN`` (20 ps) and hold at least
+``RBC_BANK_ECO_HOLD_MARGIN`` (8 ps), it writes the database unchanged.
+Otherwise the repair runs in one session:
+
+#. The fill cells are removed and incremental global routing is opened.
+#. Setup and hold are repaired to the margins, on the extraction for the
+   nets as routed and on estimates for the nets that the repair makes.
+#. Every cell that kept its master is locked, so legalization moves only new
+   and resized cells, and the lock is lifted afterwards.
+#. The wires of every net on a new or changed cell are destroyed, and those
+   nets are routed again by incremental global routing and detailed routing.
+#. The fill cells are placed again and the supply pins reconnected.
+
+The margins cover the estimated wires of the touched nets and the sign-off
+command's own extraction, which differs from the flow's. The stage writes
+``5_4_eco.odb``, which becomes ``5_route.odb``, and its reports go to
+``build/rbc_bank/eco`` and ``build/rbc_bank/reports/eco``. In
+``rbc_bank-08`` the stage repaired the partition of the frozen RTL as
+follows.
+
+=========================== =============== ===============
+Figure (rbc_bank-08)        Detailed route  Routed repair
+=========================== =============== ===============
+WNS, SS                     +9.2 ps         +20.5 ps
+TNS                         0               0
+Hold, FF                    +10.4 ps        +14.4 ps
+Cells                       29,728          30,320
+Cell area                   5,409 um2       5,460 um2
+Utilization                 56.9%           57.2%
+SLVT share                  16.4%           16.1%
+Router violations           0               0
+=========================== =============== ===============
+
+Both columns are on the flow's own extraction. The repair placed 878 cells,
+new or resized, and routed 1,713 nets again. The sign-off run on the result
+found +21.8 ps of setup at SS and +14.3 ps of hold at FF. A functional
+change follows the procedure in the top-level implementation, section
+"Functional ECO".
 
 Runs
 ----

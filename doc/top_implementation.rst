@@ -363,6 +363,49 @@ Decaps are left out, because decaps placed after routing can break spacing to
 wires. The GDS is streamed by KLayout from the final DEF with the cells' and
 the partition's GDS merged in (``build/rbc_bank/final/rbc_bank.gds``).
 
+Routed repair
+=============
+
+The end of ``top-route`` is a scripted ECO stage on the routed database. The
+flow runs ``flow/crieff_rbc/post_route.tcl`` after detailed routing, before
+the fill cells, in the same session. It works in two steps, each of which
+reroutes what it changes and extracts again:
+
+#. ``flow/crieff_rbc/clock_balance.tcl`` extracts the routed top and
+   compares the outer partitions' ``clk`` pins with the mean arrival at the
+   inner ones. Ahead of each outer pin's driver it adds ``BUFx4f`` delay
+   buffers, one at a time and at most eight, while the pin is early by more
+   than half the last buffer's delay. Each buffer is placed beside the
+   driver, its nets are routed again by incremental global and detailed
+   routing, and the clock is extracted again. The buffers are
+   ``dont_touch``.
+#. The layout tool's own routed repair (its script is in ``tools/``) evens
+   out the routed tree to the 30 ps skew bound and then repairs setup with no
+   margin and hold with 10 ps (``ROUTED_HOLD_MARGIN``), in rounds of repair,
+   routing and extraction with the platform's rules.
+
+In crieff_rbc-07 the stage took the top from the global routes to its routed
+figures. The record has no report between detailed routing and the repair,
+so the change below is that of both together, on estimated wires before and
+on the flow's extraction after.
+
+=========================== =============== ===============
+Figure (crieff_rbc-07)      Global route    Routed
+=========================== =============== ===============
+WNS, SS                     -61.2 ps        +6.9 ps
+TNS                         -61.2 ps        0
+Hold, FF                    +10.7 ps        +11.1 ps
+Cells                       63,632          63,636
+Cell area                   11,011.1 um2    11,011.6 um2
+Slew violations             0               0
+Router violations                           0
+=========================== =============== ===============
+
+The net gain of four cells matches the two delay buffers that went in ahead
+of each outer partition's clock driver (see "Clock"). The repair's own
+insertions and removals are not recorded apart. The sign-off run on the result
+found +5.1 ps of setup at SS and +10.8 ps of hold at FF in ``func``.
+
 Constraints
 ===========
 
@@ -512,6 +555,65 @@ windows and takes half of the time.
    * - goals
      - fail on writes
      - 999 lines written per 1000 cycles against 1000
+
+Functional ECO
+==============
+
+No functional ECO has been made on Crieff-RBC, and the layout flow has not
+been tried on one. A change of the frozen RTL needs a reason from a report, a
+review or a failing test (specification, section "RTL freeze"), and the design
+review record lists it. A change is applied to the level that holds the
+logic, and a change inside the partition then goes through the top as well,
+since the top reads the partition's views and GDS.
+
+#. The change is committed under ``eco/NAME/``: the RTL patch against the
+   frozen RTL (``rtl.patch``, for ``patch -p1``), the reason, and the scripts
+   that edit the layout. The patched RTL is committed with it.
+#. The frozen design is copied before anything is rebuilt: the level's
+   final DEF, GDS and netlist into ``build/eco/NAME/start``, and for the
+   partition its views as well. The copy is the start that the sign-off
+   command compares against.
+#. The new RTL is synthesized with the level's synthesis script into
+   ``build/eco/NAME``. No tool computes the patch. The fan-in cones of the
+   changed registers are copied from the new netlist into a copy of the
+   final database (registers keep their names, gates and nets do not), the
+   gates left without a load are removed, and the new cells are named
+   ``eco_*``. The layout holds no spare cells, so new cells are legalized
+   into the free sites of the rows.
+#. The patched database is repaired and routed as in the partition's routed
+   repair: unchanged cells locked, new cells legalized, wires of the touched
+   nets destroyed and routed again, fill placed again. The partition's views
+   are then written again with ``rbc_bank-views``.
+#. The level's sign-off configuration is copied to ``eco/NAME/LEVEL.toml``,
+   so that it keeps the level's name, includes the same limits file, and
+   names the ECO's files. ``files.synth`` is the new synthesized netlist. A
+   ``[frozen]`` table names the start and what the change may not touch.
+#. The whole sign-off run of the configuration must pass, at the partition
+   first and at the top after, followed by the project's own checks and
+   ``make handoff``.
+
+The ``[frozen]`` table below is an example for a change inside the
+partition. ``signoff validate`` accepted a copy of the partition's
+configuration with this table added. No ECO has been run with it.
+
+.. code-block:: toml
+
+   # the partition as signed off, copied before the change
+   [frozen]
+   start = "build/eco/NAME/start/rbc_bank.def"
+   keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+   layers = ["M1"]
+   except = ["eco_*"]
+   reason = "the patch adds cells named eco_* and removes the gates of the old cone"
+
+``keep`` holds the ports, the pin shapes and their order, the outline, the
+clock tree and every placed cell of the start, so that the partition's views
+and the top around it stay valid. ``layers`` holds the wires on M1, which
+carries the cell rails. ``placement`` also counts a removed cell and
+``clock_tree`` an added flop, so the gates that the patch removes and any
+flop that it adds are listed under ``except`` by the names that the check's
+failure prints. At the top the same kinds are kept, and ``layers`` holds M8
+and M9, which carry only the supply grid.
 
 Known problems
 ==============

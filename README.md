@@ -89,6 +89,8 @@ check, and ends with a line `N passed, N failed`.
 | `make rbc_bank-final rbc_bank-views` | the partition to GDS and its timing views |
 | `make top-final` | the top to GDS with the partitions merged |
 | `make check-targets check-flat check-scan check-xprop check-workload` | the project's own sign-off checks |
+| `make handoff` | the views for chip integration in `build/handoff`, from the final layouts, with their checks (integration notes) |
+| `make integration-figures` | the integration notes' tables in `doc/integration/`, from `build/handoff` |
 | `make model` | the message and pipeline models (about 9 minutes, outside CI) |
 | `signoff run signoff/NAME.toml` | the whole sign-off run of one level |
 
@@ -109,7 +111,7 @@ versions. `build/` may be a link to a folder on a large disk.
 | `flow/` | floorplan, power grid, placement, scan, clock tree and routing scripts of each level |
 | `tools/` | the make include and scripts that name the tools, with their versions |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `scripts/` | CI runner, floorplan check, the target checks, flat timing, scan shift, workload table |
+| `scripts/` | CI runner, floorplan check, the target checks, flat timing, scan shift, workload table, hand-off checks |
 | `murphi/` | protocol and pipeline models |
-| `doc/` | specification, interface, design review, implementation notes of each level, sign-off checks |
+| `doc/` | specification, interface, design review, implementation notes of each level, sign-off checks, integration notes |
 | `runs/` | the run table, run records and the sign-off figures |

@@ -23,10 +23,11 @@ HANDOFF_TARGETS := handoff handoff-inputs handoff-gds handoff-spef handoff-lef h
 .PHONY: $(HANDOFF_TARGETS)
 $(HANDOFF_TARGETS): THREADS := $(HANDOFF_THREADS)
 
+# The folder is emptied on a line of its own, since make -n runs every line that calls make.
 handoff:
-	@start=$$(date +%s); rm -rf $(HANDOFF) && mkdir -p $(HANDOFF_LOGS) && \
-	$(MAKE) --no-print-directory -j1 handoff-inputs handoff-gds handoff-spef handoff-lef handoff-liberty \
-		handoff-netlists handoff-sdc handoff-manifest; \
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF_LOGS)
+	@start=$$(date +%s); $(MAKE) --no-print-directory -j1 handoff-inputs handoff-gds handoff-spef handoff-lef \
+		handoff-liberty handoff-netlists handoff-sdc handoff-manifest; \
 	status=$$?; echo "handoff: exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status
 
 # The final layouts of make signoff are read here, never rebuilt, so a missing one stops the target.

@@ -373,8 +373,9 @@ output in ``build/handoff/logs``, and fails the target on any ``FAIL``.
    * - SDC
      - the copies equal the committed files
 
-The last run of ``make handoff`` on the layout of the committed tables took
-194 s on three threads, with other work on the machine. Every check passed.
+The last two runs of ``make handoff`` on the layout of the committed tables
+took 194 and 197 s on three threads, with other work on the machine, and
+wrote the same tables. Every check passed.
 The largest difference of the Liberty check was 1.5 ps (SS,
 ``read_response_valid``, late). The GDS check found that 211
 of the 219 cells below ``rbc_bank`` hold each of their shapes twice in the

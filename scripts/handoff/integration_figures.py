@@ -37,6 +37,7 @@ def pin_plan(floorplan):
     plan = []
     edge = None
     label = None
+    previous = ""
     for line in text.splitlines():
         match = re.match(r"# (north|south) edge", line)
         if match:

@@ -82,7 +82,12 @@ module crieff_rbc_tb;
   int drain_period = 0;
   int receiver_occupied;
   int receiver_pending;
+  int receiver_in_flight;
+  bit receiver_granting;
+  int receiver_epoch_lines;
+  int receiver_epoch_credits;
   logic receiver_overflow;
+  int credit_latency = 0;
 
   rbc_writeback_receiver receiver (
     .clk               (clk),
@@ -90,9 +95,14 @@ module crieff_rbc_tb;
     .writeback_valid   (writeback_valid),
     .writeback_restart (writeback_restart),
     .drain_period      (drain_period),
+    .credit_latency    (credit_latency),
     .writeback_credit  (writeback_credit),
     .occupied          (receiver_occupied),
     .pending_grants    (receiver_pending),
+    .credits_in_flight (receiver_in_flight),
+    .granting          (receiver_granting),
+    .epoch_lines       (receiver_epoch_lines),
+    .epoch_credits     (receiver_epoch_credits),
     .overflow          (receiver_overflow)
   );
 
@@ -241,6 +251,46 @@ module crieff_rbc_tb;
   always @(negedge clk)
     if (receiver_overflow)
       model.report($sformatf("writeback receiver overflow: a line arrived with all %0d entries full", 16));
+
+  // Credit ledger. While the receiver's grants are open and the block is out of reset, each free
+  // entry is owed exactly once: as a grant still to send, a pulse on its way, or a credit that the
+  // block counted at its port and has not spent on a line.
+  int ledger_offset = 0;
+
+  always @(negedge clk) begin
+    int free;
+    int owed;
+    int offset;
+    offset = 0;
+    if (judging && receiver_granting && !(reset_low_edge >= 0 && (reset_high_edge < 0 ||
+                                                                 cycle <= reset_high_edge + 2))) begin
+      free = 16 - receiver_occupied;
+      owed = receiver_pending + receiver_in_flight + model.credits;
+      offset = owed - free;
+      if (offset != ledger_offset) begin
+        assert (owed <= free)
+        else model.report($sformatf("credit ledger: %0d credits owed for %0d free entries, a credit duplicated (%0d to send, %0d on their way, %0d held by the block, latency %0d)",
+                                    owed, free, receiver_pending, receiver_in_flight, model.credits, credit_latency));
+        assert (owed >= free)
+        else model.report($sformatf("credit ledger: %0d credits owed for %0d free entries, a credit lost (%0d to send, %0d on their way, %0d held by the block, latency %0d)",
+                                    owed, free, receiver_pending, receiver_in_flight, model.credits, credit_latency));
+      end
+    end
+    ledger_offset = offset;
+  end
+
+  // no line without a credit of the receiver's open grants that has reached the block, whatever
+  // the block counted
+  int unpaid_reported = 0;
+
+  always @(negedge clk)
+    if (receiver_granting && receiver_epoch_lines != unpaid_reported)
+      assert (receiver_epoch_lines <= receiver_epoch_credits)
+      else begin
+        unpaid_reported = receiver_epoch_lines;
+        model.report($sformatf("writeback without a credit: line %0d of the receiver's grants arrived after %0d of their credits, latency %0d",
+                               receiver_epoch_lines, receiver_epoch_credits, credit_latency));
+      end
 
   always @(posedge clk)
     step();
@@ -2262,6 +2312,12 @@ module crieff_rbc_tb;
     model = new;
     random = new(64'(seed) * 1000 + 64'(test_name.len()));
     model.keep_going = $test$plusargs("keep_going");
+    if (!$value$plusargs("credit_latency=%d", credit_latency))
+      credit_latency = 0;
+    if (credit_latency < 0 || credit_latency > 4) begin
+      model.report($sformatf("testbench: credit latency %0d outside 0 to 4", credit_latency));
+      credit_latency = 0;
+    end
 
     cycle = 0;
     reset_low_edge = -1;

@@ -68,7 +68,8 @@
       "+test=backpressure",
       "+test=evict_regime",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=credit_latency"
     ]
   },
   "spec": "doc/specification.rst",

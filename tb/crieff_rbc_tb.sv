@@ -2140,6 +2140,226 @@ module crieff_rbc_tb;
     final_checks();
   endtask
 
+  // writeback credits with a receiver whose pulses arrive credit_latency cycles after its decision
+  localparam int RESET_MINIMUM_CYCLES = 8;
+
+  function automatic int reset_minimum(int latency);
+    return latency + 1 > RESET_MINIMUM_CYCLES ? latency + 1 : RESET_MINIMUM_CYCLES;
+  endfunction
+
+  // the latency changes only while both sides are in reset, so that no pulse is on its way
+  task automatic restart_with_latency(int latency);
+    @(negedge clk);
+    rst_n = 0;
+    receiver_reset = 1;
+    @(negedge clk);
+    credit_latency = latency;
+    repeat (RESET_MINIMUM_CYCLES - 1)
+      @(negedge clk);
+    rst_n = 1;
+    receiver_reset = 0;
+    wait_cycles(8);
+  endtask
+
+  // every credit back at the block once the receiver has drained
+  task automatic check_credits_home(string step);
+    drain_period = 1;
+    wait_idle(40, 20000);
+    if (receiver_occupied != 0 || receiver_pending != 0 || receiver_in_flight != 0 || model.credits != 16)
+      model.report($sformatf("credit ledger: after %s at latency %0d the receiver holds %0d lines, %0d grants to send and %0d on their way, and the block %0d credits, expected 0, 0, 0 and 16",
+                             step, credit_latency, receiver_occupied, receiver_pending, receiver_in_flight,
+                             model.credits));
+  endtask
+
+  // Measure the block's own count through the port. With the receiver stopped, far more dirty lines
+  // are evicted than it has free entries, and exactly its free entries must be filled.
+  task automatic probe_credits(string step, bit [4:0] ring);
+    rbc_ingress_item lines[$];
+    int free;
+    longint sent_before;
+    drain_period = 0;
+    wait_cycles(2 * credit_latency + 4);
+    free = 16 - receiver_occupied;
+    sent_before = writebacks_seen;
+    for (int bank = 0; bank < 4; bank++)
+      fill_set(bank, 6'(12 + bank), ring, 64 * bank, 12, lines);
+    wait_cycles(400);
+    $display("credit probe after %s at latency %0d: %0d lines into %0d free entries, block left with %0d credits",
+             step, credit_latency, writebacks_seen - sent_before, free, model.credits);
+    if (receiver_occupied != 16 || model.credits != 0)
+      model.report($sformatf("credit probe: after %s at latency %0d the receiver took %0d lines into %0d free entries, block left with %0d credits",
+                             step, credit_latency, writebacks_seen - sent_before, free, model.credits));
+    check_credits_home(step);
+  endtask
+
+  // receiver stopped with the lines meant, and more waiting when it is full
+  task automatic fill_receiver(bit [5:0] first_set, bit [4:0] ring, int lines_meant,
+                               ref rbc_ingress_item lines[$]);
+    drain_period = 0;
+    if (lines_meant >= 16)
+      for (int bank = 0; bank < 4; bank++)
+        fill_set(bank, first_set + 6'(bank), ring, 64 * bank, 10, lines);
+    else
+      fill_set(2'd0, first_set, ring, 0, 4 + lines_meant, lines);
+    wait_cycles(300);
+    if (receiver_occupied != lines_meant)
+      model.report($sformatf("testbench: the receiver holds %0d lines, %0d meant", receiver_occupied, lines_meant));
+    ingress_queue.delete();
+  endtask
+
+  // the receiver drains a line a cycle, so that it decides a credit at every edge until it sees
+  // writeback_restart high and the block's reset finds a pulse in every stage
+  task automatic reset_in_flight(int low_cycles);
+    drain_period = 1;
+    wait_cycles(credit_latency + 3);
+    $display("reset for %0d cycles at latency %0d: %0d credits on their way, %0d to send, %0d lines held",
+             low_cycles, credit_latency, receiver_in_flight, receiver_pending, receiver_occupied);
+    apply_reset(low_cycles);
+    wait_cycles(2);
+  endtask
+
+  task automatic credit_checks(int latency);
+    rbc_ingress_item lines[$];
+    bit [4:0] ring;
+    ring = 5'(latency * 4);
+    restart_with_latency(latency);
+
+    // writeback traffic, dirty evictions and write-through copies at three drain rates
+    set_ring(ring + 5'd3, 40'h30_0000_0000, 4'd8, 1'b1);
+    for (int round = 0; round < 3; round++) begin
+      drain_period = 1 + 2 * round;
+      for (int bank = 0; bank < 4; bank++)
+        fill_set(bank, 6'(20 + 4 * round + bank), ring, 64 * bank, 10, lines);
+      for (int k = 0; k < 8; k++)
+        void'(push_line(line_in(2'(k), 6'(40 + 4 * round + k / 4), ring + 5'd3, 16'(32 * round + k))));
+      wait_cycles(150);
+    end
+    check_credits_home("traffic");
+    probe_credits("traffic", ring + 5'd1);
+
+    // the block reset alone with the receiver full, then half full
+    lines.delete();
+    fill_receiver(6'd32, ring + 5'd2, 16, lines);
+    apply_reset(reset_minimum(latency));
+    read_back_lost(lines);
+    lines.delete();
+    for (int bank = 0; bank < 4; bank++)
+      fill_set(bank, 6'(36 + bank), ring, 64 * bank, 8, lines);
+    wait_cycles(150);
+    drain_period = 5;
+    wait_idle(40, 20000);
+    probe_credits("the block's reset with the receiver full", ring + 5'd1);
+
+    lines.delete();
+    fill_receiver(6'd52, ring + 5'd2, 8, lines);
+    apply_reset(reset_minimum(latency));
+    read_back_lost(lines);
+    probe_credits("the block's reset with the receiver half full", ring + 5'd3);
+
+    // both reset, the receiver leaving reset first, then last
+    lines.delete();
+    for (int bank = 0; bank < 4; bank++)
+      fill_set(bank, 6'(56 + bank), ring, 64 * bank, 8, lines);
+    drain_period = 3;
+    wait_cycles(60);
+    apply_reset(reset_minimum(latency) + 4, 1, -4);
+    read_back_lost(lines);
+    probe_credits("the receiver leaving reset first", ring + 5'd2);
+
+    lines.delete();
+    for (int bank = 0; bank < 4; bank++)
+      fill_set(bank, 6'(44 + bank), ring, 64 * bank, 10, lines);
+    drain_period = 3;
+    wait_cycles(60);
+    apply_reset(reset_minimum(latency), 1, 24);
+    probe_credits("the receiver leaving reset last", ring + 5'd1);
+
+    // rst_n low for exactly the stated minimum while credits are on their way
+    lines.delete();
+    fill_receiver(6'd0, ring + 5'd2, 16, lines);
+    reset_in_flight(reset_minimum(latency));
+    probe_credits($sformatf("a reset of %0d cycles with credits on their way", reset_minimum(latency)), ring + 5'd3);
+
+    // B - A = L, the shortest reset after which every pulse sent before it is still ignored, although
+    // it is below the floor of 8 cycles
+    lines.delete();
+    fill_receiver(6'd16, ring + 5'd3, 16, lines);
+    reset_in_flight(latency);
+    probe_credits($sformatf("a reset of %0d cycles with credits on their way", latency), ring + 5'd1);
+
+    // One cycle shorter than the minimum. The floor of 8 cycles lies above L + 1 at these latencies, so
+    // every pulse sent before the reset is still ignored and the case must pass.
+    lines.delete();
+    fill_receiver(6'd4, ring + 5'd1, 16, lines);
+    reset_in_flight(reset_minimum(latency) - 1);
+    probe_credits($sformatf("a reset of %0d cycles with credits on their way", reset_minimum(latency) - 1),
+                  ring + 5'd2);
+
+    short_reset_case(latency, 1);
+  endtask
+
+  // Bad input: rst_n sampled low at latency - 1 edges, so that B - A < L and the last pulse sent
+  // before the reset is counted at edge B + 3 on top of the regrant. Here the ledger must fail at
+  // that edge, and with the receiver then stopped the block must overfill it by one line.
+  task automatic short_reset_case(int latency, bit expect_failure);
+    rbc_ingress_item lines[$];
+    if (latency < 2) begin
+      if (!expect_failure)
+        model.report($sformatf("testbench: at latency %0d no reset is shorter than the credit loop", latency));
+      return;
+    end
+    if (expect_failure) begin
+      model.expected = '{"credit ledger:", "writeback receiver overflow", "the testbench granted",
+                         "writeback without a credit"};
+      model.expected_seen = 0;
+      model.expected_first = "";
+    end
+    fill_receiver(6'd8, 5'(latency * 4 + 2), 16, lines);
+    reset_in_flight(latency - 1);
+    $display("short reset at latency %0d: edge A %0d, edge B %0d, so a pulse sent at edge A + 1 is sampled at %0d",
+             latency, reset_low_edge, reset_high_edge, reset_low_edge + 2 + latency);
+    wait_cycles(latency + 4);
+    drain_period = 0;
+    wait_cycles(20);
+    lines.delete();
+    for (int bank = 0; bank < 4; bank++)
+      fill_set(bank, 6'(24 + bank), 5'(latency * 4 + 3), 64 * bank, 10, lines);
+    wait_cycles(400);
+    if (!expect_failure)
+      return;
+    $display("short reset at latency %0d: %0d expected failures, first at %s", latency, model.expected_seen,
+             model.expected_first);
+    model.expected.delete();
+    if (model.expected_seen == 0)
+      model.report($sformatf("negative case: a reset of %0d edges at latency %0d showed no credit failure",
+                             latency - 1, latency));
+    // the block now holds a credit too many, and only a reset of both sides clears it
+    ingress_queue.delete();
+    drain_period = 1;
+    apply_reset(reset_minimum(latency), 1, 0);
+    wait_cycles(40);
+    check_credits_home("the recovery from the short reset");
+  endtask
+
+  task automatic run_credit_latency();
+    run_limit = 2 * RUN_LIMIT;
+    for (int latency = 1; latency <= 4; latency++)
+      credit_checks(latency);
+    restart_with_latency(0);
+    sweep_reads();
+    check_counters();
+    final_checks();
+  endtask
+
+  // the bad input alone, at the latency given by +credit_latency, which fails the run
+  task automatic run_credit_short_reset();
+    int latency;
+    latency = credit_latency;
+    restart_with_latency(latency);
+    short_reset_case(latency, 0);
+    final_checks();
+  endtask
+
   task automatic run_backpressure();
     rbc_ingress_item lines[$];
     longint lines_before;
@@ -2372,6 +2592,8 @@ module crieff_rbc_tb;
       "backpressure": run_backpressure();
       "evict_regime": run_evict_regime();
       "random": run_random();
+      "credit_latency": run_credit_latency();
+      "credit_short_reset": run_credit_short_reset();
       default: model.report($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -225,6 +225,11 @@ package rbc_tb_pkg;
     bit keep_going = 0;
     int errors = 0;
     string first_error = "";
+
+    // failures that a negative case must show, by the start of their message
+    string expected[$];
+    int expected_seen = 0;
+    string expected_first = "";
     longint now = 0;
 
     rbc_history history[line_address_t];
@@ -274,6 +279,14 @@ package rbc_tb_pkg;
     endfunction
 
     function void report(string message);
+      foreach (expected[i])
+        if (message.substr(0, expected[i].len() - 1) == expected[i]) begin
+          expected_seen++;
+          if (expected_seen == 1)
+            expected_first = $sformatf("cycle %0d: %s", now, message);
+          $display("cycle %0d: expected failure: %s", now, message);
+          return;
+        end
       errors++;
       if (errors == 1)
         first_error = $sformatf("cycle %0d: %s", now, message);

@@ -2360,6 +2360,20 @@ module crieff_rbc_tb;
     final_checks();
   endtask
 
+  // Bad input for the lost side of the ledger: the latency drops from 4 to 1 while pulses are on
+  // their way, so the pulses in the later stages are never sent. The run fails.
+  task automatic run_credit_lost();
+    rbc_ingress_item lines[$];
+    restart_with_latency(4);
+    fill_receiver(6'd8, 5'd18, 16, lines);
+    drain_period = 1;
+    wait_cycles(7);
+    $display("latency lowered from 4 to 1 at cycle %0d with %0d pulses on their way", cycle, receiver_in_flight);
+    credit_latency = 1;
+    probe_credits("the latency lowered", 5'd19);
+    final_checks();
+  endtask
+
   task automatic run_backpressure();
     rbc_ingress_item lines[$];
     longint lines_before;
@@ -2594,6 +2608,7 @@ module crieff_rbc_tb;
       "random": run_random();
       "credit_latency": run_credit_latency();
       "credit_short_reset": run_credit_short_reset();
+      "credit_lost": run_credit_lost();
       default: model.report($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

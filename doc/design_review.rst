@@ -11,7 +11,7 @@ Covering tests are runs of the top-level testbench, named by their plusargs
 (``+test=workload``, ``+test=ordering`` and so on), runs of the pipeline and
 message models by ``make model``, named as in Protocol models, section
 Running the models, and the records of synthesis and of RTL freeze. The
-eleven testbench runs exist and pass on the current RTL, and so do the model
+twelve testbench runs exist and pass on the current RTL, and so do the model
 runs that check the design. Two of the workload run's four figures do not yet meet their
 goals on every seed (specification, section Verification). The RTL is frozen
 at commit bd4ccae (specification, section "RTL freeze").
@@ -122,7 +122,7 @@ the plan, and nothing was run.
      - When this block was reset alone, or left reset after the receiver, its credit count restarted at 0 while the receiver, which had not been reset or had already granted, never granted again, so the writeback port hung.
      - serious
      - The ``writeback_restart`` output and the receiver's regrant rule (interface, section "Writeback credits").
-     - test=reset (this block reset alone, and with the receiver leaving reset before and after it) passes. Model run ``messages_restart`` passes.
+     - test=reset (this block reset alone, and with the receiver leaving reset before and after it) passes with a receiver of credit latency 0, and test=credit_latency repeats these cases at latencies 1 to 4 and passes. Model run ``messages_restart`` passes.
    * - S3
      - An uncorrectable tag error on a dirty line made it a plain miss, so the host read stale device memory.
      - serious
@@ -163,7 +163,7 @@ requirements ask for one whenever later work changes the architecture.
      - test=ordering (a line and its update at every spacing, both orders), model run ``messages``. ``messages_line_waits_for_any_update`` shows the fault.
    * - Minimum ``rst_n`` low time of L + 1 cycles for a receiver credit latency L (interface, section "Writeback credits")
      - A credit sent before the reset arrived after ``writeback_restart`` fell and was counted on top of the regrant (counterexample "``writeback_restart`` shorter than the credit loop").
-     - Model run ``messages_restart``. ``messages_restart_too_short`` shows the fault. The testbench's receiver has a credit latency of 0, and no testbench case with a longer latency exists yet.
+     - Model run ``messages_restart``. ``messages_restart_too_short`` shows the fault. test=credit_latency passes at receiver credit latencies 1 to 4 with ``rst_n`` low for the minimum of 8 cycles while credit pulses are on their way. Its expected-failure case, ``rst_n`` sampled low at L - 1 edges for L = 2 to 4, shows the fault: the last pulse is counted at edge B + 3 on top of the regrant, and the receiver is then overfilled (test=credit_short_reset runs it alone and fails). A reset of 7 cycles, one below the minimum, does not fail at these latencies, because the floor of 8 cycles lies above L + 1 (specification, section "Writeback credits").
    * - Write credit returned when the allocation issues, loop of 5 cycles
      - With the credit after the SRAM write the loop was 6 cycles, too slow for bursts to one bank (R6).
      - test=workload, figures not yet met.

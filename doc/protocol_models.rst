@@ -327,7 +327,9 @@ An ingress line waits for any matching update
   decision 13. Testbench case: a receiver model with a credit latency of several cycles
   and an overflow check, a block reset while credit pulses are in flight, once at the
   specification's minimum reset length (no overflow) and once shorter (the overflow the
-  minimum prevents).
+  minimum prevents). The testbench's run test=credit_latency holds this case at latencies
+  1 to 4. The overflow needs a reset shorter than L cycles, because at these latencies
+  the minimum is 8 cycles (specification, section "Writeback credits").
 
 The deliberate faults fail as expected and show three more cases for the testbench.
 

@@ -845,7 +845,7 @@ the cache has warmed up.
      - at most 13
      - 12
 
-The testbench runs are named by their plusargs. All eleven pass on the
+The testbench runs are named by their plusargs. All twelve pass on the
 current RTL at a write-queue depth of 2. The workload run passes its checks
 but misses its write goal by one line in a thousand, as the table above
 shows (seed 1). ``make check-workload`` runs the workload at write-queue
@@ -900,13 +900,146 @@ seed.
    * - ``+test=config``
      - passes
    * - ``+test=reset``
-     - passes, with a receiver whose credit pulses arrive one cycle after its decision
+     - passes, with the receiver at credit latency 0
    * - ``+test=backpressure``
      - passes
    * - ``+test=evict_regime``
      - passes, 166 lines written and 166 read per 1000 cycles
    * - ``+test=random`` seeds 1 and 2
      - pass
+   * - ``+test=credit_latency``
+     - passes at credit latencies 1 to 4, and its short resets show the expected failure
+   * - ``+test=credit_short_reset`` and ``+test=credit_lost``
+     - fail, as they must (not in the sign-off command's list)
+
+Writeback credits
+-----------------
+
+Every run drives the writeback port with a receiver model of 16 entries that
+keeps the receiver rules of the interface (section "Writeback credits") at the
+edge at which it decides a credit. Its credit latency L is 0 unless
+``+credit_latency=L`` gives 1 to 4, and a pulse decided at edge e is sampled
+by the block at edge e + 1 + L. Rule 1 applies to the decisions, so pulses
+already on their way when the receiver sees ``writeback_restart`` high still
+arrive. These are the pulses that the minimum low time of ``rst_n`` must let
+through while ``writeback_restart`` is high. A reset of the receiver drops its
+pulses on their way. The latency is modelled in the credit output alone. A
+receiver that samples ``writeback_restart`` late has the same L at the port but
+regrants later, and that receiver is not modelled.
+
+The receiver's grants are open from its regrant until it next sees
+``writeback_restart`` high or is reset. While they are open, and outside the
+block's reset (edges A to B + 2 of the interface, section "Reset"), two checks
+run in every test at every cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Check
+     - Fails when
+   * - credit ledger
+     - the receiver's free entries differ from the credits that it owes: grants not yet sent, pulses on their way, and credits counted at the port and not yet spent on a line. A credit is counted at the port by the interface's rule (pulse high, ``writeback_restart`` low in the cycle before). More owed than free is a duplicated credit, fewer a lost one.
+   * - writeback without a credit
+     - a line arrives beyond the pulses of the open grants that have reached the block. This check does not use the counting rule.
+
+The receiver also fails a line that arrives while all its entries are full
+(rule 4). The reference model fails a line sent while the port count is 0, and
+a port count above 16.
+
+``+test=credit_latency`` runs the cases below at L = 1, 2, 3 and 4, each
+latency after a reset of both sides. Each case ends with a credit probe, which
+measures the block's own count at the port. The receiver is stopped and at
+least 32 dirty lines are evicted. Exactly its free entries must be filled, with
+the port count at 0. The receiver then drains, and all 16 credits must be back
+at the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 18 24
+
+   * - Case
+     - ``rst_n`` low
+     - Result
+   * - writeback traffic, dirty evictions and write-through copies while the receiver drains a line every 1, 3 and 5 cycles
+     - no reset
+     - passes
+   * - this block reset alone with the receiver full (16 lines held, evictions waiting)
+     - 8 cycles
+     - passes
+   * - this block reset alone with the receiver half full (8 lines held, 8 credits unspent in the block)
+     - 8 cycles
+     - passes
+   * - both reset, the receiver leaving reset 4 cycles before the block
+     - 12 cycles
+     - passes
+   * - both reset, the receiver leaving reset 24 cycles after the block
+     - 8 cycles
+     - passes
+   * - the receiver drains a line a cycle up to the reset, so that a pulse is on its way in every stage
+     - 8 cycles, the minimum
+     - passes
+   * - the same
+     - L cycles (B - A = L)
+     - passes
+   * - the same, one cycle below the minimum
+     - 7 cycles
+     - passes
+   * - the same, expected failure
+     - L - 1 cycles, L = 2 to 4
+     - fails as expected
+
+At these latencies the minimum low time is the floor of 8 cycles, because
+L + 1 is at most 5. A reset of 7 cycles, one cycle below the minimum, still
+gives B - A = 7, which is at least L. Every pulse sent before it is therefore
+sampled while ``writeback_restart`` is high, and the case passes at every
+latency. The failure that the L + 1 term guards against needs B - A < L. The
+expected-failure case samples ``rst_n`` low at L - 1 edges, which is what a
+pulse of L cycles, one below the L + 1 term, leaves after the shift of one edge
+that the term allows for. The pulse that the receiver decided at edge A + 1 is
+then sampled at edge A + 2 + L = B + 3, after ``writeback_restart`` has fallen,
+and the block counts it on top of the regrant. Within ``+test=credit_latency``
+the messages of this case are taken as expected, the run fails if none is seen,
+and a reset of both sides then clears the extra credit. At L = 1 no such case
+exists, because B - A is at least 1.
+
+``+test=credit_short_reset +credit_latency=L`` runs the expected-failure case
+alone and fails. On the simulator at commit 91a90c9 it failed as follows, and
+the Verilator build of the sign-off command's bench check (commit 79901e3)
+stopped at the same first failure at latencies 2 to 4. Cycles count from the
+start of the run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 38 38
+
+   * - L
+     - Edges A, B
+     - Duplicated credit (ledger)
+     - Receiver overfilled
+   * - 1
+     - none
+     - the run fails at once, as the case cannot be made
+     -
+   * - 2
+     - 344, 345
+     - cycle 348 (B + 3), 12 credits owed for 11 free entries
+     - cycle 515, a line at a full receiver, the 16th line of the open grants after 15 credits
+   * - 3
+     - 345, 347
+     - cycle 350 (B + 3), 14 owed for 13, and a port count of 17 at cycle 369
+     - cycle 524, the 17th line after 16 credits
+   * - 4
+     - 346, 349
+     - cycle 352 (B + 3), 16 owed for 15, and a port count of 17 at cycle 372
+     - cycle 527, the 17th line after 16 credits
+
+``+test=credit_lost`` is a bad input for the other side of the ledger. At
+latency 4 the receiver's latency is lowered to 1 while pulses are on their way,
+so the pulses in the later stages are never sent. At commit 91a90c9 the latency
+was lowered at cycle 344 with 5 pulses on their way. The ledger reported 4
+credits owed for 7 free entries at cycle 345, the probe filled 4 of 7 free
+entries at cycle 750, and after the drain the block held 13 of the 16 credits.
 
 Protocol models
 ---------------

@@ -52,7 +52,7 @@ and the neighbours fix the height (specification, sections "Floorplan" and "RTL 
 Closed:
 - Specification, interface, review record and protocol models (`doc/`, `murphi/`); the models pass
   `make model`.
-- RTL of both levels, frozen at bd4ccae; the self-checking testbench passes all eleven runs in the
+- RTL of both levels, frozen at bd4ccae; the self-checking testbench passes all twelve runs in the
   sign-off command, and coverage passes at both levels.
 - `rbc_bank` to GDS and views (slow, fast and typical, each written in a session of its own), with a
   whole sign-off run that ended SIGNOFF PASS (rbc_bank-08).

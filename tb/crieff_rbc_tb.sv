@@ -1,5 +1,6 @@
 module crieff_rbc_tb;
   import rbc_tb_pkg::*;
+  import rbc_probe_pkg::*;
 
   timeunit 1ns;
   timeprecision 1ps;
@@ -95,6 +96,344 @@ module crieff_rbc_tb;
     .pending_grants    (receiver_pending),
     .overflow          (receiver_overflow)
   );
+
+  // loss trace of the workload: why an offered line or a response slot is lost
+  int probe_write_cause[4];
+  int probe_read_cause[4];
+  logic [17:0] probe_read_tag[4];
+  int probe_return_cause[4];
+  logic [17:0] probe_return_tag[4];
+
+  rbc_bank_probe u_probe0 (
+    .write_valid      (dut.u_bank0.u_pipeline.write_valid),
+    .write_go         (dut.u_bank0.u_pipeline.write_go),
+    .write_kind       (dut.u_bank0.u_pipeline.write_kind),
+    .head_busy        (dut.u_bank0.u_pipeline.head_busy),
+    .head_force       (dut.u_bank0.u_pipeline.head_force),
+    .refill_pending   (dut.u_bank0.u_pipeline.refill_pending),
+    .snapshot_ok      (dut.u_bank0.u_pipeline.snapshot_ok),
+    .write_blocked    (dut.u_bank0.u_pipeline.write_blocked),
+    .read_in_t        (dut.u_bank0.u_pipeline.read_in_t),
+    .read_in_k        (dut.u_bank0.u_pipeline.read_in_k),
+    .victim_dirty     (dut.u_bank0.u_pipeline.victim_dirty),
+    .buffer_free      (dut.u_bank0.u_pipeline.buffer_free),
+    .write_set        (dut.u_bank0.u_pipeline.write_set),
+    .q_kind           (dut.u_bank0.u_pipeline.q_kind),
+    .t_kind           (dut.u_bank0.u_pipeline.t_kind),
+    .k_kind           (dut.u_bank0.u_pipeline.k_kind),
+    .s_kind           (dut.u_bank0.u_pipeline.s_kind),
+    .q_set            (dut.u_bank0.u_pipeline.q_address[5:0]),
+    .t_set            (dut.u_bank0.u_pipeline.t_address[5:0]),
+    .k_set            (dut.u_bank0.u_pipeline.k_address[5:0]),
+    .s_set            (dut.u_bank0.u_pipeline.s_address[5:0]),
+    .read_valid       (dut.u_bank0.u_pipeline.read_valid),
+    .read_go          (dut.u_bank0.u_pipeline.read_go),
+    .read_held        (dut.u_bank0.u_pipeline.read_held),
+    .head_parked      (dut.u_bank0.u_pipeline.head_parked),
+    .reserved         (dut.u_bank0.u_pipeline.reserved),
+    .read_tag         (dut.u_bank0.u_pipeline.read_tag),
+    .queued           (dut.u_bank0.u_return.queued),
+    .response_valid   (dut.u_bank0.u_return.response_valid),
+    .response_tag     (dut.u_bank0.u_return.response_tag),
+    .queued_tag       (dut.u_bank0.u_return.slot_tag[dut.u_bank0.u_return.read_pointer]),
+    .second_beat      (dut.u_bank0.u_return.second_beat),
+    .from_buffer      (dut.u_bank0.u_return.from_buffer),
+    .buffer_granted   (dut.u_bank0.u_return.buffer_granted),
+    .credit_available (dut.u_bank0.u_return.credit_available),
+    .write_cause      (probe_write_cause[0]),
+    .read_cause       (probe_read_cause[0]),
+    .read_cause_tag   (probe_read_tag[0]),
+    .return_cause     (probe_return_cause[0]),
+    .return_cause_tag (probe_return_tag[0])
+  );
+
+  rbc_bank_probe u_probe1 (
+    .write_valid      (dut.u_bank1.u_pipeline.write_valid),
+    .write_go         (dut.u_bank1.u_pipeline.write_go),
+    .write_kind       (dut.u_bank1.u_pipeline.write_kind),
+    .head_busy        (dut.u_bank1.u_pipeline.head_busy),
+    .head_force       (dut.u_bank1.u_pipeline.head_force),
+    .refill_pending   (dut.u_bank1.u_pipeline.refill_pending),
+    .snapshot_ok      (dut.u_bank1.u_pipeline.snapshot_ok),
+    .write_blocked    (dut.u_bank1.u_pipeline.write_blocked),
+    .read_in_t        (dut.u_bank1.u_pipeline.read_in_t),
+    .read_in_k        (dut.u_bank1.u_pipeline.read_in_k),
+    .victim_dirty     (dut.u_bank1.u_pipeline.victim_dirty),
+    .buffer_free      (dut.u_bank1.u_pipeline.buffer_free),
+    .write_set        (dut.u_bank1.u_pipeline.write_set),
+    .q_kind           (dut.u_bank1.u_pipeline.q_kind),
+    .t_kind           (dut.u_bank1.u_pipeline.t_kind),
+    .k_kind           (dut.u_bank1.u_pipeline.k_kind),
+    .s_kind           (dut.u_bank1.u_pipeline.s_kind),
+    .q_set            (dut.u_bank1.u_pipeline.q_address[5:0]),
+    .t_set            (dut.u_bank1.u_pipeline.t_address[5:0]),
+    .k_set            (dut.u_bank1.u_pipeline.k_address[5:0]),
+    .s_set            (dut.u_bank1.u_pipeline.s_address[5:0]),
+    .read_valid       (dut.u_bank1.u_pipeline.read_valid),
+    .read_go          (dut.u_bank1.u_pipeline.read_go),
+    .read_held        (dut.u_bank1.u_pipeline.read_held),
+    .head_parked      (dut.u_bank1.u_pipeline.head_parked),
+    .reserved         (dut.u_bank1.u_pipeline.reserved),
+    .read_tag         (dut.u_bank1.u_pipeline.read_tag),
+    .queued           (dut.u_bank1.u_return.queued),
+    .response_valid   (dut.u_bank1.u_return.response_valid),
+    .response_tag     (dut.u_bank1.u_return.response_tag),
+    .queued_tag       (dut.u_bank1.u_return.slot_tag[dut.u_bank1.u_return.read_pointer]),
+    .second_beat      (dut.u_bank1.u_return.second_beat),
+    .from_buffer      (dut.u_bank1.u_return.from_buffer),
+    .buffer_granted   (dut.u_bank1.u_return.buffer_granted),
+    .credit_available (dut.u_bank1.u_return.credit_available),
+    .write_cause      (probe_write_cause[1]),
+    .read_cause       (probe_read_cause[1]),
+    .read_cause_tag   (probe_read_tag[1]),
+    .return_cause     (probe_return_cause[1]),
+    .return_cause_tag (probe_return_tag[1])
+  );
+
+  rbc_bank_probe u_probe2 (
+    .write_valid      (dut.u_bank2.u_pipeline.write_valid),
+    .write_go         (dut.u_bank2.u_pipeline.write_go),
+    .write_kind       (dut.u_bank2.u_pipeline.write_kind),
+    .head_busy        (dut.u_bank2.u_pipeline.head_busy),
+    .head_force       (dut.u_bank2.u_pipeline.head_force),
+    .refill_pending   (dut.u_bank2.u_pipeline.refill_pending),
+    .snapshot_ok      (dut.u_bank2.u_pipeline.snapshot_ok),
+    .write_blocked    (dut.u_bank2.u_pipeline.write_blocked),
+    .read_in_t        (dut.u_bank2.u_pipeline.read_in_t),
+    .read_in_k        (dut.u_bank2.u_pipeline.read_in_k),
+    .victim_dirty     (dut.u_bank2.u_pipeline.victim_dirty),
+    .buffer_free      (dut.u_bank2.u_pipeline.buffer_free),
+    .write_set        (dut.u_bank2.u_pipeline.write_set),
+    .q_kind           (dut.u_bank2.u_pipeline.q_kind),
+    .t_kind           (dut.u_bank2.u_pipeline.t_kind),
+    .k_kind           (dut.u_bank2.u_pipeline.k_kind),
+    .s_kind           (dut.u_bank2.u_pipeline.s_kind),
+    .q_set            (dut.u_bank2.u_pipeline.q_address[5:0]),
+    .t_set            (dut.u_bank2.u_pipeline.t_address[5:0]),
+    .k_set            (dut.u_bank2.u_pipeline.k_address[5:0]),
+    .s_set            (dut.u_bank2.u_pipeline.s_address[5:0]),
+    .read_valid       (dut.u_bank2.u_pipeline.read_valid),
+    .read_go          (dut.u_bank2.u_pipeline.read_go),
+    .read_held        (dut.u_bank2.u_pipeline.read_held),
+    .head_parked      (dut.u_bank2.u_pipeline.head_parked),
+    .reserved         (dut.u_bank2.u_pipeline.reserved),
+    .read_tag         (dut.u_bank2.u_pipeline.read_tag),
+    .queued           (dut.u_bank2.u_return.queued),
+    .response_valid   (dut.u_bank2.u_return.response_valid),
+    .response_tag     (dut.u_bank2.u_return.response_tag),
+    .queued_tag       (dut.u_bank2.u_return.slot_tag[dut.u_bank2.u_return.read_pointer]),
+    .second_beat      (dut.u_bank2.u_return.second_beat),
+    .from_buffer      (dut.u_bank2.u_return.from_buffer),
+    .buffer_granted   (dut.u_bank2.u_return.buffer_granted),
+    .credit_available (dut.u_bank2.u_return.credit_available),
+    .write_cause      (probe_write_cause[2]),
+    .read_cause       (probe_read_cause[2]),
+    .read_cause_tag   (probe_read_tag[2]),
+    .return_cause     (probe_return_cause[2]),
+    .return_cause_tag (probe_return_tag[2])
+  );
+
+  rbc_bank_probe u_probe3 (
+    .write_valid      (dut.u_bank3.u_pipeline.write_valid),
+    .write_go         (dut.u_bank3.u_pipeline.write_go),
+    .write_kind       (dut.u_bank3.u_pipeline.write_kind),
+    .head_busy        (dut.u_bank3.u_pipeline.head_busy),
+    .head_force       (dut.u_bank3.u_pipeline.head_force),
+    .refill_pending   (dut.u_bank3.u_pipeline.refill_pending),
+    .snapshot_ok      (dut.u_bank3.u_pipeline.snapshot_ok),
+    .write_blocked    (dut.u_bank3.u_pipeline.write_blocked),
+    .read_in_t        (dut.u_bank3.u_pipeline.read_in_t),
+    .read_in_k        (dut.u_bank3.u_pipeline.read_in_k),
+    .victim_dirty     (dut.u_bank3.u_pipeline.victim_dirty),
+    .buffer_free      (dut.u_bank3.u_pipeline.buffer_free),
+    .write_set        (dut.u_bank3.u_pipeline.write_set),
+    .q_kind           (dut.u_bank3.u_pipeline.q_kind),
+    .t_kind           (dut.u_bank3.u_pipeline.t_kind),
+    .k_kind           (dut.u_bank3.u_pipeline.k_kind),
+    .s_kind           (dut.u_bank3.u_pipeline.s_kind),
+    .q_set            (dut.u_bank3.u_pipeline.q_address[5:0]),
+    .t_set            (dut.u_bank3.u_pipeline.t_address[5:0]),
+    .k_set            (dut.u_bank3.u_pipeline.k_address[5:0]),
+    .s_set            (dut.u_bank3.u_pipeline.s_address[5:0]),
+    .read_valid       (dut.u_bank3.u_pipeline.read_valid),
+    .read_go          (dut.u_bank3.u_pipeline.read_go),
+    .read_held        (dut.u_bank3.u_pipeline.read_held),
+    .head_parked      (dut.u_bank3.u_pipeline.head_parked),
+    .reserved         (dut.u_bank3.u_pipeline.reserved),
+    .read_tag         (dut.u_bank3.u_pipeline.read_tag),
+    .queued           (dut.u_bank3.u_return.queued),
+    .response_valid   (dut.u_bank3.u_return.response_valid),
+    .response_tag     (dut.u_bank3.u_return.response_tag),
+    .queued_tag       (dut.u_bank3.u_return.slot_tag[dut.u_bank3.u_return.read_pointer]),
+    .second_beat      (dut.u_bank3.u_return.second_beat),
+    .from_buffer      (dut.u_bank3.u_return.from_buffer),
+    .buffer_granted   (dut.u_bank3.u_return.buffer_granted),
+    .credit_available (dut.u_bank3.u_return.credit_available),
+    .write_cause      (probe_write_cause[3]),
+    .read_cause       (probe_read_cause[3]),
+    .read_cause_tag   (probe_read_tag[3]),
+    .return_cause     (probe_return_cause[3]),
+    .return_cause_tag (probe_return_tag[3])
+  );
+  typedef int read_causes_t[READ_CAUSES];
+
+  read_causes_t read_delay[bit [17:0]];
+  localparam int HISTORY = 32;
+  int write_history[4][HISTORY];
+  longint write_head_cycles[4][WRITE_CAUSES];
+  longint ingress_losses[string];
+  longint response_losses[string];
+  longint replays_issued = 0;
+  longint replays_missed = 0;
+  longint evictions_issued = 0;
+  bit probe_verbose = 0;
+
+  function automatic int pool_lines_of(int bank);
+    int count;
+    count = 0;
+    for (int p = 0; p < 8; p++)
+      if (dut.u_ingress.pool_valid[p] && dut.u_ingress.pool_bank[p] == 2'(bank))
+        count++;
+    return count;
+  endfunction
+
+  function automatic bit pool_waits_for_update(int bank);
+    for (int p = 0; p < 8; p++)
+      if (dut.u_ingress.pool_valid[p] && dut.u_ingress.pool_bank[p] == 2'(bank) &&
+          dut.u_ingress.update_wait[p] != '0)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic string ingress_loss_cause();
+    int bank;
+    int most;
+    bank = 0;
+    most = -1;
+    for (int b = 0; b < 4; b++)
+      if (pool_lines_of(b) > most) begin
+        most = pool_lines_of(b);
+        bank = b;
+      end
+    if (pool_waits_for_update(bank))
+      return "update_wait";
+    return write_cause_name(main_write_stall(bank));
+  endfunction
+
+  // the stall that held the bank's write head longest in the last cycles, or the issue rate alone
+  function automatic int main_write_stall(int bank);
+    int cycles[WRITE_CAUSES];
+    int worst;
+    int cause;
+    cycles = '{default: 0};
+    foreach (write_history[bank][i])
+      cycles[write_history[bank][i]]++;
+    worst = 0;
+    cause = WRITE_ISSUE;
+    for (int c = 0; c < WRITE_CAUSES; c++)
+      if (!(c inside {WRITE_IDLE, WRITE_ISSUE, WRITE_FOLLOW, WRITE_PORT}) && cycles[c] > worst) begin
+        worst = cycles[c];
+        cause = c;
+      end
+    return cause;
+  endfunction
+
+  function automatic string response_loss_cause();
+    rbc_read_item oldest;
+    bit [17:0] oldest_tag;
+    int worst;
+    int cause;
+    oldest = null;
+    foreach (reads_by_tag[tag])
+      if (oldest == null || reads_by_tag[tag].accepted < oldest.accepted) begin
+        oldest = reads_by_tag[tag];
+        oldest_tag = tag;
+      end
+    if (oldest == null)
+      return "no_read_outstanding";
+    if (!read_delay.exists(oldest_tag))
+      return "untraced";
+    worst = 0;
+    cause = CAUSE_NONE;
+    for (int c = 1; c < READ_CAUSES; c++)
+      if (read_delay[oldest_tag][c] > worst) begin
+        worst = read_delay[oldest_tag][c];
+        cause = c;
+      end
+    return read_cause_name(cause);
+  endfunction
+
+  function automatic void read_delay_add(bit [17:0] tag, int cause);
+    if (cause != CAUSE_NONE && read_delay.exists(tag))
+      read_delay[tag][cause]++;
+  endfunction
+
+  always @(negedge clk) begin
+    if (judging) begin
+      for (int b = 0; b < 4; b++) begin
+        write_history[b][cycle % HISTORY] = probe_write_cause[b];
+        if (window_active)
+          write_head_cycles[b][probe_write_cause[b]]++;
+        read_delay_add(probe_read_tag[b], probe_read_cause[b]);
+        read_delay_add(probe_return_tag[b], probe_return_cause[b]);
+      end
+      for (int b = 0; b < 4; b++) begin
+        if ((dut.u_read_issue.from_queue[b] || dut.u_read_issue.north_here[b]) && !dut.u_read_issue.read_launch[b])
+          read_delay_add(dut.u_read_issue.from_queue[b] ? dut.u_read_issue.queue_tag[b][0] : dut.u_read_issue.north_tag,
+                         dut.u_read_issue.blocked[b] ? SPINE_OLDER_LINE : SPINE_READ_CREDIT);
+        if (dut.u_response_merge.candidate_valid[b] && !dut.u_response_merge.candidate_take[b])
+          read_delay_add(dut.u_response_merge.candidate_tag[b], SPINE_MERGE);
+      end
+      if (window_active) begin
+        replays_issued += int'(dut.u_bank0.u_pipeline.q_kind == rbc_bank_pkg::OP_REPLAY) +
+                          int'(dut.u_bank1.u_pipeline.q_kind == rbc_bank_pkg::OP_REPLAY) +
+                          int'(dut.u_bank2.u_pipeline.q_kind == rbc_bank_pkg::OP_REPLAY) +
+                          int'(dut.u_bank3.u_pipeline.q_kind == rbc_bank_pkg::OP_REPLAY);
+        replays_missed += int'(dut.u_bank0.u_pipeline.replay_miss) + int'(dut.u_bank1.u_pipeline.replay_miss) +
+                          int'(dut.u_bank2.u_pipeline.replay_miss) + int'(dut.u_bank3.u_pipeline.replay_miss);
+        evictions_issued += int'(dut.u_bank0.u_pipeline.q_kind == rbc_bank_pkg::OP_EVICT) + int'(dut.u_bank1.u_pipeline.q_kind == rbc_bank_pkg::OP_EVICT) +
+                            int'(dut.u_bank2.u_pipeline.q_kind == rbc_bank_pkg::OP_EVICT) + int'(dut.u_bank3.u_pipeline.q_kind == rbc_bank_pkg::OP_EVICT);
+        if (probe_verbose)
+          $display("cyc %0d w %0d %0d %0d %0d r %0d %0d %0d %0d ret %0d %0d %0d %0d pool %0d %0d %0d %0d in %0d out %0d", cycle,
+                   probe_write_cause[0], probe_write_cause[1], probe_write_cause[2], probe_write_cause[3],
+                   probe_read_cause[0], probe_read_cause[1], probe_read_cause[2], probe_read_cause[3],
+                   probe_return_cause[0], probe_return_cause[1], probe_return_cause[2], probe_return_cause[3],
+                   pool_lines_of(0), pool_lines_of(1), pool_lines_of(2), pool_lines_of(3),
+                   ingress_valid && !ingress_ready, !(read_response_valid && read_response_ready));
+        if (ingress_valid && !ingress_ready) begin
+          string cause;
+          cause = ingress_loss_cause();
+          ingress_losses[cause] = ingress_losses.exists(cause) ? ingress_losses[cause] + 1 : 1;
+          if (probe_verbose)
+            $display("trace: cycle %0d ingress lost, pool by bank %0d %0d %0d %0d, cause %s", cycle, pool_lines_of(0),
+                     pool_lines_of(1), pool_lines_of(2), pool_lines_of(3), cause);
+        end
+        if (!(read_response_valid && read_response_ready)) begin
+          string cause;
+          cause = response_loss_cause();
+          response_losses[cause] = response_losses.exists(cause) ? response_losses[cause] + 1 : 1;
+          if (probe_verbose)
+            $display("trace: cycle %0d response lost, cause %s", cycle, cause);
+        end
+      end
+    end
+  end
+
+  function automatic void report_losses();
+    string line;
+    $display("trace: %0d replays issued, %0d replays missed, %0d evictions issued in the window", replays_issued,
+             replays_missed, evictions_issued);
+    foreach (ingress_losses[cause])
+      $display("TRACE ingress_loss %s %0d", cause, ingress_losses[cause]);
+    foreach (response_losses[cause])
+      $display("TRACE response_loss %s %0d", cause, response_losses[cause]);
+    for (int b = 0; b < 4; b++) begin
+      line = $sformatf("trace: bank %0d write head cycles", b);
+      for (int c = 0; c < WRITE_CAUSES; c++)
+        line = {line, $sformatf(" %s %0d", write_cause_name(c), write_head_cycles[b][c])};
+      $display("%s", line);
+    end
+  endfunction
 
   rbc_model model;
   rbc_random random;
@@ -471,6 +810,7 @@ module crieff_rbc_tb;
     read.expect_data_given = item.expect_data_given;
     read.packet = item.packet;
     reads_by_tag[item.tag] = item;
+    read_delay[item.tag] = '{default: 0};
     reads_accepted++;
     if (first_read_after_reset < 0)
       first_read_after_reset = cycle;
@@ -494,6 +834,7 @@ module crieff_rbc_tb;
       return;
     item = reads_by_tag[read_response_tag];
     reads_by_tag.delete(read_response_tag);
+    read_delay.delete(read_response_tag);
     item.answered = 1;
     item.status = read_response_status;
     item.data = read_response_data;
@@ -954,6 +1295,7 @@ module crieff_rbc_tb;
     $display("workload: ingress stalls by bank of the offered line %0d %0d %0d %0d, longest update stall %0d cycles",
              window_ingress_stalls_by_bank[0], window_ingress_stalls_by_bank[1], window_ingress_stalls_by_bank[2],
              window_ingress_stalls_by_bank[3], window_longest_update_stall);
+    report_losses();
     measure_latency(0, worst);
     check_counters();
     final_checks();
@@ -2262,6 +2604,7 @@ module crieff_rbc_tb;
     model = new;
     random = new(64'(seed) * 1000 + 64'(test_name.len()));
     model.keep_going = $test$plusargs("keep_going");
+    probe_verbose = $test$plusargs("trace");
 
     cycle = 0;
     reset_low_edge = -1;

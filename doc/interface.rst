@@ -274,8 +274,9 @@ The offset is recovered from the bank address and the bank number as
 offset[7:2] = set ^ slot[7:2] ^ {generation, ring} and
 offset[1:0] = bank ^ slot[1:0] ^ ring[1:0]. Bank n of the address map is
 served by instance ``u_bankn``. Two lines with equal partial tags in one set
-make a write of either one a possible duplicate, which is replayed as a lookup
-(see the specification, section "Pipeline"). Slot bits 15 to 4 fold by position; the low
+make a write of either one a possible duplicate, which the full tags resolve
+in the bank's pipeline, at no cost while the set has an invalid way and by a
+replay as a lookup otherwise (see the specification, section "Pipeline"). Slot bits 15 to 4 fold by position; the low
 slot bits, the ring and the generation are spread so that lines which the
 set and bank fold put together, such as neighbouring offsets of two rings at
 one slot, seldom share a partial tag. A plain fold by position (bit j of
@@ -923,8 +924,11 @@ command. A bank starts with ``RETURN_CREDITS`` return credits (2) and spends
 one per read response. A writeback line needs no return
 credit. It is sent only after ``spine_writeback_grant``, which the spine gives
 when it holds a writeback port credit for the line. A grant that arrives
-while no line waits is ignored. A granted line is sent at the next line
-boundary of the return lane, ahead of queued read responses. The bank frees
+while no line waits is ignored. A granted line is sent at a line boundary of
+the return lane at which no read response is ready to start and no read is
+about to reach the response queue, so it can wait behind read responses for
+any number of cycles. The spine grants no other bank's line until the beat 0
+of the granted line has arrived. The bank frees
 its writeback buffer on ``spine_writeback_sent``. A read and a release can both
 be waiting for the command lane, and the read then goes first.
 

@@ -62,7 +62,9 @@ Ingress write
    sideband. It is written into its bank as a dirty line, or as a clean line
    when its ring is configured for write-through. A write-through line is sent
    on the writeback port before it goes to its bank. A write to a line that is
-   already held overwrites it in place.
+   already held replaces it. The new line takes an invalid way of the set and
+   the older copy is invalidated in the same cycle, or, when the set has no
+   invalid way, the new line overwrites the older copy in place.
 
 Host read
    The host sends a line address and an 18-bit request tag. A hit returns the
@@ -182,9 +184,10 @@ operation is issued at the edge that loads its Q register, and Q, T, K, S, D
 and E name the cycles in which it is held in each stage. The SRAMs are clocked
 at two edges. At the edge that ends Q, a lookup reads the four tags, an
 allocation writes its tag, data and check bits, and an eviction reads its
-victim's tag, data and check bits. At the edge that ends S, a host read that
-hits reads its line's data and check bits, and a replay that hits overwrites
-its line in place.
+victim's tag, data and check bits. A checked allocation (rule 4) also reads
+the tags of the other three ways at that edge. At the edge that ends S, a host
+read that hits reads its line's data and check bits, and a replay that hits
+overwrites its line in place.
 
 .. list-table::
    :header-rows: 1
@@ -193,7 +196,7 @@ its line in place.
    * - Stage
      - Work
    * - Issue
-     - Pick the next operation. Writes and the evictions that they need go first, then reads, then releases. A write decides here whether it allocates, evicts first or is replayed as a lookup, and which way it takes.
+     - Pick the next operation. Writes and the evictions that they need go first, then reads, then releases. A write decides here whether it allocates, allocates checked, evicts first or is replayed as a lookup, and which way it takes.
    * - Q
      - SRAM access at the end of Q. A host read searches the write queue.
    * - T
@@ -201,7 +204,7 @@ its line in place.
    * - K
      - Tag SEC-DED check and correction.
    * - S
-     - Tag compare, then the set's state read-modify-write in this one cycle, set select included. A read served from the write queue or the writeback buffer copies its line into the copy register. Data SRAM access at the end of S for read hits and replay hits.
+     - Tag compare, then the set's state read-modify-write in this one cycle, set select included. A checked allocation invalidates an older copy of its line here. A read served from the write queue or the writeback buffer copies its line into the copy register. Data SRAM access at the end of S for read hits and replay hits.
    * - D
      - Raw data and check bits of a read hit.
    * - E
@@ -215,19 +218,29 @@ These rules keep the pipeline correct.
    its set's state (valid and dirty bits, partial tags and pseudo-LRU bits)
    that includes the update made in S in the same cycle. It is issued only
    while no older operation on its set is in Q, T, K or S, so that the copy is
-   final. The one exception is the allocation that follows its own eviction
-   into Q in the next cycle and takes the victim's way. The wait for
-   evictions keeps a victim from being chosen while an older read of it is in
-   flight, which would otherwise return the refill's data under the read's
-   tag.
+   final. There are two exceptions. The allocation that follows its own
+   eviction into Q in the next cycle takes the victim's way. A write that
+   takes an invalid way does not wait for reads and releases of its set. A
+   read changes only the pseudo-LRU bits, which the choice of an invalid way
+   does not use, and a release only frees a way, so the chosen way stays
+   invalid until the write's own S. Evictions and replays wait for reads and
+   releases too. The wait for evictions keeps a victim from being chosen
+   while an older read of it is in flight, which would otherwise return the
+   refill's data under the read's tag.
 3. An eviction is issued as soon as its write is at the head of the write
    queue and the set has no invalid way. A dirty victim needs the writeback
    buffer free. A clean victim does not wait for it and is dropped.
 4. A write whose partial tag matches a valid way in the copy of its set may be
-   a duplicate, so it is issued as a lookup (a replay). A replay that hits
-   overwrites that way in place at the edge ending S. A replay that misses is
-   issued again as an allocation and keeps its place in write order. No other
-   write is issued while a replay is in flight, whether it hits or misses.
+   a duplicate. When the set has an invalid way, the write is issued as a
+   checked allocation of that way, which also reads the tags of the other
+   three ways. In S the full tags decide, and a valid way that holds the same
+   line is invalidated in the state update that validates the new way. A false
+   match therefore costs nothing, and a true duplicate moves to the new way
+   with its new data. When the set has no invalid way, the write is issued as
+   a lookup (a replay). A replay that hits overwrites that way in place at the
+   edge ending S. A replay that misses is issued again as an allocation and
+   keeps its place in write order. No other write is issued while a replay is
+   in flight, whether it hits or misses.
 5. A write-queue entry is allocated, and matched by host reads, from its
    write's beat 0. It frees when its write issues as an allocation or its
    replay hits, and its write credit leaves the bank at that edge. Until then
@@ -260,12 +273,15 @@ These rules keep the pipeline correct.
    writeback buffer in S, unless a younger write of that line has been stored
    since.
 10. A line leaves the writeback buffer only when the spine reports it sent on
-    the writeback port. A granted writeback line goes on the return lane at the
-    next line boundary, ahead of queued read responses.
-11. An uncorrectable tag error on a valid dirty way, found by a lookup or by
-    an eviction, sets the set's lost-line flag in S. A read that misses in a
-    flagged set is answered with status 2 and data 0, the detecting read
-    included. ``spine_error_clear`` clears every flag of the bank.
+    the writeback port. A granted writeback line goes on the return lane at a
+    line boundary at which no read response is ready to start (queued or
+    leaving D, with a return credit) and no read is in S. Its two beats
+    therefore take only cycles in which the lane would carry no response.
+11. An uncorrectable tag error on a valid dirty way, found by a lookup, a
+    checked allocation or an eviction, sets the set's lost-line flag in S. A
+    read that misses in a flagged set is answered with status 2 and data 0,
+    the detecting read included. ``spine_error_clear`` clears every flag of
+    the bank.
 
 Rules 2, 4 and 8 are stricter than the first plan, which chose the way in T
 and held a write back only for an older operation in K or S. The protocol
@@ -487,7 +503,7 @@ Budgets
      - 12 cycles at every bank (table below)
    * - Bank pipeline slots, no evictions
      - 1 a cycle
-     - 0.79 (write, read, release 0.25 each, duplicate replays 0.04)
+     - 0.75 (write, read, release 0.25 each), with replays only in sets that have no invalid way
    * - Bank pipeline slots, every write evicting
      - 1 a cycle
      - 0.85 (evictions 0.25, releases of evicted lines mostly skip the pipeline)

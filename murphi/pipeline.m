@@ -17,6 +17,7 @@ const
   QUEUE_SEES_WAY_FILLED_IN_S: true;
   READ_AVOIDS_OVERWRITE_CYCLE: true;
   WRITE_WAITS_FOR_REPLAY_IN_S: true;
+  DUPLICATE_INVALIDATED_IN_S: true;
 
 type
   -- line_a and line_a_next are one slot in two generations. line_b is another slot, of a
@@ -56,6 +57,7 @@ type
     address: Address;
     slot: Slot;
     mode: Mode;
+    checked: boolean;
     way: Way;
     empty: boolean;
     dirty: boolean;
@@ -590,7 +592,10 @@ var
   completed_address: Address;
   set_clear: boolean;
   needs_way: boolean;
+  lookups_only: boolean;
   replay_miss: boolean;
+  duplicate: boolean;
+  duplicate_way: Way;
 begin
   port_uses := 0;
   responses_at_start := response_count;
@@ -598,6 +603,8 @@ begin
   last_pass_d := false;
   completed := false;
   replay_miss := false;
+  duplicate := false;
+  undefine duplicate_way;
   Empty(next_t);
   Empty(next_e);
   Empty(next_d);
@@ -628,9 +635,6 @@ begin
       buffer_state := buffer_out;
     end;
     lane := lane_idle;
-  elsif buffer_state = buffer_granted & lane = lane_idle then
-    lane := lane_writeback;
-    lane_second_beat := true;
   elsif response_count > 0 & return_credits > 0 then
     lane := lane_response;
     lane_second_beat := true;
@@ -643,6 +647,14 @@ begin
     end;
     response_count := response_count - 1;
     undefine responses[response_count];
+  elsif buffer_state = buffer_granted & lane = lane_idle then
+    -- the writeback takes the lane only where no response would, a read in E included
+    if e_op.valid & e_op.kind = op_read then
+      cover "writeback line waits for a read about to be queued" true;
+    else
+      lane := lane_writeback;
+      lane_second_beat := true;
+    end;
   end;
 
   -- stage E
@@ -722,6 +734,16 @@ begin
         assert !valid[s_op.way] "allocation over a valid way";
         flop_kind := op_write;
         flop_way := s_op.way;
+        if s_op.checked then
+          for w: Way do
+            if w != s_op.way & valid[w] & tag[w] = s_op.address then
+              duplicate := true;
+              duplicate_way := w;
+            end;
+          end;
+          cover "checked allocation finds its line in another way" duplicate;
+          cover "checked allocation after a false partial-tag match" !duplicate;
+        end;
         Empty(next_d);
       elsif hit then
         flop_kind := op_read;
@@ -770,16 +792,21 @@ begin
   if t_op.valid then
     switch t_op.kind
     case op_write:
-      if WriteLooksUp(t_op) then
+      -- a possible duplicate is looked up only in a set with no invalid way
+      if WriteLooksUp(t_op) & !exists w: Way do !valid[w] end then
         t_op.mode := mode_lookup;
       else
         if !CanAllocate(t_op) then
           error "write reached T with no way to allocate";
         end;
         t_op.mode := mode_alloc;
+        t_op.checked := WriteLooksUp(t_op);
         t_op.way := AllocWay(t_op);
         cover "write takes the way its eviction freed" OwnVictim(t_op.slot);
-        assert !Looks(k_op) "tag written under a lookup that read the old tags";
+        cover "write allocates while a read of its set is in K" k_op.valid & k_op.kind = op_read;
+        cover "write allocates while a release of its set is in K" k_op.valid & k_op.kind = op_release;
+        -- a lookup in K may see the new tag, but not as valid before this write's S
+        assert !Looks(k_op) | !valid[t_op.way] "tag written under a lookup that read the old tags";
         tag[t_op.way] := t_op.address;
         data[t_op.way] := entries[t_op.slot].line;
         port_uses := port_uses + 1;
@@ -817,11 +844,15 @@ begin
         issue_write := !k_op.valid & PortFreeNextCycle();
       else
         set_clear := !t_op.valid & !k_op.valid;
+        lookups_only := (!t_op.valid | t_op.kind = op_read | t_op.kind = op_release)
+                      & (!k_op.valid | k_op.kind = op_read | k_op.kind = op_release);
         needs_way := entries[s].again
           | !exists w: Way do valid[w] & PartialMatch(partial[w], entries[s].line.address) end;
         if needs_way & !FreeWayInQ() then
           issue_eviction := (set_clear | !EVICTION_WAITS_FOR_SET) & PortFreeNextCycle()
             & buffer_state = buffer_empty & !EvictionInFlight();
+        elsif FreeWayInQ() then
+          issue_write := lookups_only & PortFreeNextCycle();
         else
           issue_write := set_clear & PortFreeNextCycle();
         end;
@@ -920,6 +951,13 @@ begin
       dirty[flop_way] := !Clean(s_op.address);
       partial[flop_way] := s_op.address;
       Touch(flop_way);
+      if duplicate & DUPLICATE_INVALIDATED_IN_S then
+        valid[duplicate_way] := false;
+        undefine dirty[duplicate_way];
+        undefine partial[duplicate_way];
+        undefine tag[duplicate_way];
+        undefine data[duplicate_way];
+      end;
     case op_read:
       if flop_hit then
         dirty[flop_way] := dirty[flop_way] | !Clean(s_op.address);

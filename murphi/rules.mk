@@ -11,7 +11,8 @@ MODEL_RUNS := messages messages_write_through messages_restart \
   pipeline pipeline_bursts_of_three \
   messages_buffer_freed_on_grant messages_line_waits_for_any_update messages_restart_too_short \
   pipeline_eviction_ignores_rule_2 pipeline_entry_freed_on_issue pipeline_buffer_freed_on_grant \
-  pipeline_queue_misses_fill_in_s pipeline_read_meets_overwrite pipeline_replay_counts_on_hit
+  pipeline_queue_misses_fill_in_s pipeline_read_meets_overwrite pipeline_replay_counts_on_hit \
+  pipeline_duplicate_kept
 
 MODEL_SOURCE_messages := messages
 MODEL_SET_messages :=
@@ -68,6 +69,10 @@ MODEL_EXPECT_pipeline_read_meets_overwrite := data SRAM port used twice in one c
 MODEL_SOURCE_pipeline_replay_counts_on_hit := pipeline
 MODEL_SET_pipeline_replay_counts_on_hit := WRITE_WAITS_FOR_REPLAY_IN_S=false BURST_LENGTH=3 CHECK_DRAIN=false
 MODEL_EXPECT_pipeline_replay_counts_on_hit := no line in two ways
+
+MODEL_SOURCE_pipeline_duplicate_kept := pipeline
+MODEL_SET_pipeline_duplicate_kept := DUPLICATE_INVALIDATED_IN_S=false
+MODEL_EXPECT_pipeline_duplicate_kept := no line in two ways
 
 .PHONY: model $(addprefix model-,$(MODEL_RUNS))
 

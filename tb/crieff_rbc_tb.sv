@@ -100,9 +100,7 @@ module crieff_rbc_tb;
   // loss trace of the workload: why an offered line or a response slot is lost
   int probe_write_cause[4];
   int probe_read_cause[4];
-  logic [17:0] probe_read_tag[4];
   int probe_return_cause[4];
-  logic [17:0] probe_return_tag[4];
 
   rbc_bank_probe u_probe0 (
     .write_valid      (dut.u_bank0.u_pipeline.write_valid),
@@ -131,20 +129,15 @@ module crieff_rbc_tb;
     .read_held        (dut.u_bank0.u_pipeline.read_held),
     .head_parked      (dut.u_bank0.u_pipeline.head_parked),
     .reserved         (dut.u_bank0.u_pipeline.reserved),
-    .read_tag         (dut.u_bank0.u_pipeline.read_tag),
     .queued           (dut.u_bank0.u_return.queued),
     .response_valid   (dut.u_bank0.u_return.response_valid),
-    .response_tag     (dut.u_bank0.u_return.response_tag),
-    .queued_tag       (dut.u_bank0.u_return.slot_tag[dut.u_bank0.u_return.read_pointer]),
     .second_beat      (dut.u_bank0.u_return.second_beat),
     .from_buffer      (dut.u_bank0.u_return.from_buffer),
-    .buffer_granted   (dut.u_bank0.u_return.buffer_granted),
+    .buffer_start     (dut.u_bank0.u_return.start_buffer),
     .credit_available (dut.u_bank0.u_return.credit_available),
     .write_cause      (probe_write_cause[0]),
     .read_cause       (probe_read_cause[0]),
-    .read_cause_tag   (probe_read_tag[0]),
-    .return_cause     (probe_return_cause[0]),
-    .return_cause_tag (probe_return_tag[0])
+    .return_cause     (probe_return_cause[0])
   );
 
   rbc_bank_probe u_probe1 (
@@ -174,20 +167,15 @@ module crieff_rbc_tb;
     .read_held        (dut.u_bank1.u_pipeline.read_held),
     .head_parked      (dut.u_bank1.u_pipeline.head_parked),
     .reserved         (dut.u_bank1.u_pipeline.reserved),
-    .read_tag         (dut.u_bank1.u_pipeline.read_tag),
     .queued           (dut.u_bank1.u_return.queued),
     .response_valid   (dut.u_bank1.u_return.response_valid),
-    .response_tag     (dut.u_bank1.u_return.response_tag),
-    .queued_tag       (dut.u_bank1.u_return.slot_tag[dut.u_bank1.u_return.read_pointer]),
     .second_beat      (dut.u_bank1.u_return.second_beat),
     .from_buffer      (dut.u_bank1.u_return.from_buffer),
-    .buffer_granted   (dut.u_bank1.u_return.buffer_granted),
+    .buffer_start     (dut.u_bank1.u_return.start_buffer),
     .credit_available (dut.u_bank1.u_return.credit_available),
     .write_cause      (probe_write_cause[1]),
     .read_cause       (probe_read_cause[1]),
-    .read_cause_tag   (probe_read_tag[1]),
-    .return_cause     (probe_return_cause[1]),
-    .return_cause_tag (probe_return_tag[1])
+    .return_cause     (probe_return_cause[1])
   );
 
   rbc_bank_probe u_probe2 (
@@ -217,20 +205,15 @@ module crieff_rbc_tb;
     .read_held        (dut.u_bank2.u_pipeline.read_held),
     .head_parked      (dut.u_bank2.u_pipeline.head_parked),
     .reserved         (dut.u_bank2.u_pipeline.reserved),
-    .read_tag         (dut.u_bank2.u_pipeline.read_tag),
     .queued           (dut.u_bank2.u_return.queued),
     .response_valid   (dut.u_bank2.u_return.response_valid),
-    .response_tag     (dut.u_bank2.u_return.response_tag),
-    .queued_tag       (dut.u_bank2.u_return.slot_tag[dut.u_bank2.u_return.read_pointer]),
     .second_beat      (dut.u_bank2.u_return.second_beat),
     .from_buffer      (dut.u_bank2.u_return.from_buffer),
-    .buffer_granted   (dut.u_bank2.u_return.buffer_granted),
+    .buffer_start     (dut.u_bank2.u_return.start_buffer),
     .credit_available (dut.u_bank2.u_return.credit_available),
     .write_cause      (probe_write_cause[2]),
     .read_cause       (probe_read_cause[2]),
-    .read_cause_tag   (probe_read_tag[2]),
-    .return_cause     (probe_return_cause[2]),
-    .return_cause_tag (probe_return_tag[2])
+    .return_cause     (probe_return_cause[2])
   );
 
   rbc_bank_probe u_probe3 (
@@ -260,26 +243,19 @@ module crieff_rbc_tb;
     .read_held        (dut.u_bank3.u_pipeline.read_held),
     .head_parked      (dut.u_bank3.u_pipeline.head_parked),
     .reserved         (dut.u_bank3.u_pipeline.reserved),
-    .read_tag         (dut.u_bank3.u_pipeline.read_tag),
     .queued           (dut.u_bank3.u_return.queued),
     .response_valid   (dut.u_bank3.u_return.response_valid),
-    .response_tag     (dut.u_bank3.u_return.response_tag),
-    .queued_tag       (dut.u_bank3.u_return.slot_tag[dut.u_bank3.u_return.read_pointer]),
     .second_beat      (dut.u_bank3.u_return.second_beat),
     .from_buffer      (dut.u_bank3.u_return.from_buffer),
-    .buffer_granted   (dut.u_bank3.u_return.buffer_granted),
+    .buffer_start     (dut.u_bank3.u_return.start_buffer),
     .credit_available (dut.u_bank3.u_return.credit_available),
     .write_cause      (probe_write_cause[3]),
     .read_cause       (probe_read_cause[3]),
-    .read_cause_tag   (probe_read_tag[3]),
-    .return_cause     (probe_return_cause[3]),
-    .return_cause_tag (probe_return_tag[3])
+    .return_cause     (probe_return_cause[3])
   );
-  typedef int read_causes_t[READ_CAUSES];
-
-  read_causes_t read_delay[bit [17:0]];
   localparam int HISTORY = 32;
   int write_history[4][HISTORY];
+  int read_history[4][HISTORY];
   longint write_head_cycles[4][WRITE_CAUSES];
   longint ingress_losses[string];
   longint response_losses[string];
@@ -338,34 +314,39 @@ module crieff_rbc_tb;
     return cause;
   endfunction
 
+  // the oldest outstanding read names the bank, and the stall that held that bank's reads longest in
+  // the last cycles names the cause
   function automatic string response_loss_cause();
     rbc_read_item oldest;
-    bit [17:0] oldest_tag;
+    int bank;
+    int cycles[READ_CAUSES];
     int worst;
     int cause;
     oldest = null;
     foreach (reads_by_tag[tag])
-      if (oldest == null || reads_by_tag[tag].accepted < oldest.accepted) begin
+      if (oldest == null || reads_by_tag[tag].accepted < oldest.accepted)
         oldest = reads_by_tag[tag];
-        oldest_tag = tag;
-      end
     if (oldest == null)
       return "no_read_outstanding";
-    if (!read_delay.exists(oldest_tag))
-      return "untraced";
+    bank = bank_of(oldest.address);
+    cycles = '{default: 0};
+    foreach (read_history[bank][i])
+      cycles[read_history[bank][i]]++;
     worst = 0;
     cause = CAUSE_NONE;
     for (int c = 1; c < READ_CAUSES; c++)
-      if (read_delay[oldest_tag][c] > worst) begin
-        worst = read_delay[oldest_tag][c];
+      if (cycles[c] > worst) begin
+        worst = cycles[c];
         cause = c;
       end
+    if (probe_verbose) begin
+      string line;
+      line = $sformatf("trace: oldest read of bank %0d accepted at %0d, stall cycles", bank, oldest.accepted);
+      for (int c = 1; c < READ_CAUSES; c++)
+        line = {line, $sformatf(" %s %0d", read_cause_name(c), cycles[c])};
+      $display("%s", line);
+    end
     return read_cause_name(cause);
-  endfunction
-
-  function automatic void read_delay_add(bit [17:0] tag, int cause);
-    if (cause != CAUSE_NONE && read_delay.exists(tag))
-      read_delay[tag][cause]++;
   endfunction
 
   always @(negedge clk) begin
@@ -374,15 +355,13 @@ module crieff_rbc_tb;
         write_history[b][cycle % HISTORY] = probe_write_cause[b];
         if (window_active)
           write_head_cycles[b][probe_write_cause[b]]++;
-        read_delay_add(probe_read_tag[b], probe_read_cause[b]);
-        read_delay_add(probe_return_tag[b], probe_return_cause[b]);
+        read_history[b][cycle % HISTORY] = probe_return_cause[b] != CAUSE_NONE ? probe_return_cause[b] :
+                                           probe_read_cause[b];
       end
       for (int b = 0; b < 4; b++) begin
-        if ((dut.u_read_issue.from_queue[b] || dut.u_read_issue.north_here[b]) && !dut.u_read_issue.read_launch[b])
-          read_delay_add(dut.u_read_issue.from_queue[b] ? dut.u_read_issue.queue_tag[b][0] : dut.u_read_issue.north_tag,
-                         dut.u_read_issue.blocked[b] ? SPINE_OLDER_LINE : SPINE_READ_CREDIT);
-        if (dut.u_response_merge.candidate_valid[b] && !dut.u_response_merge.candidate_take[b])
-          read_delay_add(dut.u_response_merge.candidate_tag[b], SPINE_MERGE);
+        if (read_history[b][cycle % HISTORY] == CAUSE_NONE &&
+            (dut.u_read_issue.from_queue[b] || dut.u_read_issue.north_here[b]) && !dut.u_read_issue.read_launch[b])
+          read_history[b][cycle % HISTORY] = dut.u_read_issue.blocked[b] ? SPINE_OLDER_LINE : SPINE_READ_CREDIT;
       end
       if (window_active) begin
         replays_issued += int'(dut.u_bank0.u_pipeline.q_kind == rbc_bank_pkg::OP_REPLAY) +
@@ -394,12 +373,14 @@ module crieff_rbc_tb;
         evictions_issued += int'(dut.u_bank0.u_pipeline.q_kind == rbc_bank_pkg::OP_EVICT) + int'(dut.u_bank1.u_pipeline.q_kind == rbc_bank_pkg::OP_EVICT) +
                             int'(dut.u_bank2.u_pipeline.q_kind == rbc_bank_pkg::OP_EVICT) + int'(dut.u_bank3.u_pipeline.q_kind == rbc_bank_pkg::OP_EVICT);
         if (probe_verbose)
-          $display("cyc %0d w %0d %0d %0d %0d r %0d %0d %0d %0d ret %0d %0d %0d %0d pool %0d %0d %0d %0d in %0d out %0d", cycle,
+          $display("cyc %0d w %0d %0d %0d %0d r %0d %0d %0d %0d ret %0d %0d %0d %0d pool %0d %0d %0d %0d in %0d out %0d buffer %0d %0d %0d %0d", cycle,
                    probe_write_cause[0], probe_write_cause[1], probe_write_cause[2], probe_write_cause[3],
                    probe_read_cause[0], probe_read_cause[1], probe_read_cause[2], probe_read_cause[3],
                    probe_return_cause[0], probe_return_cause[1], probe_return_cause[2], probe_return_cause[3],
                    pool_lines_of(0), pool_lines_of(1), pool_lines_of(2), pool_lines_of(3),
-                   ingress_valid && !ingress_ready, !(read_response_valid && read_response_ready));
+                   ingress_valid && !ingress_ready, !(read_response_valid && read_response_ready),
+                   dut.u_bank0.u_writeback_buffer.state, dut.u_bank1.u_writeback_buffer.state,
+                   dut.u_bank2.u_writeback_buffer.state, dut.u_bank3.u_writeback_buffer.state);
         if (ingress_valid && !ingress_ready) begin
           string cause;
           cause = ingress_loss_cause();
@@ -810,7 +791,6 @@ module crieff_rbc_tb;
     read.expect_data_given = item.expect_data_given;
     read.packet = item.packet;
     reads_by_tag[item.tag] = item;
-    read_delay[item.tag] = '{default: 0};
     reads_accepted++;
     if (first_read_after_reset < 0)
       first_read_after_reset = cycle;
@@ -834,7 +814,6 @@ module crieff_rbc_tb;
       return;
     item = reads_by_tag[read_response_tag];
     reads_by_tag.delete(read_response_tag);
-    read_delay.delete(read_response_tag);
     item.answered = 1;
     item.status = read_response_status;
     item.data = read_response_data;
@@ -1678,8 +1657,16 @@ module crieff_rbc_tb;
           void'(push_read_of(way_line[way]));
           tree = plru_touch(tree, way);
         end else if (draw < 9) begin
-          way_line[way] = push_line(way_line[way].address);
-          tree = plru_touch(tree, way);
+          // an overwrite moves to the lowest invalid way while the set has one
+          int target;
+          target = way;
+          for (int w = 3; w >= 0; w--)
+            if (way_line[w] == null)
+              target = w;
+          way_line[target] = push_line(way_line[way].address);
+          if (target != way)
+            way_line[way] = null;
+          tree = plru_touch(tree, target);
         end else begin
           line_address_t address;
           address = way_line[way].address;
@@ -2095,8 +2082,11 @@ module crieff_rbc_tb;
     injected_line(address, TARGET_DATA, 64 * 2 + 2, 0, 0, line);
     expect_read(address, STATUS_HIT, line.data);
     expect_corrected += 1;
+    // the set is filled first, since an overwrite with an invalid way at hand takes that way and its tag
     address = line_in(2'd0, 6'd21, 5'd1, 16'd16);
     void'(push_line(address));
+    for (int k = 1; k < 4; k++)
+      void'(push_line(line_in(2'd0, 6'd21, 5'd1, 16'(40 + k))));
     wait_idle();
     injected_line(address, TARGET_TAG, 4, 9, 1, line);
     expect_read(address, STATUS_HIT, line.data);

@@ -25,8 +25,7 @@ package rbc_probe_pkg;
   localparam int RETURN_CREDIT = 6;
   localparam int SPINE_OLDER_LINE = 7;
   localparam int SPINE_READ_CREDIT = 8;
-  localparam int SPINE_MERGE = 9;
-  localparam int READ_CAUSES = 10;
+  localparam int READ_CAUSES = 9;
 
   function automatic string write_cause_name(int cause);
     case (cause)
@@ -55,8 +54,7 @@ package rbc_probe_pkg;
       RETURN_WRITEBACK: return "writeback_on_lane";
       RETURN_CREDIT: return "return_credit";
       SPINE_OLDER_LINE: return "older_line";
-      SPINE_READ_CREDIT: return "read_credit";
-      default: return "merge";
+      default: return "read_credit";
     endcase
   endfunction
 
@@ -98,23 +96,18 @@ module rbc_bank_probe
   input  logic read_held,
   input  logic head_parked,
   input  logic [2:0] reserved,
-  input  logic [REQUEST_TAG_BITS-1:0] read_tag,
 
   // return lane
   input  logic [2:0] queued,
   input  logic response_valid,
-  input  logic [REQUEST_TAG_BITS-1:0] response_tag,
-  input  logic [REQUEST_TAG_BITS-1:0] queued_tag,
   input  logic second_beat,
   input  logic from_buffer,
-  input  logic buffer_granted,
+  input  logic buffer_start,
   input  logic credit_available,
 
   output int write_cause,
   output int read_cause,
-  output logic [REQUEST_TAG_BITS-1:0] read_cause_tag,
-  output int return_cause,
-  output logic [REQUEST_TAG_BITS-1:0] return_cause_tag
+  output int return_cause
 );
 
   logic [2:0] kinds [4];
@@ -177,7 +170,6 @@ module rbc_bank_probe
   end
 
   always_comb begin
-    read_cause_tag = read_tag;
     if (!read_valid || read_go) begin
       read_cause = CAUSE_NONE;
     end else if (write_go || refill_pending) begin
@@ -193,10 +185,9 @@ module rbc_bank_probe
 
   // a response waits on the lane while a writeback or a missing credit holds it
   always_comb begin
-    return_cause_tag = (queued != 3'd0) ? queued_tag : response_tag;
     if (queued == 3'd0 && !response_valid) begin
       return_cause = CAUSE_NONE;
-    end else if (buffer_granted && !second_beat) begin
+    end else if (buffer_start) begin
       return_cause = RETURN_WRITEBACK;
     end else if (second_beat && from_buffer) begin
       return_cause = RETURN_WRITEBACK;

@@ -388,6 +388,7 @@ module rbc_bank
   // pipeline
   logic capture_enable;
   logic capture_from_queue;
+  logic response_next;
   logic response_valid;
   logic [1:0] response_source;
   logic [1:0] response_status;
@@ -451,6 +452,7 @@ module rbc_bank
     .capture_enable        (capture_enable),
     .capture_from_queue    (capture_from_queue),
     .capture_index         (capture_index),
+    .response_next         (response_next),
     .response_valid        (response_valid),
     .response_source       (response_source),
     .response_status       (response_status),
@@ -489,6 +491,7 @@ module rbc_bank
     .clk                 (clk),
     .reset               (reset_q),
     .scan_enable         (scan_enable),
+    .response_next       (response_next),
     .response_valid      (response_valid),
     .response_line       (response_line),
     .response_tag        (response_tag),

@@ -78,6 +78,7 @@ module rbc_bank_pipeline
   output logic [1:0] capture_index,
 
   // read response in stage D
+  output logic response_next,
   output logic response_valid,
   output logic [1:0] response_source,
   output logic [1:0] response_status,
@@ -98,6 +99,7 @@ module rbc_bank_pipeline
   logic q_victim_dirty;
   logic [PARTIAL_TAG_BITS-1:0] q_partial_tag;
   logic q_clean;
+  logic q_checked_write;
 
   logic [2:0] t_kind;
   logic [BANK_ADDRESS_BITS-1:0] t_address;
@@ -106,6 +108,7 @@ module rbc_bank_pipeline
   logic t_victim_dirty;
   logic [PARTIAL_TAG_BITS-1:0] t_partial_tag;
   logic t_clean;
+  logic t_checked_write;
   logic t_queue_match;
   logic [1:0] t_queue_index;
 
@@ -116,6 +119,7 @@ module rbc_bank_pipeline
   logic k_victim_dirty;
   logic [PARTIAL_TAG_BITS-1:0] k_partial_tag;
   logic k_clean;
+  logic k_checked_write;
   logic k_queue_match;
   logic [1:0] k_queue_index;
   logic [TAG_BITS-1:0] k_way_tag [WAYS];
@@ -129,6 +133,7 @@ module rbc_bank_pipeline
   logic s_victim_dirty;
   logic [PARTIAL_TAG_BITS-1:0] s_partial_tag;
   logic s_clean;
+  logic s_checked_write;
   logic s_queue_match;
   logic [1:0] s_queue_index;
   logic [WAYS-1:0] s_equal;
@@ -163,6 +168,7 @@ module rbc_bank_pipeline
   // issue
   logic [SET_BITS-1:0] write_set;
   logic set_busy;
+  logic set_lookup_busy;
   logic read_in_t;
   logic read_in_k;
   logic [WAYS-1:0] copy_valid;
@@ -173,6 +179,7 @@ module rbc_bank_pipeline
   logic duplicate;
   logic any_free;
   logic [2:0] write_kind;
+  logic write_checked;
   logic [1:0] write_way;
   logic victim_dirty;
   logic write_ready;
@@ -195,13 +202,18 @@ module rbc_bank_pipeline
   assign flight_set[2] = k_address[SET_BITS-1:0];
   assign flight_set[3] = s_address[SET_BITS-1:0];
 
-  // the copy of the head's set is final once no operation on the set is in flight
+  // The copy of the head's set is final once no operation on the set is in
+  // flight. Reads and releases only touch the tree bits or free a way, and an
+  // invalid way stays invalid under them, so an allocation does not wait for them.
   assign write_set = write_address[SET_BITS-1:0];
 
   always_comb begin
     set_busy = 1'b0;
+    set_lookup_busy = 1'b0;
     for (int i = 0; i < 4; i++) begin
-      if ((flight_kind[i] != OP_NONE) & (flight_set[i] == write_set)) begin
+      if (((flight_kind[i] == OP_READ) | (flight_kind[i] == OP_RELEASE)) & (flight_set[i] == write_set)) begin
+        set_lookup_busy = 1'b1;
+      end else if ((flight_kind[i] != OP_NONE) & (flight_set[i] == write_set)) begin
         set_busy = 1'b1;
       end
     end
@@ -233,13 +245,17 @@ module rbc_bank_pipeline
     .way  (victim_way)
   );
 
+  // a possible duplicate takes an invalid way and checks the other tags, and is
+  // replayed as a lookup only in a full set
   assign duplicate = (|copy_duplicate) & ~head_force;
   assign any_free = ~(&copy_valid);
   assign victim_dirty = copy_dirty[victim_way];
-  assign write_kind = duplicate ? OP_REPLAY : (any_free ? OP_ALLOCATE : OP_EVICT);
+  assign write_kind = any_free ? OP_ALLOCATE : (duplicate ? OP_REPLAY : OP_EVICT);
+  assign write_checked = duplicate & any_free;
   assign write_way = any_free ? free_way : victim_way;
 
-  assign write_ready = write_valid & ~head_busy & snapshot_ok & ~refill_pending & ~set_busy & ~write_blocked;
+  assign write_ready = write_valid & ~head_busy & snapshot_ok & ~refill_pending & ~set_busy & ~write_blocked
+                     & ~(set_lookup_busy & ~any_free);
   always_comb begin
     case (write_kind)
       OP_REPLAY: write_go = write_ready;
@@ -298,6 +314,7 @@ module rbc_bank_pipeline
     q_victim_dirty <= victim_dirty;
     q_partial_tag <= write_partial_tag;
     q_clean <= write_clean;
+    q_checked_write <= ~refill_pending & write_checked;
   end
 
   // head write control
@@ -411,6 +428,7 @@ module rbc_bank_pipeline
     t_victim_dirty <= q_victim_dirty;
     t_partial_tag <= q_partial_tag;
     t_clean <= q_clean;
+    t_checked_write <= q_checked_write;
     t_queue_match <= search_match & (q_kind == OP_READ);
     t_queue_index <= search_index;
   end
@@ -444,6 +462,7 @@ module rbc_bank_pipeline
     k_victim_dirty <= t_victim_dirty;
     k_partial_tag <= t_partial_tag;
     k_clean <= t_clean;
+    k_checked_write <= t_checked_write;
     k_queue_match <= t_queue_match;
     k_queue_index <= t_queue_index;
     for (int w = 0; w < WAYS; w++) begin
@@ -480,6 +499,7 @@ module rbc_bank_pipeline
     s_victim_dirty <= k_victim_dirty;
     s_partial_tag <= k_partial_tag;
     s_clean <= k_clean;
+    s_checked_write <= k_checked_write;
     s_queue_match <= k_queue_match;
     s_queue_index <= k_queue_index;
     s_equal <= equal;
@@ -496,6 +516,8 @@ module rbc_bank_pipeline
   logic s_compare;
   logic [WAYS-1:0] s_checked;
   logic [WAYS-1:0] lost_way;
+  logic [WAYS-1:0] other_ways;
+  logic [WAYS-1:0] older_copy;
   logic [WAYS-1:0] hit_vector;
   logic hit;
   logic [1:0] hit_way;
@@ -513,10 +535,24 @@ module rbc_bank_pipeline
   assign line_valid = update_state[WAYS-1:0];
   assign line_dirty = update_state[2*WAYS-1:WAYS];
   assign tree = update_state[SET_STATE_BITS-1 -: 3];
-  // an eviction reads and checks its victim's tag alone
+  // an eviction reads and checks its victim's tag alone, a checked allocation the other three
   assign s_compare = (s_kind == OP_READ) | (s_kind == OP_RELEASE) | (s_kind == OP_REPLAY);
-  assign s_checked = s_compare ? 4'b1111 : ((s_kind == OP_EVICT) ? (4'b0001 << s_way) : 4'b0000);
+  assign other_ways = ~(4'b0001 << s_way);
+
+  always_comb begin
+    if (s_compare) begin
+      s_checked = 4'b1111;
+    end else if (s_kind == OP_EVICT) begin
+      s_checked = 4'b0001 << s_way;
+    end else if ((s_kind == OP_ALLOCATE) & s_checked_write) begin
+      s_checked = other_ways;
+    end else begin
+      s_checked = 4'b0000;
+    end
+  end
+
   assign lost_way = line_valid & s_tag_lost & s_checked;
+  assign older_copy = ((s_kind == OP_ALLOCATE) & s_checked_write) ? (line_valid & ~s_tag_lost & s_equal & other_ways) : '0;
   assign hit_vector = s_compare ? (line_valid & ~s_tag_lost & s_equal) : '0;
   assign hit = |hit_vector;
 
@@ -548,7 +584,7 @@ module rbc_bank_pipeline
   always_comb begin
     new_state = update_state;
     for (int w = 0; w < WAYS; w++) begin
-      if (lost_way[w]) begin
+      if (lost_way[w] | older_copy[w]) begin
         new_state[w] = 1'b0;
         new_state[WAYS + w] = 1'b0;
       end
@@ -639,7 +675,7 @@ module rbc_bank_pipeline
   // SRAM ports, which issue keeps stages Q and S from sharing in one cycle
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      tag_enable[w] = q_lookup | ((q_allocate | q_evict) & (q_way == 2'(w)));
+      tag_enable[w] = q_lookup | (q_allocate & q_checked_write) | ((q_allocate | q_evict) & (q_way == 2'(w)));
       tag_write[w] = q_allocate & (q_way == 2'(w));
     end
   end
@@ -655,7 +691,8 @@ module rbc_bank_pipeline
     end
   end
 
-  // stage D
+  // stage D, with the read that reaches it next
+  assign response_next = (s_kind == OP_READ);
   assign response_valid = d_valid;
   assign response_source = d_source;
   assign response_status = ((d_source == SOURCE_ARRAY) & line_uncorrectable) ? STATUS_ERROR : d_status;

@@ -5,7 +5,8 @@ module rbc_bank_return
   input  logic reset,
   input  logic scan_enable,
 
-  // read response from stage D
+  // read response from stage D, and a read in stage S that reaches D next
+  input  logic response_next,
   input  logic response_valid,
   input  logic [LINE_BITS-1:0] response_line,
   input  logic [REQUEST_TAG_BITS-1:0] response_tag,
@@ -45,6 +46,7 @@ module rbc_bank_return
   logic [2:0] queued;
   logic [2:0] credits;
   logic credit_available;
+  logic response_ready;
   logic second_beat;
   logic from_buffer;
 
@@ -85,12 +87,14 @@ module rbc_bank_return
     assign slot_address[i] = address;
   end
 
-  // a granted writeback goes ahead of read responses
-  assign start_buffer = ~second_beat & buffer_granted;
   // a credit arriving now is spent at once
   assign credit_available = (credits != 3'd0) | return_credit;
-  assign start_queued = ~second_beat & ~buffer_granted & credit_available & (queued != 3'd0);
-  assign start_bypass = ~second_beat & ~buffer_granted & credit_available & (queued == 3'd0) & response_valid;
+  assign response_ready = credit_available & ((queued != 3'd0) | response_valid);
+  assign start_queued = ~second_beat & credit_available & (queued != 3'd0);
+  assign start_bypass = ~second_beat & credit_available & (queued == 3'd0) & response_valid;
+  // A granted writeback takes the lane only where no response could, so its
+  // second beat never delays a read that reaches stage D.
+  assign start_buffer = ~second_beat & buffer_granted & ~response_ready & ~response_next;
   assign queue_response = response_valid & ~start_bypass;
   assign sending = second_beat | start_buffer | start_queued | start_bypass;
 
@@ -126,7 +130,7 @@ module rbc_bank_return
     if (second_beat) begin
       stored_beat = from_buffer ? buffer_data[LINE_BITS-1:BEAT_BITS] : slot_line[read_pointer][LINE_BITS-1:BEAT_BITS];
     end else begin
-      stored_beat = buffer_granted ? buffer_data[BEAT_BITS-1:0] : slot_line[read_pointer][BEAT_BITS-1:0];
+      stored_beat = start_buffer ? buffer_data[BEAT_BITS-1:0] : slot_line[read_pointer][BEAT_BITS-1:0];
     end
   end
 

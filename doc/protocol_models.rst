@@ -23,8 +23,8 @@ runs change a constant of the model before generation and must then fail with a 
 message, which shows that the check can fail and keeps each counterexample below
 reproducible.
 
-The results of one run of ``make model`` (Rumur 2025.02.02, two threads, 8 minutes
-including compilation) are:
+The results of one run of ``make model`` on commit 35e5cab (Rumur 2025.02.02, two
+threads, about 8 minutes including compilation) are:
 
 .. list-table::
    :header-rows: 1
@@ -38,46 +38,46 @@ including compilation) are:
      - as in the file
      - no error
      - 1,716,018
-     - 54
+     - 73
    * - ``messages_write_through``
      - ``WRITE_THROUGH_RING``
      - no error
      - 305,880
-     - 9
+     - 10
    * - ``messages_restart``
      - ``RESET_ONCE``, no consumer updates, two receiver entries
      - no error
      - 458,376
-     - 15
+     - 18
    * - ``pipeline``
      - as in the file (bursts of two)
      - no error
-     - 437,903
-     - 21
+     - 434,129
+     - 26
    * - ``pipeline_bursts_of_three``
      - bursts of three, no drain property
      - no error
-     - 4,889,634
-     - 136
+     - 4,939,386
+     - 248
    * - ``messages_buffer_freed_on_grant``
      - ``FREE_BUFFER_ON_SENT`` false
      - read missed a line that the block still holds
-     - 8,696
+     - 6,571
      - 0
    * - ``messages_line_waits_for_any_update``
      - ``LINE_WAITS_FOR_OLDER_UPDATES_ONLY`` false
      - deadlock
-     - 575
+     - 84
      - 0
    * - ``messages_restart_too_short``
      - ``RESTART_OUTLASTS_CREDIT_LOOP`` false
      - writeback credit beyond the receiver's entries
-     - 330
+     - 3,401
      - 0
    * - ``pipeline_eviction_ignores_rule_2``
      - ``EVICTION_WAITS_FOR_SET`` false
      - one owner of the newest copy
-     - 22,119
+     - 16,731
      - 1
    * - ``pipeline_entry_freed_on_issue``
      - ``ENTRY_FREES_ON_LAST_PASS`` false
@@ -87,29 +87,35 @@ including compilation) are:
    * - ``pipeline_buffer_freed_on_grant``
      - ``FREE_BUFFER_ON_SENT`` false
      - read missed a line that the bank still holds
-     - 56,830
-     - 2
+     - 35,477
+     - 1
    * - ``pipeline_queue_misses_fill_in_s``
      - ``QUEUE_SEES_WAY_FILLED_IN_S`` false
      - write reached T with no way to allocate
-     - 6,492
+     - 5,605
      - 0
    * - ``pipeline_read_meets_overwrite``
      - ``READ_AVOIDS_OVERWRITE_CYCLE`` false
      - data SRAM port used twice in one cycle
-     - 14,758
+     - 19,850
      - 0
    * - ``pipeline_replay_counts_on_hit``
      - ``WRITE_WAITS_FOR_REPLAY_IN_S`` false, bursts of three
      - no line in two ways
-     - 184,095
-     - 5
+     - 875,647
+     - 41
+   * - ``pipeline_duplicate_kept``
+     - ``DUPLICATE_INVALIDATED_IN_S`` false
+     - no line in two ways
+     - 1,780
+     - 0
 
 The first five runs check the design and found no error at the sizes given below. The
 runs that fail are the faulty variants: the writeback buffer freed on grant, the
 eviction without its wait under rule 2 and the write-queue entry freed on issue are
-deliberate faults, and the others are the bank and spine rules as the specification
-first stated them (see Counterexamples). Times vary with the load on the machine, and
+deliberate faults, and so is the checked allocation that keeps the older copy of its
+line, and the others are the bank and spine rules as the specification first stated
+them (see Counterexamples). Times vary with the load on the machine, and
 a failing run stops at its first error, so its state count varies with thread timing.
 
 Message model
@@ -229,7 +235,10 @@ no tag changes while a lookup that read it is in K (so a release and a refill of
 set in consecutive cycles see each other), that an allocation never lands on a valid
 way, that a write in T always has a way, that no line is held in two ways and that a
 valid way holds the line its tag names. Covers show that each path was reached, among
-them a replay that hits and one that misses, an eviction followed by its write, a read
+them a replay that hits and one that misses, a checked allocation that finds its line
+in the other way and one after a false match, an allocation with a read or a release
+of its set in K, a writeback line that waits for a read about to be queued, an
+eviction followed by its write, a read
 served from the write queue, from an entry held after its write's last pass and from
 the writeback buffer, a release completing in Q and a release that misses in S after a
 partial-tag match.
@@ -249,6 +258,12 @@ specification must state them.
 #. An entry that a read has matched stays allocated after its write's last pass until
    the read takes the line in D, and only then returns its write credit.
 #. Writes issue in arrival order. A write whose replay misses returns to its place.
+#. A write whose partial tag matches a valid way allocates a free way when the set has
+   one, and its S invalidates the other way if that holds the same line. Only a write
+   in a set with no free way is replayed as a lookup. A write that will allocate a free
+   way is picked while reads and releases of the set are in T or K, and the tag it
+   writes in T may then be seen by a lookup in K, which cannot hit it because the way
+   is not valid before the write's own S.
 #. Reads compare with evictions in K, S, D and E and with the writeback buffer in Q, as
    the specification's stage table says, and take the line from the buffer in E. A buffer freed
    in between has sent the line, and the read then returns a miss. No eviction is in T
@@ -257,8 +272,10 @@ specification must state them.
    is in flight.
 #. An eviction whose set has a free way again by the time it reaches T evicts nothing,
    and its write takes the free way.
-#. The return lane sends a granted writeback line at the next line boundary, ahead of
-   queued responses.
+#. The return lane sends a granted writeback line only at a line boundary at which no
+   response can start and no read is in E, so a response waits for a writeback only
+   while it has no return credit. Before commit 35e5cab the models sent the writeback
+   line first.
 #. A release may overtake an older read of its line, since a read wins the command lane
    only when it has a credit. Such a read, and a read of a line whose release came
    first, may return the line or a miss.

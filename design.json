@@ -52,7 +52,6 @@
     "files": [
       "tb/rbc_tb_pkg.sv",
       "tb/rbc_writeback_receiver.sv",
-      "tb/rbc_bank_probe.sv",
       "tb/crieff_rbc_tb.sv"
     ],
     "inc": [],

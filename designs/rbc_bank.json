@@ -51,7 +51,6 @@
       "rtl/spine/rbc_writeback.sv",
       "rtl/crieff_rbc.sv",
       "tb/rbc_tb_pkg.sv",
-      "tb/rbc_bank_probe.sv",
       "tb/rbc_writeback_receiver.sv",
       "tb/crieff_rbc_tb.sv"
     ],

@@ -96,10 +96,13 @@ module rbc_bank_probe
   input  logic read_held,
   input  logic head_parked,
   input  logic [2:0] reserved,
+  input  logic [REQUEST_TAG_BITS-1:0] read_tag,
 
   // return lane
   input  logic [2:0] queued,
   input  logic response_valid,
+  input  logic [REQUEST_TAG_BITS-1:0] response_tag,
+  input  logic [REQUEST_TAG_BITS-1:0] queued_tag,
   input  logic second_beat,
   input  logic from_buffer,
   input  logic buffer_start,
@@ -107,7 +110,9 @@ module rbc_bank_probe
 
   output int write_cause,
   output int read_cause,
-  output int return_cause
+  output logic [REQUEST_TAG_BITS-1:0] read_cause_tag,
+  output int return_cause,
+  output logic [REQUEST_TAG_BITS-1:0] return_cause_tag
 );
 
   logic [2:0] kinds [4];
@@ -170,6 +175,7 @@ module rbc_bank_probe
   end
 
   always_comb begin
+    read_cause_tag = read_tag;
     if (!read_valid || read_go) begin
       read_cause = CAUSE_NONE;
     end else if (write_go || refill_pending) begin
@@ -185,6 +191,7 @@ module rbc_bank_probe
 
   // a response waits on the lane while a writeback or a missing credit holds it
   always_comb begin
+    return_cause_tag = (queued != 3'd0) ? queued_tag : response_tag;
     if (queued == 3'd0 && !response_valid) begin
       return_cause = CAUSE_NONE;
     end else if (buffer_start) begin

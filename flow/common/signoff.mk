@@ -192,6 +192,12 @@ CHECK_WORKLOAD := $(CHECKS)/workload
 WORKLOAD_DEPTHS := 2 4
 WORKLOAD_SEEDS := 1 2 3 4 5 6 7 8
 
+# WORKLOAD_TRACE=1 wraps the testbench in the loss trace, which charges every lost ingress and
+# response cycle of the window to the stall that caused it
+WORKLOAD_TRACE ?=
+WORKLOAD_TOP := $(if $(WORKLOAD_TRACE),rbc_workload_trace,crieff_rbc_tb)
+WORKLOAD_TRACE_FILES := $(RBC_ROOT)/tb/rbc_bank_probe.sv $(RBC_ROOT)/tb/rbc_workload_trace.sv
+
 check-workload:
 	@rm -rf $(CHECK_WORKLOAD); status=0; \
 	for depth in $(WORKLOAD_DEPTHS); do \
@@ -202,10 +208,11 @@ check-workload:
 			print('\n'.join('$(RBC_ROOT)/' + f for f in design['files'] + design['bench']['files']))" | \
 			sed "s|^$(RBC_ROOT)/rtl/common/rbc_pkg.sv$$|$$folder/rbc_pkg.sv|" > $$folder/files.f; \
 		printf '%s\n' $(CHECK_SRAM_MODELS) $(RBC_ROOT)/models/ICGx2_ASAP7_75t_R.v >> $$folder/files.f; \
+		$(if $(WORKLOAD_TRACE),printf '%s\n' $(WORKLOAD_TRACE_FILES) >> $$folder/files.f;) \
 		for seed in $(WORKLOAD_SEEDS); do \
-			( cd $$folder && $(call four_state_sim,files.f,crieff_rbc_tb,workload.seed$$seed.log,+test=workload +seed=$$seed) ) || status=1; \
+			( cd $$folder && $(call four_state_sim,files.f,$(WORKLOAD_TOP),workload.seed$$seed.log,+test=workload +seed=$$seed) ) || status=1; \
 		done; \
-		( cd $$folder && $(call four_state_sim,files.f,crieff_rbc_tb,evict_regime.seed1.log,+test=evict_regime +seed=1) ) || status=1; \
+		( cd $$folder && $(call four_state_sim,files.f,$(WORKLOAD_TOP),evict_regime.seed1.log,+test=evict_regime +seed=1) ) || status=1; \
 	done; \
 	python3 $(RBC_ROOT)/scripts/workload/summary.py $(CHECK_WORKLOAD) > $(CHECK_WORKLOAD)/summary.txt || status=1; \
 	cat $(CHECK_WORKLOAD)/summary.txt; exit $$status

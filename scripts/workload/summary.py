@@ -23,7 +23,9 @@ def read_log(path):
         if "evict_regime_" + name in figures:
             figures[name] = figures.pop("evict_regime_" + name)
     passed = re.search(r"^BENCH PASS$", text, re.M) is not None
-    return passed, figures
+    losses = [(kind, cause, int(count)) for kind, cause, count in
+              re.findall(r"^TRACE (ingress_loss|response_loss) (\S+) (\d+)$", text, re.M)]
+    return passed, figures, losses
 
 
 def main():
@@ -35,9 +37,14 @@ def main():
         print(f"FAIL workload: no logs in {args.folder}")
         return 1
     status = 0
+    traced = {}
     print(f"{'depth':6} {'run':22} {'bench':6} " + " ".join(f"{name[:14]:>14}" for name in FIGURES) + "  goals")
     for log in logs:
-        passed, figures = read_log(log)
+        passed, figures, losses = read_log(log)
+        if log.stem.startswith("workload"):
+            for kind, cause, count in losses:
+                key = (log.parent.name, kind, cause)
+                traced[key] = traced.get(key, 0) + count
         missing = [name for name in FIGURES if name not in figures]
         if not passed or (missing and log.stem.startswith("workload")) or \
                 (log.stem.startswith("evict_regime") and "write_lines_per_kilocycle" not in figures):
@@ -55,6 +62,11 @@ def main():
         if not log.stem.startswith("workload"):
             verdict = "no goal (every write evicts)"
         print(f"{log.parent.name:6} {log.stem:22} {'pass' if passed else 'FAIL':6} {cells}  {verdict}")
+    # lost cycles by cause, when the runs went through the loss trace
+    if traced:
+        print(f"{'depth':6} {'lost':14} {'cause':20} {'cycles':>6}")
+        for (depth, kind, cause), count in sorted(traced.items()):
+            print(f"{depth:6} {kind.replace('_loss', ''):14} {cause:20} {count:6}")
     print("workload: every run passed its checks" if status == 0 else "FAIL workload: a run failed or lacks its figures")
     return status
 

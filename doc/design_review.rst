@@ -13,8 +13,10 @@ message models by ``make model``, named as in Protocol models, section
 Running the models, and the records of synthesis and of RTL freeze. The
 eleven testbench runs exist and pass on the current RTL, and so do the model
 runs that check the design. Two of the workload run's four figures do not yet meet their
-goals on every seed (specification, section Verification). The RTL is frozen
-at commit bd4ccae (specification, section "RTL freeze").
+goals on every seed (specification, section Verification). The RTL was frozen
+at commit bd4ccae (specification, section "RTL freeze"), and the bank changed
+after freeze at b523385 for the reason in the last row of "Changes after the
+reviews".
 
 First review
 ============
@@ -185,3 +187,6 @@ requirements ask for one whenever later work changes the architecture.
    * - Partial tag of four parities spread over the low slot bits, the ring and the generation (interface, address table)
      - With a fold by position, lines of two rings at one slot whose offsets differed by 4 shared set, bank and partial tag, and their writes were replayed in clusters that held the write queue (R6).
      - test=workload at depths 2 and 4 (``make check-workload``: at depth 2 writes 990 to 1000, at depth 4 1000 on seven of eight seeds), test=ordering (partial-tag twins built from the new table).
+   * - RTL change after freeze (b523385): a possible duplicate in a set with an invalid way is a checked allocation, not a replay (rule 4); an allocation of an invalid way does not wait for reads and releases of its set (rule 2); a writeback line takes the return lane only where no response would (rule 10)
+     - The failing write-rate goal (990 to 999 lines per 1000 cycles at depth 2) and the read rate on seeds other than 1 (998 to 999). The loss trace of run workload-02 charged 43 of the 73 lost ingress cycles at depth 2 to replays after false partial-tag matches, 14 to writes that waited for reads, releases and writes of their set, and 16 to evictions waiting for the writeback buffer, and 2 of the 13 lost response cycles to writebacks on the return lane.
+     - ``make check-workload`` (run workload-02: writes 994 to 1000 and reads 999 to 1000, goals met on 7 of 16 runs, not yet on all), test=evict (an overwrite that moves to the invalid way), test=errors (an overwrite in place in a full set), test=ordering, model runs ``pipeline`` and ``pipeline_bursts_of_three``. ``pipeline_duplicate_kept`` shows the fault of a checked allocation that keeps the older copy.

@@ -75,6 +75,12 @@ and ``build/crieff_rbc/signoff``. ``CHECK_STAGE`` names a saved stage of the
 flow instead (``CHECK_STAGE=3_place``), and ``CHECK_BANK_SIGNOFF``,
 ``CHECK_TOP_SIGNOFF``, ``CHECK_BANK_NETLIST``, ``CHECK_TOP_NETLIST``,
 ``CHECK_BANK_SPEF`` and ``CHECK_TOP_SPEF`` point the checks at other files.
+``check-workload`` with ``WORKLOAD_TRACE=1`` runs the same tests through a
+wrapper of the testbench (``tb/rbc_workload_trace.sv``) that reads the banks'
+internals and charges every lost ingress and response cycle of the window to a
+stall. The table then ends with the lost cycles by depth and cause. The
+wrapper is not part of the sign-off bench, which must not reach inside the
+design.
 
 Target figures
 ==============

@@ -605,9 +605,10 @@ Evictions. The spine assembles one writeback line at a time. A bank's line
 arrives at least four cycles after its grant, and the next grant waits for the
 current line's beat 0, so a grant is given about once in six cycles whatever
 the bank. The one-line writeback buffer per bank cannot hide this, because a
-bank holds only one line that waits for a grant. With every write evicting,
-the eviction-regime run measures 0.166 line a cycle for the block (166 lines
-written and 166 read per 1000 cycles). A write-through line needs three
+bank holds only one line that waits for a grant, and a granted line waits on
+the return lane for gaps between read responses (rule 10). With every write
+evicting, the eviction-regime run measures 0.163 line a cycle for the block
+(163 lines written and 163 read per 1000 cycles at both accepted depths). A write-through line needs three
 cycles of the writeback output register, so write-through traffic is at most
 one line every 3 cycles for the block.
 
@@ -819,7 +820,10 @@ that the neighbours fix:
      - 108,547.3 um\ :sup:`2`
 
 After freeze an RTL change needs a reason from a report, a review or a
-failing test, and the design review record lists it with that reason.
+failing test, and the design review record lists it with that reason. The
+bank's pipeline and return lane changed after freeze at commit b523385 for the
+workload's rate (rules 2, 4 and 10). The outlines were kept, and the
+partition's layout has not been rerun with that RTL.
 
 Verification
 ============
@@ -847,11 +851,11 @@ the cache has warmed up.
    * - ``FIGURE write_lines_per_kilocycle N``
      - ingress transfers accepted per 1000 cycles
      - at least 1000
-     - 999, not met
+     - 1000
    * - ``FIGURE read_lines_per_kilocycle N``
      - read responses delivered per 1000 cycles
      - at least 1000
-     - 1000
+     - 999, not met
    * - ``FIGURE consumer_update_stall_cycles N``
      - cycles with an update offered and not accepted
      - 0
@@ -863,10 +867,9 @@ the cache has warmed up.
 
 The testbench runs are named by their plusargs. All eleven pass on the
 current RTL at a write-queue depth of 2. The workload run passes its checks
-but misses its write goal by one line in a thousand, as the table above
-shows (seed 1). ``make check-workload`` runs the workload at write-queue
-depths 2 and 4 with eight seeds each, and the eviction regime at both
-depths:
+but misses its read goal by one line in a thousand, as the table above shows
+(seed 1). ``make check-workload`` runs the workload at write-queue depths 2
+and 4 with eight seeds each, and the eviction regime at both depths:
 
 .. list-table::
    :header-rows: 1
@@ -877,25 +880,25 @@ depths:
      - Reads per 1000 cycles
      - Eviction regime, writes and reads
    * - 2
-     - 990 to 1000 (1000 on one seed)
-     - 998 to 1000
-     - 166 and 166
+     - 994 to 1000 (1000 on six seeds)
+     - 999 to 1000 (1000 on four seeds)
+     - 163 and 163
    * - 4
-     - 997 to 1000 (1000 on seven seeds)
-     - 999 to 1000
-     - 167 and 167
+     - 996 to 1000 (1000 on six seeds)
+     - 999 to 1000 (1000 on three seeds)
+     - 163 and 163
 
-The remaining ingress stalls follow replays: a replayed write holds the
-write-queue head for about 7 cycles, and at full load the lines behind it
-cannot catch up. The partial-tag table of the interface was chosen for this
-workload: with a plain fold by position, two rings at one slot gave equal
-partial tags to lines whose offsets differed by 4, and the workload lost 2 to
-10 lines in a thousand (990 to 998 at depth 2). The read shortfalls of one or
-two responses in a window are lost cycles of the saturated response port; a
-likely cause, not yet traced, is a writeback granted on a bank's return lane,
-which goes ahead of read responses for two beats. So the rate does not yet
-hold across the accepted depths, and the goals of 1000 are not met on every
-seed.
+With ``WORKLOAD_TRACE=1`` the runs go through a wrapper of the testbench that
+charges every lost ingress and response cycle of the window to the stall that
+caused it. On the frozen RTL, replays after false partial-tag matches were the
+main cause of lost ingress cycles, and the checked allocation of rule 4
+removed them in sets with an invalid way. Two causes remain. Bursts of
+evictions, when a packet finds its sets full in every bank, hold the
+write-queue heads on the one-line writeback buffers, which the spine drains
+at the rate of the eviction regime. Bursts of reads to one bank outrun its two
+return credits, and the saturated response port loses a cycle at each new
+longest delay. So the rate does not yet hold on every seed, and the goals of
+1000 are not met on every seed.
 
 .. list-table::
    :header-rows: 1
@@ -920,7 +923,7 @@ seed.
    * - ``+test=backpressure``
      - passes
    * - ``+test=evict_regime``
-     - passes, 166 lines written and 166 read per 1000 cycles
+     - passes, 163 lines written and 163 read per 1000 cycles
    * - ``+test=random`` seeds 1 and 2
      - pass
 

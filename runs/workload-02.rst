@@ -216,6 +216,45 @@ The eviction regime gives 163 lines written and read per 1000 cycles at both
 depths, against 166 and 167 before, because a writeback line now waits for
 gaps between read responses and the spine grants no other bank meanwhile.
 
+Because single seeds do not compare, the same workload run went through the
+trace for seeds 9 to 32 as well, in a loop of the simulator command that the
+make target uses (same wrapper, both RTL versions):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Seeds 9 to 32
+     - Depth 2, bd4ccae
+     - Depth 2, b523385
+     - Depth 4, bd4ccae
+     - Depth 4, b523385
+   * - Runs that meet every goal
+     - 2 of 24
+     - 7 of 24
+     - 9 of 24
+     - 9 of 24
+   * - Lost ingress cycles
+     - 218
+     - 86
+     - 53
+     - 17
+   * - of them replays
+     - 152
+     - 23
+     - 14
+     - 0
+   * - of them evictions waiting for the writeback buffer
+     - 53
+     - 50
+     - 36
+     - 17
+   * - Lost response cycles
+     - 32
+     - 16
+     - 34
+     - 14
+
 Replays fell from 274 to 11 in the window over the 16 runs, and none of the
 remaining ones came from a set with an invalid way. The goals are still
 missed. What is left has two causes, which these changes do not touch:
@@ -231,5 +270,4 @@ missed. What is left has two causes, which these changes do not touch:
   has a gap. The port gains no slack back, so each new longest delay costs
   one cycle.
 
-Not run: the partition and top layouts with the new RTL, and more seeds than
-eight per depth.
+Not run: the partition and top layouts with the new RTL.

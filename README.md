@@ -10,8 +10,10 @@ and tags. It is built in ASAP7 for one clock of 1.125 GHz (888 ps) at SS, 0.63 V
 
 ![Routed top level: the four partitions and the spine](doc/images/crieff_rbc.png)
 
-The design is **not signed off**. The RTL is frozen at bd4ccae. The partition `rbc_bank` is signed off:
-its whole sign-off run on the frozen RTL (rbc_bank-08, layout of 3767b0d) ended SIGNOFF PASS. The top
+The design is **not signed off**. The RTL was frozen at bd4ccae, and the bank's pipeline and return lane
+changed after freeze at b523385 for the workload's rate (run record workload-02); no layout has been made
+from that RTL yet. The partition `rbc_bank` was signed off on the frozen RTL: its whole sign-off run
+(rbc_bank-08, layout of 3767b0d) ended SIGNOFF PASS. The top
 `crieff_rbc` (crieff_rbc-07, layout of 3767b0d) went through a whole sign-off run that ended SIGNOFF FAIL:
 26 checks passed, and size, ir and goals failed. Those three misses are listed in `signoff/pending`, which
 was written while the run went, so the run did not read them; a later run of size and ir alone read both
@@ -30,8 +32,8 @@ Timing and power rest on the typical-only SRAM views, so they are estimates.
 | Setup and hold, top, sign-off extraction | >= 0 | func setup +5.1 ps (SS), hold +10.8 ps (FF); shift hold +7.3 ps (FF) | crieff_rbc-07 sign-off | met |
 | Setup and hold flat across both levels, sign-off extraction | >= 0 | func SS +14.7 / +28.6 ps, FF +228.7 / +10.8 ps; shift hold +28.6 (SS) / +10.8 (FF) ps | own flat check on rbc_bank-08 and crieff_rbc-07 | met; 515 partition port paths lie outside the written budgets (open) |
 | Read-hit latency, every bank | <= 13 cycles | 12 at each bank | bench `test=latency` and `test=workload` (bd4ccae) | met |
-| Write lines per 1000 cycles | >= 1000 | 999 (990 to 1000 over eight seeds; 997 to 1000 at depth 4) | bench `test=workload`, `make check-workload` (bd4ccae) | open |
-| Read lines per 1000 cycles | >= 1000 | 1000 (998 to 1000 over eight seeds) | bench `test=workload` (bd4ccae) | met in the sign-off seed, not on every seed |
+| Write lines per 1000 cycles | >= 1000 | 1000 (994 to 1000 over eight seeds at depth 2, 996 to 1000 at depth 4) | bench `test=workload`, `make check-workload` (b523385) | met in the sign-off seed, not on every seed |
+| Read lines per 1000 cycles | >= 1000 | 999 (999 to 1000 over eight seeds at depths 2 and 4) | bench `test=workload`, `make check-workload` (b523385) | open |
 | Consumer-update stall cycles | 0 | 0 on every seed at depths 2 and 4 | bench `test=workload` (bd4ccae) | met |
 | Utilization at the floorplan | 54% | partition 53.8%, spine 54.4% | own check, rbc_bank-08, crieff_rbc-07 | met |
 | Channels between partitions | <= 10 um | 9.990 um | own check, crieff_rbc-07 | met |
@@ -52,8 +54,10 @@ and the neighbours fix the height (specification, sections "Floorplan" and "RTL 
 Closed:
 - Specification, interface, review record and protocol models (`doc/`, `murphi/`); the models pass
   `make model`.
-- RTL of both levels, frozen at bd4ccae; the self-checking testbench passes all eleven runs in the
-  sign-off command, and coverage passes at both levels.
+- RTL of both levels, frozen at bd4ccae and changed in the bank at b523385; the self-checking testbench
+  passes all eleven runs in the sign-off command, and coverage and mutants pass at both levels
+  (sign-off design, bench, coverage and mutants checks at b523385: mutants 26 of 30 and 15 of 20 in
+  control at each level).
 - `rbc_bank` to GDS and views (slow, fast and typical, each written in a session of its own), with a
   whole sign-off run that ended SIGNOFF PASS (rbc_bank-08).
 - `crieff_rbc` to GDS with the partitions merged, through a whole sign-off run (crieff_rbc-07) in which
@@ -68,12 +72,14 @@ Open (the first four stand in `signoff/pending` with their figures):
   over the limits' 32,000 (63,636 routed); the spine holds 16,733 flops (`crieff_rbc:size:cells`, `cells`).
 - The top's static drop on VDD: 2.64% at the partitions' supply terminals against its 2% share; the
   sum with the partition's 0.35% is within the 3% per rail (`crieff_rbc:ir:drop/VDD`).
-- The write goal: 999 lines per 1000 cycles in the sign-off bench, 990 to 1000 over eight seeds
-  (`crieff_rbc:goals:bench_write_lines_per_kilocycle`); reads reach 1000 in the sign-off seed but 998
-  to 1000 over eight seeds, and depth 4 does not close either on every seed (runs/workload-01.rst).
+- The read goal: 999 lines per 1000 cycles in the sign-off bench, 999 to 1000 over eight seeds
+  (`crieff_rbc:goals:bench_read_lines_per_kilocycle`); writes reach 1000 in the sign-off seed but 994
+  to 1000 over eight seeds, and depth 4 does not close either on every seed. The lost cycles come from
+  bursts of evictions and bursts of reads to one bank (run record workload-02).
 - 515 partition port paths outside the partition's written budgets in the flat check at SS, although
   flat setup and hold are met (`flat_timing`).
 - A whole top sign-off run that reads the pending list (expected verdict OPEN), not made.
+- Layouts of both levels from the RTL of b523385, and their sign-off runs.
 
 ## Building and testing
 

@@ -1386,8 +1386,16 @@ module crieff_rbc_tb;
           void'(push_read_of(way_line[way]));
           tree = plru_touch(tree, way);
         end else if (draw < 9) begin
-          way_line[way] = push_line(way_line[way].address);
-          tree = plru_touch(tree, way);
+          // an overwrite moves to the lowest invalid way while the set has one
+          int target;
+          target = way;
+          for (int w = 3; w >= 0; w--)
+            if (way_line[w] == null)
+              target = w;
+          way_line[target] = push_line(way_line[way].address);
+          if (target != way)
+            way_line[way] = null;
+          tree = plru_touch(tree, target);
         end else begin
           line_address_t address;
           address = way_line[way].address;
@@ -1803,8 +1811,11 @@ module crieff_rbc_tb;
     injected_line(address, TARGET_DATA, 64 * 2 + 2, 0, 0, line);
     expect_read(address, STATUS_HIT, line.data);
     expect_corrected += 1;
+    // the set is filled first, since an overwrite with an invalid way at hand takes that way and its tag
     address = line_in(2'd0, 6'd21, 5'd1, 16'd16);
     void'(push_line(address));
+    for (int k = 1; k < 4; k++)
+      void'(push_line(line_in(2'd0, 6'd21, 5'd1, 16'(40 + k))));
     wait_idle();
     injected_line(address, TARGET_TAG, 4, 9, 1, line);
     expect_read(address, STATUS_HIT, line.data);

@@ -427,11 +427,12 @@ Floorplan
 =========
 
 The outline is long east to west, with the receive packet pipeline to the
-south and the host-interface controller to the north. The two neighbours fix
-its height, which is 132.84 um (492 rows). The widths below are derived under
-"Sizes and margins" from the synthesized netlists of the current RTL. The
-outline was fixed at RTL freeze (commit bd4ccae, section "RTL freeze") from
-the scan-inserted synthesized area, keeping the height.
+south and the host-interface controller to the north. Its area was fixed at
+RTL freeze (commit bd4ccae, section "RTL freeze") from the scan-inserted
+synthesized area at 54% utilization. Its shape follows the requirements' aspect
+of about 5 to 1: the height of 147.42 um (546 rows) is the one at which the
+partitions, channels and spine at that area give a die of 5.01 to 1. The
+widths below are derived under "Sizes and margins".
 
 .. list-table::
    :header-rows: 1
@@ -440,19 +441,18 @@ the scan-inserted synthesized area, keeping the height.
    * - West to east
      - Width
    * - ``u_bank0`` (R0), channel, ``u_bank1`` (R0), channel
-     - 160.92 + 9.990 + 160.92 + 9.990 um
+     - 144.504 + 9.990 + 144.504 + 9.990 um
    * - Spine
-     - 133.488 um
+     - 120.150 um
    * - Channel, ``u_bank2`` (MY), channel, ``u_bank3`` (MY)
-     - 9.990 + 160.92 + 9.990 + 160.92 um
+     - 9.990 + 144.504 + 9.990 + 144.504 um
    * - Die
-     - 817.128 x 132.84 um (6.15 to 1)
+     - 738.126 x 147.42 um (5.01 to 1)
 
-The requirements ask for an outline of about 5 to 1. The die is 6.15 to 1,
-which is a deviation. It follows from the spine's real register count
-(16,733 flops against 15,600 planned) and its logic at 54% utilization, with
-the height fixed by the neighbours. A 5 to 1 outline would need a die of
-664 um, 153 um less than the cells need.
+The first outline kept the 132.84 um height of the early plan and came to
+6.15 to 1 (817.128 um wide). That height had itself been derived from 5 to 1
+on the estimated area, so the outline was made taller at the same area once
+the frozen netlists gave the real one.
 
 Partitions span the full height. Channels are 9.990 um wide, the widest on the
 site grid within 10 um, and hold only top-level wires and power, so no cell is
@@ -479,14 +479,18 @@ Partition pins and mirroring
 
 Inside a partition
    The SRAMs stand upright (R0 or MY, so that their M4 power bars cross the M5
-   straps) in the part away from the spine, about 60% of its width. The data
+   straps) in the part away from the spine, about 72% of its width, which
+   leaves a pipeline strip of about 40 um along the spine-facing edge. The data
    SRAMs form two facing pairs, each pair sharing a datapath channel that
    carries the wires of its pins. The channels are kept free of logic, and
    each pair's write registers, read capture and SEC-DED slice sit at the
    channel's ends in the bands. The check and
    tag SRAMs stand next to the pipeline logic, which runs along the
    spine-facing edge. The north and south bands above and below the SRAM row
-   carry the data lanes between the pairs and the pipeline logic.
+   (about 34 and 30 um tall) carry the data lanes between the pairs and the
+   pipeline logic. Over the second pair and the check column they are held to
+   45% cell density, so that the SEC-DED and return logic can sit near the
+   SRAMs while the lanes keep their tracks.
 
 Budgets
 =======
@@ -745,9 +749,9 @@ of rows (Top-level implementation, section Floorplan).
 Outline
 -------
 
-Four partitions of 160.92 um, four channels of 9.990 um and a spine of
-133.488 um give a die of 817.128 x 132.84 um, an aspect of 6.15 to 1, fixed
-at RTL freeze. The block has about 143,000 cells after synthesis and 36
+Four partitions of 144.504 um, four channels of 9.990 um and a spine of
+120.150 um give a die of 738.126 x 147.42 um (108,815 um\ :sup:`2`), an
+aspect of 5.01 to 1. The block has about 143,000 cells after synthesis and 36
 SRAMs. The first plan's 89 um spine and 729 um die rested on 15,600 spine
 flops and 9,500 other spine cells, and the real spine has about 49,000 cells
 in all.
@@ -757,8 +761,8 @@ Bank links
 
 An outer partition's link runs from the spine's west or east edge across the
 inner partition and its channel to the outer partition's spine-facing edge,
-170 um, plus about 15 um inside the spine and the partition, so about 185 um
-on M6. The platform's M6 figures (11.9 ohm and 0.176 fF per um) give 2.2 kohm
+about 155 um, plus about 15 um inside the spine and the partition, so about
+170 um on M6. The platform's M6 figures (11.9 ohm and 0.176 fF per um) give 2.2 kohm
 and 33 fF. A ``BUFx4_ASAP7_75t_R`` driver at the slow corner takes about 88 ps
 into 35 fF (from its Liberty table), and the wire adds about 36 ps (Elmore,
 R x C / 2), so the wire stage takes about 125 ps. With a flop's clock to
@@ -777,8 +781,8 @@ Tracks
 ------
 
 An outer link has 361 wires toward the partition and 319 back, 680 in all.
-Over an inner partition they share M6 (64 nm pitch, about 2,080 tracks over
-133 um). No port wire runs over an inner partition, because every pin lies
+Over an inner partition they share M6 (64 nm pitch, about 2,300 tracks over
+147 um, less the rows that the grid's via stacks take). No port wire runs over an inner partition, because every pin lies
 above the spine and its channels, so the links take about a third of M6 there
 (estimate).
 The partition's own pins, about 700 with clock, reset and scan, use a quarter
@@ -797,13 +801,23 @@ assumed, since the kit's SRAM views are typical-only. The logic's share comes
 from the workload run's activity. The static IR drop is held to 1% of the rail
 in a partition and 2% at the top.
 
+The chip is assumed to feed the block from bumps with 16 um pads, VDD and VSS
+alternating every 25 um along rows 50 um apart, each rail's bumps 50 um apart
+in both directions, with the middle row on the partitions' centre line. The
+top's grid carries that current on M9 straps 4.0 um wide at a 10.8 um pitch a
+rail and M8 straps 0.8 um wide at 5.4 um, joined to the partitions' M5 straps
+by via stacks at every crossing. The sign-off analysis takes a partition's
+current at the middle of each of its M5 supply pins, so one pair of M8 straps
+straddles the partitions' centre line. A partition is judged with its sources
+at the via stacks that the top drops onto it.
+
 RTL freeze
 ==========
 
 The RTL is frozen at commit bd4ccae, the last commit that changed a file under
 ``rtl/`` (the partial-tag table). From the scan-inserted synthesized area of
-that RTL, 54% utilization gives these outlines, with the height of 132.84 um
-that the neighbours fix:
+that RTL, 54% utilization gives these areas. The outlines have the height at
+which the die is about 5 to 1 (section "Floorplan"):
 
 .. list-table::
    :header-rows: 1
@@ -813,17 +827,17 @@ that the neighbours fix:
      - Outline
      - Die area
    * - ``rbc_bank``
-     - 160.92 x 132.84 um (53.8% utilized)
-     - 21,376.6 um\ :sup:`2`
+     - 144.504 x 147.42 um (54.0% utilized)
+     - 21,302.8 um\ :sup:`2`
    * - ``crieff_rbc``
-     - 817.128 x 132.84 um (6.15 to 1; spine at 54.0%)
-     - 108,547.3 um\ :sup:`2`
+     - 738.126 x 147.42 um (5.01 to 1; spine at 54.0%)
+     - 108,815.5 um\ :sup:`2`
 
 After freeze an RTL change needs a reason from a report, a review or a
 failing test, and the design review record lists it with that reason. The
 bank's pipeline and return lane changed after freeze at commit b523385 for the
-workload's rate (rules 2, 4 and 10). The outlines were kept, and the
-partition's layout has not been rerun with that RTL.
+workload's rate (rules 2, 4 and 10). The outlines of the table were laid out
+with that RTL (runs rbc_bank-09 and crieff_rbc-08).
 
 Verification
 ============

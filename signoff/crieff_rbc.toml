@@ -1,4 +1,4 @@
-include = "signoff/crieff_rbc.limits.toml"
+include = ["signoff/crieff_rbc.limits.toml", "signoff/crieff_rbc_sources.toml"]
 design = "design.json"
 
 [files]

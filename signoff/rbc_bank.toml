@@ -1,4 +1,4 @@
-include = "signoff/rbc_bank.limits.toml"
+include = ["signoff/rbc_bank.limits.toml", "signoff/rbc_bank_sources.toml"]
 design = "designs/rbc_bank.json"
 
 [files]

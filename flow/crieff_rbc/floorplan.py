@@ -22,9 +22,9 @@ PIN_LENGTH = 0.3
 ROW_KEEPOUT = 3 * ROW_HEIGHT
 
 # supply straps: (width, pitch of one net, offset from the start of the span)
-SPINE_M5 = (0.12, 5.4, 1.35)
-TOP_M8 = (0.8, 10.8, 2.7)
-TOP_M9 = (1.6, 10.8, 2.7)
+SPINE_M5 = (0.12, 2.7, 1.35)
+TOP_M8 = (0.8, 0.5, 5.4)
+TOP_M9 = (4.0, 10.8)
 
 
 def snap(value, grid):
@@ -241,21 +241,31 @@ def slots_span(plan, groups, reserved):
 def write_pdn(plan, out):
     spine_width, spine_pitch, spine_offset = SPINE_M5
     spine_straps = int((plan.spine_width - 2 * spine_offset - spine_pitch / 2) // spine_pitch) + 1
-    m8_width, m8_pitch, m8_offset = TOP_M8
-    m9_width, m9_pitch, m9_offset = TOP_M9
+    m8_width, m8_spacing, m8_pitch = TOP_M8
+    m8_offset = round((plan.height / 2 - (m8_width + m8_spacing) / 2) % m8_pitch, 3)
+    m9_width, m9_pitch = TOP_M9
+    m9_count = int((plan.width - m9_width) // (m9_pitch / 2)) + 1
+    m9_offset = round((plan.width - (m9_count - 1) * m9_pitch / 2) / 2, 3)
     lines = [
         "add_global_connection -net VDD -pin_pattern {^VDD$} -power",
         "add_global_connection -net VSS -pin_pattern {^VSS$} -ground",
         "global_connect",
         "set_voltage_domain -name CORE -power VDD -ground VSS",
         "",
-        "# spine rails and straps, M8 and M9 over the whole die",
+        "# spine rails and straps, M8 and M9 over the whole die; M9 ends a strap",
+        "# short of both die edges",
         "define_pdn_grid -name top -voltage_domains CORE -pins M9",
         "add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins",
         "add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins",
         f"add_pdn_stripe -grid top -layer M5 -width {spine_width} -pitch {spine_pitch}"
         f" -offset {plan.spine_x0 + spine_offset:.3f} -number_of_straps {spine_straps}",
-        f"add_pdn_stripe -grid top -layer M8 -width {m8_width} -pitch {m8_pitch} -offset {m8_offset} -extend_to_boundary",
+        "# A partition's current enters the top's grid at the middle of each of",
+        "# its M5 supply pins, where the via stacks would otherwise lie up to",
+        "# 5 um away along a 0.12 um strap, so one pair of M8 straps straddles",
+        "# that line. M8 at 5.4 um and wide M9 straps spread the current from",
+        "# the bumps over the partitions.",
+        f"add_pdn_stripe -grid top -layer M8 -width {m8_width} -spacing {m8_spacing} -pitch {m8_pitch}"
+        f" -offset {m8_offset} -extend_to_boundary",
         f"add_pdn_stripe -grid top -layer M9 -width {m9_width} -pitch {m9_pitch} -offset {m9_offset} -extend_to_boundary",
         "add_pdn_connect -grid top -layers {M1 M2}",
         "add_pdn_connect -grid top -layers {M2 M5}",

@@ -70,7 +70,8 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" FILL_CELLS="$(TOP_FILL_CELLS)" $(ORFS_TOOL_VARS)
 
 TOP_TARGETS := top-standin top-synth top-floorplan top-global-place top-place top-cts top-global-route \
-	top-route top-final top-signoff top-picture top-images top-early ci-early-crieff_rbc
+	top-route top-final top-signoff top-picture top-images top-early ci-early-crieff_rbc \
+	supply-sources top-grid-drop
 .PHONY: $(TOP_TARGETS)
 
 # every run of the top keeps to four threads
@@ -206,6 +207,35 @@ ci-early-crieff_rbc: $(TOP_NETLIST)
 top-images:
 	$(call top_image,$(TOP_FLOORPLAN_ODB:.odb=.def),$(TOP_BUILD)/images/floorplan.png)
 	$(call top_image,$(TOP_PLACE_ODB:.odb=.def),$(TOP_BUILD)/images/place.png)
+
+# supply sources: the chip's bumps over the top, and the top's via stacks on
+# the partition, both from the floorplans' grids
+TOP_SUPPLY := $(TOP_BUILD)/supply
+
+supply-sources: $(TOP_FLOORPLAN_ODB) $(RBC_BANK_FLOORPLAN_ODB)
+	python3 $(TOP_FLOW)/supply.py --top-def $(TOP_FLOORPLAN_ODB:.odb=.def) \
+		--partition-def $(RBC_BANK_FLOORPLAN_ODB:.odb=.def) --vsrc $(TOP_SUPPLY) \
+		--top-toml $(RBC_ROOT)/signoff/crieff_rbc_sources.toml \
+		--partition-toml $(RBC_ROOT)/signoff/rbc_bank_sources.toml
+
+# Static drop of the placed top from the bumps, with each partition at the
+# power of its own sign-off run (rbc_bank-08, TT, workload) and the spine's
+# cells at a uniform activity. The layout tool joins no partition to the grid
+# in its drop analysis (the partitions' M5 pins read as unconnected), so the
+# open tool reads the layout as DEF.
+TOP_BANK_WATTS := 0.0605
+TOP_ACTIVITY := 0.1
+TOP_GRID_STAGE ?= 3_place
+
+top-grid-drop: $(TOP_RESULTS)/$(TOP_GRID_STAGE).def
+	mkdir -p $(TOP_BUILD)/reports/grid_drop
+	python3 $(TOP_FLOW)/supply.py --top-def $< --vsrc $(TOP_SUPPLY)
+	TOP_DEF=$< TOP_LEFS="$(TOP_TECH_LEF) $(TOP_CELL_LEFS)" TOP_REPORTS=$(TOP_BUILD)/reports/grid_drop \
+		TOP_SDC=$(TOP_FUNC_SDC) TOP_SOURCES=$(TOP_SUPPLY) \
+		TOP_LIBS="$(TYPICAL_CELL_LIBS) $(RBC_BANK_VIEWS)/rbc_bank_typical.lib" TOP_BANK_WATTS=$(TOP_BANK_WATTS) \
+		TOP_ACTIVITY=$(TOP_ACTIVITY) openroad -no_init -threads $(TOP_THREADS) -exit $(TOP_FLOW)/grid_drop.tcl \
+		> $(TOP_BUILD)/reports/grid_drop/drop.log 2>&1
+	grep -E '^Net|Worstcase IR|Percentage' $(TOP_BUILD)/reports/grid_drop/drop.log
 
 # $(call top_def,ODB): a DEF beside each saved stage
 top_def = TOP_ODB=$(1) TOP_DEF=$(1:.odb=.def) $(call pnr_script,$(TOP_FLOW)/write_def.tcl,$(1:.odb=.def.log))

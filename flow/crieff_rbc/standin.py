@@ -7,8 +7,8 @@ from ports import ROOT, module_ports, port_bits
 # The stand-in serves until the partition's own views exist. Its outline is
 # the partition's, its pins are spread along the east (spine-facing) edge in
 # port order, and its arcs are estimates for ports registered inside.
-WIDTH = 146.016
-HEIGHT = 132.84
+WIDTH = 144.504
+HEIGHT = 147.42
 
 # top-level M4 tracks, which the pins must sit on in both orientations
 M4_OFFSET = 0.012

@@ -2549,6 +2549,233 @@ module crieff_rbc_tb;
     final_checks();
   endtask
 
+  // a write of a line right behind an older update that releases it, with reads issued ahead of the
+  // release, in a set with an invalid way and in a full set (T1)
+  task automatic review_release_then_write();
+    rbc_ingress_item filler[4][4];
+    int trial;
+    trial = 0;
+    for (int bank = 0; bank < 4; bank++)
+      for (int k = 0; k < 4; k++)
+        filler[bank][k] = push_line(line_in(2'(bank), 6'(56 + k), 5'd26, 16'(3000 + 4 * bank + k)));
+    wait_idle();
+    for (int full = 0; full < 2; full++)
+      for (int same_set = 0; same_set < 2; same_set++)
+        for (int ahead = 0; ahead <= 6; ahead++)
+          for (int spacing = 0; spacing < 3; spacing++) begin
+            bit [1:0] bank;
+            bit [5:0] set;
+            line_address_t address;
+            rbc_ingress_item held;
+            rbc_ingress_item ways[$];
+            rbc_ingress_item line;
+            rbc_update_item update;
+            longint start;
+            bank = 2'(trial % 4);
+            set = 6'(trial / 4);
+            trial++;
+            address = low_line_in(bank, set, 5'd24, 8'(trial));
+            held = push_line(address);
+            ways.delete();
+            for (int k = 0; k < 2 + full; k++)
+              ways.push_back(push_line(line_in(bank, set, 5'd25, 16'(4000 + 4 * trial + k))));
+            wait_idle();
+            start = cycle + 6;
+            // reads win the command lane and the issue slot over the release, so reads offered
+            // around the update keep the release queued while the write arrives
+            for (int k = 0; k < ahead + 4; k++)
+              if (same_set != 0)
+                void'(push_read_of(ways[k % ways.size()], start + k));
+              else
+                void'(push_read_of(filler[bank][k % 4], start + k));
+            update = push_update(address[29], address[28:24], address[23:8], int'(address[7:0]) + 1,
+                                 start + ahead);
+            line = push_line(address, start + ahead + spacing);
+            void'(push_read_of(line, 0, line, 1));
+            void'(push_read_of(line, 0, line, 6));
+            wait_idle();
+            if (update.accepted + spacing != line.accepted)
+              model.report($sformatf("testbench: update at %0d and line at %0d, %0d cycles apart meant",
+                                     update.accepted, line.accepted, spacing));
+            void'(push_read_of(line));
+            foreach (ways[k])
+              void'(push_read_of(ways[k]));
+            wait_idle();
+          end
+    $display("review: %0d trials of a write behind an older release of its line", trial);
+  endtask
+
+  // write-through lines and dirty evictions of one bank with its write queue full and the receiver
+  // slow, so that write credits, writeback credits and the arbiter are all scarce (T2)
+  task automatic review_through_and_evictions();
+    rbc_ingress_item lines[$];
+    set_ring(5'd27, 40'h10_0000_0000, 4'd8, 1'b1);
+    wait_idle();
+    for (int set = 0; set < 8; set++)
+      fill_set(2'd0, 6'(16 + set), 5'd28, 100 * set, 4, lines);
+    wait_idle();
+    drain_period = 5;
+    for (int k = 0; k < 48; k++) begin
+      void'(push_line(line_in(2'd0, 6'(16 + k % 8), 5'd28, 16'(1000 + k))));
+      void'(push_line(line_in(2'd0, 6'(24 + k % 8), 5'd27, 16'(1000 + k))));
+      if (k % 3 == 0)
+        void'(push_line(line_in(2'(1 + k % 3), 6'(16 + k % 8), 5'd27, 16'(2000 + k))));
+    end
+    wait_idle(40, 20000);
+    drain_period = 1;
+    set_ring(5'd27, 40'h10_0000_0000, 4'd8, 1'b0);
+    wait_idle();
+  endtask
+
+  // a granted writeback while reads of its bank keep the return lane busy and writes take issue
+  // slots (T3)
+  task automatic review_granted_under_reads();
+    rbc_ingress_item targets[$];
+    rbc_ingress_item lines[$];
+    int slot;
+    for (int set = 0; set < 8; set++)
+      fill_set(2'd1, 6'(32 + set), 5'd29, 100 * set, 4, lines);
+    for (int set = 0; set < 8; set++)
+      targets.push_back(push_line(line_in(2'd1, 6'(44 + set), 5'd29, 16'(900 + set))));
+    wait_idle();
+    slot = 1000;
+    // every write pace from back to back to one in twelve cycles, each write evicting
+    for (int period = 1; period <= 12; period++) begin
+      longint start;
+      start = cycle + 20;
+      for (int k = 0; k < 160; k++)
+        void'(push_read_of(targets[k % targets.size()], start - 10));
+      for (int k = 0; k < 16; k++) begin
+        void'(push_line(line_in(2'd1, 6'(32 + k % 8), 5'd30, 16'(slot)), start + period * k));
+        void'(push_line(line_in(2'd1, 6'(52 + k % 8), 5'd30, 16'(slot + 1)), start + period * k));
+        slot += 2;
+      end
+      wait_idle(40, 20000);
+    end
+  endtask
+
+  // with the receiver stopped the block never settles, so wait for the answers alone
+  task automatic wait_answers(int quiet = 40, int limit = 5000);
+    longint start;
+    start = cycle;
+    while (items_waiting() != 0 || model.pending_reads() != 0) begin
+      @(negedge clk);
+      if (cycle - start > limit) begin
+        model.report($sformatf("%0d items waiting and %0d reads outstanding after %0d cycles", items_waiting(),
+                               model.pending_reads(), limit));
+        break;
+      end
+    end
+    wait_cycles(quiet);
+  endtask
+
+  // receiver stopped with every credit spent, so that an evicted line stays in its bank's writeback
+  // buffer until the receiver drains again
+  task automatic review_spend_credits(bit [5:0] first_set, bit [4:0] ring);
+    rbc_ingress_item lines[$];
+    drain_period = 0;
+    for (int bank = 0; bank < 4; bank++)
+      fill_set(2'(bank), first_set, ring, 64 * bank, 8, lines);
+    wait_answers(200);
+    if (receiver_occupied != 16 || model.credits != 0)
+      model.report($sformatf("testbench: receiver holds %0d lines and the block %0d credits, 16 and 0 meant",
+                             receiver_occupied, model.credits));
+  endtask
+
+  // reads of a victim issued from before its eviction to well after its allocation, while the line
+  // cannot leave the writeback buffer, and the same for a victim with a double data error
+  // (T4 and T5)
+  task automatic review_victim_reads();
+    for (int round = 0; round < 4; round++) begin
+      rbc_ingress_item victims[4];
+      for (int bank = 0; bank < 4; bank++)
+        if (round == 3) begin
+          injected_line(line_in(2'(bank), 6'(60 + round), 5'd15, 16'd600), TARGET_DATA, 320 + bank,
+                        330 + bank, 1'b1, victims[bank]);
+          model.mark_uncorrectable(victims[bank].id, bit_mask(320 + bank, 330 + bank));
+        end
+      review_spend_credits(6'(40 + round), 5'(10 + round));
+      for (int bank = 0; bank < 4; bank++) begin
+        rbc_ingress_item ways[$];
+        rbc_ingress_item line;
+        rbc_read_item read;
+        bit [5:0] set;
+        set = 6'(60 + round);
+        ways.delete();
+        if (round == 3) begin
+          ways.push_back(victims[bank]);
+          fill_set(2'(bank), set, 5'd15, 601, 3, ways);
+        end else
+          fill_set(2'(bank), set, 5'd15, 600 + 8 * round, 4, ways);
+        wait_answers();
+        line = push_line(line_in(2'(bank), set, 5'd16, 16'(700 + 8 * round)), cycle + 4);
+        for (int delay = 0; delay < 12; delay++) begin
+          read = push_read(ways[0].address, round == 3 ? STATUS_ERROR : STATUS_HIT, 0, line, delay + 2 * round);
+          read.expect_data = round == 3 ? ways[0].data ^ bit_mask(320 + bank, 330 + bank) : ways[0].data;
+          read.expect_data_given = 1;
+        end
+        wait_answers();
+      end
+      drain_period = 1;
+      wait_idle(40, 20000);
+    end
+    // the four evictions count, and the reads served from the writeback buffer do not
+    model.set_counter(COUNT_UNCORRECTABLE, 4);
+  endtask
+
+  // a replay that misses in a full set evicts and allocates once, with reads right behind it (T9)
+  task automatic review_replay_miss();
+    for (int trial = 0; trial < 8; trial++) begin
+      bit [1:0] bank;
+      bit [5:0] set;
+      bit [15:0] slot;
+      bit [15:0] twins[5];
+      rbc_ingress_item ways[$];
+      rbc_ingress_item line;
+      bank = 2'(trial % 4);
+      set = 6'(24 + trial);
+      slot = 16'(11 * trial + 3);
+      twins = '{slot, slot ^ 16'h1100, slot ^ 16'h2200, slot ^ 16'h4400, slot ^ 16'h8800};
+      ways.delete();
+      for (int k = 0; k < 4; k++)
+        ways.push_back(push_line(line_in(bank, set, 5'd14, twins[k])));
+      wait_idle();
+      line = push_line(line_in(bank, set, 5'd14, twins[4]));
+      void'(push_read_of(line, 0, line, 1));
+      void'(push_read_of(line, 0, line, 2));
+      void'(push_read(ways[0].address, -1, 0, line, 1));
+      wait_idle();
+      for (int k = 1; k < 4; k++)
+        void'(push_read_of(ways[k]));
+      void'(push_read_of(line));
+      wait_idle();
+      // a replay that hits overwrites in place, and a write to another set follows it at once
+      line = push_line(ways[2].address);
+      void'(push_line(line_in(bank, 6'(set ^ 6'd1), 5'd14, 16'(500 + trial))));
+      void'(push_read_of(line, 0, line, 1));
+      wait_idle();
+    end
+  endtask
+
+  task automatic run_review();
+    run_limit = 200000;
+    review_release_then_write();
+    check_counters();
+    review_replay_miss();
+    $display("review: review_replay_miss done at cycle %0d", cycle);
+    check_counters();
+    review_through_and_evictions();
+    $display("review: review_through_and_evictions done at cycle %0d", cycle);
+    review_granted_under_reads();
+    $display("review: review_granted_under_reads done at cycle %0d", cycle);
+    check_counters();
+    review_victim_reads();
+    $display("review: review_victim_reads done at cycle %0d", cycle);
+    sweep_reads();
+    check_counters();
+    final_checks();
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -2620,6 +2847,7 @@ module crieff_rbc_tb;
       "credit_latency": run_credit_latency();
       "credit_short_reset": run_credit_short_reset();
       "credit_lost": run_credit_lost();
+      "review": run_review();
       default: model.report($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

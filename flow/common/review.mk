@@ -1,0 +1,69 @@
+# directed runs of the specification review and the bench runs under the review's assertions, which
+# read the banks' internals and therefore stay outside the sign-off bench
+CHECK_REVIEW := $(CHECKS)/review
+REVIEW_TOP := rbc_review_checks
+REVIEW_RUNS := review ordering evict errors config reset backpressure evict_regime credit_latency workload \
+	latency random:1 random:2
+
+review_files = python3 -c "import json; design = json.load(open('$(RBC_ROOT)/design.json')); \
+	print('\n'.join('$(RBC_ROOT)/' + f for f in design['files'] + design['bench']['files']))" > $(1); \
+	printf '%s\n' $(CHECK_SRAM_MODELS) $(RBC_ROOT)/models/ICGx2_ASAP7_75t_R.v $(RBC_ROOT)/tb/rbc_review_checks.sv >> $(1)
+
+.PHONY: check-review check-review-bad
+
+check-review:
+	@rm -rf $(CHECK_REVIEW)/runs && mkdir -p $(CHECK_REVIEW)/runs && cd $(CHECK_REVIEW)/runs && \
+	$(call review_files,files.f); status=0; passed=0; failed=0; \
+	for run in $(REVIEW_RUNS); do \
+		test=$${run%%:*}; seed=$${run#*:}; [ "$$seed" = "$$run" ] && seed=1; \
+		if $(call four_state_sim,files.f,$(REVIEW_TOP),$$test.seed$$seed.log,+test=$$test +seed=$$seed) && \
+			grep -q "BENCH PASS" $$test.seed$$seed.log; then passed=$$((passed + 1)); \
+		else echo "FAIL review: $$test seed $$seed, see $(CHECK_REVIEW)/runs/$$test.seed$$seed.log"; \
+			failed=$$((failed + 1)); status=1; fi; \
+	done; \
+	grep -h "^review bank\|^review lane" review.seed1.log; \
+	echo "$$passed passed, $$failed failed"; exit $$status
+
+# each bad input is the RTL with one fault that an assertion must report
+REVIEW_BAD := two_credits credit_dropped grant_without_line replay_again grant_starved through_without_credit
+
+REVIEW_BAD_two_credits_FILE := rtl/bank/rbc_bank_pipeline.sv
+REVIEW_BAD_two_credits_EDIT := s/refill_pending <= write_go & (write_kind == OP_EVICT);/refill_pending <= (write_go \& (write_kind == OP_EVICT)) | (k_kind == OP_REPLAY);/
+REVIEW_BAD_two_credits_REPORT := sent two write credits
+
+REVIEW_BAD_credit_dropped_FILE := rtl/bank/rbc_bank_pipeline.sv
+REVIEW_BAD_credit_dropped_EDIT := s/assign write_credit = refill_pending | /assign write_credit = /
+REVIEW_BAD_credit_dropped_REPORT := freed a write-queue entry without its credit
+
+REVIEW_BAD_grant_without_line_FILE := rtl/spine/rbc_writeback.sv
+REVIEW_BAD_grant_without_line_EDIT := s/bank_allowed ? evicted_pending & ~second_expected/bank_allowed ? ~second_expected/
+REVIEW_BAD_grant_without_line_REPORT := writeback grant with no line
+
+REVIEW_BAD_replay_again_FILE := rtl/bank/rbc_bank_pipeline.sv
+REVIEW_BAD_replay_again_EDIT := s/assign duplicate = (|copy_duplicate) & ~head_force;/assign duplicate = (|copy_duplicate);/
+REVIEW_BAD_replay_again_REPORT := replayed a write whose replay had missed
+
+REVIEW_BAD_grant_starved_FILE := rtl/bank/rbc_bank_return.sv
+REVIEW_BAD_grant_starved_EDIT := s/buffer_granted & ~response_ready & ~response_next;/buffer_granted \& ~response_ready \& ~response_next \& (credits == 2);/
+REVIEW_BAD_grant_starved_REPORT := held a granted writeback off
+
+REVIEW_BAD_through_without_credit_FILE := rtl/spine/rbc_write_lane.sv
+REVIEW_BAD_through_without_credit_EDIT := s/assign through_request = head_ready && pool_through\[head\];/assign through_request = !second_beat \&\& head_valid \&\& entry_ready[head] \&\& link_active \&\& pool_through[head];/
+REVIEW_BAD_through_without_credit_REPORT := granted without launching
+
+# $(call review_bad_run,NAME): one bad input, counted in the shell's passed and failed
+review_bad_run = folder=$(CHECK_REVIEW)/bad/$(1); file=$(REVIEW_BAD_$(1)_FILE); copy=$$folder/$$(basename $$file); \
+	rm -rf $$folder; mkdir -p $$folder; sed '$(REVIEW_BAD_$(1)_EDIT)' $(RBC_ROOT)/$$file > $$copy; \
+	if cmp -s $(RBC_ROOT)/$$file $$copy; then echo "FAIL review bad input $(1): the edit did not apply"; \
+		failed=$$((failed + 1)); \
+	else ( cd $$folder && $(call review_files,files.f) && sed -i "s|^$(RBC_ROOT)/$$file$$|$$copy|" files.f && \
+			$(call four_state_sim,files.f,$(REVIEW_TOP),review.log,+test=review +seed=1) ); \
+		if grep -q "$(REVIEW_BAD_$(1)_REPORT)" $$folder/review.log && ! grep -q "BENCH PASS" $$folder/review.log; then \
+			echo "bad input $(1): $$(grep -m1 "$(REVIEW_BAD_$(1)_REPORT)" $$folder/review.log)"; passed=$$((passed + 1)); \
+		else echo "FAIL review bad input $(1): no report \"$(REVIEW_BAD_$(1)_REPORT)\", see $$folder/review.log"; \
+			failed=$$((failed + 1)); fi; \
+	fi;
+
+check-review-bad:
+	@passed=0; failed=0; $(foreach bad,$(REVIEW_BAD),$(call review_bad_run,$(bad))) \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]

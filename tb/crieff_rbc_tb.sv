@@ -2612,14 +2612,14 @@ module crieff_rbc_tb;
     set_ring(5'd27, 40'h10_0000_0000, 4'd8, 1'b1);
     wait_idle();
     for (int set = 0; set < 8; set++)
-      fill_set(2'd0, 6'(16 + set), 5'd28, 100 * set, 4, lines);
+      fill_set(2'd0, 6'(32 + set), 5'd28, 100 * set, 4, lines);
     wait_idle();
     drain_period = 5;
     for (int k = 0; k < 48; k++) begin
-      void'(push_line(line_in(2'd0, 6'(16 + k % 8), 5'd28, 16'(1000 + k))));
-      void'(push_line(line_in(2'd0, 6'(24 + k % 8), 5'd27, 16'(1000 + k))));
+      void'(push_line(line_in(2'd0, 6'(32 + k % 8), 5'd28, 16'(1000 + k))));
+      void'(push_line(line_in(2'd0, 6'(44 + k % 8), 5'd27, 16'(1000 + k))));
       if (k % 3 == 0)
-        void'(push_line(line_in(2'(1 + k % 3), 6'(16 + k % 8), 5'd27, 16'(2000 + k))));
+        void'(push_line(line_in(2'(1 + k % 3), 6'(21 + k % 3), 5'd27, 16'(2000 + k))));
     end
     wait_idle(40, 20000);
     drain_period = 1;
@@ -2652,6 +2652,26 @@ module crieff_rbc_tb;
       end
       wait_idle(40, 20000);
     end
+    // the same at random paces, with the host taking most responses at once, so that the return
+    // loop takes 5 or 6 cycles
+    read_ready_percent = 90;
+    for (int round = 0; round < 8; round++) begin
+      longint start;
+      longint when;
+      start = cycle + 20;
+      when = start;
+      for (int k = 0; k < 200; k++)
+        void'(push_read_of(targets[random.below(targets.size())], start - 10));
+      for (int k = 0; k < 24; k++) begin
+        void'(push_line(line_in(2'd1, 6'(32 + k % 8), 5'd30, 16'(slot)), when));
+        if (random.chance(50))
+          void'(push_line(line_in(2'd1, 6'(52 + k % 8), 5'd30, 16'(slot + 1)), when));
+        slot += 2;
+        when += 1 + random.below(8);
+      end
+      wait_idle(40, 20000);
+    end
+    read_ready_percent = 100;
   endtask
 
   // with the receiver stopped the block never settles, so wait for the answers alone
@@ -2757,6 +2777,106 @@ module crieff_rbc_tb;
     end
   endtask
 
+  // a tag injection carried by an overwrite is written with the new way when the set has an
+  // invalid way, and inverts nothing when the set is full and the overwrite is in place (T6)
+  task automatic review_overwrite_tag_injection();
+    rbc_ingress_item line;
+    rbc_ingress_item lines[$];
+    line_address_t address;
+    address = line_in(2'd2, 6'd32, 5'd3, 16'd50);
+    void'(push_line(address));
+    void'(push_line(line_in(2'd2, 6'd32, 5'd3, 16'd51)));
+    wait_idle();
+    injected_line(address, TARGET_TAG, 2, 11, 1, line);
+    model.mark_lost(line.id, cycle + 1);
+    model.flag_lost(address, cycle + 1);
+    expect_read(address, STATUS_ERROR, 0);
+    address = line_in(2'd2, 6'd33, 5'd3, 16'd60);
+    void'(push_line(address));
+    fill_set(2'd2, 6'd33, 5'd3, 61, 3, lines);
+    wait_idle();
+    injected_line(address, TARGET_TAG, 2, 11, 1, line);
+    expect_read(address, STATUS_HIT, line.data);
+  endtask
+
+  // a checked allocation finds an uncorrectable tag on a dirty partial-tag twin and sets the
+  // lost-line flag (T8)
+  task automatic review_checked_allocation_lost();
+    rbc_ingress_item line;
+    rbc_ingress_item twin;
+    line_address_t address;
+    address = line_in(2'd3, 6'd32, 5'd14, 16'd70);
+    if (partial_tag_of(line_in(2'd3, 6'd32, 5'd14, 16'd70 ^ 16'h1100)) != partial_tag_of(address))
+      model.report("testbench: partial-tag twins differ");
+    injected_line(address, TARGET_TAG, 4, 19, 1, line);
+    model.mark_lost(line.id, cycle + 1);
+    model.flag_lost(address, cycle + 1);
+    twin = push_line(line_in(2'd3, 6'd32, 5'd14, 16'd70 ^ 16'h1100));
+    wait_idle();
+    // Four more lines before any lookup. The lost way is free, so they take ways 0, 2 and 3 and the
+    // fourth evicts the twin in way 1. Had the lost line stayed valid, it would have been the victim.
+    for (int k = 0; k < 4; k++)
+      void'(push_line(line_in(2'd3, 6'd32, 5'd13, 16'(90 + k))));
+    wait_idle();
+    if (model.by_id[twin.id].written_back < 0)
+      model.report("review: the checked allocation left its lost twin valid, since the twin was not evicted");
+    // the twin has been sent, and a miss in the flagged set is answered with status 2
+    expect_read(twin.address, STATUS_ERROR, 0);
+    expect_read(address, STATUS_ERROR, 0);
+    expect_read(line_in(2'd3, 6'd32, 5'd14, 16'd71), STATUS_ERROR, 0);
+    config_write(ERROR_CLEAR_INDEX, 64'd1);
+    wait_idle();
+    expect_read(address, STATUS_MISS, 0);
+  endtask
+
+  // reads of a lost line around ERROR_CLEAR, from well before the clear to well after it (T11)
+  task automatic review_clear_with_reads();
+    int statuses[int][4];
+    for (int spacing = -6; spacing <= 8; spacing++) begin
+      rbc_ingress_item line;
+      rbc_ingress_item clear;
+      rbc_read_item read;
+      line_address_t address;
+      bit [5:0] set;
+      set = 6'(34 + (spacing + 6) % 8);
+      address = line_in(2'd2, set, 5'd4, 16'(80 + spacing + 6));
+      injected_line(address, TARGET_TAG, 5, 20, 1, line);
+      model.mark_lost(line.id, cycle + 1);
+      model.flag_lost(address, cycle + 1);
+      expect_read(address, STATUS_ERROR, 0);
+      clear = push_config(ERROR_CLEAR_INDEX, 1, 64'd1);
+      clear.not_before = cycle + 8;
+      read = push_read(address, -1, cycle + 8 + spacing);
+      wait_idle();
+      if (read.accepted - clear.accepted != spacing)
+        model.report($sformatf("testbench: read %0d cycles from the clear, %0d meant",
+                               read.accepted - clear.accepted, spacing));
+      $display("review: read of a lost line %0d cycles after ERROR_CLEAR returned status %0d",
+               read.accepted - clear.accepted, read.status);
+    end
+  endtask
+
+  // three updates of more than 32 lines are taken back to back and each further one waits until one
+  // of them frees, while updates of 32 lines fill all eight entries (T7)
+  task automatic review_long_updates();
+    rbc_update_item updates[$];
+    for (int length = 32; length <= 33; length++) begin
+      updates.delete();
+      for (int k = 0; k < 8; k++)
+        updates.push_back(push_update(1'b0, 5'd31, 16'(100 * length + k), length));
+      wait_idle();
+      for (int k = 1; k < 8; k++) begin
+        int gap;
+        gap = int'(updates[k].accepted - updates[k - 1].accepted);
+        if ((length == 32 || k < 3) && gap != 1 || length == 33 && k >= 3 && gap < 2)
+          model.report($sformatf("update %0d of %0d lines taken %0d cycles after the one before", k, length, gap));
+      end
+      $display("review: updates of %0d lines taken at %0d %0d %0d %0d %0d %0d %0d %0d", length,
+               updates[0].accepted, updates[1].accepted, updates[2].accepted, updates[3].accepted,
+               updates[4].accepted, updates[5].accepted, updates[6].accepted, updates[7].accepted);
+    end
+  endtask
+
   task automatic run_review();
     run_limit = 200000;
     review_release_then_write();
@@ -2771,6 +2891,11 @@ module crieff_rbc_tb;
     check_counters();
     review_victim_reads();
     $display("review: review_victim_reads done at cycle %0d", cycle);
+    review_overwrite_tag_injection();
+    review_checked_allocation_lost();
+    review_clear_with_reads();
+    model.set_counter(COUNT_TAG_LOST, 2 + 15);
+    review_long_updates();
     sweep_reads();
     check_counters();
     final_checks();

@@ -28,6 +28,7 @@ module rbc_bank_review_checker
   input  logic [2:0] buffer_state,
   input  logic grant,
   input  logic start_buffer,
+  input  logic checked_lost,
   input  logic d_valid,
   input  logic [1:0] d_source,
   input  logic [1:0] d_status,
@@ -39,6 +40,7 @@ module rbc_bank_review_checker
   output int replay_behind_release,
   output int replay_misses,
   output int evictions_after_replay,
+  output int checked_lost_flags,
   output int buffer_reads,
   output int buffer_error_reads,
   output int grants,
@@ -67,6 +69,7 @@ module rbc_bank_review_checker
     replay_behind_release = 0;
     replay_misses = 0;
     evictions_after_replay = 0;
+    checked_lost_flags = 0;
     buffer_reads = 0;
     buffer_error_reads = 0;
     grants = 0;
@@ -125,6 +128,9 @@ module rbc_bank_review_checker
         replay_misses <= replay_misses + 1;
       if (write_go & head_force & (write_kind == OP_EVICT))
         evictions_after_replay <= evictions_after_replay + 1;
+      // T8
+      if (checked_lost)
+        checked_lost_flags <= checked_lost_flags + 1;
       // T4 and T5
       if (d_valid & (d_source == SOURCE_BUFFER)) begin
         buffer_reads <= buffer_reads + 1;
@@ -158,6 +164,7 @@ module rbc_review_checks;
   int replay_behind_release [4];
   int replay_misses [4];
   int evictions_after_replay [4];
+  int checked_lost_flags [4];
   int buffer_reads [4];
   int buffer_error_reads [4];
   int grants [4];
@@ -184,6 +191,8 @@ module rbc_review_checks;
     .buffer_state            (bench.dut.u_bank``B.u_writeback_buffer.state), \
     .grant                   (bench.dut.u_bank``B.writeback_grant_q), \
     .start_buffer            (bench.dut.u_bank``B.u_return.start_buffer), \
+    .checked_lost            (bench.dut.u_bank``B.u_pipeline.allocate & bench.dut.u_bank``B.u_pipeline.s_checked_write & \
+                              bench.dut.u_bank``B.u_pipeline.lost_dirty), \
     .d_valid                 (bench.dut.u_bank``B.u_pipeline.d_valid), \
     .d_source                (bench.dut.u_bank``B.u_pipeline.d_source), \
     .d_status                (bench.dut.u_bank``B.u_pipeline.d_status), \
@@ -194,6 +203,7 @@ module rbc_review_checks;
     .replay_behind_release   (replay_behind_release[B]), \
     .replay_misses           (replay_misses[B]), \
     .evictions_after_replay  (evictions_after_replay[B]), \
+    .checked_lost_flags      (checked_lost_flags[B]), \
     .buffer_reads            (buffer_reads[B]), \
     .buffer_error_reads      (buffer_error_reads[B]), \
     .grants                  (grants[B]), \
@@ -258,9 +268,10 @@ module rbc_review_checks;
 
   final begin
     foreach (fault[b])
-      $display("review bank %0d: %0d cycles of a write behind an older release of its line (%0d with a read issued past that release), then %0d checked allocations and %0d replays; %0d replay misses, %0d evictions after them; %0d reads from the writeback buffer, %0d with status 2; %0d grants, longest wait for the return lane %0d cycles",
+      $display("review bank %0d: %0d cycles of a write behind an older release of its line (%0d with a read issued past that release), then %0d checked allocations and %0d replays; %0d replay misses, %0d evictions after them; %0d lost-line flags set by a checked allocation; %0d reads from the writeback buffer, %0d with status 2; %0d grants, longest wait for the return lane %0d cycles",
                b, release_wait_cycles[b], release_passed_by_reads[b], checked_behind_release[b],
-               replay_behind_release[b], replay_misses[b], evictions_after_replay[b], buffer_reads[b],
+               replay_behind_release[b], replay_misses[b], evictions_after_replay[b], checked_lost_flags[b],
+               buffer_reads[b],
                buffer_error_reads[b], grants[b], grant_wait_worst[b]);
     foreach (through_waits[b])
       $display("review lane %0d: %0d cycles of a write-through line at the head without a write credit while its bank's line waits for a grant",

@@ -25,7 +25,8 @@ check-review:
 	echo "$$passed passed, $$failed failed"; exit $$status
 
 # each bad input is the RTL with one fault that an assertion must report
-REVIEW_BAD := two_credits credit_dropped grant_without_line replay_again grant_starved through_without_credit
+REVIEW_BAD := two_credits credit_dropped grant_without_line replay_again grant_starved through_without_credit \
+	buffer_unread buffer_error_dropped checked_tags_unread long_updates_four
 
 REVIEW_BAD_two_credits_FILE := rtl/bank/rbc_bank_pipeline.sv
 REVIEW_BAD_two_credits_EDIT := s/refill_pending <= write_go & (write_kind == OP_EVICT);/refill_pending <= (write_go \& (write_kind == OP_EVICT)) | (k_kind == OP_REPLAY);/
@@ -50,6 +51,22 @@ REVIEW_BAD_grant_starved_REPORT := held a granted writeback off
 REVIEW_BAD_through_without_credit_FILE := rtl/spine/rbc_write_lane.sv
 REVIEW_BAD_through_without_credit_EDIT := s/assign through_request = head_ready && pool_through\[head\];/assign through_request = !second_beat \&\& head_valid \&\& entry_ready[head] \&\& link_active \&\& pool_through[head];/
 REVIEW_BAD_through_without_credit_REPORT := granted without launching
+
+REVIEW_BAD_buffer_unread_FILE := rtl/bank/rbc_bank_writeback_buffer.sv
+REVIEW_BAD_buffer_unread_EDIT := s/readable & ((state == BUFFER_FULL) | /readable \& (/
+REVIEW_BAD_buffer_unread_REPORT := returned status 1, expected 0
+
+REVIEW_BAD_buffer_error_dropped_FILE := rtl/bank/rbc_bank_pipeline.sv
+REVIEW_BAD_buffer_error_dropped_EDIT := s/d_status <= buffer_error ? STATUS_ERROR : STATUS_HIT;/d_status <= STATUS_HIT;/
+REVIEW_BAD_buffer_error_dropped_REPORT := returned status 0, expected 2
+
+REVIEW_BAD_checked_tags_unread_FILE := rtl/bank/rbc_bank_pipeline.sv
+REVIEW_BAD_checked_tags_unread_EDIT := s/s_checked = other_ways;/s_checked = 0;/
+REVIEW_BAD_checked_tags_unread_REPORT := left its lost twin valid
+
+REVIEW_BAD_long_updates_four_FILE := rtl/spine/rbc_release_engine.sv
+REVIEW_BAD_long_updates_four_EDIT := s/localparam int LONG_ENTRIES = 3;/localparam int LONG_ENTRIES = 4;/
+REVIEW_BAD_long_updates_four_REPORT := update 3 of 33 lines taken 1 cycles
 
 # $(call review_bad_run,NAME): one bad input, counted in the shell's passed and failed
 review_bad_run = folder=$(CHECK_REVIEW)/bad/$(1); file=$(REVIEW_BAD_$(1)_FILE); copy=$$folder/$$(basename $$file); \

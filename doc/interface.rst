@@ -495,17 +495,21 @@ most one event of each kind is counted per bank per cycle.
      - every release that invalidated a valid line
    * - 5
      - corrected error
-     - every tag lookup (all four ways together) and every data line access that corrected at least one single-bit error
+     - every tag check (a lookup of all four ways, an eviction's victim, or a checked allocation's other three ways) and every data line access that corrected at least one single-bit error
    * - 6
      - uncorrectable data error
      - every data line access with at least one uncorrectable word
    * - 7
      - tag lost
-     - every tag lookup or eviction that invalidated at least one valid way because of an uncorrectable tag error
+     - every tag check (lookup, eviction or checked allocation) that invalidated at least one valid way because of an uncorrectable tag error
 
 A data line access is a read answered from the data SRAMs or the eviction of a
-dirty victim. The data of a clean victim is not checked, so a clean eviction
-counts event 3 alone. Tags are checked only for valid ways. Errors are not
+dirty victim. A read answered from the writeback buffer is not one, so a
+victim with an uncorrectable word counts event 6 once, at its eviction, however
+often it is read there. The data of a clean victim is not checked, so a clean
+eviction counts event 3 alone. A checked allocation is the store of a line
+whose partial tag matches a valid way of a set that has an invalid way
+(specification, section Pipeline, rule 4). Tags are checked only for valid ways. Errors are not
 scrubbed, so a corrected tag error is counted again at every lookup of its set
 until the way is written.
 
@@ -514,8 +518,8 @@ Error injection
 
 While INJECT.armed is 1, the next ingress line launched to the chosen bank is
 marked, and armed then clears. When the marked line is stored (by an
-allocation or an in-place overwrite), the chosen bits of the stored word are
-inverted. The word is chosen by the target field.
+allocation, including one that replaces an older copy of the line, or by an
+in-place overwrite), the chosen bits of the stored word are inverted. The word is chosen by the target field.
 
 .. list-table::
    :header-rows: 1
@@ -539,8 +543,10 @@ inverted. The word is chosen by the target field.
 
 The first bit is inverted, and the second bit as well when double is 1. A bit
 number beyond the width of the word inverts nothing. When both numbers are
-equal the bit is inverted once. An in-place overwrite does not write the tag
-SRAM, so a tag injection carried by an overwrite inverts nothing. Data and
+equal the bit is inverted once. An overwrite in a set with an invalid way
+takes that way and writes its tag, so a tag injection carried by it is
+inverted in the new way. An in-place overwrite, in a full set, does not write
+the tag SRAM, so a tag injection carried by it inverts nothing. Data and
 tags are protected by Hsiao SEC-DED codes, (72,64) per data word and (28,22)
 per tag, so one inverted bit in a word is corrected and two are detected.
 
@@ -548,12 +554,19 @@ Lost-line flags
 ---------------
 
 Each bank keeps one sticky lost-line flag per set (64 per bank). A flag is set
-when an uncorrectable tag error is found on a valid dirty way, by a lookup or
-by an eviction reading its victim, because that line's address and data are
-lost. While the flag is set, every read that misses in that set is answered
-with status 2 and data 0. This includes the read whose lookup found the error.
-Reads that hit are answered normally. Writing 1 to ERROR_CLEAR.[0] and reset
-clear the flags.
+when an uncorrectable tag error is found on a valid dirty way, by a lookup, by
+an eviction reading its victim or by a checked allocation reading the other
+three ways, because that line's address and data are lost. While the flag is
+set, every read that misses in that set is answered with status 2 and data 0.
+This includes the read whose lookup found the error. Reads that hit are
+answered normally. Writing 1 to ERROR_CLEAR.[0] and reset clear the flags.
+
+A read sees the flag as it stands when the read reaches its bank's compare
+stage, not at its transfer. A clear reaches the banks a few cycles after the
+packet's transfer, and a read reaches the compare stage at least six cycles
+after its own. A read of a lost line transferred shortly before the packet can
+therefore return status 1, and in an idle block this holds for reads
+transferred up to three cycles before it (test=review).
 
 Operations at the ports
 =======================
@@ -564,8 +577,12 @@ Ingress
 An ingress transfer with sideband[30] = 0 writes the line into the cache as a
 dirty line. When the write-through bit of its ring is 1, the line is first
 sent on the writeback port (with ``writeback_error`` 0) and then stored as a
-clean line. A line that is already held is overwritten in place, and its
-dirty bit then follows the new write. An ingress transfer with sideband[30] =
+clean line. A write of a line that is already held replaces it. When the set
+has an invalid way, the new line takes the lowest-numbered invalid way and the
+older copy is invalidated in the same state update. When the set is full, the
+line is overwritten in place. Either way the line is then held once, its dirty
+bit follows the new write, and the pseudo-LRU bits are touched for the way
+written. An ingress transfer with sideband[30] =
 1 is a configuration packet. It reads or writes the register named by its
 index and is answered on the configuration response port.
 
@@ -582,7 +599,7 @@ Ready outputs are registered and depend only on what the block holds.
    * - ``read_request_ready``
      - every bank's read wait queue in the spine (2 entries) has room for one more read
    * - ``consumer_update_ready``
-     - the update queue (4 entries) has a free entry, or an entry frees in the current cycle
+     - the update queue (8 entries) will have a free entry, and fewer than 3 of its entries will hold updates of more than 32 lines. Both are judged at the end of the previous cycle, counting an update transferred in it. The first condition also holds when an entry freed in that cycle, and the second counts an entry that freed in it, so a fourth update of more than 32 lines is taken from the second cycle after one of the three frees.
 
 Host read
 ---------
@@ -726,7 +743,9 @@ is one of these:
 * status 0 with the data of W or of a later write of L,
 * status 1 when there is no W, or when W or a later write of L has been sent on
   the writeback port before the response, or when an update that releases L was
-  transferred after W and before the response,
+  transferred after W and before the response, or when W or a later write of L
+  was lost to an uncorrectable tag error and was clean or had its set's
+  lost-line flag cleared before the read reached its bank's compare stage,
 * status 2 when the held copy has an uncorrectable data error (data as stored,
   single-bit errors corrected), or with data 0 when the read misses in a set
   whose lost-line flag is set.
@@ -754,7 +773,7 @@ is one of these:
    * - Read and release of one line, update older
      - Order is free (status 0 or 1).
    * - Eviction of a line and an older read of it
-     - The read returns the victim line. The eviction is not issued while an older operation on the set is in the bank's pipeline up to and including its compare stage.
+     - The read returns the victim line with status 0 when it has reached the bank's pipeline before the eviction, because the eviction is not issued while an older operation on the set is in the pipeline up to and including its compare stage. A read still waiting in the bank's read queue can be passed by the write that evicts, since writes issue first. It then returns the line from the writeback buffer, or status 1 once the line has been sent on the writeback port, as for a younger read.
    * - Eviction of a line and a younger read of it
      - The read returns the line from the eviction in flight or the writeback buffer with status 0, or status 1 once the line has been sent on the writeback port.
    * - Two writes of one line (duplicate)
@@ -774,7 +793,7 @@ is one of these:
    * - INJECT armed during traffic
      - The first line of the chosen bank launched after the write takes effect is marked. Which of the lines already waiting in the block that is, is free. Armed reads 1 until that launch.
    * - ERROR_CLEAR during traffic
-     - Flags set before the packet's transfer are cleared. A flag set by a lookup while the clear is in progress may survive or be cleared.
+     - Flags set before the packet's transfer are cleared. A flag set by a lookup while the clear is in progress may survive or be cleared. A read of a lost line transferred before the packet may return status 1 or 2 (section `Lost-line flags`_).
    * - Configuration packets during traffic
      - Packets are handled in ingress order with the lines around them, and every packet gets its response in order.
    * - Reset in mid-traffic
@@ -923,11 +942,14 @@ made deeper), ``READ_QUEUE_DEPTH`` read-queue credits (4) and
 command. A bank starts with ``RETURN_CREDITS`` return credits (2) and spends
 one per read response. A writeback line needs no return
 credit. It is sent only after ``spine_writeback_grant``, which the spine gives
-when it holds a writeback port credit for the line. A grant that arrives
-while no line waits is ignored. A granted line is sent at a line boundary of
-the return lane at which no read response is ready to start and no read is
-about to reach the response queue, so it can wait behind read responses for
-any number of cycles. The spine grants no other bank's line until the beat 0
+when it holds a writeback port credit for the line. The spine grants a bank
+only while ``bank_writeback_pending`` is high, and that level falls in the
+second cycle after the grant, before the spine can grant any bank again, so a
+grant never arrives while no line waits. A granted line is sent at a line
+boundary of the return lane at which no read response is ready to start and no
+read is in the bank's compare stage (the cycle before it reaches the response
+queue). No bound on that wait has been proven. Under a read stream that keeps
+the lane busy, the longest wait measured is 7 cycles (test=review). The spine grants no other bank's line until the beat 0
 of the granted line has arrived. The bank frees
 its writeback buffer on ``spine_writeback_sent``. A read and a release can both
 be waiting for the command lane, and the read then goes first.
@@ -955,7 +977,9 @@ be waiting for the command lane, and the read then goes first.
 A write-queue entry is taken, and searched by reads, from the write's beat 0.
 A command that arrives in the same cycle as a write's beat 0 is younger than
 that write. The write credit pulse leaves the bank at the edge at which the
-allocation issues or the replay hits. The next line can then be launched 5
+allocation issues or the replay hits. Only the head of the write queue issues,
+and no other write issues while a replay is in flight, so at most one write
+credit pulse leaves a bank in a cycle. The next line can then be launched 5
 cycles after the beat 0 of the line whose credit it uses, at the earliest. A release that
 cannot find its line completes in the command input register and takes no
 release-queue entry. Its release credit pulse leaves the bank two cycles after

@@ -70,9 +70,10 @@ Host read
    The host sends a line address and an 18-bit request tag. A hit returns the
    512-bit line, the tag and a status. A miss returns the tag and a miss
    status. A miss means that the line is on the writeback port or was never
-   written, so a line that is still held anywhere (the spine's ingress pool, a
-   write lane, the write queue, an eviction in flight or the writeback buffer)
-   is returned from there.
+   written. A read is held in the spine until every older ingress line of its
+   address has launched to the bank, so it never reads the ingress pool or a
+   write lane. In the bank, a line that is still held in the write queue, an
+   eviction in flight or the writeback buffer is returned from there.
 
 Release
    A consumer-index update names a ring, a slot with its generation and the
@@ -104,12 +105,38 @@ A release, which the reference thesis does not have, invalidates a line of
 either state without writeback.
 
 Replacement uses a tree pseudo-LRU of three bits per set. Bit 0 selects the
-pair that holds the victim (0 ways 0 and 1, 1 ways 2 and 3), bit 1 the way in
-the first pair and bit 2 the way in the second pair. Touching a way sets the
-bits on its path to point away from it. The bits are touched by a read that
-hits in the SRAMs, by an allocation and by an in-place overwrite. All three
-bits are 0 after reset. An allocation takes the lowest-numbered invalid way and otherwise the
+pair that holds the victim, bit 1 the way in the first pair and bit 2 the way
+in the second pair. Touching a way sets the bits on its path to point away
+from it and leaves the other pair's bit alone. All three bits are 0 after
+reset. An allocation takes the lowest-numbered invalid way and otherwise the
 victim.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Bits 2, 1, 0
+     - Victim
+     - Touch of way
+   * - x, 0, 0
+     - way 0
+     - 0 sets bit 0 to 1 and bit 1 to 1
+   * - x, 1, 0
+     - way 1
+     - 1 sets bit 0 to 1 and bit 1 to 0
+   * - 0, x, 1
+     - way 2
+     - 2 sets bit 0 to 0 and bit 2 to 1
+   * - 1, x, 1
+     - way 3
+     - 3 sets bit 0 to 0 and bit 2 to 0
+
+The bits are touched in stage S by a read that hits in the SRAMs and is not
+answered from the write queue, by an allocation (including a checked
+allocation, which touches the way it takes) and by a replay that hits. A read
+answered from the write queue does not touch them, even when the SRAMs also
+hold an older copy of its line, and neither does a read answered from the
+writeback buffer, a release or an eviction.
 
 Errors
 ------
@@ -129,8 +156,9 @@ and a clean victim's data is not checked.
 The decoders treat a syndrome of odd weight as one bit in error, which they
 correct, and a non-zero syndrome of even weight as uncorrectable. Three or
 more flipped bits in one word are not reliably flagged and may be miscorrected.
-A lookup checks the tags of the valid ways of its set, and an eviction reads
-and checks only its victim's tag.
+A lookup checks the tags of the valid ways of its set, an eviction reads and
+checks only its victim's tag, and a checked allocation (rule 4) checks the
+valid ways among the other three.
 Bank
 ====
 
@@ -221,9 +249,11 @@ These rules keep the pipeline correct.
    final. There are two exceptions. The allocation that follows its own
    eviction into Q in the next cycle takes the victim's way. A write that
    takes an invalid way does not wait for reads and releases of its set. A
-   read changes only the pseudo-LRU bits, which the choice of an invalid way
-   does not use, and a release only frees a way, so the chosen way stays
-   invalid until the write's own S. Evictions and replays wait for reads and
+   read changes the pseudo-LRU bits, which the choice of an invalid way does
+   not use, and invalidates a way whose tag it finds uncorrectable. A release
+   only frees a way. Neither can make the chosen way valid, so it stays invalid
+   until the write's own S. Such a write still waits for an older release of
+   its own line (rule 6). Evictions and replays wait for reads and
    releases too. The wait for evictions keeps a victim from being chosen
    while an older read of it is in flight, which would otherwise return the
    refill's data under the read's tag.
@@ -238,23 +268,36 @@ These rules keep the pipeline correct.
    match therefore costs nothing, and a true duplicate moves to the new way
    with its new data. When the set has no invalid way, the write is issued as
    a lookup (a replay). A replay that hits overwrites that way in place at the
-   edge ending S. A replay that misses is issued again as an allocation and
-   keeps its place in write order. No other write is issued while a replay is
-   in flight, whether it hits or misses.
+   edge ending S. A replay that misses is issued again, at the head of the
+   write queue, without the partial-tag check, so it is never replayed twice.
+   It is an allocation when the set then has an invalid way and otherwise an
+   eviction followed by its allocation. No other write is issued while a
+   replay is in flight, whether it hits or misses.
 5. A write-queue entry is allocated, and matched by host reads, from its
    write's beat 0. It frees when its write issues as an allocation or its
-   replay hits, and its write credit leaves the bank at that edge. Until then
+   replay hits, and its write credit leaves the bank at that edge. Only the
+   head entry issues and no other write issues while a replay is in flight, so
+   at most one credit leaves a bank in a cycle. Until then
    host reads match it, the youngest matching entry first, and a read copies
    the matched line into the copy register in S. The entry cannot be refilled
    before that copy, because a new line needs at least four cycles after its
    credit to reach the entry.
 6. No write passes an older release of the same line, and no read or release
-   passes an older write of the same line. A command that arrives in the same
-   cycle as a write's beat 0 is younger than that write. A read or release
-   also waits while the oldest write of its set is next to issue, so that a
-   stream of reads cannot hold that write back under rule 2. A read still goes
-   while that write waits for the writeback buffer, and a release while the
-   write evicts.
+   passes an older write of the same line. Each write-queue entry records the
+   releases queued at its beat 0, and each read and release records the
+   write-queue entries present at its arrival, so age is known in both
+   directions. A command that arrives in the same cycle as a write's beat 0 is
+   younger than that write. A read or release also waits while a write of its
+   set that is older than it is next to issue, so that a stream of reads
+   cannot hold that write back under rule 2. The write next to issue is the
+   head of the write queue, or the entry behind it while the head's allocation
+   is in Q. A read still goes while that write waits for the writeback buffer,
+   and a release while the write evicts. A release never waits for a younger
+   write, so a write held behind an older release of its line (the first
+   sentence) cannot deadlock with it. The spine launches a line only after the
+   edge at which the last invalidate of an older update of its slot has
+   launched, so such a release is already in the release queue when the
+   line's beat 0 arrives.
 7. A release is checked in the bank's command input register against the
    state flops of its set, the allocations and replays of that set in Q to S
    and the lines waiting in the write queue. When its partial tag matches no
@@ -271,17 +314,26 @@ These rules keep the pipeline correct.
    response queue. A read holds its place from issue until its last beat
    leaves the bank. A read that misses in the SRAMs takes the line from the
    writeback buffer in S, unless a younger write of that line has been stored
-   since.
+   since. An evicted dirty line is loaded into the buffer in the eviction's T
+   and can be read there from the cycle after the eviction's S. A read of the
+   victim issued after the eviction reaches S two cycles after that at the
+   earliest, since the allocation takes the issue slot behind the eviction. The buffer keeps the
+   line's uncorrectable-error flag, so a read answered from it returns status
+   2 with the data as read when the line had an uncorrectable word.
 10. A line leaves the writeback buffer only when the spine reports it sent on
     the writeback port. A granted writeback line goes on the return lane at a
     line boundary at which no read response is ready to start (queued or
     leaving D, with a return credit) and no read is in S. Its two beats
-    therefore take only cycles in which the lane would carry no response.
+    therefore take only cycles in which the lane would carry no response. No
+    bound on the wait has been proven. With two return credits a lane carries
+    at most two lines in a return loop of 5 or 6 cycles, so it has a free line
+    boundary in every loop, and the longest wait measured under a saturating
+    read stream is 7 cycles (``make check-review``).
 11. An uncorrectable tag error on a valid dirty way, found by a lookup, a
     checked allocation or an eviction, sets the set's lost-line flag in S. A
     read that misses in a flagged set is answered with status 2 and data 0,
     the detecting read included. ``spine_error_clear`` clears every flag of
-    the bank.
+    the bank. A read sees the flag as it stands in its own S.
 
 Rules 2, 4 and 8 are stricter than the first plan, which chose the way in T
 and held a write back only for an older operation in K or S. The protocol
@@ -341,7 +393,10 @@ Read-return merge
    per cycle. The bank that owes the most reads goes first, round robin among
    equals, so that a bank with a burst of reads does not fall behind while the
    others drain. The bank spends a return credit in the cycle it arrives, so
-   the return loop is 5 cycles.
+   the return loop is 5 cycles. This order is not free of starvation. While
+   the host holds the response port back and keeps three banks owing more
+   reads than the fourth, that bank's response waits until their stream ends
+   (``+test=review_merge``, open).
 
 Release engine
    The update queue has 8 entries. With 4, one-line updates waited behind
@@ -366,9 +421,14 @@ Writeback arbiter
    credit. A credit is spent at the grant. One line at a time is assembled in
    the writeback output register. A bank's line arrives at least four cycles
    after its grant, so the next bank is granted once the current line's beat 0
-   is in. A write-through line is granted only while no beat is expected. The
-   device address is computed when the line is sent, and the bank is told
-   when its line has left.
+   is in. A write-through line is granted only while no beat is expected. A
+   write lane asks for a grant only when its head line is a write-through line
+   that waits for no update and holds a write credit, and it launches that
+   line's beat 0 in the cycle of the grant, so a granted write-through line
+   never waits. A bank is granted only while it reports a line waiting, and
+   the report falls before the spine can grant again. The device address is
+   computed when the line is sent, and the bank is told when its line has
+   left.
 
 Configuration decoder
    Runs each configuration packet in the cycle after its transfer, in ingress
@@ -539,7 +599,7 @@ Budgets
      - cells, taps and macros over the core in a partition, top-level cells over the spine region at the top
    * - Cells
      - 25,000 per partition (requirement estimate), 49,000 top (corrected at the first synthesis)
-     - about 23,400 per partition and 49,300 at the top (below); the limits allow twice each
+     - 23,380 per partition and 49,302 at the top (spine 49,234) at RTL freeze; the limits allow twice each
 
 The rates assume the sustained workload with lines spread evenly over the
 four banks, so each bank sees a quarter of one write, one read and one
@@ -641,8 +701,10 @@ um\ :sup:`2`). The SRAM areas come from the kit's LEF.
 
 The requirements estimate about 25,000 cells a partition and 16,000 at the
 top. The design differs from that estimate at the planned write-queue depth
-of 2, so the planned sizes are corrected to the counts below, which are
-neither padded nor cut.
+of 2, so the planned sizes are corrected to the counts below, which are those
+of the synthesized netlists at RTL freeze (bd4ccae), neither padded nor cut.
+The first synthesis, before freeze, counted 16,297 spine flops and 44,896
+spine cells.
 
 .. list-table::
    :header-rows: 1
@@ -653,16 +715,16 @@ neither padded nor cut.
      - Cells
      - First plan
    * - Partition
-     - about 7,900
-     - about 23,200
+     - 7,897
+     - 23,380
      - 7,400 flops, 25,000 cells
    * - Spine
-     - about 16,300
-     - about 45,000
+     - 16,733
+     - 49,234
      - 15,600 flops, 25,000 cells
    * - Block
-     - about 47,800
-     - about 138,000
+     - 48,321
+     - 142,754
      - 125,000 cells
 
 Partition area
@@ -731,7 +793,7 @@ Spine area
    * - Credits, arbiter and reset registers
      - 60
    * - Total
-     - about 16,300
+     - 16,656 (estimate), 16,733 synthesized
 
 At RTL freeze (commit bd4ccae) the synthesized spine has 16,733 flops, 23,708
 logic gates and 8,632 inverters, 49,234 cells in all. Most of the inverters
@@ -800,10 +862,10 @@ in a partition and 2% at the top.
 RTL freeze
 ==========
 
-The RTL is frozen at commit bd4ccae, the last commit that changed a file under
-``rtl/`` (the partial-tag table). From the scan-inserted synthesized area of
-that RTL, 54% utilization gives these outlines, with the height of 132.84 um
-that the neighbours fix:
+The RTL was frozen at commit bd4ccae (the partial-tag table), and the outlines
+were fixed from the scan-inserted synthesized area of that RTL. The RTL has
+changed since, at b523385, as recorded below. At 54% utilization and the height
+of 132.84 um that the neighbours fix, the outlines are:
 
 .. list-table::
    :header-rows: 1
@@ -833,9 +895,14 @@ the interface. Its workload run offers one line to write and one to read every
 cycle, in packets of 1, 9 and 24 lines in the ratio 7:4:1, spread over all 32
 rings, one packet per slot. The host sends a slot's update after the
 responses to its reads of that slot. The sustained rate is specified for this
-host, whose lines between write and release fit the cache, so there are no
-evictions. A second run (the eviction regime) holds the host back until every
-write evicts and records the rate that the writeback path then allows.
+host, whose lines between write and release fit the cache, so evictions are
+rare. At commit 6abd5da (RTL of b523385, depth 2) the 4000-cycle window of
+seeds 1 to 8 holds 1 to 7 dirty evictions, 34 in all against about 32,000
+lines written, and there are no clean evictions because no ring is
+write-through.
+They come in bursts, when a packet finds its sets full. A second run (the
+eviction regime) holds the host back until every write evicts and records the
+rate that the writeback path then allows.
 
 The workload run prints these lines over the steady part of the run, after
 the cache has warmed up.
@@ -865,8 +932,9 @@ the cache has warmed up.
      - at most 13
      - 12
 
-The testbench runs are named by their plusargs. All twelve pass on the
-current RTL at a write-queue depth of 2. The workload run passes its checks
+The testbench runs are named by their plusargs. The twelve runs in the
+sign-off command's list pass on the current RTL at a write-queue depth of 2.
+The runs below the list in the table are outside it. The workload run passes its checks
 but misses its read goal by one line in a thousand, as the table above shows
 (seed 1). ``make check-workload`` runs the workload at write-queue depths 2
 and 4 with eight seeds each, and the eviction regime at both depths:
@@ -930,6 +998,22 @@ longest delay. So the rate does not yet hold on every seed, and the goals of
      - passes at credit latencies 1 to 4, and its short resets show the expected failure
    * - ``+test=credit_short_reset`` and ``+test=credit_lost``
      - fail, as they must (not in the sign-off command's list)
+   * - ``+test=review``
+     - passes (not in the sign-off command's list), the directed cases of the third review (Design review, section Third review)
+   * - ``+test=review_merge``
+     - fails, a listed miss (not in the sign-off command's list). A read of bank 0 waits 246 to 332 cycles for its response while reads of banks 1 to 3 keep the response port busy (finding T13, open)
+
+``make check-review`` runs ``+test=review`` and the twelve runs of the list
+through a wrapper of the testbench that reads the banks' and the spine's
+internals, which the sign-off bench does not. It asserts that at most one write
+credit leaves a bank in a cycle and every freed write-queue entry has sent its
+credit (rule 5), that a write whose replay missed is not replayed again (rule
+4), that a writeback grant reaches a bank only while its buffer holds a line
+waiting for one, that a granted write-through line launches at once, and that
+a granted writeback line reaches the return lane within 40 cycles (rule 10).
+It also counts how often the review's cases were reached. ``make
+check-review-bad`` runs ``+test=review`` on ten copies of the RTL, each with one
+fault, and passes when every one is reported.
 
 Writeback credits
 -----------------

@@ -2877,6 +2877,42 @@ module crieff_rbc_tb;
     end
   endtask
 
+  // one read of bank 0 while reads of banks 1 to 3 keep the response port saturated, with the host
+  // taking responses in 70% of cycles (T13, open)
+  localparam int MERGE_WAIT_LIMIT = 64;
+
+  task automatic run_review_merge();
+    rbc_ingress_item targets[$];
+    rbc_ingress_item lone;
+    rbc_read_item read;
+    int worst;
+    for (int bank = 1; bank < 4; bank++)
+      for (int k = 0; k < 6; k++)
+        targets.push_back(push_line(line_in(2'(bank), 6'(10 + k), 5'd7, 16'(50 * bank + k))));
+    lone = push_line(line_in(2'd0, 6'd10, 5'd7, 16'd1));
+    wait_idle();
+    worst = 0;
+    read_ready_percent = 70;
+    for (int trial = 0; trial < 8; trial++) begin
+      for (int k = 0; k < 300; k++) begin
+        void'(push_read_of(targets[(k % 3) * 6 + (k / 3) % 6]));
+        if (k == 100 + 7 * trial)
+          read = push_read_of(lone);
+      end
+      wait_answered(read, 20000);
+      if (read.first_valid - read.accepted > worst)
+        worst = int'(read.first_valid - read.accepted);
+      $display("review: the read of bank 0 waited %0d cycles for its response (trial %0d)",
+               read.first_valid - read.accepted, trial);
+      wait_idle();
+    end
+    read_ready_percent = 100;
+    if (worst > MERGE_WAIT_LIMIT)
+      model.report($sformatf("review: a read of bank 0 took %0d cycles to its response while banks 1 to 3 kept the port busy, more than %0d",
+                             worst, MERGE_WAIT_LIMIT));
+    final_checks();
+  endtask
+
   task automatic run_review();
     run_limit = 200000;
     review_release_then_write();
@@ -2973,6 +3009,7 @@ module crieff_rbc_tb;
       "credit_short_reset": run_credit_short_reset();
       "credit_lost": run_credit_lost();
       "review": run_review();
+      "review_merge": run_review_merge();
       default: model.report($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -4,7 +4,8 @@ Crieff-RBC design review
 
 The plan of Crieff-RBC, now the Crieff-RBC specification, was reviewed twice.
 Each finding is a failing case worked through the plan, and each fix is part
-of the specification. Rules are numbered as in the specification, section
+of the specification. A third review read the specification, the interface and
+the changes made after the first two. Rules are numbered as in the specification, section
 "Pipeline".
 
 Covering tests are runs of the top-level testbench, named by their plusargs
@@ -141,8 +142,9 @@ Changes after the reviews
 
 The changes below were made to the architecture during implementation. Each
 answers a failing case found by the protocol models, the testbench or the
-layout. They have not had an independent review of the plan, although the
-requirements ask for one whenever later work changes the architecture.
+layout. The requirements ask for an independent review whenever later work
+changes the architecture, and the third review below is the first that this
+table has had.
 
 .. list-table::
    :header-rows: 1
@@ -190,3 +192,189 @@ requirements ask for one whenever later work changes the architecture.
    * - RTL change after freeze (b523385): a possible duplicate in a set with an invalid way is a checked allocation, not a replay (rule 4); an allocation of an invalid way does not wait for reads and releases of its set (rule 2); a writeback line takes the return lane only where no response would (rule 10)
      - The failing write-rate goal (990 to 999 lines per 1000 cycles at depth 2) and the read rate on seeds other than 1 (998 to 999). The loss trace of run workload-02 charged 43 of the 73 lost ingress cycles at depth 2 to replays after false partial-tag matches, 14 to writes that waited for reads, releases and writes of their set, and 16 to evictions waiting for the writeback buffer, and 2 of the 13 lost response cycles to writebacks on the return lane.
      - ``make check-workload`` (run workload-02: writes 994 to 1000 and reads 999 to 1000, goals met on 7 of 16 runs, not yet on all), test=evict (an overwrite that moves to the invalid way), test=errors (an overwrite in place in a full set), test=ordering, model runs ``pipeline`` and ``pipeline_bursts_of_three``. ``pipeline_duplicate_kept`` shows the fault of a checked allocation that keeps the older copy.
+
+Third review
+============
+
+An independent review of the specification, the interface and the table
+"Changes after the reviews" above, by a reviewer who read only these documents
+and the requirements and ran nothing. It is the first review that the table
+has had. Findings are numbered T1 to T20. Every finding that could fail at the
+ports was made a directed case of ``+test=review`` (or of
+``+test=review_merge``) and, where the bank's internals decide it, an
+assertion of ``make check-review``. Figures below come from ``make
+check-review`` and ``make check-review-bad`` at commit 3d19afc, on the RTL of
+b523385, which this review did not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 12 30 20
+
+   * - Id
+     - Finding and case
+     - Outcome
+     - Reason or change
+     - Test
+   * - T1
+     - A write W of line X right behind an older update U that releases X, with reads issued ahead of the release, in a set with an invalid way and in a full set. Either W passes the release and loses the line, or W and the release wait for each other.
+     - passes
+     - W's write-queue entry records the release as older, because the spine launches W only after the edge at which U's last invalidate launched, and W is held until the release issues. The release never waits for W, since a release waits only for writes older than it. Rules 2 and 6 now say so and define the write next to issue.
+     - test=review, 84 trials (reads 0 to 10, spacing 0 to 2, own set or other sets). W was held behind the older release for 12 cycles in each bank and then issued as 29 checked allocations, and every read of X returned W. A read passing the release while W waited was not reached.
+   * - T2
+     - A write-through line granted by the writeback arbiter before it holds a write credit waits for a credit that waits for a dirty line that waits for the arbiter.
+     - passes
+     - A write lane asks for a grant only with a write credit in hand and no update to wait for, and it launches the line's beat 0 in the cycle of the grant (specification, Writeback arbiter).
+     - test=review, write-through lines mixed with dirty evictions to bank 0 with its write queue full and the receiver slow. The case's precondition held for 67 cycles without a hang. Assertion: a granted write-through line launches at once.
+   * - T3
+     - A granted writeback line takes the return lane only where no response would, so a read stream could hold it, and every other bank's writebacks, without bound.
+     - passes, bound not proven (open)
+     - With two return credits the lane has a free line boundary in every return loop, but one can coincide with a read in S. Rule 10 and the interface now say that no bound is proven and give the measured worst wait.
+     - test=review, bank 1 with a saturating read stream and evicting writes at every pace from 1 to 12 cycles and at random paces with the host taking 90% of responses: 676 grants, worst wait 7 cycles (seeds 1 to 4). Assertion: at most 40 cycles.
+   * - T4
+     - A read of the victim issued 1 to 8 cycles after its eviction's allocation finds neither the SRAMs nor the writeback buffer and misses before the line is sent.
+     - passes
+     - The buffer can be read from the cycle after the eviction's S, and a read issued after the eviction reaches S two cycles later at the earliest (rule 9).
+     - test=review, 12 reads of the victim from before the eviction to well after it, with the receiver stopped so that the line stays in the buffer, in every bank, three rounds. All 36 reads per bank returned status 0 with the victim's data, 26 of them from the buffer and the others from the SRAMs before the eviction.
+   * - T5
+     - A read of a line with an uncorrectable data word, served from the writeback buffer, returns status 0 with wrong data.
+     - passes
+     - The buffer keeps the line's error flag and the read returns status 2 with the data as read. Event 6 counts the eviction only. Rule 9 and the interface's events say so.
+     - test=review, a double data error in each bank's victim, 12 reads each: all status 2 with the flipped data, event 6 counted 4.
+   * - T6
+     - The interface says an overwrite is always in place and writes no tag, while rule 4 moves it to an invalid way and writes its tag.
+     - document fixed
+     - Interface, Ingress and Error injection: the overwrite takes the lowest invalid way when there is one, writes the tag there and touches the pseudo-LRU bits for it, and only an overwrite in a full set writes no tag.
+     - test=review, a double tag injection carried by an overwrite: with an invalid way the line is lost and its set flagged, in a full set nothing is inverted. test=evict and test=errors already cover the pseudo-LRU touch and the full set.
+   * - T7
+     - The update queue's ready was given as 4 entries in the interface and 8 in the specification, with at most three updates of more than 32 lines.
+     - document fixed
+     - Interface, ready table: 8 entries and at most 3 of more than 32 lines, judged at the end of the previous cycle, so a fourth long update is taken from the second cycle after one of the three frees.
+     - test=review, eight updates of 32 lines taken on consecutive cycles, and of 33 lines three on consecutive cycles and each later one 10 cycles apart.
+   * - T8
+     - A checked allocation that finds an uncorrectable tag on a valid dirty way sets the lost-line flag by the specification but not by the interface.
+     - document fixed
+     - Interface, Lost-line flags and events 5 and 7, and the specification's Errors section, include the checked allocation.
+     - test=review, a checked allocation of a partial-tag twin finds the lost line, frees its way and sets the flag, so that four more lines evict the twin rather than the lost line.
+   * - T9
+     - A replay that misses in a full set either replays for ever or must evict first.
+     - passes
+     - The reissue skips the partial-tag check, so it is an allocation when a way has been freed and otherwise an eviction followed by its allocation (rule 4).
+     - test=review, four partial-tag twins in a full set and a fifth, with reads behind it. 65 replay misses over the four banks, each followed by an eviction. Assertion: a write whose replay missed is not replayed again.
+   * - T10
+     - A replay that hits and another set's allocation issue at one edge, and two write credits merge into one pulse.
+     - passes
+     - Only the write-queue head issues, and no write issues while a replay is in flight (rules 4 and 5).
+     - test=review, an overwrite in place followed at once by a write to another set. Assertions: at most one credit a cycle, and every freed entry has sent its credit, in all 13 runs of make check-review.
+   * - T11
+     - A read of a lost line transferred before ERROR_CLEAR and reaching S after it returns status 1, which the interface did not allow.
+     - document fixed
+     - A read sees the flag in its own S (rule 11), and the interface's read checker rule allows status 1 for a lost line whose flag was cleared before that. In an idle block this holds for reads transferred up to three cycles before the packet.
+     - test=review, reads of a lost line from 6 cycles before the clear to 8 cycles after it: status 2 for reads 4 or more cycles before, status 1 for the rest.
+   * - T12
+     - An older read of a victim still waiting in the read queue when the victim is sent returns status 1, against the ordering row that says it returns the victim.
+     - document fixed
+     - Interface, ordering row: the read returns the victim when it entered the pipeline before the eviction, and otherwise behaves as a younger read.
+     - none new; the read checker of every run allows it
+   * - T13
+     - The response merge is not free of starvation: a bank owing one read waits while the others owe more.
+     - reproduced, open
+     - Not fixed, since aging changes the merge order that the read rate depends on. The specification's Read-return merge states the case.
+     - test=review_merge fails as expected: with the host taking 70% of responses, a read of bank 0 waited 246 to 332 cycles, until the stream to banks 1 to 3 ended.
+   * - T14
+     - The rate goals are not met on every seed at depths 2 to 4, and the reviewer suggests 3 or 4 return credits (about 560 flops per added line per bank).
+     - open
+     - No change to the return credits. The figures are those of run workload-02.
+     - make check-workload
+   * - T15
+     - The workload is said to have no evictions, yet bursts of evictions are named as a cause of lost cycles.
+     - document fixed
+     - Specification, Verification: 1 to 7 dirty evictions in the 4000-cycle window of each of seeds 1 to 8 at depth 2, 34 in all, and no clean evictions.
+     - test=workload seeds 1 to 8 at 6abd5da
+   * - T16
+     - The pipeline model chooses the way in T, while the RTL chooses it at issue from a copy and lets invalid-way writes pass reads and releases in flight.
+     - open
+     - The difference was already listed in the specification's Protocol models section. The model was not extended.
+     - none
+   * - T17
+     - The pseudo-LRU values are not given, and it is not said whether a read served from the write queue that also hits in the SRAMs touches them.
+     - document fixed
+     - Specification, Line states and replacement: a truth table of victim and touch, and the list of what touches the bits. Such a read does not touch them.
+     - test=evict (check_replacement)
+   * - T18
+     - Editorial: the frozen and changed RTL, the spine's flop total, the cell counts, "all twelve pass", the pool named as a read source, "a read in S" against "about to reach the response queue", and rule 2's "a read changes only the pseudo-LRU bits".
+     - document fixed
+     - Specification: RTL freeze names both commits, the size tables give the counts at freeze (spine 16,733 flops and 49,234 cells, partition 7,897 and 23,380) and the spine table's estimate (16,656), the run list names which runs are in the sign-off list, Host read names the bank's sources only, rule 2 includes the read that finds a tag error. Interface: a read in the compare stage.
+     - none
+   * - T19
+     - A writeback grant that arrives while no line waits spends a port credit, and the arbiter then waits for a beat 0 that never comes.
+     - passes
+     - The spine grants a bank only while it reports a line waiting, and the report falls in the second cycle after the grant, before the spine can grant again. The interface now says that such a grant cannot arrive.
+     - Assertion: a grant reaches a bank only while its buffer holds a line waiting for one, in all 13 runs of make check-review.
+   * - T20
+     - Deviations already stated: outline 6.15 to 1, cells, and utilization of the frozen RTL only.
+     - not handled here
+     - Being handled with the layouts of the current RTL.
+     - none
+
+The reviewer also worked these cases and found them correct: a checked
+allocation against an older release already in Q to S, and against a younger
+read or release; an older read hitting the old copy while a checked allocation
+moves the line; invalid-way writes against older reads and releases; data SRAM
+port clashes under rule 8; no two copies of a line in a set; write-queue entry
+reuse against the copy register; a release in the command input register; a
+line and an update at the same edge; rule 9; read order and data; reset and
+``writeback_restart``; back-pressure and starvation of releases; the lost-line
+flag of a checked allocation; the release of a victim; and the arithmetic. For
+entry reuse the reviewer advised an assertion on the margin of 0 to 1 cycle,
+which has not been written.
+
+Each assertion and each new port check was seen to fail once. ``make
+check-review-bad`` runs ``+test=review`` on ten copies of the RTL with one fault
+each, and each fault was reported by the check meant for it (10 of 10).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Fault in the copy
+     - Check that reported it
+     - Finding
+   * - refill issued while a replay is in S
+     - at most one write credit a cycle
+     - T10
+   * - write credit of the refill dropped
+     - every freed entry has sent its credit
+     - T10
+   * - bank granted without a line waiting
+     - grant only with a line waiting
+     - T19
+   * - partial-tag check kept after a replay miss
+     - no second replay
+     - T9
+   * - granted writeback only with both return credits home
+     - grant-to-lane wait of at most 40 cycles
+     - T3
+   * - write-through lane asks without a write credit
+     - a granted write-through line launches at once
+     - T2
+   * - writeback buffer not readable before its grant
+     - read of the victim, status 0 expected
+     - T4
+   * - buffer's error flag dropped
+     - read of the victim, status 2 expected
+     - T5
+   * - checked allocation reads no tags
+     - the twin, not the lost line, is evicted
+     - T8
+   * - four updates of more than 32 lines held
+     - the fourth long update waits
+     - T7
+
+The review of the table "Changes after the reviews" drew findings on these
+rows. The row for the checked allocation, the relaxed write wait and the
+return-lane order (b523385) led to T1, T3, T6, T8, T9 and T16. The row for
+the wait of reads and releases behind the oldest write and for the response
+merge led to T1 and T13. The row for the update queue led to T7 and the row
+for the write credit at issue to T10. The reviewer found no fault in the other
+rows. Open after this review are T3 (no proven bound), T13 (starvation, a
+listed miss), T14 (rate), T16 (model), T20 and the entry-reuse assertion.

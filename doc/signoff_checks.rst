@@ -67,6 +67,14 @@ Checks
      - ``scripts/workload/summary.py``
      - the testbench's workload runs (seeds 1 to 8) and eviction-regime run at write-queue depths 2 and 4
      - every run passes its own checks and prints its figures; the table marks each goal met or missed, and the goals themselves are judged by the sign-off command
+   * - ``check-review``
+     - ``tb/rbc_review_checks.sv``, ``flow/common/review.mk``
+     - the RTL and the testbench's review run and the twelve runs of the sign-off list
+     - every run passes under the assertions of the third review (Design review, section Third review)
+   * - ``check-review-bad``
+     - ``flow/common/review.mk``
+     - ten copies of the RTL, each with one fault
+     - every fault is reported by the check meant for it
 
 ``check-targets`` runs the first six and fails if any of them fails. By default
 they read the final layouts in ``build/rbc_bank/final`` and
@@ -80,7 +88,7 @@ wrapper of the testbench (``tb/rbc_workload_trace.sv``) that reads the banks'
 internals and charges every lost ingress and response cycle of the window to a
 stall. The table then ends with the lost cycles by depth and cause. The
 wrapper is not part of the sign-off bench, which must not reach inside the
-design.
+design. ``check-review`` uses a wrapper of its own in the same way.
 
 Target figures
 ==============

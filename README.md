@@ -78,6 +78,10 @@ Open (the first four stand in `signoff/pending` with their figures):
   flat setup and hold are met (`flat_timing`).
 - A whole top sign-off run that reads the pending list (expected verdict OPEN), not made.
 - Layouts of both levels from the RTL of b523385, and their sign-off runs.
+- From the third review of the specification (design review, section "Third review"): the response
+  merge can hold one bank's response while the other banks owe more (`+test=review_merge` fails
+  as a listed miss), the wait of a granted writeback for the return lane has no proven bound, the
+  rate at depths 2 to 4, and a pipeline model that chooses the way at issue.
 
 ## Building and testing
 
@@ -93,6 +97,7 @@ check, and ends with a line `N passed, N failed`.
 | `make rbc_bank-final rbc_bank-views` | the partition to GDS and its timing views |
 | `make top-final` | the top to GDS with the partitions merged |
 | `make check-targets check-flat check-scan check-xprop check-workload` | the project's own sign-off checks |
+| `make check-review check-review-bad` | the third review's directed runs under their assertions, and the faults that each check must report |
 | `make handoff` | the views for chip integration in `build/handoff`, from the final layouts, with their checks (integration notes) |
 | `make integration-figures` | the integration notes' tables in `doc/integration/`, from `build/handoff` |
 | `make model` | the message and pipeline models (about 9 minutes, outside CI) |

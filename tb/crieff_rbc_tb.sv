@@ -1080,6 +1080,9 @@ module crieff_rbc_tb;
     rbc_update_item update;
     line_address_t address;
 
+    // a write waits for an older release of its line, in empty sets before the cases below
+    release_then_write(3, 1);
+
     // a read must not pass its line waiting for a write credit of a busy bank
     address = line_in(2'd3, 6'd7, 5'd9, 16'd40);
     older = push_line(address);
@@ -2551,7 +2554,7 @@ module crieff_rbc_tb;
 
   // a write of a line right behind an older update that releases it, with reads issued ahead of the
   // release, in a set with an invalid way and in a full set (T1)
-  task automatic review_release_then_write();
+  task automatic release_then_write(int ahead_step, int same_set_cases);
     rbc_ingress_item filler[4][4];
     int trial;
     trial = 0;
@@ -2560,8 +2563,8 @@ module crieff_rbc_tb;
         filler[bank][k] = push_line(line_in(2'(bank), 6'(56 + k), 5'd26, 16'(3000 + 4 * bank + k)));
     wait_idle();
     for (int full = 0; full < 2; full++)
-      for (int same_set = 0; same_set < 2; same_set++)
-        for (int ahead = 0; ahead <= 6; ahead++)
+      for (int same_set = 0; same_set < same_set_cases; same_set++)
+        for (int ahead = 0; ahead <= 6; ahead += ahead_step)
           for (int spacing = 0; spacing < 3; spacing++) begin
             bit [1:0] bank;
             bit [5:0] set;
@@ -2602,7 +2605,7 @@ module crieff_rbc_tb;
               void'(push_read_of(ways[k]));
             wait_idle();
           end
-    $display("review: %0d trials of a write behind an older release of its line", trial);
+    $display("%0d trials of a write behind an older release of its line", trial);
   endtask
 
   // write-through lines and dirty evictions of one bank with its write queue full and the receiver
@@ -2915,7 +2918,7 @@ module crieff_rbc_tb;
 
   task automatic run_review();
     run_limit = 200000;
-    review_release_then_write();
+    release_then_write(1, 2);
     check_counters();
     review_replay_miss();
     $display("review: review_replay_miss done at cycle %0d", cycle);

@@ -26,7 +26,7 @@ check-review:
 
 # each bad input is the RTL with one fault that an assertion must report
 REVIEW_BAD := two_credits credit_dropped grant_without_line replay_again grant_starved through_without_credit \
-	buffer_unread buffer_error_dropped checked_tags_unread long_updates_four
+	buffer_unread buffer_error_dropped checked_tags_unread long_updates_four release_order_ignored
 
 REVIEW_BAD_two_credits_FILE := rtl/bank/rbc_bank_pipeline.sv
 REVIEW_BAD_two_credits_EDIT := s/refill_pending <= write_go & (write_kind == OP_EVICT);/refill_pending <= (write_go \& (write_kind == OP_EVICT)) | (k_kind == OP_REPLAY);/
@@ -67,6 +67,10 @@ REVIEW_BAD_checked_tags_unread_REPORT := left its lost twin valid
 REVIEW_BAD_long_updates_four_FILE := rtl/spine/rbc_release_engine.sv
 REVIEW_BAD_long_updates_four_EDIT := s/localparam int LONG_ENTRIES = 3;/localparam int LONG_ENTRIES = 4;/
 REVIEW_BAD_long_updates_four_REPORT := update 3 of 33 lines taken 1 cycles
+
+REVIEW_BAD_release_order_ignored_FILE := rtl/bank/rbc_bank_release_queue.sv
+REVIEW_BAD_release_order_ignored_EDIT := s/write_head_older_releases\[i\] & (address\[i\] == write_head_address)/write_head_older_releases[i] \& 0/
+REVIEW_BAD_release_order_ignored_REPORT := returned status 1, expected 0
 
 # $(call review_bad_run,NAME): one bad input, counted in the shell's passed and failed
 review_bad_run = folder=$(CHECK_REVIEW)/bad/$(1); file=$(REVIEW_BAD_$(1)_FILE); copy=$$folder/$$(basename $$file); \

@@ -203,7 +203,7 @@ has had. Findings are numbered T1 to T20. Every finding that could fail at the
 ports was made a directed case of ``+test=review`` (or of
 ``+test=review_merge``) and, where the bank's internals decide it, an
 assertion of ``make check-review``. Figures below come from ``make
-check-review`` and ``make check-review-bad`` at commit 3d19afc, on the RTL of
+check-review`` and ``make check-review-bad`` at commit 4c95c9e, on the RTL of
 b523385, which this review did not change.
 
 .. list-table::
@@ -219,12 +219,12 @@ b523385, which this review did not change.
      - A write W of line X right behind an older update U that releases X, with reads issued ahead of the release, in a set with an invalid way and in a full set. Either W passes the release and loses the line, or W and the release wait for each other.
      - passes
      - W's write-queue entry records the release as older, because the spine launches W only after the edge at which U's last invalidate launched, and W is held until the release issues. The release never waits for W, since a release waits only for writes older than it. Rules 2 and 6 now say so and define the write next to issue.
-     - test=review, 84 trials (reads 0 to 10, spacing 0 to 2, own set or other sets). W was held behind the older release for 12 cycles in each bank and then issued as 29 checked allocations, and every read of X returned W. A read passing the release while W waited was not reached.
+     - test=review, 84 trials (reads 0 to 10, spacing 0 to 2, own set or other sets). W was held behind the older release for 12 cycles in each bank and then issued as 29 checked allocations, and every read of X returned W. A read passing the release while W waited was not reached. test=ordering now runs 18 of these trials, so that the sign-off bench reaches the wait (its mutants 92 and 106, which remove it, had survived).
    * - T2
      - A write-through line granted by the writeback arbiter before it holds a write credit waits for a credit that waits for a dirty line that waits for the arbiter.
      - passes
      - A write lane asks for a grant only with a write credit in hand and no update to wait for, and it launches the line's beat 0 in the cycle of the grant (specification, Writeback arbiter).
-     - test=review, write-through lines mixed with dirty evictions to bank 0 with its write queue full and the receiver slow. The case's precondition held for 67 cycles without a hang. Assertion: a granted write-through line launches at once.
+     - test=review, write-through lines mixed with dirty evictions to bank 0 with its write queue full and the receiver slow. The case's precondition held for 33 cycles without a hang. Assertion: a granted write-through line launches at once.
    * - T3
      - A granted writeback line takes the return lane only where no response would, so a read stream could hold it, and every other bank's writebacks, without bound.
      - passes, bound not proven (open)
@@ -329,8 +329,8 @@ entry reuse the reviewer advised an assertion on the margin of 0 to 1 cycle,
 which has not been written.
 
 Each assertion and each new port check was seen to fail once. ``make
-check-review-bad`` runs ``+test=review`` on ten copies of the RTL with one fault
-each, and each fault was reported by the check meant for it (10 of 10).
+check-review-bad`` runs ``+test=review`` on eleven copies of the RTL with one
+fault each, and each fault was reported by the check meant for it (11 of 11).
 
 .. list-table::
    :header-rows: 1
@@ -369,6 +369,9 @@ each, and each fault was reported by the check meant for it (10 of 10).
    * - four updates of more than 32 lines held
      - the fourth long update waits
      - T7
+   * - a write does not wait for an older release of its line
+     - read of the write's line, status 0 expected (test=ordering reports it too)
+     - T1
 
 The review of the table "Changes after the reviews" drew findings on these
 rows. The row for the checked allocation, the relaxed write wait and the

@@ -1012,8 +1012,8 @@ credit (rule 5), that a write whose replay missed is not replayed again (rule
 waiting for one, that a granted write-through line launches at once, and that
 a granted writeback line reaches the return lane within 40 cycles (rule 10).
 It also counts how often the review's cases were reached. ``make
-check-review-bad`` runs ``+test=review`` on ten copies of the RTL, each with one
-fault, and passes when every one is reported.
+check-review-bad`` runs ``+test=review`` on eleven copies of the RTL, each with
+one fault, and passes when every one is reported.
 
 Writeback credits
 -----------------

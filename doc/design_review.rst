@@ -233,7 +233,7 @@ b523385, which this review did not change.
    * - T4
      - A read of the victim issued 1 to 8 cycles after its eviction's allocation finds neither the SRAMs nor the writeback buffer and misses before the line is sent.
      - passes
-     - The buffer can be read from the cycle after the eviction's S, and a read issued after the eviction reaches S two cycles later at the earliest (rule 9).
+     - The buffer can be read from the cycle after the eviction's S, and a read issued after the eviction reaches S two cycles after the eviction's S at the earliest (rule 9).
      - test=review, 12 reads of the victim from before the eviction to well after it, with the receiver stopped so that the line stays in the buffer, in every bank, three rounds. All 36 reads per bank returned status 0 with the victim's data, 26 of them from the buffer and the others from the SRAMs before the eviction.
    * - T5
      - A read of a line with an uncorrectable data word, served from the writeback buffer, returns status 0 with wrong data.

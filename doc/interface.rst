@@ -505,13 +505,13 @@ most one event of each kind is counted per bank per cycle.
 
 A data line access is a read answered from the data SRAMs or the eviction of a
 dirty victim. A read answered from the writeback buffer is not one, so a
-victim with an uncorrectable word counts event 6 once, at its eviction, however
-often it is read there. The data of a clean victim is not checked, so a clean
-eviction counts event 3 alone. A checked allocation is the store of a line
-whose partial tag matches a valid way of a set that has an invalid way
-(specification, section Pipeline, rule 4). Tags are checked only for valid ways. Errors are not
-scrubbed, so a corrected tag error is counted again at every lookup of its set
-until the way is written.
+victim with an uncorrectable word counts event 6 once, at its eviction,
+however often it is read there. The data of a clean victim is not checked, so
+a clean eviction counts event 3 alone. A checked allocation is the store of a
+line whose partial tag matches a valid way of a set that has an invalid way
+(specification, section Pipeline, rule 4). Tags are checked only for valid
+ways. Errors are not scrubbed, so a corrected tag error is counted again at
+every lookup of its set until the way is written.
 
 Error injection
 ---------------
@@ -519,7 +519,8 @@ Error injection
 While INJECT.armed is 1, the next ingress line launched to the chosen bank is
 marked, and armed then clears. When the marked line is stored (by an
 allocation, including one that replaces an older copy of the line, or by an
-in-place overwrite), the chosen bits of the stored word are inverted. The word is chosen by the target field.
+in-place overwrite), the chosen bits of the stored word are inverted. The word
+is chosen by the target field.
 
 .. list-table::
    :header-rows: 1
@@ -546,9 +547,9 @@ number beyond the width of the word inverts nothing. When both numbers are
 equal the bit is inverted once. An overwrite in a set with an invalid way
 takes that way and writes its tag, so a tag injection carried by it is
 inverted in the new way. An in-place overwrite, in a full set, does not write
-the tag SRAM, so a tag injection carried by it inverts nothing. Data and
-tags are protected by Hsiao SEC-DED codes, (72,64) per data word and (28,22)
-per tag, so one inverted bit in a word is corrected and two are detected.
+the tag SRAM, so a tag injection carried by it inverts nothing. Data and tags
+are protected by Hsiao SEC-DED codes, (72,64) per data word and (28,22) per
+tag, so one inverted bit in a word is corrected and two are detected.
 
 Lost-line flags
 ---------------
@@ -582,9 +583,9 @@ has an invalid way, the new line takes the lowest-numbered invalid way and the
 older copy is invalidated in the same state update. When the set is full, the
 line is overwritten in place. Either way the line is then held once, its dirty
 bit follows the new write, and the pseudo-LRU bits are touched for the way
-written. An ingress transfer with sideband[30] =
-1 is a configuration packet. It reads or writes the register named by its
-index and is answered on the configuration response port.
+written. An ingress transfer with sideband[30] = 1 is a configuration packet.
+It reads or writes the register named by its index and is answered on the
+configuration response port.
 
 Ready outputs are registered and depend only on what the block holds.
 
@@ -936,23 +937,23 @@ Beats and credits
 
 Every line crosses a lane as two beats in consecutive cycles, beat 0 first.
 Read misses and errors also send two beats. After reset the spine holds, per
-bank, ``WRITE_QUEUE_DEPTH`` write-queue credits (2, or up to 4 when the queue is
-made deeper), ``READ_QUEUE_DEPTH`` read-queue credits (4) and
+bank, ``WRITE_QUEUE_DEPTH`` write-queue credits (2, or up to 4 when the queue
+is made deeper), ``READ_QUEUE_DEPTH`` read-queue credits (4) and
 ``RELEASE_QUEUE_DEPTH`` release-queue credits (4), and spends one per line or
 command. A bank starts with ``RETURN_CREDITS`` return credits (2) and spends
-one per read response. A writeback line needs no return
-credit. It is sent only after ``spine_writeback_grant``, which the spine gives
-when it holds a writeback port credit for the line. The spine grants a bank
-only while ``bank_writeback_pending`` is high, and that level falls in the
-second cycle after the grant, before the spine can grant any bank again, so a
-grant never arrives while no line waits. A granted line is sent at a line
-boundary of the return lane at which no read response is ready to start and no
-read is in the bank's compare stage (the cycle before it reaches the response
-queue). No bound on that wait has been proven. Under a read stream that keeps
-the lane busy, the longest wait measured is 7 cycles (test=review). The spine grants no other bank's line until the beat 0
-of the granted line has arrived. The bank frees
-its writeback buffer on ``spine_writeback_sent``. A read and a release can both
-be waiting for the command lane, and the read then goes first.
+one per read response. A writeback line needs no return credit. It is sent
+only after ``spine_writeback_grant``, which the spine gives when it holds a
+writeback port credit for the line. The spine grants a bank only while
+``bank_writeback_pending`` is high, and that level falls in the second cycle
+after the grant, before the spine can grant any bank again, so a grant never
+arrives while no line waits. A granted line is sent at a line boundary of the
+return lane at which no read response is ready to start and no read is in the
+bank's compare stage (the cycle before it reaches the response queue). No
+bound on that wait has been proven. Under a read stream that keeps the lane
+busy, the longest wait measured is 7 cycles (test=review). The spine grants no
+other bank's line until the beat 0 of the granted line has arrived. The bank
+frees its writeback buffer on ``spine_writeback_sent``. A read and a release
+can both be waiting for the command lane, and the read then goes first.
 
 .. list-table::
    :header-rows: 1

@@ -316,10 +316,11 @@ These rules keep the pipeline correct.
    writeback buffer in S, unless a younger write of that line has been stored
    since. An evicted dirty line is loaded into the buffer in the eviction's T
    and can be read there from the cycle after the eviction's S. A read of the
-   victim issued after the eviction reaches S two cycles after that at the
-   earliest, since the allocation takes the issue slot behind the eviction. The buffer keeps the
-   line's uncorrectable-error flag, so a read answered from it returns status
-   2 with the data as read when the line had an uncorrectable word.
+   victim issued after the eviction reaches S in the cycle after that at the
+   earliest, because the allocation takes the issue slot behind the eviction.
+   The buffer keeps the line's uncorrectable-error flag, so a read answered
+   from it returns status 2 with the data as read when the line had an
+   uncorrectable word.
 10. A line leaves the writeback buffer only when the spine reports it sent on
     the writeback port. A granted writeback line goes on the return lane at a
     line boundary at which no read response is ready to start (queued or
@@ -893,16 +894,15 @@ Verification
 The self-checking top-level testbench is written from this specification and
 the interface. Its workload run offers one line to write and one to read every
 cycle, in packets of 1, 9 and 24 lines in the ratio 7:4:1, spread over all 32
-rings, one packet per slot. The host sends a slot's update after the
-responses to its reads of that slot. The sustained rate is specified for this
-host, whose lines between write and release fit the cache, so evictions are
-rare. At commit 6abd5da (RTL of b523385, depth 2) the 4000-cycle window of
-seeds 1 to 8 holds 1 to 7 dirty evictions, 34 in all against about 32,000
-lines written, and there are no clean evictions because no ring is
-write-through.
-They come in bursts, when a packet finds its sets full. A second run (the
-eviction regime) holds the host back until every write evicts and records the
-rate that the writeback path then allows.
+rings, one packet per slot. The host sends a slot's update after the responses
+to its reads of that slot. The sustained rate is specified for this host,
+whose lines between write and release fit the cache, so evictions are rare. At
+commit 6abd5da (RTL of b523385, depth 2) the 4000-cycle window of seeds 1 to 8
+holds 1 to 7 dirty evictions, 34 in all against about 32,000 lines written,
+and there are no clean evictions because no ring is write-through. They come
+in bursts, when a packet finds its sets full. A second run (the eviction
+regime) holds the host back until every write evicts and records the rate that
+the writeback path then allows.
 
 The workload run prints these lines over the steady part of the run, after
 the cache has warmed up.
@@ -934,10 +934,10 @@ the cache has warmed up.
 
 The testbench runs are named by their plusargs. The twelve runs in the
 sign-off command's list pass on the current RTL at a write-queue depth of 2.
-The runs below the list in the table are outside it. The workload run passes its checks
-but misses its read goal by one line in a thousand, as the table above shows
-(seed 1). ``make check-workload`` runs the workload at write-queue depths 2
-and 4 with eight seeds each, and the eviction regime at both depths:
+The table below also names the runs outside that list. The workload run passes
+its checks but misses its read goal by one line in a thousand, as the table
+above shows (seed 1). ``make check-workload`` runs the workload at write-queue
+depths 2 and 4 with eight seeds each, and the eviction regime at both depths:
 
 .. list-table::
    :header-rows: 1

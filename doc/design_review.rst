@@ -325,12 +325,14 @@ reuse against the copy register; a release in the command input register; a
 line and an update at the same edge; rule 9; read order and data; reset and
 ``writeback_restart``; back-pressure and starvation of releases; the lost-line
 flag of a checked allocation; the release of a victim; and the arithmetic. For
-entry reuse the reviewer advised an assertion on the margin of 0 to 1 cycle,
-which has not been written.
+entry reuse the reviewer advised an assertion on the margin of 0 to 1 cycle.
+``make check-review`` now asserts that a read answered from the write queue
+copies an entry that still holds its line, and it holds in all 13 runs.
 
 Each assertion and each new port check was seen to fail once. ``make
-check-review-bad`` runs ``+test=review`` on eleven copies of the RTL with one
-fault each, and each fault was reported by the check meant for it (11 of 11).
+check-review-bad`` runs ``+test=review`` (``+test=ordering`` for the last row)
+on twelve copies of the RTL with one fault each, and each fault was reported by
+the check meant for it (12 of 12).
 
 .. list-table::
    :header-rows: 1
@@ -372,6 +374,9 @@ fault each, and each fault was reported by the check meant for it (11 of 11).
    * - a write does not wait for an older release of its line
      - read of the write's line, status 0 expected (test=ordering reports it too)
      - T1
+   * - a read copies the other write-queue entry
+     - the copied entry holds the read's line
+     - entry reuse
 
 The review of the table "Changes after the reviews" drew findings on these
 rows. The row for the checked allocation, the relaxed write wait and the
@@ -380,4 +385,4 @@ the wait of reads and releases behind the oldest write and for the response
 merge led to T1 and T13. The row for the update queue led to T7 and the row
 for the write credit at issue to T10. The reviewer found no fault in the other
 rows. Open after this review are T3 (no proven bound), T13 (starvation, a
-listed miss), T14 (rate), T16 (model), T20 and the entry-reuse assertion.
+listed miss), T14 (rate), T16 (model) and T20.

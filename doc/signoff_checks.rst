@@ -73,7 +73,7 @@ Checks
      - every run passes under the assertions of the third review (Design review, section Third review)
    * - ``check-review-bad``
      - ``flow/common/review.mk``
-     - eleven copies of the RTL, each with one fault
+     - twelve copies of the RTL, each with one fault
      - every fault is reported by the check meant for it
 
 ``check-targets`` runs the first six and fails if any of them fails. By default

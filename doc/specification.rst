@@ -1010,10 +1010,11 @@ credit leaves a bank in a cycle and every freed write-queue entry has sent its
 credit (rule 5), that a write whose replay missed is not replayed again (rule
 4), that a writeback grant reaches a bank only while its buffer holds a line
 waiting for one, that a granted write-through line launches at once, and that
-a granted writeback line reaches the return lane within 40 cycles (rule 10).
-It also counts how often the review's cases were reached. ``make
-check-review-bad`` runs ``+test=review`` on eleven copies of the RTL, each with
-one fault, and passes when every one is reported.
+a granted writeback line reaches the return lane within 40 cycles (rule 10),
+and that a read answered from the write queue copies an entry that still holds
+its line (rule 5). It also counts how often the review's cases were reached.
+``make check-review-bad`` runs the review run on twelve copies of the RTL, each
+with one fault, and passes when every one is reported.
 
 Writeback credits
 -----------------

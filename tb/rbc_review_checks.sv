@@ -29,11 +29,16 @@ module rbc_bank_review_checker
   input  logic grant,
   input  logic start_buffer,
   input  logic checked_lost,
+
+  // copy of a line from the write queue in stage S
+  input  logic capture_from_queue,
+  input  logic [BANK_ADDRESS_BITS-1:0] captured_address,
+  input  logic [BANK_ADDRESS_BITS-1:0] read_address,
   input  logic d_valid,
   input  logic [1:0] d_source,
   input  logic [1:0] d_status,
 
-  output logic [4:0] fault,
+  output logic [5:0] fault,
   output int release_wait_cycles,
   output int release_passed_by_reads,
   output int checked_behind_release,
@@ -93,6 +98,11 @@ module rbc_bank_review_checker
   grant_finds_line: assert property (@(posedge clk) disable iff (reset)
     grant |-> buffer_state == BUFFER_FULL)
     else fault[1] = 1'b1;
+
+  // the copy register takes the entry that the read matched, before the entry is refilled
+  copy_before_refill: assert property (@(posedge clk) disable iff (reset)
+    capture_from_queue |-> captured_address == read_address)
+    else fault[5] = 1'b1;
 
   // T9: a write whose replay missed is not replayed again
   replay_once: assert property (@(posedge clk) disable iff (reset)
@@ -157,7 +167,7 @@ module rbc_review_checks;
 
   crieff_rbc_tb bench ();
 
-  logic [4:0] fault [4];
+  logic [5:0] fault [4];
   int release_wait_cycles [4];
   int release_passed_by_reads [4];
   int checked_behind_release [4];
@@ -193,6 +203,10 @@ module rbc_review_checks;
     .start_buffer            (bench.dut.u_bank``B.u_return.start_buffer), \
     .checked_lost            (bench.dut.u_bank``B.u_pipeline.allocate & bench.dut.u_bank``B.u_pipeline.s_checked_write & \
                               bench.dut.u_bank``B.u_pipeline.lost_dirty), \
+    .capture_from_queue      (bench.dut.u_bank``B.u_pipeline.capture_enable & \
+                              bench.dut.u_bank``B.u_pipeline.capture_from_queue), \
+    .captured_address        (bench.dut.u_bank``B.u_write_queue.address[bench.dut.u_bank``B.u_pipeline.capture_index]), \
+    .read_address            (bench.dut.u_bank``B.u_pipeline.s_address), \
     .d_valid                 (bench.dut.u_bank``B.u_pipeline.d_valid), \
     .d_source                (bench.dut.u_bank``B.u_pipeline.d_source), \
     .d_status                (bench.dut.u_bank``B.u_pipeline.d_status), \
@@ -239,7 +253,7 @@ module rbc_review_checks;
         through_waits[b]++;
   end
 
-  logic [4:0] reported [4];
+  logic [5:0] reported [4];
   logic [3:0] through_reported = '0;
 
   initial
@@ -259,6 +273,8 @@ module rbc_review_checks;
                                      b, grant_wait_limit[b]));
       if (fault[b][4] & ~reported[b][4])
         bench.model.report($sformatf("review: bank %0d freed a write-queue entry without its credit", b));
+      if (fault[b][5] & ~reported[b][5])
+        bench.model.report($sformatf("review: bank %0d copied a write-queue entry that no longer held the read's line", b));
       reported[b] = reported[b] | fault[b];
     end
     if ((through_fault & ~through_reported) != '0)

@@ -26,7 +26,8 @@ check-review:
 
 # each bad input is the RTL with one fault that an assertion must report
 REVIEW_BAD := two_credits credit_dropped grant_without_line replay_again grant_starved through_without_credit \
-	buffer_unread buffer_error_dropped checked_tags_unread long_updates_four release_order_ignored
+	buffer_unread buffer_error_dropped checked_tags_unread long_updates_four release_order_ignored \
+	copy_from_other_entry
 
 REVIEW_BAD_two_credits_FILE := rtl/bank/rbc_bank_pipeline.sv
 REVIEW_BAD_two_credits_EDIT := s/refill_pending <= write_go & (write_kind == OP_EVICT);/refill_pending <= (write_go \& (write_kind == OP_EVICT)) | (k_kind == OP_REPLAY);/
@@ -72,13 +73,19 @@ REVIEW_BAD_release_order_ignored_FILE := rtl/bank/rbc_bank_release_queue.sv
 REVIEW_BAD_release_order_ignored_EDIT := s/write_head_older_releases\[i\] & (address\[i\] == write_head_address)/write_head_older_releases[i] \& 0/
 REVIEW_BAD_release_order_ignored_REPORT := returned status 1, expected 0
 
-# $(call review_bad_run,NAME): one bad input, counted in the shell's passed and failed
+REVIEW_BAD_copy_from_other_entry_FILE := rtl/bank/rbc_bank_pipeline.sv
+REVIEW_BAD_copy_from_other_entry_EDIT := s/assign capture_index = s_queue_index;/assign capture_index = s_queue_index + 1;/
+REVIEW_BAD_copy_from_other_entry_REPORT := no longer held the read's line
+REVIEW_BAD_copy_from_other_entry_TEST := ordering
+
+# $(call review_bad_run,NAME): one bad input, counted in the shell's passed and failed, on the review run
+# unless the input names another
 review_bad_run = folder=$(CHECK_REVIEW)/bad/$(1); file=$(REVIEW_BAD_$(1)_FILE); copy=$$folder/$$(basename $$file); \
 	rm -rf $$folder; mkdir -p $$folder; sed '$(REVIEW_BAD_$(1)_EDIT)' $(RBC_ROOT)/$$file > $$copy; \
 	if cmp -s $(RBC_ROOT)/$$file $$copy; then echo "FAIL review bad input $(1): the edit did not apply"; \
 		failed=$$((failed + 1)); \
 	else ( cd $$folder && $(call review_files,files.f) && sed -i "s|^$(RBC_ROOT)/$$file$$|$$copy|" files.f && \
-			$(call four_state_sim,files.f,$(REVIEW_TOP),review.log,+test=review +seed=1) ); \
+			$(call four_state_sim,files.f,$(REVIEW_TOP),review.log,+test=$(or $(REVIEW_BAD_$(1)_TEST),review) +seed=1) ); \
 		if grep -q "$(REVIEW_BAD_$(1)_REPORT)" $$folder/review.log && ! grep -q "BENCH PASS" $$folder/review.log; then \
 			echo "bad input $(1): $$(grep -m1 "$(REVIEW_BAD_$(1)_REPORT)" $$folder/review.log)"; passed=$$((passed + 1)); \
 		else echo "FAIL review bad input $(1): no report \"$(REVIEW_BAD_$(1)_REPORT)\", see $$folder/review.log"; \

@@ -203,7 +203,7 @@ has had. Findings are numbered T1 to T20. Every finding that could fail at the
 ports was made a directed case of ``+test=review`` (or of
 ``+test=review_merge``) and, where the bank's internals decide it, an
 assertion of ``make check-review``. Figures below come from ``make
-check-review`` and ``make check-review-bad`` at commit 4c95c9e, on the RTL of
+check-review`` and ``make check-review-bad`` at commit fd58bd5, on the RTL of
 b523385, which this review did not change.
 
 .. list-table::
@@ -386,3 +386,35 @@ merge led to T1 and T13. The row for the update queue led to T7 and the row
 for the write credit at issue to T10. The reviewer found no fault in the other
 rows. Open after this review are T3 (no proven bound), T13 (starvation, a
 listed miss), T14 (rate), T16 (model) and T20.
+
+The sign-off command's lock, design, bench, coverage and mutant checks were run
+on both levels with this testbench, the partition at commit 1dd5826 and the
+top at fd58bd5, which differ only in documents and the review's wrapper. Lock
+had nothing to compare, and every other check passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 22 22 20
+
+   * - Level
+     - Bench
+     - Lines, branches
+     - Mutants, all
+     - Mutants, control
+   * - ``rbc_bank``
+     - 14 of 14
+     - 99.651%, 99.145%
+     - 26 of 30 (86.7%)
+     - 16 of 20 (80%)
+   * - ``crieff_rbc``
+     - 15 of 15
+     - 99.831%, 99.558%
+     - 26 of 30 (86.7%)
+     - 15 of 20 (75%)
+
+The partition's line ``rbc_bank_release_queue.sv:94``, a write's wait for an
+older release of its line, was never reached by the sign-off bench before
+test=ordering took the case of T1, and its control mutant 106 is now caught.
+Its twin, mutant 92, which inverts the address compare, still survives,
+although the same fault written into the RTL fails test=ordering at cycle
+2874. Why it survives has not been looked into.

@@ -53,9 +53,10 @@ export TOP_CLOCK_DELAY_CELL = BUFx4f_ASAP7_75t_R
 export TOP_RCX_RULES = $(RCX_RULES)
 export TOP_CLOCK_SPEF = $(WORK_HOME)/clock.spef
 export ROUTED_CLOCK_SKEW = $(TOP_CLOCK_SKEW)
-# Sign-off reads the hold of the scan enable's paths up to 8 ps worse than
-# the router does, so the last repair keeps 10 ps in hand.
-export ROUTED_HOLD_MARGIN = 10
+# Sign-off reads the hold of the scan enable's paths up to 14 ps worse than
+# the router does (crieff_rbc-08: -3.8 ps at FF in shift mode after a 10 ps
+# margin), so the last repair keeps 18 ps in hand.
+export ROUTED_HOLD_MARGIN = 18
 export ROUTED_RCX_RULES = $(RCX_RULES)
 
 # final: the partitions' own layout goes into the GDS; the supply drop is

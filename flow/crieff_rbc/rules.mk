@@ -190,7 +190,7 @@ $(TOP_FINAL_FILES) &: $(TOP_STAMPS)/final
 top-signoff: $(TOP_FINAL_FILES)
 	signoff run signoff/crieff_rbc.toml -j $(TOP_THREADS) --out $(TOP_BUILD)/signoff
 
-# the routed top with its partitions, for the README
+# the routed top with its partitions, SRAMs and pin bands, for the README
 top-picture: $(TOP_FINAL_FILES)
 	$(call top_picture,$(TOP_FINAL)/crieff_rbc.gds,$(RBC_ROOT)/doc/images/crieff_rbc.png)
 
@@ -254,4 +254,5 @@ top_image = mkdir -p $(dir $(2)) && TOP_DEF=$(1) TOP_IMAGE=$(2) TOP_LEFS="$(TOP_
 
 # $(call top_picture,GDS,PNG)
 top_picture = mkdir -p $(dir $(2)) && klayout -zz -rd gds=$(1) -rd image=$(2) -rd width=1600 \
-	-rd layers=$(PLATFORM_DIR)/KLayout/asap7.lyp -r $(TOP_FLOW)/picture.py > $(TOP_BUILD)/picture.log 2>&1 && ls -l $(2)
+	-rd lefs="$(foreach sram,$(RBC_SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)" -r $(TOP_FLOW)/picture.py \
+	> $(TOP_BUILD)/picture.log 2>&1 && ls -l $(2)

@@ -31,3 +31,12 @@ crieff_rbc-07,crieff_rbc,placement repair,-30.2,-587.3,32.0,,,10324.8,3767b0d,fr
 crieff_rbc-07,crieff_rbc,clock tree,-79.2,-1814.0,8.9,,,10796.0,3767b0d,placement estimates at both corners before the tree's repair; 0 slew violations
 crieff_rbc-07,crieff_rbc,global route,-61.2,-61.2,10.7,,,11011.1,3767b0d,after the repairs on global routes
 crieff_rbc-07,crieff_rbc,detailed route,6.9,0.0,11.1,,0,11011.6,3767b0d,own extraction; 63636 cells; no router violation and no slew violation
+rbc_bank-09,rbc_bank,detailed placement,-143.3,-528.1,12.1,,,5067.8,0b59463,RTL 21d086f (frozen RTL bd4ccae with the bank change b523385); 144.504 x 147.42 um outline (54.0% at the floorplan); bands over the second pair and check column at 45%; before setup repair
+rbc_bank-09,rbc_bank,placement repair,32.1,0.0,12.1,,,5065.8,0b59463,after setup repair; SLVT 12.1%; trials on bd4ccae at 45% and 30%: -103.6 and -349.3 ps before repair
+rbc_bank-09,rbc_bank,clock tree,1.1,0.0,8.7,,,5262.2,0b59463,propagated clock and estimated wires at both corners; hold at the fast corner; trials on bd4ccae at 45% and 30%: +28.9 and +6.0 ps
+rbc_bank-09,rbc_bank,detailed route,-0.6,-0.6,4.9,391,0,5380.5,0b59463,own extraction at both corners; 359 overflow edges at the first global route and 391 after its repairs; no router violation
+rbc_bank-09,rbc_bank,routed repair,19.6,0.0,14.3,,0,5450.1,0b59463,repair to 20 ps setup and 8 ps hold margins on estimated wires; 1074 cells placed and 1845 nets routed again
+crieff_rbc-08,crieff_rbc,placement repair,60.9,0.0,35.5,,,10332.8,0b59463,RTL 21d086f; die 738.126 x 147.42 um (5.01 to 1) with 144.504 um partitions and a 120.150 um spine; M8 pairs at 5.4 um and M9 4.0 um; partition views of rbc_bank-09; placed-grid drop 1.76% VDD and 2.00% VSS from the bumps
+crieff_rbc-08,crieff_rbc,clock tree,21.2,0.0,7.1,,,10796.4,0b59463,placement estimates at both corners before the tree's repair; 1484 clock buffers; 0 slew violations
+crieff_rbc-08,crieff_rbc,global route,24.7,0.0,12.4,2405,,10963.7,0b59463,after the repairs on global routes; edges over the adjusted capacity (2941 at the first routes) and none over the real one
+crieff_rbc-08,crieff_rbc,detailed route,31.7,0.0,11.9,,0,10964.2,0b59463,own extraction; 62973 cells; two delay buffers ahead of each outer clk driver; no router violation and no slew violation

@@ -11,31 +11,35 @@ pins on M5.
 Outline
 -------
 
-The outline is 160.92 um by 132.84 um: 2980 sites of 0.054 um by 492 rows of 0.27 um, with the
-core equal to the die. The height stays within the top's die height. The top places the four
-copies with their origins on its own row and site grid.
+The outline is 144.504 um by 147.42 um: 2676 sites of 0.054 um by 546 rows of 0.27 um, with the
+core equal to the die. The height is the top's die height, since the partitions span the die. The
+top places the four copies with their origins on its own row and site grid.
 
-The width follows from the utilization target of the specification (Budgets): cells, taps and
+The area follows from the utilization target of the specification (Budgets): cells, taps and
 SRAMs fill 54% of the core, counted on the scan-inserted synthesized netlist at the floorplan. The
-outline was first set from the netlist of the first complete RTL (7,335 flops) at 157.032 um. At
-RTL freeze (commit bd4ccae) the netlist filled 55.1% of that outline, and the outline was widened to
-160.92 um, which the frozen netlist fills to 53.8% (table below, run rbc_bank-08).
+outline was first set from the netlist of the first complete RTL (7,335 flops) at 157.032 um, with
+the height of 132.84 um of the early plan. At RTL freeze (commit bd4ccae) the netlist filled 55.1%
+of that outline, and the outline was widened to 160.92 um (run rbc_bank-08). At that width the top
+came to 817.128 um, 6.15 to 1 against the requirements' 5 to 1. The height was therefore raised to
+147.42 um, at which the top comes to 5.01 to 1, and the width set to 144.504 um for the same area
+(specification, section Floorplan). The frozen netlist fills 54.0% of it. Run rbc_bank-09 laid out
+the RTL with the bank change of b523385, whose netlist fills the same share (table below).
 
 ================ ======= ============ ==========================================
 Cell type        Count   Area (um2)   Note
 ================ ======= ============ ==========================================
-Scan flops       7,897   2,881        SDFHx1 at 0.3645 um2 after the swap
+Scan flops       7,901   2,880        SDFHx1 at 0.3645 um2 after the swap
 Clock gates      79      22           ICGx2 behind ``rbc_clock_gate``
-Logic gates      12,366  1,697
-Inverters        3,087   140
+Logic gates      12,170  1,682
+Inverters        3,290   147
 Ties             8       0.3
-Taps             3,115   91           end caps and taps at most 25 um apart
+Taps             3,137   91           end caps and taps at most 25 um apart
 SRAMs            9       6,671        four 256x128, one 256x64, four 64x28
-Total                    11,502       53.8% of 21,377 um2
+Total                    11,494       54.0% of 21,303 um2
 ================ ======= ============ ==========================================
 
-Placement then adds port buffers, repair buffers and resized cells, and the placed design fills
-56.1% of the core.
+Placement then adds port buffers, repair buffers and resized cells, and the placed design of
+rbc_bank-09 fills 55.5% of the core.
 
 SRAM placement
 --------------
@@ -44,7 +48,7 @@ The SRAMs stand upright (R0 or MY), so that their M4 supply bars cross the M5 st
 west part of the outline, away from the spine, and leave the east part to the pipeline logic. Every
 SRAM has its pins on one long edge, on M4, and no signal can cross an SRAM on M1 to M4. Wires from
 the SRAMs to the pipeline therefore run through the north and south bands above and below the data
-SRAMs. The south band is 26.46 um and the north band 22.14 um high. The south band carries the write
+SRAMs. The south band is 33.75 um and the north band 29.43 um high. The south band carries the write
 data from the south half of the pin edge to both pairs, which is more than the read data that the
 north band carries, so the data SRAMs stand 2.16 um (8 rows) north of the middle.
 
@@ -59,15 +63,15 @@ outline, where the clock pin and the pipeline's stages T, K and S meet the SRAMs
 ================ ================= ======= ======= ===========
 Instance         Master            x (um)  y (um)  Orientation
 ================ ================= ======= ======= ===========
-u_data_sram0     fakeram_256x128   0.000   26.46   MY
-u_data_sram1     fakeram_256x128   26.460  26.46   R0
-u_data_sram2     fakeram_256x128   43.740  26.46   MY
-u_data_sram3     fakeram_256x128   70.200  26.46   R0
-u_tag_sram3      fakeram7_64x28    87.480  32.40   MY
-u_tag_sram2      fakeram7_64x28    87.480  39.15   MY
-u_tag_sram1      fakeram7_64x28    87.480  45.90   MY
-u_tag_sram0      fakeram7_64x28    87.480  52.65   MY
-u_check_sram     fakeram_256x64    87.480  59.40   MY
+u_data_sram0     fakeram_256x128   0.000   33.75   MY
+u_data_sram1     fakeram_256x128   26.460  33.75   R0
+u_data_sram2     fakeram_256x128   43.740  33.75   MY
+u_data_sram3     fakeram_256x128   70.200  33.75   R0
+u_tag_sram3      fakeram7_64x28    87.480  39.69   MY
+u_tag_sram2      fakeram7_64x28    87.480  46.44   MY
+u_tag_sram1      fakeram7_64x28    87.480  53.19   MY
+u_tag_sram0      fakeram7_64x28    87.480  59.94   MY
+u_check_sram     fakeram_256x64    87.480  66.69   MY
 ================ ================= ======= ======= ===========
 
 The placer puts the macros on the M4 track grid, which moves them up to 0.036 um from these
@@ -92,51 +96,68 @@ buffers. The decode of each pair then sits at the channel's ends in the bands, n
 East of the first pair, every wire of both pairs passes through the bands on its way to the
 pipeline. The placer filled the bands above and below the second pair and the check column with
 datapath logic at about 60%, whose own wires left too few M2 and M4 tracks for the wires passing
-through. Partial placement blockages cap the cell density there at 30%, and the logic moves east
-into the pipeline region. The bands above and below the first pair keep their logic: a cap there
-moved it east as well and raised the overflow over the second pair from 235 to 1,172 edges
-(run ``rbc_bank-06``). The caps steer global placement only, and the DEFs leave them out,
+through. Partial placement blockages cap the cell density there at 45%, and the rest of the logic
+moves east into the pipeline region. The bands above and below the first pair keep their logic: a
+cap there moved it east as well and raised the overflow over the second pair from 235 to 1,172
+edges (run ``rbc_bank-06``). The caps steer global placement only, and the DEFs leave them out,
 since DEF has no blockage that is both soft and partial.
 
 =========================== ============ =========================================
 Band                        Cell density Reason
 =========================== ============ =========================================
 First pair (x 0 to 43.7)    free         a cap there raised the overflow
-Second pair and column      at most 30%  wires of both pairs pass east
+Second pair and column      at most 45%  wires of both pairs pass east
 (x 43.7 to 104.2)
 Datapath channels           soft block   wires of 534 pins leave at the ends
 =========================== ============ =========================================
+
+The cap was 30% from ``rbc_bank-06`` to ``rbc_bank-08``, in outlines 132.84 um high. It was
+raised to 45% with the taller outline, so that the SEC-DED and return logic can sit near the SRAMs while the lanes keep
+their tracks. Two trials on the frozen RTL (bd4ccae) gave these worst setup slacks at SS:
+
+=========================== ============ ============
+Stage                       Cap at 30%   Cap at 45%
+=========================== ============ ============
+Placement, before repair    -349.3 ps    -103.6 ps
+Placement, after repair     +3.9 ps      +12.4 ps
+Clock tree                  +6.0 ps      +28.9 ps
+=========================== ============ ============
+
+At 45% the first global routes of ``rbc_bank-09`` left 359 gcell edges over the adjusted
+capacity (391 after the repairs at global route), none over the real one, and the router ended
+with no violation.
 
 Pin plan
 --------
 
 All 700 signal pins lie on the east edge on M4, as 0.192 um by 0.024 um shapes on the M4 tracks.
 Mirroring about the spine axis keeps a pin's height, so one order from north to south serves all
-four placements. ``clk`` sits at the middle of the edge (66.444 um). The return lane and the credits
+four placements. ``clk`` sits at the middle of the edge (73.692 um). The return lane and the credits
 lie north of it, towards the host's read and writeback ports, and the write lane lies south of it,
 towards the ingress port. The command lane sits next to the clock, on the north side.
 
 =========================== ====== ======================= =========
 Group, north to south       Pins   y (um)                  Pitch (um)
 =========================== ====== ======================= =========
-bank_return_valid, _last,   5      121.836 to 121.260      0.144
+bank_return_valid, _last,   5      129.084 to 128.508      0.144
 _writeback, _status
-bank_return_tag, _address   46     121.068 to 114.588      0.144
-bank_return_data            256    114.396 to 77.676       0.144
-bank_writeback_pending,     12     77.484 to 75.900        0.144
+bank_return_tag, _address   46     128.316 to 121.836      0.144
+bank_return_data            256    121.644 to 84.924       0.144
+bank_writeback_pending,     12     84.732 to 83.148        0.144
 bank_event, credits
-spine_command_*             48     75.708 to 68.940        0.144
-spine_return_credit,        3      68.748 to 68.460        0.144
-spine_writeback_grant, _sent
-reset, scan_enable,         11     68.268 to 66.828        0.144
+spine_command_*             48     82.956 to 76.188        0.144
+spine_return_credit,        3      75.996 to 75.708        0.144
+spine_writeback_grant,
+spine_writeback_sent
+reset, scan_enable,         11     75.516 to 74.076        0.144
 test_mode, scan_in
-clk                         1      66.444
-scan_out                    8      66.060 to 64.716        0.192
-spine_error_clear,          22     64.524 to 60.492        0.192
+clk                         1      73.692
+scan_out                    8      73.308 to 71.964        0.192
+spine_error_clear,          22     71.772 to 67.740        0.192
 spine_inject_*
-spine_write_valid, _last,   32     60.300 to 54.348        0.192
+spine_write_valid, _last,   32     67.548 to 61.596        0.192
 _clean, _inject, _address
-spine_write_data            256    54.156 to 5.196         0.192
+spine_write_data            256    61.404 to 12.444        0.192
 =========================== ====== ======================= =========
 
 Buses run from their highest bit at the north end. Groups are 0.192 um apart and the clock has
@@ -160,7 +181,9 @@ The top's share is estimated with the platform's wire values (M6, 11.9 ohm and 0
 and a buffer in the spine: 80 ps from clock to output of the spine's register, 80 ps for 190 um of
 M6 driven from the spine's edge with its load, 20 ps for the wire inside the spine, all with the 5%
 derate. No repeater can stand over the inner partition, since it owns every row there. The
-partition's share was measured on the placed design of rbc_bank-03.
+partition's share was measured on the placed design of rbc_bank-03. The lengths are those of the
+outline of 157.032 um. At 144.504 um the outer links are about 12 um shorter (178 um at most on the
+placed top of crieff_rbc-08), so the estimates err on the safe side.
 
 ==================== ======== ======================= ========================= ==============
 Direction            Budget   Top, outer (estimate)   Top, inner (estimate)     Partition
@@ -202,14 +225,20 @@ M1 and M2 carry the cell rails at 0.54 um pitch. M5 carries straps of 0.12 um, V
 the straps through via stacks at every crossing, and each SRAM's M4 supply bars are joined to every
 strap that crosses them. Nothing lies above M5, since M6 and M7 belong to the top's signals.
 
-The specification gives the partition 1% of static drop per rail. On the routed partition of
-``rbc_bank-07``, at the power of the top-level testbench's workload (60 mW, SRAMs 49.6 mW at the
-specification's per-macro figures), the sign-off's static analysis found a worst drop of 2.48 mV
-(0.35%), with each net fed over all of its M5 pin shapes. The top feeds the straps only where its M8
-straps cross them (0.8 um wide at a pitch of 10.8 um), so the drop in place is higher than this
-figure. The first grid had straps at 5.4 um and dropped 1.47% at placement in a cluster of repair
-buffers between two straps, where the M1 and M2 rails carry the current alone. These figures rest on
-typical-only SRAM views and are estimates.
+The specification gives the partition 1% of static drop per rail. The top feeds the straps only
+through via stacks from its M8 straps, which run in VDD and VSS pairs at a pitch of 5.4 um, one pair
+straddling the partition's centre line (Top-level implementation, section Supply grid). The
+sign-off's static analysis therefore takes the partition's sources at the 1,458 points per rail
+where an M8 strap of the top crosses an M5 strap of the same net. ``flow/crieff_rbc/supply.py``
+writes them from the two floorplans into ``signoff/rbc_bank_sources.toml``, which the partition's
+sign-off configuration includes. Up to ``rbc_bank-08`` each net was fed over all of its M5 pin
+shapes, and the routed partition dropped 2.48 mV (0.35%) at the power of the top-level testbench's
+workload (60 mW, SRAMs 49.6 mW at the specification's per-macro figures). With the sources at the
+stacks the routed partition of ``rbc_bank-09`` drops 4.64 mV (0.66%) on VDD and 4.74 mV (0.68%) on
+VSS at 60.7 mW, both worst points on tag SRAMs in the check column. The first grid had straps at
+5.4 um and dropped 1.47% at placement in a cluster of repair buffers between two straps, where the
+M1 and M2 rails carry the current alone. These figures rest on typical-only SRAM views and are
+estimates.
 
 Clocking
 --------
@@ -327,62 +356,66 @@ The margins cover the estimated wires of the touched nets and the sign-off
 command's own extraction, which differs from the flow's. The stage writes
 ``5_4_eco.odb``, which becomes ``5_route.odb``, and its reports go to
 ``build/rbc_bank/eco`` and ``build/rbc_bank/reports/eco``. In
-``rbc_bank-08`` the stage repaired the partition of the frozen RTL as
+``rbc_bank-09`` the stage repaired the partition of the RTL of 21d086f as
 follows.
 
 =========================== =============== ===============
-Figure (rbc_bank-08)        Detailed route  Routed repair
+Figure (rbc_bank-09)        Detailed route  Routed repair
 =========================== =============== ===============
-WNS, SS                     +9.2 ps         +20.5 ps
-TNS                         0               0
-Hold, FF                    +10.4 ps        +14.4 ps
-Cells                       29,728          30,320
-Cell area                   5,409 um2       5,460 um2
-Utilization                 56.9%           57.2%
-SLVT share                  16.4%           16.1%
+WNS, SS                     -0.6 ps         +19.6 ps
+TNS                         -0.6 ps         0
+Hold, FF                    +4.9 ps         +14.3 ps
+Cells                       29,798          30,635
+Cell area                   5,381 um2       5,450 um2
+Utilization                 57.0%           57.3%
+SLVT share                  16.4%           16.0%
 Router violations           0               0
 =========================== =============== ===============
 
-Both columns are on the flow's own extraction. The repair placed 878 cells,
-new or resized, and routed 1,713 nets again. The sign-off run on the result
-found +21.8 ps of setup at SS and +14.3 ps of hold at FF. A functional
-change follows the procedure in the top-level implementation, section
-"Functional ECO".
+Both columns are on the flow's own extraction. The repair placed 1,074
+cells, new or resized, and routed 1,845 nets again. In ``rbc_bank-08`` it
+had placed 878 cells and routed 1,713 nets. The sign-off run on the result
+of ``rbc_bank-09`` found +21.6 ps of setup at SS and +14.0 ps of hold at FF.
+A functional change follows the procedure in the top-level implementation,
+section "Functional ECO".
 
 Runs
 ----
 
-The runs are recorded in ``runs/``. The latest run, ``rbc_bank-07``, is on the bank RTL of e358460.
-Its slacks, drop and clock figures are the sign-off's, on its own extraction of the routed
-partition.
+The runs are recorded in ``runs/``. The latest run, ``rbc_bank-09``, is on the RTL of 21d086f (the
+frozen RTL of bd4ccae with the bank change of b523385) and the flow of 0b59463. Its slacks, drop
+and clock figures are the sign-off's, on its own extraction of the routed partition.
 
 =========================== =============== ==========================================
 Item                        Figure          Note
 =========================== =============== ==========================================
-Cells at synthesis          23,226          23,218 without buffers and ties
-Flops, clock gates          7,887, 79
-Cells after routing         29,917          taps and fill cells aside
-Cell area, utilization      5,342 um2, 58%  cells, taps and SRAMs over the core
-SLVT share, routed          17.4%           at most 32% in the specification
-WNS before setup repair     -127.2 ps       detailed placement, ideal clock
-WNS after setup repair      +23.6 ps        placement, ideal clock, estimated wires
-WNS after the tree          +8.3 ps         propagated clock, estimated wires, SS
-Global route overflow       60 edges        one track each over the adjusted capacity,
-                                            162 after the repairs at global route
+Cells at synthesis          23,448          23,440 without buffers and ties
+Flops, clock gates          7,901, 79
+Cells after routing         30,635          taps and fill cells aside
+Cell area, utilization      5,450 um2, 57%  cells, taps and SRAMs over the core
+SLVT share, routed          16.0%           at most 32% in the specification
+WNS before setup repair     -143.3 ps       detailed placement, ideal clock
+WNS after setup repair      +32.1 ps        placement, ideal clock, estimated wires
+WNS after the tree          +1.1 ps         propagated clock, estimated wires, SS
+Global route overflow       359 edges       over the adjusted capacity, none over the
+                                            real one; 391 after the repairs
 Router violations           0
-Setup slack, SS             +46.0 ps        functional; TT +163.6 ps, FF +194.6 ps
-Hold slack, FF              +8.6 ps         both modes; TT +18.8 ps, SS +30.0 ps
-Port skew                   21.9 ps
-Static drop                 0.35%           estimate, see Power grid
-DRC, LVS                    clean           the flow's deck; SRAMs are black boxes
-Equivalence                 proven          final netlist against the synthesized one,
+Setup slack, SS             +21.6 ps        functional; TT +161.6 ps, FF +227.8 ps
+Hold slack, FF              +14.0 ps        both modes; TT +23.4 ps, SS +36.2 ps
+Port skew                   13.8 ps
+Static drop                 0.68%           VSS, VDD 0.66%; estimate, see Power grid
+DRC, LVS                    passed          the sign-off's deck on 45 of 225 windows;
+                                            SRAMs are black boxes
+Equivalence                 passed          final netlist against the synthesized one,
                                             ``scan_enable`` held at 0
 =========================== =============== ==========================================
 
 Before ``rbc_bank-07`` the timing reports after the tree used an ideal clock, so the figures of ``rbc_bank-04`` and
 ``rbc_bank-05`` after the tree are those of an ideal clock.
 
-The partition is not signed off. The mutants check stays open, since the partition's bench is the
-top's. The project's scan shift simulation shifts 512 bits through every chain of the routed netlist
-without error. Flat timing across both levels is checked with the top. The drop was computed with the supplies fed over every pin shape, and the
-SRAMs' timing and power rest on typical-only views.
+The whole sign-off run of ``rbc_bank-09`` ended ``SIGNOFF PASS`` (28 checks), with the top's
+testbench and the partition's mutants (26 of 30 caught, 16 of 20 in control). Its check of the
+synthesized netlist against the RTL took 2,984 of 24,822 compare points on 20,000 random cycles and
+proved the rest. The project's scan shift simulation shifted 512 bits through every chain of the
+routed netlist of ``rbc_bank-07`` without error. Flat timing across both levels is checked with the
+top. The SRAMs' timing and power rest on typical-only views.

@@ -111,9 +111,10 @@ Second pair and column      at most 45%  wires of both pairs pass east
 Datapath channels           soft block   wires of 534 pins leave at the ends
 =========================== ============ =========================================
 
-The cap was 30% from ``rbc_bank-06`` to ``rbc_bank-08``, in outlines 132.84 um high. It was
-raised to 45% with the taller outline, so that the SEC-DED and return logic can sit near the SRAMs while the lanes keep
-their tracks. Two trials on the frozen RTL (bd4ccae) gave these worst setup slacks at SS:
+The cap was 30% from ``rbc_bank-06`` to ``rbc_bank-08``, in outlines 132.84 um high. It was raised
+to 45% with the taller outline, so that the SEC-DED and return logic can sit near the SRAMs while
+the lanes keep their tracks. Two trials on the frozen RTL (bd4ccae) gave these worst setup slacks at
+SS:
 
 =========================== ============ ============
 Stage                       Cap at 30%   Cap at 45%

@@ -38,10 +38,10 @@ The same, spine M5 at 2.7 um                    12.4 and 12.9    9.0 and 10.9
 M8 pairs at 5.4 um, M9 4.0 um, spine M5 2.7 um  12.3 and 14.0    10.3 and 10.6    1.76% and 2.00%
 =============================================== ================ ================ ==================
 
-Drops are the worst of VDD and of VSS. A wider M8 (1.0 um with the 1.0 um
-spacing that the kit's spacing table demands above 1 um) was worse, 2.06% on
-VSS, because its straps sit further from the centre line. The last row is
-``make top-grid-drop`` on the placed top of this run::
+Each cell gives the worst drop on VDD and then on VSS. A wider M8 (1.0 um with
+the 1.0 um spacing that the kit's spacing table demands above 1 um) was worse,
+2.06% on VSS, because its straps sit further from the centre line. The last
+row is ``make top-grid-drop`` on the placed top of this run::
 
   Net              : VDD
   Worstcase IR drop: 1.23e-02 V
@@ -67,12 +67,11 @@ Slew violations             0               0               0               0
 Each column is the stage's report before the repairs of the next stage; the
 routed column is the flow's own extraction after the last repair. Against
 ``crieff_rbc-07`` (-30.2, -79.2, -61.2 and +6.9 ps) setup is met at every
-stage. An outer partition's links now cross 144.504 um of the inner
-partition in place of 160.92 um, and the longest placed link is 178.4 um.
-The first global routes
-left 2,941 gcell edges over the adjusted capacity and none over the real one,
-and the router left no violation on 1,050 mm of wire. Two delay buffers went
-in ahead of each outer partition's clock driver::
+stage. An outer partition's links now cross 144.504 um of the inner partition
+in place of 160.92 um, and the longest placed link is 178.4 um. The first
+global routes left 2,941 gcell edges over the adjusted capacity and none over
+the real one, and the router left no violation on 1,050 mm of wire. Two delay
+buffers went in ahead of each outer partition's clock driver::
 
   clock: inner partitions' clk pins at 220.7 ps
   clock: u_bank0/clk at 223.5 ps after 2 delay buffers
@@ -87,8 +86,8 @@ Sign-off
 --------
 
 The run had every check but ``drc`` and ``mutants`` (``--only``). It has no
-verdict: it was stopped by hand at 09:55 after 2,970 s, and
-its log has no ``SIGNOFF`` line. Excerpt::
+verdict: it was stopped by hand at 09:55 after 2,970 s, and its log has no
+``SIGNOFF`` line. Excerpt::
 
   PASS  size         2 of 2 items passed, 81 s
   PASS  grid         7 of 7 items passed, 342 s

@@ -548,7 +548,7 @@ Inside a partition
    channel's ends in the bands. The check and
    tag SRAMs stand next to the pipeline logic, which runs along the
    spine-facing edge. The north and south bands above and below the SRAM row
-   (about 34 and 30 um tall) carry the data lanes between the pairs and the
+   (about 30 um north and 34 um south) carry the data lanes between the pairs and the
    pipeline logic. Over the second pair and the check column they are held to
    45% cell density, so that the SEC-DED and return logic can sit near the
    SRAMs while the lanes keep their tracks.

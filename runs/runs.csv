@@ -40,3 +40,4 @@ crieff_rbc-08,crieff_rbc,placement repair,60.9,0.0,35.5,,,10332.8,0b59463,RTL 21
 crieff_rbc-08,crieff_rbc,clock tree,21.2,0.0,7.1,,,10796.4,0b59463,placement estimates at both corners before the tree's repair; 1484 clock buffers; 0 slew violations
 crieff_rbc-08,crieff_rbc,global route,24.7,0.0,12.4,2405,,10963.7,0b59463,after the repairs on global routes; edges over the adjusted capacity (2941 at the first routes) and none over the real one
 crieff_rbc-08,crieff_rbc,detailed route,31.7,0.0,11.9,,0,10964.2,0b59463,own extraction; 62973 cells; two delay buffers ahead of each outer clk driver; no router violation and no slew violation
+crieff_rbc-09,crieff_rbc,detailed route,31.6,0.0,20.5,,0,10999.9,8c4ad63,as crieff_rbc-08 with the routed repair keeping 18 ps of hold; 632 hold buffers; sign-off still reads 7 shift-mode hold paths from scan_enable at -3.9 ps (FF)

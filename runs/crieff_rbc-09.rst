@@ -75,11 +75,11 @@ passed in the function runs at fd58bd5 (26 of 30, and 15 of 20 in control).
 Mode   Corner Setup  Hold
 ====== ====== ====== ======
 func   SS     +33.1  +45.1
-func   TT            +30.2
-func   FF            +20.0
-shift  SS            +6.7
-shift  TT            -0.1
-shift  FF            -3.9
+func   TT     +151.8 +30.2
+func   FF     +208.2 +20.0
+shift  SS     +1540  +6.7
+shift  TT     +1687  -0.1
+shift  FF     +1763  -3.9
 ====== ====== ====== ======
 
 Slack in ps from the command's timing reports, between registers and from

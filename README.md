@@ -28,7 +28,7 @@ Timing and power rest on the typical-only SRAM views, so they are estimates.
 | Outline, partition / top | die area <= 21,400 / 109,300 um2; aspect 4.5 to 5.5 | 144.504 x 147.42 um (21,302.8 um2) / 738.126 x 147.42 um (108,815.5 um2), 5.01:1 | rbc_bank-09, crieff_rbc-09 | met |
 | Setup, partition, sign-off extraction | >= 0 | func +21.6 ps SS, +153.5 TT, +201.0 FF | rbc_bank-09 sign-off | met |
 | Hold, partition, func and shift | >= 0 | +36.2 ps SS, +23.4 TT, +14.0 FF | rbc_bank-09 sign-off | met |
-| Setup and hold, top, sign-off extraction | >= 0 | func setup +33.1 ps (SS), func hold +20.0 ps (FF); shift hold -3.9 ps (FF), -0.1 ps (TT) on 7 paths from `scan_enable` | crieff_rbc-09 sign-off | shift hold open |
+| Setup and hold, top, sign-off extraction | >= 0 | func setup +33.1 ps SS, +151.8 TT, +208.2 FF; func hold +20.0 ps (FF); shift hold -3.9 ps (FF), -0.1 ps (TT) on 7 paths from `scan_enable` | crieff_rbc-09 sign-off | shift hold open |
 | Setup and hold flat across both levels, sign-off extraction | >= 0 | func SS +21.5 / +36.2 ps, FF +227.8 / +14.0 ps; shift hold +36.2 (SS) / +14.0 (FF) ps | own flat check on rbc_bank-09 and crieff_rbc-09 | met; 545 partition port paths lie outside the written budgets (open) |
 | Read-hit latency, every bank | <= 13 cycles | 12 at each bank | crieff_rbc-09 bench, own latency check | met |
 | Write lines per 1000 cycles | >= 1000 | 1000 (994 to 1000 over eight seeds at depth 2, 996 to 1000 at depth 4) | bench `test=workload`, `make check-workload` (b523385) | met in the sign-off seed, not on every seed |

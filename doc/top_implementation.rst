@@ -428,7 +428,7 @@ detailed routing. Slew, load, setup and hold are repaired on the global
 routes, and then once more, in rounds of repair, rerouting and extraction,
 after detailed routing. Hold is repaired at the fast corner against the
 partitions' fast view, with 3 ps to spare at the tree and on global routes
-and 10 ps after detailed routing. From the clock tree on the layout times
+and 18 ps after detailed routing (10 ps in crieff_rbc-08). From the clock tree on the layout times
 functional mode with ``scan_enable`` free, so that the shift mode's hold
 paths are repaired too, and gives ``rst_n`` a minimum input delay in place of
 its hold exception. Neither reached the hold misses that the sign-off
@@ -463,8 +463,12 @@ reroutes what it changes and extracts again:
    ``dont_touch``.
 #. The layout tool's own routed repair (its script is in ``tools/``) evens
    out the routed tree to the 30 ps skew bound and then repairs setup with no
-   margin and hold with 10 ps (``ROUTED_HOLD_MARGIN``), in rounds of repair,
-   routing and extraction with the platform's rules.
+   margin and hold with 18 ps (``ROUTED_HOLD_MARGIN``; 10 ps in
+   crieff_rbc-08), in rounds of repair, routing and extraction with the
+   platform's rules. In crieff_rbc-09 it added 632 hold buffers, and the
+   sign-off still read seven shift-mode hold paths from ``scan_enable`` 3.9 ps
+   short, because that mode's port budgets count from another register than
+   the functional timing that the repair reads.
 
 In crieff_rbc-08 the stage took the top from the global routes to its routed
 figures. The record has no report between detailed routing and the repair,

@@ -37,7 +37,7 @@ Timing and power rest on the typical-only SRAM views, so they are estimates.
 | Utilization at the floorplan | 54% | partition 54.0%, spine 54.4% | own check, rbc_bank-09, crieff_rbc-09 | met |
 | Channels between partitions | <= 10 um | 9.990 um | own check, crieff_rbc-09 | met |
 | SLVT share | <= 32% | partition 16.0%, top alone 4.6%, block 12.1% | own check, rbc_bank-09, crieff_rbc-09 | met |
-| Static IR drop per rail | partition 1%, top 2%, sum 3% | partition 0.66% VDD, 0.68% VSS (fed at the top's via stacks); top 1.69% VDD, 1.94% VSS (fed at the bumps); sum 2.35% and 2.62% | sign-off ir, rbc_bank-09 and crieff_rbc-08 | met |
+| Static IR drop per rail | partition 1%, top 2%, sum 3% | partition 0.66% VDD, 0.68% VSS (fed at the top's via stacks); top 1.69% VDD, 1.94% VSS (fed at the bumps); sum 2.35% and 2.62% | sign-off ir, rbc_bank-09 and crieff_rbc-09 | met |
 | Mutants caught, top / partition | 85% of 30, 70% of 20 in control | 26 and 15 / 26 and 16 | function runs at fd58bd5 (top), rbc_bank-09 (partition) | met |
 | Coverage, lines and branches | 90% at both levels | passed at both levels | rbc_bank-09, crieff_rbc-09, CI | met |
 | Cells, partition / top | 50,000 / 98,000 | 23,448 / 49,184 synthesized (30,635 / 63,605 routed) | sign-off size, own check | met |
@@ -62,7 +62,7 @@ Closed:
   via stacks.
 - `crieff_rbc` at 738.126 x 147.42 um (5.01:1) to GDS with the partitions merged; in crieff_rbc-09 the
   checks lock, design, bench, coverage, size, placement, structure, crossings, grid, equiv, rtl, lvs,
-  electrical, parasitics, corners and macros passed; IR passed from the bumps in crieff_rbc-08.
+  electrical, parasitics, corners, macros, routing, gatesim, power and ir (from the bumps) passed.
 - The top's supply grid, designed from the drop analysis at placement (`make top-grid-drop`): M8 pairs
   at 5.4 um straddling the partitions' centre line, M9 straps of 4.0 um, spine M5 at 2.7 um.
 - The outer partitions' clock nets carry a non-default rule on M6 and M7 (five times the least width,

@@ -99,7 +99,7 @@ check, and ends with a line `N passed, N failed`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks, about 25 minutes on 15 cores (clean clone at 82415de: 7 passed, 0 failed) |
+| `make ci` | the landing checks, about 27 minutes on 15 cores beside other runs (clean clone at 16a3feb: 7 passed, 0 failed) |
 | `make signoff` | every level from RTL to GDS, its whole sign-off run and the project's own checks (about three hours) |
 | `make rbc_bank-final rbc_bank-views` | the partition to GDS and its timing views |
 | `make top-final` | the top to GDS with the partitions merged |

@@ -31,39 +31,44 @@ set outside [at_mean_arrival clk]
 
 # bank link, spine to bank
 set write_lane [get_ports {spine_write_*}]
-set_input_delay {*}$outside -max 440 $write_lane
-set_input_delay {*}$outside -min 0 $write_lane
+set_input_delay {*}$outside -max 480 $write_lane
+set_input_delay {*}$outside -min -10 $write_lane
 
 set command_lane [get_ports {spine_command_*}]
-set_input_delay {*}$outside -max 440 $command_lane
-set_input_delay {*}$outside -min 0 $command_lane
+set_input_delay {*}$outside -max 480 $command_lane
+set_input_delay {*}$outside -min -10 $command_lane
 
 set return_control [get_ports {spine_return_credit spine_writeback_grant spine_writeback_sent}]
-set_input_delay {*}$outside -max 440 $return_control
-set_input_delay {*}$outside -min 0 $return_control
+set_input_delay {*}$outside -max 480 $return_control
+set_input_delay {*}$outside -min -10 $return_control
 
 set error_control [get_ports {spine_inject_* spine_error_clear}]
-set_input_delay {*}$outside -max 440 $error_control
-set_input_delay {*}$outside -min 0 $error_control
+set_input_delay {*}$outside -max 480 $error_control
+set_input_delay {*}$outside -min -10 $error_control
 
-set_input_delay {*}$outside -max 440 [get_ports reset]
-set_input_delay {*}$outside -min 0 [get_ports reset]
+set_input_delay {*}$outside -max 480 [get_ports reset]
+set_input_delay {*}$outside -min -10 [get_ports reset]
 
 # bank link, bank to spine
+# The spine's link registers are clocked at the end of a 500 ps tree, whose
+# late derate puts their hold requirement up to 44 ps after this partition's
+# mean arrival at SS, so the outputs must hold for 60 ps.
 set credits [get_ports {bank_write_credit bank_read_credit bank_release_credit}]
 set_output_delay {*}$outside -max 440 $credits
-set_output_delay {*}$outside -min 0 $credits
+set_output_delay {*}$outside -min -60 $credits
 
 set return_lane [get_ports {bank_return_* bank_writeback_pending}]
 set_output_delay {*}$outside -max 440 $return_lane
-set_output_delay {*}$outside -min 0 $return_lane
+set_output_delay {*}$outside -min -60 $return_lane
 
 set_output_delay {*}$outside -max 440 [get_ports bank_event*]
-set_output_delay {*}$outside -min 0 [get_ports bank_event*]
+set_output_delay {*}$outside -min -60 [get_ports bank_event*]
 
-# test ports, 40% of the period
+# test ports
+# A chain runs from one partition straight into the next, across the spine
+# between the inner pair, so the link's wire counts against both budgets.
 set test_inputs [get_ports {scan_enable test_mode scan_in*}]
-set_input_delay {*}$outside -max 355 $test_inputs
+set_input_delay {*}$outside -max 480 $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs
-set_output_delay {*}$outside -max 355 [get_ports scan_out*]
+set_output_delay {*}$outside -max 500 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -33,3 +33,7 @@ set_input_delay {*}$outside -max 4000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 4000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# the link's hold budgets, as in functional mode
+set_input_delay {*}$outside -min -10 [get_ports {spine_* reset}]
+set_output_delay {*}$outside -min -60 [get_ports {bank_*}]

@@ -189,21 +189,45 @@ placed top of crieff_rbc-08), so the estimates err on the safe side.
 ==================== ======== ======================= ========================= ==============
 Direction            Budget   Top, outer (estimate)   Top, inner (estimate)     Partition
 ==================== ======== ======================= ========================= ==============
-Input max            440 ps   180 ps                  105 ps                    421 ps left,
+Input max            480 ps   180 ps                  105 ps                    381 ps left,
                                                                                 190 ps used
 Output max           440 ps   150 ps (wire, setup)    70 ps                     421 ps left,
                                                                                 329 ps used
-Input min            0 ps     at least 0 ps           at least 0 ps             hold met by 45 ps
-Output min           0 ps     top pads its hold       top pads its hold         hold met by 132 ps
+Input min            -10 ps   at least 5 ps (FF)      at least 6 ps (FF)        holds data that
+                                                                                comes 10 ps early
+Output min           -60 ps   needs up to 3 ps (SS)   needs up to 44 ps (SS)    holds its outputs
+                                                                                60 ps
 ==================== ======== ======================= ========================= ==============
 
-One set of budgets therefore holds in all four placements: the outer placement leaves the top
-about 260 ps on inputs and 290 ps on outputs, the inner about 335 ps and 370 ps, and the partition
-keeps 233 ps on inputs and 92 ps on outputs at placement. The minimum budgets of 0 ps leave the
-hold of short inner links to the top, which can pad them in its channels.
+The budgets were first 440 ps on the late side and 0 ps on the early side of every link port,
+from the estimates above. The own flat check of rbc_bank-09 in crieff_rbc-09 then found 545 port
+paths at SS outside them, and the set was derived again from the four placed contexts, at SS and
+FF, with the figures of that check:
 
-Test ports have 40% of the period in functional mode (355 ps), and every port has 40% of the 10 ns
-period in shift mode (4,000 ps). Every port is driven by ``BUFx4_ASAP7_75t_R`` and loads 10 fF.
+- ``spine_command_address`` of the outer partitions arrived up to 451.6 ps after the partition's
+  mean clock arrival, over the long wire across the inner partition. Every input is registered at
+  its pin, so the input budget became 480 ps, which leaves the partition 381 ps.
+- On the hold side of the outputs the top needed them to hold for up to 44.2 ps after the
+  partition's mean arrival (``u_bank2`` at SS), because the spine's link registers sit at the end
+  of a 500 ps tree whose late derate of 5% they do not share with the partition. On the hold side
+  of the inputs the top's data came at least 5.1 ps after the mean (``u_bank0`` at FF). A later
+  clock at the partition pin would serve the outputs and cost the inputs. For ``u_bank2`` the
+  outputs need at least 44 ps at SS and the inputs allow at most 10 ps at FF, about 18 ps at SS,
+  so no clock offset at the top serves both corners. The output budget became -60 ps and the
+  input budget -10 ps, each with at least 10 ps over the worst context, and the partition repairs
+  its own hold against them.
+- ``scan_in`` of ``u_bank2`` arrived 435.1 ps after the mean, from ``u_bank1``'s ``scan_out``
+  across the spine, against 355 ps.
+
+The minimum budgets in shift mode are the same as in functional mode.
+
+Each chain runs from one partition straight into the next, so in functional mode a ``scan_out``
+budget and the next partition's ``scan_in`` budget share one cycle with the link between them.
+``scan_in`` has 480 ps and ``scan_out`` 500 ps, so a partition's own share of at most 361 ps and
+the longest link of about 100 ps (``u_bank1`` to ``u_bank2``, across the spine) fit within the next
+partition's 480 ps. ``scan_enable`` and ``test_mode`` are held at 0 in functional mode, and every
+port has 40% of the 10 ns period in shift mode (4,000 ps). Every port is driven by
+``BUFx4_ASAP7_75t_R`` and loads 10 fF.
 
 Constraints
 -----------

@@ -390,6 +390,7 @@ Host read issue
 
 Read-return merge
    Each bank has a return buffer of 2 lines (``RETURN_CREDITS``) in the spine.
+   Its slot indices wrap by overflow, so the count must be a power of two.
    Lines are assembled from their two beats and sent on the response port, one
    per cycle. The bank that owes the most reads goes first, round robin among
    equals, so that a bank with a burst of reads does not fall behind while the
@@ -836,9 +837,12 @@ which matters because the channels hold no cells. These are estimates from
 the platform's wire figures, to be replaced by extracted timing.
 
 The partition's link ports have one set of budgets for all four placements.
-Inputs (``spine_*``) and outputs (``bank_*``) are given 500 ps of external
-delay each, which covers the outer placement with about 300 ps to spare and
-leaves about 360 ps inside the partition for the port register.
+Inputs (``spine_*``) are given 480 ps of external delay and outputs
+(``bank_*``) 440 ps, which covers the outer placement with about 290 ps to
+spare and leaves at least 381 ps inside the partition for the port register.
+On the hold side the outputs must hold for 60 ps after the partition's mean
+clock arrival, and inputs may change 10 ps before it (Partition
+implementation, section "Port budgets").
 
 Tracks
 ------
@@ -979,8 +983,11 @@ evictions, when a packet finds its sets full in every bank, hold the
 write-queue heads on the one-line writeback buffers, which the spine drains
 at the rate of the eviction regime. Bursts of reads to one bank outrun its two
 return credits, and the saturated response port loses a cycle at each new
-longest delay. So the rate does not yet hold on every seed, and the goals of
-1000 are not met on every seed.
+longest delay. A third and a fourth return credit (run workload-03) remove the
+credit losses, but the reads of such a burst are then held at issue behind
+writes of their set, the sign-off seed still reads 999, and the third line of
+storage per bank puts the top's die 1.0% over its area goal. So the rate does
+not yet hold on every seed, and the goals of 1000 are not met on every seed.
 
 .. list-table::
    :header-rows: 1

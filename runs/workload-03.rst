@@ -4,8 +4,8 @@ workload-03: three and four return credits against the read goal and the die are
 The read goal of 1000 lines per 1000 cycles is missed by one line on half of
 the seeds, and run workload-02 charged most of those lost response cycles to
 the two return credits of a bank. This run measures what a third and a fourth
-credit give in rate and cost in area. Each variant is the RTL of e5afd3e with
-one line of ``rtl/common/rbc_pkg.sv`` changed, ``RETURN_CREDITS = 3`` or
+credit give in rate and cost in area. Each variant is the RTL of d3be6bb with
+the return buffer's patch below and one line of ``rtl/common/rbc_pkg.sv`` changed, ``RETURN_CREDITS = 3`` or
 ``RETURN_CREDITS = 4`` in place of 2. The change was made in the work tree for
 the runs and is not committed. The design review lists the suggestion as
 finding T14.
@@ -21,12 +21,19 @@ at depth 2::
 
   BENCH FAIL cycle 106: read response with tag 00000 that no outstanding read has
 
-Commit e5afd3e wraps both indices at ``RETURN_CREDITS - 1``. At 2 and 4 credits
-the wrap is the overflow it replaces, so the logic does not change there. The
-2-credit figures below match those of workload-02 seed for seed. The bank's
-credit counter (``rbc_bank_return``) is 3 bits wide and counts up to 7, and its
-four response slots do not depend on the credit count, so the bank needed no
-change.
+A patch to the return buffer wraps both indices at ``RETURN_CREDITS - 1``. It
+was applied in the work tree for these runs and is not on the main line, whose
+return buffer therefore takes only a power of two as its credit count. At 2 and
+4 credits the wrap is the overflow it replaces, so the logic does not change
+there::
+
+  function automatic logic [SLOT_INDEX_BITS-1:0] next_slot(logic [SLOT_INDEX_BITS-1:0] slot);
+    return slot == SLOT_INDEX_BITS'(RETURN_CREDITS - 1) ? '0 : slot + SLOT_INDEX_BITS'(1);
+  endfunction
+
+with ``next_slot(write_slot)`` and ``next_slot(read_slot)`` in place of the
+two increments. The 2-credit figures below match those of workload-02 seed for
+seed.
 
 Rate
 ----
@@ -343,7 +350,7 @@ over a write of its bank while the response port is saturated.
 Commands
 --------
 
-Each at ``RETURN_CREDITS`` 2, 3 and 4 on e5afd3e. The failure above came from
+Each at ``RETURN_CREDITS`` 2, 3 and 4 on d3be6bb with the patch. The failure above came from
 the first of them at 3 credits with the return buffer of d3be6bb::
 
   make check-workload WORKLOAD_TRACE=1 THREADS=3 CHECKS_THREADS=3

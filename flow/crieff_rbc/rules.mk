@@ -40,6 +40,7 @@ TOP_GLOBAL_ODB := $(TOP_RESULTS)/3_3_place_gp.odb
 TOP_PLACE_ODB := $(TOP_RESULTS)/3_place.odb
 TOP_CTS_ODB := $(TOP_RESULTS)/4_cts.odb
 TOP_GRT_ODB := $(TOP_RESULTS)/5_1_grt.odb
+TOP_ROUTED_ODB := $(TOP_RESULTS)/5_3_fillcell.odb
 TOP_ROUTE_ODB := $(TOP_RESULTS)/5_route.odb
 TOP_FINAL := $(TOP_BUILD)/final
 TOP_FINAL_FILES := $(addprefix $(TOP_FINAL)/crieff_rbc.,def gds v)
@@ -47,7 +48,10 @@ TOP_CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x
 
 # From the clock tree on, the layout times functional mode with scan_enable
 # free and rst_n timed for hold as in shift mode, so that hold is repaired on
-# the shift paths too.
+# the shift paths too. Setup from scan_enable counts only in shift mode, at
+# ten times the period, so the layout leaves it out: timed at the functional
+# period it missed by 2.1 ns in crieff_rbc-09, the repair strung its net into
+# a chain of 20 buffers, and the hold of its shift paths went unrepaired.
 export TOP_FLOW_SDC := $(TOP_BUILD)/flow.sdc
 
 # The partition's GDS is merged once it exists. Until then the partition is an
@@ -70,13 +74,13 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" FILL_CELLS="$(TOP_FILL_CELLS)" $(ORFS_TOOL_VARS)
 
 TOP_TARGETS := top-standin top-synth top-floorplan top-global-place top-place top-cts top-global-route \
-	top-route top-final top-signoff top-picture top-images top-early ci-early-crieff_rbc \
+	top-route top-eco top-final top-signoff top-picture top-images top-early ci-early-crieff_rbc \
 	supply-sources top-grid-drop
 .PHONY: $(TOP_TARGETS)
 
 # every run of the top keeps to four threads
 $(TOP_TARGETS) $(TOP_NETLIST) $(TOP_FLOORPLAN_ODB) $(TOP_GLOBAL_ODB) $(TOP_PLACE_ODB) $(TOP_CTS_ODB) \
-	$(TOP_GRT_ODB) $(TOP_ROUTE_ODB) $(TOP_FINAL_FILES): THREADS := $(TOP_THREADS)
+	$(TOP_GRT_ODB) $(TOP_ROUTED_ODB) $(TOP_ROUTE_ODB) $(TOP_FINAL_FILES): THREADS := $(TOP_THREADS)
 
 top-standin: $(TOP_STANDIN)/rbc_bank.lef
 top-synth: $(TOP_NETLIST)
@@ -85,7 +89,8 @@ top-global-place: $(TOP_GLOBAL_ODB)
 top-place: $(TOP_PLACE_ODB)
 top-cts: $(TOP_CTS_ODB)
 top-global-route: $(TOP_GRT_ODB)
-top-route: $(TOP_ROUTE_ODB)
+top-route: $(TOP_ROUTED_ODB)
+top-eco: $(TOP_ROUTE_ODB)
 top-final: $(TOP_FINAL_FILES)
 
 $(TOP_STANDIN)/rbc_bank.lef $(TOP_STANDIN)/rbc_bank_slow.lib $(TOP_STANDIN)/rbc_bank_fast.lib &: \
@@ -148,6 +153,7 @@ $(TOP_FLOW_SDC): $(TOP_FUNC_SDC)
 	grep -v -e '^set_case_analysis 0 \[get_ports scan_enable\]' -e '^set_false_path -hold -from \[get_ports rst_n\]' \
 		$< > $@
 	echo 'set_input_delay {*}$$outside -min 0 [get_ports rst_n]' >> $@
+	echo 'set_false_path -setup -from [get_ports scan_enable]' >> $@
 
 $(TOP_STAMPS)/cts: $(TOP_PLACE_ODB) $(TOP_FLOW_SDC) FORCE
 	@$(call stamp,$< $(TOP_FLOW_SDC) $(TOP_FLOW)/config.mk $(TOP_FLOW)/post_cts.tcl $(TOP_FLOW)/scan_order.tcl $(PNR_NET_LAYERS_TCL),$(FLOW_DONT_USE) $(TOP_THREADS))
@@ -170,9 +176,34 @@ $(TOP_GRT_ODB): $(TOP_STAMPS)/global-route
 $(TOP_STAMPS)/route: $(TOP_GRT_ODB) FORCE
 	@$(call stamp,$< $(TOP_FLOW)/config.mk $(TOP_FLOW)/post_route.tcl $(TOP_FLOW)/clock_balance.tcl $(PNR_ROUTED_REPAIR_TCL),$(FLOW_DONT_USE) $(TOP_FILL_CELLS) $(TOP_THREADS))
 
-$(TOP_ROUTE_ODB): $(TOP_STAMPS)/route
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(TOP_ROUTED_ODB): $(TOP_STAMPS)/route
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell
 	$(call top_timing,$@,$(TOP_BUILD)/reports/route,extracted)
+
+# Hold ends left on the routed database are repaired by ECO, with the wires of
+# the touched nets routed again. The margins (ps) leave room for the rerouted
+# wires and for the sign-off command's own extraction, and cover the scan
+# enable's shift-mode hold, whose port budget counts from another register in
+# sign-off (crieff_rbc-09: -3.9 ps at FF where the routed repair kept 18 ps).
+TOP_ECO_SETUP_MARGIN := 0
+TOP_ECO_HOLD_MARGIN := 12
+TOP_HOLD_CELL := BUFx2_ASAP7_75t_R
+
+$(TOP_STAMPS)/eco: $(TOP_ROUTED_ODB) FORCE
+	@$(call stamp,$< $(TOP_FLOW_SDC) $(TOP_FLOW)/eco.tcl,$(FLOW_DONT_USE) $(TOP_FILL_CELLS) $(TOP_THREADS) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_HOLD_CELL))
+
+$(TOP_ROUTE_ODB): $(TOP_STAMPS)/eco
+	mkdir -p $(TOP_BUILD)/eco
+	TOP_ODB=$(TOP_ROUTED_ODB) TOP_OUT=$(TOP_RESULTS)/5_4_eco.odb TOP_SDC=$(TOP_FLOW_SDC) \
+		TOP_SPEF=$(TOP_BUILD)/reports/route/crieff_rbc.spef TOP_REPORTS=$(TOP_BUILD)/eco \
+		TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_HOLD_CELL=$(TOP_HOLD_CELL) \
+		TOP_SLOW_LIBS="$(SLOW_CELL_LIBS) $(TOP_BANK_SLOW_LIB)" TOP_FAST_LIBS="$(FAST_CELL_LIBS) $(TOP_BANK_FAST_LIB)" \
+		TOP_DONT_USE="$(FLOW_DONT_USE)" TOP_FILL_CELLS="$(TOP_FILL_CELLS)" TOP_PLATFORM=$(PLATFORM_DIR) \
+		$(call pnr_script,$(TOP_FLOW)/eco.tcl,$(TOP_BUILD)/eco/eco.log)
+	grep '^eco:' $(TOP_BUILD)/eco/eco.log
+	cp $(TOP_RESULTS)/5_4_eco.odb $@
+	cp $(TOP_RESULTS)/5_1_grt.sdc $(@:.odb=.sdc)
+	$(call top_timing,$@,$(TOP_BUILD)/reports/eco,extracted)
 
 # final database, DEF, netlist and the GDS with the partitions' layout merged
 $(TOP_STAMPS)/final: $(TOP_ROUTE_ODB) FORCE

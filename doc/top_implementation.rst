@@ -510,6 +510,15 @@ because it has no clock. The partitions' views hold a slow and a fast corner,
 so they get the common 5% derate alone. Setting ``bank_view_corners`` to 1
 adds 10% for views of one corner.
 
+From the clock tree on, the layout reads ``build/crieff_rbc/flow.sdc``, which
+the make rule derives from the functional constraints. It leaves
+``scan_enable`` free and times the hold of ``rst_n`` as shift mode does, so
+that hold is repaired on the shift paths too. Setup from ``scan_enable``
+counts only in shift mode, at ten times the period, so the layout drops it.
+Timed at the functional period it missed by 2.1 ns in crieff_rbc-09, the
+repair strung the net into a chain of 20 buffers, and the hold of seven
+shift paths from ``scan_enable`` went unrepaired (-3.9 ps at FF in sign-off).
+
 Flow
 ====
 
@@ -532,7 +541,9 @@ Flow
    * - ``top-global-route``
      - global routing with repair of slew, load, setup and hold on its wires, ``5_1_grt.odb``, reports in ``build/crieff_rbc/reports/global_route``
    * - ``top-route``
-     - detailed routing, the outer partitions' clock pins balanced and the tree and timing repaired on extracted wires, fill cells, ``5_route.odb``, reports in ``build/crieff_rbc/reports/route``
+     - detailed routing, the outer partitions' clock pins balanced and the tree and timing repaired on extracted wires, fill cells, ``5_3_fillcell.odb``, reports in ``build/crieff_rbc/reports/route``
+   * - ``top-eco``
+     - hold repair by ECO on the routed database, the touched nets routed again, ``5_route.odb``, log in ``build/crieff_rbc/eco``, reports in ``build/crieff_rbc/reports/eco``
    * - ``top-final``
      - final database and report, ``build/crieff_rbc/final/crieff_rbc.def``, ``.v`` and ``.gds`` with the partition's GDS merged
    * - ``top-signoff``

@@ -175,15 +175,22 @@ $(TOP_ROUTE_ODB): $(TOP_STAMPS)/route
 	$(call top_timing,$@,$(TOP_BUILD)/reports/route,extracted)
 
 # final database, DEF, netlist and the GDS with the partitions' layout merged
-$(TOP_STAMPS)/final: $(TOP_ROUTE_ODB) FORCE
-	@$(call stamp,$< $(TOP_FLOW)/config.mk $(TOP_BANK_GDS),$(TOP_THREADS))
+TOP_MERGE_GDS := $(RBC_ROOT)/scripts/merge_gds.py
 
+$(TOP_STAMPS)/final: $(TOP_ROUTE_ODB) FORCE
+	@$(call stamp,$< $(TOP_FLOW)/config.mk $(TOP_BANK_GDS) $(TOP_MERGE_GDS),$(TOP_THREADS))
+
+# The stock merge adds the partition's copy of every standard cell and via to
+# the top's own, so those cells hold each shape twice. The partition's GDS is
+# therefore read once more with its cells replacing the top's.
 $(TOP_FINAL_FILES) &: $(TOP_STAMPS)/final
 	rm -f $(TOP_RESULTS)/6_*
 	$(TOP_ORFS) do-finish do-gds
 	mkdir -p $(TOP_FINAL)
 	cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/crieff_rbc.def
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL)/crieff_rbc.gds
+	$(if $(TOP_BANK_GDS),python3 $(TOP_MERGE_GDS) --top $(TOP_RESULTS)/6_final.gds --partition $(TOP_BANK_GDS) \
+		--out $(TOP_FINAL)/crieff_rbc.gds, \
+		cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL)/crieff_rbc.gds)
 	cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL)/crieff_rbc.v
 
 # whole sign-off, once the partition has had its own

@@ -11,7 +11,7 @@ LOGS = ROOT / "build" / "ci"
 
 # signoff's function checks at both levels (coverage included), then the partition's flow
 # through global placement with its equivalence proof, then the early
-# constraint checks on what the flow placed and the floorplan targets
+# constraint checks on what the flow placed, the floorplan targets and the hand-off checks' bad inputs
 GROUPS = [
     [
         ("lock", "signoff lock"),
@@ -29,6 +29,7 @@ GROUPS = [
         ("early-rbc_bank", "make ci-early-rbc_bank"),
         ("early-crieff_rbc", "make ci-early-crieff_rbc"),
         ("floorplan-rbc_bank", "make check-floorplan"),
+        ("handoff-bad", "make handoff-checks-bad"),
     ],
 ]
 

@@ -19,7 +19,7 @@ HANDOFF_TOP_LAYOUT := HANDOFF_LEFS="$(HANDOFF_CELL_LEFS) $(HANDOFF_BANK_LEF)" HA
 handoff_check = $(1) > $(2); result=$$?; cat $(2); [ $$result = 0 ]
 
 HANDOFF_TARGETS := handoff handoff-inputs handoff-gds handoff-spef handoff-lef handoff-liberty handoff-netlists \
-	handoff-sdc handoff-manifest integration-figures
+	handoff-sdc handoff-manifest integration-figures handoff-checks-bad
 .PHONY: $(HANDOFF_TARGETS)
 $(HANDOFF_TARGETS): THREADS := $(HANDOFF_THREADS)
 
@@ -127,3 +127,33 @@ handoff-manifest:
 # output; the tables are committed with the notes
 integration-figures:
 	python3 $(HANDOFF_CHECKS)/integration_figures.py --root $(RBC_ROOT) --build $(BUILD) --out $(RBC_ROOT)/doc/integration
+
+# Bad inputs that a check must fail on, from the committed small layout and small GDS files written here.
+# The doubled GDS is the small partition merged into the small top by the reader's default rule, as the
+# stock merge does it.
+HANDOFF_BAD := $(CHECKS)/handoff_bad
+HANDOFF_CASES := $(RBC_ROOT)/tests/cases/handoff
+HANDOFF_SMALL_GDS_CHECK = python3 $(HANDOFF_CHECKS)/check_gds.py --partition $(HANDOFF_BAD)/small_partition.gds \
+	--def $(HANDOFF_CASES)/small.def --top
+
+# $(call handoff_bad,NAME,COMMAND,REPORT): one bad input, counted in the shell's passed and failed
+handoff_bad = if $(2) > $(HANDOFF_BAD)/$(1).txt 2>&1; then echo "FAIL handoff bad input $(1): passed, see $(HANDOFF_BAD)/$(1).txt"; \
+		failed=$$((failed + 1)); \
+	elif grep -q "$(3)" $(HANDOFF_BAD)/$(1).txt; then echo "bad input $(1): $$(grep -m1 "$(3)" $(HANDOFF_BAD)/$(1).txt)"; \
+		passed=$$((passed + 1)); \
+	else echo "FAIL handoff bad input $(1): no report \"$(3)\", see $(HANDOFF_BAD)/$(1).txt"; failed=$$((failed + 1)); fi;
+
+handoff-checks-bad:
+	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD) && passed=0; failed=0; \
+	python3 $(HANDOFF_CASES)/small_gds.py --out $(HANDOFF_BAD) > $(HANDOFF_BAD)/small_gds.txt || exit 1; \
+	$(call handoff_bad,gds_doubled,$(HANDOFF_SMALL_GDS_CHECK) $(HANDOFF_BAD)/small_doubled.gds,with each of those shapes twice) \
+	$(call handoff_bad,merge_other_cell,python3 $(TOP_MERGE_GDS) --top $(HANDOFF_BAD)/small_doubled.gds \
+		--partition $(HANDOFF_BAD)/small_partition_other.gds --out $(HANDOFF_BAD)/small_other.gds,cells differ) \
+	$(call handoff_bad,lef_open_m7,python3 $(HANDOFF_CHECKS)/check_lef.py --lef $(HANDOFF_CASES)/small_open_m7.lef \
+		--def $(HANDOFF_CASES)/small.def --obstructions M1 M2 M3 M4 M5 M6 M7 --supply-layers M8 M9,FAIL lef obstruction M7) \
+	if python3 $(TOP_MERGE_GDS) --top $(HANDOFF_BAD)/small_doubled.gds --partition $(HANDOFF_BAD)/small_partition.gds \
+		--out $(HANDOFF_BAD)/small_merged.gds > $(HANDOFF_BAD)/gds_merged.txt 2>&1 && \
+		$(HANDOFF_SMALL_GDS_CHECK) $(HANDOFF_BAD)/small_merged.gds >> $(HANDOFF_BAD)/gds_merged.txt 2>&1; then \
+		echo "good input gds_merged: $$(grep -m1 '^PASS gds cells below' $(HANDOFF_BAD)/gds_merged.txt)"; passed=$$((passed + 1)); \
+	else echo "FAIL handoff good input gds_merged, see $(HANDOFF_BAD)/gds_merged.txt"; failed=$$((failed + 1)); fi; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]

@@ -80,13 +80,13 @@ def main():
                       f"gds {args.partition_cell} placed {placements} times in {args.top_cell} (needs {args.copies})")
 
     # The partition's layout must be merged: an empty cell of that name is what the flow leaves when the
-    # partition's GDS is missing. Cells that both levels use come from both GDS files, and the merge adds
-    # their shapes together, so a cell may hold its shapes twice over.
+    # partition's GDS is missing. A cell below it that holds each shape twice was defined by both GDS
+    # files and added to itself by the stock merge.
     own = partition.cell(args.partition_cell)
     if own is None or merged is None:
         return status | fail(f"gds: {args.partition_cell} is missing from {args.partition if own is None else args.top}")
-    children = {partition.cell(index).name for index in own.each_child_cell()}
-    merged_children = {top.cell(index).name for index in merged.each_child_cell()}
+    children = {partition.cell(index).name for index in own.called_cells()}
+    merged_children = {top.cell(index).name for index in merged.called_cells()}
     same = own_shapes(partition, own) > 0 and shape_set(top, merged) == shape_set(partition, own)
     status |= verdict(same and merged_children == children,
                       f"gds {args.partition_cell} in the top holds {own_shapes(top, merged)} shapes of its own and "
@@ -94,15 +94,17 @@ def main():
                       + ("" if same else ", and the shapes differ"))
     doubled = []
     wrong = []
-    for name in sorted(children):
+    for name in sorted(children & merged_children):
         expected = shape_set(partition, partition.cell(name))
         found = shape_set(top, top.cell(name))
         if expected and found == Counter({shape: 2 * count for shape, count in expected.items()}):
             doubled.append(name)
         elif found != expected:
             wrong.append(name)
-    status |= verdict(not wrong, f"gds cells below {args.partition_cell}: {len(children) - len(doubled) - len(wrong)} "
+    status |= verdict(not doubled and not wrong,
+                      f"gds cells below {args.partition_cell}: {len(children & merged_children) - len(doubled) - len(wrong)} "
                       f"as in its own GDS, {len(doubled)} with each of those shapes twice"
+                      + (f" ({', '.join(doubled[:3])})" if doubled else "")
                       + (f", {len(wrong)} with other shapes ({', '.join(wrong[:3])})" if wrong else ""))
 
     # SRAMs have no layout in the kit and stay empty cells

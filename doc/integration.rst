@@ -363,7 +363,7 @@ output in ``build/handoff/logs``, and fails the target on any ``FAIL``.
    * - View
      - Passes when
    * - GDS
-     - the top GDS has one top cell, ``crieff_rbc``, the DEF's extent, four placements of ``rbc_bank``, and a ``rbc_bank`` with the shapes and cells of the partition's own GDS, each cell below it with the same shapes or each of them twice
+     - the top GDS has one top cell, ``crieff_rbc``, the DEF's extent, four placements of ``rbc_bank``, and a ``rbc_bank`` with the shapes and cells of the partition's own GDS, every cell below it with the same shapes as there, none of them twice
    * - LEF
      - the outline is the DEF's, every port of the DEF is a pin on its DEF layer, ``VDD`` and ``VSS`` are power and ground pins on M8 and M9, M1 to M7 are obstructed over the whole outline, and M8 and M9 are not obstructed
    * - Liberty
@@ -377,14 +377,26 @@ The last two runs of ``make handoff`` on the layout of the committed tables
 took 194 and 197 s on three threads, with other work on the machine, and
 wrote the same tables. Every check passed.
 The largest difference of the Liberty check was 1.5 ps (SS,
-``read_response_valid``, late). The GDS check found that 211
-of the 219 cells below ``rbc_bank`` hold each of their shapes twice in the
-top's GDS, as when a merge adds the partition's copy of a cell to the top's
-own. The copies lie exactly on each other, and crieff_rbc-07's GDS, merged
-by the same rules, passed the sign-off DRC and LVS. The chip's merge should
-keep one copy of each such cell.
+``read_response_valid``, late). The GDS check of those runs still passed a
+cell that held each shape twice, and 211 of the 219 cells below ``rbc_bank``
+did. The copies lay exactly on each other, and crieff_rbc-07's GDS, merged by
+the same rules, passed the sign-off DRC and LVS.
 
-Each check was run once on a bad input and failed.
+The stock merge gave every standard cell and via of the partition its shapes
+twice, and the top's final stage now merges the partition's GDS once more
+with ``scripts/merge_gds.py`` (Top-level implementation, section "GDS").
+Since then the GDS check fails on a cell that holds each shape twice. On
+copies of the routed top of crieff_rbc-09 it failed on the stock merge's GDS
+and passed on the script's output::
+
+  FAIL gds cells below rbc_bank: 8 as in its own GDS, 204 with each of those shapes twice (AND2x2_ASAP7_75t_L, AND2x2_ASAP7_75t_R, AND2x2_ASAP7_75t_SL)
+  PASS gds cells below rbc_bank: 212 as in its own GDS, 0 with each of those shapes twice
+
+``make handoff`` has not been run on a top built with the script.
+
+Each check was run once on a bad input and failed. ``make
+handoff-checks-bad`` runs the bad inputs marked below on small layouts, and
+the merge and the GDS check on a good one, which must pass.
 
 .. list-table::
    :header-rows: 1
@@ -394,7 +406,7 @@ Each check was run once on a bad input and failed.
      - Input
      - Output
    * - ``check_lef.py``
-     - ``tests/cases/handoff/small_open_m7.lef`` with ``small.def``
+     - ``tests/cases/handoff/small_open_m7.lef`` with ``small.def`` (``make handoff-checks-bad``)
      - ``FAIL lef signal pins 2 (1 on M6): 1 missing (data_out); 1 on another layer (data_in)``, ``FAIL lef supply pin VSS use GROUND on M9 (needs GROUND on M8 M9)``, ``FAIL lef supply layers M8 M9 free of obstructions: blocked on M8``, ``FAIL lef obstruction M7 does not cover the outline (1 shape)``
    * - ``check_lef.py``
      - a LEF that does not exist
@@ -408,6 +420,12 @@ Each check was run once on a bad input and failed.
    * - ``check_gds.py``
      - the partition's GDS as the top's
      - ``FAIL gds top cells rbc_bank (one, crieff_rbc)``
+   * - ``check_gds.py``
+     - a small top with a small partition merged as the stock flow merges it (``make handoff-checks-bad``)
+     - ``FAIL gds cells below rbc_bank: 2 as in its own GDS, 2 with each of those shapes twice (INVx1_ASAP7_75t_R, VIA_VIA12)``
+   * - ``merge_gds.py``
+     - that top with a partition whose inverter has other shapes (``make handoff-checks-bad``)
+     - ``merge_gds: 1 cells differ between .../small_doubled.gds and .../small_partition_other.gds: INVx1_ASAP7_75t_R``
 
 Not checked: the flat netlist's connections beyond its cells (flat timing
 reads the hierarchical netlists), the shift-mode SDC in a timing session, and
@@ -475,12 +493,12 @@ Open items
   present one.
 - The SDC files read ``/opt/signoff/sdc.tcl``, which the chip's tools do not
   have.
-- The merged GDS holds the standard cells and vias below the partition twice
-  over.
 - The top's static drop on VDD is over its 2% share (crieff_rbc-07), and no
   drop has been computed with the chip's bumps as sources.
 - The partition port paths outside the written budgets in the flat check,
   while flat setup and hold are met.
 - The timing models carry a hold check on ``rst_n``, which the constraints
   drop.
+- The final stage has not been run with the GDS merge script, so the sign-off
+  DRC and LVS have not yet read a top GDS with each cell once.
 - Every timing figure rests on the typical-only SRAM views.

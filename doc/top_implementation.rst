@@ -442,8 +442,7 @@ wire.
 
 Fill cells of the three thresholds fill the spine's rows after routing.
 Decaps are left out, because decaps placed after routing can break spacing to
-wires. The GDS is streamed by KLayout from the final DEF with the cells' and
-the partition's GDS merged in (``build/rbc_bank/final/rbc_bank.gds``).
+wires.
 
 Routed repair
 =============
@@ -497,6 +496,64 @@ other (see "Clock"). The sign-off run on the result found +31.7 ps of
 setup at SS and +11.8 ps of hold at FF in ``func``, and -3.8 ps of hold at FF
 in ``shift`` on six paths from ``scan_enable``.
 
+GDS
+===
+
+The stock flow streams the final DEF with KLayout and merges the standard
+cells' GDS and the partition's (``build/rbc_bank/final/rbc_bank.gds``) into it.
+Every GDS file is read into the same layout with the reader's default rule
+for a cell that is already there, which adds the new cell's shapes to the old
+ones. The standard cells are already defined by the kit's GDS, and the vias by
+the DEF, when the partition's GDS brings its own copies of them, so every such
+cell holds each shape twice. In the routed top of crieff_rbc-09, 204 of the
+212 cells below ``rbc_bank`` did. The other eight are the three SRAMs and five
+vias that only the partition uses.
+
+``scripts/merge_gds.py`` therefore runs after the stock stream. It reads the
+partition's GDS again with the rule that a cell read replaces the cell of the
+same name, so each cell that the partition defines holds its shapes once and
+every other cell is left as the stock flow wrote it. It stops when a cell
+below the partition is in the stock GDS with shapes or placements that are
+neither once nor exactly twice the partition's, because two different cells
+under one name cannot be merged. The stage's stamp holds the script, so a
+change to it runs ``top-final`` again.
+
+On copies of the routed top of crieff_rbc-09, its stock merge's GDS and the
+partition's GDS that went into it, the script took 66 s and 1.5 GB. The check
+is the hand-off GDS check against the final DEF (Crieff-RBC integration,
+section "Checks of the views").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Stock merge
+     - ``merge_gds.py``
+   * - File size
+     - 210,107,998 bytes
+     - 208,560,576 bytes
+   * - Cells, top cells
+     - 286, one
+     - 286, one
+   * - Shapes of all cells, texts among them
+     - 1,518,615 (6,293)
+     - 1,494,989 (4,716)
+   * - Cells below ``rbc_bank`` with each shape twice
+     - 204 of 212
+     - 0
+   * - Hand-off GDS check
+     - fails
+     - passes
+
+Both files hold the same cells with the same placements on the same 49
+layers, and a KLayout script that is not kept in the repository compared
+them. In each of the 286 cells the XOR of the two files' shapes was empty on
+every layer, and the texts were the same or doubled. Flattened over
+``u_bank0`` (0 to 144.504 um), the XOR was also empty on the well, gate, gate
+cut, active, M1, V1, M2, M3 and M4 layers. ``make top-final`` has not been run
+with the script, and the sign-off command has not read its output.
+
 Constraints
 ===========
 
@@ -534,7 +591,7 @@ Flow
    * - ``top-route``
      - detailed routing, the outer partitions' clock pins balanced and the tree and timing repaired on extracted wires, fill cells, ``5_route.odb``, reports in ``build/crieff_rbc/reports/route``
    * - ``top-final``
-     - final database and report, ``build/crieff_rbc/final/crieff_rbc.def``, ``.v`` and ``.gds`` with the partition's GDS merged
+     - final database and report, ``build/crieff_rbc/final/crieff_rbc.def``, ``.v`` and ``.gds`` with the partition's GDS merged by ``scripts/merge_gds.py``
    * - ``top-signoff``
      - the sign-off command on ``signoff/crieff_rbc.toml``, output in ``build/crieff_rbc/signoff``
    * - ``top-picture``

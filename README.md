@@ -94,8 +94,8 @@ Open (the first two stand in `signoff/pending` with their figures):
 
 The test command is `make ci` (CI runs it through `.ci/run`). It runs the sign-off command's lock,
 design, bench, coverage and mutant checks at both levels, the partition's flow through global placement
-with an equivalence proof of its netlist, the early constraint checks of both levels and the floorplan
-check, and ends with a line `N passed, N failed`.
+with an equivalence proof of its netlist, the early constraint checks of both levels, the floorplan
+check and the hand-off checks' bad inputs, and ends with a line `N passed, N failed`.
 
 | Command | What it does |
 |---|---|
@@ -106,6 +106,7 @@ check, and ends with a line `N passed, N failed`.
 | `make check-targets check-flat check-scan check-xprop check-workload` | the project's own sign-off checks |
 | `make check-review check-review-bad` | the third review's directed runs under their assertions, and the faults that each check must report |
 | `make handoff` | the views for chip integration in `build/handoff`, from the final layouts, with their checks (integration notes) |
+| `make handoff-checks-bad` | the hand-off GDS and LEF checks and the top's GDS merge on small bad inputs, which must fail, and on a good one, which must pass (also in CI) |
 | `make integration-figures` | the integration notes' tables in `doc/integration/`, from `build/handoff` |
 | `make model` | the message and pipeline models (about 9 minutes, outside CI) |
 | `signoff run signoff/NAME.toml` | the whole sign-off run of one level |
@@ -127,7 +128,7 @@ versions. `build/` may be a link to a folder on a large disk.
 | `flow/` | floorplan, power grid, placement, scan, clock tree and routing scripts of each level |
 | `tools/` | the make include and scripts that name the tools, with their versions |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `scripts/` | CI runner, floorplan check, the target checks, flat timing, scan shift, workload table, hand-off checks |
+| `scripts/` | CI runner, floorplan check, the target checks, flat timing, scan shift, workload table, the top's GDS merge, hand-off checks |
 | `murphi/` | protocol and pipeline models |
 | `doc/` | specification, interface, design review, implementation notes of each level, sign-off checks, integration notes |
 | `runs/` | the run table, run records and the sign-off figures |

@@ -39,6 +39,59 @@ remove_fillers
 set_routing_layers -signal M2-M5 -clock M4-M5
 set_global_routing_layer_adjustment M2-M5 0.25
 global_route -start_incremental
+
+# Useful skew: the SRAMs end the deepest branches of the tree, and registers
+# that take their error decode on a shallower gated branch were clocked 45 ps
+# before them in rbc_bank-10. A register at the end of a path short of the
+# margin takes its clock through one more buffer where the paths that it
+# launches and the hold of its own input can spare that delay.
+proc clock_pin_of {pin} {
+  set cell [get_cells -of_objects $pin]
+  set clock [get_pins -quiet [get_full_name $cell]/CLK]
+  if {$clock eq "" || [string match "eco_skew*" [get_full_name [get_nets -of_objects $clock]]]} {
+    return ""
+  }
+  return $clock
+}
+
+proc worst_slack_of {paths} {
+  if {![llength $paths]} {
+    return 1e6
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+set late {}
+foreach path [find_timing_paths -path_delay max -group_path_count 100 -slack_max $setup_margin] {
+  set end [get_property $path endpoint]
+  if {![string match */D [get_full_name $end]]} {
+    continue
+  }
+  set clock [clock_pin_of $end]
+  if {$clock ne ""} {
+    dict lappend late [get_full_name [get_nets -of_objects $clock]] $clock
+  }
+}
+set skewed 0
+dict for {net clocks} $late {
+  set clocks [lsort -unique $clocks]
+  set data [lmap clock $clocks {get_pins [get_full_name [get_cells -of_objects $clock]]/D}]
+  set launch [worst_slack_of [find_timing_paths -path_delay max -from $clocks]]
+  set hold [worst_slack_of [find_timing_paths -path_delay min -to $data]]
+  if {$launch < $setup_margin + 40 || $hold < $hold_margin + 20} {
+    continue
+  }
+  set xs [lmap clock $clocks {lindex [[$block findITerm [get_full_name $clock]] getAvgXY] 1}]
+  set ys [lmap clock $clocks {lindex [[$block findITerm [get_full_name $clock]] getAvgXY] 2}]
+  set place [list [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]] \
+    [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]]
+  set buffer [insert_buffer -buffer_cell $::env(RBC_SKEW_CELL) -load_pins $clocks -location $place \
+    -buffer_name eco_skew_$skewed -net_name eco_skew_$skewed]
+  set_dont_touch $buffer
+  puts "eco: [llength $clocks] registers of $net clocked one buffer later, launch slack [format %.1f $launch] ps, hold [format %.1f $hold] ps before"
+  incr skewed
+}
+
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
 
 # only new and resized cells are legalized, so that the wires of the others stay valid

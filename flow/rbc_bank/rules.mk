@@ -124,20 +124,31 @@ $(RBC_BANK_ROUTED_ODB): $(RBC_BANK_STAMPS)/route
 # (ps) leave room for the rerouted wires of the repair and for the sign-off command's own extraction.
 RBC_BANK_ECO_SETUP_MARGIN := 20
 RBC_BANK_ECO_HOLD_MARGIN := 8
+RBC_BANK_SKEW_CELL := BUFx4f_ASAP7_75t_SL
 
 $(RBC_BANK_STAMPS)/eco: $(RBC_BANK_ROUTED_ODB) FORCE
-	@$(call stamp,$< $(RBC_BANK_FLOW)/eco.tcl $(RBC_BANK_FLOW)/config.mk,$(FLOW_DONT_USE) $(THREADS) $(RBC_BANK_ECO_SETUP_MARGIN) $(RBC_BANK_ECO_HOLD_MARGIN))
+	@$(call stamp,$< $(RBC_BANK_FLOW)/eco.tcl $(RBC_BANK_FLOW)/config.mk,$(FLOW_DONT_USE) $(THREADS) $(RBC_BANK_ECO_SETUP_MARGIN) $(RBC_BANK_ECO_HOLD_MARGIN) $(RBC_BANK_SKEW_CELL) two rounds)
 
+# A second round starts from the first round's result and its extraction, and ends at once where the
+# first one met both margins.
 $(RBC_BANK_ROUTE_ODB): $(RBC_BANK_STAMPS)/eco
 	mkdir -p $(RBC_BANK)/eco
 	RBC_ODB=$(RBC_BANK_ROUTED_ODB) RBC_OUT=$(RBC_BANK_RESULTS)/5_4_eco.odb RBC_SDC=$(RBC_FLOW_SDC) \
-		RBC_SETUP_MARGIN=$(RBC_BANK_ECO_SETUP_MARGIN) RBC_HOLD_MARGIN=$(RBC_BANK_ECO_HOLD_MARGIN) \
+		RBC_SETUP_MARGIN=$(RBC_BANK_ECO_SETUP_MARGIN) RBC_HOLD_MARGIN=$(RBC_BANK_ECO_HOLD_MARGIN) RBC_SKEW_CELL=$(RBC_BANK_SKEW_CELL) \
 		RBC_SPEF=$(RBC_BANK)/reports/route/routed.spef RBC_REPORTS=$(RBC_BANK)/eco \
 		RBC_SLOW_LIBS="$(SLOW_CELL_LIBS) $(SRAM_LIBS)" RBC_FAST_LIBS="$(FAST_CELL_LIBS) $(SRAM_LIBS)" \
 		RBC_DONT_USE="$(FLOW_DONT_USE)" RBC_FILL_CELLS="$(RBC_BANK_FILL_CELLS)" RBC_PLATFORM=$(PLATFORM_DIR) \
 		$(call pnr_script,$(RBC_BANK_FLOW)/eco.tcl,$(RBC_BANK)/eco/eco.log)
 	grep '^eco:' $(RBC_BANK)/eco/eco.log
-	cp $(RBC_BANK_RESULTS)/5_4_eco.odb $@
+	$(call rbc_bank_timing,$(RBC_BANK_RESULTS)/5_4_eco.odb,$(RBC_BANK)/reports/eco_first,RBC_TREE=1 RBC_SPEF=$(RBC_BANK)/reports/eco_first/routed.spef)
+	RBC_ODB=$(RBC_BANK_RESULTS)/5_4_eco.odb RBC_OUT=$(RBC_BANK_RESULTS)/5_5_eco.odb RBC_SDC=$(RBC_FLOW_SDC) \
+		RBC_SETUP_MARGIN=$(RBC_BANK_ECO_SETUP_MARGIN) RBC_HOLD_MARGIN=$(RBC_BANK_ECO_HOLD_MARGIN) RBC_SKEW_CELL=$(RBC_BANK_SKEW_CELL) \
+		RBC_SPEF=$(RBC_BANK)/reports/eco_first/routed.spef RBC_REPORTS=$(RBC_BANK)/eco \
+		RBC_SLOW_LIBS="$(SLOW_CELL_LIBS) $(SRAM_LIBS)" RBC_FAST_LIBS="$(FAST_CELL_LIBS) $(SRAM_LIBS)" \
+		RBC_DONT_USE="$(FLOW_DONT_USE)" RBC_FILL_CELLS="$(RBC_BANK_FILL_CELLS)" RBC_PLATFORM=$(PLATFORM_DIR) \
+		$(call pnr_script,$(RBC_BANK_FLOW)/eco.tcl,$(RBC_BANK)/eco/eco_second.log)
+	grep '^eco:' $(RBC_BANK)/eco/eco_second.log
+	cp $(RBC_BANK_RESULTS)/5_5_eco.odb $@
 	cp $(RBC_BANK_RESULTS)/5_1_grt.sdc $(@:.odb=.sdc)
 	$(call rbc_bank_def,$@)
 	$(call rbc_bank_timing,$@,$(RBC_BANK)/reports/eco,RBC_TREE=1 RBC_SPEF=$(RBC_BANK)/reports/eco/routed.spef)

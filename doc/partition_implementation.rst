@@ -369,6 +369,12 @@ slow and fast corners with the propagated clock. When setup is at least
 Otherwise the repair runs in one session:
 
 #. The fill cells are removed and incremental global routing is opened.
+#. Registers at the end of the worst 100 setup paths that are short of the
+   margin, grouped by their clock net, take their clock through one more
+   ``BUFx4f_ASAP7_75t_SL`` (about 20 ps at SS), where the paths that they
+   launch have at least 40 ps over the setup margin and the hold of their
+   inputs at least 20 ps over the hold margin. The buffers are
+   ``dont_touch``.
 #. Setup and hold are repaired to the margins, on the extraction for the
    nets as routed and on estimates for the nets that the repair makes.
 #. Every cell that kept its master is locked, so legalization moves only new
@@ -378,8 +384,11 @@ Otherwise the repair runs in one session:
 #. The fill cells are placed again and the supply pins reconnected.
 
 The margins cover the estimated wires of the touched nets and the sign-off
-command's own extraction, which differs from the flow's. The stage writes
-``5_4_eco.odb``, which becomes ``5_route.odb``, and its reports go to
+command's own extraction, which differs from the flow's. A second round
+starts from the first one's result and a new extraction, and writes the
+database unchanged where the first round met both margins. The useful skew
+skips registers that the first round has already delayed. The stage writes
+``5_5_eco.odb``, which becomes ``5_route.odb``, and its reports go to
 ``build/rbc_bank/eco`` and ``build/rbc_bank/reports/eco``. In
 ``rbc_bank-09`` the stage repaired the partition of the RTL of 21d086f as
 follows.

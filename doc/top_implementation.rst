@@ -469,6 +469,19 @@ reroutes what it changes and extracts again:
    short, because that mode's port budgets count from another register than
    the functional timing that the repair reads.
 
+``top-eco`` is a scripted ECO stage on the routed and filled database
+(``flow/crieff_rbc/eco.tcl``), in a session of its own. It reads the SPEF
+that ``top-route`` extracted ahead of the layout's constraints, so that the
+port budgets count from the routed tree's mean arrival, and times the top at
+the slow and fast corners. Where setup is short of
+``TOP_ECO_SETUP_MARGIN`` (0 ps) or hold of ``TOP_ECO_HOLD_MARGIN`` (12 ps),
+it removes the fill cells, repairs to the margins, and gives each group of
+hold ends that the repair leaves on one net a ``BUFx2_ASAP7_75t_R`` of its
+own. Cells that kept their master are locked while the new and resized ones
+are legalized, the wires of every touched net are destroyed and routed again
+by incremental global and detailed routing, and the fill cells go back in.
+The stage writes ``5_4_eco.odb``, which becomes ``5_route.odb``.
+
 In crieff_rbc-08 the stage took the top from the global routes to its routed
 figures. The record has no report between detailed routing and the repair,
 so the change below is that of both together, on estimated wires before and

@@ -150,8 +150,7 @@ $(TOP_PLACE_ODB): $(TOP_STAMPS)/place
 
 # clock tree, then setup and hold repair on both corners
 $(TOP_FLOW_SDC): $(TOP_FUNC_SDC)
-	grep -v -e '^set_case_analysis 0 \[get_ports scan_enable\]' -e '^set_false_path -hold -from \[get_ports rst_n\]' \
-		$< > $@
+	$(call drop_lines,$<,$@,2,^set_case_analysis 0 \[get_ports scan_enable\]|^set_false_path -hold -from \[get_ports rst_n\])
 	echo 'set_input_delay {*}$$outside -min 0 [get_ports rst_n]' >> $@
 	echo 'set_false_path -setup -from [get_ports scan_enable]' >> $@
 

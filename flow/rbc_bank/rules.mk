@@ -73,7 +73,7 @@ $(RBC_BANK_FLOORPLAN_ODB): $(RBC_BANK_STAMPS)/floorplan
 	python3 $(RBC_BANK_FLOW)/floorplan.py --netlist $(RBC_BANK_NETLIST) --out $(RBC_FLOORPLAN) \
 		--config $(RBC_BANK_FLOW)/config.mk
 	cp $(RBC_BANK_NETLIST) $(RBC_BANK_RESULTS)/1_2_yosys.v
-	grep -v '^set_case_analysis 0 \[get_ports scan_enable\]' $(RBC_BANK_FUNC_SDC) > $(RBC_FLOW_SDC)
+	$(call drop_lines,$(RBC_BANK_FUNC_SDC),$(RBC_FLOW_SDC),1,^set_case_analysis 0 \[get_ports scan_enable\])
 	echo 'set_false_path -setup -from [get_ports scan_enable]' >> $(RBC_FLOW_SDC)
 	cp $(RBC_FLOW_SDC) $(RBC_BANK_RESULTS)/1_2_yosys.sdc
 	$(ORFS_RBC_BANK) do-1_synth do-floorplan
@@ -166,17 +166,20 @@ $(RBC_BANK_FINAL)/rbc_bank.def: $(RBC_BANK_STAMPS)/final
 	RBC_ODB=$(RBC_BANK_FINAL)/rbc_bank.odb RBC_DEF=$@ \
 		$(call pnr_script,$(RBC_BANK_FLOW)/write_def.tcl,$(RBC_BANK_FINAL)/write_def.log)
 
-# abstract views for the top, one corner a session (slow, fast and typical), from the final database
+# Abstract views for the top, one corner a session (slow, fast and typical), from the final database.
+# They are written with scan_enable free, so that they carry its setup and hold arcs for the top's shift
+# mode; the top holds it at 0 in functional mode. The driving cell is left out, since the model would
+# count it into every arc.
 RBC_BANK_VIEW_SOURCE ?= $(RBC_BANK_FINAL)/rbc_bank.odb
 
 $(RBC_BANK_STAMPS)/views: $(RBC_BANK_FINAL)/rbc_bank.def FORCE
-	@$(call stamp,$(RBC_BANK_VIEW_SOURCE) $(RBC_BANK_FUNC_SDC) $(RBC_BANK_FLOW)/views.tcl,$(SLOW_CELL_LIBS) $(FAST_CELL_LIBS) $(TYPICAL_CELL_LIBS))
+	@$(call stamp,$(RBC_BANK_VIEW_SOURCE) $(RBC_BANK_FUNC_SDC) $(RBC_BANK_FLOW)/views.tcl,$(SLOW_CELL_LIBS) $(FAST_CELL_LIBS) $(TYPICAL_CELL_LIBS) scan_enable free)
 
 rbc_bank-views: $(RBC_BANK_VIEWS)/rbc_bank.lef
 
 $(RBC_BANK_VIEWS)/rbc_bank.lef: $(RBC_BANK_STAMPS)/views
 	rm -rf $(RBC_BANK_VIEWS).new && mkdir -p $(RBC_BANK_VIEWS).new
-	grep -v '^set_driving_cell' $(RBC_BANK_FUNC_SDC) > $(RBC_BANK_VIEWS).new/rbc_bank_views.sdc
+	$(call drop_lines,$(RBC_BANK_FUNC_SDC),$(RBC_BANK_VIEWS).new/rbc_bank_views.sdc,2,^set_driving_cell|^set_case_analysis 0 \[get_ports scan_enable\])
 	RBC_ODB=$(RBC_BANK_VIEW_SOURCE) RBC_SDC=$(RBC_BANK_VIEWS).new/rbc_bank_views.sdc RBC_CORNER=fast \
 		RBC_LIBS="$(FAST_CELL_LIBS) $(SRAM_LIBS)" RBC_VIEWS=$(RBC_BANK_VIEWS).new RBC_PLATFORM=$(PLATFORM_DIR) \
 		$(call pnr_script,$(RBC_BANK_FLOW)/views.tcl,$(RBC_BANK_VIEWS).new/fast.log)

@@ -29,11 +29,21 @@ if {[worst_slack -max] >= $setup_margin && [worst_slack -min] >= $hold_margin} {
   exit
 }
 
-# cells as routed
+# cells and connections as routed
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]
+}
+
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
+}
+set connected [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set connected [$net getName] [net_pins $net]
+  }
 }
 
 remove_fillers
@@ -92,6 +102,17 @@ foreach inst $changed {
     }
   }
 }
+# and of every net whose pins changed, since the repair also swaps pins and
+# clones or removes gates without renaming a cell
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND} || [dict exists $nets $name]} {
+    continue
+  }
+  if {![dict exists $connected $name] || [dict get $connected $name] ne [net_pins $net]} {
+    dict set nets $name $net
+  }
+}
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -101,6 +122,14 @@ dict for {name net} $nets {
 puts "eco: [llength $changed] cells placed, [dict size $nets] nets routed again"
 global_route -end_incremental
 detailed_route -output_drc $::env(TOP_REPORTS)/eco_route_drc.rpt -verbose 1
+set markers 0
+if {[file exists $::env(TOP_REPORTS)/eco_route_drc.rpt]} {
+  set markers [regexp -all {violation type} [read [open $::env(TOP_REPORTS)/eco_route_drc.rpt]]]
+}
+if {$markers} {
+  puts "eco: $markers router violations after the repair"
+  exit 1
+}
 
 filler_placement $::env(TOP_FILL_CELLS)
 global_connect

@@ -203,6 +203,8 @@ $(TOP_ROUTE_ODB): $(TOP_STAMPS)/eco
 	cp $(TOP_RESULTS)/5_4_eco.odb $@
 	cp $(TOP_RESULTS)/5_1_grt.sdc $(@:.odb=.sdc)
 	$(call top_timing,$@,$(TOP_BUILD)/reports/eco,extracted)
+	awk '$$1 == "wns" && $$2 < 0 || $$1 == "hold" && $$2 < 0 {bad = 1} END {exit bad}' $(TOP_BUILD)/reports/eco/summary.txt || \
+		{ echo "top-eco: negative slack after the repair, see $(TOP_BUILD)/reports/eco"; rm -f $@; exit 1; }
 
 # final database, DEF, netlist and the GDS with the partitions' layout merged
 TOP_MERGE_GDS := $(RBC_ROOT)/scripts/merge_gds.py

@@ -216,6 +216,8 @@ $(TOP_STAMPS)/final: $(TOP_ROUTE_ODB) FORCE
 # the top's own, so those cells hold each shape twice. The partition's GDS is
 # therefore read once more with its cells replacing the top's.
 $(TOP_FINAL_FILES) &: $(TOP_STAMPS)/final
+	$(if $(TOP_BANK_GDS),,@echo "top-final: the partition's GDS is missing, so the top would hold empty partitions"; exit 1)
+	$(if $(findstring $(TOP_STANDIN),$(TOP_BANK_SOURCES)),@echo "top-final: the top was laid out on the partition's stand-in views"; exit 1)
 	rm -f $(TOP_RESULTS)/6_*
 	$(TOP_ORFS) do-finish do-gds
 	mkdir -p $(TOP_FINAL)

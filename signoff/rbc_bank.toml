@@ -37,7 +37,9 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the partition's own reset is a scanned register, so test mode needs no bypass inside it"
 
-# port budgets: one set for all four placements, derived in the partition's implementation notes
+# Bounds that the SDC's budgets must keep: its -min at most the first figure, its -max at least the
+# second. The budgets themselves (inputs 480 ps late and 10 ps early, outputs 440 ps late and held
+# 60 ps, scan_in 480 ps, scan_out 500 ps) are derived in the partition's implementation notes.
 [[timing.port]]
 name = ["*"]
 modes = ["func"]

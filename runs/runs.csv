@@ -41,3 +41,8 @@ crieff_rbc-08,crieff_rbc,clock tree,21.2,0.0,7.1,,,10796.4,0b59463,placement est
 crieff_rbc-08,crieff_rbc,global route,24.7,0.0,12.4,2405,,10963.7,0b59463,after the repairs on global routes; edges over the adjusted capacity (2941 at the first routes) and none over the real one
 crieff_rbc-08,crieff_rbc,detailed route,31.7,0.0,11.9,,0,10964.2,0b59463,own extraction; 62973 cells; two delay buffers ahead of each outer clk driver; no router violation and no slew violation
 crieff_rbc-09,crieff_rbc,detailed route,31.6,0.0,20.5,,0,10999.9,8c4ad63,as crieff_rbc-08 with the routed repair keeping 18 ps of hold; 632 hold buffers; sign-off still reads 7 shift-mode hold paths from scan_enable at -3.9 ps (FF)
+rbc_bank-10,rbc_bank,detailed placement,-111.9,-1299.2,-7.4,,,5105.2,9505fff,RTL 21d086f; budgets of 1fee485 (inputs 480/-10 ps; outputs 440/-60 ps; scan_in 480; scan_out 500); 24325 cells at synthesis; before setup repair
+rbc_bank-10,rbc_bank,placement repair,17.3,0.0,4.8,,,5126.9,9505fff,after setup repair; ideal clock
+rbc_bank-10,rbc_bank,clock tree,14.3,0.0,8.3,,,5348.3,9505fff,propagated clock and estimated wires at both corners
+rbc_bank-10,rbc_bank,detailed route,-46.9,-590.9,5.4,,0,5448.2,9505fff,own extraction; u_data_sram3 clocked 45 ps after the gated status registers that read its decoder
+rbc_bank-10,rbc_bank,routed repair,5.3,0.0,13.5,,0,5508.0,9505fff,useful skew on 15 register groups and two rounds of repair; sign-off read +0.8 ps setup at SS and +13.2 ps hold at FF (SIGNOFF PASS)

@@ -26,15 +26,15 @@ rbc_bank,bench_read_burst_stall_cycles,114
 rbc_bank,bench_read_hit_latency_cycles,12
 rbc_bank,bench_read_lines_per_kilocycle,999
 rbc_bank,bench_write_lines_per_kilocycle,1000
-rbc_bank,cell_area_um2,5450.12
+rbc_bank,cell_area_um2,5507.96
 rbc_bank,core_area_um2,21302.8
 rbc_bank,die_area_um2,21302.8
 rbc_bank,excepted_endpoints,0
 rbc_bank,exceptions,3
-rbc_bank,hold_slack_ns,0.013992
+rbc_bank,hold_slack_ns,0.013223
 rbc_bank,period_ns,0.888
-rbc_bank,power_mw,60.7393
-rbc_bank,setup_slack_ns,0.02159
-rbc_bank,synth_cells,23448
+rbc_bank,power_mw,60.7267
+rbc_bank,setup_slack_ns,0.000755
+rbc_bank,synth_cells,24325
 rbc_bank,timed_endpoints,41936
-rbc_bank,wire_length_um,402292
+rbc_bank,wire_length_um,414476

@@ -55,7 +55,8 @@ export TOP_CLOCK_SPEF = $(WORK_HOME)/clock.spef
 export ROUTED_CLOCK_SKEW = $(TOP_CLOCK_SKEW)
 # Sign-off reads the hold of the scan enable's paths up to 14 ps worse than
 # the router does (crieff_rbc-08: -3.8 ps at FF in shift mode after a 10 ps
-# margin), so the last repair keeps 18 ps in hand.
+# margin), so this repair keeps 18 ps in hand; the hold ECO stage after it
+# (top-eco in rules.mk) repairs what is left, with 12 ps.
 export ROUTED_HOLD_MARGIN = 18
 export ROUTED_RCX_RULES = $(RCX_RULES)
 

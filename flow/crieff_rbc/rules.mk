@@ -260,11 +260,11 @@ supply-sources: $(TOP_FLOORPLAN_ODB) $(RBC_BANK_FLOORPLAN_ODB)
 		--partition-toml $(RBC_ROOT)/signoff/rbc_bank_sources.toml
 
 # Static drop of the placed top from the bumps, with each partition at the
-# power of its own sign-off run (rbc_bank-08, TT, workload) and the spine's
+# power of its own sign-off run (rbc_bank-10, TT, workload) and the spine's
 # cells at a uniform activity. The layout tool joins no partition to the grid
 # in its drop analysis (the partitions' M5 pins read as unconnected), so the
 # open tool reads the layout as DEF.
-TOP_BANK_WATTS := 0.0605
+TOP_BANK_WATTS := 0.0607
 TOP_ACTIVITY := 0.1
 TOP_GRID_STAGE ?= 3_place
 

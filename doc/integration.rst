@@ -321,7 +321,7 @@ of its own. The rules are in ``flow/handoff/rules.mk``, the sessions in
    * - SPEF of each level
      - ``rbc_bank_SS.spef``, ``_TT``, ``_FF``; ``crieff_rbc_SS.spef``, ``_TT``, ``_FF``
      - ``handoff-spef``
-     - ``extract.tcl`` or the sign-off run's
+     - copies of the sign-off run's extraction
      - SS, TT, FF
      - no
    * - SDC of each mode
@@ -342,11 +342,13 @@ several corners loaded a view's fast arcs can take the slow clock-to-output,
 which hides hold misses in the parent. It is written from the functional
 constraints without ``set_driving_cell``, since the model would otherwise
 count the clock port's driver into every arc, and with the clock propagated
-through the routed tree. The platform has one set of extraction rules, so a
-level's SPEF is the same at every corner. Where a sign-off run has left its
-extraction in ``build/<level>/signoff/parasitics``, that is copied, and
-otherwise each level is extracted in a session of its own with the
-platform's rules. ``spef_source.txt`` says which. Every timing figure rests
+through the routed tree. Each level's SPEF files are copies of the extraction
+that the level's whole sign-off run left in ``build/<level>/signoff/parasitics``
+(``CHECK_BANK_SIGNOFF`` and ``CHECK_TOP_SIGNOFF`` name other folders), and
+``spef_source.txt`` names the folder. Where a corner is missing,
+``handoff-spef`` fails and names the file and the run that writes it
+(``make signoff-rbc_bank`` or ``make top-signoff``). No other extraction
+stands in for it. Every timing figure rests
 on the typical-only SRAM views inside the partition, through its Liberty, and
 is an estimate, as is all power.
 

@@ -43,22 +43,20 @@ handoff-gds:
 	@$(call handoff_check,python3 $(HANDOFF_CHECKS)/check_gds.py --top $(HANDOFF)/crieff_rbc.gds \
 		--partition $(HANDOFF)/rbc_bank.gds --def $(HANDOFF_TOP_DEF),$(HANDOFF_LOGS)/check_gds.txt)
 
-# Parasitics of each level at each corner. The sign-off command's own extraction is taken where a
-# sign-off run has left it, else each level is extracted here with the same rules.
-handoff_spef = if [ -s $(2)/parasitics/SS.spef ] && [ -s $(2)/parasitics/FF.spef ] && [ -s $(2)/parasitics/TT.spef ]; then \
-		for corner in SS FF TT; do cp $(2)/parasitics/$$corner.spef $(HANDOFF)/$(1)_$$corner.spef; done; \
-		echo "$(1): sign-off extraction from $(2)/parasitics" >> $(HANDOFF)/spef_source.txt; \
-	else \
-		$(3) HANDOFF_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules HANDOFF_SPEF=$(HANDOFF)/$(1)_SS.spef \
-			$(call pnr_script,$(HANDOFF_FLOW)/extract.tcl,$(HANDOFF_LOGS)/extract_$(1).log) && \
-		cp $(HANDOFF)/$(1)_SS.spef $(HANDOFF)/$(1)_FF.spef && cp $(HANDOFF)/$(1)_SS.spef $(HANDOFF)/$(1)_TT.spef && \
-		echo "$(1): extracted by flow/handoff/extract.tcl, no sign-off extraction in $(2)/parasitics" >> $(HANDOFF)/spef_source.txt; \
-	fi
+# Parasitics of each level at each corner, from the sign-off command's extraction in the level's whole
+# run. A missing corner stops the target, since no other extraction is the one that sign-off timed.
+# $(call handoff_spef,LEVEL,SIGNOFF,COMMAND): COMMAND is the make target of the level's whole run
+handoff_spef = missing=0; for corner in SS FF TT; do \
+		[ -s $(2)/parasitics/$$corner.spef ] || { missing=1; \
+			echo "FAIL handoff-spef: $(2)/parasitics/$$corner.spef is missing; the whole sign-off run of $(1) writes it ($(3))"; }; \
+	done; [ $$missing = 0 ] && \
+	for corner in SS FF TT; do cp $(2)/parasitics/$$corner.spef $(HANDOFF)/$(1)_$$corner.spef || exit 1; done && \
+	echo "$(1): sign-off extraction from $(2)/parasitics" >> $(HANDOFF)/spef_source.txt
 
 handoff-spef:
 	mkdir -p $(HANDOFF_LOGS) && rm -f $(HANDOFF)/spef_source.txt
-	$(call handoff_spef,rbc_bank,$(CHECK_BANK_SIGNOFF),HANDOFF_ODB=$(HANDOFF_BANK_ODB))
-	$(call handoff_spef,crieff_rbc,$(CHECK_TOP_SIGNOFF),$(HANDOFF_TOP_LAYOUT))
+	@$(call handoff_spef,rbc_bank,$(CHECK_BANK_SIGNOFF),make signoff-rbc_bank)
+	@$(call handoff_spef,crieff_rbc,$(CHECK_TOP_SIGNOFF),make top-signoff)
 	cat $(HANDOFF)/spef_source.txt
 
 # abstract of the top: outline, signal pins, obstructions on M1 to M7, supply pins on M8 and M9

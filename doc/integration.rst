@@ -13,13 +13,10 @@ specified in the interface, and the floorplan and the budgets in the
 specification.
 
 Figures that follow the layout are kept in the tables under
-``doc/integration/``. ``make integration-figures`` writes them from the
-hand-off views in ``build/handoff`` and from the floorplan script's output,
-and each table names the layout it was written from. The committed tables are
-of the layout with a die of 817.074 x 132.84 um and partitions of
-160.92 x 132.84 um. The partition outline in the present flow settings
-(144.504 x 147.42 um) changes every one of them, so they must be written
-again from the routed build of that outline before they are used.
+``doc/integration/``. ``make integration-figures`` writes them after
+``make handoff``, from the hand-off views in ``build/handoff`` and from the
+floorplan script's output, and each table names the layout it was written
+from in its first line.
 
 Outline and placement
 =====================
@@ -34,10 +31,13 @@ edges of the die on several layers, so the neighbours keep that much clear
 
 .. include:: integration/outline.rst
 
-The height is set by the neighbours, and the width by the partition's
-outline and the spine's cells at 54% utilization (specification, section
-"Floorplan"). The partitions' orientations are as the DEF gives them, R0 for
-the west pair and MY for the east pair.
+The outline is the specification's (section "Floorplan"): partitions of
+144.504 x 147.42 um, channels of 9.990 um and a spine sized for its cells at
+54% utilization, which came to a die of 738.126 x 147.42 um (5.01 to 1) at
+RTL freeze. The spine's width follows the top's synthesized netlist, so the
+die's width can differ from that figure by a few sites. The partitions'
+orientations are as the DEF gives them, R0 for the west pair and MY for the
+east pair.
 
 Pins
 ====
@@ -59,27 +59,41 @@ Port budgets
 ============
 
 Port budgets are input and output delays counted from the mean clock arrival
-at the block's registers (``at_mean_arrival clk`` in the constraints). The
-minimum external delay of every port is 0. Every input is driven by
-``BUFx4_ASAP7_75t_R`` and every output drives 10 fF. ``rst_n`` has no
+at the level's registers. The constraints take that reference from the
+sign-off command's SDC procedure ``at_mean_arrival clk``, which names the
+register clock pin nearest the mean arrival as the reference pin. Every
+input is driven by ``BUFx4_ASAP7_75t_R``, and every port is loaded with
+10 fF.
+
+At the top the minimum external delay of every port is 0. ``rst_n`` has no
 budget, because it is asynchronous (see "Reset"). In ``shift`` every port
-has 40% of the 10 ns period. The top's budgets of ``func``, from
-``constraints/crieff_rbc_func.sdc``:
+has 40% of the 10 ns period (4,000 ps) as its maximum and 0 as its minimum.
+The top's budgets of ``func``, from ``constraints/crieff_rbc_func.sdc``:
 
 .. include:: integration/budgets_crieff_rbc.rst
 
-The partition's written budgets are the link's, between the spine's
-registers and the partition's, from ``constraints/rbc_bank_func.sdc``. They
-matter to the chip only where the partition is timed on its own views or
-flat (see "Flat timing").
+The partition's budgets are the link's, between the spine's registers and
+the partition's, from ``constraints/rbc_bank_func.sdc``. They matter to the
+chip only where the partition is timed on its own views or flat (see "Flat
+timing"). They were derived from the four placed contexts of rbc_bank-09 in
+crieff_rbc-09 (Partition implementation, section "Port budgets"). In
+``func`` the inputs ``spine_*`` and ``reset`` have a maximum of 480 ps and a
+minimum of -10 ps, and the outputs ``bank_*`` a maximum of 440 ps and a
+minimum of -60 ps. The test inputs (``scan_in``, ``scan_enable``,
+``test_mode``) have 480 ps and ``scan_out`` 500 ps, since a chain runs from
+one partition straight into the next, all with a minimum of 0. The negative
+minimums let an input change 10 ps before the partition's mean clock arrival
+and make every output hold for 60 ps after it, because the spine's link
+registers are clocked up to 44 ps after that arrival at SS. In ``shift``
+every port of the partition has 4,000 ps as its maximum and 0 as its
+minimum, except that the link keeps its minimums of ``func``. The table is
+written from the same file:
 
 .. include:: integration/budgets_rbc_bank.rst
 
-The SDC files of both modes are handed off as committed. Their port delays
-are the budgets above. They source the sign-off command's SDC procedures
-(``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, which the chip's timing
-set-up must provide, or replace by the block's mean clock arrival from the
-clock table below.
+The SDC files of both modes are handed off as committed, and their port
+delays are the budgets above (see "Hand-off views" for the SDC procedures
+that they source).
 
 Clock
 =====
@@ -90,7 +104,9 @@ partition's ``clk`` pin at the middle of its spine-facing edge. The tree
 balances each partition pin against the partition's own insertion delay, so
 that the partition's registers see the edge at about the time the spine's
 registers do. The outer partitions' clock wires run over the inner
-partitions on M6 and M7 with twice the spacing and a width of 0.160 um.
+partitions on M6 and M7 with twice the spacing and a width of 0.160 um, and
+delay buffers (``BUFx4f``, at most eight) ahead of each outer pin bring its
+arrival to that of the inner partitions' pins.
 
 The constraints assume a clock uncertainty of 27 ps for setup and 8 ps for
 hold, derates of 5% early and late on cells and nets, and 10% on the SRAMs,
@@ -155,43 +171,69 @@ Power
 =====
 
 The block has one supply, ``VDD`` and ``VSS``, at 0.63 V in the slow corner
-and 0.7 V in the typical one. Its supply pins are the straps of its top
-grid, which run the length or the height of the die.
+and 0.7 V in the typical one. Its grid is laid out to be fed from bumps
+directly above it. Its supply pins are the straps of its M8 and M9 grid,
+which run the length or the height of the die.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 30 18 18 20
+   :widths: 14 24 12 34 16
 
    * - Layer
      - Use
      - Width (um)
-     - Pitch (um)
+     - Pitch and placement
      - Extent
    * - M9
      - vertical straps, supply pins
-     - 1.6
-     - 10.8
-     - die
+     - 4.0
+     - 10.8 um on each net, VDD and VSS alternating every 5.4 um, the set centred on the die's width
+     - die height
    * - M8
      - horizontal straps, supply pins
      - 0.8
-     - 10.8
-     - die
+     - a VDD and a VSS strap 0.5 um apart form a pair, pairs every 5.4 um, one pair straddling the partitions' centre line (73.71 um)
+     - die width
    * - M5
-     - spine straps and the partitions' straps
+     - spine straps
      - 0.12
-     - 5.4 (spine), 2.7 (partition)
-     - spine, partitions
+     - 2.7 um on each net, VDD and VSS alternating every 1.35 um
+     - spine rows
+   * - M5
+     - the partitions' straps and supply pins
+     - 0.12
+     - a VDD and a VSS strap 0.072 um apart form a pair, pairs every 2.7 um
+     - partitions
    * - M1, M2
      - cell rails
      - 0.018
      - 0.54
      - rows
 
+Via stacks join M5 to M8 wherever an M8 strap crosses an M5 strap of its
+net, over the spine and over the partitions, and M8 to M9 at every crossing.
+A partition's current enters the top's grid near the middle of its M5
+supply pins, which is why one M8 pair straddles that line.
+
 .. include:: integration/supply_pins.rst
 
 The chip's grid joins the block at its M9 straps. M8 and M9 carry nothing of
 the block but its supply, and the LEF obstructs neither.
+
+The top's drop is computed with the chip's bumps as sources, on a plan that
+the specification assumes (section "Power") until the chip's is known. Its
+pads are 16 um wide, VDD and VSS alternate every 25 um along rows 50 um
+apart, and the alternation shifts by one pad from each row to the next, so
+the middle row's pad at the die's centre is VDD and those above and below it
+are VSS. The middle row lies on the partitions' centre line. Only pads that
+lie whole on the die are counted, which on this outline are three rows of
+29, centred on the die. Each pad feeds the M9 straps of its net that lie
+whole under it, at five points 3 um apart along each strap. The partition's
+sources are the points where the top's via stacks land on its M5 straps, at
+each crossing with an M8 strap of the same net. ``make supply-sources``
+writes both lists into the sign-off configuration
+(``signoff/crieff_rbc_sources.toml``, ``signoff/rbc_bank_sources.toml``)
+from the floorplans of both levels.
 
 The specification allows 3% of static drop on each rail, 1% inside a
 partition and 2% at the top, because the two drops add. The sign-off
@@ -200,11 +242,9 @@ written from the sign-off reports of the build, where there are any.
 
 .. include:: integration/signoff.rst
 
-The last whole runs give these figures. The partition's drop was computed
-with its supplies fed over every M5 pin shape, and the top's with every M9
-strap as a source, because the chip's bumps are not yet known. Power is the
-sign-off command's, at TT on the testbench's workload, with the SRAMs'
-power assumed (specification, section "Power").
+The last recorded runs give these figures. Power is the sign-off command's,
+at TT on the testbench's workload, with the SRAMs' power assumed
+(specification, section "Power").
 
 .. list-table::
    :header-rows: 1
@@ -215,25 +255,27 @@ power assumed (specification, section "Power").
      - Share
      - Run
    * - Static drop, partition
-     - 0.35% on each rail
+     - VSS 0.68% (4.74 mV), from the top's via stacks
      - 1%
-     - rbc_bank-08
+     - rbc_bank-10
    * - Static drop, top
-     - VDD 2.64%, VSS 1.51%
+     - VDD 1.69%, VSS 1.94%, from the bumps
      - 2%
-     - crieff_rbc-07 (VDD open)
-   * - Sum of both levels
-     - VDD 2.99%, VSS 1.86%
-     - 3%
-     - own check on both runs
+     - crieff_rbc-09, on the partition of rbc_bank-09
    * - Power, partition
-     - 60.5 mW
+     - 60.7 mW
      -
-     - rbc_bank-08
+     - rbc_bank-10
    * - Power, block
      - 274.5 mW
      -
      - crieff_rbc-07
+
+On VSS, the worse rail at both levels, the two drops add to 2.62% of the 3%.
+No top has yet been signed off on the partition of rbc_bank-10, whose drop
+and power equal those of rbc_bank-09 to the tenth. The block's power has not
+been recorded since crieff_rbc-07, which was laid out on the frozen RTL and
+the earlier outline, before the bank change of b523385.
 
 Test
 ====
@@ -267,10 +309,14 @@ every stage of a chain inverts. The clock gates of both levels take
 
 Shift runs at 100 MHz (``constraints/crieff_rbc_shift.sdc``, period 10 ns,
 40% of it for every port). In ``func``, ``scan_enable`` and ``test_mode``
-must be held at 0, and the timing models are of ``func``, so neither has an
-arc in them. The project's own scan check shifted a pattern through every
-chain of both levels on the netlists of rbc_bank-08 and crieff_rbc-07 (6,039
-to 6,044 flops a chain at the top). No test patterns exist.
+must be held at 0. The timing models are of ``func`` alone, so neither has an
+arc in them and no model of ``shift`` is handed off. The partition's views
+are written with ``scan_enable`` free, so the top's own timing of ``shift``
+reaches through them. In crieff_rbc-09, on the partition of rbc_bank-09, the
+sign-off timing of ``shift`` read the hold of seven paths from
+``scan_enable`` 3.9 ps short at FF (see "Open items"). The project's own scan
+check shifted a pattern through all eight chains of both levels on the
+netlists of rbc_bank-09 and crieff_rbc-09. No test patterns exist.
 
 Hand-off views
 ==============
@@ -306,12 +352,12 @@ of its own. The rules are in ``flow/handoff/rules.mk``, the sessions in
      - ``abstract.tcl``, ``check_lef.py``
      -
      - no
-   * - Liberty of the top
+   * - Liberty of the top, functional mode only
      - ``crieff_rbc_slow.lib``, ``_fast.lib``, ``_typical.lib``
      - ``handoff-liberty``
      - ``liberty.tcl``, ``port_timing.tcl``, ``check_liberty.py``
      - SS, FF, TT
-     - estimate, through the partition's views
+     - typical only, through the partition's views, so every figure is an estimate
    * - Netlists
      - ``crieff_rbc_hier.v`` (top and partition), ``crieff_rbc_flat.v``
      - ``handoff-netlists``
@@ -327,7 +373,7 @@ of its own. The rules are in ``flow/handoff/rules.mk``, the sessions in
    * - SDC of each mode
      - ``crieff_rbc_func.sdc``, ``crieff_rbc_shift.sdc``
      - ``handoff-sdc``
-     - copies of ``constraints/``
+     - copies of ``constraints/``, which source the sign-off command's SDC procedures for ``at_mean_arrival``
      -
      - no
    * - Sizes and sources
@@ -348,9 +394,17 @@ that the level's whole sign-off run left in ``build/<level>/signoff/parasitics``
 ``spef_source.txt`` names the folder. Where a corner is missing,
 ``handoff-spef`` fails and names the file and the run that writes it
 (``make signoff-rbc_bank`` or ``make top-signoff``). No other extraction
-stands in for it. Every timing figure rests
-on the typical-only SRAM views inside the partition, through its Liberty, and
-is an estimate, as is all power.
+stands in for it.
+
+The top has no Liberty view of ``shift``. Its models are of ``func`` alone, at
+the slow, fast and typical corners. The SDC files are the committed
+constraints. They source the sign-off command's SDC procedures for the
+reference pin of their port delays (``at_mean_arrival``), so the chip's
+timing set-up needs that file, or the reference pin set by hand to a register clock pin
+whose arrival is near the spine registers' mean in the clock table. The
+SRAM views of the kit are typical only. Every timing figure rests on them
+inside the partition, through its Liberty, and is an estimate, as is all
+power.
 
 Checks of the views
 -------------------
@@ -490,15 +544,20 @@ way and the FF sessions passed.
 Open items
 ==========
 
-- The tables of ``doc/integration/`` are of the layout of the previous
-  partition outline and must be written again from the routed build of the
-  present one.
-- The SDC files read ``/opt/signoff/sdc.tcl``, which the chip's tools do not
-  have.
-- The top's static drop on VDD is over its 2% share (crieff_rbc-07), and no
-  drop has been computed with the chip's bumps as sources.
-- The partition port paths outside the written budgets in the flat check,
-  while flat setup and hold are met.
+- The committed tables of ``doc/integration/`` were written from the layout
+  with a die of 817.074 x 132.84 um, before the present outline and the
+  partition's present budgets, and have not yet been written from a layout
+  of the present outline.
+- The hand-off SDC files source the sign-off command's SDC procedures for
+  ``at_mean_arrival``. The chip's timing set-up must have that file or set
+  the reference pin of the port delays by hand.
+- The bump plan is the specification's assumption. The top's drop must be
+  computed again on the chip's own bumps once they are known.
+- The top's hold in ``shift`` from ``scan_enable`` was 3.9 ps short at FF in
+  crieff_rbc-09. The top's hold ECO stage that has since been added to the
+  flow has not yet been through a sign-off run.
+- The flat check has not been run against the partition's present budgets,
+  since no top has yet been signed off on the partition of rbc_bank-10.
 - The timing models carry a hold check on ``rst_n``, which the constraints
   drop.
 - The final stage has not been run with the GDS merge script, so the sign-off

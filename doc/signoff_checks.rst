@@ -261,95 +261,76 @@ stricter of the two.
 Results
 =======
 
-These runs were made on the layouts of the frozen RTL (bd4ccae): the
-partition of run ``rbc_bank-08`` and the top of run ``crieff_rbc-07``, with
-the sign-off command's final netlists and extraction from their whole runs.
-Earlier results are in the run records of ``runs/``.
+The partition's figures below are those of its latest whole sign-off run,
+rbc_bank-10. Earlier results, the project's own checks among them, are in
+the run record of each run.
 
-Targets
--------
+Partition
+---------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 26 44 16 14
-
-   * - Check
-     - Figure
-     - Bar
-     - Result
-   * - Utilization at the floorplan
-     - partition 53.8% (cells and taps 4,830.4 um\ :sup:`2`, SRAMs 6,671.3 um\ :sup:`2`, core 21,376.6 um\ :sup:`2`); spine 54.4%
-     - 54%
-     - PASS
-   * - Channels
-     - widest 9.990 um over 4 channels
-     - at most 10 um
-     - PASS
-   * - SLVT share
-     - partition 16.1%, top alone 6.7%, block 12.9%
-     - at most 32%
-     - PASS
-   * - Cells
-     - partition 30,320, top 63,636, block 184,916 (routed)
-     - 50,000, 32,000, 232,000
-     - FAIL (top)
-   * - Static IR drop, sum of both levels
-     - VDD 2.99% (partition 0.35% + top 2.64%), VSS 1.86% (0.35% + 1.51%)
-     - at most 3% per rail
-     - PASS
-   * - Read-hit latency, the top's sign-off bench
-     - 12 cycles at each bank (3 reads each)
-     - at most 13 cycles
-     - PASS
-
-Flat timing
------------
-
-``make check-flat``, worst slack in ps between registers and SRAMs at both
-levels, and partition port paths outside the written budgets:
+The partition of rbc_bank-10 (the bank RTL of 21d086f with the budgets of
+1fee485) ended its whole sign-off run ``SIGNOFF PASS``, with 28 checks passed
+and frozen, antenna, rebuilt, levels, faults and record not applicable. The
+figures are the sign-off command's, from the run record of rbc_bank-10.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 20 20 20
+   :widths: 34 40 26
 
-   * - Mode
-     - SS setup / hold
-     - SS ports outside
-     - FF setup / hold
-     - FF ports outside
-   * - ``func``
-     - +14.7 / +28.6
-     - 515
-     - +228.7 / +10.8
+   * - Figure (rbc_bank-10)
+     - Value
+     - Limit
+   * - Setup, ``func`` SS
+     - +0.8 ps
      - 0
-   * - ``shift``
-     - +9,126.7 / +28.6
-     - 507
-     - +9,340.7 / +10.8
+   * - Setup, ``func`` TT / FF
+     - +135.3 / +200.7 ps
      - 0
+   * - Hold, SS / TT / FF
+     - +33.5 / +21.1 / +13.2 ps
+     - 0
+   * - Static drop, VSS
+     - 0.68% (4.74 mV)
+     - 1%
+   * - Power, TT, workload
+     - 60.7 mW
+     -
+   * - Cells, synthesis / routed
+     - 24,325 / 31,393
+     - 50,000
+   * - Utilization, routed
+     - 57.6%
+     -
+   * - Mutants caught, all / control
+     - 86.7% / 80%
+     - 85% / 70%
+   * - Clock latency, SS
+     - 276 ps
+     -
+   * - Port skew
+     - 34.0 ps
+     -
 
-Setup and hold are met everywhere; the SS sessions fail on the budgets. In
-``func`` at SS, 418 of the 515 are the hold-side budget (minimum 0) of
-``bank_return_data``, 47 of ``bank_return_address`` and 18 of
-``bank_return_tag``: the spine's capturing registers are clocked up to
-38.6 ps after the partition's mean arrival, so the partition's outputs may
-change earlier than the top needs, which the flat hold still meets. The rest
-are ``scan_in`` (10), ``bank_event`` (8) and single bits of other link
-signals. The mean clock arrival at the partitions' registers is 483 to
-500 ps.
+The setup margin at SS is thin. In rbc_bank-10 the five worst paths, all
+from ``u_data_sram3`` into the return's status registers, have 0.8 to
+1.8 ps, and the flow's extraction read them 4.5 ps better than the sign-off
+command's. Not checked in rbc_bank-10: the DRC deck ran on 45 of the die's
+225 windows, 25,935 markers in nine rules that stock blocks break too were
+not judged, and the rtl check took 2,980 of 24,822 compare points from
+20,000 random cycles rather than from a proof.
 
-Scan shift and four-state start
--------------------------------
+The project's own checks have not been recorded on rbc_bank-10. Those that
+read both levels (the drop sum, flat timing, the block's cells and SLVT share,
+the top's scan shift) need a top signed off on that partition.
 
-``make check-scan`` on both sign-off netlists: every chain of the partition
-(987 or 988 flops) and every chain of the top (6,039 to 6,044 flops, through
-the four partitions and 2,091 or 2,092 of the spine's own) shifts its random
-pattern through with the traced length and polarity. PASS at both levels.
+Top
+---
 
-``make check-xprop`` on the RTL and on both synthesized netlists of the frozen
-RTL: no control output is unknown in 151 cycles after the reset has reached
-it. PASS on both. The status register of ``rbc_response_merge``, which an
-earlier netlist left unknown until the first response, is now reset.
+The top's latest whole run is recorded in its own run record under
+``runs/``. The last recorded one, crieff_rbc-09, has no verdict, because the
+run ended with its session before every check had reported, and by then its
+slack check had failed on the hold of seven ``shift`` paths from
+``scan_enable`` (-3.9 ps at FF).
 
 Bad inputs
 ----------
@@ -407,6 +388,8 @@ inputs are in ``tests/cases/targets``.
 Not run yet
 -----------
 
+- The project's own checks on the partition of rbc_bank-10 and a top laid
+  out on it.
 - The top's scan shift with a cut chain. The cut was shown at the partition.
 - The four-state run on the final (routed) netlists; it ran on the
   synthesized ones.

@@ -627,7 +627,7 @@ Read latency
    * - 2
      - spine command launch register, after bank select
    * - 3
-     - bank command input register (an outer bank's link wires run about 185 um)
+     - bank command input register (an outer bank's link wires run about 170 um)
    * - 4
      - bank issue register (Q)
    * - 5
@@ -766,8 +766,9 @@ Partition area
 At RTL freeze the synthesized partition has 7,897 flops and 23,380 cells. The
 copy register is new since the first plan, and the write queue holds check
 bits and age vectors that the plan left out. The cells, taps and SRAMs come to
-11,502 um\ :sup:`2`, 53.8% of the partition's 160.92 x 132.84 um outline, which
-was fixed at freeze for 54% (Partition implementation, section Outline).
+11,502 um\ :sup:`2`, which at 54% gives the partition's outline of
+144.504 x 147.42 um (21,302.8 um\ :sup:`2`, filled to 54.0%), as given in
+Partition implementation, section Outline.
 
 Spine area
 ----------
@@ -807,7 +808,7 @@ serve flops, because the kit's flops have only an inverted output (QN). The
 top's cell count is above the requirements' estimate of 16,000; the
 specification's limits therefore plan the top at the 49,000 cells of its first
 synthesis, with a ceiling of twice that (98,000), as for the partition. With scan flops the spine's cells take 9,458 um\ :sup:`2`, which needs
-17,516 um\ :sup:`2` at 54%, or 133.488 um of width over the spine's 131.22 um
+17,516 um\ :sup:`2` at 54%, or 120.150 um of width over the spine's 145.8 um
 of rows (Top-level implementation, section Floorplan).
 
 Outline
@@ -838,8 +839,11 @@ the platform's wire figures, to be replaced by extracted timing.
 
 The partition's link ports have one set of budgets for all four placements.
 Inputs (``spine_*``) are given 480 ps of external delay and outputs
-(``bank_*``) 440 ps, which covers the outer placement with about 290 ps to
-spare and leaves at least 381 ps inside the partition for the port register.
+(``bank_*``) 440 ps. The outer command lane arrived 451.6 ps after the
+partition's mean clock arrival in the placed contexts of rbc_bank-09 in
+crieff_rbc-09, so the input budget covers the outer placement with about
+28 ps to spare, and it leaves at least 381 ps inside the partition for the
+port register.
 On the hold side the outputs must hold for 60 ps after the partition's mean
 clock arrival, and inputs may change 10 ps before it (Partition
 implementation, section "Port budgets").
@@ -852,8 +856,8 @@ Over an inner partition they share M6 (64 nm pitch, about 2,300 tracks over
 147 um, less the rows that the grid's via stacks take). No port wire runs over an inner partition, because every pin lies
 above the spine and its channels, so the links take about a third of M6 there
 (estimate).
-The partition's own pins, about 700 with clock, reset and scan, use a quarter
-of the about 2,770 M4 tracks of its spine-facing edge.
+The partition's own pins, about 700 with clock, reset and scan, use about a
+quarter of the about 3,070 M4 tracks of its spine-facing edge.
 
 The north edge has 1,174 signal ports and the south edge 664. They fit in the
 part of the pin band above the spine and its channels, at every fourth track

@@ -410,6 +410,22 @@ Both columns are on the flow's own extraction. The repair placed 1,074
 cells, new or resized, and routed 1,845 nets again. In ``rbc_bank-08`` it
 had placed 878 cells and routed 1,713 nets. The sign-off run on the result
 of ``rbc_bank-09`` found +21.6 ps of setup at SS and +14.0 ps of hold at FF.
+
+The script has three known weaknesses:
+
+- It finds the cells that the repair changed by their name and master alone.
+  A pin swap on a cell that keeps both is not seen, so the nets of the
+  swapped pins keep their old wires. The top's ECO compares the pins of
+  every net as well.
+- It reads the constraints before the SPEF, so the register that the port
+  budgets count from (``at_mean_arrival``) is chosen before the routed
+  parasitics are loaded. The top's ECO reads the SPEF first.
+- It does not stop on router violations after its rerouting. The router
+  writes them to ``build/rbc_bank/eco/eco_route_drc.rpt``, which no rule
+  reads. In ``rbc_bank-10`` the rerouting ended with no violation, and the
+  layout was judged by the sign-off DRC and LVS of that run, which passed
+  (the DRC on 45 of the die's 225 windows).
+
 A functional change follows the procedure in the top-level implementation,
 section "Functional ECO".
 

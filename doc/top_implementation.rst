@@ -480,7 +480,17 @@ hold ends that the repair leaves on one net a ``BUFx2_ASAP7_75t_R`` of its
 own. Cells that kept their master are locked while the new and resized ones
 are legalized, the wires of every touched net are destroyed and routed again
 by incremental global and detailed routing, and the fill cells go back in.
-The stage writes ``5_4_eco.odb``, which becomes ``5_route.odb``.
+Nets whose pins changed are routed again too, because the repair swaps pins
+and clones or removes gates without renaming a cell. The stage stops on any
+router violation after the rerouting, and on negative setup or hold in its
+timing on the new extraction. The stage writes ``5_4_eco.odb``, which
+becomes ``5_route.odb``.
+
+The fallback for the hold ends that the repair leaves looks at no more than
+200 hold paths in each path group (``-group_path_count 200``, one path an
+endpoint). Ends beyond those keep what the repair gave them, and only a
+negative slack among them stops the stage, so ends between 0 and the 12 ps
+margin can pass.
 
 In crieff_rbc-08 the stage took the top from the global routes to its routed
 figures. The record has no report between detailed routing and the repair,

@@ -357,7 +357,7 @@ of its own. The rules are in ``flow/handoff/rules.mk``, the sessions in
      - ``handoff-liberty``
      - ``liberty.tcl``, ``port_timing.tcl``, ``check_liberty.py``
      - SS, FF, TT
-     - typical only, through the partition's views, so every figure is an estimate
+     - rests on the typical-only SRAM views inside the partitions, so every figure is an estimate
    * - Netlists
      - ``crieff_rbc_hier.v`` (top and partition), ``crieff_rbc_flat.v``
      - ``handoff-netlists``

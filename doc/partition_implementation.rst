@@ -432,28 +432,32 @@ section "Functional ECO".
 Runs
 ----
 
-The runs are recorded in ``runs/``. The latest run, ``rbc_bank-09``, is on the RTL of 21d086f (the
-frozen RTL of bd4ccae with the bank change of b523385) and the flow of 0b59463. Its slacks, drop
-and clock figures are the sign-off's, on its own extraction of the routed partition.
+The runs are recorded in ``runs/``. The latest run, ``rbc_bank-10``, is on the RTL of 21d086f (the
+frozen RTL of bd4ccae with the bank change of b523385), the flow of 9505fff and the budgets of
+1fee485. Its slacks, drop and clock figures are the sign-off's, on its own extraction of the routed
+partition. The partition was built again from a clean checkout at b7c726c with the same thread
+count, and the figures below came out the same.
 
 =========================== =============== ==========================================
 Item                        Figure          Note
 =========================== =============== ==========================================
-Cells at synthesis          23,448          23,440 without buffers and ties
+Cells at synthesis          24,325          24,317 without ties
 Flops, clock gates          7,901, 79
-Cells after routing         30,635          taps and fill cells aside
-Cell area, utilization      5,450 um2, 57%  cells, taps and SRAMs over the core
-SLVT share, routed          16.0%           at most 32% in the specification
-WNS before setup repair     -143.3 ps       detailed placement, ideal clock
-WNS after setup repair      +32.1 ps        placement, ideal clock, estimated wires
-WNS after the tree          +1.1 ps         propagated clock, estimated wires, SS
-Global route overflow       359 edges       over the adjusted capacity, none over the
-                                            real one; 391 after the repairs
+Cells after routing         31,393          taps and fill cells aside
+Cell area, utilization      5,508 um2, 58%  cells, taps and SRAMs over the core
+SLVT share, routed          15.9%           at most 32% in the specification
+WNS before setup repair     -111.9 ps       detailed placement, ideal clock
+WNS after setup repair      +17.3 ps        placement, ideal clock, estimated wires
+WNS after the tree          +14.3 ps        propagated clock, estimated wires, SS
+WNS after routing           -46.9 ps        the flow's extraction, before the ECO stage
+WNS after the ECO stage     +5.3 ps         the flow's extraction, two rounds
+Global route overflow       826 edges       over the adjusted capacity by 1,181 tracks,
+                                            none over the real one
 Router violations           0
-Setup slack, SS             +21.6 ps        functional; TT +161.6 ps, FF +227.8 ps
-Hold slack, FF              +14.0 ps        both modes; TT +23.4 ps, SS +36.2 ps
-Port skew                   13.8 ps
-Static drop                 0.68%           VSS, VDD 0.66%; estimate, see Power grid
+Setup slack, SS             +0.8 ps         functional; TT +135.3 ps, FF +200.7 ps
+Hold slack, FF              +13.2 ps        both modes; TT +21.1 ps, SS +33.5 ps
+Port skew                   34.0 ps
+Static drop                 0.68%           VSS, VDD 0.66%; fed at the top's via stacks
 DRC, LVS                    passed          the sign-off's deck on 45 of 225 windows;
                                             SRAMs are black boxes
 Equivalence                 passed          final netlist against the synthesized one,
@@ -463,9 +467,10 @@ Equivalence                 passed          final netlist against the synthesize
 Before ``rbc_bank-07`` the timing reports after the tree used an ideal clock, so the figures of ``rbc_bank-04`` and
 ``rbc_bank-05`` after the tree are those of an ideal clock.
 
-The whole sign-off run of ``rbc_bank-09`` ended ``SIGNOFF PASS`` (28 checks), with the top's
+The whole sign-off run of ``rbc_bank-10`` ended ``SIGNOFF PASS`` (28 checks), with the top's
 testbench and the partition's mutants (26 of 30 caught, 16 of 20 in control). Its check of the
-synthesized netlist against the RTL took 2,984 of 24,822 compare points on 20,000 random cycles and
-proved the rest. The project's scan shift simulation shifted 512 bits through every chain of the
+synthesized netlist against the RTL took 2,980 of 24,822 compare points on 20,000 random cycles and
+proved the rest. The same run on the rebuilt partition also passed its record check against the
+committed sign-off figures (29 checks). The project's scan shift simulation shifted 512 bits through every chain of the
 routed netlist of ``rbc_bank-07`` without error. Flat timing across both levels is checked with the
 top. The SRAMs' timing and power rest on typical-only views.

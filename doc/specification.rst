@@ -827,10 +827,10 @@ Bank links
 An outer partition's link runs from the spine's west or east edge across the
 inner partition and its channel to the outer partition's spine-facing edge,
 about 155 um, plus about 15 um inside the spine and the partition, so about
-170 um on M6. The platform's M6 figures (11.9 ohm and 0.176 fF per um) give 2.2 kohm
-and 33 fF. A ``BUFx4_ASAP7_75t_R`` driver at the slow corner takes about 88 ps
-into 35 fF (from its Liberty table), and the wire adds about 36 ps (Elmore,
-R x C / 2), so the wire stage takes about 125 ps. With a flop's clock to
+170 um on M6. The platform's M6 figures (11.9 ohm and 0.176 fF per um) give 2.0 kohm
+and 30 fF. A ``BUFx4_ASAP7_75t_R`` driver at the slow corner takes at most about
+88 ps into such a load (35 fF in its Liberty table), and the wire adds about
+30 ps (Elmore, R x C / 2), so the wire stage takes about 120 ps. With a flop's clock to
 output and setup of about 100 ps and the 27 ps uncertainty, a link path uses
 about 250 ps of the 888 ps cycle, which leaves about 630 ps for clock skew
 between the spine and the partition and for detours. No repeater is needed,

@@ -46,3 +46,8 @@ rbc_bank-10,rbc_bank,placement repair,17.3,0.0,4.8,,,5126.9,9505fff,after setup 
 rbc_bank-10,rbc_bank,clock tree,14.3,0.0,8.3,,,5348.3,9505fff,propagated clock and estimated wires at both corners
 rbc_bank-10,rbc_bank,detailed route,-46.9,-590.9,5.4,,0,5448.2,9505fff,own extraction; u_data_sram3 clocked 45 ps after the gated status registers that read its decoder
 rbc_bank-10,rbc_bank,routed repair,5.3,0.0,13.5,,0,5508.0,9505fff,useful skew on 15 register groups and two rounds of repair; sign-off read +0.8 ps setup at SS and +13.2 ps hold at FF (SIGNOFF PASS)
+crieff_rbc-10,crieff_rbc,detailed placement,44.9,0.0,32.0,,,10357.4,fe5631f,views of rbc_bank-10 (written with scan_enable free); 58288 cells; flow of f324dbf with setup from scan_enable left out of the layout's constraints; ideal clock
+crieff_rbc-10,crieff_rbc,clock tree,6.8,0.0,9.1,,,10727.8,fe5631f,propagated clock and estimated wires at both corners
+crieff_rbc-10,crieff_rbc,global route,-3.2,-7.8,8.3,1719,,10926.4,fe5631f,1719 gcell edges over the adjusted capacity by 1759 tracks; none over the real one
+crieff_rbc-10,crieff_rbc,detailed route,16.0,0.0,20.6,,0,10961.4,fe5631f,outer clk pins balanced to 229.3 and 227.8 ps against 225.2 ps at the inner ones (two delay buffers each); routed repair inserted 602 hold buffers; own extraction
+crieff_rbc-10,crieff_rbc,hold ECO,16.0,0.0,20.6,,0,10964.2,fe5631f,ECO read hold -44.2 ps on 70 ends with the port budgets counted from the routed tree (SPEF read before the constraints); 37 hold buffers and 63 nets routed again; 63912 cells

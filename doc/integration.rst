@@ -91,9 +91,8 @@ written from the same file:
 
 .. include:: integration/budgets_rbc_bank.rst
 
-The SDC files of both modes are handed off as committed, and their port
-delays are the budgets above (see "Hand-off views" for the SDC procedures
-that they source).
+The SDC files of both modes are handed off with the reference pin written
+out, and their port delays are the budgets above (see "Hand-off views").
 
 Clock
 =====
@@ -326,7 +325,9 @@ layouts that ``make signoff`` leaves in ``build/rbc_bank/final`` and
 ``build/crieff_rbc/final``, with the partition's views from
 ``build/rbc_bank/views``. It rebuilds none of them, and stops when one is
 missing. It runs on three threads, and its layout-tool sessions start
-through ``pnr_script`` of ``tools/tools.mk``. Each part is also a make target
+through ``pnr_script`` of ``tools/tools.mk``. The SDC sessions run in
+OpenROAD, as the sign-off command's timing does (Tools, section "Steps").
+Each part is also a make target
 of its own. The rules are in ``flow/handoff/rules.mk``, the sessions in
 ``flow/handoff`` and the checks in ``scripts/handoff``.
 
@@ -373,8 +374,8 @@ of its own. The rules are in ``flow/handoff/rules.mk``, the sessions in
    * - SDC of each mode
      - ``crieff_rbc_func.sdc``, ``crieff_rbc_shift.sdc``
      - ``handoff-sdc``
-     - copies of ``constraints/``, which source the sign-off command's SDC procedures for ``at_mean_arrival``
-     -
+     - ``resolve_sdc.tcl``, ``sdc_ports.tcl``, ``check_sdc.py``
+     - SS
      - no
    * - Sizes and sources
      - ``manifest.txt``, ``spef_source.txt``
@@ -397,11 +398,23 @@ that the level's whole sign-off run left in ``build/<level>/signoff/parasitics``
 stands in for it.
 
 The top has no Liberty view of ``shift``. Its models are of ``func`` alone, at
-the slow, fast and typical corners. The SDC files are the committed
-constraints. They source the sign-off command's SDC procedures for the
-reference pin of their port delays (``at_mean_arrival``), so the chip's
-timing set-up needs that file, or the reference pin set by hand to a register clock pin
-whose arrival is near the spine registers' mean in the clock table. The
+the slow, fast and typical corners.
+
+The SDC files need nothing outside themselves. Each is the committed file of
+its mode with two lines changed. The line that sources the sign-off
+command's SDC procedures is dropped, and ``set outside [at_mean_arrival
+clk]`` becomes a literal list of ``-clock``, ``-reference_pin`` and the
+register clock pin that the procedure picks, for example::
+
+  set outside [list -clock [get_clocks clk] -reference_pin [get_pins {u_x/y/CLK}]]
+
+The pin is picked in a session of each mode on the top's final layout (DEF
+and LEF), with the slow cell libraries, the partition's slow view, the clock
+propagated through the routed tree, and the SS extraction that
+``handoff-spef`` hands off (the sign-off run's, ``CHECK_TOP_SIGNOFF``). The
+extraction is read before the constraints, as sign-off reads it. The modes
+are resolved apart because their case analysis can move the pick. A new
+layout needs ``make handoff-sdc`` again. The
 SRAM views of the kit are typical only. Every timing figure rests on them
 inside the partition, through its Liberty, and is an estimate, as is all
 power.
@@ -427,7 +440,7 @@ output in ``build/handoff/logs``, and fails the target on any ``FAIL``.
    * - Netlists
      - the hierarchical netlist holds the two modules as their levels wrote them, and the flat one holds one module with the top's cells and four copies of the partition's, master by master
    * - SDC
-     - the copies equal the committed files
+     - each mode's file is the committed one with the two lines above replaced, and the worst setup and hold slack from all inputs and to all outputs, timed at SS with the committed file and with the written one, agree within 0.1 ps
 
 The last two runs of ``make handoff`` on the layout of the committed tables
 took 194 and 197 s on three threads, with other work on the machine, and
@@ -449,6 +462,36 @@ and passed on the script's output::
   PASS gds cells below rbc_bank: 212 as in its own GDS, 0 with each of those shapes twice
 
 ``make handoff`` has not been run on a top built with the script.
+
+The sessions of ``handoff-sdc`` were run on the top's final layout of the
+present outline (die 738.234 x 147.42 um) with the SS extraction of its
+sign-off run, the committed files timed in sessions of their own. Both
+modes picked ``u_ingress.g_lane[0].u_lane.spine_write_data[177]$_DFF_P_/CLK``,
+whose clock arrives at 458.71 ps early and 529.51 ps late against a mean of
+494.11 ps. The written files time as the committed ones:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Mode
+     - Inputs, setup (ps)
+     - Inputs, hold (ps)
+     - Outputs, setup (ps)
+     - Outputs, hold (ps)
+   * - ``func``
+     - +19.268
+     - +54.565
+     - +110.825
+     - +132.217
+   * - ``shift``
+     - +1,469.415
+     - +54.565
+     - +1,469.415
+     - +132.217
+
+The two files agreed to 0.000 ps in every column. The rest of ``make
+handoff`` was not run on that layout, nor was ``make handoff`` as a whole.
 
 Each check was run once on a bad input and failed. ``make
 handoff-checks-bad`` runs the bad inputs marked below on small layouts, and
@@ -479,13 +522,15 @@ the merge and the GDS check on a good one, which must pass.
    * - ``check_gds.py``
      - a small top with a small partition merged as the stock flow merges it (``make handoff-checks-bad``)
      - ``FAIL gds cells below rbc_bank: 2 as in its own GDS, 2 with each of those shapes twice (INVx1_ASAP7_75t_R, VIA_VIA12)``
+   * - ``check_sdc.py``
+     - the written ``func`` file with ``u_config.g_ring[12].base[16]$_DFF_P_/CLK``, the layout tool's pick, as reference pin
+     - four lines fail, such as ``FAIL sdc func inputs setup: worst slack 19.268 ps committed, 18.857 ps resolved, -0.411 ps (tolerance 0.1 ps)``
    * - ``merge_gds.py``
      - that top with a partition whose inverter has other shapes (``make handoff-checks-bad``)
      - ``merge_gds: 1 cells differ between .../small_doubled.gds and .../small_partition_other.gds: INVx1_ASAP7_75t_R``
 
 Not checked: the flat netlist's connections beyond its cells (flat timing
-reads the hierarchical netlists), the shift-mode SDC in a timing session, and
-the LEF's pin shapes against the DEF's beyond their layers.
+reads the hierarchical netlists) and the LEF's pin shapes against the DEF's beyond their layers.
 
 Flat timing
 ===========
@@ -548,9 +593,9 @@ Open items
   with a die of 817.074 x 132.84 um, before the present outline and the
   partition's present budgets, and have not yet been written from a layout
   of the present outline.
-- The hand-off SDC files source the sign-off command's SDC procedures for
-  ``at_mean_arrival``. The chip's timing set-up must have that file or set
-  the reference pin of the port delays by hand.
+- The reference pins of the hand-off SDC files have not been compared with
+  the ones that the sign-off run's own timing recorded, since that run had
+  not finished.
 - The bump plan is the specification's assumption. The top's drop must be
   computed again on the chip's own bumps once they are known.
 - The top's hold in ``shift`` from ``scan_enable`` was 3.9 ps short at FF in

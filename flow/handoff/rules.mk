@@ -112,10 +112,37 @@ handoff-netlists:
 	@$(call handoff_check,python3 $(HANDOFF_CHECKS)/check_netlists.py --top $(TOP_FINAL)/crieff_rbc.v \
 		--partition $(RBC_BANK_FINAL)/rbc_bank.v --hier $(HANDOFF)/crieff_rbc_hier.v --flat $(HANDOFF)/crieff_rbc_flat.v,$(HANDOFF_LOGS)/check_netlists.txt)
 
-# the constraints of both modes as committed; their port delays are the top's budgets
+# The constraints of both modes with the reference pin of their port budgets written out, so that they
+# no longer need the sign-off command's SDC procedures. The pin is the one that at_mean_arrival picks on
+# the routed top with the sign-off extraction at SS. Each mode is timed with the committed and with the
+# written SDC, and the worst port slacks must agree.
+HANDOFF_SDC_SPEF := $(CHECK_TOP_SIGNOFF)/parasitics/SS.spef
+HANDOFF_SDC_TOLERANCE_PS := 0.1
+
+# These sessions run in OpenROAD, as sign-off's timing does. The layout tool lacks OpenSTA's inner
+# commands and its clock arrivals differ slightly, and on the routed top of the present outline its
+# at_mean_arrival picked u_config.g_ring[12].base[16]$$_DFF_P_/CLK, 0.4 ps from OpenROAD's pick.
+# $(call handoff_sdc_session,SCRIPT,LOG)
+handoff_sdc_session = $(HANDOFF_TOP_LAYOUT) HANDOFF_LIBS="$(SLOW_CELL_LIBS) $(RBC_BANK_VIEWS)/rbc_bank_slow.lib" \
+	HANDOFF_SPEF=$(HANDOFF_SDC_SPEF) HANDOFF_PLATFORM=$(PLATFORM_DIR) \
+	openroad -no_init -no_splash -threads $(THREADS) -exit $(HANDOFF_FLOW)/$(1) > $(2) 2>&1
+
 handoff-sdc:
-	cp $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(HANDOFF)/
-	cmp $(TOP_FUNC_SDC) $(HANDOFF)/crieff_rbc_func.sdc && cmp $(TOP_SHIFT_SDC) $(HANDOFF)/crieff_rbc_shift.sdc
+	mkdir -p $(HANDOFF_LOGS)
+	@[ -s $(HANDOFF_SDC_SPEF) ] || { echo "FAIL handoff-sdc: $(HANDOFF_SDC_SPEF) is missing; make top-signoff writes it"; exit 1; }; \
+	status=0; for mode in func shift; do \
+		committed=$(RBC_ROOT)/constraints/crieff_rbc_$$mode.sdc; resolved=$(HANDOFF)/crieff_rbc_$$mode.sdc; \
+		rm -f $$resolved $(HANDOFF_LOGS)/sdc_$${mode}_*.txt; \
+		HANDOFF_SDC=$$committed HANDOFF_RESOLVED_SDC=$$resolved HANDOFF_SLACK_REPORT=$(HANDOFF_LOGS)/sdc_$${mode}_committed.txt \
+			$(call handoff_sdc_session,resolve_sdc.tcl,$(HANDOFF_LOGS)/resolve_sdc_$$mode.log) || \
+			{ echo "FAIL sdc $$mode: no reference pin written, see $(HANDOFF_LOGS)/resolve_sdc_$$mode.log"; status=1; continue; }; \
+		HANDOFF_SDC=$$resolved HANDOFF_SLACK_REPORT=$(HANDOFF_LOGS)/sdc_$${mode}_resolved.txt \
+			$(call handoff_sdc_session,sdc_ports.tcl,$(HANDOFF_LOGS)/sdc_ports_$$mode.log) || \
+			{ echo "FAIL sdc $$mode: the written SDC was not timed, see $(HANDOFF_LOGS)/sdc_ports_$$mode.log"; status=1; continue; }; \
+		{ $(call handoff_check,python3 $(HANDOFF_CHECKS)/check_sdc.py --mode $$mode --committed $$committed --resolved $$resolved \
+			--committed-report $(HANDOFF_LOGS)/sdc_$${mode}_committed.txt --resolved-report $(HANDOFF_LOGS)/sdc_$${mode}_resolved.txt \
+			--tolerance $(HANDOFF_SDC_TOLERANCE_PS),$(HANDOFF_LOGS)/check_sdc_$$mode.txt); } || status=1; \
+	done; exit $$status
 
 handoff-manifest:
 	cd $(HANDOFF) && find . -maxdepth 1 -type f ! -name manifest.txt -printf '%s %f\n' | sort -k2 > manifest.txt

@@ -465,7 +465,8 @@ and passed on the script's output::
 
 The sessions of ``handoff-sdc`` were run on the top's final layout of the
 present outline (die 738.234 x 147.42 um) with the SS extraction of its
-sign-off run, the committed files timed in sessions of their own. Both
+sign-off run, the committed files timed in sessions of their own, and
+``make handoff-sdc`` gave the same ``func`` lines. Both
 modes picked ``u_ingress.g_lane[0].u_lane.spine_write_data[177]$_DFF_P_/CLK``,
 whose clock arrives at 458.71 ps early and 529.51 ps late against a mean of
 494.11 ps. The written files time as the committed ones:
@@ -593,9 +594,11 @@ Open items
   with a die of 817.074 x 132.84 um, before the present outline and the
   partition's present budgets, and have not yet been written from a layout
   of the present outline.
-- The reference pins of the hand-off SDC files have not been compared with
-  the ones that the sign-off run's own timing recorded, since that run had
-  not finished.
+- The hand-off SDC files carry the reference pin picked at SS. The sign-off
+  run of the same layout picked the same pin at SS in both modes, but
+  ``u_ingress.g_lane[3].u_lane.spine_write_data[217]$_DFF_P_/CLK`` at FF and
+  ``g_return[1].u_return.g_slot[0].high[106]$_DFF_P_/CLK`` at TT. How far the
+  FF and TT port slacks move with the SS pin has not been timed.
 - The bump plan is the specification's assumption. The top's drop must be
   computed again on the chip's own bumps once they are known.
 - The top's hold in ``shift`` from ``scan_enable`` was 3.9 ps short at FF in

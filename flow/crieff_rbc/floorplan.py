@@ -54,6 +54,17 @@ def spine_cell_area(netlist, lefs):
     return area
 
 
+# The platform's tap rule: an end cap at each end of a row, and inner taps
+# every 25 um staggered between rows, so about one per 50 um along a row.
+TAP_CELL = "TAPCELL_ASAP7_75t_L"
+TAP_DISTANCE = 25.0
+
+
+def tap_area(spine_width, rows, sizes):
+    per_row = 2 + math.floor(spine_width / (2 * TAP_DISTANCE))
+    return rows * per_row * sizes[TAP_CELL]
+
+
 def partition_size(lef):
     text = Path(lef).read_text()
     block = text[text.index("MACRO rbc_bank"):]
@@ -304,9 +315,15 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     width, height = partition_size(args.lef)
     cell_area = spine_cell_area(args.netlist, args.cell_lefs) if args.netlist else None
+    # the taps count toward the utilization, and their number follows the width
+    rows_height = height - 2 * ROW_KEEPOUT
+    rows = round(rows_height / ROW_HEIGHT)
+    sizes = cell_sizes(args.cell_lefs)
     spine_width = args.spine_width
     if spine_width is None:
-        spine_width = cell_area / args.utilization / (height - 2 * ROW_KEEPOUT)
+        spine_width = cell_area / args.utilization / rows_height
+        for _ in range(5):
+            spine_width = (cell_area + tap_area(spine_width, rows, sizes)) / args.utilization / rows_height
     plan = Floorplan(width, height, args.channel, spine_width)
     write_make(plan, out)
     write_floorplan(plan, out)
@@ -319,8 +336,10 @@ def main():
         f"middle third {plan.width / 3:.3f} to {2 * plan.width / 3:.3f} um",
     ]
     if cell_area:
-        rows = plan.spine_width * (plan.height - 2 * ROW_KEEPOUT)
-        summary.append(f"spine cells {cell_area:.0f} um2 with scan flops, {100 * cell_area / rows:.1f}% of the rows")
+        taps = tap_area(plan.spine_width, rows, sizes)
+        area = plan.spine_width * rows_height
+        summary.append(f"spine cells {cell_area:.0f} um2 with scan flops, {100 * cell_area / area:.1f}% of the rows")
+        summary.append(f"taps about {taps:.0f} um2, cells and taps {100 * (cell_area + taps) / area:.1f}% of the rows")
     for edge, (count, x0, x1) in spans.items():
         summary.append(f"{edge} pins {count} from {x0:.3f} to {x1:.3f} um")
     (out / "summary.txt").write_text("\n".join(summary) + "\n")

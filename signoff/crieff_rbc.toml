@@ -1,5 +1,7 @@
 include = ["signoff/crieff_rbc.limits.toml", "signoff/crieff_rbc_sources.toml"]
 design = "design.json"
+# The constraint audit of the top alone ran past its 60 minutes in crieff_rbc-10, so every time-out is doubled.
+patience = 6
 
 [files]
 synth = "build/crieff_rbc/synth/crieff_rbc.v"

@@ -51,3 +51,8 @@ crieff_rbc-10,crieff_rbc,clock tree,6.8,0.0,9.1,,,10727.8,fe5631f,propagated clo
 crieff_rbc-10,crieff_rbc,global route,-3.2,-7.8,8.3,1719,,10926.4,fe5631f,1719 gcell edges over the adjusted capacity by 1759 tracks; none over the real one
 crieff_rbc-10,crieff_rbc,detailed route,16.0,0.0,20.6,,0,10961.4,fe5631f,outer clk pins balanced to 229.3 and 227.8 ps against 225.2 ps at the inner ones (two delay buffers each); routed repair inserted 602 hold buffers; own extraction
 crieff_rbc-10,crieff_rbc,hold ECO,16.0,0.0,20.6,,0,10964.2,fe5631f,ECO read hold -44.2 ps on 70 ends with the port budgets counted from the routed tree (SPEF read before the constraints); 37 hold buffers and 63 nets routed again; 63912 cells
+crieff_rbc-11,crieff_rbc,detailed placement,53.2,0.0,32.6,,,10357.4,1325ced,as crieff_rbc-10 with the spine sized for 54% of its cells and taps: 121.068 um (was 120.258); die 739.044 x 147.42 um; 58381 cells; ideal clock
+crieff_rbc-11,crieff_rbc,clock tree,5.6,0.0,8.8,,,10775.1,1325ced,propagated clock and estimated wires at both corners
+crieff_rbc-11,crieff_rbc,global route,1.8,0.0,9.9,2522,,10926.2,1325ced,2522 gcell edges over the adjusted capacity by 2662 tracks; none over the real one
+crieff_rbc-11,crieff_rbc,detailed route,7.9,0.0,20.6,,0,10965.9,1325ced,outer clk pins balanced to 225.6 and 222.3 ps against 219.6 ps at the inner ones (two delay buffers each); routed repair inserted 745 hold buffers; own extraction
+crieff_rbc-11,crieff_rbc,hold ECO,7.6,0.0,20.6,,0,10978.8,1325ced,ECO read hold -7.7 ps on 18 ends with the port budgets counted from the routed tree; 191 cells placed and 374 nets routed again; 63795 cells

@@ -505,11 +505,11 @@ widths below are derived under "Sizes and margins".
    * - ``u_bank0`` (R0), channel, ``u_bank1`` (R0), channel
      - 144.504 + 9.990 + 144.504 + 9.990 um
    * - Spine
-     - 120.150 um
+     - 121.068 um
    * - Channel, ``u_bank2`` (MY), channel, ``u_bank3`` (MY)
      - 9.990 + 144.504 + 9.990 + 144.504 um
    * - Die
-     - 738.126 x 147.42 um (5.01 to 1)
+     - 739.044 x 147.42 um (5.01 to 1)
 
 The first outline kept the 132.84 um height of the early plan and came to
 6.15 to 1 (817.128 um wide). That height had itself been derived from 5 to 1
@@ -807,16 +807,20 @@ logic gates and 8,632 inverters, 49,234 cells in all. Most of the inverters
 serve flops, because the kit's flops have only an inverted output (QN). The
 top's cell count is above the requirements' estimate of 16,000; the
 specification's limits therefore plan the top at the 49,000 cells of its first
-synthesis, with a ceiling of twice that (98,000), as for the partition. With scan flops the spine's cells take 9,458 um\ :sup:`2`, which needs
-17,516 um\ :sup:`2` at 54%, or 120.150 um of width over the spine's 145.8 um
-of rows (Top-level implementation, section Floorplan).
+synthesis, with a ceiling of twice that (98,000), as for the partition. With scan flops the spine's cells take 9,468 um\ :sup:`2`, and the taps of its
+rows about 63 um\ :sup:`2` more, which needs 17,652 um\ :sup:`2` at 54%, or
+121.068 um of width over the spine's 145.8 um of rows (Top-level
+implementation, section Floorplan).
 
 Outline
 -------
 
 Four partitions of 144.504 um, four channels of 9.990 um and a spine of
-120.150 um give a die of 738.126 x 147.42 um (108,815 um\ :sup:`2`), an
-aspect of 5.01 to 1. The block has about 143,000 cells after synthesis and 36
+121.068 um give a die of 739.044 x 147.42 um (108,950 um\ :sup:`2`), an
+aspect of 5.01 to 1. At RTL freeze the spine was sized without its taps
+(120.150 um, a die of 738.126 um); with them its cells and taps filled 54.5%
+of the rows (crieff_rbc-10), so the taps now count, and the die stays within
+the 109,300 um\ :sup:`2` of its goal. The block has about 143,000 cells after synthesis and 36
 SRAMs. The first plan's 89 um spine and 729 um die rested on 15,600 spine
 flops and 9,500 other spine cells, and the real spine has about 49,000 cells
 in all.

@@ -19,9 +19,13 @@ south edge to the north edge. The partition's outline is read from its LEF
 view (144.504 x 147.42 um). The channels are 9.990 um wide, which
 is 185 sites of 0.054 um and the widest channel on the site grid that stays
 within the 10 um of the specification. The spine is as wide as its
-scan-inserted cells need at 54% utilization. The floorplan script counts the
-synthesized netlist's cell area from the kit's LEF with every plain flop taken
-as its scan flop, and divides it by 54% and by the height of the spine's rows.
+scan-inserted cells and its taps need at 54% utilization. The floorplan
+script counts the synthesized netlist's cell area from the kit's LEF with
+every plain flop taken as its scan flop, adds the taps that the platform's
+tap rule places at that width (an end cap at each end of a row and an inner
+tap about every 50 um along it), and divides the sum by 54% and by the height
+of the spine's rows. Before crieff_rbc-11 the taps were left out, and the
+spine of crieff_rbc-10 came to 54.5% with them.
 
 .. list-table::
    :header-rows: 1
@@ -29,14 +33,16 @@ as its scan flop, and divides it by 54% and by the height of the spine's rows.
 
    * - Figure
      - Value
-   * - Spine cells with scan flops
-     - 9,458 um\ :sup:`2`
+   * - Spine cells with scan flops (crieff_rbc-11)
+     - 9,468 um\ :sup:`2`
+   * - Taps at that width
+     - about 63 um\ :sup:`2`
    * - Spine rows (540 rows of 0.27 um)
      - 145.8 um high
    * - Spine width at 54%
-     - 120.150 um (2,225 sites)
+     - 121.068 um (2,242 sites)
    * - Die
-     - 738.126 x 147.42 um, 5.01 to 1
+     - 739.044 x 147.42 um (108,950 um\ :sup:`2`), 5.01 to 1
 
 The height of 147.42 um (546 rows) is the one at which the partitions,
 channels and spine, at the area of RTL freeze, give a die of about 5 to 1, as
@@ -55,7 +61,7 @@ logic is larger than the estimate, so the spine is wider.
    :header-rows: 1
    :widths: 30 20 25 25
 
-   * - Region, west to east
+   * - Region, west to east (crieff_rbc-11)
      - Orientation
      - x from (um)
      - x to (um)
@@ -78,23 +84,23 @@ logic is larger than the estimate, so the spine is wider.
    * - Spine
      -
      - 308.988
-     - 429.138
+     - 430.056
    * - Channel
      -
-     - 429.138
-     - 439.128
+     - 430.056
+     - 440.046
    * - ``u_bank2``
      - MY
-     - 439.128
-     - 583.632
+     - 440.046
+     - 584.550
    * - Channel
      -
-     - 583.632
-     - 593.622
+     - 584.550
+     - 594.540
    * - ``u_bank3``
      - MY
-     - 593.622
-     - 738.126
+     - 594.540
+     - 739.044
 
 Rows and blockages
 ------------------

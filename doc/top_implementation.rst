@@ -653,70 +653,67 @@ Results
 Figures are at the slow corner (SS, 0.63 V, 100 C) for setup and the fast
 corner (FF, 0.77 V, 0 C) for hold, with propagated clocks after the tree,
 against the views that the partition wrote from its routed layout
-(rbc_bank-09). The routed figures use the top's own extraction. The run is
-crieff_rbc-08: the RTL of 21d086f (the frozen RTL of bd4ccae with the bank
-change of b523385), the flow of 0b59463. Since the partition's views rest on
-the typical-only SRAM models, every timing figure here is an estimate.
+(rbc_bank-10). The routed figures use the top's own extraction. The run is
+crieff_rbc-11: the RTL of 21d086f (the frozen RTL of bd4ccae with the bank
+change of b523385) and the flow of 1325ced, built from an empty build folder.
+Since the partition's views rest on the typical-only SRAM models, every
+timing figure here is an estimate.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 15 15 15
+   :widths: 30 14 14 14 14 14
 
-   * - Figure
+   * - Figure (crieff_rbc-11)
      - Placement
      - Clock tree
      - Global route
      - Routed
+     - Hold ECO
    * - Cells, taps and fill aside
-     - 58,136
-     - 61,439
-     - 62,969
-     - 62,973
+     - 58,381
+     - 61,328
+     - 62,882
+     - 63,631
+     - 63,795
    * - Cell area
-     - 10,333 um\ :sup:`2`
-     - 10,796 um\ :sup:`2`
-     - 10,964 um\ :sup:`2`
-     - 10,964 um\ :sup:`2`
+     - 10,357 um\ :sup:`2`
+     - 10,775 um\ :sup:`2`
+     - 10,926 um\ :sup:`2`
+     - 10,966 um\ :sup:`2`
+     - 10,979 um\ :sup:`2`
    * - SLVT cells
-     - 4.9%
-     - 4.7%
-     - 4.6%
-     - 4.6%
+     - 4.5%
+     - 5.1%
+     - 6.7%
+     - 6.6%
+     - 6.6%
    * - Worst setup slack
-     - +60.9 ps
-     - +21.2 ps
-     - +24.7 ps
-     - +31.7 ps
+     - +53.2 ps
+     - +5.6 ps
+     - +1.8 ps
+     - +7.9 ps
+     - +7.6 ps
    * - Worst hold slack
-     - +35.5 ps
-     - +7.1 ps
-     - +12.4 ps
-     - +11.9 ps
-   * - Slew violations
-     - 0
-     - 0
-     - 0
-     - 0
+     - +32.6 ps
+     - +8.8 ps
+     - +9.9 ps
+     - +20.6 ps
+     - +20.6 ps
    * - Router violations
      -
      -
      -
      - 0
+     - 0
 
-The placement and tree columns are the reports before the repairs of the
-next stage. Setup is met at every stage. In crieff_rbc-07, on the outline of
-6.15 to 1, it was missed by 30.2 ps at placement and 79.2 ps after the tree
-and closed only after detailed routing. The synthesized netlist has 49,266
-cells (16,733 flops, 64 clock gates) and 8,238 um\ :sup:`2`. The worst setup
-path after routing runs from the port ``read_response_ready`` to the response
-merge's ``owed`` register (+31.7 ps). With the partitions' strong output
-drivers beside their pins (Partition implementation, rbc_bank-08), no slew
-violation is left on the links; crieff_rbc-06 had 477 on the outer
-partitions' links.
-
-The stages from the floorplan to the routed database of crieff_rbc-08 took
-about 10 minutes on four threads, and the final report with the GDS merge a
-few more.
+Setup is met at every stage. The global routes exceed the adjusted capacity on
+2,522 gcell edges by 2,662 tracks, none over the real one. The routed stage
+balanced the outer partitions' ``clk`` pins to 225.6 and 222.3 ps against
+219.6 ps at the inner ones, with two delay buffers each, and its repair
+inserted 745 hold buffers. The ECO stage then found 18 ends below its margin
+(-7.7 ps), inserted their buffers and routed 374 nets again with no router
+violation. The synthesized netlist has 49,426 cells (16,733 flops). The stages
+from synthesis to the final GDS took about 30 minutes on four threads.
 
 Sign-off
 ========

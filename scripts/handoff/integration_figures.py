@@ -114,7 +114,7 @@ def budgets(sdc_path):
     variables = {name: braced or plain for name, braced, plain in re.findall(rf"^set (\w+) {ports}", text, re.M)}
     rows = {}
     for direction, bound, value, target in re.findall(
-            r"^set_(input|output)_delay \{\*\}\$outside -(max|min) (\d+) (.+)$", text, re.M):
+            r"^set_(input|output)_delay \{\*\}\$outside -(max|min) (-?\d+) (.+)$", text, re.M):
         match = re.match(rf"\$(\w+)|{ports}", target)
         names = variables.get(match.group(1)) if match.group(1) else match.group(2) or match.group(3)
         if names is None:

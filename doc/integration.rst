@@ -311,11 +311,11 @@ Shift runs at 100 MHz (``constraints/crieff_rbc_shift.sdc``, period 10 ns,
 must be held at 0. The timing models are of ``func`` alone, so neither has an
 arc in them and no model of ``shift`` is handed off. The partition's views
 are written with ``scan_enable`` free, so the top's own timing of ``shift``
-reaches through them. In crieff_rbc-09, on the partition of rbc_bank-09, the
-sign-off timing of ``shift`` read the hold of seven paths from
-``scan_enable`` 3.9 ps short at FF (see "Open items"). The project's own scan
-check shifted a pattern through all eight chains of both levels on the
-netlists of rbc_bank-09 and crieff_rbc-09. No test patterns exist.
+reaches through them. In crieff_rbc-11, on the partition of rbc_bank-10, the
+sign-off timing of ``shift`` met hold at every corner (+19.6 ps at FF, from
+the top's hold ECO stage). The project's own scan check shifted a pattern
+through all eight chains of both levels on the netlists of rbc_bank-10 and
+crieff_rbc-11. No test patterns exist.
 
 Hand-off views
 ==============
@@ -442,34 +442,30 @@ output in ``build/handoff/logs``, and fails the target on any ``FAIL``.
    * - SDC
      - each mode's file is the committed one with the two lines above replaced, and the worst setup and hold slack from all inputs and to all outputs, timed at SS with the committed file and with the written one, agree within 0.1 ps
 
-The last two runs of ``make handoff`` on the layout of the committed tables
-took 194 and 197 s on three threads, with other work on the machine, and
-wrote the same tables. Every check passed.
-The largest difference of the Liberty check was 1.5 ps (SS,
-``read_response_valid``, late). The GDS check of those runs still passed a
-cell that held each shape twice, and 211 of the 219 cells below ``rbc_bank``
-did. The copies lay exactly on each other, and crieff_rbc-07's GDS, merged by
-the same rules, passed the sign-off DRC and LVS.
+``make handoff`` on crieff_rbc-11 (die 739.044 x 147.42 um) and rbc_bank-10
+took 1,211 s on three threads, with a sign-off run on the machine, and every
+check passed. Most of the time goes to ``handoff-sdc``, whose four sessions
+take about 5 minutes each. The GDS check found each of the 222 cells below
+``rbc_bank`` as in the partition's own GDS and none with its shapes twice::
 
-The stock merge gave every standard cell and via of the partition its shapes
-twice, and the top's final stage now merges the partition's GDS once more
-with ``scripts/merge_gds.py`` (Top-level implementation, section "GDS").
-Since then the GDS check fails on a cell that holds each shape twice. On
-copies of the routed top of crieff_rbc-09 it failed on the stock merge's GDS
-and passed on the script's output::
+  PASS gds crieff_rbc extent 739.044 x 147.466 um, (0.000, -0.023) to (739.044, 147.443) (layout 739.044 x 147.420 um)
+  PASS gds cells below rbc_bank: 222 as in its own GDS, 0 with each of those shapes twice
+  PASS lef signal pins 1838 (1050 on M5, 788 on M7)
+
+The Liberty check passed 36 of 36 lines at each corner. The stock merge
+gives every standard cell and via of the partition its shapes twice, so the
+top's final stage merges the partition's GDS once more with
+``scripts/merge_gds.py`` (Top-level implementation, section "GDS"), and the
+GDS check fails on a cell that holds each shape twice. On copies of the
+routed top of crieff_rbc-09 it failed on the stock merge's GDS and passed on
+the script's output::
 
   FAIL gds cells below rbc_bank: 8 as in its own GDS, 204 with each of those shapes twice (AND2x2_ASAP7_75t_L, AND2x2_ASAP7_75t_R, AND2x2_ASAP7_75t_SL)
   PASS gds cells below rbc_bank: 212 as in its own GDS, 0 with each of those shapes twice
 
-``make handoff`` has not been run on a top built with the script.
-
-The sessions of ``handoff-sdc`` were run on the top's final layout of the
-present outline (die 738.234 x 147.42 um) with the SS extraction of its
-sign-off run, the committed files timed in sessions of their own, and
-``make handoff-sdc`` gave the same ``func`` lines. Both
-modes picked ``u_ingress.g_lane[0].u_lane.spine_write_data[177]$_DFF_P_/CLK``,
-whose clock arrives at 458.71 ps early and 529.51 ps late against a mean of
-494.11 ps. The written files time as the committed ones:
+In ``handoff-sdc`` on crieff_rbc-11 both modes picked
+``u_writeback.data_low[182]$_DFF_P_/CLK`` at SS, and the written files time
+as the committed ones to 0.000 ps:
 
 .. list-table::
    :header-rows: 1
@@ -481,18 +477,20 @@ whose clock arrives at 458.71 ps early and 529.51 ps late against a mean of
      - Outputs, setup (ps)
      - Outputs, hold (ps)
    * - ``func``
-     - +19.268
-     - +54.565
-     - +110.825
-     - +132.217
+     - +17.052
+     - +42.880
+     - +102.261
+     - +135.431
    * - ``shift``
-     - +1,469.415
-     - +54.565
-     - +1,469.415
-     - +132.217
+     - +1,360.841
+     - +40.017
+     - +1,360.841
+     - +135.431
 
-The two files agreed to 0.000 ps in every column. The rest of ``make
-handoff`` was not run on that layout, nor was ``make handoff`` as a whole.
+On the layout of crieff_rbc-10 (die 738.234 um) the same sessions picked
+``u_ingress.g_lane[0].u_lane.spine_write_data[177]$_DFF_P_/CLK``, and the
+layout tool's own ``at_mean_arrival`` picked another register 0.4 ps away,
+which the check failed (see the bad inputs below).
 
 Each check was run once on a bad input and failed. ``make
 handoff-checks-bad`` runs the bad inputs marked below on small layouts, and
@@ -556,11 +554,13 @@ counts, ``rbc_bank_budgets.sdc`` with the partition's budgets as read, and
 written budget with the flat figure, the budget and the excess. The top's
 own ports are left to the top's sign-off run.
 
-On the hand-off views of the layout of the committed tables the command
-took 1 minute 40 seconds. Every loaded driver had parasitics and setup and
-hold were met, but the port listing was not empty, so every session failed.
-On the sign-off files of crieff_rbc-07 the SS sessions failed in the same
-way and the FF sessions passed.
+On the sign-off files of rbc_bank-10 and crieff_rbc-11 the four sessions
+took about 2 minutes. Every loaded driver had parasitics and setup and hold
+were met, but the port listing at SS was not empty, so the SS sessions
+failed and the FF sessions passed. The 32 partition port paths that have no
+timing in the flat netlist (``scan_enable`` and ``test_mode`` at every
+partition, held by case analysis, and ``u_bank0``'s eight ``scan_in`` pins)
+are counted in ``summary.txt`` and not judged.
 
 .. list-table::
    :header-rows: 1
@@ -571,43 +571,44 @@ way and the FF sessions passed.
      - Hold (ps)
      - Port paths outside the budgets
    * - ``func`` SS
-     - +4.6
-     - +29.3
-     - 593, of them 518 the hold side of ``bank_return_data``, ``_address`` and ``_tag``
+     - +0.6
+     - +33.5
+     - 116, all on the hold side of ``u_bank1``'s and ``u_bank2``'s ``bank_return_*`` outputs, by at most 4.9 ps
    * - ``func`` FF
-     - +243.0
-     - +11.0
-     - 1
+     - +204.3
+     - +13.2
+     - 0
    * - ``shift`` SS
-     - +9,116.6
-     - +29.3
-     - 543
+     - +9,112.6
+     - +33.5
+     - 116, as in ``func``
    * - ``shift`` FF
-     - +9,355.0
-     - +11.0
-     - 1
+     - +9,316.3
+     - +13.2
+     - 0
+
+The worst flat setup path lies inside the partition (the paths from
+``u_data_sram3`` into the return's status registers, +0.8 ps in the
+partition's own run). The top's hold repair counts the partitions' outputs
+from their views' own earliest change, which is later than the 60 ps that
+the budget promises, so the spine's capture side is left up to 4.9 ps short
+of the budget. On rbc_bank-09 and crieff_rbc-09, before the budgets were
+derived again, 545 paths were listed.
 
 Open items
 ==========
 
-- The committed tables of ``doc/integration/`` were written from the layout
-  with a die of 817.074 x 132.84 um, before the present outline and the
-  partition's present budgets, and have not yet been written from a layout
-  of the present outline.
 - The hand-off SDC files carry the reference pin picked at SS. The sign-off
-  run of the same layout picked the same pin at SS in both modes, but
-  ``u_ingress.g_lane[3].u_lane.spine_write_data[217]$_DFF_P_/CLK`` at FF and
-  ``g_return[1].u_return.g_slot[0].high[106]$_DFF_P_/CLK`` at TT. How far the
-  FF and TT port slacks move with the SS pin has not been timed.
+  command picks the register nearest the mean arrival at each corner apart,
+  so at FF and TT it counts the budgets from other registers. How far the FF
+  and TT port slacks move with the SS pin has not been timed.
 - The bump plan is the specification's assumption. The top's drop must be
   computed again on the chip's own bumps once they are known.
-- The top's hold in ``shift`` from ``scan_enable`` was 3.9 ps short at FF in
-  crieff_rbc-09. The top's hold ECO stage that has since been added to the
-  flow has not yet been through a sign-off run.
-- The flat check has not been run against the partition's present budgets,
-  since no top has yet been signed off on the partition of rbc_bank-10.
+- The flat check on rbc_bank-10 and crieff_rbc-11 meets setup and hold, but
+  116 port paths of the inner partitions' return lane lie outside the
+  partition's written hold budget at SS, by at most 4.9 ps (see "Flat
+  timing").
 - The timing models carry a hold check on ``rst_n``, which the constraints
   drop.
-- The final stage has not been run with the GDS merge script, so the sign-off
-  DRC and LVS have not yet read a top GDS with each cell once.
+- The top has no timing model of ``shift``.
 - Every timing figure rests on the typical-only SRAM views.

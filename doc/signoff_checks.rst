@@ -319,18 +319,61 @@ command's. Not checked in rbc_bank-10: the DRC deck ran on 45 of the die's
 not judged, and the rtl check took 2,980 of 24,822 compare points from
 20,000 random cycles rather than from a proof.
 
-The project's own checks have not been recorded on rbc_bank-10. Those that
-read both levels (the drop sum, flat timing, the block's cells and SLVT share,
-the top's scan shift) need a top signed off on that partition.
+The project's own checks on rbc_bank-10 with the top of crieff_rbc-11 are
+given with the top below. The partition was rebuilt from an empty build
+folder at b7c726c, and its whole run gave the same figures and passed its
+record check against the committed sign-off figures (29 checks).
 
 Top
 ---
 
-The top's latest whole run is recorded in its own run record under
-``runs/``. The last recorded one, crieff_rbc-09, has no verdict, because the
-run ended with its session before every check had reported, and by then its
-slack check had failed on the hold of seven ``shift`` paths from
-``scan_enable`` (-3.9 ps at FF).
+The top of crieff_rbc-11 (the spine sized with its taps, on the partition of
+rbc_bank-10) ended its whole sign-off run ``SIGNOFF OPEN``: 28 checks passed,
+and ``goals`` is open on the read rate (999 lines per 1000 cycles against
+1000), which stands in ``signoff/pending``. The figures are the sign-off
+command's, from the run record of crieff_rbc-11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Figure (crieff_rbc-11)
+     - Value
+     - Limit
+   * - Setup, ``func`` SS / TT / FF
+     - +16.2 / +136.4 / +201.3 ps
+     - 0
+   * - Hold, ``func`` SS / TT / FF
+     - +42.9 / +30.1 / +19.9 ps
+     - 0
+   * - Hold, ``shift`` SS / TT / FF
+     - +40.0 / +27.6 / +19.6 ps
+     - 0
+   * - Static drop, VDD / VSS, from the bumps
+     - 1.70% / 1.79%
+     - 2%
+   * - Power, TT, workload
+     - 275.4 mW
+     -
+   * - Cells, synthesis / routed
+     - 49,426 / 63,795
+     - 98,000
+   * - Die
+     - 739.044 x 147.42 um (108,950 um\ :sup:`2`, 5.01 to 1)
+     - 109,300 um\ :sup:`2`, 4.5 to 5.5
+   * - Mutants caught, all / control
+     - 86.7% / 75%
+     - 85% / 70%
+
+The project's own checks on rbc_bank-10 and crieff_rbc-11: utilization
+54.4% and 54.1%, channels 9.990 um, SLVT 15.9%, 6.6% and 12.8% (partition,
+top alone, block), cells, read-hit latency 12 cycles, the drop sums 2.36%
+(VDD) and 2.47% (VSS) against 3%, scan shift through all chains of both
+levels and the four-state check pass. Flat timing meets setup and hold in
+both modes at SS and FF, and fails at SS on 116 partition port paths outside
+the written budgets, by at most 4.9 ps (``flat_timing`` in
+``signoff/pending``). Not checked in crieff_rbc-11: the DRC deck ran on 222 of
+the die's 1,110 windows and 232,495 markers in 16 stock rules were not judged.
 
 Bad inputs
 ----------

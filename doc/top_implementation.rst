@@ -719,37 +719,33 @@ Sign-off
 ========
 
 ``make top-signoff`` runs the sign-off command on ``signoff/crieff_rbc.toml``
-with four jobs. The whole run on crieff_rbc-07 (``--record``) took 2 hours
-52 minutes and ended SIGNOFF FAIL on size, ir and goals (see its run record).
-The DRC deck checks the die in 230 windows and takes half of the time.
+with eight jobs. The whole run on crieff_rbc-11 (``--record``) took 1 hour 44
+minutes and ended SIGNOFF OPEN, with 28 checks passed and only the read goal
+open (see its run record). The DRC deck checks 222 of the die's 1,110 windows
+and takes most of the time, and the constraint audit behind clocks, sdc,
+constrained and exceptions about 72 minutes, which is why the configuration
+doubles every time-out (``patience = 6``). In crieff_rbc-10 the audit ran past
+the default time-out.
 
-On crieff_rbc-08 the command ran every check but ``drc`` and ``mutants`` and
-was stopped by hand after 2,970 s, before ``sdc``, ``constrained``,
-``exceptions``, ``clocks``, ``levels`` and ``goals`` had reported, so the run
-has no verdict (see its run record).
-
-.. list-table:: Sign-off checks on crieff_rbc-08
+.. list-table:: Sign-off checks on crieff_rbc-11
    :header-rows: 1
    :widths: 30 14 56
 
    * - Checks
      - Result
      - Figure or cause
-   * - lock, design, bench, coverage, size, structure, crossings, equiv, rtl, gatesim, placement, macros, grid, routing, lvs, power, parasitics, corners, electrical
+   * - lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, macros, placement, grid, routing, power, drc, lvs, corners, parasitics, electrical, clocks, sdc, constrained, exceptions, levels
      - pass
-     - no slew, capacitance or router violation; the size check against the corrected limits (ceiling 98,000)
+     - no slew, capacitance or router violation; power 275.4 mW at TT on the workload; mutants 26 of 30 and 15 of 20 in control
    * - slack
-     - fail on hold in shift mode
-     - setup +31.7 ps (func SS, ``read_response_ready`` into the response merge; +42.7 ps between registers), hold +11.8 ps (func FF) and -3.8 ps (shift FF, six paths from ``scan_enable`` into ``u_config``)
+     - pass
+     - setup +16.2 ps (func SS, ``u_release_engine.entry_count[63]`` into ``u_read_issue``), hold +19.9 ps (func FF) and +19.6 ps (shift FF)
    * - ir
-     - fail on the pending row
-     - drop 1.69% (11.9 mV) on VDD and 1.94% (13.6 mV) on VSS from the bumps, within the top's 2%; the check fails because the pending row of the VDD drop no longer matches a failure
-   * - drc, mutants
-     - not run
-     - the top's mutants passed in separate runs at fd58bd5 (26 of 30, 15 of 20 in control)
-   * - sdc, constrained, exceptions, clocks, levels, goals
-     - not reported
-     - the run was stopped first
+     - pass
+     - drop 1.70% (11.9 mV) on VDD and 1.79% (12.5 mV) on VSS from the bumps, within the top's 2%
+   * - goals
+     - open
+     - read rate 999 lines per 1000 cycles against 1000, in ``signoff/pending`` after three attempts
 
 Functional ECO
 ==============
@@ -813,24 +809,18 @@ and M9, which carry only the supply grid.
 Known problems
 ==============
 
-- The top has 49,266 cells after synthesis and 62,973 after routing
-  (crieff_rbc-08), against 16,000 in the requirements' estimate. The limits
-  now plan 49,000 and allow 98,000. The spine holds 16,733 flops; the
+- The top has 49,426 cells after synthesis and 63,795 after routing
+  (crieff_rbc-11), against 16,000 in the requirements' estimate. The limits
+  plan 49,000 and allow 98,000. The spine holds 16,733 flops; the
   specification itemizes them.
-- The static drop at the top is 1.94% on VSS in the sign-off run of
-  crieff_rbc-08, close to the top's share of 2%, and the exploration at
-  placement read 2.00%. The drop rests on a bump plan that the chip has not
-  yet confirmed and on the partitions' typical-only SRAM power.
-- In the sign-off run of crieff_rbc-08 six shift-mode paths from
-  ``scan_enable`` into ``u_config`` miss hold at FF by up to 3.8 ps, where
-  the layout's own report after the routed repair read +11.9 ps.
-- The outer partitions' clock nets use 0.160 um on M6 and M7, not the double
-  width of the specification, which the kit forbids there.
-- The hold repair pads ends that meet hold narrowly, so that the routed top
-  of crieff_rbc-07 holds 3,697 hold buffers; in crieff_rbc-06 most of them
-  stood on scan paths between clock leaves.
-- The flow's own report runs no IR analysis, since the platform gives M8 and
-  M9 no resistance. ``make top-grid-drop`` sets the kit's values for its own
-  analysis.
-- The layout tool's own IR analysis joins no partition to the grid, so the
-  grid is analysed at placement with the open tool.
+- The static drop at the top is 1.79% on VSS in crieff_rbc-11, close to the
+  top's share of 2%. The drop rests on a bump plan that the chip has not yet
+  confirmed and on the partitions' typical-only SRAM power.
+- The top's hold repair counts the partitions' outputs from their views, so
+  116 port paths of the inner partitions' return lane lie up to 4.9 ps outside
+  the partition's written hold budget in the flat check, though flat timing is
+  met (``flat_timing`` in ``signoff/pending``).
+- The supply sources in ``signoff/crieff_rbc_sources.toml`` follow the die's
+  width and are written by ``make supply-sources``; nothing in the flow
+  writes them again when the spine's width changes, and sign-off's drop check
+  stops with an error on stale ones, as in the first run on crieff_rbc-11.

@@ -1,24 +1,25 @@
 name,figure,value
+crieff_rbc,aspect_ratio,5.01319
 crieff_rbc,bench_consumer_update_stall_cycles,0
-crieff_rbc,bench_evict_regime_read_lines_per_kilocycle,166
-crieff_rbc,bench_evict_regime_write_lines_per_kilocycle,166
+crieff_rbc,bench_evict_regime_read_lines_per_kilocycle,163
+crieff_rbc,bench_evict_regime_write_lines_per_kilocycle,163
 crieff_rbc,bench_read_burst_stall_cycles,114
 crieff_rbc,bench_read_hit_latency_cycles,12
-crieff_rbc,bench_read_lines_per_kilocycle,1000
-crieff_rbc,bench_write_lines_per_kilocycle,999
-crieff_rbc,cell_area_um2,11011.6
-crieff_rbc,core_area_um2,17509.2
-crieff_rbc,die_area_um2,108540
+crieff_rbc,bench_read_lines_per_kilocycle,999
+crieff_rbc,bench_write_lines_per_kilocycle,1000
+crieff_rbc,cell_area_um2,10978.8
+crieff_rbc,core_area_um2,17651.7
+crieff_rbc,die_area_um2,108950
 crieff_rbc,excepted_endpoints,3
 crieff_rbc,exceptions,6
-crieff_rbc,hold_slack_ns,0.007296
+crieff_rbc,hold_slack_ns,0.019582
 crieff_rbc,max_delays_ns,0.888
 crieff_rbc,period_ns,0.888
-crieff_rbc,power_mw,274.503
-crieff_rbc,setup_slack_ns,0.00512
-crieff_rbc,synth_cells,49386
-crieff_rbc,timed_endpoints,89131
-crieff_rbc,wire_length_um,1.06679e+06
+crieff_rbc,power_mw,275.397
+crieff_rbc,setup_slack_ns,0.016239
+crieff_rbc,synth_cells,49426
+crieff_rbc,timed_endpoints,89135
+crieff_rbc,wire_length_um,1.05578e+06
 rbc_bank,bench_consumer_update_stall_cycles,0
 rbc_bank,bench_evict_regime_read_lines_per_kilocycle,163
 rbc_bank,bench_evict_regime_write_lines_per_kilocycle,163

@@ -15,8 +15,8 @@ SIGNOFF PASS (28 checks). The top `crieff_rbc` is not signed off: its whole run 
 SIGNOFF OPEN, with 28 checks passed and only the read goal open (999 lines per 1000 cycles against
 1000), which stands in `signoff/pending` after three attempts. The flat check across both levels also
 stands open there: flat setup and hold are met, but 116 partition port paths lie outside the
-partition's written hold budget, by at most 4.9 ps. Release 1.0 is the commit that brings this
-paragraph. Its layouts were built from an empty build folder, the partition at b7c726c (RTL 21d086f,
+partition's written hold budget, by at most 4.9 ps. Release 1.0 is commit fb789b0;
+the commit after it names the release in this paragraph and changes nothing else. Its layouts were built from an empty build folder, the partition at b7c726c (RTL 21d086f,
 flow 9505fff) and the top at 1325ced, and the sign-off runs, own checks and `make handoff` ran on them at
 f9bae13 to 5457283; the commits after those change only documents, the hand-off tables' generator and
 the top's sign-off job count, not what the flow or the sign-off reads. The figures below are from those

@@ -614,7 +614,9 @@ has already been sent on the writeback port. The exact rule is given under
 
 Responses of different banks can leave in any order. Responses of one bank
 leave in the order of their requests. The request tag is returned unchanged
-and need not be unique.
+and need not be unique. A response that is ready in the block leaves within
+16 cycles and four more responses taken by the host, however the host's reads
+are spread over the banks.
 
 Read-hit latency is counted from the edge at which the request is transferred
 to the first edge at which ``read_response_valid`` is high with its response.
@@ -948,9 +950,12 @@ writeback port credit for the line. The spine grants a bank only while
 after the grant, before the spine can grant any bank again, so a grant never
 arrives while no line waits. A granted line is sent at a line boundary of the
 return lane at which no read response is ready to start and no read is in the
-bank's compare stage (the cycle before it reaches the response queue). No
-bound on that wait has been proven. Under a read stream that keeps the lane
-busy, the longest wait measured is 7 cycles (test=review). The spine grants no
+bank's compare stage (the cycle before it reaches the response queue). After 8
+cycles of waiting it takes the next line boundary ahead of the responses, so
+it starts at most 9 cycles after the grant reaches the bank's input register.
+The return credit is spent in the cycle in which ``spine_return_credit``
+reaches the bank's pin, and is the one link input that is not registered
+there. The spine grants no
 other bank's line until the beat 0 of the granted line has arrived. The bank
 frees its writeback buffer on ``spine_writeback_sent``. A read and a release
 can both be waiting for the command lane, and the read then goes first.

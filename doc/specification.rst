@@ -291,8 +291,10 @@ These rules keep the pipeline correct.
    set that is older than it is next to issue, so that a stream of reads
    cannot hold that write back under rule 2. The write next to issue is the
    head of the write queue, or the entry behind it while the head's allocation
-   is in Q. A read still goes while that write waits for the writeback buffer,
-   and a release while the write evicts. A release never waits for a younger
+   is in Q. A read still goes while that write waits for the writeback buffer
+   or takes an invalid way, since such a write does not wait for reads of its
+   set (rule 2), and a release goes while the write evicts. These exceptions
+   are judged from the head's copy of the cycle before. A release never waits for a younger
    write, so a write held behind an older release of its line (the first
    sentence) cannot deadlock with it. The spine launches a line only after the
    edge at which the last invalidate of an older update of its slot has
@@ -324,12 +326,15 @@ These rules keep the pipeline correct.
 10. A line leaves the writeback buffer only when the spine reports it sent on
     the writeback port. A granted writeback line goes on the return lane at a
     line boundary at which no read response is ready to start (queued or
-    leaving D, with a return credit) and no read is in S. Its two beats
-    therefore take only cycles in which the lane would carry no response. No
-    bound on the wait has been proven. With two return credits a lane carries
-    at most two lines in a return loop of 5 or 6 cycles, so it has a free line
-    boundary in every loop, and the longest wait measured under a saturating
-    read stream is 7 cycles (``make check-review``).
+    leaving D, with a return credit) and no read is in S, so its two beats
+    normally take cycles in which the lane would carry no response. A granted
+    line that has waited ``WRITEBACK_WAIT_LIMIT`` (8) cycles is overdue. It
+    then takes the next line boundary ahead of the responses, which wait in
+    the response queue. A line boundary comes at least every second cycle, so
+    a granted line starts at most 9 cycles after the grant reaches the bank's
+    input register, whatever the read stream. The responses held meanwhile
+    fit in the response queue, since a read is issued only while fewer than
+    four hold a place there (rule 9).
 11. An uncorrectable tag error on a valid dirty way, found by a lookup, a
     checked allocation or an eviction, sets the set's lost-line flag in S. A
     read that misses in a flagged set is answered with status 2 and data 0,
@@ -394,11 +399,15 @@ Read-return merge
    Lines are assembled from their two beats and sent on the response port, one
    per cycle. The bank that owes the most reads goes first, round robin among
    equals, so that a bank with a burst of reads does not fall behind while the
-   others drain. The bank spends a return credit in the cycle it arrives, so
-   the return loop is 5 cycles. This order is not free of starvation. While
-   the host holds the response port back and keeps three banks owing more
-   reads than the fourth, that bank's response waits until their stream ends
-   (``+test=review_merge``, open).
+   others drain. A response that has waited ``MERGE_AGE_LIMIT`` (16) cycles at
+   the merge is overdue, and overdue responses go ahead of that order, round
+   robin among themselves. An overdue response is therefore loaded into the
+   response register within four loads, the other banks' overdue responses
+   first, and every response leaves the merge within 16 cycles and four
+   transfers that the host accepts, however many reads the other banks owe.
+   The return credit of a slot leaves in the cycle after the slot is taken,
+   and the bank spends it in the cycle in which it reaches the bank's pin, so
+   the return loop is 4 cycles (section "Credit loops").
 
 Release engine
    The update queue has 8 entries. With 4, one-line updates waited behind
@@ -422,8 +431,9 @@ Writeback arbiter
    the four banks' write-through lanes, granting only while it holds a port
    credit. A credit is spent at the grant. One line at a time is assembled in
    the writeback output register. A bank's line arrives at least four cycles
-   after its grant, so the next bank is granted once the current line's beat 0
-   is in. A write-through line is granted only while no beat is expected. A
+   after its grant and at most 13, since a granted line waits at most 9 cycles
+   for the return lane (rule 10). The next bank is granted once the current
+   line's beat 0 is in. A write-through line is granted only while no beat is expected. A
    write lane asks for a grant only when its head line is a write-through line
    that waits for no update and holds a write credit, and it launches that
    line's beat 0 in the cycle of the grant, so a granted write-through line
@@ -651,6 +661,11 @@ The one-cycle tag and data SRAM accesses in cycles 5 and 8 rest on the
 typical-only SRAM models and are estimates. The 13-cycle limit leaves one
 cycle of margin.
 
+The merge adds no cycle to a read that finds the response port free. Under
+load a response waits at most 16 cycles at the merge before it is overdue, and
+then at most four transfers that the host accepts (section Spine, Read-return
+merge).
+
 Credit loops
 ------------
 
@@ -663,9 +678,14 @@ cycles, so two credits carry 0.4 line a cycle per bank.
 
 Return credit. A read's beat 0 leaves the bank in cycle 9 and its line moves
 to the response output register at the end of cycle 11. The freed slot's
-credit is launched in cycle 12 or 13 (the latter when the slot frees only as
-the host takes the response), reaches the bank's input register a cycle later,
-and the next line can leave in cycle 14 or 15.
+credit is launched in cycle 12, or 13 when the slot frees only as the host
+takes the response. The bank spends it in the cycle in which it reaches the
+pin, so the next line can leave in cycle 13 or 14. The loop is 4 cycles, and
+two credits carry a line every second cycle, as much as the lane carries.
+``spine_return_credit`` is therefore the one link input that is not
+registered at the partition's pin. Its path inside the partition runs through
+the return lane's start logic to the lane's output registers, within the input
+budget of section "Bank links".
 
 Evictions. The spine assembles one writeback line at a time. A bank's line
 arrives at least four cycles after its grant, and the next grant waits for the
@@ -914,6 +934,23 @@ bank's pipeline and return lane changed after freeze at commit b523385 for the
 workload's rate (rules 2, 4 and 10). The outlines of the table were laid out
 with that RTL (runs rbc_bank-09 and crieff_rbc-08).
 
+Release 1.1 changes the return path of both levels, in the same outlines:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Change
+     - Reason
+   * - Response merge: a response that has waited 16 cycles is overdue and goes ahead of the owed order (section Spine, Read-return merge)
+     - finding T13 (Design review, section "Third review"): a bank's response could wait without bound while the other banks owed more reads
+   * - Return lane: a granted writeback line that has waited 8 cycles takes the next line boundary (rule 10)
+     - finding T3: a granted line's wait for the lane had no bound, and the writeback arbiter waits for its beat 0
+   * - The bank spends a return credit in the cycle in which it reaches the pin, so the return loop is 4 cycles (section "Credit loops")
+     - the read goal: the loss trace charged 14 and 10 lost response cycles at depths 2 and 4 (seeds 1 to 32) to the return credit
+   * - A read is not held behind an older write of its set that takes an invalid way (rule 6)
+     - the read goal: such a write does not wait for reads (rule 2), and the trace charged lost response cycles to reads held behind writes
+
 Verification
 ============
 
@@ -1030,7 +1067,7 @@ not yet hold on every seed, and the goals of 1000 are not met on every seed.
    * - ``+test=review``
      - passes (not in the sign-off command's list), the directed cases of the third review (Design review, section Third review)
    * - ``+test=review_merge``
-     - fails, a listed miss (not in the sign-off command's list). A read of bank 0 waits 246 to 332 cycles for its response while reads of banks 1 to 3 keep the response port busy (finding T13, open)
+     - passes (not in the sign-off command's list). A read of bank 0 waits 28 to 31 cycles for its response while reads of banks 1 to 3 keep the response port busy and the host takes 70% of responses (finding T13). It waited 246 to 332 cycles before the merge's aging.
 
 ``make check-review`` runs ``+test=review`` and the twelve runs of the list
 through a wrapper of the testbench that reads the banks' and the spine's
@@ -1039,11 +1076,14 @@ credit leaves a bank in a cycle and every freed write-queue entry has sent its
 credit (rule 5), that a write whose replay missed is not replayed again (rule
 4), that a writeback grant reaches a bank only while its buffer holds a line
 waiting for one, that a granted write-through line launches at once, and that
-a granted writeback line reaches the return lane within 40 cycles (rule 10),
+a granted writeback line reaches the return lane within 9 cycles (rule 10),
+that an overdue response at the merge is loaded within four loads (section
+Spine, Read-return merge),
 and that a read answered from the write queue copies an entry that still holds
 its line (rule 5). It also counts how often the review's cases were reached.
-``make check-review-bad`` runs the review run on twelve copies of the RTL, each
-with one fault, and passes when every one is reported.
+``make check-review-bad`` runs the review run on thirteen copies of the RTL,
+each with one fault, and passes when every one is reported. The copy without
+the merge's aging runs ``+test=review_merge``.
 
 Writeback credits
 -----------------

@@ -55,7 +55,7 @@ module rbc_bank_review_checker
 
   // Set well above the worst wait seen under a saturating read stream (7 cycles), since no bound
   // has been proven for the return lane's order.
-  localparam int GRANT_WAIT_LIMIT = 40;
+  localparam int GRANT_WAIT_LIMIT = 9;
 
   logic [1:0] allocation_credit;
   logic blocked_before;
@@ -240,6 +240,71 @@ module rbc_review_checks;
       else through_fault[b] = 1'b1;
   end
 
+  // the return credit spent at the bank's pin: a read line never lands in a full slot of the
+  // spine's return buffer
+  logic [3:0] slot_fault = '0;
+
+  for (genvar b = 0; b < 4; b++) begin : g_slot_check
+    for (genvar s = 0; s < RETURN_CREDITS; s++) begin : g_slot
+      slot_free_at_fill: assert property (@(posedge bench.clk) disable iff (bench.dut.g_return[b].u_return.reset)
+        bench.dut.g_return[b].u_return.low_write[s] |-> !bench.dut.g_return[b].u_return.slot_full[s])
+        else slot_fault[b] = 1'b1;
+    end
+  end
+
+  logic [3:0] slot_reported = '0;
+
+  always @(negedge bench.clk) begin
+    if ((slot_fault & ~slot_reported) != '0)
+      bench.model.report($sformatf("review: return lines of banks %04b landed in a full slot of the return buffer",
+                                   slot_fault & ~slot_reported));
+    slot_reported = slot_reported | slot_fault;
+  end
+
+  // T13: a response that has waited MERGE_AGE_LIMIT cycles at the merge is overdue, and an
+  // overdue response is taken within four loads of the response register (three other banks first)
+  localparam int MERGE_LOAD_LIMIT = 3;
+  int merge_overdue_loads [4] = '{default: 0};
+  int merge_overdue_worst [4] = '{default: 0};
+  int merge_wait [4] = '{default: 0};
+  int merge_wait_worst [4] = '{default: 0};
+  logic [3:0] merge_fault = '0;
+
+  for (genvar b = 0; b < 4; b++) begin : g_merge_check
+    always @(posedge bench.clk)
+      if (bench.dut.u_response_merge.reset) begin
+        merge_overdue_loads[b] <= 0;
+        merge_wait[b] <= 0;
+      end else begin
+        if (bench.dut.u_response_merge.candidate_valid[b] && !bench.dut.u_response_merge.candidate_take[b]) begin
+          merge_wait[b] <= merge_wait[b] + 1;
+          if (merge_wait[b] + 1 > merge_wait_worst[b])
+            merge_wait_worst[b] <= merge_wait[b] + 1;
+        end else begin
+          merge_wait[b] <= 0;
+        end
+        if (bench.dut.u_response_merge.overdue[b] && !bench.dut.u_response_merge.candidate_take[b] &&
+            bench.dut.u_response_merge.load) begin
+          merge_overdue_loads[b] <= merge_overdue_loads[b] + 1;
+          if (merge_overdue_loads[b] + 1 > merge_overdue_worst[b])
+            merge_overdue_worst[b] <= merge_overdue_loads[b] + 1;
+          if (merge_overdue_loads[b] + 1 > MERGE_LOAD_LIMIT)
+            merge_fault[b] <= 1'b1;
+        end else if (!bench.dut.u_response_merge.overdue[b]) begin
+          merge_overdue_loads[b] <= 0;
+        end
+      end
+  end
+
+  logic [3:0] merge_reported = '0;
+
+  always @(negedge bench.clk) begin
+    if ((merge_fault & ~merge_reported) != '0)
+      bench.model.report($sformatf("review: merge passed overdue responses of banks %04b more than %0d times",
+                                   merge_fault & ~merge_reported, MERGE_LOAD_LIMIT));
+    merge_reported = merge_reported | merge_fault;
+  end
+
   // the reviewer's precondition: a write-through line heads its lane without a write credit while
   // its bank's writeback buffer waits for a grant
   int through_waits [4] = '{default: 0};
@@ -289,6 +354,9 @@ module rbc_review_checks;
                replay_behind_release[b], replay_misses[b], evictions_after_replay[b], checked_lost_flags[b],
                buffer_reads[b],
                buffer_error_reads[b], grants[b], grant_wait_worst[b]);
+    foreach (merge_wait_worst[b])
+      $display("review merge %0d: longest wait of a response at the merge %0d cycles, of an overdue response %0d loads",
+               b, merge_wait_worst[b], merge_overdue_worst[b]);
     foreach (through_waits[b])
       $display("review lane %0d: %0d cycles of a write-through line at the head without a write credit while its bank's line waits for a grant",
                b, through_waits[b]);

@@ -2,8 +2,8 @@
 # read the banks' internals and therefore stay outside the sign-off bench
 CHECK_REVIEW := $(CHECKS)/review
 REVIEW_TOP := rbc_review_checks
-REVIEW_RUNS := review ordering evict errors config reset backpressure evict_regime credit_latency workload \
-	latency random:1 random:2
+REVIEW_RUNS := review review_merge ordering evict errors config reset backpressure evict_regime credit_latency \
+	workload latency random:1 random:2
 
 review_files = python3 -c "import json; design = json.load(open('$(RBC_ROOT)/design.json')); \
 	print('\n'.join('$(RBC_ROOT)/' + f for f in design['files'] + design['bench']['files']))" > $(1); \
@@ -22,12 +22,13 @@ check-review:
 			failed=$$((failed + 1)); status=1; fi; \
 	done; \
 	grep -h "^review bank\|^review lane" review.seed1.log; \
+	grep -h "^review: the read of bank 0\|^review merge" review_merge.seed1.log; \
 	echo "$$passed passed, $$failed failed"; exit $$status
 
 # each bad input is the RTL with one fault that an assertion must report
 REVIEW_BAD := two_credits credit_dropped grant_without_line replay_again grant_starved through_without_credit \
 	buffer_unread buffer_error_dropped checked_tags_unread long_updates_four release_order_ignored \
-	copy_from_other_entry
+	copy_from_other_entry merge_without_age return_credit_extra
 
 REVIEW_BAD_two_credits_FILE := rtl/bank/rbc_bank_pipeline.sv
 REVIEW_BAD_two_credits_EDIT := s/refill_pending <= write_go & (write_kind == OP_EVICT);/refill_pending <= (write_go \& (write_kind == OP_EVICT)) | (k_kind == OP_REPLAY);/
@@ -46,7 +47,7 @@ REVIEW_BAD_replay_again_EDIT := s/assign duplicate = (|copy_duplicate) & ~head_f
 REVIEW_BAD_replay_again_REPORT := replayed a write whose replay had missed
 
 REVIEW_BAD_grant_starved_FILE := rtl/bank/rbc_bank_return.sv
-REVIEW_BAD_grant_starved_EDIT := s/buffer_granted & ~response_ready & ~response_next;/buffer_granted \& ~response_ready \& ~response_next \& (credits == 2);/
+REVIEW_BAD_grant_starved_EDIT := s/(buffer_wait == WAIT_BITS.(WRITEBACK_WAIT_LIMIT))/(buffer_wait == 0) \& (buffer_wait != 0)/;s/\& ~response_valid \& ~response_next);/\& ~response_valid \& ~response_next \& (credits == 2));/
 REVIEW_BAD_grant_starved_REPORT := held a granted writeback off
 
 REVIEW_BAD_through_without_credit_FILE := rtl/spine/rbc_write_lane.sv
@@ -95,3 +96,12 @@ review_bad_run = folder=$(CHECK_REVIEW)/bad/$(1); file=$(REVIEW_BAD_$(1)_FILE); 
 check-review-bad:
 	@passed=0; failed=0; $(foreach bad,$(REVIEW_BAD),$(call review_bad_run,$(bad))) \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+REVIEW_BAD_merge_without_age_FILE := rtl/spine/rbc_response_merge.sv
+REVIEW_BAD_merge_without_age_EDIT := s/assign eligible = |overdue ? overdue : owed_order;/assign eligible = owed_order;/
+REVIEW_BAD_merge_without_age_REPORT := merge passed overdue responses
+REVIEW_BAD_merge_without_age_TEST := review_merge
+
+REVIEW_BAD_return_credit_extra_FILE := rtl/bank/rbc_bank_return.sv
+REVIEW_BAD_return_credit_extra_EDIT := s/credits <= 3.(RETURN_CREDITS);/credits <= RETURN_CREDITS + 1;/
+REVIEW_BAD_return_credit_extra_REPORT := landed in a full slot

@@ -502,7 +502,7 @@ module rbc_bank
     .buffer_address      (buffer_address),
     .buffer_error        (buffer_error),
     .buffer_sent_on_lane (buffer_sent_on_lane),
-    .return_credit       (return_credit_q),
+    .return_credit       (spine_return_credit),
     .response_done       (response_done),
     .return_valid        (bank_return_valid),
     .return_last         (bank_return_last),

@@ -186,6 +186,7 @@ module rbc_bank_pipeline
   logic write_go;
   logic head_parked;
   logic head_evicts;
+  logic head_allocates;
   logic read_go;
   logic release_go;
 
@@ -273,13 +274,15 @@ module rbc_bank_pipeline
     if (reset) begin
       head_parked <= 1'b0;
       head_evicts <= 1'b0;
+      head_allocates <= 1'b0;
     end else begin
       head_parked <= (write_kind == OP_EVICT) & victim_dirty & ~buffer_free;
       head_evicts <= (write_kind == OP_EVICT);
+      head_allocates <= write_valid & any_free;
     end
   end
 
-  assign read_go = ~refill_pending & ~write_go & read_valid & ~(read_held & ~head_parked) & (reserved != 3'd4);
+  assign read_go = ~refill_pending & ~write_go & read_valid & ~(read_held & ~head_parked & ~head_allocates) & (reserved != 3'd4);
   assign release_go = ~refill_pending & ~write_go & ~read_go & release_valid & ~release_blocked & ~(release_held & ~head_evicts);
   assign read_pop = read_go;
   assign release_pop = release_go;

@@ -35,6 +35,7 @@ module rbc_bank_return
 );
 
   localparam int SLOTS = 4;
+  localparam int WAIT_BITS = $clog2(WRITEBACK_WAIT_LIMIT + 1);
 
   logic [LINE_BITS-1:0] slot_line [SLOTS];
   logic [REQUEST_TAG_BITS-1:0] slot_tag [SLOTS];
@@ -45,18 +46,26 @@ module rbc_bank_return
   logic [1:0] write_pointer;
   logic [2:0] queued;
   logic [2:0] credits;
+  logic credit_held;
   logic credit_available;
-  logic response_ready;
+  logic start_queued_with_credit;
+  logic start_bypass_with_credit;
+  logic start_buffer_with_credit;
+  logic start_buffer_without_credit;
   logic second_beat;
   logic from_buffer;
+  logic [WAIT_BITS-1:0] buffer_wait;
+  logic buffer_overdue;
 
   logic start_buffer;
   logic start_queued;
   logic start_bypass;
   logic queue_response;
   logic sending;
+  logic data_enable;
   logic data_clock;
-  logic [BEAT_BITS-1:0] stored_beat;
+  logic [BEAT_BITS-1:0] beat_with_credit;
+  logic [BEAT_BITS-1:0] beat_without_credit;
   logic [BEAT_BITS-1:0] beat;
 
   // response slots, written in issue order at stage D
@@ -87,14 +96,26 @@ module rbc_bank_return
     assign slot_address[i] = address;
   end
 
-  // a credit arriving now is spent at once
-  assign credit_available = (credits != 3'd0) | return_credit;
-  assign response_ready = credit_available & ((queued != 3'd0) | response_valid);
-  assign start_queued = ~second_beat & credit_available & (queued != 3'd0);
-  assign start_bypass = ~second_beat & credit_available & (queued == 3'd0) & response_valid;
-  // A granted writeback takes the lane only where no response could, so its
-  // second beat never delays a read that reaches stage D.
-  assign start_buffer = ~second_beat & buffer_granted & ~response_ready & ~response_next;
+  // A granted writeback takes the lane where no response could, so its second
+  // beat does not delay a read that reaches stage D. Once it has waited
+  // WRITEBACK_WAIT_LIMIT cycles it takes the next line boundary ahead of the
+  // responses, which bounds its wait under a saturating read stream.
+  assign buffer_overdue = buffer_granted & (buffer_wait == WAIT_BITS'(WRITEBACK_WAIT_LIMIT));
+
+  // The spine's credit is spent in the cycle it reaches the pin, which makes
+  // the return loop 4 cycles. It arrives late, so every start is worked out
+  // with and without a credit and the credit only selects between them.
+  assign credit_available = credit_held | return_credit;
+
+  assign start_queued_with_credit = ~second_beat & ~buffer_overdue & (queued != 3'd0);
+  assign start_bypass_with_credit = ~second_beat & ~buffer_overdue & (queued == 3'd0) & response_valid;
+  assign start_buffer_with_credit = ~second_beat & buffer_granted
+                                  & (buffer_overdue | (queued == 3'd0) & ~response_valid & ~response_next);
+  assign start_buffer_without_credit = ~second_beat & buffer_granted & (buffer_overdue | ~response_next);
+
+  assign start_queued = credit_available & start_queued_with_credit;
+  assign start_bypass = credit_available & start_bypass_with_credit;
+  assign start_buffer = credit_available ? start_buffer_with_credit : start_buffer_without_credit;
   assign queue_response = response_valid & ~start_bypass;
   assign sending = second_beat | start_buffer | start_queued | start_bypass;
 
@@ -107,8 +128,10 @@ module rbc_bank_return
       write_pointer <= 2'd0;
       queued <= 3'd0;
       credits <= 3'(RETURN_CREDITS);
+      credit_held <= 1'b1;
       second_beat <= 1'b0;
       from_buffer <= 1'b0;
+      buffer_wait <= '0;
     end else begin
       if (response_valid) begin
         write_pointer <= write_pointer + 2'd1;
@@ -118,27 +141,44 @@ module rbc_bank_return
       end
       queued <= queued + 3'(queue_response) - 3'(start_queued);
       credits <= credits + 3'(return_credit) - 3'(start_queued | start_bypass);
+      credit_held <= (credits + 3'(return_credit) - 3'(start_queued | start_bypass)) != 3'd0;
       second_beat <= start_buffer | start_queued | start_bypass;
       if (start_buffer | start_queued | start_bypass) begin
         from_buffer <= start_buffer;
       end
+      if (~buffer_granted | start_buffer) begin
+        buffer_wait <= '0;
+      end else if (~buffer_overdue) begin
+        buffer_wait <= buffer_wait + WAIT_BITS'(1);
+      end
     end
   end
 
-  // beat from registered sources, then the late bypass of stage D
+  // beat with and without a credit, then the credit's select
   always_comb begin
     if (second_beat) begin
-      stored_beat = from_buffer ? buffer_data[LINE_BITS-1:BEAT_BITS] : slot_line[read_pointer][LINE_BITS-1:BEAT_BITS];
+      beat_without_credit = from_buffer ? buffer_data[LINE_BITS-1:BEAT_BITS] : slot_line[read_pointer][LINE_BITS-1:BEAT_BITS];
     end else begin
-      stored_beat = start_buffer ? buffer_data[BEAT_BITS-1:0] : slot_line[read_pointer][BEAT_BITS-1:0];
+      beat_without_credit = start_buffer_without_credit ? buffer_data[BEAT_BITS-1:0] : slot_line[read_pointer][BEAT_BITS-1:0];
+    end
+    if (second_beat) begin
+      beat_with_credit = beat_without_credit;
+    end else if (start_bypass_with_credit) begin
+      beat_with_credit = response_line[BEAT_BITS-1:0];
+    end else begin
+      beat_with_credit = start_buffer_with_credit ? buffer_data[BEAT_BITS-1:0] : slot_line[read_pointer][BEAT_BITS-1:0];
     end
   end
 
-  assign beat = start_bypass ? response_line[BEAT_BITS-1:0] : stored_beat;
+  assign beat = credit_available ? beat_with_credit : beat_without_credit;
+
+  // The data register is enabled wherever a beat could start, which keeps the
+  // late credit off the clock gate. It holds no meaning while the lane is idle.
+  assign data_enable = second_beat | buffer_granted | (queued != 3'd0) | response_valid;
 
   rbc_clock_gate u_data_gate (
     .clk         (clk),
-    .enable      (sending),
+    .enable      (data_enable),
     .test_enable (scan_enable),
     .gated_clock (data_clock)
   );

@@ -31,6 +31,8 @@ package rbc_pkg;
   localparam int READ_QUEUE_DEPTH = 4;
   localparam int RELEASE_QUEUE_DEPTH = 4;
   localparam int RETURN_CREDITS = 2;
+  localparam int WRITEBACK_WAIT_LIMIT = 8;
+  localparam int MERGE_AGE_LIMIT = 16;
 
   // read response status
   localparam logic [1:0] STATUS_HIT = 2'd0;

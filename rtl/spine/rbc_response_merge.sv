@@ -101,16 +101,39 @@ module rbc_response_merge
     owes_more <= owes_more_next;
   end
 
+  // A response that has waited MERGE_AGE_LIMIT cycles is overdue, and overdue
+  // responses go ahead of the owed order in turn, so that no bank starves
+  // while the others keep owing more.
+  localparam int AGE_BITS = $clog2(MERGE_AGE_LIMIT + 1);
+
+  logic [BANKS-1:0][AGE_BITS-1:0] age;
+  logic [BANKS-1:0] overdue;
+  logic [BANKS-1:0] owed_order;
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (reset || !candidate_valid[b] || candidate_take[b]) begin
+        age[b] <= '0;
+        overdue[b] <= 1'b0;
+      end else if (!overdue[b]) begin
+        age[b] <= age[b] + AGE_BITS'(1);
+        overdue[b] <= age[b] == AGE_BITS'(MERGE_AGE_LIMIT - 1);
+      end
+    end
+  end
+
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      eligible[b] = candidate_valid[b];
+      owed_order[b] = candidate_valid[b];
       for (int c = 0; c < BANKS; c++) begin
         if (candidate_valid[c] && !owes_more[b][c]) begin
-          eligible[b] = 1'b0;
+          owed_order[b] = 1'b0;
         end
       end
     end
   end
+
+  assign eligible = |overdue ? overdue : owed_order;
 
   // among those, banks after the last served come first
   assign doubled = {eligible, eligible & priority_mask};

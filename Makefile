@@ -19,11 +19,15 @@ include $(RBC_ROOT)/flow/handoff/rules.mk
 ci:
 	python3 $(RBC_ROOT)/scripts/ci.py
 
-# every level from its RTL to GDS, its whole sign-off run, then the project's own checks
+# every level from its RTL to GDS, its whole sign-off run, then the project's own checks; the
+# partition's sign-off runs beside the top's layout and sign-off, with fewer jobs so that the two
+# together stay within the machine
 .PHONY: signoff signoff-rbc_bank
+BANK_SIGNOFF_JOBS := 8
 signoff-rbc_bank: rbc_bank-final rbc_bank-views
-	signoff run signoff/rbc_bank.toml -j 8 --out $(BUILD)/rbc_bank/signoff
+	signoff run signoff/rbc_bank.toml -j $(BANK_SIGNOFF_JOBS) --out $(BUILD)/rbc_bank/signoff
 
-signoff: signoff-rbc_bank
-	$(MAKE) top-signoff
+signoff:
+	$(MAKE) rbc_bank-final rbc_bank-views
+	$(MAKE) -j 2 signoff-rbc_bank top-signoff BANK_SIGNOFF_JOBS=6
 	$(MAKE) -k check-targets check-flat check-scan check-xprop check-workload

@@ -614,9 +614,9 @@ has already been sent on the writeback port. The exact rule is given under
 
 Responses of different banks can leave in any order. Responses of one bank
 leave in the order of their requests. The request tag is returned unchanged
-and need not be unique. A response that is ready in the block leaves within
-16 cycles and four more responses taken by the host, however the host's reads
-are spread over the banks.
+and need not be unique. A response held in the spine leaves within 32 cycles
+and eight more responses taken by the host, however the host's reads are
+spread over the banks.
 
 Read-hit latency is counted from the edge at which the request is transferred
 to the first edge at which ``read_response_valid`` is high with its response.
@@ -817,8 +817,9 @@ Bank link
 
 The partition ``rbc_bank`` has one link to the spine. Inputs from the spine
 are named ``spine_*`` and outputs to the spine ``bank_*``. Every link port is
-registered on both sides, so no combinational path crosses the partition
-boundary. ``reset`` is synchronous and active high. ``scan_enable``,
+registered on both sides except ``spine_return_credit``, whose path inside
+the partition runs from the pin to the return lane's registers. No
+combinational path crosses the partition boundary. ``reset`` is synchronous and active high. ``scan_enable``,
 ``scan_in`` and ``scan_out`` serve the partition's eight chains, and
 ``test_mode`` is not used inside the partition.
 
@@ -952,10 +953,9 @@ arrives while no line waits. A granted line is sent at a line boundary of the
 return lane at which no read response is ready to start and no read is in the
 bank's compare stage (the cycle before it reaches the response queue). After 8
 cycles of waiting it takes the next line boundary ahead of the responses, so
-it starts at most 9 cycles after the grant reaches the bank's input register.
-The return credit is spent in the cycle in which ``spine_return_credit``
-reaches the bank's pin, and is the one link input that is not registered
-there. The spine grants no
+its beat 0 reaches the spine 4 to 13 cycles after the grant. A return credit is
+counted at the edge at which ``spine_return_credit`` reaches the bank's pin
+and can be spent in that cycle. The spine grants no
 other bank's line until the beat 0 of the granted line has arrived. The bank
 frees its writeback buffer on ``spine_writeback_sent``. A read and a release
 can both be waiting for the command lane, and the read then goes first.

@@ -168,7 +168,10 @@ Port budgets
 ------------
 
 Every partition port is registered on both sides of the boundary, so a port's budget splits one
-cycle between the spine's register and the partition's register. Budgets count from the mean clock
+cycle between the spine's register and the partition's register. The one exception is
+``spine_return_credit``, which the return lane counts in the cycle in which it arrives. Its input
+budget is that of every input, so the partition has the same 381 ps for the credit's select into
+the lane's registers that other inputs leave for the port register. Budgets count from the mean clock
 arrival at the partition's registers (``at_mean_arrival clk``). The cycle less the setup uncertainty
 leaves 861 ps for launch, wire and setup.
 

@@ -253,10 +253,10 @@ These rules keep the pipeline correct.
    not use, and invalidates a way whose tag it finds uncorrectable. A release
    only frees a way. Neither can make the chosen way valid, so it stays invalid
    until the write's own S. Such a write still waits for an older release of
-   its own line (rule 6). Evictions and replays wait for reads and
-   releases too. The wait for evictions keeps a victim from being chosen
-   while an older read of it is in flight, which would otherwise return the
-   refill's data under the read's tag.
+   its own line (rule 6). Evictions and replays wait for every read and
+   release of their set in Q to S, whatever its age. The wait for evictions
+   keeps a victim from being chosen while a read of it is in flight, which
+   would otherwise return the refill's data under the read's tag.
 3. An eviction is issued as soon as its write is at the head of the write
    queue and the set has no invalid way. A dirty victim needs the writeback
    buffer free. A clean victim does not wait for it and is dropped.
@@ -294,7 +294,11 @@ These rules keep the pipeline correct.
    is in Q. A read still goes while that write waits for the writeback buffer
    or takes an invalid way, since such a write does not wait for reads of its
    set (rule 2), and a release goes while the write evicts. These exceptions
-   are judged from the head's copy of the cycle before. A release never waits for a younger
+   are judged from the head's copy of the cycle before, which does not yet
+   show an allocation of the set in Q to K. A read can therefore pass a write
+   that then has to evict, and that eviction waits for the read under rule 2.
+   The slip costs the write at most the flight of one allocation, and the data
+   stays correct. A release never waits for a younger
    write, so a write held behind an older release of its line (the first
    sentence) cannot deadlock with it. The spine launches a line only after the
    edge at which the last invalidate of an older update of its slot has
@@ -330,9 +334,12 @@ These rules keep the pipeline correct.
     normally take cycles in which the lane would carry no response. A granted
     line that has waited ``WRITEBACK_WAIT_LIMIT`` (8) cycles is overdue. It
     then takes the next line boundary ahead of the responses, which wait in
-    the response queue. A line boundary comes at least every second cycle, so
-    a granted line starts at most 9 cycles after the grant reaches the bank's
-    input register, whatever the read stream. The responses held meanwhile
+    the response queue. The wait counts the cycles in which the writeback
+    buffer is granted and its beat 0 is not selected for the lane, from the
+    cycle after the grant reaches the bank's input register. A line boundary
+    comes at least every second cycle, so the wait is at most 9 cycles,
+    whatever the read stream, and beat 0 reaches the spine 4 to 13 cycles
+    after the grant leaves the spine's register. The responses held meanwhile
     fit in the response queue, since a read is issued only while fewer than
     four hold a place there (rule 9).
 11. An uncorrectable tag error on a valid dirty way, found by a lookup, a
@@ -399,15 +406,18 @@ Read-return merge
    Lines are assembled from their two beats and sent on the response port, one
    per cycle. The bank that owes the most reads goes first, round robin among
    equals, so that a bank with a burst of reads does not fall behind while the
-   others drain. A response that has waited ``MERGE_AGE_LIMIT`` (16) cycles at
-   the merge is overdue, and overdue responses go ahead of that order, round
+   others drain. The merge sees the oldest response of each bank. When one
+   has waited ``MERGE_AGE_LIMIT`` (16) cycles at the head of its bank's return
+   buffer it is overdue, and overdue responses go ahead of that order, round
    robin among themselves. An overdue response is therefore loaded into the
    response register within four loads, the other banks' overdue responses
-   first, and every response leaves the merge within 16 cycles and four
-   transfers that the host accepts, however many reads the other banks owe.
-   The return credit of a slot leaves in the cycle after the slot is taken,
-   and the bank spends it in the cycle in which it reaches the bank's pin, so
-   the return loop is 4 cycles (section "Credit loops").
+   first. A response at the head of its return buffer leaves within 16 cycles
+   and four transfers that the host accepts, however many reads the other
+   banks owe, and one behind it within twice that. The age count stops at
+   the limit. The return credit of a slot leaves in the cycle after the slot
+   is taken. The bank counts it at the edge at which it reaches the bank's
+   pin and can spend it in that cycle, so the return loop is 4 cycles
+   (section "Credit loops").
 
 Release engine
    The update queue has 8 entries. With 4, one-line updates waited behind
@@ -603,7 +613,7 @@ Budgets
      - 4 credits over about 5 cycles, 0.8
    * - Return credit loop
      - 0.25 line a cycle per bank
-     - 2 credits over at most 6 cycles, 0.33
+     - 2 credits over at most 5 cycles, 0.4 (4 cycles while the host takes every response, 0.5)
    * - Static IR drop per rail
      - 3%
      - 1.0% in a partition, 2.0% at the top, because their drops add
@@ -662,9 +672,9 @@ typical-only SRAM models and are estimates. The 13-cycle limit leaves one
 cycle of margin.
 
 The merge adds no cycle to a read that finds the response port free. Under
-load a response waits at most 16 cycles at the merge before it is overdue, and
-then at most four transfers that the host accepts (section Spine, Read-return
-merge).
+load a response at the head of its bank's return buffer waits at most 16
+cycles at the merge before it is overdue, and then at most four transfers that
+the host accepts (section Spine, Read-return merge).
 
 Credit loops
 ------------
@@ -679,8 +689,9 @@ cycles, so two credits carry 0.4 line a cycle per bank.
 Return credit. A read's beat 0 leaves the bank in cycle 9 and its line moves
 to the response output register at the end of cycle 11. The freed slot's
 credit is launched in cycle 12, or 13 when the slot frees only as the host
-takes the response. The bank spends it in the cycle in which it reaches the
-pin, so the next line can leave in cycle 13 or 14. The loop is 4 cycles, and
+takes the response. The bank counts it at the edge at which it reaches the
+pin and can spend it in that cycle, so the next line can leave in cycle 13 or
+14. The loop is 4 cycles, and
 two credits carry a line every second cycle, as much as the lane carries.
 ``spine_return_credit`` is therefore the one link input that is not
 registered at the partition's pin. Its path inside the partition runs through
@@ -1078,10 +1089,12 @@ credit (rule 5), that a write whose replay missed is not replayed again (rule
 waiting for one, that a granted write-through line launches at once, and that
 a granted writeback line reaches the return lane within 9 cycles (rule 10),
 that an overdue response at the merge is loaded within four loads (section
-Spine, Read-return merge),
+Spine, Read-return merge), that a read line never lands in a full slot of the
+spine's return buffer, that an eviction or replay never issues while a read
+or release of its set is in Q to S (rule 2),
 and that a read answered from the write queue copies an entry that still holds
 its line (rule 5). It also counts how often the review's cases were reached.
-``make check-review-bad`` runs the review run on thirteen copies of the RTL,
+``make check-review-bad`` runs the review run on fifteen copies of the RTL,
 each with one fault, and passes when every one is reported. The copy without
 the merge's aging runs ``+test=review_merge``.
 

@@ -240,6 +240,35 @@ module rbc_review_checks;
       else through_fault[b] = 1'b1;
   end
 
+  // rule 2: an eviction or a replay never issues while a read or release of its set is in Q to S,
+  // whatever its age, since a read may pass a write that later has to evict (rule 6)
+  logic [3:0] eviction_fault = '0;
+
+`define EVICTION_CHECK(B) \
+  always @(posedge bench.clk) \
+    if (!bench.dut.u_bank``B.u_pipeline.reset && bench.dut.u_bank``B.u_pipeline.write_go && \
+        (bench.dut.u_bank``B.u_pipeline.write_kind == rbc_bank_pkg::OP_EVICT || \
+         bench.dut.u_bank``B.u_pipeline.write_kind == rbc_bank_pkg::OP_REPLAY)) \
+      for (int i = 0; i < 4; i++) \
+        if ((bench.dut.u_bank``B.u_pipeline.flight_kind[i] == rbc_bank_pkg::OP_READ || \
+             bench.dut.u_bank``B.u_pipeline.flight_kind[i] == rbc_bank_pkg::OP_RELEASE) && \
+            bench.dut.u_bank``B.u_pipeline.flight_set[i] == bench.dut.u_bank``B.u_pipeline.write_set) \
+          eviction_fault[B] <= 1'b1;
+
+  `EVICTION_CHECK(0)
+  `EVICTION_CHECK(1)
+  `EVICTION_CHECK(2)
+  `EVICTION_CHECK(3)
+
+  logic [3:0] eviction_reported = '0;
+
+  always @(negedge bench.clk) begin
+    if ((eviction_fault & ~eviction_reported) != '0)
+      bench.model.report($sformatf("review: banks %04b issued an eviction or replay with a read or release of its set in flight",
+                                   eviction_fault & ~eviction_reported));
+    eviction_reported = eviction_reported | eviction_fault;
+  end
+
   // the return credit spent at the bank's pin: a read line never lands in a full slot of the
   // spine's return buffer
   logic [3:0] slot_fault = '0;

@@ -28,7 +28,7 @@ check-review:
 # each bad input is the RTL with one fault that an assertion must report
 REVIEW_BAD := two_credits credit_dropped grant_without_line replay_again grant_starved through_without_credit \
 	buffer_unread buffer_error_dropped checked_tags_unread long_updates_four release_order_ignored \
-	copy_from_other_entry merge_without_age return_credit_extra
+	copy_from_other_entry merge_without_age return_credit_extra eviction_past_read
 
 REVIEW_BAD_two_credits_FILE := rtl/bank/rbc_bank_pipeline.sv
 REVIEW_BAD_two_credits_EDIT := s/refill_pending <= write_go & (write_kind == OP_EVICT);/refill_pending <= (write_go \& (write_kind == OP_EVICT)) | (k_kind == OP_REPLAY);/
@@ -105,3 +105,7 @@ REVIEW_BAD_merge_without_age_TEST := review_merge
 REVIEW_BAD_return_credit_extra_FILE := rtl/bank/rbc_bank_return.sv
 REVIEW_BAD_return_credit_extra_EDIT := s/credits <= 3.(RETURN_CREDITS);/credits <= RETURN_CREDITS + 1;/
 REVIEW_BAD_return_credit_extra_REPORT := landed in a full slot
+
+REVIEW_BAD_eviction_past_read_FILE := rtl/bank/rbc_bank_pipeline.sv
+REVIEW_BAD_eviction_past_read_EDIT := s/                     \& ~(set_lookup_busy \& ~any_free);/                     ;/
+REVIEW_BAD_eviction_past_read_REPORT := issued an eviction or replay with a read or release of its set in flight

@@ -950,7 +950,7 @@ writeback port credit for the line. The spine grants a bank only while
 ``bank_writeback_pending`` is high, and that level falls in the second cycle
 after the grant, before the spine can grant any bank again, so a grant never
 arrives while no line waits. A granted line is sent at a line boundary of the
-return lane at which no read response is ready to start and no read is in the
+return lane at which no read response waits and no read is in the
 bank's compare stage (the cycle before it reaches the response queue). After 8
 cycles of waiting it takes the next line boundary ahead of the responses, so
 its beat 0 reaches the spine 4 to 13 cycles after the grant. A return credit is

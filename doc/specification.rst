@@ -329,9 +329,11 @@ These rules keep the pipeline correct.
    uncorrectable word.
 10. A line leaves the writeback buffer only when the spine reports it sent on
     the writeback port. A granted writeback line goes on the return lane at a
-    line boundary at which no read response is ready to start (queued or
-    leaving D, with a return credit) and no read is in S, so its two beats
-    normally take cycles in which the lane would carry no response. A granted
+    line boundary at which no read response waits (queued or leaving D, with
+    or without a return credit) and no read is in S, so its two beats
+    normally take cycles in which the lane would carry no response. What a
+    line boundary sends is therefore chosen without the return credit, which
+    only decides whether a waiting response starts. A granted
     line that has waited ``WRITEBACK_WAIT_LIMIT`` (8) cycles is overdue. It
     then takes the next line boundary ahead of the responses, which wait in
     the response queue. The wait counts the cycles in which the writeback

@@ -47,7 +47,7 @@ REVIEW_BAD_replay_again_EDIT := s/assign duplicate = (|copy_duplicate) & ~head_f
 REVIEW_BAD_replay_again_REPORT := replayed a write whose replay had missed
 
 REVIEW_BAD_grant_starved_FILE := rtl/bank/rbc_bank_return.sv
-REVIEW_BAD_grant_starved_EDIT := s/(buffer_wait == WAIT_BITS.(WRITEBACK_WAIT_LIMIT))/(buffer_wait == 0) \& (buffer_wait != 0)/;s/\& ~response_valid \& ~response_next);/\& ~response_valid \& ~response_next \& (credits == 2));/
+REVIEW_BAD_grant_starved_EDIT := s/(buffer_wait == WAIT_BITS.(WRITEBACK_WAIT_LIMIT))/(buffer_wait == 0) \& (buffer_wait != 0)/;s/\& ~response_waiting \& ~response_next);/\& ~response_waiting \& ~response_next \& (credits == 2));/
 REVIEW_BAD_grant_starved_REPORT := held a granted writeback off
 
 REVIEW_BAD_through_without_credit_FILE := rtl/spine/rbc_write_lane.sv

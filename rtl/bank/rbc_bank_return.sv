@@ -48,10 +48,8 @@ module rbc_bank_return
   logic [2:0] credits;
   logic credit_held;
   logic credit_available;
-  logic start_queued_with_credit;
-  logic start_bypass_with_credit;
-  logic start_buffer_with_credit;
-  logic start_buffer_without_credit;
+  logic response_waiting;
+  logic start_response;
   logic second_beat;
   logic from_buffer;
   logic [WAIT_BITS-1:0] buffer_wait;
@@ -64,8 +62,6 @@ module rbc_bank_return
   logic sending;
   logic data_enable;
   logic data_clock;
-  logic [BEAT_BITS-1:0] beat_with_credit;
-  logic [BEAT_BITS-1:0] beat_without_credit;
   logic [BEAT_BITS-1:0] beat;
 
   // response slots, written in issue order at stage D
@@ -96,26 +92,22 @@ module rbc_bank_return
     assign slot_address[i] = address;
   end
 
-  // A granted writeback takes the lane where no response could, so its second
+  // A granted writeback takes the lane where no response waits, so its second
   // beat does not delay a read that reaches stage D. Once it has waited
   // WRITEBACK_WAIT_LIMIT cycles it takes the next line boundary ahead of the
   // responses, which bounds its wait under a saturating read stream.
   assign buffer_overdue = buffer_granted & (buffer_wait == WAIT_BITS'(WRITEBACK_WAIT_LIMIT));
 
   // The spine's credit is spent in the cycle it reaches the pin, which makes
-  // the return loop 4 cycles. It arrives late, so every start is worked out
-  // with and without a credit and the credit only selects between them.
+  // the return loop 4 cycles. It arrives late, so what a start would send is
+  // chosen without it, and it only decides whether a response starts.
   assign credit_available = credit_held | return_credit;
+  assign response_waiting = (queued != 3'd0) | response_valid;
 
-  assign start_queued_with_credit = ~second_beat & ~buffer_overdue & (queued != 3'd0);
-  assign start_bypass_with_credit = ~second_beat & ~buffer_overdue & (queued == 3'd0) & response_valid;
-  assign start_buffer_with_credit = ~second_beat & buffer_granted
-                                  & (buffer_overdue | (queued == 3'd0) & ~response_valid & ~response_next);
-  assign start_buffer_without_credit = ~second_beat & buffer_granted & (buffer_overdue | ~response_next);
-
-  assign start_queued = credit_available & start_queued_with_credit;
-  assign start_bypass = credit_available & start_bypass_with_credit;
-  assign start_buffer = credit_available ? start_buffer_with_credit : start_buffer_without_credit;
+  assign start_buffer = ~second_beat & buffer_granted & (buffer_overdue | ~response_waiting & ~response_next);
+  assign start_response = ~second_beat & ~buffer_overdue & response_waiting;
+  assign start_queued = start_response & credit_available & (queued != 3'd0);
+  assign start_bypass = start_response & credit_available & (queued == 3'd0);
   assign queue_response = response_valid & ~start_bypass;
   assign sending = second_beat | start_buffer | start_queued | start_bypass;
 
@@ -154,27 +146,22 @@ module rbc_bank_return
     end
   end
 
-  // beat with and without a credit, then the credit's select
+  // beat of the line that would start, or the second beat
   always_comb begin
     if (second_beat) begin
-      beat_without_credit = from_buffer ? buffer_data[LINE_BITS-1:BEAT_BITS] : slot_line[read_pointer][LINE_BITS-1:BEAT_BITS];
+      beat = from_buffer ? buffer_data[LINE_BITS-1:BEAT_BITS] : slot_line[read_pointer][LINE_BITS-1:BEAT_BITS];
+    end else if (start_buffer | ~response_waiting) begin
+      beat = buffer_data[BEAT_BITS-1:0];
+    end else if (queued != 3'd0) begin
+      beat = slot_line[read_pointer][BEAT_BITS-1:0];
     end else begin
-      beat_without_credit = start_buffer_without_credit ? buffer_data[BEAT_BITS-1:0] : slot_line[read_pointer][BEAT_BITS-1:0];
-    end
-    if (second_beat) begin
-      beat_with_credit = beat_without_credit;
-    end else if (start_bypass_with_credit) begin
-      beat_with_credit = response_line[BEAT_BITS-1:0];
-    end else begin
-      beat_with_credit = start_buffer_with_credit ? buffer_data[BEAT_BITS-1:0] : slot_line[read_pointer][BEAT_BITS-1:0];
+      beat = response_line[BEAT_BITS-1:0];
     end
   end
 
-  assign beat = credit_available ? beat_with_credit : beat_without_credit;
-
-  // The data register is enabled wherever a beat could start, which keeps the
+  // The data register is loaded wherever a beat could start, which keeps the
   // late credit off the clock gate. It holds no meaning while the lane is idle.
-  assign data_enable = second_beat | buffer_granted | (queued != 3'd0) | response_valid;
+  assign data_enable = second_beat | buffer_granted | response_waiting;
 
   rbc_clock_gate u_data_gate (
     .clk         (clk),
@@ -203,12 +190,12 @@ module rbc_bank_return
         return_tag <= '0;
         return_status <= buffer_error ? STATUS_ERROR : STATUS_HIT;
         return_address <= buffer_address;
-      end else if (start_queued) begin
+      end else if (start_response & (queued != 3'd0)) begin
         return_writeback <= 1'b0;
         return_tag <= slot_tag[read_pointer];
         return_status <= slot_status[read_pointer];
         return_address <= slot_address[read_pointer];
-      end else if (start_bypass) begin
+      end else if (start_response) begin
         return_writeback <= 1'b0;
         return_tag <= response_tag;
         return_status <= response_status;

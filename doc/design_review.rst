@@ -418,3 +418,57 @@ test=ordering took the case of T1, and its control mutant 106 is now caught.
 Its twin, mutant 92, which inverts the address compare, still survives,
 although the same fault written into the RTL fails test=ordering at cycle
 2874. Why it survives has not been looked into.
+
+Fourth review
+=============
+
+Release 1.1 changes the read-return and writeback path for findings T3 and
+T13 and for the read goal (Specification, section "RTL freeze"). An
+independent review of the changed specification and interface, by a reviewer
+who read only those documents and the requirements and ran nothing, worked
+sustained traffic, read bursts to one bank, resets of the block and of both
+sides in mid-stream, receiver credit latencies of 1 to 4, the host taking 0 to
+100% of responses, a receiver stopped and restarted, and write-queue depths 2
+and 4. Findings are numbered U1 to U6. The reviewer found nothing serious.
+Figures below come from ``make check-review`` and ``make check-review-bad`` on
+the RTL of baa37d3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 12 28 20
+
+   * - Id
+     - Finding and case
+     - Outcome
+     - Reason or change
+     - Test
+   * - U1
+     - The merge's bound of 16 cycles and four transfers does not hold for a response behind the head of its bank's return buffer. With the host stopped for 40 cycles and every buffer full, the last of eight responses leaves after seven others.
+     - document fixed
+     - The age counts at the head of a bank's return buffer, so the bound of 16 cycles and four loads is a head's, and a response behind the head leaves within twice that. The interface states the bound for a response held in the spine (32 cycles and eight responses).
+     - Assertion: an overdue head is loaded within four loads (check-review, every run, the host taking 0 to 100% in test=backpressure and test=random). test=review_merge: 28 to 31 cycles from request to response, longest wait at the merge 19 cycles. Bad input without the aging: reported at cycle 227.
+   * - U2
+     - A read that passes a write of its set taking an invalid way, judged from the copy of the cycle before, can meet that write when it turns into an eviction. Rule 2 said only that evictions wait for "older" reads.
+     - document fixed
+     - The RTL holds an eviction or replay while any read or release of its set is in Q to S, whatever its age, so the data stays correct and the write slips by at most one allocation's flight. Rule 2 now says so, and rule 6 states the slip.
+     - Assertion: no eviction or replay issues with a read or release of its set in flight (every check-review run). Bad input without that wait: reported at cycle 7529. The read checker of every run checks the data.
+   * - U3
+     - ``spine_return_credit`` is no longer registered at the pin, which the interface contradicted, and its timing had not been shown.
+     - document fixed, timing measured
+     - The interface and the partition's budgets name the exception. The credit now gates only the start of a waiting response, and the beat is chosen without it, so its path ends at a few control flops (Partition implementation, section "Port budgets").
+     - Partition and flat timing of the release runs.
+   * - U4
+     - "The credit is spent in the cycle it reaches the pin" is false when the lane is busy, and a literal reading drops the pulse.
+     - document fixed
+     - The credit is counted at the edge at which it reaches the pin and can be spent in that cycle, as the RTL's counter does.
+     - Assertion: no read line lands in a full slot of the spine's return buffer. Bad input with a third credit at reset: reported at cycle 27909. A lost credit hangs the bank's reads, which every run's end checks catch.
+   * - U5
+     - The writeback bounds of 8, 9 and 13 cycles had no common reference points.
+     - document fixed
+     - Rule 10 defines the wait (cycles with the buffer granted and beat 0 not selected) and the spine's 4 to 13 cycles from its grant register to beat 0.
+     - Assertion at 9 waiting cycles, reached in test=review (bank 1, 661 grants). Bad input that withholds the line without the overdue rule: reported.
+   * - U6
+     - The return loop's budget row and the verification figures were those of release 1.0.
+     - document fixed
+     - Budgets and verification tables updated for the 4-cycle loop and the release runs.
+     - none

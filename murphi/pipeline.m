@@ -5,6 +5,7 @@ const
   RETURN_CREDITS: 1;
   HOST_READS: 2;
   WAYS: 2;
+  WRITEBACK_WAIT_LIMIT: 2;
 
   -- run configurations
   BURST_LENGTH: 2;
@@ -18,6 +19,7 @@ const
   READ_AVOIDS_OVERWRITE_CYCLE: true;
   WRITE_WAITS_FOR_REPLAY_IN_S: true;
   DUPLICATE_INVALIDATED_IN_S: true;
+  WRITEBACK_OVERDUE_FIRST: true;
 
 type
   -- line_a and line_a_next are one slot in two generations. line_b is another slot, of a
@@ -114,6 +116,8 @@ var
   lane_second_beat: boolean;
   buffer_state: BufferState;
   buffer: Line;
+  -- one count above the bound, so that a variant without the overdue rule can show the overrun
+  writeback_wait: 0..WRITEBACK_WAIT_LIMIT + 2;
 
   -- spine
   write_credits: 0..WRITE_QUEUE_DEPTH;
@@ -596,6 +600,7 @@ var
   replay_miss: boolean;
   duplicate: boolean;
   duplicate_way: Way;
+  overdue: boolean;
 begin
   port_uses := 0;
   responses_at_start := response_count;
@@ -614,7 +619,9 @@ begin
   flop_hit := false;
 
   -- return lane
+  overdue := WRITEBACK_OVERDUE_FIRST & buffer_state = buffer_granted & writeback_wait >= WRITEBACK_WAIT_LIMIT;
   if lane_second_beat then
+    cover "overdue writeback line waits for a response's second beat" overdue & lane = lane_response;
     lane_second_beat := false;
     if lane = lane_response then
       assert spine_returns < RETURN_CREDITS "response with no room in the spine";
@@ -635,6 +642,10 @@ begin
       buffer_state := buffer_out;
     end;
     lane := lane_idle;
+  elsif overdue then
+    cover "overdue writeback line goes ahead of a response" response_count > 0 & return_credits > 0;
+    lane := lane_writeback;
+    lane_second_beat := true;
   elsif response_count > 0 & return_credits > 0 then
     lane := lane_response;
     lane_second_beat := true;
@@ -655,6 +666,11 @@ begin
       lane := lane_writeback;
       lane_second_beat := true;
     end;
+  end;
+  if buffer_state = buffer_granted & lane != lane_writeback then
+    writeback_wait := writeback_wait + 1;
+  else
+    writeback_wait := 0;
   end;
 
   -- stage E
@@ -1142,6 +1158,7 @@ begin
   lane_second_beat := false;
   buffer_state := buffer_empty;
   undefine buffer;
+  writeback_wait := 0;
 
   write_credits := WRITE_QUEUE_DEPTH;
   read_credits := READ_QUEUE_DEPTH;
@@ -1219,6 +1236,9 @@ invariant "a valid way holds the line its tag names"
 
 invariant "no line in two ways"
   !(valid[0] & valid[1] & tag[0] = tag[1]);
+
+invariant "granted writeback line waits at most WRITEBACK_WAIT_LIMIT + 1 cycles for the lane"
+  writeback_wait <= WRITEBACK_WAIT_LIMIT + 1;
 
 cover "allocation in S with a release of the set in K"
   s_op.valid & s_op.kind = op_write & s_op.mode = mode_alloc & k_op.valid & k_op.kind = op_release;

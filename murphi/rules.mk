@@ -12,7 +12,7 @@ MODEL_RUNS := messages messages_write_through messages_restart \
   messages_buffer_freed_on_grant messages_line_waits_for_any_update messages_restart_too_short \
   pipeline_eviction_ignores_rule_2 pipeline_entry_freed_on_issue pipeline_buffer_freed_on_grant \
   pipeline_queue_misses_fill_in_s pipeline_read_meets_overwrite pipeline_replay_counts_on_hit \
-  pipeline_duplicate_kept
+  pipeline_duplicate_kept pipeline_writeback_not_overdue
 
 MODEL_SOURCE_messages := messages
 MODEL_SET_messages :=
@@ -27,7 +27,7 @@ MODEL_SET_messages_restart := RESET_ONCE=true HOST_UPDATES=false DEVICE_ENTRIES=
 MODEL_EXPECT_messages_restart := pass
 
 MODEL_SOURCE_pipeline := pipeline
-MODEL_SET_pipeline :=
+MODEL_SET_pipeline := WRITEBACK_WAIT_LIMIT=1
 MODEL_EXPECT_pipeline := pass
 
 MODEL_SOURCE_pipeline_bursts_of_three := pipeline
@@ -73,6 +73,10 @@ MODEL_EXPECT_pipeline_replay_counts_on_hit := no line in two ways
 MODEL_SOURCE_pipeline_duplicate_kept := pipeline
 MODEL_SET_pipeline_duplicate_kept := DUPLICATE_INVALIDATED_IN_S=false
 MODEL_EXPECT_pipeline_duplicate_kept := no line in two ways
+
+MODEL_SOURCE_pipeline_writeback_not_overdue := pipeline
+MODEL_SET_pipeline_writeback_not_overdue := WRITEBACK_OVERDUE_FIRST=false BURST_LENGTH=3 CHECK_DRAIN=false
+MODEL_EXPECT_pipeline_writeback_not_overdue := granted writeback line waits at most WRITEBACK_WAIT_LIMIT + 1 cycles for the lane
 
 .PHONY: model $(addprefix model-,$(MODEL_RUNS))
 

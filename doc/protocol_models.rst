@@ -23,8 +23,8 @@ runs change a constant of the model before generation and must then fail with a 
 message, which shows that the check can fail and keeps each counterexample below
 reproducible.
 
-The results of one run of ``make model`` on commit 35e5cab (Rumur 2025.02.02, two
-threads, about 8 minutes including compilation) are:
+The results of one run of ``make model`` on commit 8e86d73 (Rumur 2025.02.02, two
+threads, about 9 minutes including compilation) are:
 
 .. list-table::
    :header-rows: 1
@@ -38,84 +38,90 @@ threads, about 8 minutes including compilation) are:
      - as in the file
      - no error
      - 1,716,018
-     - 73
+     - 62
    * - ``messages_write_through``
      - ``WRITE_THROUGH_RING``
      - no error
      - 305,880
-     - 10
+     - 8
    * - ``messages_restart``
      - ``RESET_ONCE``, no consumer updates, two receiver entries
      - no error
      - 458,376
-     - 18
+     - 14
    * - ``pipeline``
-     - as in the file (bursts of two)
+     - wait limit 1, bursts of two
      - no error
-     - 434,129
-     - 26
+     - 434,449
+     - 19
    * - ``pipeline_bursts_of_three``
      - bursts of three, no drain property
      - no error
-     - 4,939,386
-     - 248
+     - 4,962,106
+     - 146
    * - ``messages_buffer_freed_on_grant``
      - ``FREE_BUFFER_ON_SENT`` false
      - read missed a line that the block still holds
-     - 6,571
-     - 0
+     - 20,928
+     - 1
    * - ``messages_line_waits_for_any_update``
      - ``LINE_WAITS_FOR_OLDER_UPDATES_ONLY`` false
      - deadlock
-     - 84
+     - 61
      - 0
    * - ``messages_restart_too_short``
      - ``RESTART_OUTLASTS_CREDIT_LOOP`` false
      - writeback credit beyond the receiver's entries
-     - 3,401
+     - 4,486
      - 0
    * - ``pipeline_eviction_ignores_rule_2``
      - ``EVICTION_WAITS_FOR_SET`` false
      - one owner of the newest copy
-     - 16,731
-     - 1
+     - 20,747
+     - 0
    * - ``pipeline_entry_freed_on_issue``
      - ``ENTRY_FREES_ON_LAST_PASS`` false
      - one owner of the newest copy
-     - 98
+     - 186
      - 0
    * - ``pipeline_buffer_freed_on_grant``
      - ``FREE_BUFFER_ON_SENT`` false
      - read missed a line that the bank still holds
-     - 35,477
+     - 47,366
      - 1
    * - ``pipeline_queue_misses_fill_in_s``
      - ``QUEUE_SEES_WAY_FILLED_IN_S`` false
      - write reached T with no way to allocate
-     - 5,605
+     - 5,802
      - 0
    * - ``pipeline_read_meets_overwrite``
      - ``READ_AVOIDS_OVERWRITE_CYCLE`` false
      - data SRAM port used twice in one cycle
-     - 19,850
-     - 0
+     - 23,282
+     - 1
    * - ``pipeline_replay_counts_on_hit``
      - ``WRITE_WAITS_FOR_REPLAY_IN_S`` false, bursts of three
      - no line in two ways
-     - 875,647
-     - 41
+     - 760,762
+     - 19
    * - ``pipeline_duplicate_kept``
      - ``DUPLICATE_INVALIDATED_IN_S`` false
      - no line in two ways
-     - 1,780
+     - 1,765
      - 0
+   * - ``pipeline_writeback_not_overdue``
+     - ``WRITEBACK_OVERDUE_FIRST`` false, bursts of three
+     - granted writeback line waits at most WRITEBACK_WAIT_LIMIT + 1 cycles for the lane
+     - 604,519
+     - 15
 
 The first five runs check the design and found no error at the sizes given below. The
 runs that fail are the faulty variants: the writeback buffer freed on grant, the
 eviction without its wait under rule 2 and the write-queue entry freed on issue are
 deliberate faults, and so is the checked allocation that keeps the older copy of its
-line, and the others are the bank and spine rules as the specification first stated
-them (see Counterexamples). Times vary with the load on the machine, and
+line. The return lane without the overdue rule is rule 10 of release 1.0, and the
+others are the bank and spine rules as the specification first stated them (see
+Counterexamples). Times vary with the load on the machine, and
 a failing run stops at its first error, so its state count varies with thread timing.
 
 Message model
@@ -190,7 +196,7 @@ meets a refill of the other. One rule firing is one clock cycle.
    * - Response queue, return credits
      - 2 lines, 1 credit
    * - Return lane
-     - two beats per line, responses and the writeback line
+     - two beats per line, responses and the writeback line, with the granted line's wait count
    * - Writeback buffer
      - one line, pending, granted, sent on the lane, and freed by the spine's report
 
@@ -205,6 +211,21 @@ Q picks a write (or the eviction its write needs) first, then a read, then a rel
 release that completes in Q under rule 7 does so in the same cycle as the pick. Every
 state change of S lands at the clock edge that ends S, and T and Q see the flops as
 they are before that edge.
+
+The return lane starts a response at a line boundary when one is queued and a return
+credit is held. A granted writeback line takes a line boundary at which no response can
+start and no read is in E. The wait count, as in the RTL, counts the cycles in which
+the line is granted and has not started, from the cycle in which the grant is in the
+bank's input register. When it reaches ``WRITEBACK_WAIT_LIMIT`` the line is overdue, no
+response may start, and the line starts at the first cycle without a second beat on the
+lane. The model's limit is 2, where the RTL's is 8, because a burst of three operations
+can hold a granted line for only a few cycles, so a limit near 8 would never be reached,
+and a small limit keeps the count's states few. The bound of ``WRITEBACK_WAIT_LIMIT`` + 1
+cycles carries over to the RTL, because it rests only on the overdue rule and the
+two-beat lines. Once the line is overdue, only the second beat of a response that has
+already started can delay it, whatever the limit. In a burst of two operations a
+granted line waits behind at most one response, so the ``pipeline`` run takes a limit
+of 1 to reach an overdue line that goes ahead of a response ready to start.
 
 Properties
 ----------
@@ -225,6 +246,8 @@ where a row names one of them.
      - A read returns a copy that was the newest or newer when the read arrived, and of its own line. It misses only when the line was never written, was lost in a reset, or device memory holds a copy no older than the read.
    * - Order
      - A release invalidates only copies written before it, and when it completes no such copy is left in the pool, the write queue or the array. Read responses leave in request order (pipeline model).
+   * - Writeback wait
+     - A granted writeback line waits at most ``WRITEBACK_WAIT_LIMIT`` + 1 cycles for the return lane (pipeline model).
    * - Unexpected messages
      - A sent report with no granted line, a credit beyond its queue or the receiver's entries, a line at a full receiver (message model), a response without room (pipeline model) and an eviction into a full buffer are errors.
    * - Deadlock
@@ -238,6 +261,8 @@ valid way holds the line its tag names. Covers show that each path was reached, 
 them a replay that hits and one that misses, a checked allocation that finds its line
 in the other way and one after a false match, an allocation with a read or a release
 of its set in K, a writeback line that waits for a read about to be queued, an
+overdue writeback line that goes ahead of a response and one that waits for a
+response's second beat, an
 eviction followed by its write, a read
 served from the write queue, from an entry held after its write's last pass and from
 the writeback buffer, a release completing in Q and a release that misses in S after a
@@ -273,9 +298,9 @@ specification must state them.
 #. An eviction whose set has a free way again by the time it reaches T evicts nothing,
    and its write takes the free way.
 #. The return lane sends a granted writeback line only at a line boundary at which no
-   response can start and no read is in E, so a response waits for a writeback only
-   while it has no return credit. Before commit 35e5cab the models sent the writeback
-   line first.
+   response can start and no read is in E, until the line is overdue (rule 10). A
+   response therefore waits for a writeback only while it has no return credit or the
+   line is overdue. Before commit 35e5cab the models sent the writeback line first.
 #. A release may overtake an older read of its line, since a read wins the command lane
    only when it has a credit. Such a read, and a read of a line whose release came
    first, may return the line or a miss.
@@ -364,6 +389,14 @@ Write-queue entry freed on issue, writeback buffer freed on grant
   find, and a miss while the evicted line is not yet on the writeback port), whose
   testbench cases the review lists.
 
+Return lane without the overdue rule
+  This is rule 10 of release 1.0 and reproduces finding T3 of the design review, whose
+  testbench case the review lists. A write of ``line_a_next`` evicted the dirty
+  ``line_a``, and two reads of ``line_a`` issued three cycles apart took it from the
+  writeback buffer. The first read was in E when the grant arrived, its response then
+  held the lane for two cycles, and the second read was in E at the next line
+  boundary, so the granted line waited four cycles at a limit of 2.
+
 What the models leave out
 -------------------------
 
@@ -380,3 +413,12 @@ are stated against arrival at the bank), more than one release in flight, read a
 response queues of four, and bursts longer than three operations between idle cycles.
 Deadlock freedom in the sense of the drain property is checked for bursts of two only,
 because with it the bursts-of-three run takes 326 s.
+
+Neither model holds a read or a release behind an older write of its set that is next
+to issue (rule 6), and so neither has that hold's exceptions (a read passes a write
+that waits for the writeback buffer or takes an invalid way, and a release passes a
+write that evicts), which rule 6 judges from the head's copy of the cycle before. The
+pipeline model's Q picks the write whenever rule 2 lets it issue, and only the burst
+bound keeps a stream of reads from holding the write back. The response merge
+of the spine and its aging bound (finding T13) are in neither model. ``make
+check-review`` asserts that bound instead.

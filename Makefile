@@ -24,8 +24,10 @@ ci:
 # together stay within the machine
 .PHONY: signoff signoff-rbc_bank
 BANK_SIGNOFF_JOBS := 8
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the whole runs
+SIGNOFF_FLAGS ?=
 signoff-rbc_bank: rbc_bank-final rbc_bank-views
-	signoff run signoff/rbc_bank.toml -j $(BANK_SIGNOFF_JOBS) --out $(BUILD)/rbc_bank/signoff
+	signoff run signoff/rbc_bank.toml -j $(BANK_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/rbc_bank/signoff
 
 signoff:
 	$(MAKE) rbc_bank-final rbc_bank-views

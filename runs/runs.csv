@@ -56,3 +56,5 @@ crieff_rbc-11,crieff_rbc,clock tree,5.6,0.0,8.8,,,10775.1,1325ced,propagated clo
 crieff_rbc-11,crieff_rbc,global route,1.8,0.0,9.9,2522,,10926.2,1325ced,2522 gcell edges over the adjusted capacity by 2662 tracks; none over the real one
 crieff_rbc-11,crieff_rbc,detailed route,7.9,0.0,20.6,,0,10965.9,1325ced,outer clk pins balanced to 225.6 and 222.3 ps against 219.6 ps at the inner ones (two delay buffers each); routed repair inserted 745 hold buffers; own extraction
 crieff_rbc-11,crieff_rbc,hold ECO,7.6,0.0,20.6,,0,10978.8,1325ced,ECO read hold -7.7 ps on 18 ends with the port budgets counted from the routed tree; 191 cells placed and 374 nets routed again; 63795 cells
+rbc_bank-11,rbc_bank,placement repair,-30.6,-2843.3,33.8,,,5098.6,0d1401e,RTL 0d1401e: return credit unregistered at the pin and selecting the 256 data flops of the return lane; the flow's own figures
+rbc_bank-11,rbc_bank,hold ECO,-68.0,-14056.8,34.9,,,5492.7,0d1401e,worst path spine_return_credit to the return lane's data clock gate enable; the select was moved off the data (baa37d3)

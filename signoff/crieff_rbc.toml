@@ -28,6 +28,13 @@ model = ["models/fakeram_256x64.v"]
 name = "fakeram7_64x28"
 model = ["models/fakeram7_64x28.v"]
 
+# The sign-off bench's request tags count up from 0 and never reach the upper bits in a run, so
+# this bench starts them near the top of their range.
+[[extra_bench]]
+top = "crieff_rbc_tags_tb"
+files = ["tb/rbc_tb_pkg.sv", "tb/rbc_writeback_receiver.sv", "tb/crieff_rbc_tb.sv", "tests/crieff_rbc_tags_tb.sv"]
+plusargs = ["+test=backpressure", "+test=random +seed=3"]
+
 [[inserted]]
 hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -26,6 +26,28 @@ model = ["models/fakeram_256x64.v"]
 name = "fakeram7_64x28"
 model = ["models/fakeram7_64x28.v"]
 
+# The sign-off bench's request tags count up from 0 and never reach the upper bits in a run, so
+# this bench starts them near the top of their range.
+[[extra_bench]]
+top = "crieff_rbc_tags_tb"
+files = [
+  "rtl/spine/rbc_config.sv",
+  "rtl/spine/rbc_ingress.sv",
+  "rtl/spine/rbc_read_issue.sv",
+  "rtl/spine/rbc_release_engine.sv",
+  "rtl/spine/rbc_reset_sync.sv",
+  "rtl/spine/rbc_response_merge.sv",
+  "rtl/spine/rbc_return_buffer.sv",
+  "rtl/spine/rbc_write_lane.sv",
+  "rtl/spine/rbc_writeback.sv",
+  "rtl/crieff_rbc.sv",
+  "tb/rbc_tb_pkg.sv",
+  "tb/rbc_writeback_receiver.sv",
+  "tb/crieff_rbc_tb.sv",
+  "tests/crieff_rbc_tags_tb.sv",
+]
+plusargs = ["+test=backpressure", "+test=random +seed=3"]
+
 [[inserted]]
 hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]

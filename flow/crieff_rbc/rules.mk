@@ -229,7 +229,7 @@ $(TOP_FINAL_FILES) &: $(TOP_STAMPS)/final
 
 # whole sign-off, once the partition has had its own
 top-signoff: $(TOP_FINAL_FILES)
-	signoff run signoff/crieff_rbc.toml -j 8 --out $(TOP_BUILD)/signoff
+	signoff run signoff/crieff_rbc.toml -j 8 $(SIGNOFF_FLAGS) --out $(TOP_BUILD)/signoff
 
 # the routed top with its partitions, SRAMs and pin bands, for the README
 top-picture: $(TOP_FINAL_FILES)

@@ -472,3 +472,10 @@ the RTL of baa37d3.
      - document fixed
      - Budgets and verification tables updated for the 4-cycle loop and the release runs.
      - none
+
+Release 1.1 closes T3 and T13 of the third review: rule 10 bounds a granted
+writeback line's wait at 9 cycles, which the pipeline model proves for its own
+limit (Protocol models) and ``make check-review`` asserts, and the merge's
+aging bounds a head response's wait, which ``make check-review`` asserts
+(test=review_merge passes). T14 (rate) stays open with the figures of run
+workload-04.

@@ -998,7 +998,7 @@ the cache has warmed up.
    * - ``FIGURE read_lines_per_kilocycle N``
      - read responses delivered per 1000 cycles
      - at least 1000
-     - 999, not met
+     - 1000
    * - ``FIGURE consumer_update_stall_cycles N``
      - cycles with an update offered and not accepted
      - 0
@@ -1009,11 +1009,11 @@ the cache has warmed up.
      - 12
 
 The testbench runs are named by their plusargs. The twelve runs in the
-sign-off command's list pass on the current RTL at a write-queue depth of 2.
-The table below also names the runs outside that list. The workload run passes
-its checks but misses its read goal by one line in a thousand, as the table
-above shows (seed 1). ``make check-workload`` runs the workload at write-queue
-depths 2 and 4 with eight seeds each, and the eviction regime at both depths:
+sign-off command's list pass on the current RTL at a write-queue depth of 2,
+and the workload run meets its goals (seed 1). The table below also names the
+runs outside that list. ``make check-workload`` runs the workload at
+write-queue depths 2 and 4 with eight seeds each, and the eviction regime at
+both depths (run workload-04, RTL baa37d3):
 
 .. list-table::
    :header-rows: 1
@@ -1024,28 +1024,27 @@ depths 2 and 4 with eight seeds each, and the eviction regime at both depths:
      - Reads per 1000 cycles
      - Eviction regime, writes and reads
    * - 2
-     - 994 to 1000 (1000 on six seeds)
-     - 999 to 1000 (1000 on four seeds)
+     - 993 to 1000 (1000 on six seeds)
+     - 999 to 1000 (1000 on seven seeds)
      - 163 and 163
    * - 4
-     - 996 to 1000 (1000 on six seeds)
-     - 999 to 1000 (1000 on three seeds)
+     - 995 to 1000 (1000 on five seeds)
+     - 999 to 1000 (1000 on six seeds)
      - 163 and 163
 
 With ``WORKLOAD_TRACE=1`` the runs go through a wrapper of the testbench that
 charges every lost ingress and response cycle of the window to the stall that
 caused it. On the frozen RTL, replays after false partial-tag matches were the
 main cause of lost ingress cycles, and the checked allocation of rule 4
-removed them in sets with an invalid way. Two causes remain. Bursts of
-evictions, when a packet finds its sets full in every bank, hold the
-write-queue heads on the one-line writeback buffers, which the spine drains
-at the rate of the eviction regime. Bursts of reads to one bank outrun its two
-return credits, and the saturated response port loses a cycle at each new
-longest delay. A third and a fourth return credit (run workload-03) remove the
-credit losses, but the reads of such a burst are then held at issue behind
-writes of their set, the sign-off seed still reads 999, and the third line of
-storage per bank puts the top's die 1.0% over its area goal. So the rate does
-not yet hold on every seed, and the goals of 1000 are not met on every seed.
+removed them in sets with an invalid way. Before release 1.1, bursts of reads
+to one bank outran its two return credits over a loop of 5 cycles. The loop
+of 4 cycles removed those losses, and rule 6's exception removed some reads
+held at issue (run workload-04). Two causes remain. Bursts of evictions, when
+a packet finds its sets full in every bank, hold the write-queue heads on the
+one-line writeback buffers, which the spine drains at the rate of the eviction
+regime. A few reads are still held at issue behind a write that issues first
+or a write of their set that evicts. So the goals of 1000 hold on the sign-off
+seed but not yet on every seed.
 
 .. list-table::
    :header-rows: 1

@@ -20,8 +20,8 @@ ci:
 	python3 $(RBC_ROOT)/scripts/ci.py
 
 # every level from its RTL to GDS, its whole sign-off run, then the project's own checks; the
-# partition's sign-off runs beside the top's layout and sign-off, with fewer jobs so that the two
-# together stay within the machine
+# partition's sign-off runs in the background beside the top's layout and sign-off, with fewer jobs so
+# that the two together stay within the machine (make -j would reach the layout flow's own make)
 .PHONY: signoff signoff-rbc_bank
 BANK_SIGNOFF_JOBS := 8
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the whole runs
@@ -31,5 +31,6 @@ signoff-rbc_bank: rbc_bank-final rbc_bank-views
 
 signoff:
 	$(MAKE) rbc_bank-final rbc_bank-views
-	$(MAKE) -j 2 signoff-rbc_bank top-signoff BANK_SIGNOFF_JOBS=6
+	$(MAKE) signoff-rbc_bank BANK_SIGNOFF_JOBS=6 & bank=$$!; \
+		$(MAKE) top-signoff; top=$$?; wait $$bank; bank=$$?; [ $$top = 0 ] && [ $$bank = 0 ]
 	$(MAKE) -k check-targets check-flat check-scan check-xprop check-workload

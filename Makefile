@@ -20,8 +20,9 @@ ci:
 	python3 $(RBC_ROOT)/scripts/ci.py
 
 # every level from its RTL to GDS, its whole sign-off run, then the project's own checks; the
-# partition's sign-off runs in the background beside the top's layout and sign-off, with fewer jobs so
-# that the two together stay within the machine (make -j would reach the layout flow's own make)
+# partition's sign-off runs in the background beside the top's layout, with fewer jobs so that the two
+# together stay within the machine (make -j would reach the layout flow's own make), and the top's
+# sign-off starts once the partition's report exists, since the top's power and drop read it
 .PHONY: signoff signoff-rbc_bank
 BANK_SIGNOFF_JOBS := 8
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the whole runs
@@ -32,5 +33,6 @@ signoff-rbc_bank: rbc_bank-final rbc_bank-views
 signoff:
 	$(MAKE) rbc_bank-final rbc_bank-views
 	$(MAKE) signoff-rbc_bank BANK_SIGNOFF_JOBS=6 & bank=$$!; \
-		$(MAKE) top-signoff; top=$$?; wait $$bank; bank=$$?; [ $$top = 0 ] && [ $$bank = 0 ]
+		$(MAKE) top-final; top=$$?; wait $$bank; bank=$$?; [ $$top = 0 ] && [ $$bank = 0 ]
+	$(MAKE) top-signoff
 	$(MAKE) -k check-targets check-flat check-scan check-xprop check-workload

@@ -45,6 +45,11 @@ export POST_CTS_TCL = $(TOP_ROOT)/flow/crieff_rbc/post_cts.tcl
 export TOP_OUTER_BANKS = u_bank0 u_bank3
 export HOLD_SLACK_MARGIN = 3
 
+# global routing: hold repair on its wires counts the partitions' outputs
+# from their budgets, as the repairs after the tree and after routing do
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_ROOT)/flow/crieff_rbc/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_ROOT)/flow/crieff_rbc/post_global_route.tcl
+
 # routing: the outer partitions' clk pins are balanced, then the tree, setup
 # and hold are repaired once more, on extracted wires
 export POST_DETAIL_ROUTE_TCL = $(TOP_ROOT)/flow/crieff_rbc/post_route.tcl

@@ -20,6 +20,11 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 
+# Hold is repaired and reported against the partitions' output budgets for
+# the whole session.
+source $::env(TOP_ROOT)/flow/crieff_rbc/bank_budget.tcl
+assign_bank_budgets
+
 set setup_margin $::env(TOP_ECO_SETUP_MARGIN)
 set hold_margin $::env(TOP_ECO_HOLD_MARGIN)
 puts "eco: before repair, setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
@@ -135,4 +140,5 @@ filler_placement $::env(TOP_FILL_CELLS)
 global_connect
 check_placement
 puts "eco: after repair, setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps, with estimated wires on the new nets"
+release_bank_budgets
 write_db $::env(TOP_OUT)

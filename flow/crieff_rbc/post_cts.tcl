@@ -20,7 +20,12 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# hold against the partitions' output budgets
+source $::env(TOP_ROOT)/flow/crieff_rbc/bank_budget.tcl
+assign_bank_budgets
 repair_timing_helper
+release_bank_budgets
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -32,6 +32,7 @@ TOP_BANK_VIEWS := $(TOP_BUILD)/bank_views
 TOP_BANK_LEF := $(TOP_BANK_VIEWS)/rbc_bank.lef
 TOP_BANK_SLOW_LIB := $(TOP_BANK_VIEWS)/rbc_bank_slow.lib
 TOP_BANK_FAST_LIB := $(TOP_BANK_VIEWS)/rbc_bank_fast.lib
+export TOP_BANK_CLOCK := $(TOP_BANK_VIEWS)/rbc_bank_clock.txt
 
 TOP_NETLIST := $(TOP_BUILD)/synth/crieff_rbc.v
 TOP_FLOORPLAN := $(TOP_BUILD)/floorplan
@@ -79,7 +80,7 @@ TOP_TARGETS := top-standin top-synth top-floorplan top-global-place top-place to
 .PHONY: $(TOP_TARGETS)
 
 # every run of the top keeps to four threads
-$(TOP_TARGETS) $(TOP_NETLIST) $(TOP_FLOORPLAN_ODB) $(TOP_GLOBAL_ODB) $(TOP_PLACE_ODB) $(TOP_CTS_ODB) \
+$(TOP_TARGETS) $(TOP_BANK_CLOCK) $(TOP_NETLIST) $(TOP_FLOORPLAN_ODB) $(TOP_GLOBAL_ODB) $(TOP_PLACE_ODB) $(TOP_CTS_ODB) \
 	$(TOP_GRT_ODB) $(TOP_ROUTED_ODB) $(TOP_ROUTE_ODB) $(TOP_FINAL_FILES): THREADS := $(TOP_THREADS)
 
 top-standin: $(TOP_STANDIN)/rbc_bank.lef
@@ -103,6 +104,25 @@ $(TOP_STAMPS)/bank-views: $(filter $(TOP_STANDIN)/%,$(TOP_BANK_SOURCES)) FORCE
 $(TOP_BANK_LEF) $(TOP_BANK_SLOW_LIB) $(TOP_BANK_FAST_LIB) &: $(TOP_STAMPS)/bank-views
 	mkdir -p $(TOP_BANK_VIEWS)
 	$(if $(filter $(TOP_BANK_VIEWS)/%,$(TOP_BANK_SOURCES)),touch $(TOP_BANK_SOURCES),cp $(TOP_BANK_SOURCES) $(TOP_BANK_VIEWS)/)
+
+# Hold repair counts each partition output as changing as early as its budget
+# allows (bank_budget.tcl): the link outputs 60 ps and the scan outputs 0 ps
+# after the partition's mean clock arrival, plus the 8 ps of hold uncertainty
+# with which the partition's own constraints check them. The mean is the
+# clock's arrival at the partition's clk pin plus the registers' mean arrival
+# after that pin, which is measured at each corner and for a range of slews at
+# the pin on the layout that the views were written from. The stand-in's arcs
+# count from its clk pin, so its registers' mean arrival there is 0.
+export TOP_BANK_OUTPUT_HOLD := bank_* 60 scan_out* 0
+export TOP_BANK_HOLD_UNCERTAINTY := 8
+TOP_BUDGET_FILES := $(TOP_FLOW)/bank_budget.tcl $(TOP_BANK_CLOCK)
+TOP_BUDGET_SETTINGS := $(TOP_BANK_OUTPUT_HOLD) $(TOP_BANK_HOLD_UNCERTAINTY)
+
+$(TOP_BANK_CLOCK): $(TOP_STAMPS)/bank-views $(TOP_FLOW)/bank_clock.tcl
+	mkdir -p $(TOP_BANK_VIEWS)
+	$(if $(filter $(RBC_BANK_VIEWS)/%,$(TOP_BANK_SOURCES)),$(call top_bank_clock,$@), \
+		$(if $(findstring $(TOP_STANDIN),$(TOP_BANK_SOURCES)),printf '%s 0 0\n%s 80 0\n' slow slow fast fast > $@,touch $@))
+	cat $@
 
 # synthesis
 $(TOP_STAMPS)/synth: $(TOP_BANK_SLOW_LIB) FORCE
@@ -154,8 +174,9 @@ $(TOP_FLOW_SDC): $(TOP_FUNC_SDC)
 	echo 'set_input_delay {*}$$outside -min 0 [get_ports rst_n]' >> $@
 	echo 'set_false_path -setup -from [get_ports scan_enable]' >> $@
 
-$(TOP_STAMPS)/cts: $(TOP_PLACE_ODB) $(TOP_FLOW_SDC) FORCE
-	@$(call stamp,$< $(TOP_FLOW_SDC) $(TOP_FLOW)/config.mk $(TOP_FLOW)/post_cts.tcl $(TOP_FLOW)/scan_order.tcl $(PNR_NET_LAYERS_TCL),$(FLOW_DONT_USE) $(TOP_THREADS))
+$(TOP_STAMPS)/cts: $(TOP_PLACE_ODB) $(TOP_FLOW_SDC) $(TOP_BANK_CLOCK) FORCE
+	@$(call stamp,$< $(TOP_FLOW_SDC) $(TOP_FLOW)/config.mk $(TOP_FLOW)/post_cts.tcl $(TOP_FLOW)/scan_order.tcl $(PNR_NET_LAYERS_TCL) \
+		$(TOP_BUDGET_FILES),$(FLOW_DONT_USE) $(TOP_THREADS) $(TOP_BUDGET_SETTINGS))
 
 $(TOP_CTS_ODB): $(TOP_STAMPS)/cts
 	$(TOP_ORFS) do-cts
@@ -163,8 +184,9 @@ $(TOP_CTS_ODB): $(TOP_STAMPS)/cts
 	$(call top_timing,$@,$(TOP_BUILD)/reports/cts,placement)
 
 # global routing with repair on its wires; judged here before detailed routing
-$(TOP_STAMPS)/global-route: $(TOP_CTS_ODB) FORCE
-	@$(call stamp,$< $(TOP_FLOW)/config.mk,$(FLOW_DONT_USE) $(TOP_THREADS))
+$(TOP_STAMPS)/global-route: $(TOP_CTS_ODB) $(TOP_BANK_CLOCK) FORCE
+	@$(call stamp,$< $(TOP_FLOW)/config.mk $(TOP_FLOW)/pre_global_route.tcl $(TOP_FLOW)/post_global_route.tcl \
+		$(TOP_BUDGET_FILES),$(FLOW_DONT_USE) $(TOP_THREADS) $(TOP_BUDGET_SETTINGS))
 
 $(TOP_GRT_ODB): $(TOP_STAMPS)/global-route
 	$(TOP_ORFS) do-5_1_grt
@@ -172,8 +194,9 @@ $(TOP_GRT_ODB): $(TOP_STAMPS)/global-route
 	grep -h 'GRT-9038\|GRT-9010\|GRT-0018' $(TOP_LOGS)/5_1_grt.log | tail -4
 
 # detailed routing and fill cells
-$(TOP_STAMPS)/route: $(TOP_GRT_ODB) FORCE
-	@$(call stamp,$< $(TOP_FLOW)/config.mk $(TOP_FLOW)/post_route.tcl $(TOP_FLOW)/clock_balance.tcl $(PNR_ROUTED_REPAIR_TCL),$(FLOW_DONT_USE) $(TOP_FILL_CELLS) $(TOP_THREADS))
+$(TOP_STAMPS)/route: $(TOP_GRT_ODB) $(TOP_BANK_CLOCK) FORCE
+	@$(call stamp,$< $(TOP_FLOW)/config.mk $(TOP_FLOW)/post_route.tcl $(TOP_FLOW)/clock_balance.tcl $(PNR_ROUTED_REPAIR_TCL) \
+		$(TOP_BUDGET_FILES),$(FLOW_DONT_USE) $(TOP_FILL_CELLS) $(TOP_THREADS) $(TOP_BUDGET_SETTINGS))
 
 $(TOP_ROUTED_ODB): $(TOP_STAMPS)/route
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell
@@ -188,8 +211,9 @@ TOP_ECO_SETUP_MARGIN := 0
 TOP_ECO_HOLD_MARGIN := 12
 TOP_HOLD_CELL := BUFx2_ASAP7_75t_R
 
-$(TOP_STAMPS)/eco: $(TOP_ROUTED_ODB) FORCE
-	@$(call stamp,$< $(TOP_FLOW_SDC) $(TOP_FLOW)/eco.tcl,$(FLOW_DONT_USE) $(TOP_FILL_CELLS) $(TOP_THREADS) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_HOLD_CELL))
+$(TOP_STAMPS)/eco: $(TOP_ROUTED_ODB) $(TOP_BANK_CLOCK) FORCE
+	@$(call stamp,$< $(TOP_FLOW_SDC) $(TOP_FLOW)/eco.tcl $(TOP_BUDGET_FILES),$(FLOW_DONT_USE) $(TOP_FILL_CELLS) $(TOP_THREADS) \
+		$(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_HOLD_CELL) $(TOP_BUDGET_SETTINGS))
 
 $(TOP_ROUTE_ODB): $(TOP_STAMPS)/eco
 	mkdir -p $(TOP_BUILD)/eco
@@ -203,7 +227,7 @@ $(TOP_ROUTE_ODB): $(TOP_STAMPS)/eco
 	cp $(TOP_RESULTS)/5_4_eco.odb $@
 	cp $(TOP_RESULTS)/5_1_grt.sdc $(@:.odb=.sdc)
 	$(call top_timing,$@,$(TOP_BUILD)/reports/eco,extracted)
-	awk '$$1 == "wns" && $$2 < 0 || $$1 == "hold" && $$2 < 0 {bad = 1} END {exit bad}' $(TOP_BUILD)/reports/eco/summary.txt || \
+	awk '$$1 ~ /^(wns|hold|hold_budget)$$/ && $$2 < 0 {bad = 1} END {exit bad}' $(TOP_BUILD)/reports/eco/summary.txt || \
 		{ echo "top-eco: negative slack after the repair, see $(TOP_BUILD)/reports/eco"; rm -f $@; exit 1; }
 
 # final database, DEF, netlist and the GDS with the partitions' layout merged
@@ -277,6 +301,12 @@ top-grid-drop: $(TOP_RESULTS)/$(TOP_GRID_STAGE).def
 		TOP_ACTIVITY=$(TOP_ACTIVITY) openroad -no_init -threads $(TOP_THREADS) -exit $(TOP_FLOW)/grid_drop.tcl \
 		> $(TOP_BUILD)/reports/grid_drop/drop.log 2>&1
 	grep -E '^Net|Worstcase IR|Percentage' $(TOP_BUILD)/reports/grid_drop/drop.log
+
+# $(call top_bank_clock,FILE): the partition's mean clock arrival at each corner
+top_bank_clock = TOP_BANK_ODB=$(RBC_BANK_VIEW_SOURCE) TOP_BANK_SDC=$(RBC_BANK_VIEWS)/rbc_bank_views.sdc \
+	TOP_BANK_SPEF=$(RBC_BANK_VIEWS)/rbc_bank.spef TOP_SLOW_LIBS="$(SLOW_CELL_LIBS) $(SRAM_LIBS)" \
+	TOP_FAST_LIBS="$(FAST_CELL_LIBS) $(SRAM_LIBS)" TOP_BANK_CLOCK=$(1) \
+	$(call pnr_script,$(TOP_FLOW)/bank_clock.tcl,$(1:.txt=.log))
 
 # $(call top_def,ODB): a DEF beside each saved stage
 top_def = TOP_ODB=$(1) TOP_DEF=$(1:.odb=.def) $(call pnr_script,$(TOP_FLOW)/write_def.tcl,$(1:.odb=.def.log))

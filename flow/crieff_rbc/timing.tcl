@@ -86,6 +86,18 @@ puts $summary "area [format %.1f [expr {$area / $units / $units}]]"
 puts $summary "slvt [format %.1f [expr {100.0 * $slvt / $cells}]]%"
 close $summary
 
+# hold with the partitions' outputs at their budgets
+if {$tree} {
+  source $::env(TOP_ROOT)/flow/crieff_rbc/bank_budget.tcl
+  assign_bank_budgets
+  set outputs [get_pins -of_objects [get_cells -filter "ref_name == rbc_bank"] -filter "direction == output"]
+  report_checks -path_delay min -through $outputs -group_path_count 20 -digits 1 > $reports/hold_budget.txt
+  set summary [open $reports/summary.txt a]
+  puts $summary "hold_budget [format %.1f [get_property [find_timing_paths -path_delay min -through $outputs] slack]]"
+  close $summary
+  release_bank_budgets
+}
+
 # clock arrival at the spine's registers and at the partitions' clk pins,
 # without the partitions' own insertion delay
 proc clock_arrival {pin corner} {

@@ -432,9 +432,10 @@ Top-level signals use M2 to M7 and clock nets M4 to M7. M8 and M9 carry only
 the supply grid. Global routing reserves a quarter of each layer's tracks for
 detailed routing. Slew, load, setup and hold are repaired on the global
 routes, and then once more, in rounds of repair, rerouting and extraction,
-after detailed routing. Hold is repaired at the fast corner against the
-partitions' fast view, with 3 ps to spare at the tree and on global routes
-and 18 ps after detailed routing (10 ps in crieff_rbc-08). From the clock tree on the layout times
+after detailed routing. Hold is repaired at both corners with the
+partitions' outputs changing as early as their budgets allow (see "Hold
+against the partition budgets"), with 3 ps to spare at the tree and on global
+routes and 18 ps after detailed routing (10 ps in crieff_rbc-08). From the clock tree on the layout times
 functional mode with ``scan_enable`` free, so that the shift mode's hold
 paths are repaired too, and gives ``rst_n`` a minimum input delay in place of
 its hold exception. Neither reached the hold misses that the sign-off
@@ -524,6 +525,125 @@ against the 30 ps bound. The spine's registers lie within 17.3 ps of each
 other (see "Clock"). The sign-off run on the result found +31.7 ps of
 setup at SS and +11.8 ps of hold at FF in ``func``, and -3.8 ps of hold at FF
 in ``shift`` on six paths from ``scan_enable``.
+
+Hold against the partition budgets
+==================================
+
+The partition's budgets let each link output (``bank_*``) change 60 ps after
+the partition's mean clock arrival and each scan output at that arrival,
+through minimum output delays of -60 and 0 ps (Partition implementation,
+section "Port budgets"), and the partition's own constraints check both with
+8 ps of hold uncertainty. The partition's views give each output's earliest
+change from its own layout instead, which in the hold ECO of 293a56d (below)
+is 112 to 239 ps later at SS and 37 to 100 ps later at FF. A hold repair
+against the views alone therefore leaves the spine's capture registers short
+of what the budgets ask of them. On crieff_rbc-11 the own flat check listed
+116 port paths of the inner partitions' return lane up to 4.9 ps outside the
+budget at SS, although flat hold was met.
+
+Every hold repair of the top therefore counts each partition output as
+changing as early as its budget allows. These are the repair after the tree
+(``post_cts.tcl``), the repair on the global routes (``pre_global_route.tcl``
+and ``post_global_route.tcl``), the routed repair (``post_route.tcl``) and
+the hold ECO (``eco.tcl``), all in ``flow/crieff_rbc``. Ahead of each repair,
+``bank_budget.tcl`` gives the early clock-to-output arc of every output that
+the view has later than its budget the delay at which the output changes at
+the budget time, at each corner (``set_assigned_delay -cell -min``). The late
+arcs stay the view's, so setup repair is not affected. The assigned delays
+are removed after the repair. The ECO stage keeps them for its whole session,
+so its log reports hold against the budgets. An assigned delay is never
+written to an SDC file, so the stages' SDC files and the committed
+constraints stay as they were and carry no exception for it.
+
+The budget time of an output at a corner is the clock's arrival at the
+partition's ``clk`` pin, midway between early and late, plus the mean
+arrival at the partition's registers after that pin, plus the output's hold
+time (``TOP_BANK_OUTPUT_HOLD``) and the uncertainty
+(``TOP_BANK_HOLD_UNCERTAINTY``), both set in ``rules.mk``. The partition's
+mean arrival is measured by make in a session of its own
+(``flow/crieff_rbc/bank_clock.tcl``, written to
+``build/crieff_rbc/bank_views/rbc_bank_clock.txt``) on the layout and
+extraction that the views were written from. It is measured for several
+slews at the pin, because the top's clock reaches the outer partitions' pins
+slower than the inner ones' (46 to 49 ps against 22 to 31 ps at SS in
+crieff_rbc-11). The repair interpolates at each pin's own slew.
+
+.. list-table:: Mean register arrival after the partition's clk pin, rbc_bank-10 (ps)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Corner
+     - Slew 0 ps
+     - 20 ps
+     - 40 ps
+     - 80 ps
+   * - SS
+     - 243.8
+     - 248.4
+     - 251.4
+     - 255.3
+   * - FF
+     - 160.1
+     - 163.0
+     - 164.8
+     - 166.8
+
+The early cell derate of 5% scales an assigned delay as it scales the view's
+arcs, so the script reads the factor back from the first output and divides
+by it. Before the assigned delays are removed, the first output is checked
+to still change at its budget, so a repair that lost them stops the stage.
+Each stage's timing report after the tree writes ``hold_budget`` to
+``summary.txt``, the worst hold slack through the partitions' outputs with
+the budgets assigned, and the paths to ``hold_budget.txt``. ``top-eco`` stops
+when that slack is negative after its repair, as it does for setup and hold.
+
+The flow's extraction puts the outer partitions' mean clock arrival 5 to
+11 ps earlier than the sign-off extraction does, and the inner ones' within
+1 ps. The outer partitions' budget times are therefore a few ps early, which
+errs on the safe side.
+
+The top was built again with this repair at commit 293a56d on the views of
+rbc_bank-10 by ``make top-final``, and timed by the sign-off command's slack
+check (``--only slack``) and by ``make check-flat`` with the sign-off
+extraction of both levels. Its floorplan and placement figures equal those of
+crieff_rbc-11. The first column is crieff_rbc-11, whose figures the same
+commands gave again on the flow of fc17ba1. Its hold against the budgets is
+the report of 293a56d on that hold ECO database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - crieff_rbc-11
+     - 293a56d
+   * - Hold buffers inserted after the tree, on global routes, after routing
+     - 1,468, 1,533, 745
+     - 1,956, 3,648, 764
+   * - Hold ECO: ends below 12 ps (worst), cells placed
+     - 18 (-7.7 ps), 191
+     - 18 (-12.4 ps), 267
+   * - Cells and cell area after the hold ECO
+     - 63,795, 10,979 um\ :sup:`2`
+     - 66,644, 11,216 um\ :sup:`2`
+   * - Setup and hold after the hold ECO, flow extraction
+     - +7.6 ps, +20.6 ps
+     - +18.6 ps, +20.6 ps
+   * - Hold through the partitions' outputs against the budgets, flow extraction (``hold_budget``)
+     - -30.4 ps
+     - +31.6 ps
+   * - Sign-off slack: setup func SS, hold func FF, hold shift FF
+     - +16.2 ps, +19.9 ps, +19.6 ps
+     - +28.8 ps, +19.5 ps, +19.5 ps
+   * - Flat setup and hold at SS and FF (func and shift alike)
+     - +0.6 / +33.5 ps, +204.3 / +13.2 ps
+     - +0.6 / +33.5 ps, +204.3 / +13.2 ps
+   * - Port paths outside the budgets, flat, SS and FF
+     - 116 and 0 in each mode
+     - 0
+
+A hold buffer at SS delays by about 46 ps, so each return-lane end that
+needed any at SS now holds far more than its budget asks.
 
 GDS
 ===
@@ -816,10 +936,13 @@ Known problems
 - The static drop at the top is 1.79% on VSS in crieff_rbc-11, close to the
   top's share of 2%. The drop rests on a bump plan that the chip has not yet
   confirmed and on the partitions' typical-only SRAM power.
-- The top's hold repair counts the partitions' outputs from their views, so
-  116 port paths of the inner partitions' return lane lie up to 4.9 ps outside
-  the partition's written hold budget in the flat check, though flat timing is
-  met (``flat_timing`` in ``signoff/pending``).
+- In crieff_rbc-11 the top's hold repair counted the partitions' outputs from
+  their views, so 116 port paths of the inner partitions' return lane lay up
+  to 4.9 ps outside the partition's written hold budget in the flat check
+  (``flat_timing`` in ``signoff/pending``). The repair now counts them from
+  the budgets, and the top built with it at 293a56d left none outside, but no
+  whole sign-off run has been made on such a top. The repair costs about
+  2,800 cells (see "Hold against the partition budgets").
 - The supply sources in ``signoff/crieff_rbc_sources.toml`` follow the die's
   width and are written by ``make supply-sources``; nothing in the flow
   writes them again when the spine's width changes, and sign-off's drop check

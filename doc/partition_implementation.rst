@@ -435,45 +435,49 @@ section "Functional ECO".
 Runs
 ----
 
-The runs are recorded in ``runs/``. The latest run, ``rbc_bank-10``, is on the RTL of 21d086f (the
-frozen RTL of bd4ccae with the bank change of b523385), the flow of 9505fff and the budgets of
-1fee485. Its slacks, drop and clock figures are the sign-off's, on its own extraction of the routed
-partition. The partition was built again from a clean checkout at b7c726c with the same thread
-count, and the figures below came out the same.
+The runs are recorded in ``runs/``. The latest run, ``rbc_bank-12``, is release 1.1: the RTL of
+baa37d3 (the return path of release 1.1 on the RTL of 21d086f), the flow and budgets of release 1.0 in
+the same outline, built by ``make signoff`` in a clean clone of the release commit with an empty build
+folder. Its slacks, drop and clock figures are the sign-off's, on its own extraction of the routed
+partition. A trial build at baa37d3 and a first release run with the same inputs gave the same figures.
 
 =========================== =============== ==========================================
 Item                        Figure          Note
 =========================== =============== ==========================================
-Cells at synthesis          24,325          24,317 without ties
-Flops, clock gates          7,901, 79
-Cells after routing         31,393          taps and fill cells aside
-Cell area, utilization      5,508 um2, 58%  cells, taps and SRAMs over the core
-SLVT share, routed          15.9%           at most 32% in the specification
-WNS before setup repair     -111.9 ps       detailed placement, ideal clock
-WNS after setup repair      +17.3 ps        placement, ideal clock, estimated wires
-WNS after the tree          +14.3 ps        propagated clock, estimated wires, SS
-WNS after routing           -46.9 ps        the flow's extraction, before the ECO stage
-WNS after the ECO stage     +5.3 ps         the flow's extraction, two rounds
-Global route overflow       826 edges       over the adjusted capacity by 1,181 tracks,
-                                            none over the real one
+Cells at synthesis          24,487          7,906 registers
+Cells after routing         31,657          taps and fill cells aside
+Cell area, utilization      5,553 um2, 58%  cells, taps and SRAMs over the core
+Utilization at floorplan    54.3%           cells and taps of the scan netlist and SRAMs;
+                                            54.4% with the frozen netlist of rbc_bank-10
+SLVT share, routed          15.3%           at most 32% in the specification
+WNS after setup repair      +55.2 ps        placement, ideal clock, estimated wires
+WNS after the tree          +9.8 ps         propagated clock, estimated wires, SS
+WNS after routing           +9.2 ps         the flow's extraction, before the ECO stage
+WNS after the ECO stage     +20.4 ps        the flow's extraction, two rounds
 Router violations           0
-Setup slack, SS             +0.8 ps         functional; TT +135.3 ps, FF +200.7 ps
-Hold slack, FF              +13.2 ps        both modes; TT +21.1 ps, SS +33.5 ps
-Port skew                   34.0 ps
-Static drop                 0.68%           VSS, VDD 0.66%; fed at the top's via stacks
-DRC, LVS                    passed          the sign-off's deck on 45 of 225 windows;
-                                            SRAMs are black boxes
-Equivalence                 passed          final netlist against the synthesized one,
-                                            ``scan_enable`` held at 0
+Setup slack, SS             +33.0 ps        functional; TT +139.7 ps, FF +190.3 ps
+Hold slack, FF              +14.0 ps        both modes; TT +21.3 ps, SS +35.1 ps
+Port skew                   16.0 ps
+Static drop                 0.68%           fed at the top's via stacks
+Power                       60.5 mW         the workload at TT
+DRC, LVS                    passed          the sign-off's deck on a share of the
+                                            windows; SRAMs are black boxes
 =========================== =============== ==========================================
+
+The worst path of release 1.0 ran from ``u_data_sram3`` through the SEC-DED decoder into the return's
+status registers (+0.8 ps at SS). On rbc_bank-12 those paths are at +50.1 ps (to
+``u_return.return_status[0]``) and +56.1 ps (to a response slot's status). The status register's load
+no longer waits for the return credit count, which took logic out of the path behind the decoder,
+while the slot status registers' logic is unchanged and gained from this run's placement. The
+decoder and the SRAM's clock-to-output still bound these paths. The return credit, which the lane now
+counts at the pin (section "Port budgets"), reaches its worst register with +46.8 ps at SS. Both
+figures come from a query on the sign-off's extraction and constraints (run record rbc_bank-12).
 
 Before ``rbc_bank-07`` the timing reports after the tree used an ideal clock, so the figures of ``rbc_bank-04`` and
 ``rbc_bank-05`` after the tree are those of an ideal clock.
 
-The whole sign-off run of ``rbc_bank-10`` ended ``SIGNOFF PASS`` (28 checks), with the top's
-testbench and the partition's mutants (26 of 30 caught, 16 of 20 in control). Its check of the
-synthesized netlist against the RTL took 2,980 of 24,822 compare points on 20,000 random cycles and
-proved the rest. The same run on the rebuilt partition also passed its record check against the
-committed sign-off figures (29 checks). The project's scan shift simulation shifted 512 bits through every chain of the
-routed netlist of ``rbc_bank-07`` without error. Flat timing across both levels is checked with the
-top. The SRAMs' timing and power rest on typical-only views.
+The whole sign-off run of ``rbc_bank-12`` ended ``SIGNOFF PASS`` (28 checks, its record written
+with ``--record``), with the top's testbench and an extra bench that runs it with request tags near the
+top of their range. Mutants: 26 of 30 caught and 16 of 20 in control, 25 of 30 by the sign-off bench
+alone. Lines 99.7% and branches 99.1%. Flat timing across both levels and the scan shift are checked
+with the top. The SRAMs' timing and power rest on typical-only views.

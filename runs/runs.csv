@@ -58,3 +58,12 @@ crieff_rbc-11,crieff_rbc,detailed route,7.9,0.0,20.6,,0,10965.9,1325ced,outer cl
 crieff_rbc-11,crieff_rbc,hold ECO,7.6,0.0,20.6,,0,10978.8,1325ced,ECO read hold -7.7 ps on 18 ends with the port budgets counted from the routed tree; 191 cells placed and 374 nets routed again; 63795 cells
 rbc_bank-11,rbc_bank,placement repair,-30.6,-2843.3,33.8,,,5098.6,0d1401e,RTL 0d1401e: return credit unregistered at the pin and selecting the 256 data flops of the return lane; the flow's own figures
 rbc_bank-11,rbc_bank,hold ECO,-68.0,-14056.8,34.9,,,5492.7,0d1401e,worst path spine_return_credit to the return lane's data clock gate enable; the select was moved off the data (baa37d3)
+rbc_bank-12,rbc_bank,placement repair,55.2,0.0,34.8,,,5152.2,0b01e71,release 1.1 (RTL baa37d3) by make signoff in a clean clone; the flow's figures; same as the trial build at baa37d3
+rbc_bank-12,rbc_bank,clock tree,9.8,0.0,29.9,,,5394.4,0b01e71,
+rbc_bank-12,rbc_bank,detailed route,9.2,0.0,32.6,,0,5504.2,0b01e71,
+rbc_bank-12,rbc_bank,ECO stage,20.4,0.0,35.2,,0,5553.1,0b01e71,31657 cells; sign-off: setup +33.0 ps SS, hold +14.0 ps FF, SIGNOFF PASS
+crieff_rbc-12,crieff_rbc,placement repair,67.3,0.0,30.8,,,10331.2,0b01e71,release 1.1 by make signoff in a clean clone; spine RTL of baa37d3 on the views of rbc_bank-12; 57818 cells
+crieff_rbc-12,crieff_rbc,clock tree,0.7,0.0,3.2,,,10719.9,0b01e71,hold repair against the partitions' output budgets (1550 hold buffers); hold against the budgets +20.0 ps
+crieff_rbc-12,crieff_rbc,global route,10.3,0.0,7.1,2771,,11056.6,0b01e71,2771 gcell edges over the adjusted capacity by 2846 tracks, none over the real one; 3488 hold buffers in the repair on the global routes
+crieff_rbc-12,crieff_rbc,detailed route,12.5,0.0,20.5,,0,11108.2,0b01e71,routed repair 920 hold buffers; hold against the budgets +31.2 ps
+crieff_rbc-12,crieff_rbc,hold ECO,12.5,0.0,20.5,,0,11112.4,0b01e71,60 cells placed and 117 nets routed again; 65201 cells

@@ -554,13 +554,13 @@ counts, ``rbc_bank_budgets.sdc`` with the partition's budgets as read, and
 written budget with the flat figure, the budget and the excess. The top's
 own ports are left to the top's sign-off run.
 
-On the sign-off files of rbc_bank-10 and crieff_rbc-11 the four sessions
-took about 2 minutes. Every loaded driver had parasitics and setup and hold
-were met, but the port listing at SS was not empty, so the SS sessions
-failed and the FF sessions passed. The 32 partition port paths that have no
-timing in the flat netlist (``scan_enable`` and ``test_mode`` at every
-partition, held by case analysis, and ``u_bank0``'s eight ``scan_in`` pins)
-are counted in ``summary.txt`` and not judged.
+On the sign-off files of rbc_bank-12 and crieff_rbc-12 (release 1.1) every
+loaded driver had parasitics, setup and hold were met, and no partition port
+path lay outside its written budget, so all four sessions passed. The 32
+partition port paths that have no timing in the flat netlist (``scan_enable``
+and ``test_mode`` at every partition, held by case analysis, and
+``u_bank0``'s eight ``scan_in`` pins) are counted in ``summary.txt`` and not
+judged.
 
 .. list-table::
    :header-rows: 1
@@ -571,29 +571,30 @@ are counted in ``summary.txt`` and not judged.
      - Hold (ps)
      - Port paths outside the budgets
    * - ``func`` SS
-     - +0.6
-     - +33.5
-     - 116, all on the hold side of ``u_bank1``'s and ``u_bank2``'s ``bank_return_*`` outputs, by at most 4.9 ps
+     - +21.3
+     - +35.1
+     - 0
    * - ``func`` FF
-     - +204.3
-     - +13.2
+     - +261.2
+     - +14.0
      - 0
    * - ``shift`` SS
-     - +9,112.6
-     - +33.5
-     - 116, as in ``func``
+     - +9,133.3
+     - +35.1
+     - 0
    * - ``shift`` FF
-     - +9,316.3
-     - +13.2
+     - +9,373.2
+     - +14.0
      - 0
 
-The worst flat setup path lies inside the partition (the paths from
-``u_data_sram3`` into the return's status registers, +0.8 ps in the
-partition's own run). The top's hold repair counts the partitions' outputs
-from their views' own earliest change, which is later than the 60 ps that
-the budget promises, so the spine's capture side is left up to 4.9 ps short
-of the budget. On rbc_bank-09 and crieff_rbc-09, before the budgets were
-derived again, 545 paths were listed.
+In release 1.0 (rbc_bank-10 and crieff_rbc-11) the listing at SS held 116
+paths of the inner partitions' return lane, up to 4.9 ps short of the hold
+budget, because the top's hold repair counted the partitions' outputs from
+their views' own earliest change, which is later than the 60 ps that the
+budget promises. The top's repairs now count every partition output from its
+budget (Top-level implementation, section "Hold against the partition
+budgets"), and the listing is empty at both corners. On rbc_bank-09 and
+crieff_rbc-09, before the budgets were derived again, 545 paths were listed.
 
 Open items
 ==========
@@ -604,10 +605,6 @@ Open items
   and TT port slacks move with the SS pin has not been timed.
 - The bump plan is the specification's assumption. The top's drop must be
   computed again on the chip's own bumps once they are known.
-- The flat check on rbc_bank-10 and crieff_rbc-11 meets setup and hold, but
-  116 port paths of the inner partitions' return lane lie outside the
-  partition's written hold budget at SS, by at most 4.9 ps (see "Flat
-  timing").
 - The timing models carry a hold check on ``rst_n``, which the constraints
   drop.
 - The top has no timing model of ``shift``.

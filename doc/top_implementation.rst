@@ -773,52 +773,58 @@ Results
 Figures are at the slow corner (SS, 0.63 V, 100 C) for setup and the fast
 corner (FF, 0.77 V, 0 C) for hold, with propagated clocks after the tree,
 against the views that the partition wrote from its routed layout
-(rbc_bank-10). The routed figures use the top's own extraction. The run is
-crieff_rbc-11: the RTL of 21d086f (the frozen RTL of bd4ccae with the bank
-change of b523385) and the flow of 1325ced, built from an empty build folder.
-Since the partition's views rest on the typical-only SRAM models, every
-timing figure here is an estimate.
+(rbc_bank-12). The routed figures use the top's own extraction. The run is
+crieff_rbc-12, release 1.1: the spine's RTL of baa37d3 and the flow of
+0b01e71, built by ``make signoff`` in a clean clone with an empty build
+folder. Since the partition's views rest on the typical-only SRAM models,
+every timing figure here is an estimate.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 14 14 14 14 14
 
-   * - Figure (crieff_rbc-11)
+   * - Figure (crieff_rbc-12)
      - Placement
      - Clock tree
      - Global route
      - Routed
      - Hold ECO
    * - Cells, taps and fill aside
-     - 58,381
-     - 61,328
-     - 62,882
-     - 63,631
-     - 63,795
+     - 57,818
+     - 60,705
+     - 64,223
+     - 65,147
+     - 65,201
    * - Cell area
-     - 10,357 um\ :sup:`2`
-     - 10,775 um\ :sup:`2`
-     - 10,926 um\ :sup:`2`
-     - 10,966 um\ :sup:`2`
-     - 10,979 um\ :sup:`2`
+     - 10,331 um\ :sup:`2`
+     - 10,720 um\ :sup:`2`
+     - 11,057 um\ :sup:`2`
+     - 11,108 um\ :sup:`2`
+     - 11,112 um\ :sup:`2`
    * - SLVT cells
-     - 4.5%
-     - 5.1%
-     - 6.7%
-     - 6.6%
-     - 6.6%
+     - 4.8%
+     - 4.0%
+     - 2.6%
+     - 2.5%
+     - 2.5%
    * - Worst setup slack
-     - +53.2 ps
-     - +5.6 ps
-     - +1.8 ps
-     - +7.9 ps
-     - +7.6 ps
+     - +67.3 ps
+     - +0.7 ps
+     - +10.3 ps
+     - +12.5 ps
+     - +12.5 ps
    * - Worst hold slack
-     - +32.6 ps
-     - +8.8 ps
-     - +9.9 ps
-     - +20.6 ps
-     - +20.6 ps
+     - +30.8 ps
+     - +3.2 ps
+     - +7.1 ps
+     - +20.5 ps
+     - +20.5 ps
+   * - Worst hold against the partitions' budgets
+     -
+     - +20.0 ps
+     - +14.9 ps
+     - +31.2 ps
+     - +31.2 ps
    * - Router violations
      -
      -
@@ -826,46 +832,43 @@ timing figure here is an estimate.
      - 0
      - 0
 
-Setup is met at every stage. The global routes exceed the adjusted capacity on
-2,522 gcell edges by 2,662 tracks, none over the real one. The routed stage
-balanced the outer partitions' ``clk`` pins to 225.6 and 222.3 ps against
-219.6 ps at the inner ones, with two delay buffers each, and its repair
-inserted 745 hold buffers. The ECO stage then found 18 ends below its margin
-(-7.7 ps), inserted their buffers and routed 374 nets again with no router
-violation. The synthesized netlist has 49,426 cells (16,733 flops). The stages
-from synthesis to the final GDS took about 30 minutes on four threads.
+Setup is met at every stage. The repairs against the partitions' budgets
+inserted 1,550 hold buffers after the tree, 3,488 on the global routes and
+920 after routing. The global routes exceed the adjusted capacity on 2,771
+gcell edges by 2,846 tracks, none over the real one. The ECO stage placed 60
+cells and routed 117 nets again with no router violation. The synthesized
+netlist has 49,214 cells (16,757 registers). In release 1.0 (crieff_rbc-11)
+the same stages ended at 63,795 cells with +7.6 ps of setup and +20.6 ps of
+hold.
 
 Sign-off
 ========
 
 ``make top-signoff`` runs the sign-off command on ``signoff/crieff_rbc.toml``
-with eight jobs. The whole run on crieff_rbc-11 (``--record``) took 1 hour 44
-minutes and ended SIGNOFF OPEN, with 28 checks passed and only the read goal
-open (see its run record). The DRC deck checks 222 of the die's 1,110 windows
-and takes most of the time, and the constraint audit behind clocks, sdc,
-constrained and exceptions about 72 minutes, which is why the configuration
-doubles every time-out (``patience = 6``). In crieff_rbc-10 the audit ran past
-the default time-out.
+with eight jobs. In ``make signoff`` it starts once the partition's run has
+written its report, which the top's power and drop checks read. The whole run
+on crieff_rbc-12 (``--record``) took about 85 minutes and ended SIGNOFF PASS
+with 29 checks. The DRC deck checks 222 of the die's 1,110 windows and takes
+most of the time, and the constraint audit behind clocks, sdc, constrained and
+exceptions about 75 minutes, which is why the configuration doubles every
+time-out (``patience = 6``).
 
-.. list-table:: Sign-off checks on crieff_rbc-11
+.. list-table:: Sign-off checks on crieff_rbc-12
    :header-rows: 1
    :widths: 30 14 56
 
    * - Checks
      - Result
      - Figure or cause
-   * - lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, macros, placement, grid, routing, power, drc, lvs, corners, parasitics, electrical, clocks, sdc, constrained, exceptions, levels
+   * - lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, macros, placement, grid, routing, power, drc, lvs, corners, parasitics, electrical, clocks, sdc, constrained, exceptions, levels, goals
      - pass
-     - no slew, capacitance or router violation; power 275.4 mW at TT on the workload; mutants 26 of 30 and 15 of 20 in control
+     - no slew, capacitance or router violation; power 274.1 mW at TT on the workload; mutants 26 of 30 and 16 of 20 in control; read and write goals 1000
    * - slack
      - pass
-     - setup +16.2 ps (func SS, ``u_release_engine.entry_count[63]`` into ``u_read_issue``), hold +19.9 ps (func FF) and +19.6 ps (shift FF)
+     - setup +16.3 ps (func SS, ``read_response_ready`` into ``u_response_merge.owed``), hold +19.6 ps (func and shift FF)
    * - ir
      - pass
-     - drop 1.70% (11.9 mV) on VDD and 1.79% (12.5 mV) on VSS from the bumps, within the top's 2%
-   * - goals
-     - open
-     - read rate 999 lines per 1000 cycles against 1000, in ``signoff/pending`` after three attempts
+     - drop 1.69% (11.8 mV) on VDD and 1.78% (12.5 mV) on VSS from the bumps, within the top's 2%
 
 Functional ECO
 ==============

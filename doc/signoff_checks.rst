@@ -261,119 +261,110 @@ stricter of the two.
 Results
 =======
 
-The partition's figures below are those of its latest whole sign-off run,
-rbc_bank-10. Earlier results, the project's own checks among them, are in
-the run record of each run.
+The figures below are those of release 1.1, from one ``make signoff`` in a
+clean clone of the release commit: the partition's whole run rbc_bank-12, the
+top's crieff_rbc-12 and the project's own checks after them. Earlier results
+are in the run record of each run.
 
 Partition
 ---------
 
-The partition of rbc_bank-10 (the bank RTL of 21d086f with the budgets of
-1fee485) ended its whole sign-off run ``SIGNOFF PASS``, with 28 checks passed
-and frozen, antenna, rebuilt, levels, faults and record not applicable. The
-figures are the sign-off command's, from the run record of rbc_bank-10.
+The partition of rbc_bank-12 (the bank RTL of baa37d3) ended its whole
+sign-off run ``SIGNOFF PASS``, with 28 checks passed and frozen, antenna,
+rebuilt, levels, faults and record not applicable (the record was written with
+``--record``).
 
 .. list-table::
    :header-rows: 1
    :widths: 34 40 26
 
-   * - Figure (rbc_bank-10)
+   * - Figure (rbc_bank-12)
      - Value
      - Limit
    * - Setup, ``func`` SS
-     - +0.8 ps
+     - +33.0 ps
      - 0
    * - Setup, ``func`` TT / FF
-     - +135.3 / +200.7 ps
+     - +139.7 / +190.3 ps
      - 0
    * - Hold, SS / TT / FF
-     - +33.5 / +21.1 / +13.2 ps
+     - +35.1 / +21.3 / +14.0 ps
      - 0
-   * - Static drop, VSS
-     - 0.68% (4.74 mV)
+   * - Static drop, VDD / VSS
+     - 0.66% / 0.68% (4.74 mV)
      - 1%
    * - Power, TT, workload
-     - 60.7 mW
+     - 60.5 mW
      -
    * - Cells, synthesis / routed
-     - 24,325 / 31,393
+     - 24,487 / 31,657
      - 50,000
    * - Utilization, routed
-     - 57.6%
+     - 57.8%
      -
    * - Mutants caught, all / control
      - 86.7% / 80%
      - 85% / 70%
    * - Clock latency, SS
-     - 276 ps
+     - 297 ps
      -
    * - Port skew
-     - 34.0 ps
+     - 16.0 ps
      -
 
-The setup margin at SS is thin. In rbc_bank-10 the five worst paths, all
-from ``u_data_sram3`` into the return's status registers, have 0.8 to
-1.8 ps, and the flow's extraction read them 4.5 ps better than the sign-off
-command's. Not checked in rbc_bank-10: the DRC deck ran on 45 of the die's
-225 windows, 25,935 markers in nine rules that stock blocks break too were
-not judged, and the rtl check took 2,980 of 24,822 compare points from
-20,000 random cycles rather than from a proof.
-
-The project's own checks on rbc_bank-10 with the top of crieff_rbc-11 are
-given with the top below. The partition was rebuilt from an empty build
-folder at b7c726c, and its whole run gave the same figures and passed its
-record check against the committed sign-off figures (29 checks).
+The mutant figures count the extra bench. The sign-off bench alone catches
+25 of 30 (83.3%), which is below the bar that a run with ``--release``
+applies. Not checked in rbc_bank-12: the DRC deck ran on a share of the die's
+windows, and 24,719 markers in rules that stock blocks break too were not
+judged.
 
 Top
 ---
 
-The top of crieff_rbc-11 (the spine sized with its taps, on the partition of
-rbc_bank-10) ended its whole sign-off run ``SIGNOFF OPEN``: 28 checks passed,
-and ``goals`` is open on the read rate (999 lines per 1000 cycles against
-1000), which stands in ``signoff/pending``. The figures are the sign-off
-command's, from the run record of crieff_rbc-11.
+The top of crieff_rbc-12 (on the partition of rbc_bank-12) ended its whole
+sign-off run ``SIGNOFF PASS``, with 29 checks passed.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 40 26
 
-   * - Figure (crieff_rbc-11)
+   * - Figure (crieff_rbc-12)
      - Value
      - Limit
    * - Setup, ``func`` SS / TT / FF
-     - +16.2 / +136.4 / +201.3 ps
+     - +16.3 / +145.0 / +204.3 ps
      - 0
-   * - Hold, ``func`` SS / TT / FF
-     - +42.9 / +30.1 / +19.9 ps
-     - 0
-   * - Hold, ``shift`` SS / TT / FF
-     - +40.0 / +27.6 / +19.6 ps
+   * - Hold, ``func`` and ``shift``, SS / TT / FF
+     - +43.6 / +30.3 / +19.6 ps
      - 0
    * - Static drop, VDD / VSS, from the bumps
-     - 1.70% / 1.79%
+     - 1.69% / 1.78%
      - 2%
    * - Power, TT, workload
-     - 275.4 mW
+     - 274.1 mW
      -
    * - Cells, synthesis / routed
-     - 49,426 / 63,795
+     - 49,214 / 65,201
      - 98,000
    * - Die
-     - 739.044 x 147.42 um (108,950 um\ :sup:`2`, 5.01 to 1)
+     - 739.098 x 147.42 um (108,958 um\ :sup:`2`, 5.01 to 1), one site wider than release 1.0
      - 109,300 um\ :sup:`2`, 4.5 to 5.5
    * - Mutants caught, all / control
-     - 86.7% / 75%
+     - 86.7% / 80%
      - 85% / 70%
+   * - Goals, sign-off seed
+     - 1000 lines written and 1000 read per 1000 cycles, no update stall, 12 cycles
+     - 1000, 1000, 0, 13
 
-The project's own checks on rbc_bank-10 and crieff_rbc-11: utilization
-54.4% and 54.1%, channels 9.990 um, SLVT 15.9%, 6.6% and 12.8% (partition,
-top alone, block), cells, read-hit latency 12 cycles, the drop sums 2.36%
-(VDD) and 2.47% (VSS) against 3%, scan shift through all chains of both
-levels and the four-state check pass. Flat timing meets setup and hold in
-both modes at SS and FF, and fails at SS on 116 partition port paths outside
-the written budgets, by at most 4.9 ps (``flat_timing`` in
-``signoff/pending``). Not checked in crieff_rbc-11: the DRC deck ran on 222 of
-the die's 1,110 windows and 232,495 markers in 16 stock rules were not judged.
+The project's own checks on rbc_bank-12 and crieff_rbc-12: utilization
+54.3% and 54.0% at the floorplan (54.4% and 54.1% with the frozen netlists of
+release 1.0 in the same outlines), channels 9.990 um, SLVT 15.3%, 2.5% and
+11.0% (partition, top alone, block), cells, read-hit latency 12 cycles, the
+drop sums 2.36% (VDD) and 2.46% (VSS) against 3%, and flat timing, which
+meets setup and hold in both modes at SS and FF with no partition port path
+outside the written budgets. The scan shift through all eight chains of both levels, the four-state check on the RTL and the synthesized netlists, and the workload check's own checks pass. ``make check-workload`` misses the rate goals on some seeds (``workload`` in ``signoff/pending``). Not checked in
+crieff_rbc-12: the DRC deck ran on 222 of the die's 1,110 windows and 231,668
+markers in stock rules were not judged.
 
 Bad inputs
 ----------
@@ -431,8 +422,6 @@ inputs are in ``tests/cases/targets``.
 Not run yet
 -----------
 
-- The project's own checks on the partition of rbc_bank-10 and a top laid
-  out on it.
 - The top's scan shift with a cut chain. The cut was shown at the partition.
 - The four-state run on the final (routed) netlists; it ran on the
   synthesized ones.

@@ -3,7 +3,8 @@ crieff_rbc-12: the top of release 1.1
 
 The top was built from RTL by ``make signoff`` in a clean clone of the
 release commit 0b01e71, with an empty build folder, on the released floorplan
-(die 739.044 x 147.42 um) and on the views and GDS of rbc_bank-12, four
+(the floorplan script sized the spine from the new netlist one site wider
+than released, so the die is 739.098 x 147.42 um) and on the views and GDS of rbc_bank-12, four
 threads. Two things changed against crieff_rbc-11: the spine's RTL (the merge's
 aging of release 1.1) and the top's hold repairs, which now count every
 partition output as changing as early as its budget allows (Top-level

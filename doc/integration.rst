@@ -34,8 +34,9 @@ edges of the die on several layers, so the neighbours keep that much clear
 The outline is the specification's (section "Floorplan"): partitions of
 144.504 x 147.42 um, channels of 9.990 um and a spine sized for its cells at
 54% utilization with its taps, which came to a die of 739.044 x 147.42 um
-(5.01 to 1) in crieff_rbc-11. The spine's width follows the top's synthesized netlist, so the
-die's width can differ from that figure by a few sites. The partitions'
+(5.01 to 1) in crieff_rbc-11. The spine's width is held at that figure
+(121.068 um) from release 1.1 on, whatever the synthesized netlist's area; the
+floorplan script sizes it from the netlist only when no width is given. The partitions'
 orientations are as the DEF gives them, R0 for the west pair and MY for the
 east pair.
 

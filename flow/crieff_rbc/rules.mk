@@ -4,7 +4,10 @@ TOP_STAMPS := $(TOP_BUILD)/stamps
 TOP_RESULTS := $(TOP_BUILD)/orfs/results/asap7/crieff_rbc/base
 TOP_LOGS := $(TOP_BUILD)/orfs/logs/asap7/crieff_rbc/base
 TOP_THREADS := 4
-TOP_SPINE_WIDTH ?=
+# The spine's width as the 54% target fixed it at the RTL freeze (121.068 um, die 739.044 x 147.42 um).
+# The floorplan script sizes the spine from the synthesized netlist when this is empty; release 1.1
+# holds the released outline, so the width is given here.
+TOP_SPINE_WIDTH ?= 121.068
 
 # the spine's RTL, packages first; rbc_bank enters by its view
 TOP_SOURCES := $(sort $(wildcard $(RBC_ROOT)/rtl/common/*.sv $(RBC_ROOT)/rtl/spine/*.sv))

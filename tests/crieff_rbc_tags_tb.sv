@@ -1,12 +1,117 @@
 // the sign-off bench with request tags that start near the top of their range, so that every tag
 // bit is seen high and the counter wraps within the run
 module crieff_rbc_tags_tb;
+  import rbc_tb_pkg::*;
 
   crieff_rbc_tb bench ();
+
+  string sequence_name;
 
   initial begin
     #1;
     bench.next_tag = 18'h3e000;
+    if ($value$plusargs("sequence=%s", sequence_name))
+      run_sequence();
   end
+
+  // a sequence runs in place of the bench's own test: the bench starts its default workload,
+  // whose traffic stays off while the sequence drives the ports
+  task automatic run_sequence();
+    force bench.traffic_on = 1'b0;
+    force bench.traffic_reading = 1'b0;
+    @(posedge bench.rst_n);
+    bench.wait_cycles(16);
+    bench.test_name = sequence_name;
+    bench.run_limit = 100000;
+    case (sequence_name)
+      "replacement": replacement_sequence();
+      "injections": injection_sequence();
+      default: bench.model.report($sformatf("unknown sequence %s", sequence_name));
+    endcase
+    bench.final_checks();
+    bench.finish_run();
+  endtask
+
+  // pseudo-LRU victims in the two banks that the evict test leaves out
+  task automatic replacement_sequence();
+    bench.check_replacement(2'd1, 6'd36, 5'd11, 3200, 40);
+    bench.check_replacement(2'd2, 6'd37, 5'd12, 3300, 40);
+    bench.sweep_reads();
+    bench.check_counters();
+  endtask
+
+  // injected lines are released once read, since an eviction would send flipped line numbers
+  // that the model cannot match
+  rbc_ingress_item injected[$];
+  int injected_count = 0;
+
+  function automatic rbc_ingress_item injection_line(bit [1:0] bank);
+    injected_count++;
+    return bench.push_line(bench.low_line_in(bank, 6'(injected_count % 64), 5'd16, 8'(injected_count / 64)));
+  endfunction
+
+  task automatic inject(bit [1:0] bank, bit [1:0] target, int first, int second, bit [1:0] status, line_t mask);
+    rbc_ingress_item arm;
+    rbc_ingress_item line;
+    rbc_read_item read;
+    arm = bench.push_config(INJECT_INDEX, 1, bench.inject_value(bank, target, first, second, 1'b1));
+    while (!arm.answered)
+      @(negedge bench.clk);
+    line = injection_line(bank);
+    while (line.accepted < 0)
+      @(negedge bench.clk);
+    bench.wait_cycles(16);
+    if (status == STATUS_ERROR)
+      bench.model.mark_uncorrectable(line.id, mask);
+    read = bench.push_read(line.address, status);
+    read.expect_data = line.data ^ mask;
+    read.expect_data_given = 1;
+    injected.push_back(line);
+    if (injected.size() == 64)
+      release_injected();
+  endtask
+
+  task automatic release_injected();
+    line_address_t address;
+    bench.wait_idle();
+    foreach (injected[i]) begin
+      address = injected[i].address;
+      void'(bench.push_update(address[29], address[28:24], address[23:8], int'(address[7:0]) + 1));
+    end
+    injected.delete();
+    bench.wait_idle();
+  endtask
+
+  // every check bit as the second bit in every bank
+  task automatic check_pairs(bit [1:0] bank);
+    for (int first = 0; first < 64; first++)
+      inject(bank, TARGET_CHECK, first, first ^ 1, STATUS_ERROR, '0);
+  endtask
+
+  // data pairs and tag pairs beyond the tag word take turns in one bank, so that the write queue's
+  // two entries hold different targets whenever a line is stored; an extra line between the
+  // passes swaps the entries, so that each pair is stored from both
+  task automatic data_pairs(bit [1:0] bank);
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 1)
+        injected.push_back(injection_line(bank));
+      for (int first = 0; first < 512; first += 2) begin
+        inject(bank, TARGET_DATA, first, first + 1, STATUS_ERROR, bench.bit_mask(first, first + 1));
+        inject(bank, TARGET_TAG, first < 28 ? first + 256 : first, first < 28 ? first + 257 : first + 1,
+               STATUS_HIT, '0);
+      end
+    end
+  endtask
+
+  task automatic injection_sequence();
+    bench.model.set_counter(COUNT_CORRECTED, 0);
+    for (int bank = 0; bank < 4; bank++)
+      check_pairs(2'(bank));
+    data_pairs(2'd0);
+    release_injected();
+    bench.model.forget_counter(COUNT_UNCORRECTABLE);
+    bench.model.forget_counter(COUNT_RELEASE);
+    bench.check_counters();
+  endtask
 
 endmodule

@@ -26,6 +26,7 @@ module crieff_rbc_tags_tb;
     case (sequence_name)
       "replacement": replacement_sequence();
       "injections": injection_sequence();
+      "stale_updates": stale_update_sequence();
       default: bench.model.report($sformatf("unknown sequence %s", sequence_name));
     endcase
     bench.final_checks();
@@ -112,6 +113,40 @@ module crieff_rbc_tags_tb;
     bench.model.forget_counter(COUNT_UNCORRECTABLE);
     bench.model.forget_counter(COUNT_RELEASE);
     bench.check_counters();
+  endtask
+
+  // updates cut short by a reset leave their release entries' fields behind, and nothing of them
+  // may act after it: the same slots are written again from the top offset down, against the
+  // order in which an update would release them, and every line must still read back
+  task automatic stale_updates(int round);
+    rbc_update_item updates[4];
+    rbc_ingress_item lines[$];
+    int count[4];
+    for (int entry = 0; entry < 4; entry++) begin
+      count[entry] = (entry < 2) == (round == 0) ? 256 : 32;
+      updates[entry] = bench.push_update(1'b0, 5'(20 + entry), 16'(7000 + 8 * round + entry), count[entry]);
+    end
+    while (updates[3].accepted < 0)
+      @(negedge bench.clk);
+    bench.wait_cycles(2);
+    bench.apply_reset(8);
+    bench.wait_cycles(2);
+    for (int step = 0; step < 256; step++)
+      for (int entry = 0; entry < 4; entry++)
+        if (step < count[entry])
+          lines.push_back(bench.push_line(make_address(1'b0, 5'(20 + entry), 16'(7000 + 8 * round + entry),
+                                                       8'(count[entry] - 1 - step))));
+    bench.wait_idle();
+    foreach (lines[i])
+      void'(bench.push_read_of(lines[i]));
+    bench.wait_idle();
+  endtask
+
+  // at most three entries take updates of more than 32 lines, so the long ones go first into the
+  // lower and then into the upper two entries
+  task automatic stale_update_sequence();
+    stale_updates(0);
+    stale_updates(1);
   endtask
 
 endmodule

@@ -27,6 +27,7 @@ module crieff_rbc_tags_tb;
       "replacement": replacement_sequence();
       "injections": injection_sequence();
       "stale_updates": stale_update_sequence();
+      "read_stream": read_stream_sequence();
       default: bench.model.report($sformatf("unknown sequence %s", sequence_name));
     endcase
     bench.final_checks();
@@ -147,6 +148,64 @@ module crieff_rbc_tags_tb;
   task automatic stale_update_sequence();
     stale_updates(0);
     stale_updates(1);
+  endtask
+
+  // A stream of hits on one set fills the bank's return lane. A write that takes the set's invalid
+  // way does not wait for those reads, an eviction behind it holds the younger ones back, and its
+  // granted victim goes ahead of the responses once overdue, so lines keep moving through the bank
+  // while the stream lasts.
+  localparam int STREAM_READS = 400;
+  localparam int STREAM_LIMIT = 120;
+
+  task automatic wait_accepted(rbc_ingress_item line, string what);
+    longint start;
+    start = bench.cycle;
+    while (line.accepted < 0 && bench.cycle - start <= STREAM_LIMIT)
+      @(negedge bench.clk);
+    if (line.accepted < 0)
+      bench.model.report($sformatf("read stream: %s not taken within %0d cycles", what, STREAM_LIMIT));
+  endtask
+
+  task automatic read_stream(bit [1:0] bank, bit [5:0] set);
+    rbc_ingress_item lines[$];
+    rbc_ingress_item others[$];
+    rbc_ingress_item last;
+    rbc_read_item stream_end;
+    longint writebacks;
+    longint start;
+
+    bench.fill_set(bank, set, 5'd13, 16 * int'(bank), 3, lines);
+    bench.wait_idle();
+    for (int k = 0; k < STREAM_READS; k++)
+      stream_end = bench.push_read_of(lines[k % 3]);
+    bench.wait_cycles(100);
+
+    // allocation of the invalid way, then lines of other sets behind it
+    void'(bench.push_line(bench.line_in(bank, set, 5'd13, 16'(16 * int'(bank) + 3))));
+    for (int k = 0; k < 12; k++)
+      others.push_back(bench.push_line(bench.line_in(bank, 6'(set + 1 + k), 5'd14, 16'(16 * int'(bank) + k))));
+    wait_accepted(others[11], "a line behind an allocation into the streamed set");
+
+    // eviction in the full set, and its victim on the writeback port
+    writebacks = bench.writebacks_seen;
+    last = bench.push_line(bench.line_in(bank, set, 5'd13, 16'(16 * int'(bank) + 4)));
+    wait_accepted(last, "an eviction's line");
+    start = bench.cycle;
+    while (bench.writebacks_seen == writebacks && bench.cycle - start <= STREAM_LIMIT)
+      @(negedge bench.clk);
+    if (bench.writebacks_seen == writebacks)
+      bench.model.report($sformatf("read stream: no victim of bank %0d set %0d sent within %0d cycles", bank, set,
+                                   STREAM_LIMIT));
+    if (stream_end.answered)
+      bench.model.report("read stream: the stream ended before the checks");
+    bench.wait_idle();
+  endtask
+
+  task automatic read_stream_sequence();
+    for (int bank = 0; bank < 4; bank++)
+      read_stream(2'(bank), 6'(8 + 16 * bank));
+    bench.sweep_reads();
+    bench.check_counters();
   endtask
 
 endmodule

@@ -28,6 +28,7 @@ module crieff_rbc_tags_tb;
       "injections": injection_sequence();
       "stale_updates": stale_update_sequence();
       "read_stream": read_stream_sequence();
+      "withheld_credits": withheld_credit_sequence();
       default: bench.model.report($sformatf("unknown sequence %s", sequence_name));
     endcase
     bench.final_checks();
@@ -163,7 +164,7 @@ module crieff_rbc_tags_tb;
     while (line.accepted < 0 && bench.cycle - start <= STREAM_LIMIT)
       @(negedge bench.clk);
     if (line.accepted < 0)
-      bench.model.report($sformatf("read stream: %s not taken within %0d cycles", what, STREAM_LIMIT));
+      bench.model.report($sformatf("%s not taken within %0d cycles", what, STREAM_LIMIT));
   endtask
 
   task automatic read_stream(bit [1:0] bank, bit [5:0] set);
@@ -184,12 +185,12 @@ module crieff_rbc_tags_tb;
     void'(bench.push_line(bench.line_in(bank, set, 5'd13, 16'(16 * int'(bank) + 3))));
     for (int k = 0; k < 12; k++)
       others.push_back(bench.push_line(bench.line_in(bank, 6'(set + 1 + k), 5'd14, 16'(16 * int'(bank) + k))));
-    wait_accepted(others[11], "a line behind an allocation into the streamed set");
+    wait_accepted(others[11], "read stream: a line behind an allocation into the streamed set");
 
     // eviction in the full set, and its victim on the writeback port
     writebacks = bench.writebacks_seen;
     last = bench.push_line(bench.line_in(bank, set, 5'd13, 16'(16 * int'(bank) + 4)));
-    wait_accepted(last, "an eviction's line");
+    wait_accepted(last, "read stream: an eviction's line");
     start = bench.cycle;
     while (bench.writebacks_seen == writebacks && bench.cycle - start <= STREAM_LIMIT)
       @(negedge bench.clk);
@@ -204,6 +205,56 @@ module crieff_rbc_tags_tb;
   task automatic read_stream_sequence();
     for (int bank = 0; bank < 4; bank++)
       read_stream(2'(bank), 6'(8 + 16 * bank));
+    bench.sweep_reads();
+    bench.check_counters();
+  endtask
+
+  // with the receiver holding every writeback credit, a release passes an older write of its set
+  // that waits to evict and frees a way for it, and a replay needs no writeback buffer, so writes of
+  // the bank go on
+  task automatic lines_behind(bit [1:0] bank, bit [4:0] ring, string what);
+    rbc_ingress_item others[$];
+    for (int k = 0; k < 12; k++)
+      others.push_back(bench.push_line(bench.line_in(bank, 6'(40 + k), ring, 16'(k))));
+    wait_accepted(others[11], what);
+  endtask
+
+  task automatic withheld_credits(bit [1:0] bank);
+    rbc_ingress_item full[$];
+    rbc_ingress_item lines[$];
+    line_address_t address;
+
+    bench.fill_set(bank, 6'd2, 5'd9, 0, 4, full);
+    bench.fill_set(bank, 6'd3, 5'd9, 40, 4, lines);
+    bench.wait_idle();
+    bench.drain_period = 0;
+    bench.wait_cycles(20);
+    for (int other = 1; other < 4; other++)
+      bench.fill_set(bank ^ 2'(other), 6'(3 + other), 5'd9, 10 * other, 10, lines);
+    bench.wait_cycles(400);
+    if (bench.model.credits != 0)
+      bench.model.report($sformatf("withheld credits: %0d credits left", bench.model.credits));
+    void'(bench.push_line(bench.line_in(bank, 6'd3, 5'd9, 16'd44)));
+    bench.wait_cycles(30);
+
+    // an eviction parked on the busy writeback buffer, and a release of a line in its set
+    void'(bench.push_line(bench.line_in(bank, 6'd2, 5'd9, 16'd50)));
+    bench.wait_cycles(30);
+    address = full[0].address;
+    void'(bench.push_update(address[29], address[28:24], address[23:8], int'(address[7:0]) + 1));
+    lines_behind(bank, 5'd10, "withheld credits: a line behind an eviction that a release makes unneeded");
+
+    // a replay in the full set
+    void'(bench.push_line(full[1].address));
+    bench.wait_cycles(30);
+    lines_behind(bank, 5'd11, "withheld credits: a line behind a replay");
+
+    bench.drain_period = 1;
+    bench.wait_idle();
+  endtask
+
+  task automatic withheld_credit_sequence();
+    withheld_credits(2'd2);
     bench.sweep_reads();
     bench.check_counters();
   endtask

@@ -29,8 +29,8 @@ model = ["models/fakeram7_64x28.v"]
 # The sign-off bench's request tags count up from 0 and never reach the upper bits in a run, so
 # this bench starts them near the top of their range. Its sequences add what the sign-off runs leave
 # out: pseudo-LRU victims in banks 1 and 2, injections in every bank and write-queue entry, release
-# entries left by a reset, lines that keep moving under a stream of reads or with every writeback
-# credit held, and the review run's writes behind older releases of their lines.
+# entries left by a reset, lines that keep moving under a stream of reads or releases or with every
+# writeback credit held, and the review run's writes behind older releases of their lines.
 [[extra_bench]]
 top = "crieff_rbc_tags_tb"
 files = [
@@ -58,6 +58,7 @@ plusargs = [
   "+sequence=stale_updates",
   "+sequence=read_stream",
   "+sequence=withheld_credits",
+  "+sequence=release_stream",
 ]
 
 [[inserted]]

@@ -29,6 +29,7 @@ module crieff_rbc_tags_tb;
       "stale_updates": stale_update_sequence();
       "read_stream": read_stream_sequence();
       "withheld_credits": withheld_credit_sequence();
+      "release_stream": release_stream_sequence();
       default: bench.model.report($sformatf("unknown sequence %s", sequence_name));
     endcase
     bench.final_checks();
@@ -255,6 +256,40 @@ module crieff_rbc_tags_tb;
 
   task automatic withheld_credit_sequence();
     withheld_credits(2'd2);
+    bench.sweep_reads();
+    bench.check_counters();
+  endtask
+
+  // Releases of absent lines whose partial tags match a valid way of a full set go through the
+  // bank's pipeline. Those younger than a replay in that set wait for it, so a stream of them
+  // cannot hold the replay back.
+  task automatic release_stream(bit [1:0] bank, bit [5:0] set);
+    rbc_ingress_item full[$];
+    bit [3:0] partial[$];
+    line_address_t address;
+    int streamed;
+
+    bench.fill_set(bank, set, 5'd15, 0, 4, full);
+    bench.wait_idle();
+    foreach (full[w])
+      partial.push_back(partial_tag_of(full[w].address));
+
+    streamed = 0;
+    for (int k = 0; k < 4096 && streamed < 200; k++) begin
+      address = bench.low_line_in(bank, set, 5'(k % 32), 8'(128 + k / 32));
+      if (partial_tag_of(address) inside {partial}) begin
+        void'(bench.push_update(address[29], address[28:24], address[23:8], int'(address[7:0]) + 1));
+        streamed++;
+      end
+    end
+    bench.wait_cycles(60);
+    void'(bench.push_line(full[2].address));
+    lines_behind(bank, 5'd16, "release stream: a line behind a replay");
+    bench.wait_idle();
+  endtask
+
+  task automatic release_stream_sequence();
+    release_stream(2'd1, 6'd20);
     bench.sweep_reads();
     bench.check_counters();
   endtask

@@ -121,35 +121,36 @@ module crieff_rbc_tags_tb;
   // updates cut short by a reset leave their release entries' fields behind, and nothing of them
   // may act after it: the same slots are written again from the top offset down, against the
   // order in which an update would release them, and every line must still read back
-  task automatic stale_updates(int round);
-    rbc_update_item updates[4];
+  task automatic stale_updates(int round, int shorts);
+    rbc_update_item updates[$];
     rbc_ingress_item lines[$];
-    int count[4];
-    for (int entry = 0; entry < 4; entry++) begin
-      count[entry] = (entry < 2) == (round == 0) ? 256 : 32;
-      updates[entry] = bench.push_update(1'b0, 5'(20 + entry), 16'(7000 + 8 * round + entry), count[entry]);
+    int count[$];
+    for (int entry = 0; entry < shorts + 3; entry++) begin
+      count.push_back(entry < shorts ? 32 : 256);
+      updates.push_back(bench.push_update(1'b0, 5'(16 + entry), 16'(7000 + 8 * round + entry), count[entry]));
     end
-    while (updates[3].accepted < 0)
+    while (updates[$].accepted < 0)
       @(negedge bench.clk);
     bench.wait_cycles(2);
     bench.apply_reset(8);
     bench.wait_cycles(2);
     for (int step = 0; step < 256; step++)
-      for (int entry = 0; entry < 4; entry++)
+      foreach (count[entry])
         if (step < count[entry])
-          lines.push_back(bench.push_line(make_address(1'b0, 5'(20 + entry), 16'(7000 + 8 * round + entry),
+          lines.push_back(bench.push_line(make_address(1'b0, 5'(16 + entry), 16'(7000 + 8 * round + entry),
                                                        8'(count[entry] - 1 - step))));
     bench.wait_idle();
     foreach (lines[i])
-      void'(bench.push_read_of(lines[i]));
+      void'(bench.push_read(lines[i].address));
     bench.wait_idle();
   endtask
 
-  // at most three entries take updates of more than 32 lines, so the long ones go first into the
-  // lower and then into the upper two entries
+  // Entries are taken lowest first, and no update is taken while three entries hold updates of more
+  // than 32 lines. Short updates ahead of the three long ones move the long ones up the eight entries.
   task automatic stale_update_sequence();
-    stale_updates(0);
-    stale_updates(1);
+    stale_updates(0, 0);
+    stale_updates(1, 3);
+    stale_updates(2, 5);
   endtask
 
   // A stream of hits on one set fills the bank's return lane. A write that takes the set's invalid

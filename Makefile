@@ -14,6 +14,7 @@ include $(RBC_ROOT)/flow/rbc_bank/rules.mk
 -include $(RBC_ROOT)/murphi/rules.mk
 include $(RBC_ROOT)/flow/common/signoff.mk
 include $(RBC_ROOT)/flow/common/review.mk
+include $(RBC_ROOT)/tests/rules.mk
 include $(RBC_ROOT)/flow/handoff/rules.mk
 
 ci:

@@ -14,8 +14,8 @@ module crieff_rbc_tags_tb;
       run_sequence();
   end
 
-  // a sequence runs in place of the bench's own test: the bench starts its default workload,
-  // whose traffic stays off while the sequence drives the ports
+  // a sequence runs in place of the bench's own test, while the bench's default workload waits with
+  // its traffic off
   task automatic run_sequence();
     force bench.traffic_on = 1'b0;
     force bench.traffic_reading = 1'b0;
@@ -93,8 +93,8 @@ module crieff_rbc_tags_tb;
   endtask
 
   // data pairs and tag pairs beyond the tag word take turns in one bank, so that the write queue's
-  // two entries hold different targets whenever a line is stored; an extra line between the
-  // passes swaps the entries, so that each pair is stored from both
+  // two entries hold different targets whenever a line is stored, and an extra line between the
+  // passes swaps the entries
   task automatic data_pairs(bit [1:0] bank);
     for (int pass = 0; pass < 2; pass++) begin
       if (pass == 1)
@@ -118,9 +118,9 @@ module crieff_rbc_tags_tb;
     bench.check_counters();
   endtask
 
-  // updates cut short by a reset leave their release entries' fields behind, and nothing of them
-  // may act after it: the same slots are written again from the top offset down, against the
-  // order in which an update would release them, and every line must still read back
+  // updates cut short by a reset leave their release entries' fields behind and none may act after
+  // it, so the same slots are written again from the top offset down, against the order of their
+  // invalidates, and must all read back
   task automatic stale_updates(int round, int shorts);
     rbc_update_item updates[$];
     rbc_ingress_item lines[$];
@@ -145,18 +145,16 @@ module crieff_rbc_tags_tb;
     bench.wait_idle();
   endtask
 
-  // Entries are taken lowest first, and no update is taken while three entries hold updates of more
-  // than 32 lines. Short updates ahead of the three long ones move the long ones up the eight entries.
+  // entries are taken lowest first and none while three hold updates of more than 32 lines, so short
+  // updates ahead of the three long ones move the long ones up the eight entries
   task automatic stale_update_sequence();
     stale_updates(0, 0);
     stale_updates(1, 3);
     stale_updates(2, 5);
   endtask
 
-  // A stream of hits on one set fills the bank's return lane. A write that takes the set's invalid
-  // way does not wait for those reads, an eviction behind it holds the younger ones back, and its
-  // granted victim goes ahead of the responses once overdue, so lines keep moving through the bank
-  // while the stream lasts.
+  // a stream of hits on one set fills the bank's return lane, and an allocation past the reads, an
+  // eviction behind it and the eviction's granted victim must still go on
   localparam int STREAM_READS = 400;
   localparam int STREAM_LIMIT = 120;
 
@@ -261,9 +259,8 @@ module crieff_rbc_tags_tb;
     bench.check_counters();
   endtask
 
-  // Releases of absent lines whose partial tags match a valid way of a full set go through the
-  // bank's pipeline. Those younger than a replay in that set wait for it, so a stream of them
-  // cannot hold the replay back.
+  // releases of absent lines whose partial tags match a valid way of a full set go through the
+  // pipeline, and those younger than a replay in that set must wait for it
   task automatic release_stream(bit [1:0] bank, bit [5:0] set);
     rbc_ingress_item full[$];
     bit [3:0] partial[$];

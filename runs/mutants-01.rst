@@ -22,7 +22,8 @@ stale_updates       nothing of an update cut short by a reset acts after it, for
                     the eight release entries (specification, Spine, Release engine)
 read_stream         under a stream of hits on one set, an allocation passes the reads
                     (rule 2), an eviction holds the younger reads back (rule 6) and its
-                    granted victim leaves within 120 cycles (rule 10)
+                    victim reaches the writeback port within 120 cycles, where rule 10
+                    bounds the granted line's wait for the return lane to 9
 withheld_credits    with every writeback credit held, a release passes an older evicting
                     write and frees a way for it, and a replay needs no writeback buffer
                     (rules 3, 4 and 6)
@@ -51,32 +52,34 @@ alone.
 Results
 -------
 
-"By hand" is the make run on the copy, which fails for the named sequence
-while the RTL passes it. "Check" is the partition's mutants check
-(``signoff run signoff/rbc_bank.toml --only mutants -j 4``, folder
-``so-rbc_bank`` in the build folder), with the run that caught it.
+"By hand" is the make run on the copy, which fails the named run while the
+RTL passes it. "Check" is the level's mutants check, with the run that caught
+it: ``signoff run signoff/crieff_rbc.toml --only mutants -j 5`` (folder
+``so-crieff_rbc`` in the build folder, at 19096ab) and
+``signoff run signoff/rbc_bank.toml --only mutants -j 4`` (folder
+``so-rbc_bank``, at 8fafb99).
 
-======= ====================================================== ================= ======== =================
-Mutant  Change                                                 Test              By hand  Check
-======= ====================================================== ================= ======== =================
-top 2   bank 1, check bit 35 as second bit never inverted      injections        caught   not run
-top 5   bank 1, a granted writeback's wait never counts        read_stream       caught   not run
-top 10  bank 2, read-queue entry 0 reloaded at tail 2          none              passes   not run
-top 26  bank 1, pseudo-LRU victim way 1 never chosen           replacement       caught   not run
-top 94  return merge, bank 3 overdue after 8 cycles            none              passes   not run
-top 100 bank 0, release command keeps the last read's tag      none              passes   not run
-top 108 bank 2, a replay waits like an eviction                withheld_credits  caught   not run
-top 110 release entry 7, bank 2, eligible while free           stale_updates     caught   not run
-part 10 read-queue heads 2 and 3 take entries 0 and 1's ages   read_stream       caught   read_stream
-part 19 entry 1, data bit 313, tag target read as data         injections        caught   injections
-part 23 entry 0, data bit 250, target of entry 1               injections        caught   injections
-part 26 release held while the head evicts, not while it       withheld_credits  caught   release_stream
-        allocates                                              release_stream
-part 91 release-queue address compare inverted (one entry)     review run        caught   review run
-part 94 write entry's valid inverted for the release hold      release_stream    caught   release_stream
-part 97 release hold never raised                              release_stream    caught   release_stream
-part 104 K stage, a read or release of the set counts as busy  none              passes   survived
-======= ====================================================== ================= ======== =================
+======== ==================================================== ================ ========== ================
+Mutant   Change                                               Test             By hand    Check
+======== ==================================================== ================ ========== ================
+top 2    bank 1, check bit 35 as second bit never inverted    injections       caught     injections
+top 5    bank 1, a granted writeback's wait never counts      read_stream      caught     read_stream
+top 10   bank 2, read-queue entry 0 reloaded at tail 2        none             not caught survived
+top 26   bank 1, pseudo-LRU victim way 1 never chosen         replacement      caught     replacement
+top 94   return merge, bank 3 overdue after 8 cycles          none             not caught survived
+top 100  bank 0, release command keeps the last read's tag    none             not caught survived
+top 108  bank 2, a replay waits like an eviction              withheld_credits caught     withheld_credits
+top 110  release entry 7, bank 2, eligible while free         stale_updates    caught     stale_updates
+part 10  read-queue heads 2 and 3 take entries 0 and 1's ages read_stream      caught     read_stream
+part 19  entry 1, data bit 313, tag target read as data       injections       caught     injections
+part 23  entry 0, data bit 250, target of entry 1             injections       caught     injections
+part 26  release held while the head evicts, not while it     withheld_credits caught     release_stream
+         allocates                                            release_stream
+part 91  release-queue address compare inverted, one entry    review run       caught     review run
+part 94  write entry's valid inverted for the release hold    release_stream   caught     release_stream
+part 97  release hold never raised                            release_stream   caught     release_stream
+part 104 K stage, a read or release of the set counts as busy none             not caught survived
+======== ==================================================== ================ ========== ================
 
 Top mutant 110 was run for each of the eight entries with bank 2, and entry 7
 with the other three banks; all twelve copies fail. Partition mutant 91 was
@@ -84,11 +87,20 @@ run for each of the four release-queue entries, and partition mutant 104 for
 each pipeline stage: stages T and S fail the read stream, and stage K, which
 the check drew, passes every run.
 
-The partition's check ended ``PASS``: 30 of 30 over all modules (one set
-aside) and 19 of 20 in control (one proved equivalent), against 26 of 30 and
-16 of 20 at the release. It notes that the design's own bench alone reaches
-83.3% and 80.0%, and only that bench counts at a release, so the release
-figures are unchanged.
+Both checks passed and agree with the runs by hand.
+
+========= ============ ======== ================ ============ =====
+Level     All, release All, now Control, release Control, now Time
+========= ============ ======== ================ ============ =====
+top       26 of 30     29 of 30 16 of 20         18 of 20     874 s
+partition 26 of 30     30 of 30 16 of 20         19 of 20     526 s
+========= ============ ======== ================ ============ =====
+
+At the partition one mutant was set aside and one proved equivalent in
+control, and at the top one was proved equivalent in control. Both checks
+note that the design's own bench alone reaches 86.7% and 80.0% (top) and
+83.3% and 80.0% (partition). Only that bench counts at a release, so the
+release figures are unchanged.
 
 What stays unkilled
 -------------------
@@ -104,15 +116,13 @@ of a younger read, which holds every write-queue entry that the older one
 held. The older read can only wait longer, behind a younger write of its set
 that is next to issue, and reads that write's data, which the youngest-match
 rule (rule 5) already allows. Top mutant 94 makes bank 3's responses overdue
-after 8 cycles instead of 16. The port bounds of the return merge (specification, Spine,
-Read-return merge) still hold for every bank. Partition mutant 104 delays an
+after 8 cycles instead of 16. The port bounds of the return merge
+(specification, Spine, Read-return merge) still hold for every bank. Partition mutant 104 delays an
 allocation by one cycle for each release of its set in stage K, since a read
 there already blocks it (rule 8). These three change only when things happen,
 within every bound that the specification states. A test would need a
 cycle-exact reference of the bank's issue order and of the return path,
 which neither the specification nor the bench's model gives.
 
-Not run: the top's mutants check, which was started with five jobs but had
-not ended when this record was written; the review's assertion wrapper on the
-new sequences; and the gate-level and coverage checks with the tags bench's
-new runs.
+Not run: the review's assertion wrapper on the new sequences, and the
+gate-level and coverage checks with the tags bench's new runs.

@@ -45,7 +45,8 @@ iteration was read off the check's mutated netlist. The copies were run with::
   make check-sequences THREADS=1 SEQUENCE_NAME=rtl_random SEQUENCE_START=random
 
 The last two, on the RTL, passed all nine runs from an unknown and from a
-random two-state start. Mutant 110 needs the random start: from an unknown
+random two-state start, and so did four more random starts
+(``SEQUENCE_SEED`` 1, 2, 4 and 5). Mutant 110 needs the random start: from an unknown
 one its release entry's fields are unknown and the run hangs for that reason
 alone.
 

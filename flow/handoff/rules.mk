@@ -68,15 +68,26 @@ handoff-lef:
 		--obstructions M1 M2 M3 M4 M5 M6 M7 --supply-layers M8 M9,$(HANDOFF_LOGS)/check_lef.txt)
 
 # Timing models of the top, one corner a session, from the functional constraints without the input
-# drivers, which the model would otherwise count into every arc. Each is checked against the routed top
-# timed at the same corner with the port delays and the uncertainty taken out.
+# drivers, which the model would otherwise count into every arc. The model writer leaves out paths
+# through an arc from one output of a cell to another (a full adder's CON to SN), so every port of the
+# routed top is timed at each input transition of the model's tables, with the port delays and the
+# uncertainty taken out, and each point of the model that is more lenient than the routed top by more
+# than HANDOFF_SHIFT_PS is shifted to it (liberty_shifts_CORNER.txt). The corrected model is checked
+# against the routed top at the table origin and at two transitions between the table's points.
+# rst_n keeps the writer's arcs: the constraints time it by a maximum delay and drop its hold check.
 HANDOFF_VIEWS_SDC := $(HANDOFF_LOGS)/crieff_rbc_views.sdc
 HANDOFF_PORTS_SDC := $(HANDOFF_LOGS)/crieff_rbc_ports.sdc
-HANDOFF_CHECK_PORTS := ingress_valid ingress_data[0] ingress_sideband[0] config_response_ready read_request_valid \
-	read_request_data[47] read_response_ready consumer_update_data[0] writeback_credit \
-	ingress_ready config_response_data[63] read_request_ready read_response_valid read_response_data[511] \
-	consumer_update_ready writeback_valid writeback_data[0] writeback_restart
+HANDOFF_TABLE_SLEWS := 0 5 10 20 40 80 160 320
+HANDOFF_CHECK_SLEWS := 30 120
+HANDOFF_UNCHECKED_PORTS := rst_n
+HANDOFF_SHIFT_PS := 0.5
 HANDOFF_TOLERANCE_PS := 2
+
+# $(call handoff_port_timing,CORNER,CLOCK SLEW,PORT SLEWS,REPORT PATTERN,LOG)
+handoff_port_timing = $(HANDOFF_TOP_LAYOUT) HANDOFF_LIBS="$$libs" HANDOFF_SDC=$(HANDOFF_PORTS_SDC) \
+	HANDOFF_SPEF=$(HANDOFF)/crieff_rbc_$$spef.spef HANDOFF_PLATFORM=$(PLATFORM_DIR) HANDOFF_CHECK_PORTS=all \
+	HANDOFF_CLOCK_SLEW=$(2) HANDOFF_PORT_SLEWS="$(3)" HANDOFF_PORT_REPORT=$(4) \
+	$(call pnr_script,$(HANDOFF_FLOW)/port_timing.tcl,$(5))
 
 handoff-liberty:
 	mkdir -p $(HANDOFF_LOGS)
@@ -90,16 +101,23 @@ handoff-liberty:
 		echo "liberty $$corner"; \
 		$(HANDOFF_TOP_LAYOUT) HANDOFF_LIBS="$$libs" HANDOFF_SDC=$(HANDOFF_VIEWS_SDC) HANDOFF_CORNER=$$corner \
 			HANDOFF_SPEF=$(HANDOFF)/crieff_rbc_$$spef.spef HANDOFF_PLATFORM=$(PLATFORM_DIR) \
-			HANDOFF_LIB=$(HANDOFF)/crieff_rbc_$$corner.lib HANDOFF_CLOCK_REPORT=$(HANDOFF_LOGS)/clock_$$corner.txt \
+			HANDOFF_LIB=$(HANDOFF_LOGS)/crieff_rbc_$$corner.model.lib HANDOFF_CLOCK_REPORT=$(HANDOFF_LOGS)/clock_$$corner.txt \
 			$(call pnr_script,$(HANDOFF_FLOW)/liberty.tcl,$(HANDOFF_LOGS)/liberty_$$corner.log) || \
 			{ echo "FAIL liberty $$corner: see $(HANDOFF_LOGS)/liberty_$$corner.log"; status=1; continue; }; \
-		$(HANDOFF_TOP_LAYOUT) HANDOFF_LIBS="$$libs" HANDOFF_SDC=$(HANDOFF_PORTS_SDC) \
-			HANDOFF_SPEF=$(HANDOFF)/crieff_rbc_$$spef.spef HANDOFF_PLATFORM=$(PLATFORM_DIR) \
-			HANDOFF_CHECK_PORTS='$(HANDOFF_CHECK_PORTS)' HANDOFF_PORT_REPORT=$(HANDOFF_LOGS)/ports_$$corner.txt \
-			$(call pnr_script,$(HANDOFF_FLOW)/port_timing.tcl,$(HANDOFF_LOGS)/ports_$$corner.log) || \
-			{ echo "FAIL liberty $$corner: the routed top was not timed, see $(HANDOFF_LOGS)/ports_$$corner.log"; status=1; continue; }; \
-		{ $(call handoff_check,python3 $(HANDOFF_CHECKS)/check_liberty.py --lib $(HANDOFF)/crieff_rbc_$$corner.lib \
-			--report $(HANDOFF_LOGS)/ports_$$corner.txt --sdc $(HANDOFF_PORTS_SDC) --load 10 --tolerance $(HANDOFF_TOLERANCE_PS),$(HANDOFF_LOGS)/check_liberty_$$corner.txt); } || status=1; \
+		rm -f $(HANDOFF_LOGS)/ports_$${corner}_*.txt; \
+		$(call handoff_port_timing,$$corner,0,$(HANDOFF_TABLE_SLEWS),$(HANDOFF_LOGS)/ports_$${corner}_%s.txt,$(HANDOFF_LOGS)/ports_$$corner.log) && \
+		$(call handoff_port_timing,$$corner,same,$(HANDOFF_CHECK_SLEWS),$(HANDOFF_LOGS)/ports_$${corner}_check_%s.txt,$(HANDOFF_LOGS)/ports_check_$$corner.log) || \
+			{ echo "FAIL liberty $$corner: the routed top was not timed, see $(HANDOFF_LOGS)/ports_$$corner.log and ports_check_$$corner.log"; status=1; continue; }; \
+		python3 $(HANDOFF_CHECKS)/correct_liberty.py --lib $(HANDOFF_LOGS)/crieff_rbc_$$corner.model.lib \
+			$(foreach slew,$(HANDOFF_TABLE_SLEWS),--report $(slew)=$(HANDOFF_LOGS)/ports_$${corner}_$(slew).txt) \
+			--sdc $(HANDOFF_PORTS_SDC) --load 10 --threshold $(HANDOFF_SHIFT_PS) --skip $(HANDOFF_UNCHECKED_PORTS) \
+			--out $(HANDOFF)/crieff_rbc_$$corner.lib --list $(HANDOFF)/liberty_shifts_$$corner.txt || { status=1; continue; }; \
+		for slew in 0 $(HANDOFF_CHECK_SLEWS); do \
+			case $$slew in 0) report=$(HANDOFF_LOGS)/ports_$${corner}_0.txt;; *) report=$(HANDOFF_LOGS)/ports_$${corner}_check_$$slew.txt;; esac; \
+			{ $(call handoff_check,python3 $(HANDOFF_CHECKS)/check_liberty.py --lib $(HANDOFF)/crieff_rbc_$$corner.lib \
+				--report $$report --sdc $(HANDOFF_PORTS_SDC) --load 10 --slew $$slew --tolerance $(HANDOFF_TOLERANCE_PS) \
+				--skip $(HANDOFF_UNCHECKED_PORTS) --summary,$(HANDOFF_LOGS)/check_liberty_$${corner}_$$slew.txt); } || status=1; \
+		done; \
 	done; exit $$status
 
 # the top's netlist with the partition's, and the whole block flat
@@ -161,6 +179,9 @@ HANDOFF_CASES := $(RBC_ROOT)/tests/cases/handoff
 HANDOFF_SMALL_GDS_CHECK = python3 $(HANDOFF_CHECKS)/check_gds.py --partition $(HANDOFF_BAD)/small_partition.gds \
 	--def $(HANDOFF_CASES)/small.def --top
 
+HANDOFF_SMALL_LIBERTY_CHECK = python3 $(HANDOFF_CHECKS)/check_liberty.py --sdc $(HANDOFF_CASES)/small_ports.sdc --load 10 \
+	--tolerance 2
+
 # $(call handoff_bad,NAME,COMMAND,REPORT): one bad input, counted in the shell's passed and failed
 handoff_bad = if $(2) > $(HANDOFF_BAD)/$(1).txt 2>&1; then echo "FAIL handoff bad input $(1): passed, see $(HANDOFF_BAD)/$(1).txt"; \
 		failed=$$((failed + 1)); \
@@ -176,6 +197,20 @@ handoff-checks-bad:
 		--partition $(HANDOFF_BAD)/small_partition_other.gds --out $(HANDOFF_BAD)/small_other.gds,cells differ) \
 	$(call handoff_bad,lef_open_m7,python3 $(HANDOFF_CHECKS)/check_lef.py --lef $(HANDOFF_CASES)/small_open_m7.lef \
 		--def $(HANDOFF_CASES)/small.def --obstructions M1 M2 M3 M4 M5 M6 M7 --supply-layers M8 M9,FAIL lef obstruction M7) \
+	$(call handoff_bad,liberty_lenient,$(HANDOFF_SMALL_LIBERTY_CHECK) --lib $(HANDOFF_CASES)/small_model.lib \
+		--report $(HANDOFF_CASES)/small_ports_0.txt,FAIL liberty small_model.lib data_in setup) \
+	if python3 $(HANDOFF_CHECKS)/correct_liberty.py --lib $(HANDOFF_CASES)/small_model.lib \
+		--report 0=$(HANDOFF_CASES)/small_ports_0.txt --report 40=$(HANDOFF_CASES)/small_ports_40.txt \
+		--sdc $(HANDOFF_CASES)/small_ports.sdc --load 10 --threshold 0.5 --out $(HANDOFF_BAD)/small_shifted.lib \
+		--list $(HANDOFF_BAD)/small_shifts.txt > $(HANDOFF_BAD)/liberty_shifted.txt 2>&1 && \
+		grep -q '^data_in setup 40 ' $(HANDOFF_BAD)/small_shifts.txt && grep -q '^data_out late 0 ' $(HANDOFF_BAD)/small_shifts.txt && \
+		$(HANDOFF_SMALL_LIBERTY_CHECK) --lib $(HANDOFF_BAD)/small_shifted.lib --report $(HANDOFF_CASES)/small_ports_0.txt \
+			>> $(HANDOFF_BAD)/liberty_shifted.txt 2>&1 && \
+		$(HANDOFF_SMALL_LIBERTY_CHECK) --lib $(HANDOFF_BAD)/small_shifted.lib --report $(HANDOFF_CASES)/small_ports_check_20.txt \
+			--slew 20 >> $(HANDOFF_BAD)/liberty_shifted.txt 2>&1; then \
+		echo "good input liberty_shifted: $$(grep -c '^data_' $(HANDOFF_BAD)/small_shifts.txt) points shifted, $$(grep -c '^PASS' $(HANDOFF_BAD)/liberty_shifted.txt) lines pass"; \
+		passed=$$((passed + 1)); \
+	else echo "FAIL handoff good input liberty_shifted, see $(HANDOFF_BAD)/liberty_shifted.txt"; failed=$$((failed + 1)); fi; \
 	if python3 $(TOP_MERGE_GDS) --top $(HANDOFF_BAD)/small_doubled.gds --partition $(HANDOFF_BAD)/small_partition.gds \
 		--out $(HANDOFF_BAD)/small_merged.gds > $(HANDOFF_BAD)/gds_merged.txt 2>&1 && \
 		$(HANDOFF_SMALL_GDS_CHECK) $(HANDOFF_BAD)/small_merged.gds >> $(HANDOFF_BAD)/gds_merged.txt 2>&1; then \

@@ -6,7 +6,8 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "targets"))
-from layout import InputError, fail, read_text, verdict  # noqa: E402
+from layout import InputError, fail, read_text  # noqa: E402
+from layout import verdict as print_verdict  # noqa: E402
 
 
 def groups(text, keyword):
@@ -122,6 +123,8 @@ def main():
     parser.add_argument("--sdc", required=True, help="constraints of the report, for their derates")
     parser.add_argument("--slew", type=float, default=0.0, help="port and clock transition of the report, ps")
     parser.add_argument("--tolerance", type=float, required=True, help="ps")
+    parser.add_argument("--skip", nargs="*", default=[], help="ports of the report left out, each named in a line")
+    parser.add_argument("--summary", action="store_true", help="print failing lines and one line for the passing ones")
     args = parser.parse_args()
 
     try:
@@ -134,8 +137,23 @@ def main():
 
     status = 0
     compared = 0
-    for port, kind, value in re.findall(r"^(\S+) (setup|hold|late|early) (-?[\d.]+|none)$", report, re.M):
+    passed = []
+    lines = report.splitlines()
+    rows = re.findall(r"^(\S+) (setup|hold|late|early) (-?[\d.]+|none)$", report, re.M)
+    if len(rows) != len(lines) - 1 or not lines or lines[0] != "port kind value_ps":
+        status |= fail(f"liberty: {args.report} has {len(lines) - 1 - len(rows)} line(s) that are not port, kind and value")
+
+    def verdict(ok, line):
+        if ok and args.summary:
+            passed.append(line)
+            return 0
+        return print_verdict(ok, line)
+
+    for port, kind, value in rows:
         name = port.replace("\\", "")
+        if name in args.skip:
+            print(f"SKIP liberty {Path(args.lib).name} {name} {kind}: left out of the comparison (--skip)")
+            continue
         pin = pins.get(name, {"capacitance": 0.0, "arcs": []})
         point = {"related_pin_transition": args.slew, "constrained_pin_transition": args.slew,
                  "input_net_transition": args.slew, "total_output_net_capacitance": pin["capacitance"] + args.load}
@@ -156,6 +174,9 @@ def main():
                           f"(within {args.tolerance:g} ps)")
     if not compared:
         status |= fail(f"liberty: {args.report} compares no port")
+    if args.summary and compared:
+        print(f"{'PASS' if len(passed) == compared else 'FAIL'} liberty {Path(args.lib).name}: {len(passed)} of {compared}"
+              f" lines within {args.tolerance:g} ps at a transition of {args.slew:g} ps")
     return status
 
 

@@ -357,7 +357,7 @@ of its own. The rules are in ``flow/handoff/rules.mk``, the sessions in
    * - Liberty of the top, functional mode only
      - ``crieff_rbc_slow.lib``, ``_fast.lib``, ``_typical.lib``
      - ``handoff-liberty``
-     - ``liberty.tcl``, ``port_timing.tcl``, ``check_liberty.py``
+     - ``liberty.tcl``, ``port_timing.tcl``, ``correct_liberty.py``, ``check_liberty.py``
      - SS, FF, TT
      - rests on the typical-only SRAM views inside the partitions, so every figure is an estimate
    * - Netlists
@@ -398,6 +398,25 @@ that the level's whole sign-off run left in ``build/<level>/signoff/parasitics``
 (``make signoff-rbc_bank`` or ``make top-signoff``). No other extraction
 stands in for it.
 
+The model writer leaves out paths that pass through an arc from one output of
+a cell to another, such as a full adder's ``CON`` to ``SN``, which static
+timing of the routed top follows. Where such a path is the worst from a port,
+the written model is more lenient than the routed top, by 6.3 ps at the table
+origin on the setup of ``config_response_ready`` at SS, and at larger input
+transitions by up to 11 ps on the setup of about 190 data inputs, whose worst
+paths change to paths of that kind. ``handoff-liberty`` therefore times every
+port of the routed top at each input transition of the models' constrained
+axis (0, 5, 10, 20, 40, 80, 160 and 320 ps, the clock at 0), and
+``correct_liberty.py`` shifts each column of a setup or hold table whose model
+value is more lenient than the routed value by more than 0.5 ps, over every
+clock transition, to the routed value. The last column of each table, at the
+port's own largest transition, takes the routed value interpolated between
+160 and 320 ps. Output arcs are shifted as a whole where the model is more
+lenient at the origin. Arcs more pessimistic than the routed top keep the
+writer's values. The shifts are listed in ``liberty_shifts_<corner>.txt`` of
+the hand-off, and a comment at the top of each model gives their number.
+``rst_n`` keeps the writer's arcs (see "Reset").
+
 The top has no Liberty view of ``shift``. Its models are of ``func`` alone, at
 the slow, fast and typical corners.
 
@@ -437,7 +456,7 @@ output in ``build/handoff/logs``, and fails the target on any ``FAIL``.
    * - LEF
      - the outline is the DEF's, every port of the DEF is a pin on its DEF layer, ``VDD`` and ``VSS`` are power and ground pins on M8 and M9, M1 to M7 are obstructed over the whole outline, and M8 and M9 are not obstructed
    * - Liberty
-     - for 9 inputs and 9 outputs, the model's setup and hold, and its late and early clock-to-output at 10 fF with the constraints' derates applied, are within 2 ps of the routed top timed in its own session at the same corner, with the clock ideal at the port, port delays of 0 and no uncertainty
+     - for every port but ``rst_n``, the corrected model's setup and hold, and its late and early clock-to-output at 10 fF with the constraints' derates applied, are within 2 ps of the routed top timed in its own session at the same corner, with port delays of 0 and no uncertainty, at clock and input transitions of 0 ps (the table origin) and of 30 and 120 ps, which lie between the table's points
    * - Netlists
      - the hierarchical netlist holds the two modules as their levels wrote them, and the flat one holds one module with the top's cells and four copies of the partition's, master by master
    * - SDC
@@ -513,6 +532,15 @@ the merge and the GDS check on a good one, which must pass.
    * - ``check_liberty.py``
      - the fast model against the slow report
      - 36 of 36 lines fail, such as ``FAIL liberty crieff_rbc_fast.lib ingress_valid hold 190.3 ps, routed 334.8 ps (within 2 ps)``
+   * - ``check_liberty.py``
+     - ``tests/cases/handoff/small_model.lib`` against a report 6 ps less lenient on one setup arc and 3 ps on one output (``make handoff-checks-bad``)
+     - ``FAIL liberty small_model.lib data_in setup -50.0 ps, routed -44.0 ps (within 2 ps)``, ``FAIL liberty small_model.lib data_out late 114.9 ps, routed 118.0 ps (within 2 ps)``
+   * - ``check_liberty.py``
+     - the writer's models of crieff_rbc-12, before correction, at transitions of 30 and 120 ps
+     - 184 and 173 lines fail at SS, 210 and 174 at FF, 215 and 173 at TT, such as ``FAIL liberty crieff_rbc_slow.model.lib ingress_data[501] setup``; at 0 ps the setup of ``config_response_ready`` fails at SS (-82.3 ps against -76.0 ps) and TT
+   * - ``correct_liberty.py``
+     - the small model with reports at 0 and 40 ps (``make handoff-checks-bad``, a good input)
+     - three points shifted (``data_in`` setup at 0 and 40 ps by 6 ps, ``data_out`` late by 3.05 ps), after which the check passes at 0 ps and at 20 ps
    * - ``check_netlists.py``
      - the hierarchical netlist as the flat one
      - ``FAIL netlists flat: 63640 instances in 2 module(s), 184952 expected ...``
@@ -608,5 +636,9 @@ Open items
   computed again on the chip's own bumps once they are known.
 - The timing models carry a hold check on ``rst_n``, which the constraints
   drop.
+- The partition's own views, which the top's flow and sign-off read, come
+  from the same model writer and are not corrected. The flat timing of both
+  levels' netlists, which the project's own checks run after each sign-off,
+  stands in for them at the partition's ports.
 - The top has no timing model of ``shift``.
 - Every timing figure rests on the typical-only SRAM views.

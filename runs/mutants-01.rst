@@ -127,3 +127,16 @@ which neither the specification nor the bench's model gives.
 
 Not run: the review's assertion wrapper on the new sequences, and the
 gate-level and coverage checks with the tags bench's new runs.
+
+After the merge
+---------------
+
+At 848be7d, with the release's hand-off and outline changes merged in, the
+landing checks' sign-off commands were run at each level
+(``signoff run signoff/<level>.toml --only lock,design,bench,coverage,mutants
+-j 4``, side by side and beside the release run's sign-off of the top). Both
+passed: the partition in 910 s (767 s at 0b01e71), with 30 of 30 and 19 of 20
+mutants caught, and the top in 1,264 s (1,365 s), with 29 of 30 and 18 of 20.
+The top's bench check counts 15 items, the partition's 14. Coverage is
+unchanged, lines 99.7% and branches 99.1% in the partition, 99.8% and 99.6% at
+the top, since the check counts the design's own bench alone.

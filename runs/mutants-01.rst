@@ -137,6 +137,8 @@ landing checks' sign-off commands were run at each level
 -j 4``, side by side and beside the release run's sign-off of the top). Both
 passed: the partition in 910 s (767 s at 0b01e71), with 30 of 30 and 19 of 20
 mutants caught, and the top in 1,264 s (1,365 s), with 29 of 30 and 18 of 20.
-The top's bench check counts 15 items, the partition's 14. Coverage is
-unchanged, lines 99.7% and branches 99.1% in the partition, 99.8% and 99.6% at
-the top, since the check counts the design's own bench alone.
+The top's bench check counts 15 items, the partition's 14. With the new runs
+branch coverage rose from 99.1% to 99.6% in the partition and from 99.6% to
+99.8% at the top, and line coverage stayed at 99.7% and 99.8%. The checks note
+that at a release only the design's own bench counts, which reaches 99.7% and
+99.1% in the partition and 99.8% and 99.6% at the top, as before.

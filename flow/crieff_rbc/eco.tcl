@@ -25,6 +25,10 @@ set_propagated_clock [all_clocks]
 source $::env(TOP_ROOT)/flow/crieff_rbc/bank_budget.tcl
 assign_bank_budgets
 
+# Setup into the partitions is repaired against their input budgets.
+source $::env(TOP_ROOT)/flow/crieff_rbc/bank_input_budget.tcl
+assign_bank_input_budgets
+
 set setup_margin $::env(TOP_ECO_SETUP_MARGIN)
 set hold_margin $::env(TOP_ECO_HOLD_MARGIN)
 puts "eco: before repair, setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"

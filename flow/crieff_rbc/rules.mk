@@ -210,13 +210,19 @@ $(TOP_ROUTED_ODB): $(TOP_STAMPS)/route
 # wires and for the sign-off command's own extraction, and cover the scan
 # enable's shift-mode hold, whose port budget counts from another register in
 # sign-off (crieff_rbc-09: -3.9 ps at FF where the routed repair kept 18 ps).
-TOP_ECO_SETUP_MARGIN := 0
+TOP_ECO_SETUP_MARGIN := 10
 TOP_ECO_HOLD_MARGIN := 12
 TOP_HOLD_CELL := BUFx2_ASAP7_75t_R
 
+# The partitions' functional input budgets, by port pattern, for the ECO's setup repair. The scan
+# and test inputs are left out: in functional mode no path from them reaches a register, and the
+# shift clock leaves them far more than their budget.
+export TOP_BANK_INPUT_SETUP := spine_* 480 reset 480
+
 $(TOP_STAMPS)/eco: $(TOP_ROUTED_ODB) $(TOP_BANK_CLOCK) FORCE
-	@$(call stamp,$< $(TOP_FLOW_SDC) $(TOP_FLOW)/eco.tcl $(TOP_BUDGET_FILES),$(FLOW_DONT_USE) $(TOP_FILL_CELLS) $(TOP_THREADS) \
-		$(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_HOLD_CELL) $(TOP_BUDGET_SETTINGS))
+	@$(call stamp,$< $(TOP_FLOW_SDC) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/bank_input_budget.tcl $(TOP_BUDGET_FILES),$(FLOW_DONT_USE) \
+		$(TOP_FILL_CELLS) $(TOP_THREADS) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_HOLD_CELL) $(TOP_BUDGET_SETTINGS) \
+		$(TOP_BANK_INPUT_SETUP))
 
 $(TOP_ROUTE_ODB): $(TOP_STAMPS)/eco
 	mkdir -p $(TOP_BUILD)/eco

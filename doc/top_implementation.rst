@@ -645,6 +645,42 @@ the report of 293a56d on that hold ECO database.
 A hold buffer at SS delays by about 46 ps, so each return-lane end that
 needed any at SS now holds far more than its budget asks.
 
+Setup against the partition input budgets
+-----------------------------------------
+
+The partition is signed off with every functional input arriving 480 ps
+after its mean register clock arrival (Partition implementation, section
+"Port budgets"). The views' setup checks of the inputs come from the
+partition's own layout instead, and leave the spine more time than the
+budget, so the spine's setup repairs can spend the difference. In the release
+run at 0041f55 (crieff_rbc-13) the own flat check found one input 12.8 ps past
+its budget at SS, ``u_bank2/spine_write_data[179]``, whose driver in the
+spine is an ``INVxp33`` behind the lane's data register with two buffers on
+the way to the pin. Sign-off passed, since the partition's own paths from
+that pin had the time.
+
+The hold ECO (``eco.tcl``) therefore also repairs setup into the partitions
+against their input budgets. ``bank_input_budget.tcl`` assigns each
+functional input's setup check at SS (``set_assigned_check -setup``) the
+value at which its required time is the budget (``TOP_BANK_INPUT_SETUP``)
+after the partition's mean clock arrival, measured as for the output budgets
+above. It assigns a check of 0 first and reads back each pin's required time,
+so that the uncertainty and the clock path's pessimism are taken out of the
+value, and stops if a pin's required time then differs from its budget by
+more than 0.5 ps. The scan and test inputs are left out. In functional mode
+no path from them reaches a register, and the shift clock leaves them far
+more than their budget. The repair's setup margin (``TOP_ECO_SETUP_MARGIN``)
+is 10 ps, so that the repair also keeps the paths near the margin that it
+would otherwise downsize: with a margin of 0 it downsized the input buffer of
+``config_response_ready``, and the spine's worst setup fell from +21.2 to
++2.0 ps. The earlier stages are unchanged.
+
+On the routed top of crieff_rbc-13 the ECO stage of 5b5f1b9 checked 1,448
+partition inputs, of which 15 were up to 42.3 ps past their budgets with the
+flow's extraction. It resized 40 cells and met the budgets with 11.5 ps to
+spare, and placed 142 cells and routed 255 nets again with its hold repair.
+The flow's worst setup stayed at +21.2 ps and hold at +20.4 ps.
+
 GDS
 ===
 

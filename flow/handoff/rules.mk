@@ -203,7 +203,8 @@ handoff-checks-bad:
 		--report 0=$(HANDOFF_CASES)/small_ports_0.txt --report 40=$(HANDOFF_CASES)/small_ports_40.txt \
 		--sdc $(HANDOFF_CASES)/small_ports.sdc --load 10 --threshold 0.5 --out $(HANDOFF_BAD)/small_shifted.lib \
 		--list $(HANDOFF_BAD)/small_shifts.txt > $(HANDOFF_BAD)/liberty_shifted.txt 2>&1 && \
-		grep -q '^data_in setup 40 ' $(HANDOFF_BAD)/small_shifts.txt && grep -q '^data_out late 0 ' $(HANDOFF_BAD)/small_shifts.txt && \
+		grep -q '^data_in setup 40 ' $(HANDOFF_BAD)/small_shifts.txt && grep -q '^data_in hold 0 ' $(HANDOFF_BAD)/small_shifts.txt && \
+		grep -q '^data_out late 0 ' $(HANDOFF_BAD)/small_shifts.txt && \
 		$(HANDOFF_SMALL_LIBERTY_CHECK) --lib $(HANDOFF_BAD)/small_shifted.lib --report $(HANDOFF_CASES)/small_ports_0.txt \
 			>> $(HANDOFF_BAD)/liberty_shifted.txt 2>&1 && \
 		$(HANDOFF_SMALL_LIBERTY_CHECK) --lib $(HANDOFF_BAD)/small_shifted.lib --report $(HANDOFF_CASES)/small_ports_check_20.txt \

@@ -1,15 +1,15 @@
 #!/usr/bin/env python3
-"""Bring the arcs of a block's timing model that are more lenient than the routed block to it.
+"""Bring the points of a block's timing model that differ from the routed block to it.
 
 The model writer leaves out paths through an arc from one output of a cell to another, such as a
 full adder's CON to SN, which the routed block's timing follows. Where such a path is the worst, the
 model reads a setup, hold or output arc more leniently than the routed block, and at larger input
-transitions other paths of this kind become the worst. The routed block is timed with every input at
-each transition of the model's constrained axis (clock transition 0), and each column of a setup or
-hold table whose model value at that point is more lenient than the routed value by more than the
-threshold is shifted to it, over every clock transition. Output arcs are shifted as a whole from the
-timing at the origin. Arcs more pessimistic than the routed block are left as the writer gave them.
-Each shift is listed, and a list with none says so.
+transitions other paths of this kind become the worst. A few arcs also come out more pessimistic.
+The routed block is timed with every input at each transition of the model's constrained axis (clock
+transition 0), and each column of a setup or hold table whose model value at that point differs from
+the routed value by more than the threshold is shifted to it, over every clock transition. Output
+arcs are shifted as a whole from the timing at the origin. Each shift is listed, and a list with none
+says so.
 """
 import argparse
 import bisect
@@ -83,11 +83,6 @@ def routed_at(reports, key, slew):
     return low + weight * (high - low)
 
 
-def lenience(kind, model, routed):
-    """How much more lenient the model is than the routed block, in ps."""
-    return model - routed if kind == "early" else routed - model
-
-
 def shifted_values(body, axes, shifts):
     """A table body with each entry moved by the shift of its constrained transition."""
     match = re.search(r"values\s*\((.*?)\)\s*;", body, re.S)
@@ -115,7 +110,7 @@ def main():
                         help="SLEW=FILE: every port of the routed block with the inputs at SLEW ps, the clock at 0")
     parser.add_argument("--sdc", required=True, help="constraints of the reports, for their derates")
     parser.add_argument("--load", type=float, required=True, help="output load of the reports beyond the pin, fF")
-    parser.add_argument("--threshold", type=float, required=True, help="ps of lenience that an arc may keep")
+    parser.add_argument("--threshold", type=float, required=True, help="ps by which a point may differ")
     parser.add_argument("--skip", nargs="*", default=[], help="ports whose arcs are left as written")
     parser.add_argument("--out", required=True, help="the corrected model")
     parser.add_argument("--list", required=True, help="the shifts, one line each")
@@ -164,7 +159,7 @@ def main():
                                 if model is None or routed is None:
                                     continue
                                 model *= derates[kind]
-                                if lenience(kind, model, routed) > args.threshold:
+                                if abs(routed - model) > args.threshold:
                                     shifts[slew] = (routed - model) / derates[kind]
                                     entry = (name, kind, slew or 0.0, model, routed, routed - model)
                                     if entry not in listed:
@@ -176,7 +171,7 @@ def main():
     except InputError as error:
         return fail(f"correct liberty: {error}")
 
-    note = (f"/* Arcs more lenient than the routed block by over {args.threshold:g} ps are shifted to it:"
+    note = (f"/* Points that differ from the routed block by over {args.threshold:g} ps are shifted to it:"
             f" {len(listed)} point(s), listed in {Path(args.list).name} (correct_liberty.py). */\n")
     Path(args.out).write_text(note + text)
     lines = [f"# points of {Path(args.lib).name} shifted to the routed block, threshold {args.threshold:g} ps,"

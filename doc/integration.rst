@@ -402,20 +402,21 @@ The model writer leaves out paths that pass through an arc from one output of
 a cell to another, such as a full adder's ``CON`` to ``SN``, which static
 timing of the routed top follows. Where such a path is the worst from a port,
 the written model is more lenient than the routed top, by 6.3 ps at the table
-origin on the setup of ``config_response_ready`` at SS, and at larger input
-transitions by up to 11 ps on the setup of about 190 data inputs, whose worst
-paths change to paths of that kind. ``handoff-liberty`` therefore times every
-port of the routed top at each input transition of the models' constrained
-axis (0, 5, 10, 20, 40, 80, 160 and 320 ps, the clock at 0), and
-``correct_liberty.py`` shifts each column of a setup or hold table whose model
-value is more lenient than the routed value by more than 0.5 ps, over every
-clock transition, to the routed value. The last column of each table, at the
-port's own largest transition, takes the routed value interpolated between
-160 and 320 ps. Output arcs are shifted as a whole where the model is more
-lenient at the origin. Arcs more pessimistic than the routed top keep the
-writer's values. The shifts are listed in ``liberty_shifts_<corner>.txt`` of
-the hand-off, and a comment at the top of each model gives their number.
-``rst_n`` keeps the writer's arcs (see "Reset").
+origin on the setup of ``config_response_ready`` at SS in crieff_rbc-12, and
+at larger input transitions by up to 11 ps on the setup of about 190 data
+inputs, whose worst paths change to paths of that kind. A few arcs come out
+more pessimistic, such as the hold of ``read_response_ready`` by 2.3 ps at SS
+in crieff_rbc-13. ``handoff-liberty`` therefore times every port of the
+routed top at each input transition of the models' constrained axis (0, 5,
+10, 20, 40, 80, 160 and 320 ps, the clock at 0), and ``correct_liberty.py``
+shifts each column of a setup or hold table whose model value differs from
+the routed value by more than 0.5 ps, over every clock transition, to the
+routed value. The last column of each table, at the port's own largest
+transition, takes the routed value interpolated between 160 and 320 ps.
+Output arcs are shifted as a whole where they differ at the origin. The
+shifts are listed in ``liberty_shifts_<corner>.txt`` of the hand-off, and a
+comment at the top of each model gives their number. ``rst_n`` keeps the
+writer's arcs (see "Reset").
 
 The top has no Liberty view of ``shift``. Its models are of ``func`` alone, at
 the slow, fast and typical corners.
@@ -540,7 +541,7 @@ the merge and the GDS check on a good one, which must pass.
      - 184 and 173 lines fail at SS, 210 and 174 at FF, 215 and 173 at TT, such as ``FAIL liberty crieff_rbc_slow.model.lib ingress_data[501] setup``; at 0 ps the setup of ``config_response_ready`` fails at SS (-82.3 ps against -76.0 ps) and TT
    * - ``correct_liberty.py``
      - the small model with reports at 0 and 40 ps (``make handoff-checks-bad``, a good input)
-     - three points shifted (``data_in`` setup at 0 and 40 ps by 6 ps, ``data_out`` late by 3.05 ps), after which the check passes at 0 ps and at 20 ps
+     - five points shifted (``data_in`` setup at 0 and 40 ps by 6 ps, its hold by -1.5 and -1.3 ps, ``data_out`` late by 3.05 ps), after which the check passes at 0 ps and at 20 ps
    * - ``check_netlists.py``
      - the hierarchical netlist as the flat one
      - ``FAIL netlists flat: 63640 instances in 2 module(s), 184952 expected ...``

@@ -1,16 +1,6 @@
 #!/usr/bin/env python3
-"""Bring the points of a block's timing model that differ from the routed block to it.
-
-The model writer leaves out paths through an arc from one output of a cell to another, such as a
-full adder's CON to SN, which the routed block's timing follows. Where such a path is the worst, the
-model reads a setup, hold or output arc more leniently than the routed block, and at larger input
-transitions other paths of this kind become the worst. A few arcs also come out more pessimistic.
-The routed block is timed with every input at each transition of the model's constrained axis (clock
-transition 0), and each column of a setup or hold table whose model value at that point differs from
-the routed value by more than the threshold is shifted to it, over every clock transition. Output
-arcs are shifted as a whole from the timing at the origin. Each shift is listed, and a list with none
-says so.
-"""
+# The model writer leaves out paths through an arc from one output of a cell to another (a full
+# adder's CON to SN), so its setup, hold and output arcs can differ from the routed block's timing.
 import argparse
 import bisect
 import re

@@ -67,3 +67,10 @@ crieff_rbc-12,crieff_rbc,clock tree,0.7,0.0,3.2,,,10719.9,0b01e71,hold repair ag
 crieff_rbc-12,crieff_rbc,global route,10.3,0.0,7.1,2771,,11056.6,0b01e71,2771 gcell edges over the adjusted capacity by 2846 tracks, none over the real one; 3488 hold buffers in the repair on the global routes
 crieff_rbc-12,crieff_rbc,detailed route,12.5,0.0,20.5,,0,11108.2,0b01e71,routed repair 920 hold buffers; hold against the budgets +31.2 ps
 crieff_rbc-12,crieff_rbc,hold ECO,12.5,0.0,20.5,,0,11112.4,0b01e71,60 cells placed and 117 nets routed again; 65201 cells
+rbc_bank-13,rbc_bank,ECO,20.4,0.0,35.2,,0,,0041f55,second release run of 1.1 by make signoff in a clean clone; every stage and sign-off figure equal to rbc_bank-12
+crieff_rbc-13,crieff_rbc,placement repair,52.5,0.0,30.9,,,10331.9,0041f55,second release run of 1.1 by make signoff in a clean clone; spine held at 121.068 um (die 739.044 x 147.42 um as released); 57859 cells
+crieff_rbc-13,crieff_rbc,clock tree,21.2,0.0,8.5,,,10762.1,0041f55,1272 hold buffers; hold against the budgets +22.8 ps
+crieff_rbc-13,crieff_rbc,global route,12.3,0.0,8.9,2804,,11038.4,0041f55,2804 gcell edges over the adjusted capacity by 2946 tracks, none over the real one; 2817 hold buffers
+crieff_rbc-13,crieff_rbc,detailed route,21.2,0.0,20.4,,0,11081.2,0041f55,routed repair 793 hold buffers; hold against the budgets +28.3 ps
+crieff_rbc-13,crieff_rbc,hold ECO,21.2,0.0,20.4,,0,11088.3,0041f55,104 cells placed and 189 nets routed again; 64557 cells; flat check: u_bank2/spine_write_data[179] 12.8 ps past its input budget
+crieff_rbc-14,crieff_rbc,hold ECO,21.2,0.0,20.4,,0,11087.8,5b5f1b9,the routed top of crieff_rbc-13 with setup repaired against the partition input budgets (15 inputs up to 42.3 ps past them; 40 cells resized; budgets met by 11.5 ps); 142 cells placed and 255 nets routed again

@@ -74,3 +74,9 @@ crieff_rbc-13,crieff_rbc,global route,12.3,0.0,8.9,2804,,11038.4,0041f55,2804 gc
 crieff_rbc-13,crieff_rbc,detailed route,21.2,0.0,20.4,,0,11081.2,0041f55,routed repair 793 hold buffers; hold against the budgets +28.3 ps
 crieff_rbc-13,crieff_rbc,hold ECO,21.2,0.0,20.4,,0,11088.3,0041f55,104 cells placed and 189 nets routed again; 64557 cells; flat check: u_bank2/spine_write_data[179] 12.8 ps past its input budget
 crieff_rbc-14,crieff_rbc,hold ECO,21.2,0.0,20.4,,0,11087.8,5b5f1b9,the routed top of crieff_rbc-13 with setup repaired against the partition input budgets (15 inputs up to 42.3 ps past them; 40 cells resized; budgets met by 11.5 ps); 142 cells placed and 255 nets routed again
+rbc_bank-14,rbc_bank,ECO,20.4,0.0,35.2,,0,,3108a52,third release run of 1.1 by make signoff in a clean clone on a new machine; every stage and sign-off figure equal to rbc_bank-12
+crieff_rbc-15,crieff_rbc,placement repair,52.5,0.0,30.9,,,10331.9,3108a52,third release run of 1.1 by make signoff in a clean clone on a new machine; every layout stage equal to crieff_rbc-13; 57859 cells
+crieff_rbc-15,crieff_rbc,clock tree,21.2,0.0,8.5,,,10762.1,3108a52,hold against the budgets +22.8 ps
+crieff_rbc-15,crieff_rbc,global route,12.3,0.0,8.9,,,11038.4,3108a52,hold against the budgets +10.2 ps
+crieff_rbc-15,crieff_rbc,detailed route,21.2,0.0,20.4,,0,11081.2,3108a52,hold against the budgets +28.3 ps
+crieff_rbc-15,crieff_rbc,hold ECO,21.2,0.0,20.4,,0,11087.8,3108a52,setup into the partitions repaired against their input budgets as in crieff_rbc-14 (15 inputs up to 42.3 ps past them); 142 cells placed and 255 nets routed again; 64557 cells

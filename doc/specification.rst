@@ -224,7 +224,7 @@ overwrites its line in place.
    * - Stage
      - Work
    * - Issue
-     - Pick the next operation. Writes and the evictions that they need go first, then reads, then releases. A write decides here whether it allocates, allocates checked, evicts first or is replayed as a lookup, and which way it takes.
+     - Pick the next operation. Writes and the evictions that they need go first, then reads, then releases. A write that waits only for reads on the data SRAM port holds further reads back (rule 8). A write decides here whether it allocates, allocates checked, evicts first or is replayed as a lookup, and which way it takes.
    * - Q
      - SRAM access at the end of Q. A host read searches the write queue.
    * - T
@@ -289,7 +289,9 @@ These rules keep the pipeline correct.
    directions. A command that arrives in the same cycle as a write's beat 0 is
    younger than that write. A read or release also waits while a write of its
    set that is older than it is next to issue, so that a stream of reads
-   cannot hold that write back under rule 2. The write next to issue is the
+   cannot hold that write back under rule 2. Reads of other sets do not wait
+   here, and rule 8 keeps them from holding the write back on the data SRAM
+   port. The write next to issue is the
    head of the write queue, or the entry behind it while the head's allocation
    is in Q. A read still goes while that write waits for the writeback buffer
    or takes an invalid way, since such a write does not wait for reads of its
@@ -315,7 +317,13 @@ These rules keep the pipeline correct.
    read hits and replay hits at the edge ending S. An allocation is therefore
    not issued while a read is in K, and an eviction, with the allocation that
    follows it, not while a read is in T or K. A read and a replay cannot meet
-   on the port, because both use it in S.
+   on the port, because both use it in S. While the head write could issue
+   but for reads on the port, no read is issued: an eviction waiting for a
+   read in T or K holds every read, and an allocation waiting for a read in
+   K holds reads while a read is in T as well. The write then issues within
+   two cycles, so a stream of reads of other sets cannot keep it off the port.
+   An allocation that waits for a read in K alone issues in the next cycle,
+   and a read may go meanwhile.
 9. A host read is issued only while fewer than four reads hold a place in the
    response queue. A read holds its place from issue until its last beat
    leaves the bank. A read that misses in the SRAMs takes the line from the
@@ -445,7 +453,12 @@ Writeback arbiter
    the writeback output register. A bank's line arrives at least four cycles
    after its grant and at most 13, since a granted line waits at most 9 cycles
    for the return lane (rule 10). The next bank is granted once the current
-   line's beat 0 is in. A write-through line is granted only while no beat is expected. A
+   line's beat 0 is in. A write-through line is granted only while no beat is expected.
+   The round robin picks among all requests, and while its pick may not be
+   granted yet, no other requester is granted either. A write-through lane
+   therefore waits for the lines in flight and is not passed by banks that
+   are granted back to back, and every requester is granted within seven
+   other grants. A
    write lane asks for a grant only when its head line is a write-through line
    that waits for no update and holds a write credit, and it launches that
    line's beat 0 in the cycle of the grant, so a granted write-through line

@@ -30,7 +30,8 @@ model = ["models/fakeram7_64x28.v"]
 # this bench starts them near the top of their range. Its sequences add what the sign-off runs leave
 # out: pseudo-LRU victims in banks 1 and 2, injections in every bank and write-queue entry, release
 # entries left by a reset, lines that keep moving under a stream of reads or releases or with every
-# writeback credit held, and the review run's writes behind older releases of their lines.
+# writeback credit held, the review run's writes behind older releases of their lines, an eviction
+# under a read stream to other sets of its bank, and a write-through lane among back-to-back evictions.
 [[extra_bench]]
 top = "crieff_rbc_tags_tb"
 files = [
@@ -59,6 +60,8 @@ plusargs = [
   "+sequence=read_stream",
   "+sequence=withheld_credits",
   "+sequence=release_stream",
+  "+sequence=evict_under_reads",
+  "+sequence=through_turn",
 ]
 
 [[inserted]]

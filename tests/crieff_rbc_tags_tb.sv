@@ -30,6 +30,8 @@ module crieff_rbc_tags_tb;
       "read_stream": read_stream_sequence();
       "withheld_credits": withheld_credit_sequence();
       "release_stream": release_stream_sequence();
+      "evict_under_reads": evict_under_reads_sequence();
+      "through_turn": through_turn_sequence();
       default: bench.model.report($sformatf("unknown sequence %s", sequence_name));
     endcase
     bench.final_checks();
@@ -158,13 +160,13 @@ module crieff_rbc_tags_tb;
   localparam int STREAM_READS = 400;
   localparam int STREAM_LIMIT = 120;
 
-  task automatic wait_accepted(rbc_ingress_item line, string what);
+  task automatic wait_accepted(rbc_ingress_item line, string what, int limit = STREAM_LIMIT);
     longint start;
     start = bench.cycle;
-    while (line.accepted < 0 && bench.cycle - start <= STREAM_LIMIT)
+    while (line.accepted < 0 && bench.cycle - start <= limit)
       @(negedge bench.clk);
     if (line.accepted < 0)
-      bench.model.report($sformatf("%s not taken within %0d cycles", what, STREAM_LIMIT));
+      bench.model.report($sformatf("%s not taken within %0d cycles", what, limit));
   endtask
 
   task automatic read_stream(bit [1:0] bank, bit [5:0] set);
@@ -288,6 +290,119 @@ module crieff_rbc_tags_tb;
 
   task automatic release_stream_sequence();
     release_stream(2'd1, 6'd20);
+    bench.sweep_reads();
+    bench.check_counters();
+  endtask
+
+  // reads of other sets keep a read in T or K of the bank every cycle, and an eviction must still
+  // get the data SRAM port ahead of them
+  localparam int EVICTION_LIMIT = 60;
+
+  function automatic longint first_sent(rbc_ingress_item lines[$]);
+    longint sent;
+    sent = -1;
+    foreach (lines[i])
+      if (bench.model.by_id[lines[i].id].written_back >= 0 &&
+          (sent < 0 || bench.model.by_id[lines[i].id].written_back < sent))
+        sent = bench.model.by_id[lines[i].id].written_back;
+    return sent;
+  endfunction
+
+  task automatic evict_under_reads(bit [1:0] bank, bit [5:0] set);
+    rbc_ingress_item full[$];
+    rbc_ingress_item streamed[$];
+    rbc_ingress_item behind[$];
+    rbc_ingress_item line;
+    rbc_read_item stream_end;
+    bit [3:0] partial[$];
+    line_address_t address;
+    int slot;
+
+    bench.fill_set(bank, set, 5'd22, 0, 4, full);
+    for (int k = 0; k < 8; k++)
+      streamed.push_back(bench.push_line(bench.line_in(bank, 6'(set + 1 + 2 * k), 5'd23, 16'(k))));
+    bench.wait_idle();
+    foreach (full[w])
+      partial.push_back(partial_tag_of(full[w].address));
+
+    for (int k = 0; k < STREAM_READS; k++)
+      stream_end = bench.push_read_of(streamed[k % 8]);
+    bench.wait_cycles(85);
+
+    // a line that evicts at once, since no way of the set shares its partial tag
+    slot = 0;
+    do begin
+      address = bench.line_in(bank, set, 5'd3, 16'(slot));
+      slot++;
+    end while (partial_tag_of(address) inside {partial});
+    line = bench.push_line(address);
+    for (int k = 0; k < 12; k++)
+      behind.push_back(bench.push_line(bench.line_in(bank, 6'(set + 2 + 2 * k), 5'd24, 16'(k))));
+    wait_accepted(line, "evict under reads: the evicting line");
+
+    // the victim needs about 30 cycles from the line's transfer to the writeback port, so the limit
+    // allows for the full wait on the return lane and a few cycles behind reads in T and K
+    while (first_sent(full) < 0 && bench.cycle - line.accepted <= EVICTION_LIMIT)
+      @(negedge bench.clk);
+    if (first_sent(full) < 0)
+      bench.model.report($sformatf("evict under reads: no victim of bank %0d set %0d sent within %0d cycles of the evicting line's transfer",
+                                   bank, set, EVICTION_LIMIT));
+    wait_accepted(behind[11], "evict under reads: a line behind the eviction");
+    if (stream_end.answered)
+      bench.model.report("evict under reads: the read stream ended before the checks");
+
+    bench.wait_idle();
+    $display("evict under reads: bank %0d set %0d, victim sent %0d cycles after the evicting line", bank, set,
+             first_sent(full) - line.accepted);
+  endtask
+
+  task automatic evict_under_reads_sequence();
+    evict_under_reads(2'd3, 6'd48);
+    evict_under_reads(2'd1, 6'd12);
+    bench.sweep_reads();
+    bench.check_counters();
+  endtask
+
+  // a write-through lane of an idle bank takes its turn among the evictions of three busy banks,
+  // so its copy leaves within seven other grants
+  localparam int THROUGH_LIMIT = 120;
+
+  task automatic through_turn(int round, int position);
+    rbc_ingress_item through;
+    int bank;
+    int set;
+
+    for (int k = 0; k < 60; k++) begin
+      if (k == position)
+        through = bench.push_line(bench.line_in(2'd0, 6'(16 + round), 5'd31, 16'(round)));
+      bank = 1 + k % 3;
+      set = 24 + (k / 3) % 4;
+      void'(bench.push_line(bench.line_in(2'(bank), 6'(set), 5'd3, 16'(4 + 5 * round + k / 12))));
+    end
+    wait_accepted(through, "through turn: the write-through line", 1000);
+
+    // seven other grants of at most 14 cycles each from grant to beat 0, and a few for the copy
+    while (bench.model.by_id[through.id].written_back < 0 && bench.cycle - through.accepted <= THROUGH_LIMIT)
+      @(negedge bench.clk);
+    if (bench.model.by_id[through.id].written_back < 0)
+      bench.model.report($sformatf("through turn: write-through copy of ring 31 not sent within %0d cycles of its transfer",
+                                   THROUGH_LIMIT));
+
+    bench.wait_idle();
+    $display("through turn: line %0d of 61, write-through copy sent %0d cycles after its transfer", position + 1,
+             bench.model.by_id[through.id].written_back - through.accepted);
+  endtask
+
+  task automatic through_turn_sequence();
+    rbc_ingress_item held[$];
+    bench.set_ring(5'd31, 40'h00_4000_0000, 4'd8, 1'b1);
+    for (int bank = 1; bank < 4; bank++)
+      for (int set = 24; set < 28; set++)
+        bench.fill_set(2'(bank), 6'(set), 5'd3, 0, 4, held);
+    bench.wait_idle();
+    through_turn(0, 10);
+    through_turn(1, 20);
+    through_turn(2, 40);
     bench.sweep_reads();
     bench.check_counters();
   endtask

@@ -39,7 +39,7 @@ REVIEW_BAD_credit_dropped_EDIT := s/assign write_credit = refill_pending | /assi
 REVIEW_BAD_credit_dropped_REPORT := freed a write-queue entry without its credit
 
 REVIEW_BAD_grant_without_line_FILE := rtl/spine/rbc_writeback.sv
-REVIEW_BAD_grant_without_line_EDIT := s/bank_allowed ? evicted_pending & ~second_expected/bank_allowed ? ~second_expected/
+REVIEW_BAD_grant_without_line_EDIT := s/assign request\[BANKS-1:0\] = evicted_pending & ~second_expected;/assign request[BANKS-1:0] = ~second_expected;/
 REVIEW_BAD_grant_without_line_REPORT := writeback grant with no line
 
 REVIEW_BAD_replay_again_FILE := rtl/bank/rbc_bank_pipeline.sv

@@ -184,6 +184,7 @@ module rbc_bank_pipeline
   logic victim_dirty;
   logic write_ready;
   logic write_go;
+  logic write_port_wait;
   logic head_parked;
   logic head_evicts;
   logic head_allocates;
@@ -282,7 +283,19 @@ module rbc_bank_pipeline
     end
   end
 
-  assign read_go = ~refill_pending & ~write_go & read_valid & ~(read_held & ~head_parked & ~head_allocates) & (reserved != 3'd4);
+  // A write that is ready but for reads in T or K on the data SRAM port holds further
+  // reads back, so that a read stream of other sets cannot keep it off the port (rule 8).
+  // An allocation that finds T free goes in the next cycle anyway.
+  always_comb begin
+    case (write_kind)
+      OP_ALLOCATE: write_port_wait = write_ready & read_in_k & read_in_t;
+      OP_EVICT: write_port_wait = write_ready & (read_in_k | read_in_t) & (~victim_dirty | buffer_free);
+      default: write_port_wait = 1'b0;
+    endcase
+  end
+
+  assign read_go = ~refill_pending & ~write_go & ~write_port_wait & read_valid & ~(read_held & ~head_parked & ~head_allocates)
+                 & (reserved != 3'd4);
   assign release_go = ~refill_pending & ~write_go & ~read_go & release_valid & ~release_blocked & ~(release_held & ~head_evicts);
   assign read_pop = read_go;
   assign release_pop = release_go;

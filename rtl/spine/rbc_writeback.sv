@@ -71,7 +71,9 @@ module rbc_writeback
   // The output register assembles one line at a time. A bank line's beats come
   // at least four cycles after its grant, so the next bank may be granted once
   // the current line's first beat is in. A write-through line's beats follow its
-  // grant at once, so it waits until no beat is expected.
+  // grant at once, so it waits until no beat is expected. The round robin picks
+  // among all requests, and a pick that may not be granted yet is waited for, so
+  // that banks granted back to back cannot keep a write-through lane out.
   logic [BANKS-1:0] granted;
   logic [BANKS-1:0] second_expected;
   logic through_first;
@@ -89,10 +91,12 @@ module rbc_writeback
   logic [SOURCES-1:0] priority_mask;
   logic [2*SOURCES-1:0] doubled;
   logic [2*SOURCES-1:0] doubled_grant;
+  logic [SOURCES-1:0] pick;
+  logic pick_allowed;
   logic [SOURCES-1:0] grant;
 
-  assign request[BANKS-1:0] = bank_allowed ? evicted_pending & ~second_expected : '0;
-  assign request[SOURCES-1:BANKS] = through_allowed ? through_request : '0;
+  assign request[BANKS-1:0] = evicted_pending & ~second_expected;
+  assign request[SOURCES-1:BANKS] = through_request;
 
   always_comb begin
     priority_mask = '0;
@@ -107,7 +111,9 @@ module rbc_writeback
 
   assign doubled = {request, request & priority_mask};
   assign doubled_grant = doubled & (~doubled + (2 * SOURCES)'(1));
-  assign grant = credit_available ? doubled_grant[2*SOURCES-1:SOURCES] | doubled_grant[SOURCES-1:0] : '0;
+  assign pick = doubled_grant[2*SOURCES-1:SOURCES] | doubled_grant[SOURCES-1:0];
+  assign pick_allowed = |pick[BANKS-1:0] ? bank_allowed : through_allowed;
+  assign grant = credit_available && pick_allowed ? pick : '0;
   assign grant_any = |grant;
   assign through_grant = grant[SOURCES-1:BANKS];
 

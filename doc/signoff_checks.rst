@@ -66,7 +66,7 @@ Checks
    * - ``check-workload``
      - ``scripts/workload/summary.py``
      - the testbench's workload runs (seeds 1 to 8) and eviction-regime run at write-queue depths 2 and 4
-     - every run passes its own checks and prints its figures; the table marks each goal met or missed, and the goals themselves are judged by the sign-off command
+     - every run passes its own checks, prints its figures and meets the rate, stall and latency goals; the table marks each goal met or missed, and a missed goal fails the check
    * - ``check-review``
      - ``tb/rbc_review_checks.sv``, ``flow/common/review.mk``
      - the RTL and the testbench's review run and the twelve runs of the sign-off list
@@ -417,7 +417,10 @@ inputs are in ``tests/cases/targets``.
      - ``FAIL xprop netlist``: ``read_response_status[1:0]`` unknown from the reset to the first read response
    * - ``summary.py`` (workload)
      - a folder with one workload log that has a write figure but no ``BENCH PASS`` line and no other figures
-     - ``FAIL workload: a run failed or lacks its figures``
+     - ``FAIL workload: 1 of 1 runs failed or lack their figures: ...``
+   * - ``summary.py`` (workload)
+     - ``tests/cases/workload/missed``: a passing workload log with 993 written, 990 read, 57 stall cycles and a latency of 40; ``make check-workload-cases`` runs it and its good twin (``met``) in every CI run
+     - ``FAIL workload: 1 of 1 workload runs missed a goal: ...``, exit status 1; the twin passes
 
 Not run yet
 -----------

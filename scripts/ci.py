@@ -11,7 +11,8 @@ LOGS = ROOT / "build" / "ci"
 
 # signoff's function checks at both levels (coverage included), then the partition's flow
 # through global placement with its equivalence proof, then the early
-# constraint checks on what the flow placed, the floorplan targets and the hand-off checks' bad inputs
+# constraint checks on what the flow placed, the floorplan targets, the extra bench's sequences at
+# write-queue depth 4, and the bad inputs of the hand-off checks, the workload summary and the sequences
 GROUPS = [
     [
         ("lock", "signoff lock"),
@@ -30,6 +31,9 @@ GROUPS = [
         ("early-crieff_rbc", "make ci-early-crieff_rbc"),
         ("floorplan-rbc_bank", "make check-floorplan"),
         ("handoff-bad", "make handoff-checks-bad"),
+        ("workload-cases", "make check-workload-cases"),
+        ("sequences-depth4", "make check-sequences SEQUENCE_DEPTH=4 SEQUENCE_NAME=depth4"),
+        ("sequences-bad", "make check-sequences-bad"),
     ],
 ]
 

@@ -35,7 +35,7 @@ CHECK_TOP_SPEF ?= $(CHECK_TOP_SIGNOFF)/parasitics/CORNER.spef
 
 CHECK_NAMES := utilization channels slvt ir latency cells
 CHECK_RULES := $(addprefix check-,$(CHECK_NAMES)) check-targets check-latency-bench check-placed-levels check-flat check-flat-placed \
-	check-scan check-scan-placed check-xprop check-workload
+	check-scan check-scan-placed check-xprop check-workload check-workload-cases
 .PHONY: $(CHECK_RULES)
 
 $(CHECK_RULES): THREADS := $(CHECKS_THREADS)
@@ -216,3 +216,15 @@ check-workload:
 	done; \
 	python3 $(RBC_ROOT)/scripts/workload/summary.py $(CHECK_WORKLOAD) > $(CHECK_WORKLOAD)/summary.txt || status=1; \
 	cat $(CHECK_WORKLOAD)/summary.txt; exit $$status
+
+# the summary on a made-up log that misses every goal with a passing bench, which must fail, and on one
+# that meets them
+WORKLOAD_CASES := $(RBC_ROOT)/tests/cases/workload
+
+check-workload-cases:
+	@mkdir -p $(CHECKS); python3 $(RBC_ROOT)/scripts/workload/summary.py $(WORKLOAD_CASES)/missed > $(CHECKS)/workload_missed.txt; \
+	missed=$$?; tail -1 $(CHECKS)/workload_missed.txt; \
+	python3 $(RBC_ROOT)/scripts/workload/summary.py $(WORKLOAD_CASES)/met > $(CHECKS)/workload_met.txt; \
+	met=$$?; tail -1 $(CHECKS)/workload_met.txt; \
+	[ $$missed = 1 ] && [ $$met = 0 ] && echo "workload cases: the missed goals fail and the met ones pass" || \
+		{ echo "FAIL workload cases: exit $$missed on missed goals, $$met on met goals"; exit 1; }

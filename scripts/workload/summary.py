@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Table of the testbench's workload figures from the logs of the write-queue depth runs.
 
-Each log is named DEPTH/TEST.seedN.log. A log without a BENCH PASS line, or
-without one of the four FIGURE lines, fails the summary.
+Each log is named DEPTH/TEST.seedN.log. A log without a BENCH PASS line, a
+workload log without one of the four FIGURE lines, and a workload run that
+misses a goal each fail the summary.
 """
 import argparse
 import re
@@ -37,6 +38,8 @@ def main():
         print(f"FAIL workload: no logs in {args.folder}")
         return 1
     status = 0
+    missed_runs = []
+    broken_runs = []
     traced = {}
     print(f"{'depth':6} {'run':22} {'bench':6} " + " ".join(f"{name[:14]:>14}" for name in FIGURES) + "  goals")
     for log in logs:
@@ -49,12 +52,17 @@ def main():
         if not passed or (missing and log.stem.startswith("workload")) or \
                 (log.stem.startswith("evict_regime") and "write_lines_per_kilocycle" not in figures):
             status = 1
+            broken_runs.append(f"{log.parent.name} {log.stem}")
         misses = []
         for name, (op, limit) in GOALS.items():
             if name in figures and log.stem.startswith("workload"):
                 value = figures[name]
                 if (op == ">=" and value < limit) or (op == "<=" and value > limit):
                     misses.append(name)
+        if misses:
+            status = 1
+            missed_runs.append(f"{log.parent.name} {log.stem} (" + ", ".join(
+                f"{name} {figures[name]}" for name in misses) + ")")
         cells = " ".join(f"{figures.get(name, '-'):>14}" for name in FIGURES)
         verdict = "met" if not misses else "missed: " + ", ".join(misses)
         if missing and log.stem.startswith("workload"):
@@ -67,7 +75,16 @@ def main():
         print(f"{'depth':6} {'lost':14} {'cause':20} {'cycles':>6}")
         for (depth, kind, cause), count in sorted(traced.items()):
             print(f"{depth:6} {kind.replace('_loss', ''):14} {cause:20} {count:6}")
-    print("workload: every run passed its checks" if status == 0 else "FAIL workload: a run failed or lacks its figures")
+    if status == 0:
+        print("workload: every run passed its checks and met every goal")
+    else:
+        if missed_runs:
+            workload_runs = sum(1 for log in logs if log.stem.startswith("workload"))
+            print(f"FAIL workload: {len(missed_runs)} of {workload_runs} workload runs missed a goal: "
+                  + "; ".join(missed_runs))
+        if broken_runs:
+            print(f"FAIL workload: {len(broken_runs)} of {len(logs)} runs failed or lack their figures: "
+                  + ", ".join(broken_runs))
     return status
 
 

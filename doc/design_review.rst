@@ -445,7 +445,7 @@ the RTL of baa37d3.
    * - U1
      - The merge's bound of 16 cycles and four transfers does not hold for a response behind the head of its bank's return buffer. With the host stopped for 40 cycles and every buffer full, the last of eight responses leaves after seven others.
      - document fixed
-     - The age counts at the head of a bank's return buffer, so the bound of 16 cycles and four loads is a head's, and a response behind the head leaves within twice that. The interface states the bound for a response held in the spine (32 cycles and eight responses).
+     - The age counts at the head of a bank's return buffer, so the bound of 16 cycles and four loads is a head's. A response behind the head starts its own bound when it reaches the head, and the interface states the bound that way (section Host read).
      - Assertion: an overdue head is loaded within four loads (check-review, every run, the host taking 0 to 100% in test=backpressure and test=random). test=review_merge: 28 to 31 cycles from request to response, longest wait at the merge 19 cycles. Bad input without the aging: reported at cycle 227.
    * - U2
      - A read that passes a write of its set taking an invalid way, judged from the copy of the cycle before, can meet that write when it turns into an eviction. Rule 2 said only that evictions wait for "older" reads.

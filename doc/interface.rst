@@ -9,7 +9,8 @@ Every port is synchronous to ``clk``. Every interface is valid/ready except
 the writeback port, which is credit-based. A valid/ready transfer takes place
 on a rising edge of ``clk`` at which valid and ready are both high. A valid
 output holds its data until the transfer. No ready output depends
-combinationally on a valid input.
+combinationally on a valid input. An input's valid may fall before its
+transfer.
 
 A line is 64 bytes (512 bits). Bit 0 of every field is its least significant
 bit.
@@ -459,8 +460,8 @@ written, so 9 to 15 read back as written.
 A packet transferred at edge t reads or writes its register at edge t + 1.
 Packets are executed in ingress order, and every packet is executed in the
 cycle after its transfer. Its response joins the response queue two cycles
-after the access, so ``config_response_valid`` rises at edge t + 3 at the
-earliest. A counter written at the edge at which events are counted holds
+after the access, so ``config_response_valid`` is high from edge t + 3 at the
+earliest, and the response is taken at edge t + 4 at the earliest. A counter written at the edge at which events are counted holds
 the written value, and those events are lost. A write of INJECT at the edge
 at which a marked line is launched wins over the clearing of armed by that
 launch.
@@ -489,7 +490,7 @@ most one event of each kind is counted per bank per cycle.
      - every valid dirty victim whose tag was good or corrected (one line to the writeback buffer)
    * - 3
      - clean eviction
-     - every valid clean victim dropped
+     - every valid clean victim whose tag was good or corrected
    * - 4
      - release invalidate
      - every release that invalidated a valid line
@@ -614,9 +615,11 @@ has already been sent on the writeback port. The exact rule is given under
 
 Responses of different banks can leave in any order. Responses of one bank
 leave in the order of their requests. The request tag is returned unchanged
-and need not be unique. A response held in the spine leaves within 32 cycles
-and eight more responses taken by the host, however the host's reads are
-spread over the banks.
+and need not be unique. A response that reaches the head of its bank's return
+buffer in the spine leaves within 16 cycles and four transfers that the host
+accepts after that, however the host's reads are spread over the banks. The
+response behind it in that buffer reaches the head when it leaves, and its
+own bound starts then.
 
 Read-hit latency is counted from the edge at which the request is transferred
 to the first edge at which ``read_response_valid`` is high with its response.
@@ -632,6 +635,18 @@ matches is invalidated without writeback. The tag includes the generation, so
 a release never matches a line of the other generation. A release does not
 cancel an eviction already in flight or a line in the writeback buffer, and
 that line is still written back.
+
+An update of n lines launches its invalidates in offset order, up to one per
+bank a cycle, from the cycle after its transfer, so its last invalidate
+launches at the earliest n/4 cycles after the transfer (rounded up). An
+invalidate that finds its line takes longer to return its release credit,
+and reads and older lines of the same slot go first, so the time grows with
+the lines held and the traffic. On an otherwise idle block, an update of 256
+lines launched its last invalidate 64 cycles after its transfer when none of
+its lines was held and 79 cycles after it when all were held (simulation of
+the RTL). Each invalidate that finds its line is counted (event 4) a few
+cycles after its launch. Lines of the update's slot that wait behind it are launched after
+its last invalidate.
 
 Writeback
 ---------
@@ -790,9 +805,9 @@ is one of these:
    * - RING_BASE or size written during traffic
      - A line sent on the writeback port at or after the first cycle in which the packet's response is valid uses the new value. A line sent between the packet's transfer and that cycle may use either.
    * - Counter written during traffic
-     - The counter holds the written value plus the events reported after the load. Events that happen between the packet's transfer and its response may fall on either side. Bank events reach the counters a few cycles after they happen. A read is exact when the packet follows 32 cycles without any other transfer and no line is waiting for a writeback credit.
+     - The counter holds the written value plus the events reported after the load. Events that happen between the packet's transfer and its response may fall on either side. Bank events reach the counters a few cycles after they happen. A read is exact when no other transfer and no launch of an update's invalidate happened in the 32 cycles before the packet, and no line is waiting for a writeback credit (section `Release`_ gives an update's duration).
    * - Counter read during traffic
-     - Port counters include every transfer before the packet's edge. Bank event counters follow the rule above.
+     - Port counters hold exactly the transfers before the packet's edge. Bank event counters follow the rule above.
    * - INJECT armed during traffic
      - The first line of the chosen bank launched after the write takes effect is marked. Which of the lines already waiting in the block that is, is free. Armed reads 1 until that launch.
    * - ERROR_CLEAR during traffic

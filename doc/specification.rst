@@ -423,7 +423,8 @@ Read-return merge
    response register within four loads, the other banks' overdue responses
    first. A response at the head of its return buffer leaves within 16 cycles
    and four transfers that the host accepts, however many reads the other
-   banks owe, and one behind it within twice that. The age count stops at
+   banks owe. The response behind it reaches the head when it leaves, and
+   its own 16 cycles start then. The age count stops at
    the limit. The return credit of a slot leaves in the cycle after the slot
    is taken. The bank counts it at the edge at which it reaches the bank's
    pin and can spend it in that cycle, so the return loop is 4 cycles
@@ -982,9 +983,11 @@ Verification
 
 The self-checking top-level testbench is written from this specification and
 the interface. Its workload run offers one line to write and one to read every
-cycle, in packets of 1, 9 and 24 lines in the ratio 7:4:1, spread over all 32
-rings, one packet per slot. The host sends a slot's update after the responses
-to its reads of that slot. The sustained rate is specified for this host,
+cycle, in packets of 1, 9 and 24 lines in the ratio 7:4:1. Each packet's ring
+is drawn at random from all 32, and each ring uses 16 slots in turn, one
+packet per slot. The host starts reading once 64 lines are readable and then
+reads each line once, in write order. It sends a slot's update after the
+responses to its reads of that slot. The sustained rate is specified for this host,
 whose lines between write and release fit the cache, so evictions are rare. At
 commit 6abd5da (RTL of b523385, depth 2) the 4000-cycle window of seeds 1 to 8
 holds 1 to 7 dirty evictions, 34 in all against about 32,000 lines written,

@@ -33,7 +33,8 @@ model = ["models/fakeram7_64x28.v"]
 # out: pseudo-LRU victims in banks 1 and 2, injections in every bank and write-queue entry, release
 # entries left by a reset, lines that keep moving under a stream of reads or releases or with every
 # writeback credit held, the review run's writes behind older releases of their lines, an eviction
-# under a read stream to other sets of its bank, and a write-through lane among back-to-back evictions.
+# under a read stream to other sets of its bank, a write-through lane among back-to-back evictions, and
+# updates in all eight update entries that release only part of each slot.
 [[extra_bench]]
 top = "crieff_rbc_tags_tb"
 files = ["tb/rbc_tb_pkg.sv", "tb/rbc_writeback_receiver.sv", "tb/crieff_rbc_tb.sv", "tests/crieff_rbc_tags_tb.sv"]
@@ -49,6 +50,7 @@ plusargs = [
   "+sequence=release_stream",
   "+sequence=evict_under_reads",
   "+sequence=through_turn",
+  "+sequence=partial_updates",
 ]
 
 [[inserted]]

@@ -32,6 +32,7 @@ module crieff_rbc_tags_tb;
       "release_stream": release_stream_sequence();
       "evict_under_reads": evict_under_reads_sequence();
       "through_turn": through_turn_sequence();
+      "partial_updates": partial_update_sequence();
       default: bench.model.report($sformatf("unknown sequence %s", sequence_name));
     endcase
     bench.final_checks();
@@ -404,6 +405,32 @@ module crieff_rbc_tags_tb;
     through_turn(1, 20);
     through_turn(2, 40);
     bench.sweep_reads();
+    bench.check_counters();
+  endtask
+
+  // updates that release only the first part of each slot's lines, taken by all eight update entries at
+  // once, and every bank's lines past each count must stay readable
+  task automatic partial_updates(int round);
+    rbc_update_item updates[$];
+    bit [4:0] ring;
+    bit [15:0] slot;
+
+    ring = 5'(24 + round);
+    for (int entry = 0; entry < 8; entry++)
+      for (int offset = 28; offset < 40; offset++)
+        void'(bench.push_line(make_address(1'b0, ring, 16'(7200 + 4 * (8 * round + entry)), 8'(offset))));
+    bench.wait_idle();
+    for (int entry = 0; entry < 8; entry++)
+      updates.push_back(bench.push_update(1'b0, ring, 16'(7200 + 4 * (8 * round + entry)), 32));
+    while (updates[$].accepted < 0)
+      @(negedge bench.clk);
+    bench.wait_idle();
+    bench.sweep_reads();
+  endtask
+
+  task automatic partial_update_sequence();
+    partial_updates(0);
+    partial_updates(1);
     bench.check_counters();
   endtask
 

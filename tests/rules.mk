@@ -4,7 +4,7 @@
 CHECK_SEQUENCES := $(CHECKS)/sequences
 SEQUENCE_RUNS ?= test=backpressure test=random:3 test=review sequence=replacement sequence=injections \
 	sequence=stale_updates sequence=read_stream sequence=withheld_credits sequence=release_stream \
-	sequence=evict_under_reads sequence=through_turn
+	sequence=evict_under_reads sequence=through_turn sequence=partial_updates
 SEQUENCE_NAME ?= rtl
 SEQUENCE_FILES ?=
 SEQUENCE_START ?= unknown

@@ -80,3 +80,12 @@ crieff_rbc-15,crieff_rbc,clock tree,21.2,0.0,8.5,,,10762.1,3108a52,hold against 
 crieff_rbc-15,crieff_rbc,global route,12.3,0.0,8.9,,,11038.4,3108a52,hold against the budgets +10.2 ps
 crieff_rbc-15,crieff_rbc,detailed route,21.2,0.0,20.4,,0,11081.2,3108a52,hold against the budgets +28.3 ps
 crieff_rbc-15,crieff_rbc,hold ECO,21.2,0.0,20.4,,0,11087.8,3108a52,setup into the partitions repaired against their input budgets as in crieff_rbc-14 (15 inputs up to 42.3 ps past them); 142 cells placed and 255 nets routed again; 64557 cells
+rbc_bank-15,rbc_bank,placement repair,47.7,0.0,35.3,,,5069.3,1ae4c0e,release 1.2 (issue control of D1) by make signoff in a clean clone; the flow's figures; same as a build in the working tree
+rbc_bank-15,rbc_bank,clock tree,8.2,0.0,30.4,,,5295.4,1ae4c0e,
+rbc_bank-15,rbc_bank,detailed route,6.6,0.0,19.6,,0,5442.3,1ae4c0e,
+rbc_bank-15,rbc_bank,ECO stage,20.9,0.0,32.9,,0,5522.0,1ae4c0e,31255 cells; sign-off: setup +34.9 ps SS, hold +13.8 ps FF, SIGNOFF PASS
+crieff_rbc-16,crieff_rbc,placement,57.4,0.0,32.4,,,10349.8,1ae4c0e,release 1.2 (writeback arbiter of D2) by make signoff in a clean clone; 739.044 x 147.42 um as released
+crieff_rbc-16,crieff_rbc,clock tree,7.7,0.0,9.7,,,10761.3,1ae4c0e,hold against the budgets +26.5 ps
+crieff_rbc-16,crieff_rbc,global route,31.0,0.0,13.4,,,11049.9,1ae4c0e,hold against the budgets +8.9 ps
+crieff_rbc-16,crieff_rbc,detailed route,41.6,0.0,20.6,,0,11090.2,1ae4c0e,hold against the budgets +29.6 ps
+crieff_rbc-16,crieff_rbc,ECO,26.8,0.0,20.6,,0,11096.5,1ae4c0e,inputs up to 31.0 ps past the partition budgets repaired; 116 cells placed and 215 nets routed again; 64761 cells; sign-off: setup +30.0 ps SS, hold +19.9 ps FF, SIGNOFF PASS

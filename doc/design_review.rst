@@ -479,3 +479,27 @@ limit (Protocol models) and ``make check-review`` asserts, and the merge's
 aging bounds a head response's wait, which ``make check-review`` asserts
 (test=review_merge passes). T14 (rate) stays open with the figures of run
 workload-04.
+
+Defects after release 1.1
+=========================
+
+Two defects were found in the RTL of release 1.1 by directed cases worked
+against the interface and the specification. Release 1.2 mends both, in the
+released outlines (Specification, section "RTL freeze").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 30 24
+
+   * - Id
+     - Defect and case
+     - Change
+     - Test
+   * - D1
+     - A host that reads other sets of a bank at every second edge keeps a read in T or K in every cycle, so an eviction of that bank never gets the data SRAM port, and ingress stops once the pool is full. With 400 reads queued the victim left 733 cycles after the evicting line.
+     - A write that waits only for reads on the port holds further reads back (rules 6 and 8).
+     - sequence=evict_under_reads: the victim leaves 29 cycles after the line at depths 2 and 4. Bad input without the hold: reported at both depths (check-sequences-bad).
+   * - D2
+     - The writeback arbiter masked write-through requests while any beat was expected and granted the next bank in the beat-1 cycle of the current line, so a write-through lane waited until no bank had a line pending (333 to 361 cycles behind 60 evictions).
+     - The round robin picks among all requests and waits for a pick that cannot be granted yet (Spine, Writeback arbiter).
+     - sequence=through_turn: the copy leaves 6 to 19 cycles after its transfer. Bad input with the old masking: reported at both depths.

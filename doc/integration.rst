@@ -584,7 +584,7 @@ counts, ``rbc_bank_budgets.sdc`` with the partition's budgets as read, and
 written budget with the flat figure, the budget and the excess. The top's
 own ports are left to the top's sign-off run.
 
-On the sign-off files of rbc_bank-12 and crieff_rbc-12 (release 1.1) every
+On the sign-off files of rbc_bank-15 and crieff_rbc-16 (release 1.2) every
 loaded driver had parasitics, setup and hold were met, and no partition port
 path lay outside its written budget, so all four sessions passed. The 32
 partition port paths that have no timing in the flat netlist (``scan_enable``
@@ -601,20 +601,20 @@ judged.
      - Hold (ps)
      - Port paths outside the budgets
    * - ``func`` SS
-     - +21.3
-     - +35.1
+     - +44.8
+     - +32.6
      - 0
    * - ``func`` FF
-     - +261.2
-     - +14.0
+     - +259.5
+     - +13.8
      - 0
    * - ``shift`` SS
-     - +9,133.3
-     - +35.1
+     - +9,156.8
+     - +32.6
      - 0
    * - ``shift`` FF
-     - +9,373.2
-     - +14.0
+     - +9,371.5
+     - +13.8
      - 0
 
 In release 1.0 (rbc_bank-10 and crieff_rbc-11) the listing at SS held 116

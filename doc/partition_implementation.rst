@@ -435,49 +435,46 @@ section "Functional ECO".
 Runs
 ----
 
-The runs are recorded in ``runs/``. The latest run, ``rbc_bank-12``, is release 1.1: the RTL of
-baa37d3 (the return path of release 1.1 on the RTL of 21d086f), the flow and budgets of release 1.0 in
-the same outline, built by ``make signoff`` in a clean clone of the release commit with an empty build
-folder. Its slacks, drop and clock figures are the sign-off's, on its own extraction of the routed
-partition. A trial build at baa37d3 and a first release run with the same inputs gave the same figures.
+The runs are recorded in ``runs/``. The latest run, ``rbc_bank-15``, is release 1.2: the bank RTL
+with the issue control of release 1.2 (specification, section "RTL freeze"), the flow and budgets of
+release 1.1 in the same outline, built by ``make signoff`` in a clean clone of the release commit with
+an empty build folder. Its slacks, drop and clock figures are the sign-off's, on its own extraction of
+the routed partition. A build of the same inputs in the working tree gave the same figures at every
+stage.
 
 =========================== =============== ==========================================
 Item                        Figure          Note
 =========================== =============== ==========================================
-Cells at synthesis          24,487          7,906 registers
-Cells after routing         31,657          taps and fill cells aside
-Cell area, utilization      5,553 um2, 58%  cells, taps and SRAMs over the core
-Utilization at floorplan    54.3%           cells and taps of the scan netlist and SRAMs;
-                                            54.4% with the frozen netlist of rbc_bank-10
-SLVT share, routed          15.3%           at most 32% in the specification
-WNS after setup repair      +55.2 ps        placement, ideal clock, estimated wires
-WNS after the tree          +9.8 ps         propagated clock, estimated wires, SS
-WNS after routing           +9.2 ps         the flow's extraction, before the ECO stage
-WNS after the ECO stage     +20.4 ps        the flow's extraction, two rounds
+Cells at synthesis          23,608          7,906 registers
+Cells after routing         31,255          taps and fill cells aside
+Cell area, utilization      5,522 um2, 58%  cells, taps and SRAMs over the core
+Utilization at floorplan    54.1%           cells and taps of the scan netlist and SRAMs
+SLVT share, routed          17.2%           at most 32% in the specification
+WNS after placement         +47.7 ps        ideal clock, estimated wires
+WNS after the tree          +8.2 ps         propagated clock, estimated wires, SS
+WNS after routing           +6.6 ps         the flow's extraction, before the ECO stage
+WNS after the ECO stage     +20.9 ps        the flow's extraction; the second round had
+                                            nothing left to repair
 Router violations           0
-Setup slack, SS             +33.0 ps        functional; TT +139.7 ps, FF +190.3 ps
-Hold slack, FF              +14.0 ps        both modes; TT +21.3 ps, SS +35.1 ps
-Port skew                   16.0 ps
+Setup slack, SS             +34.9 ps        functional; TT +135.8 ps, FF +185.1 ps
+Hold slack, FF              +13.8 ps        both modes; TT +22.4 ps, SS +32.6 ps
 Static drop                 0.68%           fed at the top's via stacks
 Power                       60.5 mW         the workload at TT
 DRC, LVS                    passed          the sign-off's deck on a share of the
                                             windows; SRAMs are black boxes
 =========================== =============== ==========================================
 
-The worst path of release 1.0 ran from ``u_data_sram3`` through the SEC-DED decoder into the return's
-status registers (+0.8 ps at SS). On rbc_bank-12 those paths are at +50.1 ps (to
-``u_return.return_status[0]``) and +56.1 ps (to a response slot's status). The status register's load
-no longer waits for the return credit count, which took logic out of the path behind the decoder,
-while the slot status registers' logic is unchanged and gained from this run's placement. The
-decoder and the SRAM's clock-to-output still bound these paths. The return credit, which the lane now
-counts at the pin (section "Port budgets"), reaches its worst register with +46.8 ps at SS. Both
-figures come from a query on the sign-off's extraction and constraints (run record rbc_bank-12).
+The worst setup path at every corner now ends at the return lane's credit count
+(``spine_return_credit`` into ``u_return.credits[1]``, +34.9 ps at SS), an input path whose budget the
+partition's constraints set (section "Port budgets"). The worst path of release 1.0, from
+``u_data_sram3`` through the SEC-DED decoder into the return's status registers, is no longer the
+worst. The worst hold path is a scan shift path into ``u_return.return_address[8]``.
 
 Before ``rbc_bank-07`` the timing reports after the tree used an ideal clock, so the figures of ``rbc_bank-04`` and
 ``rbc_bank-05`` after the tree are those of an ideal clock.
 
-The whole sign-off run of ``rbc_bank-12`` ended ``SIGNOFF PASS`` (28 checks, its record written
+The whole sign-off run of ``rbc_bank-15`` ended ``SIGNOFF PASS`` (28 checks, its record written
 with ``--record``), with the top's testbench and an extra bench that runs it with request tags near the
-top of their range. Mutants: 26 of 30 caught and 16 of 20 in control, 25 of 30 by the sign-off bench
-alone. Lines 99.7% and branches 99.1%. Flat timing across both levels and the scan shift are checked
-with the top. The SRAMs' timing and power rest on typical-only views.
+top of their range and adds directed sequences. Mutants: 30 of 30 caught and 19 of 20 in control, 25 of
+30 by the sign-off bench alone. Lines 99.7% and branches 99.6%. Flat timing across both levels and the
+scan shift are checked with the top. The SRAMs' timing and power rest on typical-only views.

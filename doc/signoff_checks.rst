@@ -261,34 +261,33 @@ stricter of the two.
 Results
 =======
 
-The figures below are those of release 1.1, from one ``make signoff`` in a
-clean clone of the release commit: the partition's whole run rbc_bank-12, the
-top's crieff_rbc-12 and the project's own checks after them. Earlier results
+The figures below are those of release 1.2, from one ``make signoff`` in a
+clean clone of the release commit: the partition's whole run rbc_bank-15, the
+top's crieff_rbc-16 and the project's own checks after them. Earlier results
 are in the run record of each run.
 
 Partition
 ---------
 
-The partition of rbc_bank-12 (the bank RTL of baa37d3) ended its whole
-sign-off run ``SIGNOFF PASS``, with 28 checks passed and frozen, antenna,
-rebuilt, levels, faults and record not applicable (the record was written with
-``--record``).
+The partition of rbc_bank-15 ended its whole sign-off run ``SIGNOFF PASS``,
+with 28 checks passed and frozen, antenna, rebuilt, levels, faults and record
+not applicable (the record was written with ``--record``).
 
 .. list-table::
    :header-rows: 1
    :widths: 34 40 26
 
-   * - Figure (rbc_bank-12)
+   * - Figure (rbc_bank-15)
      - Value
      - Limit
    * - Setup, ``func`` SS
-     - +33.0 ps
+     - +34.9 ps
      - 0
    * - Setup, ``func`` TT / FF
-     - +139.7 / +190.3 ps
+     - +135.8 / +185.1 ps
      - 0
    * - Hold, SS / TT / FF
-     - +35.1 / +21.3 / +14.0 ps
+     - +32.6 / +22.4 / +13.8 ps
      - 0
    * - Static drop, VDD / VSS
      - 0.66% / 0.68% (4.74 mV)
@@ -297,74 +296,68 @@ rebuilt, levels, faults and record not applicable (the record was written with
      - 60.5 mW
      -
    * - Cells, synthesis / routed
-     - 24,487 / 31,657
+     - 23,608 / 31,255
      - 50,000
-   * - Utilization, routed
-     - 57.8%
-     -
    * - Mutants caught, all / control
-     - 86.7% / 80%
+     - 100% / 95%
      - 85% / 70%
-   * - Clock latency, SS
-     - 297 ps
-     -
-   * - Port skew
-     - 16.0 ps
-     -
 
 The mutant figures count the extra bench. The sign-off bench alone catches
 25 of 30 (83.3%), which is below the bar that a run with ``--release``
-applies. Not checked in rbc_bank-12: the DRC deck ran on a share of the die's
-windows, and 24,719 markers in rules that stock blocks break too were not
+applies. Not checked in rbc_bank-15: the DRC deck ran on 45 of the die's 225
+windows, and 25,139 markers in rules that stock blocks break too were not
 judged.
 
 Top
 ---
 
-The top of crieff_rbc-12 (on the partition of rbc_bank-12) ended its whole
+The top of crieff_rbc-16 (on the partition of rbc_bank-15) ended its whole
 sign-off run ``SIGNOFF PASS``, with 29 checks passed.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 40 26
 
-   * - Figure (crieff_rbc-12)
+   * - Figure (crieff_rbc-16)
      - Value
      - Limit
    * - Setup, ``func`` SS / TT / FF
-     - +16.3 / +145.0 / +204.3 ps
+     - +30.0 / +156.0 / +217.4 ps
      - 0
    * - Hold, ``func`` and ``shift``, SS / TT / FF
-     - +43.6 / +30.3 / +19.6 ps
+     - +43.9 / +30.2 / +19.9 ps
      - 0
    * - Static drop, VDD / VSS, from the bumps
      - 1.69% / 1.78%
      - 2%
    * - Power, TT, workload
-     - 274.1 mW
+     - 274.3 mW
      -
    * - Cells, synthesis / routed
-     - 49,214 / 65,201
+     - 49,318 / 64,761
      - 98,000
    * - Die
-     - 739.098 x 147.42 um (108,958 um\ :sup:`2`, 5.01 to 1), one site wider than release 1.0
+     - 739.044 x 147.42 um (108,950 um\ :sup:`2`, 5.01 to 1), as released
      - 109,300 um\ :sup:`2`, 4.5 to 5.5
    * - Mutants caught, all / control
-     - 86.7% / 80%
+     - 96.7% / 90%
      - 85% / 70%
    * - Goals, sign-off seed
      - 1000 lines written and 1000 read per 1000 cycles, no update stall, 12 cycles
      - 1000, 1000, 0, 13
 
-The project's own checks on rbc_bank-12 and crieff_rbc-12: utilization
-54.3% and 54.0% at the floorplan (54.4% and 54.1% with the frozen netlists of
-release 1.0 in the same outlines), channels 9.990 um, SLVT 15.3%, 2.5% and
-11.0% (partition, top alone, block), cells, read-hit latency 12 cycles, the
+The project's own checks on rbc_bank-15 and crieff_rbc-16: utilization
+54.1% and 54.1% at the floorplan, channels 9.990 um, SLVT 17.2%, 4.6% and
+12.9% (partition, top alone, block), cells, read-hit latency 12 cycles, the
 drop sums 2.36% (VDD) and 2.46% (VSS) against 3%, and flat timing, which
 meets setup and hold in both modes at SS and FF with no partition port path
-outside the written budgets. The scan shift through all eight chains of both levels, the four-state check on the RTL and the synthesized netlists, and the workload check's own checks pass. ``make check-workload`` misses the rate goals on some seeds (``workload`` in ``signoff/pending``). Not checked in
-crieff_rbc-12: the DRC deck ran on 222 of the die's 1,110 windows and 231,668
-markers in stock rules were not judged.
+outside the written budgets. The scan shift through all eight chains of both
+levels and the four-state check on the RTL and the synthesized netlists pass.
+``make check-workload`` fails: four of its sixteen workload runs miss 1000
+lines per 1000 cycles (``workload`` in ``signoff/pending``), so ``make
+signoff`` ended with exit status 2. Not checked in crieff_rbc-16: the DRC deck
+ran on 222 of the die's 1,110 windows and 233,924 markers in stock rules were
+not judged.
 
 Bad inputs
 ----------

@@ -978,6 +978,21 @@ Release 1.1 changes the return path of both levels, in the same outlines:
    * - A read is not held behind an older write of its set that takes an invalid way (rule 6)
      - the read goal: such a write does not wait for reads (rule 2), and the trace charged lost response cycles to reads held behind writes
 
+Release 1.2 changes the bank's issue control and the spine's writeback
+arbiter, in the same outlines (Design review, section "Defects after release
+1.1"):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Change
+     - Reason
+   * - A write that waits only for reads on the data SRAM port holds further reads back (rules 6 and 8)
+     - defect D1: a read stream to other sets of a bank kept its evictions off the port, and then all ingress
+   * - The writeback arbiter's round robin picks among all requests and waits for a pick that cannot be granted yet (section Spine, Writeback arbiter)
+     - defect D2: banks granted back to back kept a write-through lane out for as long as any bank had a line pending
+
 Verification
 ============
 
@@ -1029,7 +1044,8 @@ sign-off command's list pass on the current RTL at a write-queue depth of 2,
 and the workload run meets its goals (seed 1). The table below also names the
 runs outside that list. ``make check-workload`` runs the workload at
 write-queue depths 2 and 4 with eight seeds each, and the eviction regime at
-both depths (run workload-04, RTL baa37d3):
+both depths, and fails when a run misses a goal. In the release run of 1.2 it
+gave:
 
 .. list-table::
    :header-rows: 1
@@ -1044,8 +1060,8 @@ both depths (run workload-04, RTL baa37d3):
      - 999 to 1000 (1000 on seven seeds)
      - 163 and 163
    * - 4
-     - 995 to 1000 (1000 on five seeds)
-     - 999 to 1000 (1000 on six seeds)
+     - 995 to 1000 (1000 on six seeds)
+     - 999 to 1000 (1000 on seven seeds)
      - 163 and 163
 
 With ``WORKLOAD_TRACE=1`` the runs go through a wrapper of the testbench that
@@ -1060,7 +1076,7 @@ a packet finds its sets full in every bank, hold the write-queue heads on the
 one-line writeback buffers, which the spine drains at the rate of the eviction
 regime. A few reads are still held at issue behind a write that issues first
 or a write of their set that evicts. So the goals of 1000 hold on the sign-off
-seed but not yet on every seed.
+seed but not yet on every seed, and ``make check-workload`` fails.
 
 .. list-table::
    :header-rows: 1
@@ -1114,6 +1130,19 @@ its line (rule 5). It also counts how often the review's cases were reached.
 ``make check-review-bad`` runs the review run on fifteen copies of the RTL,
 each with one fault, and passes when every one is reported. The copy without
 the merge's aging runs ``+test=review_merge``.
+
+An extra bench (``tests/crieff_rbc_tags_tb.sv``) runs the testbench with
+request tags near the top of their range and adds directed sequences, which
+both levels' sign-off runs include. Three of them check rules stated above:
+``evict_under_reads`` (an eviction passes a read stream to other sets of its
+bank, rules 6 and 8, and its victim leaves within 60 cycles of the line's
+transfer), ``through_turn`` (a write-through lane is granted within seven
+other grants, section Spine, Writeback arbiter, and its copy leaves within 120
+cycles) and ``partial_updates`` (an update releases only its own offsets from
+any of the eight update entries). ``make check-sequences`` runs them all, with
+``SEQUENCE_DEPTH=4`` at the other write-queue depth, and ``make
+check-sequences-bad`` runs the first two on the RTL without its mend at
+depths 2 and 4 and passes when each is reported.
 
 Writeback credits
 -----------------

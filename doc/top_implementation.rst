@@ -809,58 +809,57 @@ Results
 Figures are at the slow corner (SS, 0.63 V, 100 C) for setup and the fast
 corner (FF, 0.77 V, 0 C) for hold, with propagated clocks after the tree,
 against the views that the partition wrote from its routed layout
-(rbc_bank-12). The routed figures use the top's own extraction. The run is
-crieff_rbc-12, release 1.1: the spine's RTL of baa37d3 and the flow of
-0b01e71, built by ``make signoff`` in a clean clone with an empty build
-folder. Since the partition's views rest on the typical-only SRAM models,
-every timing figure here is an estimate.
+(rbc_bank-15). The routed figures use the top's own extraction. The run is
+crieff_rbc-16, release 1.2, built by ``make signoff`` in a clean clone of
+1ae4c0e with an empty build folder. Since the partition's views rest on the
+typical-only SRAM models, every timing figure here is an estimate.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 14 14 14 14 14
 
-   * - Figure (crieff_rbc-12)
+   * - Figure (crieff_rbc-16)
      - Placement
      - Clock tree
      - Global route
      - Routed
-     - Hold ECO
+     - ECO
    * - Cells, taps and fill aside
-     - 57,818
-     - 60,705
-     - 64,223
-     - 65,147
-     - 65,201
+     - 58,155
+     - 60,966
+     - 63,965
+     - 64,673
+     - 64,761
    * - Cell area
-     - 10,331 um\ :sup:`2`
-     - 10,720 um\ :sup:`2`
-     - 11,057 um\ :sup:`2`
-     - 11,108 um\ :sup:`2`
-     - 11,112 um\ :sup:`2`
+     - 10,350 um\ :sup:`2`
+     - 10,761 um\ :sup:`2`
+     - 11,050 um\ :sup:`2`
+     - 11,090 um\ :sup:`2`
+     - 11,097 um\ :sup:`2`
    * - SLVT cells
-     - 4.8%
-     - 4.0%
-     - 2.6%
-     - 2.5%
-     - 2.5%
+     - 3.8%
+     - 3.9%
+     - 4.7%
+     - 4.6%
+     - 4.6%
    * - Worst setup slack
-     - +67.3 ps
-     - +0.7 ps
-     - +10.3 ps
-     - +12.5 ps
-     - +12.5 ps
+     - +57.4 ps
+     - +7.7 ps
+     - +31.0 ps
+     - +41.6 ps
+     - +26.8 ps
    * - Worst hold slack
-     - +30.8 ps
-     - +3.2 ps
-     - +7.1 ps
-     - +20.5 ps
-     - +20.5 ps
+     - +32.4 ps
+     - +9.7 ps
+     - +13.4 ps
+     - +20.6 ps
+     - +20.6 ps
    * - Worst hold against the partitions' budgets
      -
-     - +20.0 ps
-     - +14.9 ps
-     - +31.2 ps
-     - +31.2 ps
+     - +26.5 ps
+     - +8.9 ps
+     - +29.6 ps
+     - +29.5 ps
    * - Router violations
      -
      -
@@ -869,13 +868,13 @@ every timing figure here is an estimate.
      - 0
 
 Setup is met at every stage. The repairs against the partitions' budgets
-inserted 1,550 hold buffers after the tree, 3,488 on the global routes and
-920 after routing. The global routes exceed the adjusted capacity on 2,771
-gcell edges by 2,846 tracks, none over the real one. The ECO stage placed 60
-cells and routed 117 nets again with no router violation. The synthesized
-netlist has 49,214 cells (16,757 registers). In release 1.0 (crieff_rbc-11)
-the same stages ended at 63,795 cells with +7.6 ps of setup and +20.6 ps of
-hold.
+inserted 1,566 hold buffers after the tree, 2,811 on the global routes and
+704 after routing. The global routes exceed the adjusted capacity on 915
+gcell edges by 943 tracks, none over the real one. The ECO stage found
+partition inputs up to 31.0 ps past their budgets, repaired them to +11.6 ps
+with estimated wires, placed 116 cells and routed 215 nets again with no
+router violation. The synthesized netlist has 49,318 cells (16,757
+registers).
 
 Sign-off
 ========
@@ -883,13 +882,13 @@ Sign-off
 ``make top-signoff`` runs the sign-off command on ``signoff/crieff_rbc.toml``
 with eight jobs. In ``make signoff`` it starts once the partition's run has
 written its report, which the top's power and drop checks read. The whole run
-on crieff_rbc-12 (``--record``) took about 85 minutes and ended SIGNOFF PASS
-with 29 checks. The DRC deck checks 222 of the die's 1,110 windows and takes
-most of the time, and the constraint audit behind clocks, sdc, constrained and
-exceptions about 75 minutes, which is why the configuration doubles every
-time-out (``patience = 6``).
+on crieff_rbc-16 (``--record``) took about 40 minutes and ended SIGNOFF PASS
+with 29 checks. The mutants check and the DRC deck, which checks 222 of the
+die's 1,110 windows, take most of the time. The constraint audit behind
+clocks, sdc, constrained and exceptions once ran past its time-out, which is
+why the configuration doubles every time-out (``patience = 6``).
 
-.. list-table:: Sign-off checks on crieff_rbc-12
+.. list-table:: Sign-off checks on crieff_rbc-16
    :header-rows: 1
    :widths: 30 14 56
 
@@ -898,10 +897,10 @@ time-out (``patience = 6``).
      - Figure or cause
    * - lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, macros, placement, grid, routing, power, drc, lvs, corners, parasitics, electrical, clocks, sdc, constrained, exceptions, levels, goals
      - pass
-     - no slew, capacitance or router violation; power 274.1 mW at TT on the workload; mutants 26 of 30 and 16 of 20 in control; read and write goals 1000
+     - no slew, capacitance or router violation; power 274.3 mW at TT on the workload; mutants 29 of 30 and 18 of 20 in control; read and write goals 1000
    * - slack
      - pass
-     - setup +16.3 ps (func SS, ``read_response_ready`` into ``u_response_merge.owed``), hold +19.6 ps (func and shift FF)
+     - setup +30.0 ps (func SS, ``read_response_ready`` into ``u_response_merge.age``), hold +19.9 ps (func and shift FF)
    * - ir
      - pass
      - drop 1.69% (11.8 mV) on VDD and 1.78% (12.5 mV) on VSS from the bumps, within the top's 2%

@@ -807,7 +807,7 @@ is one of these:
    * - Counter written during traffic
      - The counter holds the written value plus the events reported after the load. Events that happen between the packet's transfer and its response may fall on either side. Bank events reach the counters a few cycles after they happen. A read is exact when no other transfer and no launch of an update's invalidate happened in the 32 cycles before the packet, and no line is waiting for a writeback credit (section `Release`_ gives an update's duration).
    * - Counter read during traffic
-     - Port counters hold exactly the transfers before the packet's edge. Bank event counters follow the rule above.
+     - Port counters hold exactly the transfers before the packet's edge, and WRITEBACK_LINES also the line whose ``writeback_valid`` pulse starts at that edge. Bank event counters follow the rule above.
    * - INJECT armed during traffic
      - The first line of the chosen bank launched after the write takes effect is marked. Which of the lines already waiting in the block that is, is free. Armed reads 1 until that launch.
    * - ERROR_CLEAR during traffic

@@ -186,11 +186,14 @@ check-xprop: $(CHECK_KIT_MODELS)
 		$(call xprop_verdict,netlist,sim.log); } | tee verdict.txt; grep -q '^PASS' verdict.txt || result=1; \
 	exit $$result
 
-# the sustained workload at the smallest and largest accepted write-queue depths, eight seeds each, and the
-# eviction regime, on the RTL (review findings R5 and R6); the depth is the package's WRITE_QUEUE_DEPTH
+# the sustained workload at the smallest and largest accepted write-queue depths, seeds 1 to
+# WORKLOAD_SEED_COUNT each, six one-thread runs at a time, and the eviction regime, on the RTL (review
+# findings R5 and R6); the depth is the package's WRITE_QUEUE_DEPTH. summary.txt gives each goal's worst
+# figure per depth and the number of runs that miss it, runs.txt every run.
 CHECK_WORKLOAD := $(CHECKS)/workload
 WORKLOAD_DEPTHS := 2 4
-WORKLOAD_SEEDS := 1 2 3 4 5 6 7 8
+WORKLOAD_SEED_COUNT := 1000
+WORKLOAD_SEEDS := $(shell seq 1 $(WORKLOAD_SEED_COUNT))
 
 # WORKLOAD_TRACE=1 wraps the testbench in the loss trace, which charges every lost ingress and
 # response cycle of the window to the stall that caused it
@@ -198,6 +201,7 @@ WORKLOAD_TRACE ?=
 WORKLOAD_TOP := $(if $(WORKLOAD_TRACE),rbc_workload_trace,crieff_rbc_tb)
 WORKLOAD_TRACE_FILES := $(RBC_ROOT)/tb/rbc_bank_probe.sv $(RBC_ROOT)/tb/rbc_workload_trace.sv
 
+check-workload: THREADS := 6
 check-workload:
 	@rm -rf $(CHECK_WORKLOAD); status=0; \
 	for depth in $(WORKLOAD_DEPTHS); do \
@@ -210,11 +214,14 @@ check-workload:
 		printf '%s\n' $(CHECK_SRAM_MODELS) $(RBC_ROOT)/models/ICGx2_ASAP7_75t_R.v >> $$folder/files.f; \
 		$(if $(WORKLOAD_TRACE),printf '%s\n' $(WORKLOAD_TRACE_FILES) >> $$folder/files.f;) \
 		for seed in $(WORKLOAD_SEEDS); do \
-			( cd $$folder && $(call four_state_sim,files.f,$(WORKLOAD_TOP),workload.seed$$seed.log,+test=workload +seed=$$seed) ) || status=1; \
-		done; \
-		( cd $$folder && $(call four_state_sim,files.f,$(WORKLOAD_TOP),evict_regime.seed1.log,+test=evict_regime +seed=1) ) || status=1; \
+			echo "cd $$folder && $(call four_state_sim_job,files.f,$(WORKLOAD_TOP),workload.seed$$seed.log,+test=workload +seed=$$seed)"; \
+		done >> $(CHECK_WORKLOAD)/jobs.txt; \
+		echo "cd $$folder && $(call four_state_sim_job,files.f,$(WORKLOAD_TOP),evict_regime.seed1.log,+test=evict_regime +seed=1)" \
+			>> $(CHECK_WORKLOAD)/jobs.txt; \
 	done; \
-	python3 $(RBC_ROOT)/scripts/workload/summary.py $(CHECK_WORKLOAD) > $(CHECK_WORKLOAD)/summary.txt || status=1; \
+	tr '\n' '\0' < $(CHECK_WORKLOAD)/jobs.txt | xargs -0 -n 1 -P $(THREADS) sh -c || status=1; \
+	python3 $(RBC_ROOT)/scripts/workload/summary.py $(CHECK_WORKLOAD) --runs $(CHECK_WORKLOAD)/runs.txt \
+		> $(CHECK_WORKLOAD)/summary.txt || status=1; \
 	cat $(CHECK_WORKLOAD)/summary.txt; exit $$status
 
 # the summary on a made-up log that misses every goal with a passing bench, which must fail, and on one

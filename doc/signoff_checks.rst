@@ -65,8 +65,8 @@ Checks
      - no control output of ``crieff_rbc`` is unknown once the reset has reached it
    * - ``check-workload``
      - ``scripts/workload/summary.py``
-     - the testbench's workload runs (seeds 1 to 8) and eviction-regime run at write-queue depths 2 and 4
-     - every run passes its own checks, prints its figures and meets the rate, stall and latency goals; the table marks each goal met or missed, and a missed goal fails the check
+     - the testbench's workload runs (seeds 1 to 1000, six at a time) and eviction-regime run at write-queue depths 2 and 4
+     - every run passes its own checks, prints its figures and meets the rate, stall and latency goals; the table of runs marks each goal met or missed, the summary gives each goal's worst figure per depth and the runs that miss it, and a missed goal fails the check
    * - ``check-review``
      - ``tb/rbc_review_checks.sv``, ``flow/common/review.mk``
      - the RTL and the testbench's review run and the twelve runs of the sign-off list
@@ -353,9 +353,11 @@ drop sums 2.36% (VDD) and 2.46% (VSS) against 3%, and flat timing, which
 meets setup and hold in both modes at SS and FF with no partition port path
 outside the written budgets. The scan shift through all eight chains of both
 levels and the four-state check on the RTL and the synthesized netlists pass.
-``make check-workload`` fails: four of its sixteen workload runs miss 1000
-lines per 1000 cycles (``workload`` in ``signoff/pending``), so ``make
-signoff`` ended with exit status 2. Not checked in crieff_rbc-16: the DRC deck
+``make check-workload`` fails (``workload`` in ``signoff/pending``), so
+``make signoff`` ended with exit status 2: in the release run four of its
+sixteen workload runs (seeds 1 to 8) missed 1000 lines per 1000 cycles, and
+over seeds 1 to 1000 (run workload-05, same RTL) 507 runs at depth 2 and 474
+at depth 4 miss a rate goal or the update-stall goal. Not checked in crieff_rbc-16: the DRC deck
 ran on 222 of the die's 1,110 windows and 233,924 markers in stock rules were
 not judged.
 
@@ -413,7 +415,7 @@ inputs are in ``tests/cases/targets``.
      - ``FAIL workload: 1 of 1 runs failed or lack their figures: ...``
    * - ``summary.py`` (workload)
      - ``tests/cases/workload/missed``: a passing workload log with 993 written, 990 read, 57 stall cycles and a latency of 40; ``make check-workload-cases`` runs it and its good twin (``met``) in every CI run
-     - ``FAIL workload: 1 of 1 workload runs missed a goal: ...``, exit status 1; the twin passes
+     - ``FAIL workload: depth2: 1 of 1 workload runs missed a goal: ...``, exit status 1; the twin passes
 
 Not run yet
 -----------

@@ -1021,7 +1021,7 @@ the cache has warmed up.
    * - Line
      - Meaning
      - Goal
-     - Result
+     - Sign-off seed
    * - ``FIGURE write_lines_per_kilocycle N``
      - ingress transfers accepted per 1000 cycles
      - at least 1000
@@ -1043,25 +1043,28 @@ The testbench runs are named by their plusargs. The twelve runs in the
 sign-off command's list pass on the current RTL at a write-queue depth of 2,
 and the workload run meets its goals (seed 1). The table below also names the
 runs outside that list. ``make check-workload`` runs the workload at
-write-queue depths 2 and 4 with eight seeds each, and the eviction regime at
-both depths, and fails when a run misses a goal. In the release run of 1.2 it
-gave:
+write-queue depths 2 and 4 with seeds 1 to 1000 each, and the eviction regime
+at both depths, and fails when a run misses a goal. On the RTL of release 1.2
+it gave (run workload-05):
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 28 28 28
+   :widths: 10 24 22 22 22
 
    * - Depth
      - Writes per 1000 cycles
      - Reads per 1000 cycles
+     - Update stall cycles
      - Eviction regime, writes and reads
    * - 2
-     - 993 to 1000 (1000 on six seeds)
-     - 999 to 1000 (1000 on seven seeds)
+     - 992 to 1000 (1000 on 774 seeds)
+     - 999 to 1000 (1000 on 612 seeds)
+     - 0 to 1 (1 on one seed)
      - 163 and 163
    * - 4
-     - 995 to 1000 (1000 on six seeds)
-     - 999 to 1000 (1000 on seven seeds)
+     - 992 to 1000 (1000 on 859 seeds)
+     - 999 to 1000 (1000 on 600 seeds)
+     - 0 to 1 (1 on two seeds)
      - 163 and 163
 
 With ``WORKLOAD_TRACE=1`` the runs go through a wrapper of the testbench that
@@ -1075,8 +1078,12 @@ held at issue (run workload-04). Two causes remain. Bursts of evictions, when
 a packet finds its sets full in every bank, hold the write-queue heads on the
 one-line writeback buffers, which the spine drains at the rate of the eviction
 regime. A few reads are still held at issue behind a write that issues first
-or a write of their set that evicts. So the goals of 1000 hold on the sign-off
-seed but not yet on every seed, and ``make check-workload`` fails.
+or a write of their set that evicts. An update is refused while all eight
+update entries are held, as after a run of one-line packets: an entry frees
+only once its last invalidate has launched, and an invalidate launches only in
+a cycle in which its bank launches no read. So the goals hold on the sign-off
+seed and on about half of the other seeds, and ``make check-workload``
+fails.
 
 .. list-table::
    :header-rows: 1

@@ -38,9 +38,9 @@ from rbc_bank-15, top figures from crieff_rbc-16, both from the release run (run
 | Setup and hold, top, sign-off extraction | >= 0 | func setup +30.0 ps SS, +156.0 TT, +217.4 FF; hold (func and shift) +43.9 / +30.2 / +19.9 ps (SS / TT / FF); shift setup +1,463.6 ps SS | crieff_rbc-16 sign-off | met |
 | Setup and hold flat across both levels, sign-off extraction | >= 0, and partition port paths within the written budgets | func SS +44.8 / +32.6 ps, FF +259.5 / +13.8 ps, the same hold in shift; no partition port path outside the budgets | own flat check on rbc_bank-15 and crieff_rbc-16 | met |
 | Read-hit latency, every bank | <= 13 cycles | 12 at each bank | sign-off bench, own latency check | met |
-| Write lines per 1000 cycles | >= 1000 | 1000 on the sign-off seed; 993 to 1000 over eight seeds at depth 2 and 995 to 1000 at depth 4 (1000 on six seeds at each) | sign-off bench, `make check-workload` in the release run | met on the sign-off seed, missed on seeds 3 and 4 at both depths (`workload`) |
-| Read lines per 1000 cycles | >= 1000 | 1000 on the sign-off seed; 999 to 1000 over eight seeds at depths 2 and 4 (999 on seed 3 at both) | sign-off bench, `make check-workload` in the release run | met on the sign-off seed, missed on seed 3 at both depths (`workload`) |
-| Consumer-update stall cycles | 0 | 0 on every seed at depths 2 and 4 | sign-off bench, `make check-workload` | met |
+| Write lines per 1000 cycles | >= 1000 | 1000 on the sign-off seed; over seeds 1 to 1000 a depth, 992 to 1000 at depth 2 (under 1000 on 226 seeds) and 992 to 1000 at depth 4 (on 141) | sign-off bench; `make check-workload`, run workload-05 | missed on 226 and 141 of 1000 seeds (`workload`) |
+| Read lines per 1000 cycles | >= 1000 | 1000 on the sign-off seed; over seeds 1 to 1000 a depth, 999 to 1000 at depths 2 and 4 (999 on 388 and 400 seeds) | sign-off bench; `make check-workload`, run workload-05 | missed on 388 and 400 of 1000 seeds (`workload`) |
+| Consumer-update stall cycles | 0 | 0 on the sign-off seed; over seeds 1 to 1000 a depth, 0 to 1 (1 on seed 454 at depth 2, on seeds 454 and 982 at depth 4) | sign-off bench; `make check-workload`, run workload-05 | missed on 1 and 2 of 1000 seeds (`workload`) |
 | Utilization at the floorplan, cells and taps | 54% | partition 54.1%, spine 54.1% | own check in the release run | met |
 | Channels between partitions | <= 10 um | 9.990 um | own check, crieff_rbc-16 | met |
 | SLVT share | <= 32% | partition 17.2%, top alone 4.6%, block 12.9% | own check, rbc_bank-15, crieff_rbc-16 | met |
@@ -96,13 +96,17 @@ Closed:
   (top-level implementation, section "Functional ECO").
 
 Open (each in `signoff/pending` with its figures and cause where it is a miss):
-- The rate goals on every seed (`workload`): `make check-workload` fails on four of its sixteen
-  workload runs, so `make signoff` ends with exit status 2. At depth 2, seed 3 wrote 994 and read 999
-  lines per 1000 cycles and seed 4 wrote 993; at depth 4, seed 3 wrote 995 and read 999 and seed 4
-  wrote 999. The other twelve runs, the sign-off seed among them, meet both goals, with 0 update stall
-  cycles and a latency of 12 on every run. The writes wait for the one-line writeback buffers while the
-  spine assembles one writeback line at a time, so the eviction regime stays at 163 lines per 1000
-  cycles. A second writeback assembly register is the next step.
+- The workload goals on every seed (`workload`): `make check-workload` runs seeds 1 to 1000 at
+  write-queue depths 2 and 4 and fails, so `make signoff` ends with exit status 2. On the RTL of
+  release 1.2 (run workload-05) 507 runs at depth 2 and 474 at depth 4 miss a goal: lines written
+  per 1000 cycles are 992 to 1000 (under 1000 on 226 and 141 runs), lines read 999 to 1000 (999 on 388
+  and 400 runs), and updates are refused for 1 cycle on one seed at depth 2 and two at depth 4. The
+  sign-off seed meets every goal, and the read-hit latency is 12 on every run. The writes wait mostly
+  for the one-line writeback buffers while the spine assembles one writeback line at a time, so the
+  eviction regime stays at 163 lines per 1000 cycles; the reads wait at issue behind writes; an update
+  is refused while all eight update entries wait for invalidates, which launch only in cycles in which
+  their bank launches no read. A second writeback assembly register and invalidates that launch beside
+  reads are the next steps.
 - Mutant scores by the design's own bench alone: both levels reach the bars only with the extra bench.
   The sign-off command notes 83.3% of all mutants and 80.0% in control by the sign-off bench alone at
   each level, under the 85% that a run with `--release` applies. Survivors without a better test:
@@ -145,7 +149,7 @@ the workload summary and the sequences, and ends with a line `N passed, N failed
 | `make handoff-checks-bad` | the hand-off GDS and LEF checks and the top's GDS merge on small bad inputs, which must fail, and on a good one, which must pass (also in CI) |
 | `make integration-figures` | the integration notes' tables in `doc/integration/`, from `build/handoff` |
 | `make model` | the message and pipeline models (about 9 minutes, outside CI) |
-| `make check-workload WORKLOAD_TRACE=1` | the workload at depths 2 and 4 with the loss trace, which charges each lost cycle to its cause |
+| `make check-workload WORKLOAD_TRACE=1` | the workload at depths 2 and 4 with the loss trace, which charges each lost cycle to its cause (`WORKLOAD_SEED_COUNT` sets the seeds a depth, 1000 by default; about 9 minutes) |
 | `signoff run signoff/NAME.toml` | the whole sign-off run of one level |
 
 `make signoff` prints each sign-off check's line and each level's verdict (`SIGNOFF PASS rbc_bank: ...`,

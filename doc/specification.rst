@@ -1074,10 +1074,12 @@ main cause of lost ingress cycles, and the checked allocation of rule 4
 removed them in sets with an invalid way. Before release 1.1, bursts of reads
 to one bank outran its two return credits over a loop of 5 cycles. The loop
 of 4 cycles removed those losses, and rule 6's exception removed some reads
-held at issue (run workload-04). Two causes remain. Bursts of evictions, when
-a packet finds its sets full in every bank, hold the write-queue heads on the
-one-line writeback buffers, which the spine drains at the rate of the eviction
-regime. A few reads are still held at issue behind a write that issues first
+held at issue (run workload-04). Three causes remain (run workload-05).
+Bursts of evictions, when a packet finds its sets full in every bank, hold the
+write-queue heads on the one-line writeback buffers, which the spine drains at
+the rate of the eviction regime; they cost three quarters of the lost ingress
+cycles at depth 2, and replays and writes that wait for a read of their set
+most of the rest. A few reads are still held at issue behind a write that issues first
 or a write of their set that evicts. An update is refused while all eight
 update entries are held, as after a run of one-line packets: an entry frees
 only once its last invalidate has launched, and an invalidate launches only in

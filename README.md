@@ -15,11 +15,14 @@ and tags. It is built in ASAP7 for one clock of 1.125 GHz (888 ps) at SS, 0.63 V
 (29 checks, crieff_rbc-16). The figures below come from one `make signoff SIGNOFF_FLAGS=--record` in a
 clean clone of that commit with an empty build folder (69 minutes), and from `make handoff` after it.
 `make signoff` ended with exit status 2: both levels passed, and every own check passed except
-`check-workload`, which fails because four of its sixteen workload runs miss 1000 lines per 1000
-cycles (below, and `workload` in `signoff/pending`). `make handoff` ended with exit status 0.
-The commits after 1ae4c0e add the run records, the regenerated integration tables and documents, and
-the sign-off figures that `--record` renewed (`runs/signoff.csv`, which only the record check reads);
-they change nothing that the flow reads.
+`check-workload`, which then ran eight seeds a depth and failed because four of its sixteen runs missed
+1000 lines per 1000 cycles. `make handoff` ended with exit status 0.
+The commits after 1ae4c0e add the run records, the regenerated integration tables and documents, the
+sign-off figures that `--record` renewed (`runs/signoff.csv`, which only the record check reads), and
+from 2170d0d a `check-workload` that runs seeds 1 to 1000 at each of write-queue depths 2 and 4; they
+change nothing that the layout flow reads. The workload figures below come from that check's run
+workload-05 at 2170d0d, on the RTL of release 1.2, in which 981 of the 2000 runs miss a goal (below,
+and `workload` in `signoff/pending`).
 
 Release 1.2 mends two defects of release 1.1 in the RTL of both levels (below, "Changes from release
 1.1"). Release 1.1 (3108a52) and release 1.0 (fb789b0) stay buildable from their commits: a clean
@@ -158,8 +161,9 @@ with status 0 when both runs end `SIGNOFF PASS` or `SIGNOFF OPEN` and every own 
 `SIGNOFF FAIL` stops it with status 2 before the own checks. A failing own check ends it with status 2
 after the other own checks have run, also when that miss is listed in `signoff/pending`. In the release
 run it printed `SIGNOFF PASS` for both levels and `PASS` lines for every own check but
-`check-workload`, whose `FAIL workload` line names the four runs that miss a rate goal, and exited with
-status 2.
+`check-workload`, whose `FAIL workload` line named the four of its sixteen runs that missed a rate goal,
+and exited with status 2. With seeds 1 to 1000 a depth, the `FAIL workload` lines give for each depth
+the number of runs that miss a goal and how many miss each goal.
 
 Runs repeat exactly at a fixed thread count: the stages record `THREADS` (6 by default, 4 for the top)
 among their inputs. The project needs the machine's `signoff` command, which is its sign-off,

@@ -22,7 +22,10 @@ sign-off figures that `--record` renewed (`runs/signoff.csv`, which only the rec
 from 2170d0d a `check-workload` that runs seeds 1 to 1000 at each of write-queue depths 2 and 4; they
 change nothing that the layout flow reads. The workload figures below come from that check's run
 workload-05 at 2170d0d, on the RTL of release 1.2, in which 981 of the 2000 runs miss a goal (below,
-and `workload` in `signoff/pending`).
+and `workload` in `signoff/pending`). `make signoff` (without `--record`) and `make handoff` in a clean
+clone of 8cff6f9 (run rebuild-01) gave both levels' sign-off figures of the release run and the
+workload figures of workload-05; `make signoff` ended with exit status 2 on `check-workload` alone and
+`make handoff` with exit status 0.
 
 Release 1.2 mends two defects of release 1.1 in the RTL of both levels (below, "Changes from release
 1.1"). Release 1.1 (3108a52) and release 1.0 (fb789b0) stay buildable from their commits: a clean
@@ -141,7 +144,7 @@ the workload summary and the sequences, and ends with a line `N passed, N failed
 | Command | What it does |
 |---|---|
 | `make ci` | the landing checks (clean clone at 6353150 with an empty HOME: 11 passed, 0 failed, in 21 minutes beside a `make signoff` run) |
-| `make signoff` | every level from RTL to GDS, its whole sign-off run and the project's own checks (69 minutes in the release run, most of it in the top's sign-off run); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | every level from RTL to GDS, its whole sign-off run and the project's own checks (69 minutes in the release run and 161 in rebuild-01, most of it in the top's sign-off run); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make rbc_bank-final rbc_bank-views` | the partition to GDS and its timing views (a few minutes) |
 | `make top-final` | the top to GDS with the partitions merged (a few minutes) |
 | `make check-targets check-flat check-scan check-xprop check-workload` | the project's own sign-off checks |

@@ -182,7 +182,7 @@ table has had.
      - test=reset, model run ``messages_restart``.
    * - Update queue of 8 entries, entries that free go first, at most three updates of more than 32 lines
      - With 4 oldest-first entries, one-line updates waited behind a 24-line update on every bank and the workload stalled updates for 34 to 64 cycles a window (R10).
-     - test=workload (0 stall cycles on eight seeds; over seeds 1 to 1000, 1 cycle on one seed at depth 2 and two at depth 4, run workload-05), test=random seeds 1 and 2 (the release-to-writeback window).
+     - test=workload (0 stall cycles on eight seeds; 0 to 7 a window over seeds 1 to 50,000 at depth 2 and 0 to 6 over seeds 1 to 20,000 at depth 4, over 0 on 203 and 88 seeds, run workload-06, the worst of these samples and not bounds), test=random seeds 1 and 2 (the release-to-writeback window).
    * - A read or release waits while the oldest write of its set is next to issue; the response merge serves the bank that owes the most reads first
      - A stream of reads to one set kept a waiting write behind rule 2 for hundreds of cycles, the ingress pool filled with that bank's lines and ingress stalled (R6).
      - test=workload (writes 990 to 998, not yet 1000), test=ordering.

@@ -1044,8 +1044,9 @@ sign-off command's list pass on the current RTL at a write-queue depth of 2,
 and the workload run meets its goals (seed 1). The table below also names the
 runs outside that list. ``make check-workload`` runs the workload at
 write-queue depths 2 and 4 with seeds 1 to 1000 each, and the eviction regime
-at both depths, and fails when a run misses a goal. On the RTL of release 1.2
-it gave (run workload-05):
+at both depths, and fails when a run misses a goal. On the RTL of release 1.2,
+with more seeds (run workload-06: seeds 1 to 50,000 at depth 2 and 1 to 20,000
+at depth 4), it gives:
 
 .. list-table::
    :header-rows: 1
@@ -1057,15 +1058,19 @@ it gave (run workload-05):
      - Update stall cycles
      - Eviction regime, writes and reads
    * - 2
-     - 992 to 1000 (1000 on 774 seeds)
-     - 999 to 1000 (1000 on 612 seeds)
-     - 0 to 1 (1 on one seed)
+     - 987 to 1000 (under 1000 on 11,605 seeds)
+     - 997 to 1000 (under 1000 on 19,411 seeds)
+     - 0 to 7 (over 0 on 203 seeds)
      - 163 and 163
    * - 4
-     - 992 to 1000 (1000 on 859 seeds)
-     - 999 to 1000 (1000 on 600 seeds)
-     - 0 to 1 (1 on two seeds)
+     - 990 to 1000 (under 1000 on 2,419 seeds)
+     - 998 to 1000 (under 1000 on 7,916 seeds)
+     - 0 to 6 (over 0 on 88 seeds)
      - 163 and 163
+
+These are the worst figures of those samples, not bounds: the design bounds
+none of the three, and longer samples of the same host can give fewer lines
+and more stall cycles.
 
 With ``WORKLOAD_TRACE=1`` the runs go through a wrapper of the testbench that
 charges every lost ingress and response cycle of the window to the stall that

@@ -20,9 +20,9 @@ clean clone of that commit with an empty build folder (69 minutes), and from `ma
 The commits after 1ae4c0e add the run records, the regenerated integration tables and documents, the
 sign-off figures that `--record` renewed (`runs/signoff.csv`, which only the record check reads), and
 from 2170d0d a `check-workload` that runs seeds 1 to 1000 at each of write-queue depths 2 and 4; they
-change nothing that the layout flow reads. The workload figures below come from that check's run
-workload-05 at 2170d0d, on the RTL of release 1.2, in which 981 of the 2000 runs miss a goal (below,
-and `workload` in `signoff/pending`). `make signoff` (without `--record`) and `make handoff` in a clean
+change nothing that the layout flow reads. The workload figures below come from run workload-06
+at cb1445e, that check with seeds 1 to 20,000 at each depth and seeds 20,001 to 50,000 at depth 2, on the
+RTL of release 1.2 (below, and `workload` in `signoff/pending`). `make signoff` (without `--record`) and `make handoff` in a clean
 clone of 8cff6f9 (run rebuild-01) gave both levels' sign-off figures of the release run and the
 workload figures of workload-05; `make signoff` ended with exit status 2 on `check-workload` alone and
 `make handoff` with exit status 0.
@@ -44,9 +44,9 @@ from rbc_bank-15, top figures from crieff_rbc-16, both from the release run (run
 | Setup and hold, top, sign-off extraction | >= 0 | func setup +30.0 ps SS, +156.0 TT, +217.4 FF; hold (func and shift) +43.9 / +30.2 / +19.9 ps (SS / TT / FF); shift setup +1,463.6 ps SS | crieff_rbc-16 sign-off | met |
 | Setup and hold flat across both levels, sign-off extraction | >= 0, and partition port paths within the written budgets | func SS +44.8 / +32.6 ps, FF +259.5 / +13.8 ps, the same hold in shift; no partition port path outside the budgets | own flat check on rbc_bank-15 and crieff_rbc-16 | met |
 | Read-hit latency, every bank | <= 13 cycles | 12 at each bank | sign-off bench, own latency check | met |
-| Write lines per 1000 cycles | >= 1000 | 1000 on the sign-off seed; over seeds 1 to 1000 a depth, 992 to 1000 at depth 2 (under 1000 on 226 seeds) and 992 to 1000 at depth 4 (on 141) | sign-off bench; `make check-workload`, run workload-05 | missed on 226 and 141 of 1000 seeds (`workload`) |
-| Read lines per 1000 cycles | >= 1000 | 1000 on the sign-off seed; over seeds 1 to 1000 a depth, 999 to 1000 at depths 2 and 4 (999 on 388 and 400 seeds) | sign-off bench; `make check-workload`, run workload-05 | missed on 388 and 400 of 1000 seeds (`workload`) |
-| Consumer-update stall cycles | 0 | 0 on the sign-off seed; over seeds 1 to 1000 a depth, 0 to 1 (1 on seed 454 at depth 2, on seeds 454 and 982 at depth 4) | sign-off bench; `make check-workload`, run workload-05 | missed on 1 and 2 of 1000 seeds (`workload`) |
+| Write lines per 1000 cycles | >= 1000 | 1000 on the sign-off seed; 987 to 1000 over seeds 1 to 50,000 at depth 2 (under 1000 on 11,605 seeds), 990 to 1000 over seeds 1 to 20,000 at depth 4 (on 2,419); the worst figures of these samples, not bounds | sign-off bench; `make check-workload` with more seeds, run workload-06 | missed on 11,605 of 50,000 and 2,419 of 20,000 seeds (`workload`) |
+| Read lines per 1000 cycles | >= 1000 | 1000 on the sign-off seed; 997 to 1000 over seeds 1 to 50,000 at depth 2 (under 1000 on 19,411 seeds, 997 on 3 seeds), 998 to 1000 over seeds 1 to 20,000 at depth 4 (under 1000 on 7,916, 998 on 13 seeds); the worst figures of these samples, not bounds | sign-off bench; `make check-workload` with more seeds, run workload-06 | missed on 19,411 of 50,000 and 7,916 of 20,000 seeds (`workload`) |
+| Consumer-update stall cycles | 0 | 0 on the sign-off seed; 0 to 7 over seeds 1 to 50,000 at depth 2 (over 0 on 203 seeds, 7 on one seed), 0 to 6 over seeds 1 to 20,000 at depth 4 (over 0 on 88, 6 on one seed); the worst figures of these samples, not bounds | sign-off bench; `make check-workload` with more seeds, run workload-06 | missed on 203 of 50,000 and 88 of 20,000 seeds (`workload`) |
 | Utilization at the floorplan, cells and taps | 54% | partition 54.1%, spine 54.1% | own check in the release run | met |
 | Channels between partitions | <= 10 um | 9.990 um | own check, crieff_rbc-16 | met |
 | SLVT share | <= 32% | partition 17.2%, top alone 4.6%, block 12.9% | own check, rbc_bank-15, crieff_rbc-16 | met |
@@ -104,10 +104,9 @@ Closed:
 Open (each in `signoff/pending` with its figures and cause where it is a miss):
 - The workload goals on every seed (`workload`): `make check-workload` runs seeds 1 to 1000 at
   write-queue depths 2 and 4 and fails, so `make signoff` ends with exit status 2. On the RTL of
-  release 1.2 (run workload-05) 507 runs at depth 2 and 474 at depth 4 miss a goal: lines written
-  per 1000 cycles are 992 to 1000 (under 1000 on 226 and 141 runs), lines read 999 to 1000 (999 on 388
-  and 400 runs), and updates are refused for 1 cycle on one seed at depth 2 and two at depth 4. The
-  sign-off seed meets every goal, and the read-hit latency is 12 on every run. The writes wait mostly
+  release 1.2 about half the runs at each depth miss a goal; the targets table gives the worst figures
+  over seeds 1 to 50,000 at depth 2 and 1 to 20,000 at depth 4 (run workload-06), which are those of
+  these samples and not bounds. The sign-off seed meets every goal, and the read-hit latency is 12 on every run. The writes wait mostly
   for the one-line writeback buffers while the spine assembles one writeback line at a time, so the
   eviction regime stays at 163 lines per 1000 cycles; the reads wait at issue behind writes; an update
   is refused while all eight update entries wait for invalidates, which launch only in cycles in which

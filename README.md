@@ -142,7 +142,7 @@ the workload summary and the sequences, and ends with a line `N passed, N failed
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks (clean clone at 29a5633 with an empty HOME: 11 passed, 0 failed, in 23 minutes) |
+| `make ci` | the landing checks (clean clone at 3fa8945 with an empty HOME: 11 passed, 0 failed, in 19 minutes) |
 | `make signoff` | every level from RTL to GDS, its whole sign-off run and the project's own checks (69 minutes in the release run and 161 in rebuild-01, most of it in the top's sign-off run); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make rbc_bank-final rbc_bank-views` | the partition to GDS and its timing views (a few minutes) |
 | `make top-final` | the top to GDS with the partitions merged (a few minutes) |
